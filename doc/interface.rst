@@ -1,0 +1,418 @@
+Interface
+=========
+
+jabbah_irc takes frequency-domain tones of up to 16 MR-OFDM Option 1 channels
+from the FFT engine, two tones a cycle, and returns 6-bit LLRs to the FEC
+decoder. It is programmed over AHB-Lite. This page gives what you see at the
+ports and registers, enough to verify the block from. The arithmetic behind
+the LLR values is in the specification's Arithmetic section, and the reference
+model in ``model/`` implements it bit for bit.
+
+Ports
+-----
+
+Every port except the AHB-Lite group is synchronous to ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Compute clock, 112 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - Reset of the ``clk`` domain, active low, asserted asynchronously
+   * - ``tone_valid``
+     - in
+     - 1
+     - A tone pair is present
+   * - ``tone_channel``
+     - in
+     - 4
+     - Channel of the pair
+   * - ``tone_pair``
+     - in
+     - 6
+     - Pair index, 0 to 51
+   * - ``tone_type``
+     - in
+     - 2
+     - 0 ignored symbol, 1 LTF1, 2 LTF2, 3 data symbol
+   * - ``tone_data``
+     - in
+     - 80
+     - Two tones, see `Tone format`_
+   * - ``mod_valid``
+     - in
+     - 1
+     - Modulation update for one channel
+   * - ``mod_channel``
+     - in
+     - 4
+     - Channel to update
+   * - ``mod_scheme``
+     - in
+     - 2
+     - 0 listening, 1 BPSK, 2 QPSK, 3 16-QAM
+   * - ``llr_valid``
+     - out
+     - 1
+     - An LLR beat is present
+   * - ``llr_ready``
+     - in
+     - 1
+     - The decoder takes the beat
+   * - ``llr_channel``
+     - out
+     - 4
+     - Channel of the beat
+   * - ``llr_scheme``
+     - out
+     - 2
+     - Scheme of the symbol, sets how many LLRs of each tone are valid
+   * - ``llr_symbol``
+     - out
+     - 8
+     - Data symbol number since the channel's LTF2, modulo 256
+   * - ``llr_last``
+     - out
+     - 1
+     - Last beat (48th) of the symbol
+   * - ``llr_data``
+     - out
+     - 48
+     - Two tones of four LLRs each, see `LLR format`_
+   * - ``hclk``
+     - in
+     - 1
+     - AHB-Lite clock, 50 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - Reset of the ``hclk`` domain, active low, asserted asynchronously
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - AHB-Lite subordinate inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     -
+     - AHB-Lite subordinate outputs
+   * - ``test_mode``
+     - in
+     - 1
+     - Test mode; bypasses the reset synchronizers. Tie low in use
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable. Tie low in use
+   * - ``scan_in``
+     - in
+     - 8
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - Scan chain outputs
+
+Tone format
+-----------
+
+One cycle carries two tones of the same channel and symbol. Pair ``i`` holds
+active tone -52+i in bits 39:0 (lane 0) and active tone 1+i in bits 79:40
+(lane 1). Each 40-bit tone is antenna 0 I, antenna 0 Q, antenna 1 I,
+antenna 1 Q, from the least significant bit, each 10-bit two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 9:0
+     - lane 0, antenna 0, I
+   * - 19:10
+     - lane 0, antenna 0, Q
+   * - 29:20
+     - lane 0, antenna 1, I
+   * - 39:30
+     - lane 0, antenna 1, Q
+   * - 79:40
+     - lane 1, same order
+
+Pilots sit at tones -38, -26, -14, -2, 2, 14, 26 and 38, so at pairs 14, 26,
+38 and 50 of lane 0 and pairs 1, 13, 25 and 37 of lane 1. The other 48 pairs
+of each lane are data tones. The k-th data tone of a lane is its k-th
+non-pilot pair in pair order.
+
+Input contract
+--------------
+
+- A channel-symbol is 52 pairs of one channel and one type, in consecutive
+  cycles, pair 0 to 51 in order.
+- Channel-symbols may follow each other back to back or with gaps.
+- Two symbols of one channel start at least 832 cycles apart.
+- ``tone_type`` 0 marks a symbol that the block ignores. Its pairs must still
+  keep the contract.
+
+A break of the contract is detected in the cycle it occurs and counted in
+``ERRORS``. These count as breaks:
+
+- a cycle without ``tone_valid``, or with another channel, type or pair
+  than the next one expected, while a symbol is open;
+- a pair other than 0 while no symbol is open;
+- a pair 0 whose channel started a symbol less than 832 cycles before.
+
+The open symbol is abandoned: its pairs are discarded and it is never
+passed on. A pair 0 that breaks an open symbol starts a new one, unless it
+breaks the spacing rule itself. Nothing buffered for another channel, and no
+symbol waiting for its pass, is touched by a break.
+
+Symbol acceptance
+-----------------
+
+A channel-symbol that keeps the contract is accepted, written into the
+symbol buffer and queued for its pass, unless one of the rules below drops
+or ignores it. A dropped symbol is counted in ``DROPS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition at pair 0
+     - Outcome
+   * - Block disabled (``CTRL.ENABLE`` = 0), or the configuration has not
+       landed since ``rst_n`` ended
+     - Every pair discarded and counted in ``DISCARDS``
+   * - Type 0
+     - Ignored
+   * - The channel's previous pass is queued or running
+     - Dropped
+   * - LTF1
+     - Accepted. Clears the channel's trained and LTF1-valid bits
+   * - LTF2 without the channel's LTF1-valid bit
+     - Dropped. The trained bit stays clear
+   * - LTF2 with LTF1-valid
+     - Accepted. Its pass sets the trained bit and resets the data symbol
+       number and the pilot sequence
+   * - Data, channel not trained
+     - Dropped
+   * - Data, channel trained, scheme listening
+     - Ignored, but the data symbol number and pilot sequence advance
+   * - Data, channel trained, scheme 1 to 3
+     - Accepted. The data symbol number and pilot sequence advance
+
+The scheme of a data symbol is the channel's scheme at its pair 0.
+``mod_valid`` sets ``mod_scheme`` as the scheme of ``mod_channel`` for the
+symbols that start after it. A ``mod_valid`` in the same cycle as a pair 0
+of that channel applies to that symbol.
+
+The data symbol number of a channel counts its data symbols since the LTF2
+that trained it, dropped and ignored ones included, starting at 0. It leaves
+with the symbol's beats as ``llr_symbol``, so the decoder can tell a lost
+symbol and insert erasures.
+
+Passes
+------
+
+Each accepted symbol gets one pass through both lanes. Training passes
+(LTF1, LTF2) produce no LLRs and never wait for ``llr_ready``. Data passes
+start in the order their symbols were accepted. A training pass starts
+ahead of any waiting data pass, and can start while a data pass is held at
+issue by back-pressure. A pass, once started, always completes.
+
+LLR format
+----------
+
+A data symbol leaves as exactly 48 beats. Beat k carries the k-th data tone
+of lane 0 in bits 23:0 and the k-th data tone of lane 1 in bits 47:24. Each
+24-bit tone holds four 6-bit two's complement LLRs, LLR j in bits 6j+5:6j.
+LLRs lie between -31 and 31. A positive LLR favours bit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``llr_scheme``
+     - Valid LLRs per tone
+     - Bits of the constellation point (I, Q before scaling)
+   * - 1 BPSK
+     - LLR 0
+     - I = 1 - 2b0
+   * - 2 QPSK
+     - LLR 0 and 1
+     - I = 1 - 2b0, Q = 1 - 2b1
+   * - 3 16-QAM
+     - LLR 0 to 3
+     - I = (1 - 2b0)(1 + 2b1), Q = (1 - 2b2)(1 + 2b3)
+
+LLRs that the scheme does not use are 0. Beats of one symbol leave in order
+and are not interleaved with another symbol's. ``llr_channel``,
+``llr_scheme`` and ``llr_symbol`` hold for all 48 beats. ``llr_valid``
+stays asserted, with every output stable, until ``llr_ready`` takes the
+beat.
+
+Registers
+---------
+
+The registers are 32 bits wide, at word addresses in the 4 KiB window of
+``haddr``. Accesses complete with zero wait states and an OKAY response.
+Writes of another size than a word (``hsize`` other than 2) are ignored.
+Addresses not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4A495243
+     - Identification
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - Bit 0 ``ENABLE``: accept tones
+   * - 0x008
+     - ``THRESHOLD``
+     - RW
+     - 0x60
+     - Bits 7:0, collision threshold, unsigned with 4 fraction bits
+   * - 0x00C
+     - ``FORGET``
+     - RW
+     - 3
+     - Bits 2:0, forgetting shift k of the covariance update
+   * - 0x010
+     - ``LLR_SHIFT``
+     - RW
+     - 8
+     - Bits 3:0, extra right shift G of the LLR scaling
+   * - 0x014
+     - ``STATUS``
+     - RO
+     - 0
+     - Bit 0 configuration landed in the ``clk`` domain; bit 1 ``ERRORS``
+       is not 0
+   * - 0x018
+     - ``COLLISION``
+     - RO
+     - 0
+     - Bits 15:0, each channel's collision flag of its latest data symbol
+   * - 0x01C
+     - ``TRAINED``
+     - RO
+     - 0
+     - Bits 15:0, each channel's trained bit
+   * - 0x020
+     - ``SYMBOLS``
+     - RO
+     - 0
+     - Channel-symbols accepted
+   * - 0x024
+     - ``COLLISIONS``
+     - RO
+     - 0
+     - Data symbols passed with the collision flag set
+   * - 0x028
+     - ``DROPS``
+     - RO
+     - 0
+     - Channel-symbols dropped
+   * - 0x02C
+     - ``ERRORS``
+     - RO
+     - 0
+     - Contract breaks
+   * - 0x030
+     - ``DISCARDS``
+     - RO
+     - 0
+     - Pairs discarded while disabled or unconfigured
+
+The counters wrap at 2^32. Every read-only register except ``ID`` is a
+snapshot of ``clk``-domain state. The configuration registers (``CTRL``,
+``THRESHOLD``, ``FORGET``, ``LLR_SHIFT``) are copied to the ``clk`` domain
+again and again, so a write reaches it within 16 ``hclk`` cycles plus 8
+``clk`` cycles. The snapshot is renewed as often, so a read returns
+``clk``-domain state at most 16 ``hclk`` plus 8 ``clk`` cycles old.
+``THRESHOLD`` applies to the collision decisions made after it lands,
+``FORGET`` and ``LLR_SHIFT`` to passes that start after it lands.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does
+   * - ``rst_n`` alone
+     - 4 ``clk`` cycles
+     - Clears the ``clk`` domain: open symbols, queued and running passes,
+       the LLR FIFO, every channel's trained, LTF1-valid and scheme state,
+       the counters and the configuration copy. SRAM contents stay but are
+       never used before a channel trains again. The ``hclk`` registers keep
+       their values and are copied again; tones are discarded and counted in
+       ``DISCARDS`` until the copy lands, at most 16 ``hclk`` plus 8 ``clk``
+       cycles after ``rst_n`` ends. ``STATUS``, counters and flags read
+       over AHB-Lite show the cleared state within the same bound.
+   * - ``hresetn`` alone
+     - 4 ``hclk`` cycles
+     - Returns the registers to their reset values, which are then copied
+       to the ``clk`` domain; the ``clk`` domain otherwise runs on. With
+       ``ENABLE`` back at 0, tones are discarded from the copy on. The read
+       snapshot is renewed from the running ``clk`` domain.
+   * - Both
+     - Both of the above
+     - Everything returns to its reset state.
+
+While ``rst_n`` is asserted, and until its synchronizer releases the
+``clk`` domain two cycles after it ends, ``llr_valid`` is 0 and tones are
+not taken. While ``hresetn`` is asserted, ``hreadyout`` is 1, ``hresp`` is
+0, ``hrdata`` is 0 and no transfer is taken; the first address phase after
+it ends is taken normally.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests that can meet
+     - Outcome
+   * - Pass queue
+     - A training and a data pass waiting
+     - The training pass starts first
+   * - Pass queue
+     - A symbol completes while its channel's pass is queued or running
+     - Cannot happen: that symbol was dropped at its pair 0
+   * - Channel-estimate SRAM of a lane
+     - An arrival pilot read, an LTF2 write and a pass read in one cycle
+     - Pilot read first, then the oldest LTF2 write, then the pass read;
+       the pass waits
+   * - Symbol buffer and covariance SRAMs
+     - Arrival write and pass read in one cycle
+     - Never the same address: a channel's buffer is not written while its
+       pass is pending
+   * - ``mod_`` update
+     - ``mod_valid`` in a pair 0 cycle of the same channel
+     - Applies to that symbol
+   * - AHB-Lite write and the configuration copy
+     - A write during a copy
+     - The copy in flight keeps its old value; the next copy takes the new
+       one. The order is free from the ``clk`` side's view, and each copy
+       is whole
+   * - AHB-Lite read and the status snapshot
+     - A read while a new snapshot lands
+     - The read returns either the old or the new snapshot, each whole
