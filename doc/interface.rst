@@ -193,7 +193,8 @@ or ignores it. A dropped symbol is counted in ``DROPS``.
    * - The channel's previous pass is queued or running
      - Dropped
    * - LTF1
-     - Accepted. Clears the channel's trained and LTF1-valid bits
+     - Accepted. At its pair 0, an LTF1 clears the channel's trained and
+       LTF1-valid bits, also when it is dropped
    * - LTF2 without the channel's LTF1-valid bit
      - Dropped. The trained bit stays clear
    * - LTF2 with LTF1-valid
@@ -294,7 +295,7 @@ Addresses not listed read 0 and ignore writes.
    * - 0x010
      - ``LLR_SHIFT``
      - RW
-     - 8
+     - 6
      - Bits 3:0, extra right shift G of the LLR scaling
    * - 0x014
      - ``STATUS``
