@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each finding below has its failing case, its severity, the fix
+that the specification now carries (or the reason for none) and the test or
+run that covers it. Runs named ``bench:NAME`` are runs of the top-level
+testbench (``+test=NAME``); the test plan in ``tb/README.rst`` says what
+each checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A covariance from one LTF difference vector is singular: with d0 =
+       37-21j and d1 = -15+44j, det = 3,911,410 - 2,187,441 - 1,723,969 = 0,
+       and after rounding det = -101, so every LLR of the tone flips. A
+       saturated R11 under a strong interferer also makes det negative.
+     - high
+     - Diagonal load ``beta`` in the initial covariance and in every
+       update; det at full width with a floor; exponent chosen so that no
+       field saturates alone.
+     - model unit vectors of the weight unit (floor active, det negative);
+       bench:mixed checks LLR signs against the transmitted bits
+   * - R2
+     - Beats formed by pair index pair a data tone of one lane with a pilot
+       of the other, 416 valid LLRs per 16-QAM symbol for 384 bits.
+     - high
+     - Beat k carries the k-th data tone of each lane; 48 beats per data
+       symbol.
+     - bench:workload, bench:mixed (beat count, llr_last, exact LLRs for
+       every scheme)
+   * - R3
+     - Back-pressure or a wrong channel tag let a new symbol overwrite a
+       buffered one, and its LLRs left as a mix of two symbols.
+     - high
+     - Per-channel pending bit; a symbol of a pending channel is dropped at
+       its pair 0 and counted; a started pass completes; contract breaks are
+       discarded and counted.
+     - bench:backpressure, bench:contract
+   * - R4
+     - A dropped training pass let a packet's data use the previous
+       packet's channel estimate.
+     - high
+     - Training passes are never dropped for back-pressure and start ahead
+       of data passes; LTF1 clears the trained bit even when dropped; data
+       of an untrained channel is dropped.
+     - bench:backpressure (LTF1 and LTF2 during a long stall)
+   * - R5
+     - Lanes that decide drops on their own pair different symbols under
+       one beat.
+     - high
+     - One pass queue and one decision for both lanes; a pass ends when
+       both lanes end it.
+     - bench:backpressure; assertion in the LLR merge that both halves of
+       a beat share channel, symbol and last
+   * - R6
+     - ``rst_n`` alone returned the configuration copy to reset values
+       while the AHB-Lite registers kept theirs.
+     - high
+     - The configuration is copied again and again; a configuration-valid
+       bit in the ``clk`` domain holds tones off until a copy lands.
+     - bench:reset_clk, bench:reset_both
+   * - R7
+     - SRAMs clocked 0.3 ns early spend the 0.6 ns skew budget.
+     - medium
+     - No intentional SRAM offset; SRAMs on the leaf nets of their pin
+       flops; skew measured with the 5% derates.
+     - not run yet: skew script after clock-tree synthesis
+   * - R8
+     - Four dual-ports in a row (2,742 um) do not fit the core width at 62%.
+     - high
+     - Three dual-ports per long edge, the second covariance SRAM stacked
+       under the first across a channel of at least 80 um.
+     - floorplan run and the floorplan check script
+   * - R9
+     - The tree builder's buffer spacing cannot meet 3.0 ns of insertion
+       from the south-west corner.
+     - medium
+     - Scripted trunk and H-tree of strong buffers about 1 mm apart.
+     - not run yet: insertion-delay script after clock-tree synthesis
+   * - R10
+     - The locked cell bar of 220,000 admits a netlist above this machine's
+       sign-off capacity.
+     - medium
+     - None: the bar is a ceiling. The lane count rests on the cell count
+       of the first synthesis.
+     - first-synthesis record in ``runs/``
+   * - S1
+     - LTF2's pass needs ``beta`` and the exponent at its first tone, but
+       ``beta`` is complete only after its last; a second sweep doubles the
+       pass and breaks the 84-cycle bound for the next data symbol.
+     - high
+     - LTF2 stores ``d`` marked raw; the first data pass forms
+       ``d d^H + beta I`` with ``beta`` and the exponent known.
+     - bench:workload (first data symbol after training, exact)
+   * - S2
+     - An exponent chosen from new pilot products alone (0 after a strong
+       interferer fades) saturates every stored field, and det goes
+       negative.
+     - high
+     - The exponent bound includes the channel's peak from its last
+       writing pass.
+     - model unit case of the exponent rule; bench:mixed
+   * - S3
+     - A dropped data symbol shifts every later symbol of the packet at
+       the decoder.
+     - high
+     - ``llr_symbol`` numbers each channel's data symbols since LTF2,
+       dropped ones included.
+     - bench:backpressure (symbol numbers across drops)
+   * - S4
+     - An LTF2 without a valid LTF1 trains the channel on old SRAM
+       contents.
+     - high
+     - Per-channel LTF1-valid bit; LTF2 without it is dropped and the
+       channel stays untrained.
+     - bench:contract, bench:reset_clk
+   * - S5
+     - Under a strong interferer, rounding leaves ``|R12|^2 = R11 R22`` and
+       det is clamped to one LSB: the SINR is about 23,000 times too high.
+     - high
+     - det floor ``beta (R11 + R22 - beta)`` at the field scale.
+     - model unit vectors of the weight unit (floor active)
+   * - S6
+     - Back-pressure makes the training rules contradict each other: an
+       LTF2 behind a queued LTF1 must either overwrite it or be dropped.
+     - high
+     - Training passes never wait for ``llr_ready`` and overtake waiting
+       and held data passes, so an LTF1 pass completes long before its
+       LTF2 arrives. An LTF1 meeting its own channel's unfinished pass is
+       dropped, and the packet is lost and counted.
+     - bench:backpressure

@@ -1,0 +1,350 @@
+jabbah-irc specification
+========================
+
+jabbah-irc is a two-antenna interference-rejection combining (IRC) receiver
+for up to 16 concurrent 802.15.4g MR-OFDM Option 1 channels. It sits between
+the shared FFT engine and the FEC decoder of the dense-mesh collector chip,
+and keeps a collector decoding one meter while a neighbour's packet lands on
+top of it. It takes frequency-domain tones, estimates each channel and the
+noise-plus-interference covariance, detects collisions from the pilot
+residuals, forms MMSE-IRC weights, combines the two antennas and demaps to
+6-bit LLRs. It is delivered as one flat hard macro, ``jabbah_irc``, in IHP
+SG13G2 at 112 MHz with ten SRAMs.
+
+The ports, registers, input contract and reset behaviour are given in the
+Interface page. This page covers the data path, the arithmetic, the
+schedule, and the physical plan.
+
+Data flow
+---------
+
+The FFT engine delivers two tones a cycle without back-pressure. Lane 0
+takes the lower half of the band (tones -52 to -1) and lane 1 the upper half
+(tones 1 to 52). Each lane has four units in a row and its own five SRAMs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM per lane
+     - Kit macro
+     - Contents (address = channel x 64 + pair)
+   * - Symbol buffer (``u_sym_lo``, ``u_sym_hi``)
+     - 2 x RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - One symbol per channel, 40 bits a tone
+   * - Covariance (``u_cov_lo``, ``u_cov_hi``)
+     - 2 x RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - R11, R22, Re R12, Im R12, 16 bits each; LTF scratch and LTF
+       differences during training
+   * - Channel estimate (``u_chan``)
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - h0 and h1, 16-bit I and Q
+
+A lane's work on one channel-symbol is split in two. During arrival the tone
+is written into the symbol buffer, and at a pilot the channel estimate is
+read and the pilot residual ``e = y - p h`` is formed and kept. Once the last
+pair is in, the symbol joins the pass queue. The pass reads the symbol back
+and runs its tones through the covariance update, the weight unit, the
+combiner and the demapper. The pass of one symbol overlaps the arrival of
+the next.
+
+The lanes share the collision detector, the pass queue, the AHB-Lite
+registers and the LLR output merge. One queue makes one decision for every
+pass, and a pass ends only when both lanes have ended it, so the two halves
+of an LLR beat always belong to the same channel-symbol.
+
+Training
+~~~~~~~~
+
+The pass of LTF1 writes the sign-corrected tones ``a = s y`` into the
+covariance SRAM as scratch. The pass of LTF2 reads them back beside the
+sign-corrected LTF2 tones ``b`` and writes
+
+- the channel estimate ``h = (a + b) / 2`` into the channel-estimate SRAM,
+- the difference ``d = (a - b) / 2`` into the covariance SRAM, marked raw.
+
+Both lanes add up ``|d0|^2 + |d1|^2`` over their 52 tones. The sum of both
+lanes is the channel's preamble baseline ``B``, and the diagonal load is
+``beta = B / 104``, formed as ``(315 B) >> 15``. A covariance built from one
+difference vector alone is singular, so ``beta`` is always added to its
+diagonal.
+
+``beta`` is complete only after the last tone of LTF2, so the LTF2 pass
+stores ``d`` and not ``R``. The first data pass of the channel reads ``d``
+and forms ``R = d d^H + beta I``, with ``beta`` and the exponent then known,
+and writes ``R`` back.
+
+The long training signs ``s`` are a 104-entry table in tone order, taken as
+the first 104 bits of the PN9 sequence ``x^9 + x^5 + 1`` from an all-ones
+state (bit 1 gives -1).
+
+Pilots and collision detection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pilots sit at tones -38, -26, -14, -2, 2, 14, 26 and 38. Their polarities in
+a data symbol are eight bits of the same PN9 sequence, restarted at each
+LTF2 and advanced by eight for every data symbol of the channel. Every data
+tone uses its nearest pilot, by tone distance, with a tie going to the pilot
+nearer DC.
+
+The collision detector adds both lanes' pilot residual energies
+``E = sum |e0|^2 + |e1|^2`` over the eight pilots and sets the channel's
+collision flag when ``208 E > B T``, where ``T`` is ``THRESHOLD`` with four
+fraction bits. The factor 208 is 16 x 104 / 8: it compares the mean pilot
+residual with the mean LTF difference per tone. Without interference the
+residual has three times the LTF difference's power, so the reset threshold
+of 6.0 leaves a factor of two.
+
+Covariance update
+~~~~~~~~~~~~~~~~~
+
+The four fields of a tone share the channel's 5-bit exponent ``x`` in each
+lane: the covariance is ``F << x``. While the collision flag is set, each
+data tone is updated as
+
+``R = R + ((P + beta I - R) >> k)``
+
+with ``P = e e^H`` the outer product of its nearest pilot's residual and
+``k`` the ``FORGET`` shift. Without the flag the stored covariance is used
+as it is and not written. The exponent is chosen before a writing pass from
+an upper bound of every field that the pass can write: the channel's peak
+(the largest field magnitude written by its last writing pass, or after
+training the largest ``|d_a|^2`` plus ``beta``) and, while the flag is set,
+the largest pilot ``|e_a|^2`` plus ``beta``. ``x`` is the bit length of that
+bound less 15, at least 0. The update is a convex combination of the old and
+the target values, so no field can saturate alone, and an exponent chosen
+from the old fields as well as the new products never drops below what the
+stored values need.
+
+Weights, SINR and LLRs
+~~~~~~~~~~~~~~~~~~~~~~
+
+For each data tone, with ``F`` the 16-bit fields:
+
+#. ``det = F11 F22 - |F12|^2`` at full width, clamped to at least
+   ``(beta (((F11 + F22) << x) - beta)) >> 2x`` and at least 1. The floor is
+   the determinant of a rank-one covariance plus the load, so a strong
+   interferer can no longer round the load away and leave a determinant of
+   one LSB.
+#. ``g = adj(R) h``, normalised by a shift ``q`` to 16-bit components.
+#. ``s = Re(h^H g)``, at least 0, and ``z = g^H y``.
+#. The reciprocal of ``det``: normalise to a 16-bit mantissa ``m`` and
+   exponent ``e``, take a 64-entry seed, one Newton step
+   ``r = r0 (2 - m r0)``.
+#. The demapper forms, per scheme, the max-log values from ``z`` and the
+   16-QAM decision bound ``b = (81 s) >> 7`` (2/sqrt(10) of ``s``):
+   BPSK ``Re z``; QPSK ``Re z`` and ``Im z``; 16-QAM, per axis,
+   ``z`` inside the bound or ``2z - sign(z) b`` outside it, and ``b - |z|``.
+#. Each value is scaled by the SINR ``s / det`` in the form
+   ``(v r) >> (16 + e - q + G)``, with ``G`` the ``LLR_SHIFT`` register, and
+   saturated to -31..31.
+
+Every right shift rounds to nearest with ties away from zero and then
+saturates. The reference model (``model/irc_model.py``) is the definition of
+every value, and the RTL is bit-exact against it.
+
+Widths
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Width
+     - Bound
+   * - Tone components ``y``
+     - 10 signed
+     - input
+   * - ``h``, ``d``
+     - 11 signed
+     - \|v\| <= 512
+   * - Pilot residual ``e``
+     - 12 signed
+     - \|e\| <= 1024
+   * - ``B``
+     - 27 unsigned
+     - 104 x 2 x 2 x 512^2
+   * - ``beta``
+     - 21 unsigned
+     - B / 104
+   * - Wide covariance
+     - 24 signed
+     - 2^21 + beta
+   * - Exponent ``x``
+     - 5 (0 to 7 used)
+     -
+   * - Clamped ``det``
+     - 32 unsigned
+     - beta >> x and every field stay under 2^15
+   * - ``g`` before normalisation
+     - 27 signed
+     - three products of 2^15 x 2^9
+   * - ``s``, ``z``
+     - 27 signed
+     - four products of 2^15 x 2^9
+   * - Demapper value ``v``
+     - 29 signed
+     - 2z + b
+   * - LLR
+     - 6 signed
+     - -31..31
+
+Schedule
+--------
+
+Each lane issues one tone a cycle. A data pass reads 48 tones, a training
+pass 52. The single-port channel-estimate SRAM serves arrival pilot reads
+first, then LTF2 writes, then pass reads, so a data pass loses at most four
+cycles to the next symbol's pilots. A pass of a slot starts in the cycle
+after the previous one issued its last tone, so 16 channels of back-to-back
+data symbols, 832 cycles of input, take at most 16 x 52 = 832 cycles of
+passes: the block keeps up at two tones a cycle.
+
+A data pass can start only after its collision flag is decided, because the
+flag and the exponent are needed at the covariance update of its first
+tone. The last lane-0 pilot is pair 50, one cycle before the last pair, so
+the decision falls a few cycles after the last pair. Training passes produce
+no LLRs, never wait for ``llr_ready`` and start ahead of waiting data
+passes, so a long stall of the decoder cannot hold a channel's LTF1 pass
+past the arrival of its LTF2.
+
+Latency, from a symbol's last pair in to its last LLR out without
+back-pressure, is bounded at 84 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Last pair registered, last pilot's residual, energy, both lanes'
+       sum, decision, pass start
+     - 7
+   * - 48 data tones plus up to 4 pilot-read stalls
+     - 52
+   * - Read, covariance update, weights, reciprocal, combiner, demapper
+     - about 18
+   * - LLR FIFO and output register
+     - 2
+   * - Total
+     - about 79
+
+The testbench measures the figure in every run without back-pressure.
+
+Clock gating and power
+----------------------
+
+At least 92% of the flops sit behind integrated clock gates
+(``sg13g2_slgcp_1``, behind ``irc_clock_gate``, test enable on
+``scan_en``): one gate per pipeline stage group, per-channel register or
+FIFO word, enabled from a flop one stage ahead. Operand isolation comes from
+these gated input registers of each multiplier. The power figures are
+standard-cell power from the routed netlist with activity from gate
+simulation over the same window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Content
+     - Target
+   * - Full load
+     - 16 channels of 16-QAM data symbols, all colliding, back to back
+     - reference
+   * - Idle
+     - every channel listening, no tones
+     - at most 15% of full load
+   * - Four QPSK
+     - four channels of QPSK, no collision, the rest listening
+     - at most 40% of full load
+
+Test
+----
+
+Full scan uses eight chains balanced within 1%, stitched by location after
+global placement. In ``shift`` and ``capture`` both clock ports carry the
+25 MHz tester clock. ``test_mode`` bypasses the reset synchronizers. A chain
+crosses between the clock domains only through a lockup latch, and none ends
+on a synchronizer's first stage.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``hclk``
+     - Use
+   * - ``func``
+     - 8.928 ns
+     - 20 ns, asynchronous
+     - Operation
+   * - ``capture``
+     - 40 ns
+     - 40 ns
+     - Scan capture
+   * - ``shift``
+     - 40 ns
+     - 40 ns
+     - Scan shift
+
+Setup uncertainty is 0.27 ns and hold uncertainty 50 ps, at the slow corner
+(1.08 V, 125 C) with 5% OCV for setup, and at the fast corner for hold too.
+The crossings between ``clk`` and ``hclk`` are two toggle handshakes with
+held data (see the Interface page) and carry a maximum delay, not a false
+path.
+
+Floorplan
+---------
+
+The outline follows from the standard-cell area at the first synthesis,
+scan flops included. Utilization means standard-cell area over the core
+area outside the SRAMs and their halos, 62% at the floorplan. The ten SRAMs
+take 2 x 0.264 + 8 x 0.264 = 2.64 mm2. The core is a 1.4:1 rectangle, so
+
+``core area = SRAM area with halos + cell area / 0.62``
+
+and the outline must stay under 7 mm2. The sizes measured at the first
+synthesis are recorded in the run records.
+
+Lane 0 owns the north half of the die and lane 1 the south half, mirror
+images of each other. Each long edge holds three dual-ports: the
+symbol-buffer pair at the west end and the first covariance SRAM at the
+east end, with their pins toward the logic. The second covariance SRAM
+stacks under the first, mirrored, so that the two face each other across a
+channel of at least 80 um that holds the covariance read-modify-write
+logic. The single-port channel-estimate SRAMs sit at the west, either side
+of a corridor that carries the input tags. Tones enter on the west edge,
+LLRs leave on the east edge between the two covariance stacks, the
+modulation and AHB-Lite pins use the middle of the north edge and the scan
+pins the middle of the south edge. ``clk`` and ``rst_n`` enter at the
+south-west corner.
+
+Every SRAM read lands in a flop at its data pins. The dual-port's
+slow-corner access is 7.41 to 7.49 ns against the 8.928 ns period, and with
+5% OCV, 0.27 ns of uncertainty and the scan flop's setup about 0.45 ns is
+left for wire and skew.
+
+Clock tree and power grid
+-------------------------
+
+``clk`` enters at the south-west corner. A trunk of strong buffers placed
+by script about 1 mm apart on Metal4 and Metal5 runs to the centre of the
+die, and a balanced H-tree of the same kind feeds the four lane quarters,
+under which the tree builder places the leaves (fanout 8 at most). Insertion
+delay must stay within 3.0 ns and skew within 0.6 ns at the slow corner,
+with the 5% derates. Each SRAM is clocked from the same leaf nets as the
+flops at its pins, with no intentional offset. ``hclk`` has its own small
+tree near the north pins.
+
+The grid has Metal5 stripes and TopMetal1 straps, with block pins for VDD
+and VSS on TopMetal1. Metal5 stripes cross each SRAM's Metal4 supply pins.
+Nothing is drawn on TopMetal2. Static IR drop stays within 3% on each rail.
+
+Open items of the specification
+-------------------------------
+
+- The long training signs, the pilot positions and the pilot polarity
+  sequence above are this block's definition. They must be checked against
+  the PHY's tables before integration, and pilot-set rotation, where the
+  PHY uses it, is not supported.
