@@ -1,0 +1,40 @@
+# Placement of jabbah_irc
+
+source flow/settings.tcl
+set_thread_count $threads
+
+source flow/libraries.tcl
+read_db $results/floorplan/$design.odb
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use $dont_use
+file mkdir $results/place
+
+# spread the cells once, for the chain order
+global_placement -density $place_density -random_seed $place_seed
+source flow/scan_stitch.tcl
+
+# buffer the ports, test_mode and scan_en too, which case analysis keeps out of buffer_ports
+buffer_ports
+foreach port {test_mode scan_en} {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $port]] \
+        -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# place again for timing with the chains in
+global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+
+# Repair the nets of case-analysed ports too, so that scan_en gets its own buffer tree.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+set report_dir $results/place
+source flow/report_timing.tcl
+
+write_db $results/place/$design.odb
+write_def $results/place/$design.def
+write_verilog $results/place/$design.v

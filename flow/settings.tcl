@@ -1,0 +1,56 @@
+# Layout settings
+
+# all stages
+set design jabbah_irc
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set srams {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist}
+set results [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/flow"}]
+set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$results/synth/$design.v"}]
+set threads 8
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+
+# floorplan
+set target_utilization 0.62
+set die_aspect 1.4
+set core_margin_x 10.08
+set core_margin_y 11.34
+set logic_gap_min 200.0
+set macro_halo 20.0
+set pair_gap 20.0
+set covariance_channel 120.0
+set tag_corridor 120.0
+
+# pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_spacing_tracks 2
+set clock_pin_span 40.0
+
+# grid
+set rail_width 0.44
+set stripe_width 2.0
+set stripe_pitch 50.4
+set strap_width 6.0
+set strap_pitch 75.0
+set macro_stripe_width 2.0
+set macro_stripe_pitch 25.2
+
+# scan
+set scan_chains 8
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_plain_patterns {*.meta$* *.meta\[*}
+
+# place
+set place_density 0.70
+set place_seed 1
+set port_buffer sg13g2_buf_4
+set report_units 2

@@ -1,0 +1,200 @@
+# Floorplan and scan check
+#
+# openroad -exit scripts/check_floorplan.tcl, with CHECK_DEF naming a placed DEF; it exits 1 on any failure.
+
+source flow/settings.tcl
+source flow/views.tcl
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set failures 0
+
+proc check {ok what} {
+    global failures
+    puts "[expr {$ok ? {pass} : {FAIL}}]: $what"
+    if {!$ok} { incr failures }
+}
+
+proc um {value} { format %.2f [expr {$value / $::micron}] }
+
+# outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_mm2 [expr {[$die dx] * [$die dy] / $micron / $micron / 1e6}]
+check [expr {$die_mm2 < 7.0}] "die [um [$die dx]] x [um [$die dy]] um is [format %.3f $die_mm2] mm2, under 7"
+set aspect [expr {double([$die dx]) / [$die dy]}]
+check [expr {abs($aspect - $die_aspect) < 0.02}] "die aspect [format %.3f $aspect], wide, near $die_aspect"
+
+# SRAMs: found by master and path, each at its end of the die and facing the logic
+set expected {
+    u_lane0.u_sym_lo.u_macro {2P west north N}  u_lane0.u_sym_hi.u_macro {2P west north N}
+    u_lane0.u_cov_lo.u_macro {2P east north N}  u_lane0.u_cov_hi.u_macro {2P east - FS}
+    u_lane0.u_chan.u_macro {1P west - FS}
+    u_lane1.u_sym_lo.u_macro {2P west south FS} u_lane1.u_sym_hi.u_macro {2P west south FS}
+    u_lane1.u_cov_lo.u_macro {2P east south FS} u_lane1.u_cov_hi.u_macro {2P east - N}
+    u_lane1.u_chan.u_macro {1P west - N}
+}
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { dict set macros [$inst getName] $inst }
+}
+check [expr {[dict size $macros] == 10}] "[dict size $macros] SRAMs placed"
+dict for {name want} $expected {
+    lassign $want kind end edge orient
+    if {![dict exists $macros $name]} { check 0 "$name is missing"; continue }
+    set inst [dict get $macros $name]
+    set box [$inst getBBox]
+    set ok [string match "RM_IHPSG13_${kind}_*" [[$inst getMaster] getName]]
+    set ok [expr {$ok && [$inst getOrient] eq [dict get {N R0 FS MX} $orient]}]
+    if {$end eq "west"} { set ok [expr {$ok && [$box xMin] - [$core xMin] < 800 * $micron}] }
+    if {$end eq "east"} { set ok [expr {$ok && [$box xMax] == [$core xMax]}] }
+    if {$edge eq "north"} { set ok [expr {$ok && [$box yMax] == [$core yMax]}] }
+    if {$edge eq "south"} { set ok [expr {$ok && [$box yMin] == [$core yMin]}] }
+    set ok [expr {$ok && [$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+    check $ok "$name: [[$inst getMaster] getName] [$inst getOrient] at ([um [$box xMin]], [um [$box yMin]]), expected $kind $end $edge $orient"
+}
+
+# covariance stacks: pins face each other across the channel
+foreach lane {0 1} {
+    set first [[dict get $macros u_lane$lane.u_cov_lo.u_macro] getBBox]
+    set second [[dict get $macros u_lane$lane.u_cov_hi.u_macro] getBBox]
+    set gap [expr {$lane == 0 ? [$first yMin] - [$second yMax] : [$second yMin] - [$first yMax]}]
+    check [expr {$gap >= 80 * $micron}] "lane $lane covariance channel [um $gap] um, at least 80"
+}
+
+# keep-outs: no standard cell within the halo of an SRAM
+set halo [expr {round($macro_halo * $micron) - 1}]
+set inside 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set cell_area [expr {$cell_area + double([$box getDX]) * [$box getDY]}]
+    dict for {name macro} $macros {
+        set keep [$macro getBBox]
+        if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+            [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+            if {$inside < 5} { puts "  [$inst getName] lies within the halo of $name" }
+            incr inside
+        }
+    }
+}
+check [expr {$inside == 0}] "$inside cells within the $macro_halo um halos"
+
+# utilization of the rows left beside the SRAMs and their halos
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set utilization [expr {100 * $cell_area / $row_area}]
+set limit [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "floorplan" ? 100 * $target_utilization + 1.5 : 75.0}]
+check [expr {$utilization <= $limit}] "utilization [format %.1f $utilization]% of [format %.0f [expr {$row_area / $micron / $micron}]] um2 of rows, at most $limit%"
+
+# pins: each group on its edge and between the SRAMs
+proc edge_of {bterm} {
+    global die
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    return inside
+}
+set sides {
+    tone_* west  clk west  rst_n west
+    llr_* east
+    mod_* north  hclk north  hresetn north  hsel north  haddr* north  htrans* north  hwrite north
+    hsize* north  hwdata* north  hready north  hrdata* north  hreadyout north  hresp north
+    test_mode south  scan_en south  scan_in* south  scan_out* south
+}
+set misplaced {}
+set high_pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set want ""
+    foreach {pattern side} $sides { if {[string match $pattern $name]} { set want $side; break } }
+    set pin [lindex [$bterm getBPins] 0]
+    if {$pin eq "" || [$pin getPlacementStatus] eq "NONE"} { lappend misplaced "$name unplaced"; continue }
+    if {[edge_of $bterm] ne $want} { lappend misplaced "$name on [edge_of $bterm], not $want" }
+    set layer [[[lindex [$pin getBoxes] 0] getTechLayer] getName]
+    if {$layer ni {Metal2 Metal3 Metal4 Metal5}} { lappend high_pins "$name on $layer" }
+}
+check [expr {[llength $misplaced] == 0}] "port sides [lrange $misplaced 0 4]"
+check [expr {[llength $high_pins] == 0}] "signal pins on Metal2 to Metal5 [lrange $high_pins 0 4]"
+set clock_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set lowest [[[dict get $macros u_lane1.u_sym_lo.u_macro] getBBox] yMax]
+check [expr {[$clock_box yMin] < $lowest + 200 * $micron}] "clk at the south-west corner, [um [$clock_box yMin]] um up the west edge"
+
+# routing layers and the grid: nothing on TopMetal2, supply pins on TopMetal1
+check [expr {$max_routing_layer eq "Metal5"}] "signal routing up to $max_routing_layer"
+set top2 0
+set supply_pins {}
+foreach net {VDD VSS} {
+    set supply [$block findNet $net]
+    foreach wire [$supply getSWires] { foreach box [$wire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} { incr top2 }
+    } }
+    foreach bterm [$supply getBTerms] { foreach pin [$bterm getBPins] { foreach box [$pin getBoxes] {
+        lappend supply_pins [[$box getTechLayer] getName]
+    } } }
+}
+check [expr {$top2 == 0}] "$top2 supply shapes on TopMetal2"
+check [expr {[llength $supply_pins] > 0 && [lsort -unique $supply_pins] eq "TopMetal1"}] "supply pins on [lsort -unique $supply_pins]"
+
+# scan chains: every scan flop on one of the chains from scan_in to scan_out
+set scan_masters [dict values $scan_twins]
+set scan_flops {}
+foreach inst [$block getInsts] { if {[[$inst getMaster] getName] in $scan_masters} { dict set scan_flops [$inst getName] 1 } }
+
+# Return the scan inputs and output ports that a net reaches through buffers and inverters, each with its inversions.
+proc scan_loads {net {inverted 0}} {
+    set found {}
+    foreach bterm [$net getBTerms] { if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName] $inverted] } }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SCD"} { lappend found [list flop $inst $inverted] }
+        set flip [string match sg13g2_inv_* $master]
+        if {$flip || [string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend found {*}[scan_loads [$out getNet] [expr {$inverted ^ $flip}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+set lengths {}
+set inversions 0
+set seen {}
+set broken {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set net [$port getNet]
+    set length 0
+    set end ""
+    while {$net ne "NULL" && $length <= [dict size $scan_flops]} {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 1} { lappend broken "chain $chain forks or stops after $length flops"; if {[info exists ::env(CHECK_VERBOSE)]} { puts "  [$net getName]: $loads" }; break }
+        lassign [lindex $loads 0] kind item flipped
+        incr inversions $flipped
+        if {$kind eq "port"} { set end $item; break }
+        dict set seen [$item getName] 1
+        incr length
+        set net [[$item findITerm Q] getNet]
+    }
+    if {$end ne "scan_out\[$chain\]"} { lappend broken "chain $chain ends at '$end'" }
+    lappend lengths $length
+}
+check [expr {[llength $broken] == 0}] "chains run scan_in\[i\] to scan_out\[i\] [lrange $broken 0 3]"
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+check [expr {[dict size $seen] == [dict size $scan_flops] && $spread <= 1}] \
+    "[dict size $seen] of [dict size $scan_flops] scan flops on $scan_chains chains of $lengths, $inversions links inverted"
+
+puts "check_floorplan: $failures failed"
+exit [expr {$failures ? 1 : 0}]
