@@ -171,16 +171,19 @@ Widths
      - 2^21 + beta
    * - Exponent ``x``
      - 5 (0 to 7 used)
-     -
-   * - Clamped ``det``
-     - 32 unsigned
-     - beta >> x and every field stay under 2^15
+     - the bound stays under 2^22, since R12 stays within 2^21
+   * - Clamped ``det`` and its floor
+     - 31 unsigned
+     - at most 2^30, since beta >> x and every field stay under 2^15
    * - ``g`` before normalisation
      - 27 signed
      - three products of 2^15 x 2^9
-   * - ``s``, ``z``
-     - 27 signed
-     - four products of 2^15 x 2^9
+   * - ``z``
+     - 28 signed
+     - four products of 2^15 x 2^9 reach 2^26
+   * - ``s``
+     - 27 unsigned
+     - as ``z``, clamped at 0
    * - Demapper value ``v``
      - 29 signed
      - 2z + b
