@@ -1,0 +1,81 @@
+{
+  "top": "jabbah_irc",
+  "files": [
+    "rtl/irc_clock_gate.sv",
+    "rtl/irc_sync.sv",
+    "rtl/irc_reset_sync.sv",
+    "rtl/irc_counter.sv",
+    "rtl/irc_sram_dp1024x32.sv",
+    "rtl/irc_sram_sp1024x64.sv",
+    "rtl/irc_pilot_map.sv",
+    "rtl/irc_cov_est.sv",
+    "rtl/irc_weight.sv",
+    "rtl/irc_demap.sv",
+    "rtl/irc_combiner.sv",
+    "rtl/irc_chan_est.sv",
+    "rtl/irc_pass_sched.sv",
+    "rtl/irc_lane.sv",
+    "rtl/irc_ahb_regs.sv",
+    "rtl/irc_llr_out.sv",
+    "rtl/irc_tone_in.sv",
+    "rtl/irc_collision.sv",
+    "rtl/irc_channel_fifo.sv",
+    "rtl/irc_pass_tracker.sv",
+    "rtl/irc_pass_queue.sv",
+    "rtl/jabbah_irc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.928,
+      "target_ns": 8.928
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "jabbah_irc_tb",
+    "files": [
+      "tb/jabbah_irc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": []
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/irc_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

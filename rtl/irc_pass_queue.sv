@@ -1,0 +1,386 @@
+// Pass queue and channel state
+
+module irc_pass_queue (
+    input  logic              clk,
+    input  logic              rst_n,
+    input  logic              scan_en,
+    input  logic [2:0]        cfg_forget,
+    input  logic [3:0]        cfg_llr_shift,
+
+    // symbol events
+    input  logic              accept_valid,
+    input  logic              untrain_valid,
+    input  logic [3:0]        start_channel,
+    input  logic [1:0]        accept_kind,
+    input  logic [1:0]        accept_scheme,
+    input  logic [7:0]        accept_symbol,
+    input  logic              abandon_valid,
+    input  logic [3:0]        abandon_channel,
+    input  logic              enqueue_train,
+    input  logic              enqueue_data,
+    input  logic [3:0]        enqueue_channel,
+
+    // collision decisions
+    input  logic              decide_valid_0,
+    input  logic [3:0]        decide_channel_0,
+    input  logic              decide_flag_0,
+    input  logic              decide_valid_1,
+    input  logic [3:0]        decide_channel_1,
+    input  logic              decide_flag_1,
+    input  logic [15:0]       decided,
+    input  logic [15:0]       flag,
+    input  logic [15:0][20:0] beta,
+
+    // lane progress
+    input  logic              train_issued_0,
+    input  logic              train_issued_1,
+    input  logic              data_issued_0,
+    input  logic              data_issued_1,
+    input  logic              train_done_0,
+    input  logic              train_done_1,
+    input  logic              data_done_0,
+    input  logic              data_done_1,
+
+    // pass control
+    output logic              start_train,
+    output logic              start_data,
+    output logic [3:0]        pass_channel,
+    output logic [1:0]        pass_kind,
+    output logic [1:0]        pass_scheme,
+    output logic [7:0]        pass_symbol,
+    output logic              pass_flag,
+    output logic              pass_raw,
+    output logic [20:0]       pass_beta,
+    output logic [2:0]        pass_forget,
+    output logic [3:0]        pass_llr_shift,
+
+    // channel state
+    output logic [15:0]       pending,
+    output logic [15:0]       trained,
+    output logic [15:0]       ltf1_valid,
+    output logic              ltf2_done,
+    output logic [3:0]        ltf2_channel,
+    output logic              collision_passed
+);
+
+    localparam logic [1:0] KIND_LTF1 = 2'd1;
+    localparam logic [1:0] KIND_LTF2 = 2'd2;
+    localparam logic [1:0] KIND_DATA = 2'd3;
+
+    // Decode the entry write one cycle after acceptance
+    logic [15:0] entry_write;
+    logic [1:0]  entry_kind_value;
+    logic [1:0]  entry_scheme_value;
+    logic [7:0]  entry_symbol_value;
+    logic        entry_value_clk;
+
+    irc_clock_gate u_entry_value_gate (
+        .clk     (clk),
+        .enable  (accept_valid),
+        .scan_en (scan_en),
+        .gclk    (entry_value_clk)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_write <= '0;
+        end else begin
+            for (int c = 0; c < 16; c++) begin
+                entry_write[c] <= accept_valid && (start_channel == 4'(c));
+            end
+        end
+    end
+
+    always_ff @(posedge entry_value_clk) begin
+        entry_kind_value <= accept_kind;
+        entry_scheme_value <= accept_scheme;
+        entry_symbol_value <= accept_symbol;
+    end
+
+    // Per-channel kind, scheme and symbol number of the pending symbol
+    logic [15:0][1:0] entry_kind;
+    logic [15:0][1:0] entry_scheme;
+    logic [15:0][7:0] entry_symbol;
+
+    for (genvar c = 0; c < 16; c++) begin : g_entry
+        logic       entry_clk;
+        logic [1:0] kind_q;
+        logic [1:0] scheme_q;
+        logic [7:0] symbol_q;
+
+        irc_clock_gate u_gate (
+            .clk     (clk),
+            .enable  (entry_write[c]),
+            .scan_en (scan_en),
+            .gclk    (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            kind_q <= entry_kind_value;
+            scheme_q <= entry_scheme_value;
+            symbol_q <= entry_symbol_value;
+        end
+
+        assign entry_kind[c] = kind_q;
+        assign entry_scheme[c] = scheme_q;
+        assign entry_symbol[c] = symbol_q;
+    end
+
+    // Queues of channel numbers
+    logic       train_empty;
+    logic [3:0] train_head;
+    logic       train_push;
+    logic       train_pop;
+    logic       data_empty;
+    logic [3:0] data_head;
+    logic       data_pop;
+
+    irc_channel_fifo u_train_fifo (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .write         (enqueue_train),
+        .push          (train_push),
+        .write_channel (enqueue_channel),
+        .pop           (train_pop),
+        .empty         (train_empty),
+        .head          (train_head)
+    );
+
+    irc_channel_fifo u_data_fifo (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .write         (enqueue_data),
+        .push          (enqueue_data),
+        .write_channel (enqueue_channel),
+        .pop           (data_pop),
+        .empty         (data_empty),
+        .head          (data_head)
+    );
+
+    // Slot occupancy: a slot frees once both lanes have issued its pass
+    logic train_busy;
+    logic train_seen_0;
+    logic train_seen_1;
+    logic data_busy;
+    logic data_seen_0;
+    logic data_seen_1;
+    logic train_free;
+    logic data_free;
+
+    assign train_free = !train_busy || ((train_seen_0 || train_issued_0) && (train_seen_1 || train_issued_1));
+    assign data_free = !data_busy || ((data_seen_0 || data_issued_0) && (data_seen_1 || data_issued_1));
+
+    // Pick the next training pass, straight from the enqueue when the FIFO is empty
+    logic       train_ready;
+    logic [3:0] train_channel;
+    logic       train_go;
+
+    assign train_ready = !train_empty || enqueue_train;
+    assign train_channel = train_empty ? enqueue_channel : train_head;
+    assign train_go = train_ready && train_free;
+    assign train_pop = train_go && !train_empty;
+    assign train_push = enqueue_train && !(train_go && train_empty);
+
+    // Pick the next data pass once its flag is decided
+    logic head_hit_0;
+    logic head_hit_1;
+    logic head_decided;
+    logic head_flag;
+    logic data_go;
+
+    assign head_hit_0 = decide_valid_0 && (decide_channel_0 == data_head);
+    assign head_hit_1 = decide_valid_1 && (decide_channel_1 == data_head);
+    assign head_decided = decided[data_head] || head_hit_0 || head_hit_1;
+
+    always_comb begin
+        if (head_hit_0) begin
+            head_flag = decide_flag_0;
+        end else if (head_hit_1) begin
+            head_flag = decide_flag_1;
+        end else begin
+            head_flag = flag[data_head];
+        end
+    end
+
+    assign data_go = !train_go && !data_empty && data_free && head_decided;
+    assign data_pop = data_go;
+
+    // Start a pass
+    logic [3:0] next_channel;
+    logic       raw_bit;
+    logic [15:0] raw;
+
+    assign next_channel = train_go ? train_channel : data_head;
+    assign raw_bit = raw[next_channel];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_train <= 1'b0;
+            start_data <= 1'b0;
+            collision_passed <= 1'b0;
+        end else begin
+            start_train <= train_go;
+            start_data <= data_go;
+            collision_passed <= data_go && head_flag;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pass_channel <= 4'd0;
+            pass_kind <= 2'd0;
+            pass_scheme <= 2'd0;
+            pass_symbol <= 8'd0;
+            pass_flag <= 1'b0;
+            pass_raw <= 1'b0;
+            pass_beta <= 21'd0;
+            pass_forget <= 3'd0;
+            pass_llr_shift <= 4'd0;
+        end else if (train_go || data_go) begin
+            pass_channel <= next_channel;
+            pass_kind <= train_go ? entry_kind[next_channel] : KIND_DATA;
+            pass_scheme <= entry_scheme[next_channel];
+            pass_symbol <= entry_symbol[next_channel];
+            pass_flag <= !train_go && head_flag;
+            pass_raw <= raw_bit;
+            pass_beta <= beta[next_channel];
+            pass_forget <= cfg_forget;
+            pass_llr_shift <= cfg_llr_shift;
+        end
+    end
+
+    // Track slot occupancy
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            train_busy <= 1'b0;
+            train_seen_0 <= 1'b0;
+            train_seen_1 <= 1'b0;
+        end else if (train_go) begin
+            train_busy <= 1'b1;
+            train_seen_0 <= 1'b0;
+            train_seen_1 <= 1'b0;
+        end else if (train_free) begin
+            train_busy <= 1'b0;
+            train_seen_0 <= 1'b0;
+            train_seen_1 <= 1'b0;
+        end else begin
+            train_seen_0 <= train_seen_0 || train_issued_0;
+            train_seen_1 <= train_seen_1 || train_issued_1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            data_busy <= 1'b0;
+            data_seen_0 <= 1'b0;
+            data_seen_1 <= 1'b0;
+        end else if (data_go) begin
+            data_busy <= 1'b1;
+            data_seen_0 <= 1'b0;
+            data_seen_1 <= 1'b0;
+        end else if (data_free) begin
+            data_busy <= 1'b0;
+            data_seen_0 <= 1'b0;
+            data_seen_1 <= 1'b0;
+        end else begin
+            data_seen_0 <= data_seen_0 || data_issued_0;
+            data_seen_1 <= data_seen_1 || data_issued_1;
+        end
+    end
+
+    // Follow passes until both lanes are done
+    logic       train_retire;
+    logic [3:0] train_retire_channel;
+    logic [1:0] train_retire_kind;
+    logic       data_retire;
+    logic [3:0] data_retire_channel;
+
+    irc_pass_tracker u_train_tracker (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .scan_en        (scan_en),
+        .start          (start_train),
+        .start_channel  (pass_channel),
+        .start_kind     (pass_kind),
+        .done_0         (train_done_0),
+        .done_1         (train_done_1),
+        .retire         (train_retire),
+        .retire_channel (train_retire_channel),
+        .retire_kind    (train_retire_kind)
+    );
+
+    irc_pass_tracker u_data_tracker (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .scan_en        (scan_en),
+        .start          (start_data),
+        .start_channel  (pass_channel),
+        .start_kind     (pass_kind),
+        .done_0         (data_done_0),
+        .done_1         (data_done_1),
+        .retire         (data_retire),
+        .retire_channel (data_retire_channel),
+        .retire_kind    ()
+    );
+
+    // Update the channel bits
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending <= '0;
+            trained <= '0;
+            ltf1_valid <= '0;
+            raw <= '0;
+        end else begin
+            for (int c = 0; c < 16; c++) begin
+                logic accepted;
+                logic dropped;
+                logic untrained;
+                logic training_done;
+                logic data_done;
+
+                accepted = accept_valid && (start_channel == 4'(c));
+                dropped = abandon_valid && (abandon_channel == 4'(c));
+                untrained = untrain_valid && (start_channel == 4'(c));
+                training_done = train_retire && (train_retire_channel == 4'(c));
+                data_done = data_retire && (data_retire_channel == 4'(c));
+
+                if (accepted) begin
+                    pending[c] <= 1'b1;
+                end else if (dropped || training_done || data_done) begin
+                    pending[c] <= 1'b0;
+                end
+
+                // A new LTF1 wins over a training pass finishing in the same cycle
+                if (untrained) begin
+                    trained[c] <= 1'b0;
+                    ltf1_valid[c] <= 1'b0;
+                end else if (training_done && (train_retire_kind == KIND_LTF1)) begin
+                    ltf1_valid[c] <= 1'b1;
+                end else if (training_done && (train_retire_kind == KIND_LTF2)) begin
+                    trained[c] <= 1'b1;
+                    ltf1_valid[c] <= 1'b0;
+                end
+
+                if (training_done && (train_retire_kind == KIND_LTF2)) begin
+                    raw[c] <= 1'b1;
+                end else if (data_done) begin
+                    raw[c] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // Tell the collision detector that a baseline is complete
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ltf2_done <= 1'b0;
+            ltf2_channel <= 4'd0;
+        end else begin
+            ltf2_done <= train_retire && (train_retire_kind == KIND_LTF2);
+            ltf2_channel <= train_retire_channel;
+        end
+    end
+
+endmodule

@@ -1,0 +1,529 @@
+// Tone input and acceptance
+
+module irc_tone_in (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+
+    // tone and modulation ports
+    input  logic        tone_valid,
+    input  logic [3:0]  tone_channel,
+    input  logic [5:0]  tone_pair,
+    input  logic [1:0]  tone_type,
+    input  logic [79:0] tone_data,
+    input  logic        mod_valid,
+    input  logic [3:0]  mod_channel,
+    input  logic [1:0]  mod_scheme,
+
+    // configuration
+    input  logic        cfg_valid,
+    input  logic        cfg_enable,
+
+    // channel state
+    input  logic [15:0] pending,
+    input  logic [15:0] trained,
+    input  logic [15:0] ltf1_valid,
+
+    // arrival stream
+    output logic        arr_valid,
+    output logic [3:0]  arr_channel,
+    output logic [5:0]  arr_pair,
+    output logic [1:0]  arr_kind,
+    output logic [39:0] arr_tone_0,
+    output logic [39:0] arr_tone_1,
+    output logic [3:0]  arr_pilot_signs_0,
+    output logic [3:0]  arr_pilot_signs_1,
+
+    // symbol events
+    output logic        accept_valid,
+    output logic        accept_data,
+    output logic        untrain_valid,
+    output logic [3:0]  start_channel,
+    output logic [1:0]  accept_kind,
+    output logic [1:0]  accept_scheme,
+    output logic [7:0]  accept_symbol,
+    output logic        abandon_valid,
+    output logic [3:0]  abandon_channel,
+    output logic        enqueue_train,
+    output logic        enqueue_data,
+    output logic [3:0]  enqueue_channel,
+
+    // counters
+    output logic [31:0] symbols,
+    output logic [31:0] drops,
+    output logic [31:0] errors,
+    output logic [31:0] discards
+);
+
+    localparam logic [1:0] KIND_IGNORED = 2'd0;
+    localparam logic [1:0] KIND_LTF1 = 2'd1;
+    localparam logic [1:0] KIND_LTF2 = 2'd2;
+    localparam logic [1:0] KIND_DATA = 2'd3;
+
+    localparam logic [1:0] MODE_IGNORE = 2'd0;
+    localparam logic [1:0] MODE_ACCEPT = 2'd1;
+    localparam logic [1:0] MODE_DROP = 2'd2;
+    localparam logic [1:0] MODE_DISCARD = 2'd3;
+
+    localparam logic [5:0] LAST_PAIR = 6'd51;
+    localparam logic [9:0] SPACING_END = 10'd831;
+
+    // Eight pilot polarities and the next state of x^9 + x^5 + 1
+    function automatic logic [16:0] pilot_step(input logic [8:0] state);
+        logic [8:0] shifter;
+        logic [7:0] bits;
+        shifter = state;
+        for (int i = 0; i < 8; i++) begin
+            bits[i] = shifter[8] ^ shifter[4];
+            shifter = {shifter[7:0], bits[i]};
+        end
+        return {shifter, bits};
+    endfunction
+
+    // Register the tone ports
+    logic        in_valid;
+    logic [3:0]  in_channel;
+    logic [5:0]  in_pair;
+    logic [1:0]  in_type;
+    logic [79:0] in_data;
+    logic        in_clk;
+
+    // The input register is gated straight from the port, because there is no earlier flop to take an enable from.
+    irc_clock_gate u_in_gate (
+        .clk     (clk),
+        .enable  (tone_valid),
+        .scan_en (scan_en),
+        .gclk    (in_clk)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_valid <= 1'b0;
+        end else begin
+            in_valid <= tone_valid;
+        end
+    end
+
+    always_ff @(posedge in_clk) begin
+        in_channel <= tone_channel;
+        in_pair <= tone_pair;
+        in_type <= tone_type;
+        in_data <= tone_data;
+    end
+
+    // Register the modulation ports
+    logic       mod_valid_q;
+    logic [3:0] mod_channel_q;
+    logic [1:0] mod_scheme_q;
+    logic       mod_clk;
+
+    irc_clock_gate u_mod_gate (
+        .clk     (clk),
+        .enable  (mod_valid),
+        .scan_en (scan_en),
+        .gclk    (mod_clk)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mod_valid_q <= 1'b0;
+        end else begin
+            mod_valid_q <= mod_valid;
+        end
+    end
+
+    always_ff @(posedge mod_clk) begin
+        mod_channel_q <= mod_channel;
+        mod_scheme_q <= mod_scheme;
+    end
+
+    // Decode the scheme write one cycle ahead of the channel registers
+    logic [15:0] scheme_write;
+    logic [1:0]  scheme_value;
+    logic        scheme_value_clk;
+
+    irc_clock_gate u_scheme_value_gate (
+        .clk     (clk),
+        .enable  (mod_valid_q),
+        .scan_en (scan_en),
+        .gclk    (scheme_value_clk)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scheme_write <= '0;
+        end else begin
+            for (int c = 0; c < 16; c++) begin
+                scheme_write[c] <= mod_valid_q && (mod_channel_q == 4'(c));
+            end
+        end
+    end
+
+    always_ff @(posedge scheme_value_clk) begin
+        scheme_value <= mod_scheme_q;
+    end
+
+    // Per-channel scheme, symbol number and pilot sequence state
+    logic [15:0][1:0] scheme;
+    logic [15:0][7:0] symbol;
+    logic [15:0][8:0] pn_state;
+    logic [15:0]      state_write;
+    logic [7:0]       state_symbol;
+    logic [8:0]       state_pn;
+    logic             state_value_clk;
+
+    irc_clock_gate u_state_value_gate (
+        .clk     (clk),
+        .enable  (in_valid),
+        .scan_en (scan_en),
+        .gclk    (state_value_clk)
+    );
+
+    for (genvar c = 0; c < 16; c++) begin : g_channel_state
+        logic       scheme_clk;
+        logic       state_clk;
+        logic [1:0] scheme_q;
+        logic [7:0] symbol_q;
+        logic [8:0] pn_q;
+
+        irc_clock_gate u_scheme_gate (
+            .clk     (clk),
+            .enable  (scheme_write[c]),
+            .scan_en (scan_en),
+            .gclk    (scheme_clk)
+        );
+
+        irc_clock_gate u_state_gate (
+            .clk     (clk),
+            .enable  (state_write[c]),
+            .scan_en (scan_en),
+            .gclk    (state_clk)
+        );
+
+        always_ff @(posedge scheme_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                scheme_q <= 2'd0;
+            end else begin
+                scheme_q <= scheme_value;
+            end
+        end
+
+        always_ff @(posedge state_clk) begin
+            symbol_q <= state_symbol;
+            pn_q <= state_pn;
+        end
+
+        assign scheme[c] = scheme_q;
+        assign symbol[c] = symbol_q;
+        assign pn_state[c] = pn_q;
+    end
+
+    // Symbol spacing: each channel counts from its last start and stops at 832
+    logic [15:0]      age_run;
+    logic             restart_valid;
+    logic [3:0]       restart_channel;
+    logic [15:0][9:0] age;
+
+    for (genvar c = 0; c < 16; c++) begin : g_age
+        logic       age_clk;
+        logic       restart_hit;
+        logic [9:0] age_q;
+
+        assign restart_hit = restart_valid && (restart_channel == 4'(c));
+
+        irc_clock_gate u_age_gate (
+            .clk     (clk),
+            .enable  (age_run[c]),
+            .scan_en (scan_en),
+            .gclk    (age_clk)
+        );
+
+        // Load 2 on the cycle after the start, when the start itself is one cycle old
+        always_ff @(posedge age_clk) begin
+            if (restart_hit) begin
+                age_q <= 10'd2;
+            end else begin
+                age_q <= age_q + 10'd1;
+            end
+        end
+
+        assign age[c] = age_q;
+    end
+
+    // Open symbol state
+    logic       open;
+    logic [3:0] open_channel;
+    logic [1:0] open_type;
+    logic [5:0] open_next;
+    logic [1:0] open_mode;
+    logic [7:0] open_signs;
+
+    // Check the contract
+    logic enabled;
+    logic continuing;
+    logic is_pair0;
+    logic spacing_ok;
+    logic starting;
+    logic broken;
+    logic stray;
+    logic crowded;
+    logic last;
+
+    assign enabled = cfg_valid && cfg_enable;
+    assign continuing = open && in_valid && (in_channel == open_channel) && (in_type == open_type) && (in_pair == open_next);
+    assign is_pair0 = in_valid && (in_pair == 6'd0);
+    assign spacing_ok = !age_run[in_channel];
+    assign starting = is_pair0 && spacing_ok;
+    assign broken = open && !continuing;
+    assign stray = in_valid && !continuing && !is_pair0;
+    assign crowded = is_pair0 && !spacing_ok;
+    assign last = continuing && (open_next == LAST_PAIR);
+
+    // Read the channel's state
+    logic [1:0]  scheme_now;
+    logic [16:0] pilot_next;
+    logic [7:0]  new_signs;
+    logic        channel_pending;
+    logic        channel_trained;
+    logic        channel_ltf1;
+
+    always_comb begin
+        if (mod_valid_q && (mod_channel_q == in_channel)) begin
+            scheme_now = mod_scheme_q;
+        end else if (scheme_write[in_channel]) begin
+            scheme_now = scheme_value;
+        end else begin
+            scheme_now = scheme[in_channel];
+        end
+    end
+
+    assign pilot_next = pilot_step(pn_state[in_channel]);
+    assign new_signs = pilot_next[7:0];
+    assign channel_pending = pending[in_channel];
+    assign channel_trained = trained[in_channel];
+    assign channel_ltf1 = ltf1_valid[in_channel];
+
+    // Decide the symbol at its pair 0
+    logic [1:0] mode_new;
+    logic       advance;
+    logic       restart_sequence;
+
+    always_comb begin
+        if (!enabled) begin
+            mode_new = MODE_DISCARD;
+        end else if (in_type == KIND_IGNORED) begin
+            mode_new = MODE_IGNORE;
+        end else if (channel_pending) begin
+            mode_new = MODE_DROP;
+        end else if (in_type == KIND_LTF1) begin
+            mode_new = MODE_ACCEPT;
+        end else if (in_type == KIND_LTF2) begin
+            mode_new = channel_ltf1 ? MODE_ACCEPT : MODE_DROP;
+        end else if (!channel_trained) begin
+            mode_new = MODE_DROP;
+        end else if (scheme_now == 2'd0) begin
+            mode_new = MODE_IGNORE;
+        end else begin
+            mode_new = MODE_ACCEPT;
+        end
+    end
+
+    assign advance = enabled && starting && (in_type == KIND_DATA) && channel_trained;
+    assign restart_sequence = starting && (in_type == KIND_LTF2) && (mode_new == MODE_ACCEPT);
+
+    // Classify the pair
+    logic send;
+    logic discard;
+    logic accept_now;
+    logic abandon_now;
+    logic enqueue_now;
+
+    assign send = enabled && ((starting && (mode_new == MODE_ACCEPT)) || (continuing && (open_mode == MODE_ACCEPT)));
+    assign discard = in_valid && (!enabled || (continuing && (open_mode == MODE_DISCARD)));
+    assign accept_now = starting && (mode_new == MODE_ACCEPT);
+    assign abandon_now = open && (open_mode == MODE_ACCEPT) && (!continuing || !enabled);
+    assign enqueue_now = last && enabled && (open_mode == MODE_ACCEPT);
+
+    // Advance the open symbol
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            open <= 1'b0;
+            open_channel <= 4'd0;
+            open_type <= 2'd0;
+            open_next <= 6'd0;
+            open_mode <= MODE_IGNORE;
+            open_signs <= 8'd0;
+        end else if (starting) begin
+            open <= 1'b1;
+            open_channel <= in_channel;
+            open_type <= in_type;
+            open_next <= 6'd1;
+            open_mode <= mode_new;
+            open_signs <= new_signs;
+        end else if (continuing) begin
+            open <= !last;
+            open_next <= open_next + 6'd1;
+            if (!enabled) begin
+                open_mode <= MODE_DISCARD;
+            end
+        end else if (broken) begin
+            open <= 1'b0;
+        end
+    end
+
+    // Restart the channel's spacing count
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            age_run <= '0;
+            restart_valid <= 1'b0;
+            restart_channel <= 4'd0;
+        end else begin
+            restart_valid <= starting;
+            restart_channel <= in_channel;
+            for (int c = 0; c < 16; c++) begin
+                if (starting && (in_channel == 4'(c))) begin
+                    age_run[c] <= 1'b1;
+                end else if (age_run[c] && !(restart_valid && (restart_channel == 4'(c))) && (age[c] == SPACING_END)) begin
+                    age_run[c] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // Write the symbol number and pilot state of a started symbol
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state_write <= '0;
+        end else begin
+            for (int c = 0; c < 16; c++) begin
+                state_write[c] <= (advance || restart_sequence) && (in_channel == 4'(c));
+            end
+        end
+    end
+
+    always_ff @(posedge state_value_clk) begin
+        state_symbol <= restart_sequence ? 8'd0 : symbol[in_channel] + 8'd1;
+        state_pn <= restart_sequence ? 9'h1FF : pilot_next[16:8];
+    end
+
+    // Send accepted pairs to the lanes
+    logic arrival_clk;
+
+    irc_clock_gate u_arrival_gate (
+        .clk     (clk),
+        .enable  (in_valid),
+        .scan_en (scan_en),
+        .gclk    (arrival_clk)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            arr_valid <= 1'b0;
+        end else begin
+            arr_valid <= send;
+        end
+    end
+
+    always_ff @(posedge arrival_clk) begin
+        arr_channel <= in_channel;
+        arr_pair <= in_pair;
+        arr_kind <= in_type;
+        arr_tone_0 <= in_data[39:0];
+        arr_tone_1 <= in_data[79:40];
+        arr_pilot_signs_0 <= starting ? new_signs[3:0] : open_signs[3:0];
+        arr_pilot_signs_1 <= starting ? new_signs[7:4] : open_signs[7:4];
+    end
+
+    // Report symbol events
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            accept_valid <= 1'b0;
+            accept_data <= 1'b0;
+            untrain_valid <= 1'b0;
+            abandon_valid <= 1'b0;
+            enqueue_train <= 1'b0;
+            enqueue_data <= 1'b0;
+        end else begin
+            accept_valid <= accept_now;
+            accept_data <= accept_now && (in_type == KIND_DATA);
+            untrain_valid <= enabled && starting && (in_type == KIND_LTF1);
+            abandon_valid <= abandon_now;
+            enqueue_train <= enqueue_now && (open_type != KIND_DATA);
+            enqueue_data <= enqueue_now && (open_type == KIND_DATA);
+        end
+    end
+
+    always_ff @(posedge arrival_clk) begin
+        start_channel <= in_channel;
+        accept_kind <= in_type;
+        accept_scheme <= scheme_now;
+        accept_symbol <= symbol[in_channel];
+    end
+
+    logic open_clk;
+
+    irc_clock_gate u_open_gate (
+        .clk     (clk),
+        .enable  (open),
+        .scan_en (scan_en),
+        .gclk    (open_clk)
+    );
+
+    always_ff @(posedge open_clk) begin
+        abandon_channel <= open_channel;
+        enqueue_channel <= open_channel;
+    end
+
+    // Count symbols, drops, breaks and discards
+    logic symbols_step;
+    logic drops_step;
+    logic errors_step;
+    logic discards_step;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            symbols_step <= 1'b0;
+            drops_step <= 1'b0;
+            errors_step <= 1'b0;
+            discards_step <= 1'b0;
+        end else begin
+            symbols_step <= enqueue_now;
+            drops_step <= last && enabled && (open_mode == MODE_DROP);
+            errors_step <= enabled && (broken || stray || crowded);
+            discards_step <= discard;
+        end
+    end
+
+    irc_counter u_symbols (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .step    (symbols_step),
+        .count   (symbols)
+    );
+
+    irc_counter u_drops (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .step    (drops_step),
+        .count   (drops)
+    );
+
+    irc_counter u_errors (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .step    (errors_step),
+        .count   (errors)
+    );
+
+    irc_counter u_discards (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .step    (discards_step),
+        .count   (discards)
+    );
+
+endmodule
