@@ -71,6 +71,8 @@ module irc_collision (
     end
 
     // Add both lanes once the LTF2 pass is done in both
+    logic [1:0]  beta_stage;
+    logic [3:0]  beta_channel;
     logic [26:0] new_baseline;
     logic [15:0] baseline_write;
     logic        new_baseline_clk;
@@ -84,25 +86,51 @@ module irc_collision (
 
     always_ff @(posedge new_baseline_clk) begin
         new_baseline <= {1'b0, held_sum_0} + {1'b0, held_sum_1};
+        beta_channel <= ltf2_channel;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            beta_stage <= 2'd0;
             baseline_write <= '0;
         end else begin
+            beta_stage <= {beta_stage[0], ltf2_done};
             for (int c = 0; c < 16; c++) begin
-                baseline_write[c] <= ltf2_done && (ltf2_channel == 4'(c));
+                baseline_write[c] <= beta_stage[1] && (beta_channel == 4'(c));
             end
         end
     end
 
-    // Form beta = (315 B + 2^14) >> 15
+    // Form beta = (315 B + 2^14) >> 15 in two adds, as 315 B = 64 (5 B) - 5 B
+    logic [29:0] baseline_five;
     logic [35:0] beta_product;
     logic [20:0] new_beta;
+    logic        five_clk;
+    logic        beta_clk;
 
-    assign beta_product = ({9'd0, new_baseline} << 8) + ({9'd0, new_baseline} << 5) + ({9'd0, new_baseline} << 4)
-                        + ({9'd0, new_baseline} << 3) + ({9'd0, new_baseline} << 1) + {9'd0, new_baseline} + 36'd16384;
-    assign new_beta = beta_product[35:15];
+    irc_clock_gate u_five_gate (
+        .clk     (clk),
+        .enable  (beta_stage[0]),
+        .scan_en (scan_en),
+        .gclk    (five_clk)
+    );
+
+    irc_clock_gate u_beta_gate (
+        .clk     (clk),
+        .enable  (beta_stage[1]),
+        .scan_en (scan_en),
+        .gclk    (beta_clk)
+    );
+
+    always_ff @(posedge five_clk) begin
+        baseline_five <= ({3'd0, new_baseline} << 2) + {3'd0, new_baseline};
+    end
+
+    assign beta_product = ({6'd0, baseline_five} << 6) - {6'd0, baseline_five} + 36'd16384;
+
+    always_ff @(posedge beta_clk) begin
+        new_beta <= beta_product[35:15];
+    end
 
     // Store B and beta per channel
     logic [15:0][26:0] baseline;
