@@ -331,18 +331,19 @@ module irc_tone_in (
     assign advance = enabled && starting && (in_type == KIND_DATA) && channel_trained;
     assign restart_sequence = starting && (in_type == KIND_LTF2) && (mode_new == MODE_ACCEPT);
 
-    // Classify the pair
+    // Classify the pair. The enable counts at pair 0 only, so a symbol keeps the outcome of its pair 0 to the end
+    // and a change of CTRL never cuts one; a pair outside any symbol is discarded while disabled.
     logic send;
     logic discard;
     logic accept_now;
     logic abandon_now;
     logic enqueue_now;
 
-    assign send = enabled && ((starting && (mode_new == MODE_ACCEPT)) || (continuing && (open_mode == MODE_ACCEPT)));
-    assign discard = in_valid && (!enabled || (continuing && (open_mode == MODE_DISCARD)));
+    assign send = (starting && (mode_new == MODE_ACCEPT)) || (continuing && (open_mode == MODE_ACCEPT));
+    assign discard = in_valid && (continuing ? (open_mode == MODE_DISCARD) : !enabled);
     assign accept_now = starting && (mode_new == MODE_ACCEPT);
-    assign abandon_now = open && (open_mode == MODE_ACCEPT) && (!continuing || !enabled);
-    assign enqueue_now = last && enabled && (open_mode == MODE_ACCEPT);
+    assign abandon_now = open && (open_mode == MODE_ACCEPT) && !continuing;
+    assign enqueue_now = last && (open_mode == MODE_ACCEPT);
 
     // Advance the open symbol
     always_ff @(posedge clk or negedge rst_n) begin
@@ -363,9 +364,6 @@ module irc_tone_in (
         end else if (continuing) begin
             open <= !last;
             open_next <= open_next + 6'd1;
-            if (!enabled) begin
-                open_mode <= MODE_DISCARD;
-            end
         end else if (broken) begin
             open <= 1'b0;
         end
@@ -488,7 +486,7 @@ module irc_tone_in (
             discards_step <= 1'b0;
         end else begin
             symbols_step <= enqueue_now;
-            drops_step <= last && enabled && (open_mode == MODE_DROP);
+            drops_step <= last && (open_mode == MODE_DROP);
             errors_step <= enabled && (broken || stray || crowded);
             discards_step <= discard;
         end
