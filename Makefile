@@ -52,7 +52,8 @@ cts route finish:
 picture: doc/layout_placed.png
 
 doc/layout_placed.png: $(BUILD)/place/$(DESIGN).def flow/picture.tcl
-	FLOW_DEF=$< FLOW_PNG=$@ $(VIEW) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	FLOW_DEF=$< FLOW_PNG=$(BUILD)/place/layout.png $(VIEW) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	$(SHRINK) $(BUILD)/place/layout.png $@
 
 # checks
 check-floorplan: $(BUILD)/place/$(DESIGN).odb

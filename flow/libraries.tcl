@@ -2,9 +2,7 @@
 
 source flow/views.tcl
 
-# take the Liberty from the same place as the LEF
+# Take the SRAM Liberty from the kit, because the platform's copy of the single-port view gives A_DOUT a
+# limit of 6.4e-14 pF, which no wire meets.
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach sram $srams {
-    set view $platform/lib/${sram}_slow_1p08V_125C.lib
-    read_liberty [expr {[file exists $view] ? $view : "$kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib"}]
-}
+foreach sram $srams { read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib }

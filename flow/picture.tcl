@@ -6,12 +6,5 @@ source flow/settings.tcl
 source flow/views.tcl
 read_def $::env(FLOW_DEF)
 
-# show cells and SRAMs over a faint grid
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Misc/Pin markers" visible true
-save_image -resolution 3.5 $::env(FLOW_PNG)
+# Draw wide enough that each row is a pixel or more, else the cells are left out; hide the supply nets.
+save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_PNG)

@@ -29,6 +29,16 @@ global_placement -incremental -timing_driven -density $place_density -random_see
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
+
+# report the timing as placed, for the RTL
+estimate_parasitics -placement
+set report_dir $results/place/unrepaired
+file mkdir $report_dir
+source flow/report_timing.tcl
+
+# repair setup on the placed wires, ahead of the clock tree
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -24,12 +24,12 @@ report_tns >> $summary
 report_worst_slack -max >> $summary
 report_worst_slack -min >> $summary
 
-# group the failing setup endpoints by unit
+# group the setup endpoints under the limit by unit
 set worst {}
 set count {}
 set total {}
 set example {}
-foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $report_slack_limit] {
     set slack [get_property $path slack]
     set start [get_property $path startpoint]
     set end [get_property $path endpoint]
@@ -38,24 +38,25 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpo
     dict set total $key [expr {([dict exists $total $key] ? [dict get $total $key] : 0.0) + $slack}]
     if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
         dict set worst $key $slack
-        dict set example $key [list [get_full_name $start] [get_full_name $end]]
+        dict set example $key [list $start $end]
     }
 }
 
 # write the units, worst first, each with its worst path
 set ranked [lsort -real -index 1 [lmap key [dict keys $worst] { list $key [dict get $worst $key] }]]
 set out [open $report_dir/units.rpt w]
+puts $out "setup endpoints with less than $report_slack_limit ns of slack, by the units of their start and end"
 puts $out [format "%-60s %9s %9s %7s" "from unit -> to unit" "worst ns" "total ns" "ends"]
 foreach row $ranked {
     set key [lindex $row 0]
     puts $out [format "%-60s %9.3f %9.2f %7d" $key [dict get $worst $key] [dict get $total $key] [dict get $count $key]]
 }
 close $out
-puts "timing: [llength $ranked] unit pairs fail setup, see $report_dir/units.rpt"
+puts "timing: [llength $ranked] unit pairs under $report_slack_limit ns of setup slack, see $report_dir/units.rpt"
 file delete $report_dir/unit_paths.rpt
 foreach row [lrange $ranked 0 14] {
     lassign [dict get $example [lindex $row 0]] from to
-    report_checks -path_delay max -through [get_pins $from] -to [get_pins $to] -format full_clock_expanded \
+    report_checks -path_delay max -from $from -to $to -format full_clock_expanded \
         -fields {slew capacitance fanout} -digits 3 >> $report_dir/unit_paths.rpt
 }
 

@@ -53,4 +53,6 @@ set scan_plain_patterns {*.meta$* *.meta\[*}
 set place_density 0.70
 set place_seed 1
 set port_buffer sg13g2_buf_4
+set setup_margin 0.0
 set report_units 2
+set report_slack_limit 0.3
