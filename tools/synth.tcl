@@ -25,9 +25,9 @@ read_lef [view sg13g2_tech lef]
 read_lef [view sg13g2_stdcell lef]
 foreach sram $srams { read_lef [view $sram lef] }
 
-# read the slow corner, SRAMs last so that the cells set the units
+# Read the slow corner, SRAMs last so that the cells set the units. The SRAM views come from the kit, as in the layout.
 read_liberty [view sg13g2_stdcell_slow_1p08V_125C lib]
-foreach sram $srams { read_liberty [view ${sram}_slow_1p08V_125C lib] }
+foreach sram $srams { read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib }
 
 # Bar the scan flops, so that every register maps to a plain flop that the scan swap can replace one for one.
 # The clock gate without a test enable and the bus holder are barred as in the kit's own flow.

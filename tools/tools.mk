@@ -12,6 +12,7 @@ LAYOUT = laypnr -exit
 
 # pictures and the floorplan check: OpenROAD, which can't read laypnr's .odb and takes DEF instead
 VIEW = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
+SHRINK = convert -resize 900x -colors 16 -strip
 
 # simulation and equivalence
 SIM = poppy sim
