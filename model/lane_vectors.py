@@ -32,6 +32,7 @@ def header_word(symbol):
     word |= symbol["forget"] << 63
     word |= symbol["llr_shift"] << 66
     word |= symbol["stall"] << 70
+    word |= symbol["choke"] << 86
     word |= RECORD_MARK << 120
     return word
 
@@ -58,7 +59,7 @@ class Scenario:
     def idle(self, cycles):
         self.gap += cycles
 
-    def send(self, channel, kind, scheme=0, colliding=False, forget=3, llr_shift=6, stall=0):
+    def send(self, channel, kind, scheme=0, colliding=False, forget=3, llr_shift=6, stall=0, choke=0):
         # keep the input contract: a channel's symbols start at least SPACING cycles apart
         start = self.time + self.gap
         if channel in self.started and start - self.started[channel] < SPACING:
@@ -101,7 +102,7 @@ class Scenario:
         symbol = dict(channel=channel, kind=kind, scheme=scheme if kind == 3 else 0,
                       number=number if kind == 3 else 0, flag=0, raw=raw if kind == 3 else 0,
                       beta=beta if kind == 3 else 0, signs=signs, gap=self.gap,
-                      forget=forget, llr_shift=llr_shift, stall=stall,
+                      forget=forget, llr_shift=llr_shift, stall=stall, choke=choke,
                       pairs=[pack_pair(tones[0][pair], tones[1][pair]) for pair in range(PAIRS)],
                       values=[0, 0], beats=[0] * 48)
         self.gap = 0
@@ -191,6 +192,29 @@ def multi(seed):
     return scenario
 
 
+def choke(seed):
+    """Half load with a decoder that takes a beat on about half the cycles, and packets starting throughout."""
+    scenario = Scenario(seed)
+    for channel in range(8):
+        scenario.transmitter(channel, interferer=scenario.rng.choice([0.0, 200.0]))
+    scenario.idle(10)
+    for kind in (1, 2):
+        for channel in range(8):
+            scenario.send(channel, kind, choke=128)
+            scenario.idle(52)
+    for round_index in range(8):
+        for channel in range(8):
+            if round_index in (3, 6) and channel % 3 == 1:
+                scenario.send(channel, 1, choke=128)
+            elif round_index in (4, 7) and channel % 3 == 1:
+                scenario.send(channel, 2, choke=128)
+            else:
+                scheme = scenario.rng.choice([1, 2, 3])
+                scenario.send(channel, 3, scheme, scenario.rng.random() < 0.5, choke=128)
+            scenario.idle(scenario.rng.choice([0, 52, 52, 104]))
+    return scenario
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")))
@@ -199,6 +223,7 @@ def main():
     os.makedirs(options.out, exist_ok=True)
     single(options.seed).write(options.out, "single")
     multi(options.seed + 1).write(options.out, "multi")
+    choke(options.seed + 2).write(options.out, "choke")
 
 
 if __name__ == "__main__":

@@ -201,6 +201,8 @@ module irc_lane_tb;
   int     data_record;
 
   int     fifo_count [2];
+  int     choke;
+  logic [15:0] ready_lfsr;
   int     stall_until;
   bit     backlog_dirty;
   bit     tainted [RECORDS];
@@ -389,6 +391,7 @@ module irc_lane_tb;
       if (field(current, 70, 16) > 0) begin
         stall_until = cycle + field(current, 70, 16);
       end
+      choke = field(current, 86, 8);
       if (field(current, 4, 2) == 3) begin
         pilot_order[0].push_back(current);
         pilot_order[1].push_back(current);
@@ -471,7 +474,8 @@ module irc_lane_tb;
     bit ready;
     bit pop;
 
-    ready = cycle >= stall_until;
+    ready_lfsr = {ready_lfsr[14:0], ready_lfsr[15] ^ ready_lfsr[13] ^ ready_lfsr[12] ^ ready_lfsr[10]};
+    ready = cycle >= stall_until && (choke == 0 || int'(ready_lfsr[7:0]) >= choke);
     if (!ready) begin
       stalled[cycle] = 1'b1;
       backlog_dirty = 1'b1;
@@ -537,6 +541,8 @@ module irc_lane_tb;
     train_slot_busy = 1'b0;
     data_slot_busy = 1'b0;
     stall_until = 0;
+    choke = 0;
+    ready_lfsr = 16'hace1;
     passes_done = 0;
     passes_total = 0;
     worst_latency = 0;
@@ -641,6 +647,9 @@ module irc_lane_tb;
     end
     if (test == "multi" || test == "all") begin
       run_test("multi");
+    end
+    if (test == "choke" || test == "all") begin
+      run_test("choke");
     end
     conclude();
     $finish;
