@@ -175,8 +175,8 @@ Power grid
    * - TopMetal1
      - upright straps over the whole core, SRAMs too; the block pins of VDD
        and VSS
-     - 6.0 um
-     - 75 um
+     - 3.0 um
+     - 37.5 um
    * - Metal5
      - stripes across each SRAM, joined to its Metal4 pins below and to the
        TopMetal1 straps above
@@ -184,7 +184,18 @@ Power grid
      - 25.2 um
 
 ``VDDARRAY!`` joins ``VDD``. Nothing is drawn on TopMetal2, and signals are
-routed on Metal1 to Metal5 only. Static IR drop has not been analysed yet.
+routed on Metal1 to Metal5 only.
+
+The Metal1 rails are fed only where a strap crosses them, so most of the
+drop lies on the rails halfway between two straps, and it grows with the
+square of the strap pitch. At a 75 um pitch the placement stage's estimate
+read 6.6% on VDD, in the dense covariance logic, and at 37.5 um it reads
+about 2.5% (limit 3%). The via stacks from Metal1 to TopMetal1 block the
+same share of Metal2 to Metal5 at either pitch, because the straps were made
+half as wide. The estimate runs at the slow supply (1.08 V) with the timer's
+default activity, which overstates deep arithmetic. Sign-off judges the drop
+at the typical corner with the testbench's activity, so rerun it there
+before you narrow the grid.
 
 Scan
 ----
@@ -209,7 +220,9 @@ buffer tree on ``scan_en``), legalizes, reports the timing as placed in
 ``place/unrepaired/`` and then repairs setup once before the final reports.
 Timing is at the slow corner (1.08 V, 125 C) with ideal clocks, the 5%
 derates on cells and nets, 0.27 ns of setup uncertainty, the scan flops and
-the clock gates of the RTL.
+the clock gates of the RTL. Last, the static drop on VDD and VSS is estimated
+and the voltage of every supply pin is written to ``place/VDD.voltage.csv``
+and ``place/VSS.voltage.csv``.
 
 ``units.rpt`` groups the setup endpoints with less than 0.3 ns of slack by
 the units (first two levels of the instance path) of their start and end.

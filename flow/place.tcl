@@ -45,6 +45,15 @@ estimate_parasitics -placement
 set report_dir $results/place
 source flow/report_timing.tcl
 
+# join the supplies of the cells added since the floorplan
+global_connect
+
+# Estimate the static drop at the slow supply. Activity is the timer's default, which overstates deep arithmetic,
+# so take this as a check of the grid rather than of the power.
+set_pdnsim_net_voltage -net VDD -voltage 1.08
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+foreach net {VDD VSS} { analyze_power_grid -net $net -voltage_file $results/place/$net.voltage.csv }
+
 write_db $results/place/$design.odb
 write_def $results/place/$design.def
 write_verilog $results/place/$design.v

@@ -34,8 +34,8 @@ set clock_pin_span 40.0
 set rail_width 0.44
 set stripe_width 2.0
 set stripe_pitch 50.4
-set strap_width 6.0
-set strap_pitch 75.0
+set strap_width 3.0
+set strap_pitch 37.5
 set macro_stripe_width 2.0
 set macro_stripe_pitch 25.2
 

@@ -3,7 +3,7 @@ First synthesis and placement
 
 The full RTL was synthesized, floorplanned with its grid and scan flops,
 placed with the chains stitched, and timed at the slow corner. The RTL was
-still being written, so two runs on two states of it are recorded
+still being written, so three runs on three states of it are recorded
 (``runs.csv``). Both were made with ``make place`` on 8 threads. Synthesis
 took 10 s, the floorplan 3 s and placement about a minute.
 
@@ -120,28 +120,54 @@ The earlier run on the first RTL state missed by 0.59 ns as placed
 nanosecond between RTL states and placements, so judge the RTL by the unit
 table rather than by one slack.
 
+The third run, on a later RTL and with the finer grid below, missed by
+0.43 ns as placed (``u_lane1.u_cov_lo -> u_lane1.u_cov``, 13 endpoints, and
+``u_lane0.u_cov -> u_lane0.u_weight``, 18), and by none after repair, with
+0.27 ns to spare at the worst endpoint.
+
 Hold misses at ideal clocks are the SRAM inputs, for example
 ``u_tone_in.arr_tone_0[2]`` to ``u_lane0.u_sym_lo.u_macro/A_DIN``, whose
 hold at the slow corner is about 1 ns. They are left to hold repair after the
 clock tree.
 
+Power grid
+----------
+
+The placement stage now ends with an estimate of the static drop at 1.08 V
+and the timer's default activity (0.44 to 0.50 W). With TopMetal1 straps of
+6 um at a 75 um pitch the drop read 6.6% on VDD. The voltage along one row
+in the covariance logic showed why: 1.079 V at each strap and 1.011 V
+halfway between two, so nearly all of it lay on the Metal1 rails. Straps of
+3 um at 37.5 um took the same layout to 2.2%, and the third run reads:
+
+.. code-block:: text
+
+   Net              : VDD
+   Percentage drop  : 2.33 %
+   Net              : VSS
+   Percentage drop  : 1.65 %
+
+The default activity overstates the deep arithmetic (up to 0.1 mW a gate
+there), so this is a check of the grid, not sign-off's figure.
+
 Constraints
 -----------
 
 ``signoff run signoff/jabbah_irc.toml --early build/flow/place/jabbah_irc.def``
-took 2.5 minutes:
+took 2 to 2.5 minutes and gave the same verdict on the second and third
+runs. On the third:
 
 .. code-block:: text
 
    PASS  lock         2 of 2 items passed, 0 s
    N/A   placement    an early run judges only taps, and this kit needs none
-   PASS  exceptions   3 of 3 items passed, 143 s
-   PASS  constrained  26 of 26 items passed, 144 s
-   PASS  sdc          30 of 30 items passed, 144 s
-   figures: timed_endpoints=1.4392e+05 exceptions=13 excepted_endpoints=902 max_delays_ns=8.928
+   PASS  exceptions   3 of 3 items passed, 122 s
+   PASS  constrained  26 of 26 items passed, 122 s
+   PASS  sdc          30 of 30 items passed, 123 s
+   figures: timed_endpoints=1.4258e+05 exceptions=13 excepted_endpoints=874 max_delays_ns=8.928
    SIGNOFF PARTIAL jabbah_irc (not signed off): 4 passed; not applicable: placement
 
-Two faults of the kit's views were met on the way. Sign-off reads the
+Two differences between the kit's views and the platform's were met on the way. Sign-off reads the
 platform's technology LEF, whose via rule names differ from the kit's, so
 the flow now reads the platform's LEF too. The platform's Liberty of the
 single-port SRAM gives ``A_DOUT`` a capacitance limit of 6.4e-14 pF, which
@@ -151,6 +177,6 @@ sign-off now read the kit's own SRAM views (0.064 pF).
 Not checked
 -----------
 
-Static IR drop, the clock tree, hold repair, routing and the test modes'
-timing after placement were not run. The crossings check needs the routed
-netlist.
+IR drop with the testbench's activity, the clock tree, hold repair, routing
+and the test modes' timing after placement were not run. The crossings check
+needs the routed netlist.
