@@ -55,7 +55,7 @@ doc/layout_placed.png: $(BUILD)/place/$(DESIGN).def flow/picture.tcl
 	FLOW_DEF=$< FLOW_PNG=$(BUILD)/place/layout.png $(VIEW) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	$(SHRINK) $(BUILD)/place/layout.png $@
 
-# checks
+# tests and checks
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	CHECK_DEF=$(BUILD)/place/$(DESIGN).def $(VIEW) scripts/check_floorplan.tcl
 

@@ -1,7 +1,8 @@
 # Functional mode
 
 # clocks
-create_clock -name clk -period 8.928 [get_ports clk]
+set clk_period 8.928
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period 20.0 [get_ports hclk]
 
 # Hold test_mode and scan_en low, because both are tied off in use and the test modes have their own files.
@@ -32,8 +33,8 @@ set_input_delay {*}$clk_edge -min 0.0 [get_ports llr_ready]
 # south: scan ports
 # Bound the scan ports to one clk period rather than budget them, because the chains are idle in use and have
 # a budget only in the test modes.
-set_max_delay -ignore_clock_latency -from [get_ports scan_in*] 8.928
-set_max_delay -ignore_clock_latency -to [get_ports scan_out*] 8.928
+set_max_delay -ignore_clock_latency -from [get_ports scan_in*] $clk_period
+set_max_delay -ignore_clock_latency -to [get_ports scan_out*] $clk_period
 
 # hclk interface
 set bus_edge [at_mean_arrival hclk]
@@ -47,17 +48,15 @@ set_output_delay {*}$bus_edge -max 10.0 $bus_outputs
 set_output_delay {*}$bus_edge -min 0.0 $bus_outputs
 
 # asynchronous resets
-set crossing_bound 8.928
-
 # Bound the raw resets instead of timing them, because each one only reaches its reset synchroniser (irc_reset_sync)
 # and asserts at any time. Their hold is cut for the same reason.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n hresetn}] $crossing_bound
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n hresetn}] $clk_period
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # clk and hclk handshakes
 # Bound the paths between the two clocks to one clk period, because each request crosses through a two-flop
 # synchroniser (irc_sync) and the data it qualifies is held until the far side has taken it. Hold is cut for the same reason.
-set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] $crossing_bound
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] $crossing_bound
+set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] $clk_period
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] $clk_period
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

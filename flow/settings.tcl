@@ -11,6 +11,7 @@ set threads 8
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 
+# cells that repair may not use
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
 # floorplan
@@ -32,8 +33,6 @@ set clock_pin_span 40.0
 
 # grid
 set rail_width 0.44
-set stripe_width 2.0
-set stripe_pitch 50.4
 set strap_width 3.0
 set strap_pitch 37.5
 set macro_stripe_width 2.0
@@ -47,6 +46,7 @@ set scan_twins {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
+# synchroniser first stages, left plain
 set scan_plain_patterns {*.meta$* *.meta\[*}
 
 # place
