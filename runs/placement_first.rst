@@ -167,6 +167,13 @@ runs. On the third:
    figures: timed_endpoints=1.4258e+05 exceptions=13 excepted_endpoints=874 max_delays_ns=8.928
    SIGNOFF PARTIAL jabbah_irc (not signed off): 4 passed; not applicable: placement
 
+The crossings check was also run on the third placed netlist, from a copy of
+the configuration that names the placed DEF as the layout (76 s). It passed
+8 of 8 items with the entries in ``signoff/jabbah_irc.toml``: the resets in
+functional mode, the four handshake synchronisers of ``u_regs`` and the two
+groups of holding registers. The test-mode entry for the resets is taken on
+its reason and printed as not verified, and shift mode was not searched.
+
 Two differences between the kit's views and the platform's were met on the way. Sign-off reads the
 platform's technology LEF, whose via rule names differ from the kit's, so
 the flow now reads the platform's LEF too. The platform's Liberty of the
@@ -179,4 +186,4 @@ Not checked
 
 IR drop with the testbench's activity, the clock tree, hold repair, routing
 and the test modes' timing after placement were not run. The crossings check
-needs the routed netlist.
+must be repeated on the routed netlist.
