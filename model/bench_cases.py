@@ -19,6 +19,10 @@ SLOT = 52
 BOUND_CYCLES = 50          # 16 hclk plus 8 clk is 44 clk cycles at 20 ns and 8.928 ns
 HCLK_RESET_CYCLES = 70     # hresetn pulse, its release and the copy of ENABLE 0
 
+# Interferer levels whose pilot energy lands near the reset threshold, so that
+# some collision decisions fall within 15% either side of it.
+BORDERLINE = [5.0, 6.0, 7.0, 8.0]
+
 # stream operations
 OP_CYCLE, OP_IDLE, OP_PAUSE, OP_CHECK, OP_RESET, OP_MARK, OP_HEADER, OP_END = 0, 1, 2, 3, 4, 5, 14, 15
 
@@ -473,28 +477,38 @@ def qpsk4():
 
 
 def mixed():
-    case = Case("mixed", seed=14, interferer=[0.0] * 8 + [70.0] * 8)
+    case = Case("mixed", seed=14, interferer=[0.0] * 8 + [70.0] * 4 + BORDERLINE)
     case.sign_check = True
+    early, late = list(range(12)), list(range(12, 16))
     case.setup()
     case.mods({c: 1 + c % 3 for c in range(16)})
-    case.round(training_plan(case, range(16), 1))
-    case.round(training_plan(case, range(16), 2))
+    case.round(training_plan(case, early, 1))
+    case.round(training_plan(case, early, 2))
     onset = lambda round_index: (lambda c: c >= 8 and round_index >= 1)
 
-    # round 1, with updates for channels 0..5 placed in other channels' slots
+    # round 1: channels 12 to 15 start their preambles between the others' data,
+    # and updates for channels 0 to 5 arrive in other channels' slots
     updates = {(c + 8, 20): (c, 1 + (c + 1) % 3) for c in range(6)}
-    case.round(data_plan(case, range(16), onset(0)), mods=updates)
+    plan = data_plan(case, early, onset(0))
+    plan.update(training_plan(case, late, 1))
+    case.round(plan, mods=updates)
 
-    # round 2: collision onset, channel 6 updated in its own pair 0, channel 7 at its pair 20
-    plan = data_plan(case, range(16), onset(1))
+    # round 2: collision onset, channel 6 updated in its own pair 0, channel 7 at
+    # its pair 20, and channel 2 starts a new packet
+    plan = data_plan(case, early, onset(1))
+    plan.update(training_plan(case, late, 2))
+    plan[2] = lambda: case.training(2, 1)
     plan[6] = lambda: case.data(6, mods={0: (6, 3)})
     plan[7] = lambda: case.data(7, mods={20: (7, 1)})
     case.round(plan, mods={(12, 5): (3, 0)})
 
     # round 3: channel 3 listening, back to QPSK for round 4
-    case.round(data_plan(case, range(16), onset(2)), mods={(9, 30): (3, 2), (10, 3): (11, 1)})
+    plan = data_plan(case, range(16), onset(2))
+    plan[2] = lambda: case.training(2, 2)
+    case.round(plan, mods={(9, 30): (3, 2), (10, 3): (11, 1)})
     case.check()
-    case.round(data_plan(case, range(16), onset(3)))
+    for index in (3, 4):
+        case.round(data_plan(case, range(16), onset(index)))
     case.check()
     case.end()
     return case
@@ -534,7 +548,7 @@ def backpressure():
 
 
 def contract():
-    case = Case("contract", seed=16, interferer=[0.0] * 4 + [60.0] * 2 + [0.0] * 10)
+    case = Case("contract", seed=16, interferer=[0.0] * 4 + [60.0, 7.0] + [0.0] * 10)
     normal = [0, 1, 2, 3, 4, 5]
     case.setup()
     case.mods({c: (2, 3)[c % 2] for c in range(16)})
@@ -622,7 +636,8 @@ def contract():
 
 
 def reset_clk():
-    case = Case("reset_clk", seed=17, interferer=[0.0] * 8 + [80.0] * 8, threshold=0x50, forget=2, llr_shift=5)
+    case = Case("reset_clk", seed=17, interferer=[0.0] * 8 + [80.0] * 4 + BORDERLINE, threshold=0x50, forget=2,
+                llr_shift=5)
     case.setup()
     schemes = {c: (3, 2, 1, 3)[c % 4] for c in range(16)}
     case.mods(schemes)
@@ -662,7 +677,7 @@ def reset_clk():
 
 
 def reset_hclk():
-    case = Case("reset_hclk", seed=18, interferer=[0.0] * 8 + [80.0] * 8)
+    case = Case("reset_hclk", seed=18, interferer=[0.0] * 8 + [80.0] * 4 + BORDERLINE)
     case.setup()
     case.mods({c: (2, 3)[c % 2] for c in range(16)})
     case.round(training_plan(case, range(16), 1))
@@ -697,7 +712,7 @@ def reset_hclk():
 
 def reset_both():
     config = dict(threshold=0x58, forget=2, llr_shift=5)
-    case = Case("reset_both", seed=19, interferer=[0.0] * 10 + [75.0] * 6, **config)
+    case = Case("reset_both", seed=19, interferer=[0.0] * 10 + [75.0] * 3 + BORDERLINE[1:], **config)
     schemes = {c: (1, 2, 3)[c % 3] for c in range(16)}
     reconfigure = [bus(BUS_READ, CTRL, 0), bus(BUS_WRITE, THRESHOLD, config["threshold"]),
                    bus(BUS_WRITE, FORGET, config["forget"]), bus(BUS_WRITE, LLR_SHIFT, config["llr_shift"]),

@@ -130,6 +130,7 @@ module jabbah_irc_tb;
   bit emitted [];
   bit excused [];
   int lookup [int];
+  int next_same [];
   int epoch;
   int last_order;
 
@@ -278,7 +279,10 @@ module jabbah_irc_tb;
         fail($sformatf("unexpected symbol: channel %0d symbol %0d scheme %0d was not accepted", cap_channel,
                        cap_symbol, cap_scheme));
       end else begin
+        // a channel that retrains numbers its symbols from 0 again
         current = lookup[key];
+        while (next_same[current] >= 0 && (emitted[current] || int'(mem[record_base + RECORD_WORDS * current][47:24]) <= last_order))
+          current = next_same[current];
         current_head = mem[record_base + RECORD_WORDS * current];
         if (emitted[current]) fail($sformatf("%s comes out a second time", record_text(current)));
         if (int'(current_head[47:24]) <= last_order)
@@ -622,6 +626,7 @@ module jabbah_irc_tb;
     logic [127:0] header;
     logic [127:0] head;
     int seed;
+    int key;
 
     rst_n = 1'b1;
     hresetn = 1'b1;
@@ -689,13 +694,16 @@ module jabbah_irc_tb;
     driven = new[record_count];
     emitted = new[record_count];
     excused = new[record_count];
-    for (int i = 0; i < record_count; i++) begin
+    next_same = new[record_count];
+    for (int i = record_count - 1; i >= 0; i--) begin
       head = mem[record_base + RECORD_WORDS * i];
+      key = int'(head[23:16]) << 12 | int'(head[3:0]) << 8 | int'(head[11:4]);
       in_cycle[i] = 0;
       driven[i] = 1'b0;
       emitted[i] = 1'b0;
       excused[i] = 1'b0;
-      lookup[int'(head[23:16]) << 12 | int'(head[3:0]) << 8 | int'(head[11:4])] = i;
+      next_same[i] = lookup.exists(key) ? lookup[key] : -1;
+      lookup[key] = i;
     end
     loaded = 1'b1;
     progress($sformatf("%0d stream cycles, %0d data symbols, %0d checks, clk %0.3f ns", stream_cycles,
