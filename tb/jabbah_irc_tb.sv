@@ -709,13 +709,31 @@ module jabbah_irc_tb;
     progress($sformatf("%0d stream cycles, %0d data symbols, %0d checks, clk %0.3f ns", stream_cycles,
                        record_count, check_count, period_ns));
 
-    // Let the reset synchronizers rise before the power-on reset. The flops behind
-    // closed clock gates reset only on a falling edge of the synchronized reset
-    // in simulation, and a reset held from time 0 gives none.
-    repeat (5) @(posedge hclk);
-    @(negedge clk);
+    // Power-on reset in three steps. The flops behind closed clock gates reset
+    // only on a falling edge of the synchronized reset in simulation, so both
+    // resets fall before the first clock edge, then each rises for exactly two
+    // edges of its clock, long enough for its synchronizer to rise and too short
+    // for any flop to see it high, and falls again.
+    #0.5;
     rst_n = 1'b0;
     hresetn = 1'b0;
+    repeat (2) @(posedge hclk);
+    fork
+      begin
+        @(negedge clk);
+        rst_n = 1'b1;
+        repeat (2) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b0;
+      end
+      begin
+        @(negedge hclk);
+        hresetn = 1'b1;
+        repeat (2) @(posedge hclk);
+        @(negedge hclk);
+        hresetn = 1'b0;
+      end
+    join
     repeat (8) @(negedge clk);
     rst_n = 1'b1;
     repeat (5) @(negedge hclk);

@@ -291,7 +291,10 @@ task automatic run_script(int start, output int next);
         else if (data == SPECIAL_RESET_SWEEP) special_reset_sweep();
       end
       BUS_WAIT: repeat (data) @(negedge clk);
-      BUS_READY: ready_mode = data;
+      BUS_READY: begin
+        ready_mode = data;
+        progress($sformatf("llr_ready %s", data == READY_HIGH ? "high" : data == READY_LOW ? "low" : "random"));
+      end
       BUS_RESUME: begin
         next = index;
         return;
