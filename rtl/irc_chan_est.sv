@@ -286,34 +286,32 @@ module irc_chan_est #(
     assign store[slot] = value;
   end
 
-  // Square the residual parts
-  logic [20:0] a4_square [4];
+  // Square the residual parts and sum them per antenna
+  logic [21:0] a4_power [2];
 
-  for (genvar part = 0; part < 4; part++) begin : gen_error_square
-    logic signed [11:0] value;
-    logic signed [23:0] product;
+  for (genvar antenna = 0; antenna < 2; antenna++) begin : gen_error_power
+    logic signed [11:0] real_part;
+    logic signed [11:0] imag_part;
+    logic signed [23:0] real_square;
+    logic signed [23:0] imag_square;
 
-    assign value = a3_error[12*part+:12];
-    assign product = value * value;
+    assign real_part = a3_error[24*antenna+:12];
+    assign imag_part = a3_error[24*antenna+12+:12];
+    assign real_square = real_part * real_part;
+    assign imag_square = imag_part * imag_part;
 
     always_ff @(posedge clock_a4) begin
-      a4_square[part] <= product[20:0];
+      a4_power[antenna] <= real_square[21:0] + imag_square[21:0];
     end
   end
 
-  // Sum the pilot energy and find the larger antenna power
-  logic [22:0] square_sum;
-  logic [21:0] power [2];
+  // Sum the pilot energy and keep the larger antenna power
   logic [24:0] energy;
   logic [21:0] a5_power;
 
-  assign square_sum = 23'(a4_square[0]) + 23'(a4_square[1]) + 23'(a4_square[2]) + 23'(a4_square[3]);
-  assign power[0] = 22'(a4_square[0]) + 22'(a4_square[1]);
-  assign power[1] = 22'(a4_square[2]) + 22'(a4_square[3]);
-
   always_ff @(posedge clock_a5) begin
-    energy <= (a4_first ? 25'd0 : energy) + 25'(square_sum);
-    a5_power <= (power[0] > power[1]) ? power[0] : power[1];
+    energy <= (a4_first ? 25'd0 : energy) + 25'(a4_power[0]) + 25'(a4_power[1]);
+    a5_power <= (a4_power[0] > a4_power[1]) ? a4_power[0] : a4_power[1];
   end
 
   assign pil_energy = energy;
@@ -439,7 +437,7 @@ module irc_chan_est #(
     train_fields <= (s2_kind == 2'd1) ? corrected_word : difference_word;
   end
 
-  // Square the LTF differences
+  // Square the LTF differences and sum them per antenna
   logic        clock_s4;
   logic        clock_s5;
   logic        s4_valid;
@@ -448,7 +446,7 @@ module irc_chan_est #(
   logic        s4_last;
   logic        s5_first;
   logic        s5_final;
-  logic [18:0] s4_square [4];
+  logic [19:0] s4_power [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -484,29 +482,29 @@ module irc_chan_est #(
       .gclk   (clock_s5)
   );
 
-  for (genvar part = 0; part < 4; part++) begin : gen_difference_square
-    logic signed [10:0] value;
-    logic signed [21:0] product;
+  for (genvar antenna = 0; antenna < 2; antenna++) begin : gen_difference_power
+    logic signed [10:0] real_part;
+    logic signed [10:0] imag_part;
+    logic signed [21:0] real_square;
+    logic signed [21:0] imag_square;
 
-    assign value = train_fields[16*part+:11];
-    assign product = value * value;
+    assign real_part = train_fields[32*antenna+:11];
+    assign imag_part = train_fields[32*antenna+16+:11];
+    assign real_square = real_part * real_part;
+    assign imag_square = imag_part * imag_part;
 
     always_ff @(posedge clock_s4) begin
-      s4_square[part] <= product[18:0];
+      s4_power[antenna] <= real_square[19:0] + imag_square[19:0];
     end
   end
 
-  // Sum |d0|^2 + |d1|^2 over the lane
+  // Sum |d0|^2 + |d1|^2 over the lane and keep the larger antenna power
   logic [25:0] difference_sum;
-  logic [19:0] difference_power [2];
   logic [19:0] s5_power;
 
-  assign difference_power[0] = 20'(s4_square[0]) + 20'(s4_square[1]);
-  assign difference_power[1] = 20'(s4_square[2]) + 20'(s4_square[3]);
-
   always_ff @(posedge clock_s5) begin
-    difference_sum <= (s4_first ? 26'd0 : difference_sum) + 26'(s4_square[0]) + 26'(s4_square[1]) + 26'(s4_square[2]) + 26'(s4_square[3]);
-    s5_power <= (difference_power[0] > difference_power[1]) ? difference_power[0] : difference_power[1];
+    difference_sum <= (s4_first ? 26'd0 : difference_sum) + 26'(s4_power[0]) + 26'(s4_power[1]);
+    s5_power <= (s4_power[0] > s4_power[1]) ? s4_power[0] : s4_power[1];
   end
 
   // Track the lane peak of |d_a|^2

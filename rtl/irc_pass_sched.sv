@@ -78,9 +78,9 @@ module irc_pass_sched #(
   localparam logic [5:0] LAST_PAIR = 6'd51;
   localparam int TRAIN_PATIENCE = 64;
 
-  function automatic logic [4:0] bit_length(input logic [24:0] value);
+  function automatic logic [4:0] bit_length(input logic [9:0] value);
     bit_length = '0;
-    for (int position = 0; position < 25; position++) begin
+    for (int position = 0; position < 10; position++) begin
       if (value[position]) begin
         bit_length = 5'(position + 1);
       end
@@ -286,28 +286,17 @@ module irc_pass_sched #(
   end
 
   // Choose the exponent from the bounds of every field the pass can write
+  //
+  // The bit length of the larger bound is that of the two ORed, and less 15 it is that of the bits above 14.
   logic [24:0] bound;
   logic [24:0] pilot_bound;
-  logic [4:0]  bound_length;
-  logic [4:0]  pilot_length;
-  logic [4:0]  longest;
+  logic [24:0] either_bound;
   logic [4:0]  chosen_exponent;
 
   assign bound = 25'(slot_peak) + (slot_raw ? 25'(slot_beta) : 25'd0);
   assign pilot_bound = slot_flag ? 25'(slot_pilot_peak) + 25'(slot_beta) : 25'd0;
-  assign bound_length = bit_length(bound);
-  assign pilot_length = bit_length(pilot_bound);
-  assign longest = (bound_length > pilot_length) ? bound_length : pilot_length;
-
-  always_comb begin
-    if (!slot_raw && !slot_flag) begin
-      chosen_exponent = slot_old_exponent;
-    end else if (longest > 5'd15) begin
-      chosen_exponent = longest - 5'd15;
-    end else begin
-      chosen_exponent = 5'd0;
-    end
-  end
+  assign either_bound = bound | pilot_bound;
+  assign chosen_exponent = (slot_raw | slot_flag) ? bit_length(either_bound[24:15]) : slot_old_exponent;
 
   // Load the pass context one cycle after the start
   logic [1:0] context_load;
