@@ -223,8 +223,11 @@ Passes
 Each accepted symbol gets one pass through both lanes. Training passes
 (LTF1, LTF2) produce no LLRs and never wait for ``llr_ready``. Data passes
 start in the order their symbols were accepted. A training pass starts
-ahead of any waiting data pass, and can start while a data pass is held at
-issue by back-pressure. A pass, once started, always completes.
+ahead of any waiting data pass. Inside a lane the two kinds share the issue
+slot: a running data pass keeps it while ``llr_ready`` lets it proceed, and
+a training pass takes it while the data pass is held by back-pressure, when
+no data pass runs, or after it has waited 64 cycles. A pass, once started,
+always completes.
 
 LLR format
 ----------
@@ -380,8 +383,13 @@ Resets
 While ``rst_n`` is asserted, and until its synchronizer releases the
 ``clk`` domain two cycles after it ends, ``llr_valid`` is 0 and tones are
 not taken. While ``hresetn`` is asserted, ``hreadyout`` is 1, ``hresp`` is
-0, ``hrdata`` is 0 and no transfer is taken; the first address phase after
-it ends is taken normally.
+0, ``hrdata`` is 0 and no transfer is taken. The register block leaves
+reset through its own two-stage synchronizer, so an address phase in the
+first two ``hclk`` cycles after ``hresetn`` ends is still ignored (a write
+is lost and a read returns 0, with an OKAY response), and the first address
+phase from the third cycle on is taken normally. Masters of the fabric
+leave the same reset through the same two-stage release, so their first
+transfer cannot come earlier.
 
 Where requests meet
 -------------------
