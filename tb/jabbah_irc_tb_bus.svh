@@ -177,18 +177,29 @@ endtask
 
 // registers that must hold their reset values, read back to back from the current hclk low phase
 task automatic reset_value_reads(bit start_now, string context_text);
+  int first;
   pipe_clear();
+
+  // right after hresetn, the first two address phases fall in the release window
+  first = 0;
+  if (start_now) begin
+    pipe_add(K_NONSEQ, 1'b1, A_THRESHOLD, 32'h55);
+    pipe_add(K_NONSEQ, 1'b0, A_ID, 0);
+    first = 2;
+  end
   pipe_add(K_NONSEQ, 1'b0, A_THRESHOLD, 0);
   pipe_add(K_NONSEQ, 1'b0, A_ID, 0);
   pipe_add(K_NONSEQ, 1'b0, A_FORGET, 0);
   pipe_add(K_NONSEQ, 1'b0, A_LLR_SHIFT, 0);
   pipe_add(K_NONSEQ, 1'b0, A_CTRL, 0);
   ahb_pipe(start_now);
-  pipe_expect(0, 32'h60, {"(first transfer) ", context_text});
-  pipe_expect(1, ID_VALUE, {"(second transfer) ", context_text});
-  pipe_expect(2, 32'h3, context_text);
-  pipe_expect(3, 32'h6, context_text);
-  pipe_expect(4, 32'h0, context_text);
+  if (start_now)
+    pipe_expect(1, 32'h0, {"(second transfer, in the release window) ", context_text});
+  pipe_expect(first, 32'h60, {"(first transfer after the window) ", context_text});
+  pipe_expect(first + 1, ID_VALUE, context_text);
+  pipe_expect(first + 2, 32'h3, context_text);
+  pipe_expect(first + 3, 32'h6, context_text);
+  pipe_expect(first + 4, 32'h0, context_text);
 endtask
 
 // hresetn for the minimum length, at the current time
@@ -210,7 +221,7 @@ task automatic hclk_reset_pulse(string context_text);
   @(negedge hclk);
   hresetn = 1'b1;
 
-  // the first address phase after hresetn is taken
+  // an access in the first cycle after hresetn ends
   reset_value_reads(1'b1, $sformatf("in the first hclk cycles after hresetn (%s)", context_text));
   bus_unlock();
 endtask
