@@ -54,11 +54,24 @@
     "files": [
       "tb/jabbah_irc_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=qpsk4",
+      "+test=mixed",
+      "+test=backpressure",
+      "+test=contract",
+      "+test=reset_clk",
+      "+test=reset_hclk",
+      "+test=reset_both",
+      "+test=registers"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/irc_model.py",
