@@ -23,6 +23,10 @@ HCLK_RESET_CYCLES = 70     # hresetn pulse, its release and the copy of ENABLE 0
 # some collision decisions fall within 15% either side of it.
 BORDERLINE = [5.0, 6.0, 7.0, 8.0]
 
+# Interferers strong enough to drive covariance fields past 2^15, so that the
+# exponent leaves 0. Above about 130 the 16-QAM LLRs lose their signs.
+STRONG = [130.0, 250.0, 250.0, 250.0]
+
 # stream operations
 OP_CYCLE, OP_IDLE, OP_PAUSE, OP_CHECK, OP_RESET, OP_MARK, OP_HEADER, OP_END = 0, 1, 2, 3, 4, 5, 14, 15
 
@@ -416,6 +420,13 @@ def sign_errors(case):
     return count
 
 
+def fade(case, channels, factor):
+    """Scale the interferers of the channels from the next symbol on."""
+    for channel in channels:
+        link = case.tx[channel].interferer
+        link.gains = [[(gain * factor, delay) for gain, delay in paths] for paths in link.gains]
+
+
 def data_plan(case, channels, colliding=lambda channel: False, **extra):
     return {c: (lambda c=c: case.data(c, colliding(c), **extra)) for c in channels}
 
@@ -477,7 +488,7 @@ def qpsk4():
 
 
 def mixed():
-    case = Case("mixed", seed=14, interferer=[0.0] * 8 + [70.0] * 4 + BORDERLINE)
+    case = Case("mixed", seed=14, interferer=[0.0] * 8 + STRONG + BORDERLINE)
     case.sign_check = True
     early, late = list(range(12)), list(range(12, 16))
     case.setup()
@@ -508,6 +519,14 @@ def mixed():
     case.round(plan, mods={(9, 30): (3, 2), (10, 3): (11, 1)})
     case.check()
     for index in (3, 4):
+        case.round(data_plan(case, range(16), onset(index)))
+    case.check()
+
+    # rounds 6 and 7: the interferers of channels 8 to 11 fall to a fifth and
+    # still set the flags, so the exponent comes from the peak that the strong
+    # rounds wrote and not from the new pilots (design review S2)
+    fade(case, range(8, 12), 0.2)
+    for index in (5, 6):
         case.round(data_plan(case, range(16), onset(index)))
     case.check()
     case.end()
