@@ -15,6 +15,7 @@ module jabbah_irc_tb;
   localparam int CHECK_DISCARD_ALT = 1, CHECK_TOLERANT = 2;
   localparam int MAX_WORDS = 65536;
   localparam int RECORD_WORDS = 49;
+  localparam int LATENCY_BOUND = 84;
 
   // clocks
   real  period_ns;
@@ -267,6 +268,7 @@ module jabbah_irc_tb;
   function automatic void take_beat();
     logic [127:0] expected;
     int key;
+    int latency;
     beats_seen++;
     if (beat == 0) begin
       current_channel = cap_channel;
@@ -318,8 +320,12 @@ module jabbah_irc_tb;
         if (current_bad > 2)
           fail($sformatf("%s: %0d of 96 tones differ from the model", record_text(current), current_bad));
         if (driven[current]) begin
-          if (int'(cycle - in_cycle[current]) > max_latency) max_latency = int'(cycle - in_cycle[current]);
+          latency = int'(cycle - in_cycle[current]);
+          if (latency > max_latency) max_latency = latency;
           latency_count++;
+          if ((run_flags & FLAG_LATENCY) != 0 && latency > LATENCY_BOUND)
+            fail($sformatf("%s took %0d cycles from its last pair to its last beat, more than %0d", record_text(current),
+                           latency, LATENCY_BOUND));
         end
       end
       beat = 0;
