@@ -30,12 +30,9 @@ module irc_collision (
     input  logic              collision_passed,
 
     // decisions
-    output logic              decide_valid_0,
-    output logic [3:0]        decide_channel_0,
-    output logic              decide_flag_0,
-    output logic              decide_valid_1,
-    output logic [3:0]        decide_channel_1,
-    output logic              decide_flag_1,
+    output logic              decide_valid,
+    output logic [3:0]        decide_channel,
+    output logic              decide_flag,
     output logic [15:0]       decided,
     output logic [15:0]       flag,
     output logic [15:0][20:0] beta,
@@ -186,123 +183,58 @@ module irc_collision (
     // The threshold is taken here, about 50 cycles before the decision, so that the decision itself needs no multiply.
     assign init_product = init_baseline * cfg_threshold;
 
+    // Take one lane's energy at a time. Lane 1's last pilot is pair 37 and lane 0's pair 50, so for one symbol the
+    // lanes report 13 cycles apart, and for different symbols further still.
+    logic        pil_valid;
+    logic [3:0]  pil_channel;
+    logic [24:0] pil_energy;
+
+    assign pil_valid = pil_valid_0 || pil_valid_1;
+    assign pil_channel = pil_valid_0 ? pil_channel_0 : pil_channel_1;
+    assign pil_energy = pil_valid_0 ? pil_energy_0 : pil_energy_1;
+
+    // Check that the lanes never report in the same cycle
+    assert property (@(posedge clk) disable iff (!rst_n) !(pil_valid_0 && pil_valid_1))
+        else $error("pilot energies of both lanes in one cycle: channels %0d and %0d", pil_channel_0, pil_channel_1);
+
     // Per-channel margin: B T less 208 E of the lanes seen so far
     logic [15:0][35:0]  margin;
     logic [15:0]        half;
     logic [15:0]        margin_write;
+    logic [35:0]        energy_wide;
+    logic signed [35:0] scaled_energy;
+    logic signed [35:0] next_margin;
+    logic               complete;
 
-    // Pending margin writes, one cycle behind the decision
-    logic               write_valid_0;
-    logic [3:0]         write_channel_0;
-    logic signed [35:0] write_margin_0;
-    logic               write_complete_0;
-    logic               write_valid_1;
-    logic [3:0]         write_channel_1;
-    logic signed [35:0] write_margin_1;
-    logic               write_complete_1;
-
-    // Scale each lane's energy by 208
-    function automatic logic signed [35:0] scaled(input logic [24:0] energy);
-        logic signed [35:0] wide;
-        wide = $signed({11'd0, energy});
-        return (wide <<< 7) + (wide <<< 6) + (wide <<< 4);
-    endfunction
-
-    // Take the margin from the pending write when it is for the same channel
-    logic               same;
-    logic               bypass_00;
-    logic               bypass_01;
-    logic               bypass_10;
-    logic               bypass_11;
-    logic signed [35:0] base_0;
-    logic signed [35:0] base_1;
-    logic               seen_0;
-    logic               seen_1;
-    logic signed [35:0] other_0;
-    logic signed [35:0] other_1;
-    logic signed [35:0] next_margin_0;
-    logic signed [35:0] next_margin_1;
-    logic               complete_0;
-    logic               complete_1;
-
-    assign same = pil_valid_0 && pil_valid_1 && (pil_channel_0 == pil_channel_1);
-    assign bypass_00 = write_valid_0 && (write_channel_0 == pil_channel_0);
-    assign bypass_01 = write_valid_1 && (write_channel_1 == pil_channel_0);
-    assign bypass_10 = write_valid_0 && (write_channel_0 == pil_channel_1);
-    assign bypass_11 = write_valid_1 && (write_channel_1 == pil_channel_1);
-
-    always_comb begin
-        if (bypass_00) begin
-            base_0 = write_margin_0;
-        end else if (bypass_01) begin
-            base_0 = write_margin_1;
-        end else begin
-            base_0 = $signed(margin[pil_channel_0]);
-        end
-        if (bypass_10) begin
-            base_1 = write_margin_0;
-        end else if (bypass_11) begin
-            base_1 = write_margin_1;
-        end else begin
-            base_1 = $signed(margin[pil_channel_1]);
-        end
-    end
-
-    assign seen_0 = bypass_00 || bypass_01 || half[pil_channel_0];
-    assign seen_1 = bypass_10 || bypass_11 || half[pil_channel_1];
-    assign other_0 = same ? scaled(pil_energy_1) : 36'sd0;
-    assign other_1 = same ? scaled(pil_energy_0) : 36'sd0;
-    assign next_margin_0 = base_0 - scaled(pil_energy_0) - other_0;
-    assign next_margin_1 = base_1 - scaled(pil_energy_1) - other_1;
-    assign complete_0 = seen_0 || same;
-    assign complete_1 = seen_1 || same;
+    // Scale the energy by 208 = 128 + 64 + 16
+    assign energy_wide = {11'd0, pil_energy};
+    assign scaled_energy = $signed((energy_wide << 7) + (energy_wide << 6) + (energy_wide << 4));
+    assign next_margin = $signed(margin[pil_channel]) - scaled_energy;
+    assign complete = half[pil_channel];
 
     // Decide: the flag is set when 208 E > B T, so when the margin goes negative
+    logic               write_valid;
+    logic [3:0]         write_channel;
+    logic signed [35:0] write_margin;
+    logic               write_complete;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            decide_valid_0 <= 1'b0;
-            decide_valid_1 <= 1'b0;
-            write_valid_0 <= 1'b0;
-            write_valid_1 <= 1'b0;
+            decide_valid <= 1'b0;
+            write_valid <= 1'b0;
         end else begin
-            decide_valid_0 <= pil_valid_0 && complete_0;
-            decide_valid_1 <= pil_valid_1 && complete_1;
-            write_valid_0 <= pil_valid_0;
-            write_valid_1 <= pil_valid_1;
+            decide_valid <= pil_valid && complete;
+            write_valid <= pil_valid;
         end
     end
 
-    logic pil_clk_0;
-    logic pil_clk_1;
-
-    irc_clock_gate u_pil_gate_0 (
-        .clk     (clk),
-        .enable  (pil_valid_0),
-        .scan_en (scan_en),
-        .gclk    (pil_clk_0)
-    );
-
-    irc_clock_gate u_pil_gate_1 (
-        .clk     (clk),
-        .enable  (pil_valid_1),
-        .scan_en (scan_en),
-        .gclk    (pil_clk_1)
-    );
-
-    always_ff @(posedge pil_clk_0) begin
-        decide_channel_0 <= pil_channel_0;
-        decide_flag_0 <= next_margin_0[35];
-        write_channel_0 <= pil_channel_0;
-        write_margin_0 <= next_margin_0;
-        write_complete_0 <= complete_0;
-    end
-
-    always_ff @(posedge pil_clk_1) begin
-        decide_channel_1 <= pil_channel_1;
-        decide_flag_1 <= next_margin_1[35];
-        write_channel_1 <= pil_channel_1;
-        write_margin_1 <= next_margin_1;
-        write_complete_1 <= complete_1;
+    // This stage holds for one cycle only, so it loads every cycle and needs no gate.
+    always_ff @(posedge clk) begin
+        decide_channel <= pil_channel;
+        decide_flag <= next_margin[35];
+        write_channel <= pil_channel;
+        write_margin <= next_margin;
+        write_complete <= complete;
     end
 
     // Decode the margin writes one cycle ahead
@@ -311,25 +243,22 @@ module irc_collision (
             margin_write <= '0;
         end else begin
             for (int c = 0; c < 16; c++) begin
-                margin_write[c] <= (accept_data && (accept_channel == 4'(c)))
-                                || (pil_valid_0 && (pil_channel_0 == 4'(c)))
-                                || (pil_valid_1 && (pil_channel_1 == 4'(c)));
+                margin_write[c] <= (accept_data && (accept_channel == 4'(c))) || (pil_valid && (pil_channel == 4'(c)));
             end
         end
     end
 
-    // Per-channel margin, decision and flag
+    // Per-channel margin, decision and flag. The second lane's energy comes 13 cycles after the first, long after
+    // the first has been written here.
     for (genvar c = 0; c < 16; c++) begin : g_margin
         logic        margin_clk;
         logic        from_init;
-        logic        from_lane_0;
         logic [35:0] margin_q;
         logic        half_q;
         logic        decided_q;
         logic        flag_q;
 
         assign from_init = init_valid && (init_channel == 4'(c));
-        assign from_lane_0 = write_valid_0 && (write_channel_0 == 4'(c));
 
         irc_clock_gate u_gate (
             .clk     (clk),
@@ -339,13 +268,7 @@ module irc_collision (
         );
 
         always_ff @(posedge margin_clk) begin
-            if (from_init) begin
-                margin_q <= {1'b0, init_product};
-            end else if (from_lane_0) begin
-                margin_q <= write_margin_0;
-            end else begin
-                margin_q <= write_margin_1;
-            end
+            margin_q <= from_init ? {1'b0, init_product} : write_margin;
         end
 
         always_ff @(posedge margin_clk or negedge rst_n) begin
@@ -356,17 +279,11 @@ module irc_collision (
             end else if (from_init) begin
                 half_q <= 1'b0;
                 decided_q <= 1'b0;
-            end else if (from_lane_0) begin
-                half_q <= !write_complete_0;
-                decided_q <= write_complete_0;
-                if (write_complete_0) begin
-                    flag_q <= write_margin_0[35];
-                end
             end else begin
-                half_q <= !write_complete_1;
-                decided_q <= write_complete_1;
-                if (write_complete_1) begin
-                    flag_q <= write_margin_1[35];
+                half_q <= !write_complete;
+                decided_q <= write_complete;
+                if (write_complete) begin
+                    flag_q <= write_margin[35];
                 end
             end
         end

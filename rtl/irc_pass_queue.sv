@@ -21,12 +21,9 @@ module irc_pass_queue (
     input  logic [3:0]        enqueue_channel,
 
     // collision decisions
-    input  logic              decide_valid_0,
-    input  logic [3:0]        decide_channel_0,
-    input  logic              decide_flag_0,
-    input  logic              decide_valid_1,
-    input  logic [3:0]        decide_channel_1,
-    input  logic              decide_flag_1,
+    input  logic              decide_valid,
+    input  logic [3:0]        decide_channel,
+    input  logic              decide_flag,
     input  logic [15:0]       decided,
     input  logic [15:0]       flag,
     input  logic [15:0][20:0] beta,
@@ -183,26 +180,15 @@ module irc_pass_queue (
     assign train_pop = train_go && !train_empty;
     assign train_push = enqueue_train && !(train_go && train_empty);
 
-    // Pick the next data pass once its flag is decided
-    logic head_hit_0;
-    logic head_hit_1;
+    // Pick the next data pass once its flag is decided, from the decision itself until the channel's bits are written
+    logic head_hit;
     logic head_decided;
     logic head_flag;
     logic data_go;
 
-    assign head_hit_0 = decide_valid_0 && (decide_channel_0 == data_head);
-    assign head_hit_1 = decide_valid_1 && (decide_channel_1 == data_head);
-    assign head_decided = decided[data_head] || head_hit_0 || head_hit_1;
-
-    always_comb begin
-        if (head_hit_0) begin
-            head_flag = decide_flag_0;
-        end else if (head_hit_1) begin
-            head_flag = decide_flag_1;
-        end else begin
-            head_flag = flag[data_head];
-        end
-    end
+    assign head_hit = decide_valid && (decide_channel == data_head);
+    assign head_decided = decided[data_head] || head_hit;
+    assign head_flag = head_hit ? decide_flag : flag[data_head];
 
     assign data_go = !train_go && !data_empty && data_free && head_decided;
     assign data_pop = data_go;

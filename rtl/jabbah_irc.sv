@@ -200,12 +200,9 @@ module jabbah_irc (
     logic              ltf2_done;
     logic [3:0]        ltf2_channel;
     logic              collision_passed;
-    logic              decide_valid_0;
-    logic [3:0]        decide_channel_0;
-    logic              decide_flag_0;
-    logic              decide_valid_1;
-    logic [3:0]        decide_channel_1;
-    logic              decide_flag_1;
+    logic              decide_valid;
+    logic [3:0]        decide_channel;
+    logic              decide_flag;
     logic [15:0]       decided;
     logic [15:0][20:0] beta;
 
@@ -229,12 +226,9 @@ module jabbah_irc (
         .ltf2_done        (ltf2_done),
         .ltf2_channel     (ltf2_channel),
         .collision_passed (collision_passed),
-        .decide_valid_0   (decide_valid_0),
-        .decide_channel_0 (decide_channel_0),
-        .decide_flag_0    (decide_flag_0),
-        .decide_valid_1   (decide_valid_1),
-        .decide_channel_1 (decide_channel_1),
-        .decide_flag_1    (decide_flag_1),
+        .decide_valid     (decide_valid),
+        .decide_channel   (decide_channel),
+        .decide_flag      (decide_flag),
         .decided          (decided),
         .flag             (flag),
         .beta             (beta),
@@ -271,12 +265,9 @@ module jabbah_irc (
         .enqueue_train    (enqueue_train),
         .enqueue_data     (enqueue_data),
         .enqueue_channel  (enqueue_channel),
-        .decide_valid_0   (decide_valid_0),
-        .decide_channel_0 (decide_channel_0),
-        .decide_flag_0    (decide_flag_0),
-        .decide_valid_1   (decide_valid_1),
-        .decide_channel_1 (decide_channel_1),
-        .decide_flag_1    (decide_flag_1),
+        .decide_valid     (decide_valid),
+        .decide_channel   (decide_channel),
+        .decide_flag      (decide_flag),
         .decided          (decided),
         .flag             (flag),
         .beta             (beta),
