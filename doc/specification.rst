@@ -202,6 +202,14 @@ after the previous one issued its last tone, so 16 channels of back-to-back
 data symbols, 832 cycles of input, take at most 16 x 52 = 832 cycles of
 passes: the block keeps up at two tones a cycle.
 
+The pilot residuals of a data symbol are kept from its arrival to the end
+of its pass in one of four residual slots, shared by both lanes. Without
+back-pressure at most three data symbols hold a slot at a time (one
+arriving, one waiting for its decision, one in its pass), so four slots
+never drop a symbol at full load. Under a long stall of the decoder a fifth
+waiting data symbol is dropped and counted. A store for every channel would
+take 3,072 flops a lane for the same work.
+
 A data pass can start only after its collision flag is decided, because the
 flag and the exponent are needed at the covariance update of its first
 tone. The last lane-0 pilot is pair 50, one cycle before the last pair, so
