@@ -13,6 +13,7 @@ module irc_chan_est #(
     input  logic [1:0]  arr_kind,
     input  logic [39:0] arr_tone,
     input  logic [3:0]  arr_pilot_signs,
+    input  logic [1:0]  arr_slot,
 
     output logic        pil_valid,
     output logic [3:0]  pil_channel,
@@ -30,11 +31,11 @@ module irc_chan_est #(
     output logic        ltf2_room,
 
     input  logic        residual_valid,
-    input  logic [3:0]  residual_channel,
+    input  logic [1:0]  residual_slot,
     input  logic [1:0]  residual_index,
     output logic [47:0] residual,
 
-    input  logic [3:0]  peak_channel,
+    input  logic [1:0]  peak_slot,
     output logic [21:0] pilot_peak,
 
     input  logic        s1_train_valid,
@@ -224,16 +225,30 @@ module irc_chan_est #(
       .gclk   (clock_a5)
   );
 
-  // Delay the pilot tone to its estimate
+  // Delay the pilot tone to its estimate, with the symbol's residual slot
   logic [39:0] a1_tone;
   logic [39:0] a2_tone;
+  logic [1:0]  a1_slot;
+  logic [1:0]  a2_slot;
+  logic [1:0]  a3_slot;
+  logic [1:0]  a4_slot;
 
   always_ff @(posedge clock_a1) begin
     a1_tone <= arr_tone;
+    a1_slot <= arr_slot;
   end
 
   always_ff @(posedge clock_a2) begin
     a2_tone <= a1_tone;
+    a2_slot <= a1_slot;
+  end
+
+  always_ff @(posedge clock_a3) begin
+    a3_slot <= a2_slot;
+  end
+
+  always_ff @(posedge clock_a4) begin
+    a4_slot <= a3_slot;
   end
 
   // Form the residual e = y - p h
@@ -254,27 +269,27 @@ module irc_chan_est #(
     a3_error <= error_word;
   end
 
-  // Keep the residuals per channel and pilot
-  logic [63:0]       store_enable;
-  logic [63:0][47:0] store;
+  // Keep the residuals per slot and pilot
+  logic [15:0]       store_enable;
+  logic [15:0][47:0] store;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store_enable <= '0;
     end else begin
-      for (int slot = 0; slot < 64; slot++) begin
-        store_enable[slot] <= a2_valid & ({a2_channel, a2_index} == 6'(slot));
+      for (int entry = 0; entry < 16; entry++) begin
+        store_enable[entry] <= a2_valid & ({a2_slot, a2_index} == 4'(entry));
       end
     end
   end
 
-  for (genvar slot = 0; slot < 64; slot++) begin : gen_store
+  for (genvar entry = 0; entry < 16; entry++) begin : gen_store
     logic        store_clock;
     logic [47:0] value;
 
     irc_clock_gate u_gate (
         .clk    (clk),
-        .enable (store_enable[slot]),
+        .enable (store_enable[entry]),
         .scan_en(scan_en),
         .gclk   (store_clock)
     );
@@ -283,7 +298,7 @@ module irc_chan_est #(
       value <= a3_error;
     end
 
-    assign store[slot] = value;
+    assign store[entry] = value;
   end
 
   // Square the residual parts and sum them per antenna
@@ -334,27 +349,27 @@ module irc_chan_est #(
     run_peak <= run_next;
   end
 
-  // Keep the pilot peak per channel
-  logic [15:0]       peak_enable;
-  logic [15:0][21:0] peak_store;
+  // Keep the pilot peak per slot
+  logic [3:0]       peak_enable;
+  logic [3:0][21:0] peak_store;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_enable <= '0;
     end else begin
-      for (int channel = 0; channel < 16; channel++) begin
-        peak_enable[channel] <= a4_valid & a4_last & (a4_channel == 4'(channel));
+      for (int slot = 0; slot < 4; slot++) begin
+        peak_enable[slot] <= a4_valid & a4_last & (a4_slot == 2'(slot));
       end
     end
   end
 
-  for (genvar channel = 0; channel < 16; channel++) begin : gen_peak
+  for (genvar slot = 0; slot < 4; slot++) begin : gen_peak
     logic        peak_clock;
     logic [21:0] value;
 
     irc_clock_gate u_gate (
         .clk    (clk),
-        .enable (peak_enable[channel]),
+        .enable (peak_enable[slot]),
         .scan_en(scan_en),
         .gclk   (peak_clock)
     );
@@ -363,10 +378,10 @@ module irc_chan_est #(
       value <= run_next;
     end
 
-    assign peak_store[channel] = value;
+    assign peak_store[slot] = value;
   end
 
-  assign pilot_peak = peak_store[peak_channel];
+  assign pilot_peak = peak_store[peak_slot];
 
   // Look up the residual of a data tone
   logic clock_residual;
@@ -379,7 +394,7 @@ module irc_chan_est #(
   );
 
   always_ff @(posedge clock_residual) begin
-    residual <= store[{residual_channel, residual_index}];
+    residual <= store[{residual_slot, residual_index}];
   end
 
   // Correct the training signs and form h and d

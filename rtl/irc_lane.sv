@@ -13,6 +13,7 @@ module irc_lane #(
     input  logic [1:0]  arr_kind,
     input  logic [39:0] arr_tone,
     input  logic [3:0]  arr_pilot_signs,
+    input  logic [1:0]  arr_slot,
 
     output logic        pil_valid,
     output logic [3:0]  pil_channel,
@@ -29,6 +30,7 @@ module irc_lane #(
     input  logic [20:0] pass_beta,
     input  logic [2:0]  pass_forget,
     input  logic [3:0]  pass_llr_shift,
+    input  logic [1:0]  pass_slot,
 
     output logic        train_issued,
     output logic        data_issued,
@@ -62,6 +64,7 @@ module irc_lane #(
   logic [1:0]       s1_kind;
   logic [3:0]       s1_channel;
   logic [1:0]       s1_nearest;
+  logic [1:0]       s1_slot;
   logic             s2_train_valid;
   logic [1:0]       s2_kind;
   logic [3:0]       s2_channel;
@@ -114,6 +117,7 @@ module irc_lane #(
       .pass_beta           (pass_beta),
       .pass_forget         (pass_forget),
       .pass_llr_shift      (pass_llr_shift),
+      .pass_slot           (pass_slot),
       .train_issued        (train_issued),
       .data_issued         (data_issued),
       .train_done          (train_done),
@@ -131,6 +135,7 @@ module irc_lane #(
       .s1_kind             (s1_kind),
       .s1_channel          (s1_channel),
       .s1_nearest          (s1_nearest),
+      .s1_slot             (s1_slot),
       .s2_train_valid      (s2_train_valid),
       .s2_kind             (s2_kind),
       .s2_channel          (s2_channel),
@@ -260,6 +265,7 @@ module irc_lane #(
       .arr_kind        (arr_kind),
       .arr_tone        (arr_tone),
       .arr_pilot_signs (arr_pilot_signs),
+      .arr_slot        (arr_slot),
       .pil_valid       (pil_valid),
       .pil_channel     (pil_channel),
       .pil_energy      (pil_energy),
@@ -273,10 +279,10 @@ module irc_lane #(
       .pass_free       (pass_free),
       .ltf2_room       (ltf2_room),
       .residual_valid  (s1_data_valid),
-      .residual_channel(s1_channel),
+      .residual_slot   (s1_slot),
       .residual_index  (s1_nearest),
       .residual        (residual),
-      .peak_channel    (pass_channel),
+      .peak_slot       (pass_slot),
       .pilot_peak      (pilot_peak),
       .s1_train_valid  (s1_train_valid),
       .s1_kind         (s1_kind),

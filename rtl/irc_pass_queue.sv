@@ -19,6 +19,7 @@ module irc_pass_queue (
     input  logic              enqueue_train,
     input  logic              enqueue_data,
     input  logic [3:0]        enqueue_channel,
+    input  logic [1:0]        enqueue_slot,
 
     // collision decisions
     input  logic              decide_valid,
@@ -50,6 +51,7 @@ module irc_pass_queue (
     output logic [20:0]       pass_beta,
     output logic [2:0]        pass_forget,
     output logic [3:0]        pass_llr_shift,
+    output logic [1:0]        pass_slot,
 
     // channel state
     output logic [15:0]       pending,
@@ -57,7 +59,11 @@ module irc_pass_queue (
     output logic [15:0]       ltf1_valid,
     output logic              ltf2_done,
     output logic [3:0]        ltf2_channel,
-    output logic              collision_passed
+    output logic              collision_passed,
+
+    // residual slot of a finished data pass
+    output logic              release_valid,
+    output logic [1:0]        release_slot
 );
 
     localparam logic [1:0] KIND_LTF1 = 2'd1;
@@ -123,38 +129,50 @@ module irc_pass_queue (
         assign entry_symbol[c] = symbol_q;
     end
 
-    // Queues of channel numbers
+    // Queue training passes by channel, and data passes by channel and residual slot. A queued data symbol
+    // holds a slot, so four entries never overflow.
     logic       train_empty;
     logic [3:0] train_head;
     logic       train_push;
     logic       train_pop;
     logic       data_empty;
+    logic [5:0] data_entry;
     logic [3:0] data_head;
+    logic [1:0] data_slot;
     logic       data_pop;
 
-    irc_channel_fifo u_train_fifo (
+    irc_channel_fifo #(
+        .DEPTH (16),
+        .WIDTH (4)
+    ) u_train_fifo (
         .clk           (clk),
         .rst_n         (rst_n),
         .scan_en       (scan_en),
         .write         (enqueue_train),
         .push          (train_push),
-        .write_channel (enqueue_channel),
+        .write_value   (enqueue_channel),
         .pop           (train_pop),
         .empty         (train_empty),
         .head          (train_head)
     );
 
-    irc_channel_fifo u_data_fifo (
+    irc_channel_fifo #(
+        .DEPTH (4),
+        .WIDTH (6)
+    ) u_data_fifo (
         .clk           (clk),
         .rst_n         (rst_n),
         .scan_en       (scan_en),
         .write         (enqueue_data),
         .push          (enqueue_data),
-        .write_channel (enqueue_channel),
+        .write_value   ({enqueue_slot, enqueue_channel}),
         .pop           (data_pop),
         .empty         (data_empty),
-        .head          (data_head)
+        .head          (data_entry)
     );
+
+    assign data_head = data_entry[3:0];
+    assign data_slot = data_entry[5:4];
 
     // Slot occupancy: a slot frees once both lanes have issued its pass
     logic train_busy;
@@ -224,6 +242,7 @@ module irc_pass_queue (
             pass_beta <= 21'd0;
             pass_forget <= 3'd0;
             pass_llr_shift <= 4'd0;
+            pass_slot <= 2'd0;
         end else if (train_go || data_go) begin
             pass_channel <= next_channel;
             pass_kind <= train_go ? entry_kind[next_channel] : KIND_DATA;
@@ -234,6 +253,7 @@ module irc_pass_queue (
             pass_beta <= beta[next_channel];
             pass_forget <= cfg_forget;
             pass_llr_shift <= cfg_llr_shift;
+            pass_slot <= data_slot;
         end
     end
 
@@ -282,6 +302,7 @@ module irc_pass_queue (
     logic [1:0] train_retire_kind;
     logic       data_retire;
     logic [3:0] data_retire_channel;
+    logic [1:0] data_retire_slot;
 
     irc_pass_tracker u_train_tracker (
         .clk            (clk),
@@ -289,12 +310,12 @@ module irc_pass_queue (
         .scan_en        (scan_en),
         .start          (start_train),
         .start_channel  (pass_channel),
-        .start_kind     (pass_kind),
+        .start_label    (pass_kind),
         .done_0         (train_done_0),
         .done_1         (train_done_1),
         .retire         (train_retire),
         .retire_channel (train_retire_channel),
-        .retire_kind    (train_retire_kind)
+        .retire_label   (train_retire_kind)
     );
 
     irc_pass_tracker u_data_tracker (
@@ -303,13 +324,17 @@ module irc_pass_queue (
         .scan_en        (scan_en),
         .start          (start_data),
         .start_channel  (pass_channel),
-        .start_kind     (pass_kind),
+        .start_label    (pass_slot),
         .done_0         (data_done_0),
         .done_1         (data_done_1),
         .retire         (data_retire),
         .retire_channel (data_retire_channel),
-        .retire_kind    ()
+        .retire_label   (data_retire_slot)
     );
+
+    // Free the residual slot with the channel's pending bit
+    assign release_valid = data_retire;
+    assign release_slot = data_retire_slot;
 
     // Update the channel bits
     always_ff @(posedge clk or negedge rst_n) begin

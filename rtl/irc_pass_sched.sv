@@ -18,6 +18,7 @@ module irc_pass_sched #(
     input  logic [20:0]      pass_beta,
     input  logic [2:0]       pass_forget,
     input  logic [3:0]       pass_llr_shift,
+    input  logic [1:0]       pass_slot,
 
     output logic             train_issued,
     output logic             data_issued,
@@ -39,6 +40,7 @@ module irc_pass_sched #(
     output logic [1:0]       s1_kind,
     output logic [3:0]       s1_channel,
     output logic [1:0]       s1_nearest,
+    output logic [1:0]       s1_slot,
     output logic             s2_train_valid,
     output logic [1:0]       s2_kind,
     output logic [3:0]       s2_channel,
@@ -117,6 +119,8 @@ module irc_pass_sched #(
   // Data slot
   logic       data_busy;
   logic [3:0] data_channel;
+  logic [1:0] data_residual_slot;
+  logic [1:0] data_now_residual_slot;
   logic [5:0] data_pair;
   logic       data_active;
   logic [3:0] data_now_channel;
@@ -144,6 +148,7 @@ module irc_pass_sched #(
 
   assign data_active = data_busy | start_data;
   assign data_now_channel = start_data ? pass_channel : data_channel;
+  assign data_now_residual_slot = start_data ? pass_slot : data_residual_slot;
   assign data_now_pair = start_data ? 6'd0 : data_pair;
   assign space_ok = in_flight < out_space;
   assign data_flowing = data_active & space_ok;
@@ -215,6 +220,7 @@ module irc_pass_sched #(
       s1_last <= 1'b0;
       s1_tag <= 1'b0;
       s1_nearest <= '0;
+      s1_slot <= '0;
       s2_train_valid <= 1'b0;
       s2_kind <= '0;
       s2_channel <= '0;
@@ -233,6 +239,7 @@ module irc_pass_sched #(
       s1_last <= train_go ? train_last : data_last;
       s1_tag <= tone_tag;
       s1_nearest <= data_nearest;
+      s1_slot <= data_now_residual_slot;
       s2_train_valid <= s1_train_valid;
       s2_kind <= s1_kind;
       s2_channel <= s1_channel;
@@ -273,6 +280,7 @@ module irc_pass_sched #(
 
   always_ff @(posedge slot_clock) begin
     data_channel <= pass_channel;
+    data_residual_slot <= pass_slot;
     slot_scheme <= pass_scheme;
     slot_symbol <= pass_symbol;
     slot_raw <= pass_raw;

@@ -6,15 +6,15 @@ module irc_pass_tracker (
     input  logic       scan_en,
     input  logic       start,
     input  logic [3:0] start_channel,
-    input  logic [1:0] start_kind,
+    input  logic [1:0] start_label,
     input  logic       done_0,
     input  logic       done_1,
     output logic       retire,
     output logic [3:0] retire_channel,
-    output logic [1:0] retire_kind
+    output logic [1:0] retire_label
 );
 
-    // Passes started and not yet done in both lanes
+    // Passes started and not yet done in both lanes, each with the kind of a training pass or the slot of a data pass
     logic [3:0][5:0]   ring;
     logic [1:0]        write_pointer;
     logic [1:0]        read_pointer_0;
@@ -30,7 +30,7 @@ module irc_pass_tracker (
     );
 
     always_ff @(posedge ring_clk) begin
-        ring[write_pointer] <= {start_kind, start_channel};
+        ring[write_pointer] <= {start_label, start_channel};
     end
 
     // Retire a pass when the lane that lags reports it
@@ -52,7 +52,7 @@ module irc_pass_tracker (
     end
 
     assign retire_channel = ring[retire_index][3:0];
-    assign retire_kind = ring[retire_index][5:4];
+    assign retire_label = ring[retire_index][5:4];
 
     // Follow each lane
     always_ff @(posedge clk or negedge rst_n) begin

@@ -24,6 +24,10 @@ module irc_tone_in (
     input  logic [15:0] trained,
     input  logic [15:0] ltf1_valid,
 
+    // residual slot freed by a finished data pass
+    input  logic        release_valid,
+    input  logic [1:0]  release_slot,
+
     // arrival stream
     output logic        arr_valid,
     output logic [3:0]  arr_channel,
@@ -33,6 +37,7 @@ module irc_tone_in (
     output logic [39:0] arr_tone_1,
     output logic [3:0]  arr_pilot_signs_0,
     output logic [3:0]  arr_pilot_signs_1,
+    output logic [1:0]  arr_slot,
 
     // symbol events
     output logic        accept_valid,
@@ -47,6 +52,7 @@ module irc_tone_in (
     output logic        enqueue_train,
     output logic        enqueue_data,
     output logic [3:0]  enqueue_channel,
+    output logic [1:0]  enqueue_slot,
 
     // counters
     output logic [31:0] symbols,
@@ -257,6 +263,7 @@ module irc_tone_in (
     logic [5:0] open_next;
     logic [1:0] open_mode;
     logic [7:0] open_signs;
+    logic [1:0] open_slot;
 
     // Check the contract
     logic enabled;
@@ -303,6 +310,34 @@ module irc_tone_in (
     assign channel_trained = trained[in_channel];
     assign channel_ltf1 = ltf1_valid[in_channel];
 
+    // Find the lowest free residual slot. The slot of a data symbol that this cycle abandons is free already,
+    // so that the pair 0 that breaks it can take it.
+    logic [3:0] slot_busy;
+    logic       abandon_data;
+    logic [3:0] slot_free;
+    logic [1:0] free_slot;
+    logic       slot_found;
+
+    assign abandon_data = open && !continuing && (open_mode == MODE_ACCEPT) && (open_type == KIND_DATA);
+
+    always_comb begin
+        slot_free = ~slot_busy;
+        if (abandon_data) begin
+            slot_free[open_slot] = 1'b1;
+        end
+    end
+
+    always_comb begin
+        free_slot = 2'd0;
+        for (int s = 3; s >= 0; s--) begin
+            if (slot_free[s]) begin
+                free_slot = 2'(s);
+            end
+        end
+    end
+
+    assign slot_found = |slot_free;
+
     // Decide the symbol at its pair 0
     logic [1:0] mode_new;
     logic       advance;
@@ -323,6 +358,8 @@ module irc_tone_in (
             mode_new = MODE_DROP;
         end else if (scheme_now == 2'd0) begin
             mode_new = MODE_IGNORE;
+        end else if (!slot_found) begin
+            mode_new = MODE_DROP;
         end else begin
             mode_new = MODE_ACCEPT;
         end
@@ -354,6 +391,7 @@ module irc_tone_in (
             open_next <= 6'd0;
             open_mode <= MODE_IGNORE;
             open_signs <= 8'd0;
+            open_slot <= 2'd0;
         end else if (starting) begin
             open <= 1'b1;
             open_channel <= in_channel;
@@ -361,6 +399,7 @@ module irc_tone_in (
             open_next <= 6'd1;
             open_mode <= mode_new;
             open_signs <= new_signs;
+            open_slot <= free_slot;
         end else if (continuing) begin
             open <= !last;
             open_next <= open_next + 6'd1;
@@ -368,6 +407,31 @@ module irc_tone_in (
             open <= 1'b0;
         end
     end
+
+    // Hold a slot from an accepted data symbol's pair 0 until its pass is done or the symbol is abandoned
+    logic take_slot;
+
+    assign take_slot = accept_now && (in_type == KIND_DATA);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_busy <= '0;
+        end else begin
+            for (int s = 0; s < 4; s++) begin
+                if (take_slot && (free_slot == 2'(s))) begin
+                    slot_busy[s] <= 1'b1;
+                end else if (abandon_data && (open_slot == 2'(s))) begin
+                    slot_busy[s] <= 1'b0;
+                end else if (release_valid && (release_slot == 2'(s))) begin
+                    slot_busy[s] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // Check that a finished pass gives back a slot that was held
+    assert property (@(posedge clk) disable iff (!rst_n) release_valid |-> slot_busy[release_slot])
+        else $error("residual slot %0d released while free", release_slot);
 
     // Restart the channel's spacing count
     always_ff @(posedge clk or negedge rst_n) begin
@@ -430,6 +494,7 @@ module irc_tone_in (
         arr_tone_1 <= in_data[79:40];
         arr_pilot_signs_0 <= starting ? new_signs[3:0] : open_signs[3:0];
         arr_pilot_signs_1 <= starting ? new_signs[7:4] : open_signs[7:4];
+        arr_slot <= starting ? free_slot : open_slot;
     end
 
     // Report symbol events
@@ -470,6 +535,7 @@ module irc_tone_in (
     always_ff @(posedge open_clk) begin
         abandon_channel <= open_channel;
         enqueue_channel <= open_channel;
+        enqueue_slot <= open_slot;
     end
 
     // Count symbols, drops, breaks and discards

@@ -120,6 +120,7 @@ module jabbah_irc (
     logic [39:0] arr_tone_1;
     logic [3:0]  arr_pilot_signs_0;
     logic [3:0]  arr_pilot_signs_1;
+    logic [1:0]  arr_slot;
     logic        accept_valid;
     logic        accept_data;
     logic        untrain_valid;
@@ -132,8 +133,11 @@ module jabbah_irc (
     logic        enqueue_train;
     logic        enqueue_data;
     logic [3:0]  enqueue_channel;
+    logic [1:0]  enqueue_slot;
     logic [15:0] pending;
     logic [15:0] ltf1_valid;
+    logic        release_valid;
+    logic [1:0]  release_slot;
 
     irc_tone_in u_tone_in (
         .clk               (clk),
@@ -152,6 +156,8 @@ module jabbah_irc (
         .pending           (pending),
         .trained           (trained),
         .ltf1_valid        (ltf1_valid),
+        .release_valid     (release_valid),
+        .release_slot      (release_slot),
         .arr_valid         (arr_valid),
         .arr_channel       (arr_channel),
         .arr_pair          (arr_pair),
@@ -160,6 +166,7 @@ module jabbah_irc (
         .arr_tone_1        (arr_tone_1),
         .arr_pilot_signs_0 (arr_pilot_signs_0),
         .arr_pilot_signs_1 (arr_pilot_signs_1),
+        .arr_slot          (arr_slot),
         .accept_valid      (accept_valid),
         .accept_data       (accept_data),
         .untrain_valid     (untrain_valid),
@@ -172,6 +179,7 @@ module jabbah_irc (
         .enqueue_train     (enqueue_train),
         .enqueue_data      (enqueue_data),
         .enqueue_channel   (enqueue_channel),
+        .enqueue_slot      (enqueue_slot),
         .symbols           (symbols),
         .drops             (drops),
         .errors            (errors),
@@ -247,6 +255,7 @@ module jabbah_irc (
     logic [20:0] pass_beta;
     logic [2:0]  pass_forget;
     logic [3:0]  pass_llr_shift;
+    logic [1:0]  pass_slot;
 
     irc_pass_queue u_queue (
         .clk              (clk),
@@ -265,6 +274,7 @@ module jabbah_irc (
         .enqueue_train    (enqueue_train),
         .enqueue_data     (enqueue_data),
         .enqueue_channel  (enqueue_channel),
+        .enqueue_slot     (enqueue_slot),
         .decide_valid     (decide_valid),
         .decide_channel   (decide_channel),
         .decide_flag      (decide_flag),
@@ -290,12 +300,15 @@ module jabbah_irc (
         .pass_beta        (pass_beta),
         .pass_forget      (pass_forget),
         .pass_llr_shift   (pass_llr_shift),
+        .pass_slot        (pass_slot),
         .pending          (pending),
         .trained          (trained),
         .ltf1_valid       (ltf1_valid),
         .ltf2_done        (ltf2_done),
         .ltf2_channel     (ltf2_channel),
-        .collision_passed (collision_passed)
+        .collision_passed (collision_passed),
+        .release_valid    (release_valid),
+        .release_slot     (release_slot)
     );
 
     // Lanes
@@ -324,6 +337,7 @@ module jabbah_irc (
         .arr_kind        (arr_kind),
         .arr_tone        (arr_tone_0),
         .arr_pilot_signs (arr_pilot_signs_0),
+        .arr_slot        (arr_slot),
         .pil_valid       (pil_valid_0),
         .pil_channel     (pil_channel_0),
         .pil_energy      (pil_energy_0),
@@ -338,6 +352,7 @@ module jabbah_irc (
         .pass_beta       (pass_beta),
         .pass_forget     (pass_forget),
         .pass_llr_shift  (pass_llr_shift),
+        .pass_slot       (pass_slot),
         .train_issued    (train_issued_0),
         .data_issued     (data_issued_0),
         .train_done      (train_done_0),
@@ -362,6 +377,7 @@ module jabbah_irc (
         .arr_kind        (arr_kind),
         .arr_tone        (arr_tone_1),
         .arr_pilot_signs (arr_pilot_signs_1),
+        .arr_slot        (arr_slot),
         .pil_valid       (pil_valid_1),
         .pil_channel     (pil_channel_1),
         .pil_energy      (pil_energy_1),
@@ -376,6 +392,7 @@ module jabbah_irc (
         .pass_beta       (pass_beta),
         .pass_forget     (pass_forget),
         .pass_llr_shift  (pass_llr_shift),
+        .pass_slot       (pass_slot),
         .train_issued    (train_issued_1),
         .data_issued     (data_issued_1),
         .train_done      (train_done_1),

@@ -11,6 +11,8 @@ module irc_lane_tb;
   localparam int DECISION = 7;
   localparam int FIFO_DEPTH = 32;
   localparam int BOUND = 84;
+  localparam int SLOTS = 4;
+  localparam int CLEAN_SLOTS = 3;
 
   // Clock and reset
   real  period_ns;
@@ -32,6 +34,7 @@ module irc_lane_tb;
   logic [1:0]  arr_kind;
   logic [79:0] arr_tones;
   logic [7:0]  arr_signs;
+  logic [1:0]  arr_slot;
   logic        start_train;
   logic        start_data;
   logic [3:0]  pass_channel;
@@ -43,6 +46,7 @@ module irc_lane_tb;
   logic [20:0] pass_beta;
   logic [2:0]  pass_forget;
   logic [3:0]  pass_llr_shift;
+  logic [1:0]  pass_slot;
 
   logic [1:0]  pil_valid;
   logic [3:0]  pil_channel [2];
@@ -72,6 +76,7 @@ module irc_lane_tb;
       .arr_kind       (arr_kind),
       .arr_tone       (arr_tones[39:0]),
       .arr_pilot_signs(arr_signs[3:0]),
+      .arr_slot       (arr_slot),
       .pil_valid      (pil_valid[0]),
       .pil_channel    (pil_channel[0]),
       .pil_energy     (pil_energy[0]),
@@ -86,6 +91,7 @@ module irc_lane_tb;
       .pass_beta      (pass_beta),
       .pass_forget    (pass_forget),
       .pass_llr_shift (pass_llr_shift),
+      .pass_slot      (pass_slot),
       .train_issued   (train_issued[0]),
       .data_issued    (data_issued[0]),
       .train_done     (train_done[0]),
@@ -112,6 +118,7 @@ module irc_lane_tb;
       .arr_kind       (arr_kind),
       .arr_tone       (arr_tones[79:40]),
       .arr_pilot_signs(arr_signs[7:4]),
+      .arr_slot       (arr_slot),
       .pil_valid      (pil_valid[1]),
       .pil_channel    (pil_channel[1]),
       .pil_energy     (pil_energy[1]),
@@ -126,6 +133,7 @@ module irc_lane_tb;
       .pass_beta      (pass_beta),
       .pass_forget    (pass_forget),
       .pass_llr_shift (pass_llr_shift),
+      .pass_slot      (pass_slot),
       .train_issued   (train_issued[1]),
       .data_issued    (data_issued[1]),
       .train_done     (train_done[1]),
@@ -192,6 +200,11 @@ module irc_lane_tb;
   int     done_count [RECORDS];
   bit     channel_busy [16];
   int     channel_pass [16];
+  int     slot_of [RECORDS];
+  bit     slot_busy [SLOTS];
+  int     slots_used;
+  int     peak_slots;
+  int     peak_clean_slots;
 
   bit     train_slot_busy;
   bit     data_slot_busy;
@@ -373,6 +386,10 @@ module irc_lane_tb;
       channel = field(record, 0, 4);
       channel_busy[channel] = 1'b0;
       passes_done++;
+      if (field(record, 4, 2) == 3) begin
+        slot_busy[slot_of[record]] = 1'b0;
+        slots_used--;
+      end
     end
   endfunction
 
@@ -395,7 +412,12 @@ module irc_lane_tb;
       if (field(current, 4, 2) == 3) begin
         pilot_order[0].push_back(current);
         pilot_order[1].push_back(current);
+        take_slot(current);
       end
+    end
+
+    if (current >= 0) begin
+      arr_slot = 2'(slot_of[current]);
     end
 
     if (current >= 0 && pair_index == 51) begin
@@ -410,6 +432,29 @@ module irc_lane_tb;
       end else begin
         train_queue.push_back(current);
       end
+    end
+  endtask
+
+  // Give a data symbol the lowest free residual slot at its pair 0, as the top does
+  task automatic take_slot(input int record);
+    slot_of[record] = -1;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (!slot_busy[slot]) begin
+        slot_of[record] = slot;
+      end
+    end
+    if (slot_of[record] < 0) begin
+      fail($sformatf("symbol %0d would be dropped: all %0d residual slots are held", record, SLOTS));
+      slot_of[record] = 0;
+      return;
+    end
+    slot_busy[slot_of[record]] = 1'b1;
+    slots_used++;
+    if (slots_used > peak_slots) begin
+      peak_slots = slots_used;
+    end
+    if (!backlog_dirty && slots_used > peak_clean_slots) begin
+      peak_clean_slots = slots_used;
     end
   endtask
 
@@ -438,6 +483,7 @@ module irc_lane_tb;
       pass_beta = 'x;
       pass_forget = 'x;
       pass_llr_shift = 'x;
+      pass_slot = 'x;
     end else if (!data_slot_busy && data_queue.size() > 0) begin
       record = data_queue[0];
       if (cycle >= data_ready_cycle[record] && pilot_seen[record][0] && pilot_seen[record][1]) begin
@@ -461,6 +507,7 @@ module irc_lane_tb;
         pass_beta = 21'(field(record, 18, 21));
         pass_forget = 3'(field(record, 63, 3));
         pass_llr_shift = 4'(field(record, 66, 4));
+        pass_slot = 2'(slot_of[record]);
       end
     end
 
@@ -522,6 +569,12 @@ module irc_lane_tb;
     for (int channel = 0; channel < 16; channel++) begin
       channel_busy[channel] = 1'b0;
     end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_busy[slot] = 1'b0;
+    end
+    slots_used = 0;
+    peak_slots = 0;
+    peak_clean_slots = 0;
     train_queue.delete();
     data_queue.delete();
     for (int lane = 0; lane < 2; lane++) begin
@@ -625,6 +678,11 @@ module irc_lane_tb;
     if (worst_latency > BOUND) begin
       fail($sformatf("latency %0d exceeds %0d", worst_latency, BOUND));
     end
+    $display("[%s] residual slots held at once: at most %0d without back-pressure (limit %0d), %0d with it", name,
+             peak_clean_slots, CLEAN_SLOTS, peak_slots);
+    if (peak_clean_slots > CLEAN_SLOTS) begin
+      fail($sformatf("%0d residual slots held at once without back-pressure", peak_clean_slots));
+    end
     $display("[%s] %0d passes done in %0d cycles, %0d errors", name, passes_done, cycle, errors);
     repeat (10) @(posedge clk);
   endtask
@@ -635,8 +693,10 @@ module irc_lane_tb;
 
     rst_n = 1'b0;
     arr_valid = 1'b0;
+    arr_slot = 2'd0;
     start_train = 1'b0;
     start_data = 1'b0;
+    pass_slot = 2'd0;
     out_space[0] = 6'(FIFO_DEPTH);
     out_space[1] = 6'(FIFO_DEPTH);
     if (!$value$plusargs("test=%s", test)) begin
