@@ -3,7 +3,10 @@
 
 Writes tests/cases/smoke_symbols.hex, smoke_tones.hex, smoke_beats.hex and
 smoke_counts.hex. Two channels train and then carry data symbols of every
-scheme, one listening symbol and one collision, back to back.
+scheme, one listening symbol and one collision, back to back. Three more
+channels train with them, and in the last rounds five channels send data
+while the decoder stalls, so that the fifth finds every residual slot held
+and is dropped.
 """
 
 import os
@@ -12,7 +15,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from irc_model import PAIRS, Model, pack_beat  # noqa: E402
+from irc_model import PAIRS, Model, pack_beat, pilot_signs  # noqa: E402
 from signals import Transmitter, pack_pair  # noqa: E402
 
 OUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -27,18 +30,31 @@ MOD_NONE = 0
 MOD_AT_PAIR0 = 1
 MOD_BEFORE = 2
 
-CHANNELS = (3, 9)
+CHANNELS = (3, 9, 0, 7, 12)
 
-# Rounds: each channel sends one symbol per round, channel 9 right behind channel 3.
+# Rounds: each channel sends at most one symbol per round, back to back in the order given.
 # (kind, scheme, colliding, mod timing) per channel
 ROUNDS = [
-    {3: (1, 0, False, MOD_NONE), 9: (1, 0, False, MOD_NONE)},
-    {3: (2, 0, False, MOD_NONE), 9: (2, 0, False, MOD_NONE)},
+    {3: (1, 0, False, MOD_NONE), 9: (1, 0, False, MOD_NONE), 0: (1, 0, False, MOD_NONE),
+     7: (1, 0, False, MOD_NONE), 12: (1, 0, False, MOD_NONE)},
+    {3: (2, 0, False, MOD_NONE), 9: (2, 0, False, MOD_NONE), 0: (2, 0, False, MOD_NONE),
+     7: (2, 0, False, MOD_NONE), 12: (2, 0, False, MOD_NONE)},
     {3: (3, 3, False, MOD_BEFORE), 9: (3, 1, False, MOD_AT_PAIR0)},
     {3: (3, 0, False, MOD_AT_PAIR0), 9: (3, 2, False, MOD_BEFORE)},
     {3: (3, 2, True, MOD_AT_PAIR0), 9: (3, 3, False, MOD_AT_PAIR0)},
     {3: (3, 1, False, MOD_BEFORE), 9: (3, 3, True, MOD_NONE)},
+    {3: (3, 2, False, MOD_BEFORE), 9: (3, 3, False, MOD_NONE), 0: (3, 3, True, MOD_BEFORE),
+     7: (3, 1, False, MOD_BEFORE), 12: (3, 2, True, MOD_BEFORE)},
+    {3: (3, 2, True, MOD_NONE), 9: (3, 1, False, MOD_BEFORE), 0: (3, 3, True, MOD_NONE),
+     7: (3, 3, False, MOD_AT_PAIR0), 12: (3, 3, True, MOD_BEFORE)},
 ]
+
+# The decoder holds llr_ready low through the first four symbols of round 6, so channel 3's pass stalls with
+# its LLR FIFO full and the next three wait: the four residual slots are held when channel 12's pair 0
+# arrives, and that symbol is dropped. Its symbol number and pilot sequence still advance.
+STALL_ROUND = 6
+STALL_CYCLES = 400
+DROPPED = {(STALL_ROUND, 12)}
 
 
 def write(name, lines):
@@ -55,6 +71,9 @@ def main():
     senders = {
         3: Transmitter(rng, amplitude=150.0, noise=3.0, interferer=90.0),
         9: Transmitter(rng, amplitude=110.0, noise=4.0, interferer=70.0),
+        0: Transmitter(rng, amplitude=130.0, noise=3.0, interferer=80.0),
+        7: Transmitter(rng, amplitude=120.0, noise=3.0, interferer=0.0),
+        12: Transmitter(rng, amplitude=140.0, noise=4.0, interferer=100.0),
     }
 
     symbols = []
@@ -62,19 +81,27 @@ def main():
     beats = []
     flags = {}
     for number, plan in enumerate(ROUNDS):
-        for order, channel in enumerate(CHANNELS):
-            kind, scheme, colliding, mod = plan[channel]
+        for order, (channel, (kind, scheme, colliding, mod)) in enumerate(plan.items()):
             start = FIRST + number * SPACING + order * PAIRS
             sender = senders[channel]
+            dropped = (number, channel) in DROPPED
             if kind in (1, 2):
                 symbol_tones = sender.training()
             else:
                 # A listening symbol is still sent, and still moves the pilot sequence
                 symbol_tones, _ = sender.data(scheme or 1, colliding)
                 model.set_scheme(channel, scheme)
-            result = model.symbol(channel, kind, symbol_tones)
+            if dropped:
+                state = model.channels[channel]
+                _, state.pn_state = pilot_signs(state.pn_state)
+                state.symbol = (state.symbol + 1) & 0xFF
+                model.counts["drops"] += 1
+                result = None
+            else:
+                result = model.symbol(channel, kind, symbol_tones)
 
-            symbols.append(f"{start:04x}{channel:01x}{kind:01x}{mod:01x}{scheme:01x}")
+            flags_nibble = mod | (8 if dropped else 0)
+            symbols.append(f"{start:04x}{channel:01x}{kind:01x}{flags_nibble:01x}{scheme:01x}")
             for pair in range(PAIRS):
                 tones.append(f"{pack_pair(symbol_tones[0][pair], symbol_tones[1][pair]):020x}")
             if result is not None:
@@ -90,6 +117,8 @@ def main():
                 extra = f" scheme {scheme}"
                 if result is not None:
                     extra += f" symbol {result['symbol']} flag {int(result['flag'])}"
+                if dropped:
+                    extra += " dropped"
             print(f"cycle {start:5d}: channel {channel} {label}{extra}")
 
     flag_bits = sum(1 << channel for channel, value in flags.items() if value)
@@ -106,6 +135,8 @@ def main():
         f"{trained_bits:08x}",
         f"{len(beats):08x}",
         f"{len(symbols):08x}",
+        f"{FIRST + STALL_ROUND * SPACING:08x}",
+        f"{FIRST + STALL_ROUND * SPACING + STALL_CYCLES:08x}",
     ])
 
 

@@ -105,7 +105,7 @@ module jabbah_irc_smoke_tb;
     logic [31:0] symbol_words [MAX_SYMBOLS];
     logic [79:0] tone_words [MAX_SYMBOLS * PAIRS];
     logic [63:0] beat_words [MAX_SYMBOLS * BEATS];
-    logic [31:0] count_words [7];
+    logic [31:0] count_words [9];
     int          symbol_count;
     int          beat_count;
 
@@ -120,6 +120,11 @@ module jabbah_irc_smoke_tb;
 
     function automatic int symbol_start(input int index);
         return int'(symbol_words[index][31:16]);
+    endfunction
+
+    // A symbol that the top must drop for want of a residual slot
+    function automatic bit symbol_dropped(input int index);
+        return symbol_words[index][7];
     endfunction
 
     // Failures
@@ -205,7 +210,7 @@ module jabbah_irc_smoke_tb;
     initial begin
         #1;
         for (int index = 0; index < symbol_count; index++) begin
-            if (symbol_words[index][11:8] == 4'd3 && symbol_words[index][3:0] != 4'd0) begin
+            if (symbol_words[index][11:8] == 4'd3 && symbol_words[index][3:0] != 4'd0 && !symbol_dropped(index)) begin
                 output_index[output_total] = index;
                 output_total++;
             end
@@ -313,16 +318,17 @@ module jabbah_irc_smoke_tb;
                     while (cycle - base < longint'(symbol_start(index))) begin
                         @(negedge clk);
                     end
-                    $display("[%0d] symbol %0d: channel %0d kind %0d", cycle, index, symbol_words[index][15:12], symbol_words[index][11:8]);
+                    $display("[%0d] symbol %0d: channel %0d kind %0d%s", cycle, index, symbol_words[index][15:12],
+                             symbol_words[index][11:8], symbol_dropped(index) ? ", to be dropped" : "");
                     send_symbol(index, symbol_words[index][15:12], symbol_words[index][9:8], index * PAIRS);
                 end
             end
             begin
                 for (int index = 0; index < symbol_count; index++) begin
                     int mod_cycle;
-                    case (symbol_words[index][7:4])
-                        4'd1: mod_cycle = symbol_start(index);
-                        4'd2: mod_cycle = symbol_start(index) - 100;
+                    case (symbol_words[index][6:4])
+                        3'd1: mod_cycle = symbol_start(index);
+                        3'd2: mod_cycle = symbol_start(index) - 100;
                         default: mod_cycle = -1;
                     endcase
                     if (mod_cycle >= 0) begin
@@ -336,6 +342,19 @@ module jabbah_irc_smoke_tb;
                         mod_valid = 1'b0;
                     end
                 end
+            end
+            begin
+                // Stall the decoder so that the residual slots fill
+                while (cycle - base < longint'(count_words[7])) begin
+                    @(negedge clk);
+                end
+                $display("[%0d] llr_ready low", cycle);
+                llr_ready = 1'b0;
+                while (cycle - base < longint'(count_words[8])) begin
+                    @(negedge clk);
+                end
+                $display("[%0d] llr_ready high", cycle);
+                llr_ready = 1'b1;
             end
         join
 
