@@ -1,6 +1,8 @@
 // LLR output merge
 
-module irc_llr_out (
+module irc_llr_out #(
+    parameter int DEPTH = 21
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
@@ -30,55 +32,57 @@ module irc_llr_out (
     input  logic        llr_ready
 );
 
-    // Each lane holds 32 entries in 33 slots. The spare slot keeps the slot
-    // under the write pointer free, so it can be clocked on every cycle that
-    // it waits for its push, and its clock gate is driven straight from the
-    // one-hot write pointer.
+    // A lane issues a data tone only while its free count covers every tone in flight, about 17 cycles of
+    // pipeline. With llr_ready high, 19 entries are the fewest that never hold a tone back at full load, and
+    // the default depth keeps two more.
+    //
+    // Each lane holds DEPTH beats in DEPTH + 1 slots. The spare slot keeps the
+    // slot under the write pointer free, so it can be clocked on every cycle
+    // that it waits for its push, and its clock gate is driven straight from
+    // the one-hot write pointer.
     localparam int LANES = 2;
-    localparam int DEPTH = 32;
     localparam int SLOTS = DEPTH + 1;
-    localparam int WIDTH = 39;
-    localparam logic [5:0] EMPTY = 6'(DEPTH);
-    localparam logic [5:0] LAST_SLOT = 6'(SLOTS - 1);
+    localparam int WIDTH = 25;
+    localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+    localparam int POINTER_WIDTH = $clog2(SLOTS);
+    localparam logic [COUNT_WIDTH-1:0] EMPTY = COUNT_WIDTH'(DEPTH);
+    localparam logic [POINTER_WIDTH-1:0] LAST_SLOT = POINTER_WIDTH'(SLOTS - 1);
 
-    logic [LANES-1:0]       push;
-    logic [WIDTH-1:0]       entry_in [LANES];
-    logic [WIDTH-1:0]       head [LANES];
-    logic [23:0]            head_llr [LANES];
-    logic [3:0]             head_channel [LANES];
-    logic [1:0]             head_scheme [LANES];
-    logic [7:0]             head_symbol [LANES];
-    logic                   head_last [LANES];
-    logic [5:0]             space [LANES];
-    logic [LANES-1:0]       present_if_pop;
-    logic [LANES-1:0]       present_if_hold;
+    logic [LANES-1:0]         push;
+    logic [WIDTH-1:0]         entry_in [LANES];
+    logic [WIDTH-1:0]         head [LANES];
+    logic [23:0]              head_llr [LANES];
+    logic                     head_last [LANES];
+    logic [COUNT_WIDTH-1:0]   space [LANES];
+    logic [LANES-1:0]         present_if_pop;
+    logic [LANES-1:0]         present_if_hold;
 
-    logic [5:0]             read_slot;
-    logic [5:0]             read_slot_next;
-    logic                   pair_ready;
-    logic                   stage_free;
-    logic                   pop;
-    logic                   output_clk;
+    logic [POINTER_WIDTH-1:0] read_slot;
+    logic [POINTER_WIDTH-1:0] read_slot_next;
+    logic                     pair_ready;
+    logic                     stage_free;
+    logic                     pop;
+    logic                     output_clk;
 
-    // Gather the lane inputs
+    // Gather the lane inputs. Both lanes keep last, so that the merge can check that their symbols end together.
     assign push[0] = lane_valid_0;
     assign push[1] = lane_valid_1;
-    assign entry_in[0] = {lane_last_0, lane_symbol_0, lane_scheme_0, lane_channel_0, lane_llr_0};
-    assign entry_in[1] = {lane_last_1, lane_symbol_1, lane_scheme_1, lane_channel_1, lane_llr_1};
+    assign entry_in[0] = {lane_last_0, lane_llr_0};
+    assign entry_in[1] = {lane_last_1, lane_llr_1};
 
     // Take a beat when both heads are present and the output stage is free
     assign stage_free = ~llr_valid | llr_ready;
     assign pop = pair_ready & stage_free;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-        logic [SLOTS-1:0] write_slot;
-        logic [SLOTS-1:0] slot_clk;
-        logic             pointer_clk;
-        logic [WIDTH-1:0] slot [SLOTS];
-        logic [5:0]       free;
-        logic [5:0]       free_if_pop;
-        logic [5:0]       free_if_hold;
-        logic [5:0]       free_next;
+        logic [SLOTS-1:0]       write_slot;
+        logic [SLOTS-1:0]       slot_clk;
+        logic                   pointer_clk;
+        logic [WIDTH-1:0]       slot [SLOTS];
+        logic [COUNT_WIDTH-1:0] free;
+        logic [COUNT_WIDTH-1:0] free_if_pop;
+        logic [COUNT_WIDTH-1:0] free_if_hold;
+        logic [COUNT_WIDTH-1:0] free_next;
 
         // Advance the one-hot write pointer on each push
         irc_clock_gate u_gate_pointer (
@@ -117,14 +121,11 @@ module irc_llr_out (
         // Read the head slot
         assign head[lane] = slot[read_slot];
         assign head_llr[lane] = head[lane][23:0];
-        assign head_channel[lane] = head[lane][27:24];
-        assign head_scheme[lane] = head[lane][29:28];
-        assign head_symbol[lane] = head[lane][37:30];
-        assign head_last[lane] = head[lane][38];
+        assign head_last[lane] = head[lane][24];
 
         // Count free entries, choosing by pop last because llr_ready arrives late
-        assign free_if_pop = push[lane] ? free : free + 6'd1;
-        assign free_if_hold = push[lane] ? free - 6'd1 : free;
+        assign free_if_pop = push[lane] ? free : free + COUNT_WIDTH'(1);
+        assign free_if_hold = push[lane] ? free - COUNT_WIDTH'(1) : free;
         assign free_next = pop ? free_if_pop : free_if_hold;
         assign present_if_pop[lane] = (free_if_pop != EMPTY);
         assign present_if_hold[lane] = (free_if_hold != EMPTY);
@@ -140,17 +141,59 @@ module irc_llr_out (
         assign space[lane] = free;
     end
 
-    assign lane_space_0 = space[0];
-    assign lane_space_1 = space[1];
+    assign lane_space_0 = 6'(space[0]);
+    assign lane_space_1 = 6'(space[1]);
 
-    // Step the shared read pointer on each beat
-    assign read_slot_next = (read_slot == LAST_SLOT) ? 6'd0 : read_slot + 6'd1;
+    // Keep the channel, scheme and symbol once per symbol, from lane 0
+    //
+    // Fewer than 48 beats fit in a lane, so at most two symbols have beats waiting, and two records suffice.
+    // The record of the coming symbol is clocked on every cycle until its first beat is pushed, so that its
+    // gate is driven straight from a flop.
+    logic [1:0]  record_load;
+    logic        record_write;
+    logic        record_read;
+    logic [13:0] record [2];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            record_load <= 2'b01;
+            record_write <= 1'b0;
+        end else if (push[0] && lane_last_0) begin
+            record_load <= record_write ? 2'b01 : 2'b10;
+            record_write <= ~record_write;
+        end else if (push[0]) begin
+            record_load <= 2'b00;
+        end
+    end
+
+    for (genvar index = 0; index < 2; index++) begin : g_record
+        logic        record_clk;
+        logic [13:0] value;
+
+        irc_clock_gate u_gate_record (
+            .clk     (clk),
+            .enable  (record_load[index]),
+            .scan_en (scan_en),
+            .gclk    (record_clk)
+        );
+
+        always_ff @(posedge record_clk) begin
+            value <= {lane_symbol_0, lane_scheme_0, lane_channel_0};
+        end
+
+        assign record[index] = value;
+    end
+
+    // Step the shared read pointer on each beat, and the record at each symbol's last beat
+    assign read_slot_next = (read_slot == LAST_SLOT) ? '0 : read_slot + POINTER_WIDTH'(1);
 
     always_ff @(posedge output_clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_slot <= 6'd0;
+            read_slot <= '0;
+            record_read <= 1'b0;
         end else if (pop) begin
             read_slot <= read_slot_next;
+            record_read <= record_read ^ head_last[0];
         end
     end
 
@@ -172,7 +215,7 @@ module irc_llr_out (
         end
     end
 
-    // Clock the output stage and read pointer only while a beat waits
+    // Clock the output stage and read pointers only while a beat waits
     irc_clock_gate u_gate_output (
         .clk     (clk),
         .enable  (pair_ready),
@@ -184,20 +227,18 @@ module irc_llr_out (
     always_ff @(posedge output_clk) begin
         if (stage_free) begin
             llr_data <= {head_llr[1], head_llr[0]};
-            llr_channel <= head_channel[0];
-            llr_scheme <= head_scheme[0];
-            llr_symbol <= head_symbol[0];
+            {llr_symbol, llr_scheme, llr_channel} <= record[record_read];
             llr_last <= head_last[0];
         end
     end
 
-    // Check that both lanes carry the same beat
+    // Check that both lanes end their symbols on the same beat
+    assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_last[0] == head_last[1])
+        else $error("LLR lane heads disagree: last %0d/%0d", head_last[0], head_last[1]);
+
+    // Check that the first beat of a symbol never takes the record of a symbol with beats still waiting
     assert property (@(posedge clk) disable iff (!rst_n)
-        pop |-> (head_channel[0] == head_channel[1])
-             && (head_symbol[0] == head_symbol[1])
-             && (head_last[0] == head_last[1]))
-        else $error("LLR lane heads disagree: channel %0d/%0d symbol %0d/%0d last %0d/%0d",
-                    head_channel[0], head_channel[1], head_symbol[0], head_symbol[1],
-                    head_last[0], head_last[1]);
+        push[0] && (record_load != 2'b00) && (record_read == record_write) |-> (space[0] == EMPTY))
+        else $error("LLR record of a waiting symbol overwritten");
 
 endmodule

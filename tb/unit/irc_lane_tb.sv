@@ -9,7 +9,7 @@ module irc_lane_tb;
   localparam int RECORD_LINES = 53;
   localparam int EXPECT_LINES = 49;
   localparam int DECISION = 7;
-  localparam int FIFO_DEPTH = 32;
+  localparam int FIFO_DEPTH = 21;
   localparam int BOUND = 84;
   localparam int SLOTS = 4;
   localparam int CLEAN_SLOTS = 3;
