@@ -400,7 +400,7 @@ module irc_chan_est #(
   // Correct the training signs and form h and d
   logic        sign;
   logic [63:0] corrected_word;
-  logic [63:0] estimate_word;
+  logic [43:0] estimate_parts;
   logic [63:0] difference_word;
 
   assign sign = LTF_SIGNS[s2_pair];
@@ -419,7 +419,7 @@ module irc_chan_est #(
     assign half_difference = halve(scratch_part, tone_part, ~sign);
 
     assign corrected_word[16*part+:16] = 16'(corrected);
-    assign estimate_word[16*part+:16] = 16'(estimate);
+    assign estimate_parts[11*part+:11] = estimate[10:0];
     assign difference_word[16*part+:16] = 16'(half_difference);
   end
 
@@ -556,16 +556,17 @@ module irc_chan_est #(
   // Queue the channel-estimate writes
   //
   // Every LTF2 tone takes an entry at s2. When nothing older waits and no pilot read claims the port, the tone
-  // is written straight from s2 and its entry is released in the same cycle.
+  // is written straight from s2 and its entry is released in the same cycle. An entry keeps the 11 bits of
+  // each part that every reader of the SRAM takes, and the write extends their sign.
   logic [3:0]             alloc_pointer;
   logic [3:0]             fill_pointer;
   logic [3:0]             read_pointer;
   logic [3:0]             reserved;
   logic [DEPTH-1:0]       fill_enable;
-  logic [DEPTH-1:0][74:0] entry;
-  logic [74:0]            head;
-  logic [74:0]            fresh;
-  logic [74:0]            written;
+  logic [DEPTH-1:0][54:0] entry;
+  logic [54:0]            head;
+  logic [54:0]            fresh;
+  logic [54:0]            written;
   logic                   s1_ltf2;
   logic                   s2_ltf2;
   logic                   waiting;
@@ -576,7 +577,7 @@ module irc_chan_est #(
   assign waiting = read_pointer != fill_pointer;
   assign do_write = (waiting | s2_ltf2) & ~pilot_read;
   assign head = entry[read_pointer[2:0]];
-  assign fresh = {s2_last, s2_channel, s2_pair, estimate_word};
+  assign fresh = {s2_last, s2_channel, s2_pair, estimate_parts};
   assign written = waiting ? head : fresh;
   assign reserved = alloc_pointer - read_pointer;
 
@@ -594,13 +595,13 @@ module irc_chan_est #(
       for (int slot = 0; slot < DEPTH; slot++) begin
         fill_enable[slot] <= s1_ltf2 & (alloc_pointer[2:0] == 3'(slot));
       end
-      ltf_written <= do_write & written[74];
+      ltf_written <= do_write & written[54];
     end
   end
 
   for (genvar slot = 0; slot < DEPTH; slot++) begin : gen_entry
     logic        entry_clock;
-    logic [74:0] value;
+    logic [54:0] value;
 
     irc_clock_gate u_gate (
         .clk    (clk),
@@ -623,13 +624,16 @@ module irc_chan_est #(
   assign pass_free = ~pilot_read & ~waiting & ~s2_ltf2;
   assign chan_en = pilot_read | do_write | pass_read;
   assign chan_write = do_write;
-  assign chan_wr_data = written[63:0];
+
+  for (genvar part = 0; part < 4; part++) begin : gen_write
+    assign chan_wr_data[16*part+:16] = 16'(signed'(written[11*part+:11]));
+  end
 
   always_comb begin
     if (pilot_read) begin
       chan_addr = {arr_channel, arr_pair};
     end else if (do_write) begin
-      chan_addr = written[73:64];
+      chan_addr = written[53:44];
     end else begin
       chan_addr = pass_addr;
     end

@@ -47,7 +47,7 @@ module irc_lane #(
     input  logic [5:0]  out_space
 );
 
-  localparam int COV_SIDE = 117;
+  localparam int COV_SIDE = 97;
   localparam int WEIGHT_SIDE = 43;
   localparam int COMBINER_SIDE = 3;
 
@@ -98,7 +98,8 @@ module irc_lane #(
   logic [3:0]       cov_out_channel;
   logic [5:0]       cov_out_pair;
   logic [39:0]      cov_out_y;
-  logic [63:0]      cov_out_h;
+  logic [43:0]      cov_out_h;
+  logic [63:0]      weight_h;
 
   irc_pass_sched #(
       .LANE(LANE)
@@ -304,16 +305,20 @@ module irc_lane #(
   );
 
   // Covariance update, shared with the training writes
+  //
+  // The weights read only the low 11 bits of each part of h, so only those ride along.
   logic [COV_SIDE-1:0] cov_in_side;
   logic [63:0]         cov_in_stored;
+  logic [43:0]         h_parts;
 
   assign cov_in_stored = cov_train ? train_fields : stored;
+  assign h_parts = {chan_rd_data[48+:11], chan_rd_data[32+:11], chan_rd_data[16+:11], chan_rd_data[0+:11]};
 
   always_comb begin
     if (cov_train) begin
-      cov_in_side = {1'b1, train_last, 1'b0, train_channel, train_pair, tone_data, chan_rd_data};
+      cov_in_side = {1'b1, train_last, 1'b0, train_channel, train_pair, tone_data, h_parts};
     end else begin
-      cov_in_side = {1'b0, s2_last, s2_tag, s2_channel, s2_pair, tone_data, chan_rd_data};
+      cov_in_side = {1'b0, s2_last, s2_tag, s2_channel, s2_pair, tone_data, h_parts};
     end
   end
 
@@ -342,6 +347,10 @@ module irc_lane #(
 
   assign {cov_out_train, cov_out_last, cov_out_tag, cov_out_channel, cov_out_pair, cov_out_y, cov_out_h} = cov_out_side;
 
+  for (genvar part = 0; part < 4; part++) begin : gen_h
+    assign weight_h[16*part+:16] = 16'(signed'(cov_out_h[11*part+:11]));
+  end
+
   // Weights and reciprocal
   logic                   weight_valid;
   logic [63:0]            weight_g;
@@ -366,7 +375,7 @@ module irc_lane #(
       .in_fields  (cov_out_fields),
       .in_exponent(context_exponent[cov_out_tag]),
       .in_beta    (context_beta[cov_out_tag]),
-      .in_h       (cov_out_h),
+      .in_h       (weight_h),
       .in_side    ({cov_out_train, cov_out_last, cov_out_tag, cov_out_y}),
       .out_valid  (weight_valid),
       .out_g      (weight_g),

@@ -79,6 +79,7 @@ module irc_pass_sched #(
 
   localparam logic [5:0] LAST_PAIR = 6'd51;
   localparam int TRAIN_PATIENCE = 64;
+  localparam int WAIT_WIDTH = $clog2(TRAIN_PATIENCE);
 
   function automatic logic [4:0] bit_length(input logic [9:0] value);
     bit_length = '0;
@@ -105,7 +106,7 @@ module irc_pass_sched #(
   logic       train_ready;
   logic       train_go;
   logic       train_last;
-  logic [6:0] train_wait;
+  logic [WAIT_WIDTH-1:0] train_wait;
   logic       train_urgent;
 
   assign train_active = train_busy | start_train;
@@ -185,8 +186,8 @@ module irc_pass_sched #(
         train_wait <= '0;
         train_urgent <= 1'b0;
       end else if (train_active & ~train_go) begin
-        train_wait <= train_wait + 7'd1;
-        train_urgent <= train_urgent | (train_wait == 7'(TRAIN_PATIENCE - 1));
+        train_wait <= train_wait + WAIT_WIDTH'(1);
+        train_urgent <= train_urgent | (train_wait == WAIT_WIDTH'(TRAIN_PATIENCE - 1));
       end
       data_busy <= data_active & ~data_issued;
       push_seen <= llr_push;
