@@ -14,6 +14,7 @@ module irc_pass_queue (
     input  logic [1:0]        accept_kind,
     input  logic [1:0]        accept_scheme,
     input  logic [7:0]        accept_symbol,
+    input  logic [1:0]        accept_slot,
     input  logic              abandon_valid,
     input  logic [3:0]        abandon_channel,
     input  logic              enqueue_train,
@@ -70,8 +71,9 @@ module irc_pass_queue (
     localparam logic [1:0] KIND_LTF2 = 2'd2;
     localparam logic [1:0] KIND_DATA = 2'd3;
 
-    // Decode the entry write one cycle after acceptance
+    // Decode the entry writes one cycle after acceptance
     logic [15:0] entry_write;
+    logic [3:0]  slot_write;
     logic [1:0]  entry_kind_value;
     logic [1:0]  entry_scheme_value;
     logic [7:0]  entry_symbol_value;
@@ -87,9 +89,13 @@ module irc_pass_queue (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             entry_write <= '0;
+            slot_write <= '0;
         end else begin
             for (int c = 0; c < 16; c++) begin
                 entry_write[c] <= accept_valid && (start_channel == 4'(c));
+            end
+            for (int slot = 0; slot < 4; slot++) begin
+                slot_write[slot] <= accept_valid && (accept_kind == KIND_DATA) && (accept_slot == 2'(slot));
             end
         end
     end
@@ -100,16 +106,12 @@ module irc_pass_queue (
         entry_symbol_value <= accept_symbol;
     end
 
-    // Per-channel kind, scheme and symbol number of the pending symbol
+    // Per-channel kind of the pending symbol
     logic [15:0][1:0] entry_kind;
-    logic [15:0][1:0] entry_scheme;
-    logic [15:0][7:0] entry_symbol;
 
     for (genvar c = 0; c < 16; c++) begin : g_entry
         logic       entry_clk;
         logic [1:0] kind_q;
-        logic [1:0] scheme_q;
-        logic [7:0] symbol_q;
 
         irc_clock_gate u_gate (
             .clk     (clk),
@@ -120,13 +122,34 @@ module irc_pass_queue (
 
         always_ff @(posedge entry_clk) begin
             kind_q <= entry_kind_value;
+        end
+
+        assign entry_kind[c] = kind_q;
+    end
+
+    // Scheme and symbol number of a data symbol, kept with its residual slot from acceptance to its pass
+    logic [3:0][1:0] slot_scheme;
+    logic [3:0][7:0] slot_symbol;
+
+    for (genvar slot = 0; slot < 4; slot++) begin : g_slot_entry
+        logic       slot_clk;
+        logic [1:0] scheme_q;
+        logic [7:0] symbol_q;
+
+        irc_clock_gate u_gate (
+            .clk     (clk),
+            .enable  (slot_write[slot]),
+            .scan_en (scan_en),
+            .gclk    (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
             scheme_q <= entry_scheme_value;
             symbol_q <= entry_symbol_value;
         end
 
-        assign entry_kind[c] = kind_q;
-        assign entry_scheme[c] = scheme_q;
-        assign entry_symbol[c] = symbol_q;
+        assign slot_scheme[slot] = scheme_q;
+        assign slot_symbol[slot] = symbol_q;
     end
 
     // Queue training passes by channel, and data passes by channel and residual slot. A queued data symbol
@@ -246,8 +269,8 @@ module irc_pass_queue (
         end else if (train_go || data_go) begin
             pass_channel <= next_channel;
             pass_kind <= train_go ? entry_kind[next_channel] : KIND_DATA;
-            pass_scheme <= entry_scheme[next_channel];
-            pass_symbol <= entry_symbol[next_channel];
+            pass_scheme <= slot_scheme[data_slot];
+            pass_symbol <= slot_symbol[data_slot];
             pass_flag <= !train_go && head_flag;
             pass_raw <= raw_bit;
             pass_beta <= beta[next_channel];

@@ -47,6 +47,7 @@ module irc_tone_in (
     output logic [1:0]  accept_kind,
     output logic [1:0]  accept_scheme,
     output logic [7:0]  accept_symbol,
+    output logic [1:0]  accept_slot,
     output logic        abandon_valid,
     output logic [3:0]  abandon_channel,
     output logic        enqueue_train,
@@ -521,6 +522,7 @@ module irc_tone_in (
         accept_kind <= in_type;
         accept_scheme <= scheme_now;
         accept_symbol <= symbol[in_channel];
+        accept_slot <= free_slot;
     end
 
     logic open_clk;

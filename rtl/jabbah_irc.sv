@@ -128,6 +128,7 @@ module jabbah_irc (
     logic [1:0]  accept_kind;
     logic [1:0]  accept_scheme;
     logic [7:0]  accept_symbol;
+    logic [1:0]  accept_slot;
     logic        abandon_valid;
     logic [3:0]  abandon_channel;
     logic        enqueue_train;
@@ -174,6 +175,7 @@ module jabbah_irc (
         .accept_kind       (accept_kind),
         .accept_scheme     (accept_scheme),
         .accept_symbol     (accept_symbol),
+        .accept_slot       (accept_slot),
         .abandon_valid     (abandon_valid),
         .abandon_channel   (abandon_channel),
         .enqueue_train     (enqueue_train),
@@ -269,6 +271,7 @@ module jabbah_irc (
         .accept_kind      (accept_kind),
         .accept_scheme    (accept_scheme),
         .accept_symbol    (accept_symbol),
+        .accept_slot      (accept_slot),
         .abandon_valid    (abandon_valid),
         .abandon_channel  (abandon_channel),
         .enqueue_train    (enqueue_train),
