@@ -58,8 +58,10 @@ each checks.
      - high
      - One pass queue and one decision for both lanes; a pass ends when
        both lanes end it.
-     - bench:backpressure; assertion in the LLR merge that both halves of
-       a beat share channel, symbol and last
+     - bench:backpressure (channel and symbol of every beat against the
+       model); assertions in the LLR merge that both lanes end a symbol on
+       the same beat and that no symbol record is overwritten while its
+       beats wait
    * - R6
      - ``rst_n`` alone returned the configuration copy to reset values
        while the AHB-Lite registers kept theirs.
@@ -72,7 +74,8 @@ each checks.
      - medium
      - No intentional SRAM offset; SRAMs on the leaf nets of their pin
        flops; skew measured with the 5% derates.
-     - not run yet: skew script after clock-tree synthesis
+     - clock-tree report script (``scripts/clock_tree_report.tcl``) after
+       clock-tree synthesis
    * - R8
      - Four dual-ports in a row (2,742 um) do not fit the core width at 62%.
      - high
@@ -84,7 +87,7 @@ each checks.
        from the south-west corner.
      - medium
      - Scripted trunk and H-tree of strong buffers about 1 mm apart.
-     - not run yet: insertion-delay script after clock-tree synthesis
+     - clock-tree report script after clock-tree synthesis
    * - R10
      - The locked cell bar of 220,000 admits a netlist above this machine's
        sign-off capacity.
@@ -137,3 +140,23 @@ each checks.
        LTF2 arrives. An LTF1 meeting its own channel's unfinished pass is
        dropped, and the packet is lost and counted.
      - bench:backpressure
+   * - S7
+     - At full load, a data pass queued behind an LTF2 pass starts late by
+       the LTF2 pass's extra cycles (its channel-estimate writes and the
+       next symbol's pilot reads), and with no idle cycle in the input the
+       delay does not drain: the lane testbench measured 86 cycles, over
+       the 84-cycle bound.
+     - medium
+     - Still open. The bound is met in every bench run (worst 80), whose
+       training comes in rounds of its own; traffic that interleaves
+       training with a saturated data stream can exceed it until the input
+       pauses.
+     - listed in ``signoff/pending``; lane unit bench
+   * - S8
+     - Four pilot residual slots replace a store for every channel, to bring
+       the outline under 7 mm2; under a long decoder stall a data symbol
+       that finds no free slot is dropped.
+     - low
+     - Dropped and counted like other drops, numbered by ``llr_symbol``.
+     - top-level smoke test (five channels during a 400-cycle stall);
+       bench:backpressure

@@ -202,8 +202,8 @@ or ignores it. A dropped symbol is counted in ``DROPS``.
        number and the pilot sequence
    * - Data, channel not trained
      - Dropped
-   * - Data, channel trained, scheme 1 to 3, four data symbols already
-       waiting for or in their passes
+   * - Data, channel trained, scheme 1 to 3, all four residual slots held
+       by earlier data symbols (arriving, waiting or in their passes)
      - Dropped. The data symbol number and pilot sequence advance
    * - Data, channel trained, scheme listening
      - Ignored, but the data symbol number and pilot sequence advance

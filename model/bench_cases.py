@@ -549,13 +549,13 @@ def backpressure():
     plan.update(training_plan(case, late, 1))
     case.round(plan)
 
-    # channel 11's LTF1 meets its own held data pass and is dropped, so the channel stays untrained
-    plan = data_plan(case, range(11))
+    # channel 1's LTF1 meets its own held data pass and is dropped, so the channel stays untrained
+    plan = data_plan(case, [c for c in range(12) if c != 1])
     plan.update(training_plan(case, late, 2))
-    case.pending.add(11)
-    plan[11] = lambda: case.training(11, 1)
+    case.pending.add(1)
+    plan[1] = lambda: case.training(1, 1)
     case.round(plan)
-    case.async_script(bus(BUS_WAIT, data=300), bus(BUS_READ, TRAINED, 0xF7FF), bus(BUS_READY, data=READY_RANDOM))
+    case.async_script(bus(BUS_WAIT, data=300), bus(BUS_READ, TRAINED, 0xFFFD), bus(BUS_READY, data=READY_RANDOM))
 
     for _ in range(2):
         case.round(data_plan(case, range(16)))
