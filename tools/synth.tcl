@@ -43,7 +43,7 @@ set_keep_registers
 
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
-synthesize
+synthesize -stages $out/stages
 report_results > $out/results.rpt
 report_cell_usage > $out/cells.rpt
 report_design_area > $out/area.rpt

@@ -7,16 +7,22 @@ THREADS ?= 8
 # synthesis: gatesyn, driven by tools/synth.tcl
 SYNTH = gatesyn tools/synth.tcl
 
-# layout: laypnr, which takes OpenROAD's Tcl
-LAYOUT = laypnr -exit
+# layout: laypnr, which takes OpenROAD's Tcl, with its own steps in tools/hooks
+LAYOUT = FLOW_HOOKS=tools/hooks laypnr -exit
 
 # pictures and the floorplan check: OpenROAD, which can't read laypnr's .odb and takes DEF instead
 VIEW = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 SHRINK = convert -resize 900x -colors 16 -strip
 
-# simulation and equivalence
+# GDS merge: KLayout, with the platform's technology file
+GDS_MERGE = klayout -zz
+
+# simulation, and equivalence of a netlist with the RTL by eqcheck (tools/equiv.sh NETLIST STAGES FOLDER SOURCES..)
 SIM = poppy sim
-EQUIV = eqcheck --config
+EQUIV = tools/equiv.sh
 
 # sign-off
 SIGNOFF = signoff run
+
+# programs that the flow and the checks call
+TOOL_COMMANDS = gatesyn laypnr openroad klayout poppy eqcheck signoff verilator
