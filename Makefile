@@ -13,7 +13,8 @@ LOGS := $(BUILD)/logs
 SETTINGS := flow/settings.tcl flow/views.tcl flow/libraries.tcl
 CONSTRAINTS := constraints/func.sdc constraints/environment.sdc
 
-.PHONY: all synth floorplan place cts route finish picture check-floorplan early clean-flow
+.PHONY: all synth floorplan place cts clock-tree-report groute route finish picture check-floorplan check-flow early equiv test-flow clean-flow
+.DELETE_ON_ERROR:
 
 all: place
 
@@ -43,10 +44,71 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb $(SETTINGS) $(CON
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
 	@test -s $@
 
-# later stages
-cts route finish:
-	@echo "make $@: this stage has no script yet" >&2
-	@exit 1
+# clock tree, with setup and hold repair in every mode at both corners
+CTS_SCRIPTS := flow/cts.tcl flow/clock_trunk.tcl flow/sram_clocks.tcl flow/corners.tcl flow/modes.tcl flow/report_timing.tcl
+MODES := constraints/capture.sdc constraints/shift.sdc constraints/test.sdc
+
+cts: $(BUILD)/cts/clock_tree.rpt
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb $(SETTINGS) $(CONSTRAINTS) $(MODES) $(CTS_SCRIPTS)
+	@mkdir -p $(LOGS)
+	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+	@test -s $@
+
+# insertion delay and skew at the slow corner, clock pin slew at the typical one
+$(BUILD)/cts/clock_tree.rpt: $(BUILD)/cts/$(DESIGN).odb scripts/clock_tree_report.tcl
+	CHECK_DEF=$(BUILD)/cts/$(DESIGN).def CHECK_CORNER=slow $(LAYOUT) scripts/clock_tree_report.tcl 2>&1 | tee $@.slow
+	CHECK_DEF=$(BUILD)/cts/$(DESIGN).def CHECK_CORNER=typical $(LAYOUT) scripts/clock_tree_report.tcl 2>&1 | tee $@.typical
+	grep -h -e '^PASS' -e '^FAIL' -e 'sinks,' -e 'largest slew' $@.slow $@.typical > $@
+
+# any DEF from the clock tree on: make clock-tree-report CHECK_DEF=... [CHECK_CORNER=...] [CHECK_SPEF=...]
+clock-tree-report:
+	CHECK_DEF=$(CHECK_DEF) $(LAYOUT) scripts/clock_tree_report.tcl
+
+# global route, its repair and antenna diodes
+groute: $(BUILD)/groute/$(DESIGN).odb
+
+$(BUILD)/groute/$(DESIGN).odb: $(BUILD)/cts/clock_tree.rpt flow/global_route.tcl $(SETTINGS) $(CONSTRAINTS) $(MODES)
+	@mkdir -p $(LOGS)
+	$(LAYOUT) flow/global_route.tcl 2>&1 | tee $(LOGS)/groute.log
+	@test -s $@
+
+# fill and detailed route, extraction and routed timing
+route: $(BUILD)/route/$(DESIGN).odb
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/groute/$(DESIGN).odb flow/detail_route.tcl $(SETTINGS) $(CONSTRAINTS) $(MODES)
+	@mkdir -p $(LOGS)
+	$(LAYOUT) flow/detail_route.tcl 2>&1 | tee $(LOGS)/route.log
+	@test -s $@
+
+# final layout, GDS, picture and the views for the parent
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(KIT_DIR)/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
+GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds \
+	$(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds
+FINAL := $(BUILD)/final/$(DESIGN)
+
+finish: $(FINAL).gds $(FINAL)_slow.lib $(FINAL)_fast.lib doc/layout.png
+
+$(FINAL).odb: $(BUILD)/route/$(DESIGN).odb flow/finish.tcl
+	@mkdir -p $(LOGS)
+	$(LAYOUT) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
+	@test -s $@
+
+$(FINAL).gds: $(FINAL).odb flow/gds.py
+	$(GDS_MERGE) -r flow/gds.py -rd def=$(FINAL).def -rd out=$@ -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
+		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" 2>&1 | tee $(LOGS)/gds.log
+	@test -s $@
+
+$(FINAL)_%.lib: $(FINAL).odb flow/timing_model.tcl $(CONSTRAINTS)
+	MODEL_CORNER=$* $(LAYOUT) flow/timing_model.tcl 2>&1 | tee $(LOGS)/model_$*.log
+	@test -s $@
+
+doc/layout.png: $(FINAL).odb flow/picture.tcl
+	FLOW_DEF=$(FINAL).def FLOW_PNG=$(BUILD)/final/layout.png $(VIEW) flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
+	$(SHRINK) $(BUILD)/final/layout.png $@
 
 # pictures
 picture: doc/layout_placed.png
@@ -62,5 +124,31 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 early: $(BUILD)/place/$(DESIGN).odb
 	$(SIGNOFF) signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def
 
+# the routed netlist against the RTL, guided by the synthesis stages
+equiv: $(BUILD)/route/$(DESIGN).odb tools/equiv.sh scripts/drop_outputs.py
+	$(EQUIV) $(BUILD)/route/$(DESIGN).v $(BUILD)/synth/stages $(BUILD)/equiv $(RTL) 2>&1 | tee $(LOGS)/equiv.log
+
+# constraints, macros, supplies, wiring, router markers and slack of a layout stage
+check-flow: $(BUILD)/route/$(DESIGN).odb scripts/check_flow.tcl
+	CHECK_STAGE=route $(LAYOUT) scripts/check_flow.tcl 2>&1 | tee $(LOGS)/check_flow.log
+
+# The flow at full size, as far as it goes, with its checks; make test runs it.
+test-flow:
+	$(MAKE) route
+	$(MAKE) check-flow
+	$(MAKE) early
+	$(MAKE) equiv
+	$(MAKE) check-floorplan
+
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(LOGS)
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final $(BUILD)/equiv $(LOGS)
+
+# The project's test, run by CI: function checks of the sign-off command, then the flow
+.PHONY: test test-function tools-present
+test: test-function test-flow
+
+test-function:
+	$(SIGNOFF) signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+
+tools-present:
+	@for tool in $(TOOL_COMMANDS); do command -v $$tool >/dev/null || { echo "missing: $$tool" >&2; exit 1; }; done

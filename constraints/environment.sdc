@@ -1,8 +1,11 @@
 # Port environment and margins
 
-# drive the inputs from a small buffer, the clocks from the generator's
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk hclk}]
+# Drive the inputs from a small buffer and the clocks from the generator's. The block's timing views are written
+# without drivers (port_drivers 0), because the parent's own cells drive the ports there.
+if {![info exists port_drivers] || $port_drivers} {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+    set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk hclk}]
+}
 
 # load the outputs, the decoder's LLR bus through a longer channel
 set_load 0.020 [all_outputs]

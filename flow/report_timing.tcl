@@ -14,7 +14,7 @@ proc unit_of {pin} {
 
 # count what the timing includes
 set out [open $summary w]
-puts $out "corner: slow_1p08V_125C, derates 0.95 early and 1.05 late on cells and nets"
+puts $out "corners: [lmap scene [get_scenes] { get_name $scene }], derates 0.95 early and 1.05 late on cells and nets"
 puts $out "scan flops: [llength [get_cells -filter {ref_name =~ sg13g2_sdf*} *]]"
 puts $out "clock gates: [llength [get_cells -filter {ref_name =~ sg13g2_*lgcp*} *]]"
 close $out
@@ -23,6 +23,16 @@ report_wns >> $summary
 report_tns >> $summary
 report_worst_slack -max >> $summary
 report_worst_slack -min >> $summary
+
+# give setup and hold at each corner
+set out [open $summary a]
+foreach scene [get_scenes] {
+    set name [get_name $scene]
+    puts $out [format "%s: setup worst %.3f tns %.3f, hold worst %.3f tns %.3f" $name \
+        [worst_slack -max -scene $name] [total_negative_slack -max -scene $name] \
+        [worst_slack -min -scene $name] [total_negative_slack -min -scene $name]]
+}
+close $out
 
 # group the setup endpoints under the limit by unit
 set worst {}

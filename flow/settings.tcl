@@ -8,6 +8,7 @@ set srams {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist}
 set results [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/flow"}]
 set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$results/synth/$design.v"}]
 set threads 8
+set timing_modes {func capture shift}
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 
@@ -56,3 +57,28 @@ set port_buffer sg13g2_buf_4
 set setup_margin 0.0
 set report_units 2
 set report_slack_limit 0.3
+
+# clock tree
+set clock_trunk_buffer sg13g2_buf_16
+set clock_trunk_spacing 1000.0
+set clock_trunk_layers Metal4:Metal5
+set clock_pin_clearance 20.0
+set clock_leaf_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_max_fanout 8
+set clock_max_skew 0.25
+set sram_leaf_flops 2
+set hold_margin 0.1
+set insertion_limit 3.0
+set skew_limit 0.6
+set clock_slew_limit_typical 0.150
+
+# global route
+set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.1}
+set congestion_iterations 100
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# detailed route
+set route_time_limit 5400
+set routed_hold_margin 0.05
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,41 @@
+# Detailed route of jabbah_irc
+
+source flow/settings.tcl
+set_thread_count $threads
+
+source flow/corners.tcl
+read_db $results/groute/$design.odb
+set clock_tree_built 1
+source flow/modes.tcl
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [string map {: -} $clock_trunk_layers]
+file mkdir $results/route
+
+# Fill the rows before routing, so that the router sees the fill. Decap cells are left out, because they break M1.b.
+filler_placement $fill_cells
+global_connect
+
+# Route on Metal1 to Metal5, and stop after the time limit rather than let a route that does not close run on.
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer $max_routing_layer \
+    -output_drc $results/route/drc.rpt -droute_time_limit $route_time_limit -verbose 1
+
+# Repair on the extracted wires with the layout program's own step, where tools/ has one.
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/repair_routed.tcl]} {
+    source $::env(FLOW_HOOKS)/repair_routed.tcl
+}
+global_connect
+check_antennas -report_file $results/route/antenna.rpt
+puts "route: [check_wiring] wiring faults"
+
+# Write the layout before extraction, which drops the router's patches.
+write_db $results/route/$design.odb
+write_def $results/route/$design.def
+
+# time on the extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/route/$design.spef
+read_spef $results/route/$design.spef
+set report_dir $results/route
+source flow/report_timing.tcl
+write_verilog -remove_cells $fill_cells $results/route/$design.v
