@@ -1,0 +1,77 @@
+# Checks of jabbah_irc
+
+include tools/checks.mk
+export CHECK_RTL_SIM CHECK_LAYOUT
+
+CHECK_RESULTS ?= build/flow
+CHECK_WORK ?= build/checks
+CHECK_KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+CHECK_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# Check the final layout once it exists, and the placed one until then, unless CHECK_STAGE names another.
+CHECK_STAGE ?= $(if $(wildcard $(CHECK_RESULTS)/final/jabbah_irc.def),final,place)
+CHECK_GDS ?= $(CHECK_RESULTS)/final/jabbah_irc.gds
+CHECK_NETLIST := $(CHECK_RESULTS)/$(CHECK_STAGE)/jabbah_irc.v
+CHECK_BAD := $(CHECK_WORK)/bad
+
+# A bad-input run passes only when its check reports a failure (exit 1), not when the check cannot run.
+expect_failure = status=0; $(1) 2>&1 | tee $(2) || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "bad input failed as it must: $(2)"; else echo "bad input not caught (exit $$status): $(2)"; exit 1; fi
+
+.PHONY: checks checks-bad check-x-after-reset check-gating-share check-scan-shift check-power check-topmetal2 \
+	check-x-after-reset-bad check-gating-share-bad check-scan-shift-bad check-power-bad check-topmetal2-bad
+
+# all checks on the current layout; make -k checks runs every one of them
+checks: check-x-after-reset check-gating-share check-scan-shift check-power check-topmetal2
+
+check-x-after-reset:
+	@mkdir -p $(CHECK_WORK)
+	checks/x_after_reset --work $(CHECK_WORK)/x_after_reset 2>&1 | tee $(CHECK_WORK)/x_after_reset.log
+
+check-gating-share:
+	@mkdir -p $(CHECK_WORK)
+	checks/gating_share --results $(CHECK_RESULTS) --stage $(CHECK_STAGE) --liberty $(CHECK_LIBERTY) 2>&1 \
+		| tee $(CHECK_WORK)/gating_share.log
+
+check-scan-shift:
+	@mkdir -p $(CHECK_WORK)
+	checks/scan_shift --results $(CHECK_RESULTS) --stage $(CHECK_STAGE) --chain-report $(CHECK_RESULTS)/logs/place.log \
+		--work $(CHECK_WORK)/scan_shift 2>&1 | tee $(CHECK_WORK)/scan_shift.log
+
+check-power:
+	@mkdir -p $(CHECK_WORK)
+	checks/power --results $(CHECK_RESULTS) --stage $(CHECK_STAGE) --work $(CHECK_WORK)/power/$(CHECK_STAGE) 2>&1 \
+		| tee $(CHECK_WORK)/power.log
+
+check-topmetal2:
+	@mkdir -p $(CHECK_WORK)
+	$(CHECK_KLAYOUT_PYTHON) checks/topmetal2 $(CHECK_GDS) 2>&1 | tee $(CHECK_WORK)/topmetal2.log
+
+# each check once on a bad input
+checks-bad: check-x-after-reset-bad check-gating-share-bad check-scan-shift-bad check-power-bad check-topmetal2-bad
+
+check-x-after-reset-bad:
+	checks/bad_input reset-removed --out $(CHECK_BAD)/rtl_reset
+	$(call expect_failure,checks/x_after_reset --rtl-root $(CHECK_BAD)/rtl_reset --work $(CHECK_BAD)/x_after_reset,\
+		$(CHECK_BAD)/x_after_reset.log)
+
+check-gating-share-bad:
+	checks/bad_input gates-bypassed --netlist $(CHECK_NETLIST) --liberty $(CHECK_LIBERTY) --out $(CHECK_BAD)/gates_bypassed.v
+	$(call expect_failure,checks/gating_share --results $(CHECK_RESULTS) --stage $(CHECK_STAGE) \
+		--netlist $(CHECK_BAD)/gates_bypassed.v --liberty $(CHECK_LIBERTY),$(CHECK_BAD)/gating_share.log)
+
+check-scan-shift-bad:
+	checks/bad_input chain-cut --netlist $(CHECK_NETLIST) --liberty $(CHECK_LIBERTY) --out $(CHECK_BAD)/chain_cut.v
+	$(call expect_failure,checks/scan_shift --results $(CHECK_RESULTS) --stage $(CHECK_STAGE) \
+		--chain-report $(CHECK_RESULTS)/logs/place.log --netlist $(CHECK_BAD)/chain_cut.v \
+		--work $(CHECK_BAD)/scan_shift,$(CHECK_BAD)/scan_shift.log)
+
+# the traces of check-power, with full load and idle swapped
+check-power-bad:
+	checks/bad_input activity-swapped --activity $(CHECK_WORK)/power/$(CHECK_STAGE) --out $(CHECK_BAD)/activity
+	$(call expect_failure,checks/power --results $(CHECK_RESULTS) --stage $(CHECK_STAGE) --activity $(CHECK_BAD)/activity \
+		--work $(CHECK_BAD)/power,$(CHECK_BAD)/power.log)
+
+check-topmetal2-bad:
+	$(CHECK_KLAYOUT_PYTHON) checks/bad_input topmetal2-lines --gds $(CHECK_GDS) --out $(CHECK_BAD)/topmetal2_lines.gds
+	$(call expect_failure,$(CHECK_KLAYOUT_PYTHON) checks/topmetal2 $(CHECK_BAD)/topmetal2_lines.gds,$(CHECK_BAD)/topmetal2.log)
