@@ -1,8 +1,10 @@
 # Routed timing repair (laypnr)
 
 # Repair hold and setup on extracted wires: repair_routed_timing routes and extracts again after each round and undoes
-# rounds that lose. The hold into the SRAMs moved by about 0.13 ns between global and detailed routes.
-repair_routed_timing -hold_margin $routed_hold_margin -extract_args "-ext_model_file $platform/rcx_patterns.rules"
+# rounds that lose. The hold into the SRAMs moved by about 0.13 ns between global and detailed routes, and sign-off's
+# setup, with the maximum RC, read 0.14 ns worse than this extraction.
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+    -extract_args "-ext_model_file $platform/rcx_patterns.rules"
 
 # count the router's markers again after the repair
 detailed_route -check_only -output_drc $results/route/drc.rpt
