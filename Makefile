@@ -45,7 +45,7 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb $(SETTINGS) $(CON
 	@test -s $@
 
 # clock tree, with setup and hold repair in every mode at both corners
-CTS_SCRIPTS := flow/cts.tcl flow/clock_trunk.tcl flow/sram_clocks.tcl flow/corners.tcl flow/modes.tcl flow/report_timing.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/clock_trunk.tcl flow/sram_clocks.tcl flow/sram_leaves.tcl flow/corners.tcl flow/modes.tcl flow/report_timing.tcl
 MODES := constraints/capture.sdc constraints/shift.sdc constraints/test.sdc
 
 cts: $(BUILD)/cts/clock_tree.rpt

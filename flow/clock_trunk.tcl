@@ -64,6 +64,9 @@ foreach iterm [$root getITerms] {
 }
 puts [format "clock: %s drives %d sinks, %d of them SRAM clock pins" [$root getName] [llength $sinks] [llength $sram_pins]]
 
+# SRAM clock pins aside, their flops beside them
+source flow/sram_clocks.tcl
+
 # split the sinks into the four lane quarters around the die centre
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $micron}]

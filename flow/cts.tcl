@@ -23,8 +23,8 @@ clock_tree_synthesis -clk_nets $clock_roots -buf_list $clock_leaf_buffers -no_in
     -sink_clustering_size $clock_max_fanout -max_skew $clock_max_skew
 report_cts -out_file $results/cts/cts.rpt
 
-# SRAM clock pins onto leaves shared with flops
-source flow/sram_clocks.tcl
+# SRAM clock pins onto the leaves of their flops
+source flow/sram_leaves.tcl
 detailed_placement
 
 # Read the constraints again with the tree built, so that the port budgets count from the mean clock arrival.

@@ -25,7 +25,7 @@ source flow/report_timing.tcl
 
 # repair what the routes cost, and route the changed nets again
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -66,7 +66,7 @@ set clock_pin_clearance 20.0
 set clock_leaf_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_max_fanout 8
 set clock_max_skew 0.25
-set sram_leaf_flops 2
+set sram_leaf_flops 1
 set hold_margin 0.1
 set insertion_limit 3.0
 set skew_limit 0.6
@@ -75,10 +75,13 @@ set clock_slew_limit_typical 0.150
 # global route
 set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.1}
 set congestion_iterations 100
+set slew_margin 15
+set cap_margin 10
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
 # detailed route
 set route_time_limit 5400
 set routed_hold_margin 0.05
+set routed_setup_margin 0.15
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

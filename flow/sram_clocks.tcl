@@ -87,8 +87,9 @@ proc pin_place {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::micron}]
 }
 
-# The tree builder gives the SRAM clock pins leaves of their own, at the depth of the flops. Share each such leaf
-# with the ungated flops at the SRAM's pins, moved beside the clock pin, or else hang the SRAM on the nearest leaf of flops.
+# The tree builder would give the SRAM clock pins leaves of their own, earlier than the flops. Set the pins aside, and move
+# the ungated flops of each SRAM's own module, or else those at its pins, beside its clock pin, so that the tree builder
+# gives them a leaf there at the depth of the flops. sram_leaves.tcl hangs the SRAM on that leaf once the tree stands.
 set tree [ungated_nets $root]
 set ungated_flops {}
 foreach net $tree {
@@ -98,78 +99,46 @@ foreach net $tree {
     }
 }
 
-set srams_done {}
-set claimed {}
+set sram_flops {}
 foreach pin $sram_pins {
     set sram [$pin getInst]
-    if {$sram in $srams_done} continue
-    lappend srams_done $sram
-    set pins {}
-    foreach iterm [$sram getITerms] { if {$iterm in $sram_pins} { lappend pins $iterm } }
-    set here [pin_place [lindex $pins 0]]
-    set leaf [[lindex $pins 0] getNet]
-    foreach iterm [lrange $pins 1 end] {
-        if {[$iterm getNet] ne $leaf && [lindex [load_count $leaf] 0] < $clock_max_fanout} {
-            $iterm disconnect
-            $iterm connect $leaf
-        }
-    }
+    if {[dict exists $sram_flops $sram]} continue
+    set here [pin_place $pin]
 
-    # Find the ungated flops that read or feed the SRAM's pins, or share an input net with it, those of its own
-    # module first. A flop serves one SRAM only.
+    # rank the candidates: own module first, then by distance
     set module [join [lrange [split [$sram getName] .] 0 end-1] .].
     set related {}
     foreach flop $ungated_flops {
-        if {[string first $module [$flop getName]] == 0 && ![dict exists $claimed $flop]} { lappend related $flop }
+        if {[string first $module [$flop getName]] == 0} { lappend related $flop }
     }
     foreach iterm [$sram getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND} || $iterm in $pins} continue
+        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND} || $iterm in $sram_pins} continue
         if {[$iterm isInputSignal]} {
             set found [concat [flops_on $net back] [flops_on [source_net $net] forward]]
         } else {
             set found [flops_on $net forward]
         }
-        foreach flop $found {
-            if {[[$flop findITerm CLK] getNet] in $tree && $flop ni $related && ![dict exists $claimed $flop]} { lappend related $flop }
-        }
+        foreach flop $found { if {[[$flop findITerm CLK] getNet] eq $root && $flop ni $related} { lappend related $flop } }
     }
-    set related [lsort -real -index 1 [lsort -real -index 0 [lmap flop $related {
+    set claimed [concat {*}[dict values $sram_flops]]
+    set ranked [lsort -real -index 1 [lsort -real -index 0 [lmap flop $related {
         list [distance [centre_of $flop] $here] [expr {[string first $module [$flop getName]] == 0 ? 0 : 1}] $flop
     }]]]
-
-    # move the nearest of them onto the SRAM's leaf, beside its clock pin
-    set joined 0
-    foreach pair [lrange $related 0 [expr {$sram_leaf_flops - 1}]] {
-        if {[lindex [load_count $leaf] 0] >= $clock_max_fanout} break
+    set chosen {}
+    foreach pair $ranked {
         set flop [lindex $pair 2]
-        dict set claimed $flop 1
-        set clock_pin [$flop findITerm CLK]
-        if {[$clock_pin getNet] eq $leaf} { incr joined; continue }
-        $clock_pin disconnect
-        $clock_pin connect $leaf
+        if {$flop in $claimed} continue
+        if {[llength $chosen] >= $sram_leaf_flops} break
+        lappend chosen $flop
         set master [$flop getMaster]
         $flop setLocation [expr {round([lindex $here 0] * $micron - [$master getWidth] / 2.0)}] \
             [expr {round([lindex $here 1] * $micron - [$master getHeight] / 2.0)}]
-        incr joined
     }
-
-    # without such flops, take the nearest leaf of flops that has room
-    if {!$joined} {
-        set ranked {}
-        foreach net $tree {
-            lassign [load_count $net] loads flops
-            if {!$flops || $loads + [llength $pins] > $clock_max_fanout} continue
-            lappend ranked [list [distance [driver_place $net] $here] $net]
-        }
-        if {![llength $ranked]} { error "clock: no leaf of flops has room for [$sram getName]" }
-        set leaf [lindex [lsort -real -index 0 $ranked] 0 1]
-        foreach iterm $pins {
-            $iterm disconnect
-            $iterm connect $leaf
-        }
-    }
-    lassign [load_count $leaf] loads flops
-    puts [format "clock: %s on %s with %d flops, %d of them from its pins, driver %.0f um away" \
-        [$sram getName] [$leaf getName] $flops $joined [distance [driver_place $leaf] $here]]
+    dict set sram_flops $sram $chosen
+    puts "clock: [$sram getName] keeps [lmap flop $chosen { $flop getName }] beside its clock pin"
+}
+foreach pin $sram_pins {
+    $pin disconnect
+    set sinks [lsearch -all -inline -not -exact $sinks $pin]
 }

@@ -80,7 +80,11 @@ set block [ord::get_db_block]
 set over {}
 set lone {}
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] in {CLK A_CLK B_CLK GCLK}} { set clock 1 }
+    }
+    if {!$clock} continue
     set loads 0
     set registers 0
     set macro_pins {}
