@@ -1,7 +1,9 @@
 # Shared steps of the checks
 
+import hashlib
 import json
 import os
+import shutil
 import shlex
 import subprocess
 import sys
@@ -100,3 +102,23 @@ def cell_models(folder):
         fail_to_run("cell models from %s: yosys exit %d" % (liberty, code))
     os.replace(models + ".new", models)
     return models
+
+
+def fingerprint(path):
+    """Return the start of a file's MD5 and its time, to name the database that a check read."""
+    digest = hashlib.md5()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 22), b""):
+            digest.update(block)
+    return "md5 %s, %s" % (digest.hexdigest()[:12], time.strftime("%Y-%m-%d %H:%M", time.localtime(os.path.getmtime(path))))
+
+
+def snapshot(paths, folder):
+    """Copy a layout's files into the check's own folder, so that a flow run meanwhile can't mix two layouts."""
+    os.makedirs(folder, exist_ok=True)
+    copies = []
+    for path in paths:
+        copy = os.path.join(folder, os.path.basename(path))
+        shutil.copy2(path, copy)
+        copies.append(copy)
+    return copies
