@@ -2,8 +2,9 @@
 
 # Repair hold and setup on extracted wires: repair_routed_timing routes and extracts again after each round and undoes
 # rounds that lose. The hold into the SRAMs moved by about 0.13 ns between global and detailed routes, and sign-off's
-# setup, with the maximum RC, read 0.14 ns worse than this extraction.
+# setup, with the maximum RC, read 0.14 ns worse than this extraction, and its slews up to 3% higher.
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+    -design_args "-slew_margin $slew_margin -cap_margin $cap_margin" \
     -extract_args "-ext_model_file $platform/rcx_patterns.rules"
 
 # count the router's markers again after the repair
