@@ -76,7 +76,7 @@ $(BUILD)/groute/$(DESIGN).odb: $(BUILD)/cts/clock_tree.rpt flow/global_route.tcl
 # fill and detailed route, extraction and routed timing
 route: $(BUILD)/route/$(DESIGN).odb
 
-$(BUILD)/route/$(DESIGN).odb: $(BUILD)/groute/$(DESIGN).odb flow/detail_route.tcl $(SETTINGS) $(CONSTRAINTS) $(MODES)
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/groute/$(DESIGN).odb flow/detail_route.tcl $(wildcard tools/hooks/*.tcl) $(SETTINGS) $(CONSTRAINTS) $(MODES)
 	@mkdir -p $(LOGS)
 	$(LAYOUT) flow/detail_route.tcl 2>&1 | tee $(LOGS)/route.log
 	@test -s $@
