@@ -1,5 +1,5 @@
-Floorplan and placement
-=======================
+Layout
+======
 
 jabbah_irc is laid out as one flat block. Its ten SRAMs line the two long
 edges and the west end, and the standard cells fill the cross-shaped space
@@ -27,15 +27,40 @@ Running the flow
      - ``flow/place.tcl``
      - ``place/jabbah_irc.{odb,def,v}`` with the chains stitched, and timing
        reports in ``place/`` and ``place/unrepaired/``
+   * - ``make cts``
+     - ``flow/cts.tcl``
+     - ``cts/jabbah_irc.{odb,def,v}``, the tree report ``cts/cts.rpt``, timing
+       before and after repair, and ``cts/clock_tree.rpt``
+   * - ``make groute``
+     - ``flow/global_route.tcl``
+     - ``groute/jabbah_irc.{odb,def}``, congestion and antenna reports, timing
+   * - ``make route``
+     - ``flow/detail_route.tcl``
+     - ``route/jabbah_irc.{odb,def,v,spef}``, router markers (``drc.rpt``),
+       timing on extracted wires
+   * - ``make finish``
+     - ``flow/finish.tcl``, ``flow/gds.py``, ``flow/timing_model.tcl``
+     - ``final/``: DEF, ``.odb``, GDS, netlist, SPEF, SDC, LEF and Liberty at
+       the slow and fast corners, and ``doc/layout.png``
    * - ``make picture``
      - ``flow/picture.tcl``
      - ``doc/layout_placed.png``
    * - ``make check-floorplan``
      - ``scripts/check_floorplan.tcl``
      - a pass or FAIL line for each rule, exit 1 on any failure
+   * - ``make check-flow``
+     - ``scripts/check_flow.tcl``
+     - PASS or FAIL for constraints, macros, supplies, wiring, router markers
+       and slack of the routed layout
    * - ``make early``
      - ``signoff/jabbah_irc.toml``
      - the early sign-off of constraints on the placed DEF
+   * - ``make equiv``
+     - ``tools/equiv.sh``
+     - the proof that the routed netlist equals the RTL, in ``equiv/``
+   * - ``make test-flow``
+     - all of the above but the finish
+     - the flow at full size with its checks, for continuous integration
 
 Each stage writes a DEF beside its ``.odb``, and each stage starts from the
 database of the stage before it, so you only rerun what changed. The
@@ -59,36 +84,37 @@ with the SRAMs placed by the rules below for each trial size, and then rounds
 the core to whole sites (0.48 um) and rows (3.78 um). The core margin is
 10.08 um at the sides and 11.34 um at top and bottom.
 
-The first synthesis of the full RTL gave these figures (run records in
-``runs/``):
+The first synthesis of the full RTL and the synthesis of the smaller RTL
+that was first routed gave these figures (run records in ``runs/``):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - First synthesis
+     - First routed
    * - Cells, registers
      - 156,619, 22,748
-   * - Standard-cell area without scan
-     - 2,405,231 um2
-   * - Scan flops, area with scan
-     - 22,742, 2,736,162 um2 (14.6 um2 more a flop)
+     - 141,273, 15,822
+   * - Scan flops, standard-cell area with scan
+     - 22,742, 2,736,162 um2
+     - 15,816, 2,204,911 um2
    * - SRAM area
      - 2,641,231 um2
-   * - Halo area cut from the rows
-     - 298,000 um2
+     - 2,641,231 um2
    * - Rows at 62%
      - 4,403,304 um2
+     - 3,551,367 um2
    * - Core
      - 3210.72 x 2286.90 um
+     - 3017.76 x 2150.82 um
    * - Die
      - 3230.88 x 2309.58 um, 7.46 mm2
+     - 3037.92 x 2173.50 um, 6.60 mm2
 
-Note that the die is over the 7 mm2 outline limit. The plan assumed about
-110,000 cells, which gave 2.93 x 2.10 mm. At the present cell count the
-outline stays under 7 mm2 only at about 69.5% utilization, or with about 11%
-less cell area at 62%. ``make check-floorplan`` fails on the outline until
-one of the two changes.
+The first synthesis was over the 7 mm2 outline limit. The RTL was then made
+smaller, and the die now passes ``make check-floorplan`` with 0.40 mm2 to
+spare.
 
 SRAM placement
 --------------
@@ -228,3 +254,149 @@ and ``place/VSS.voltage.csv``.
 the units (first two levels of the instance path) of their start and end.
 Use it to see which RTL unit holds the late paths, and ``unit_paths.rpt``
 for the worst path of each pair.
+
+Clock tree
+----------
+
+``clk`` enters at the south-west corner and is carried to the middle of the
+die by a trunk of ``sg13g2_buf_16`` that ``flow/clock_trunk.tcl`` places
+itself: one at the pin, then one every 1000 um or less along a path that runs
+east along the row band above lane 1's symbol buffers and north to the die
+centre. An H-tree of the same buffers branches from the centre to one tap in
+each lane quarter. The arms are as long, on either side, as the mean distance
+of each quarter's sinks from the centre, so the four taps are reached at the
+same time. The trunk nets are routed on Metal4 and Metal5 with a rule of
+double width and double spacing (``clock_trunk``), and the trunk buffers are
+fixed and kept from repair.
+
+Before the trunk is built, every clock gate is moved to the middle of the
+registers behind it, so that its gated tree stays short. The tree builder
+then makes a tree behind every clock gate, and after that the leaves below the
+four taps and the whole ``hclk`` tree, which sits near the north pins.
+Building the gated trees first lets the taps' trees be balanced against the
+time behind the gates. Every leaf drives 8 pins at most, because the
+Liberty fanout limit of 8 binds clocks too.
+
+The SRAM clock pins are set aside before the tree is built, because the tree
+builder would give them leaves of their own, earlier than the flops. The
+ungated flop of each SRAM's own module (``read_pending``) is moved beside the
+SRAM's clock pin, so it gets a leaf there at the depth of the other flops.
+Once the tree stands, ``flow/sram_leaves.tcl`` hangs ``A_CLK`` and ``B_CLK``
+on that leaf. Each SRAM is therefore clocked from the same leaf net as the flop
+at its pins, with no offset of its own.
+
+The constraints are then read again with ``clock_tree_built`` set, so that
+the port budgets count from the mean clock arrival. The functional mode and
+the two scan modes are each timed at the slow and the fast corner, and setup
+and hold are repaired in all six. The scan modes run both clocks together, so
+the chain links between ``hclk`` and ``clk`` flops need hold repair there.
+The hold margin is 0.1 ns. The SRAM inputs need about 1 ns of hold at the
+slow corner, which repair provides with delay cells.
+
+``scripts/clock_tree_report.tcl`` measures every clock at the slow corner,
+with the 5% derates, over the clock pins of every flop and SRAM. Insertion
+delay is the latest late arrival, and skew is the spread of the late
+arrivals. The limits are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Limit
+   * - Insertion delay at the slow corner
+     - 3.0 ns
+   * - Skew at the slow corner
+     - 0.6 ns
+   * - Loads on a clock net
+     - 8
+   * - Clock pin slew at the typical corner
+     - 0.150 ns
+   * - SRAM clock pins
+     - on a net that also clocks flops
+
+It prints a PASS or FAIL line for each, and exits 1 on any FAIL. ``make cts``
+runs it at the slow and typical corners into ``cts/clock_tree.rpt``. You can
+run it on any later DEF, with its SPEF once routed:
+
+``make clock-tree-report CHECK_DEF=build/flow/route/jabbah_irc.def``
+(``CHECK_SPEF`` and ``CHECK_CORNER`` as needed)
+
+Routing
+-------
+
+``flow/global_route.tcl`` routes on Metal2 to Metal5 with the capacity of
+Metal2 and Metal3 cut by 30%, for the pins and the grid's via stacks, and of
+Metal4 and Metal5 by 15% and 10%. It writes the congestion map to
+``groute/congestion.rpt``, times the planned routes, repairs slew and load
+with 15% and 10% kept in hand, setup and hold, and routes the changed nets
+again. Antenna violations are then cured with ``sg13g2_antennanp`` diodes.
+Judge a change at this stage: the overflow should be nil and the setup slack
+no worse than a few tens of picoseconds.
+
+``flow/detail_route.tcl`` fills the rows with ``sg13g2_fill_*`` before
+routing, so that the router sees the fill. Decap cells are never used, because
+they break rule M1.b. Detailed routing runs on Metal1 to Metal5 and stops at
+``route_time_limit`` rather than run on without closing. The layout program's
+own step then repairs timing on the extracted wires, where ``tools/hooks``
+has one, because the hold into the SRAMs moves by about 0.13 ns from global
+to detailed routes. The database and DEF are written before the final
+extraction, which drops the router's patches.
+
+Final views
+-----------
+
+``make finish`` writes ``final/`` from the routed database: DEF, ``.odb``,
+the netlist without fill, the SPEF, the functional SDC and a LEF abstract.
+``flow/gds.py`` merges the DEF with the cell and SRAM layouts in KLayout,
+using the platform's ``sg13g2.lyt``. It names the LEF files by absolute path,
+because the technology's own LEF paths count from the DEF's folder, and a
+DEF streamed from elsewhere would lose its vias. It stops on any master
+without a layout but the SRAMs' own empty BITKIT cells.
+
+``flow/timing_model.tcl`` writes the Liberty view at one corner in a session
+of its own, once for the slow and once for the fast corner, because with
+several corners loaded the fast view would take the slow clock-to-output.
+The ports are left undriven there (``port_drivers 0`` before the SDC is
+read), because the parent's own cells drive them. ``doc/layout.png`` is the
+routed layout.
+
+Equivalence
+-----------
+
+``make equiv`` proves the routed netlist equal to the RTL. Synthesis keeps
+its inner stages in ``synth/stages``, which guide the proof. The scan outputs
+are tied low in the RTL and driven by the chains in the layout, so they are
+taken off both sides, and ``scan_en`` is held low. Both clocks are listed.
+Only a proof passes, and the run is bounded to 3000 s. The command lines are
+in ``tools/``.
+
+Continuous integration
+----------------------
+
+``make test-flow`` takes the committed RTL through detailed routing and
+then runs the checks below. It needs no build link: on a clean checkout it
+builds into ``build/flow`` in the work tree. Any failing step stops it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Fails on
+   * - ``make cts``
+     - insertion delay, skew, clock fanout, clock slew, an SRAM off its flops'
+       leaf
+   * - ``make check-flow``
+     - a name in any mode's constraints that matches nothing, an endpoint
+       that no mode times, an illegal macro or cell, a supply pin on no net
+       or a grid in pieces, an unrouted net, a router marker, negative slack
+       in any mode at either corner that ``signoff/pending`` does not list
+       as ``jabbah_irc:slack:setup/MODE/CORNER``
+   * - ``make early``
+     - the constraints of every mode against the specification
+   * - ``make equiv``
+     - anything short of a proof
+   * - ``make check-floorplan``
+     - outline, SRAM places, halos, pins, grid and chains
+
+Note that ``scan_en`` holds the scan data pins untimed in the functional mode,
+so an endpoint counts as unconstrained only if no mode times it.
