@@ -24,7 +24,7 @@ if {$::env(CHECK_SPEF) ne ""} {
 }
 
 # Read the window of the trace where the layout program has a hook for it. Without one the trace is read whole,
-# which holds the window alone, but the values that the simulator writes as it closes the trace are counted too.
+# which holds the window alone but also the unknown values that $dumpoff writes at its end.
 puts "power: activity from $::env(CHECK_VCD), $::env(CHECK_FROM_PS) to $::env(CHECK_TO_PS) ps"
 if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/read_activity.tcl]} {
     source $::env(FLOW_HOOKS)/read_activity.tcl

@@ -1,0 +1,272 @@
+Design checks
+=============
+
+jabbah_irc has five checks of its own beside sign-off. They cover what
+sign-off does not measure: unknown outputs after reset, the share of clock
+gated flops, a scan shift through every chain, the power of idle and four
+QPSK against full load, and spacing on TopMetal2. Each one prints a ``PASS``
+or ``FAIL`` line with its figure and exits with 1 on a miss. A check that
+can't run (a missing file, an unread report, a crash or a time-out) prints
+``FAIL ... cannot run`` and exits with 2, which never counts as a pass.
+
+Running the checks
+------------------
+
+The targets live in ``checks/checks.mk``, and the programs behind them are
+listed in ``tools/README.rst``. Until the top ``Makefile`` includes the file,
+run them as ``make -f Makefile -f checks/checks.mk TARGET``. Every check
+reads the final layout once ``build/flow/final`` holds one, and the placed
+layout until then. Set ``CHECK_STAGE`` to check another stage (``place``,
+``route``). Scratch files and logs go to ``build/checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+     - Bound
+     - Time
+   * - ``check-x-after-reset``
+     - Four-state simulation of the RTL with its own testbench
+       (``checks/x_after_reset_tb.sv``): power-on reset, 400 idle cycles,
+       then configuration, LTF1, LTF2 and one QPSK symbol on two channels
+     - ``llr_valid``, ``llr_last``, ``llr_channel``, ``llr_scheme``,
+       ``llr_symbol``, ``scan_out``, ``hreadyout``, ``hresp`` and
+       ``hrdata`` never unknown once both resets have acted, and 96 LLR
+       beats out
+     - 2 s
+   * - ``check-gating-share``
+     - Each flop's clock pin is followed back through buffers and inverters
+       in the netlist. Flops, clock gates, buffers and inverters are taken
+       from the typical Liberty
+     - at least 92% of flops behind a clock gate
+     - 3 s
+   * - ``check-scan-shift``
+     - Gate-level shift in Icarus Verilog with ``test_mode`` and ``scan_en``
+       at 1, one 40 ns tester clock on ``clk`` and ``hclk``, the chain
+       lengths from the stitch report in ``build/flow/logs/place.log``
+     - 256 random bits come out of each ``scan_out[i]`` exactly as many
+       shifts after they went into ``scan_in[i]`` as the chain has flops
+     - 8 to 9 min
+   * - ``check-power``
+     - The top-level testbench (``+test=workload``, ``idle``, ``qpsk4``)
+       on the netlist in Verilator, with a VCD of the window, then
+       ``report_power`` at the typical corner on the stage's DEF with its
+       SPEF, or with placement estimates where the stage has none
+     - standard-cell power of idle at most 15% and of four QPSK at most 40%
+       of full load
+     - 16 min, 3 min once the netlist is built
+   * - ``check-topmetal2``
+     - KLayout reads the final GDS, takes every shape on TopMetal2 (layer
+       134 of the platform's map, any datatype) and, where there are any,
+       keeps the lines wider than 5 um
+     - no shape, or no two such lines closer than 5 um where they run side
+       by side for more than 50 um (TM2.bR)
+     - 6 s
+
+``make -k checks`` runs all five. ``make checks-bad`` runs each check once on
+its bad input, and passes only when every check fails there with exit 1.
+The standard cells are simulated from Verilog models that yosys writes from
+the kit's typical Liberty. The two clock gate cells have a state table that
+it cannot read, so ``checks/clock_gate_cells.v`` models them. The SRAMs use
+the kit's behavioural models with ``FUNCTIONAL`` defined.
+
+The power window
+~~~~~~~~~~~~~~~~
+
+No run of the testbench prints a measurement window. Only ``workload`` marks
+one, for its throughput figure, and that window starts before training. The
+check therefore takes a fixed window, 16.0 to 23.0 us of simulated time in
+every run (784 ``clk`` cycles). The stream of each run starts 0.74 us after
+time 0 and plays 832-cycle rounds, so the window lies in the first data round
+after the two training rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - In the window
+   * - ``workload``
+     - 16 channels of 16-QAM, all colliding, back to back
+   * - ``idle``
+     - no tones, every channel listening and untrained
+   * - ``qpsk4``
+     - four channels of QPSK without collision and two trained channels
+       whose symbols are ignored
+
+The window is set in simulated time, so it does not move when the RTL
+changes. Change ``--window`` of ``checks/power`` if a run's stream is
+rearranged. The trace ends with every signal written as unknown where
+``$dumpoff`` closes the window, so the check reads only the window of it.
+Read whole, the same idle trace of the final layout gave 13.14 mW instead of
+8.82 mW.
+
+Results
+-------
+
+The RTL is that of commit c997917, from which the layout was built. The
+final layout was written at 14:49 (netlist md5 4770bd463966, DEF md5
+946e6b711c3f) from the routed run of that time. The placed layout is that of
+10:42 (netlist md5 5811e5e4cc9c).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Database
+     - Figure
+     - Result
+   * - x_after_reset
+     - RTL
+     - ``llr_last``, ``llr_channel``, ``llr_scheme`` and ``llr_symbol``
+       unknown in 2,264 of 3,231 ``clk`` cycles, until the first beat
+     - FAIL
+   * - gating_share
+     - final
+     - 94.54% (14,958 of 15,822 flops behind 339 gates)
+     - PASS
+   * - gating_share
+     - placed
+     - 94.54%, the same flops and gates
+     - PASS
+   * - scan_shift
+     - final
+     - 8 chains of 1,977 flops, 256 of 256 bits at every ``scan_out``
+     - PASS
+   * - scan_shift
+     - placed
+     - the same
+     - PASS
+   * - power
+     - final, routed SPEF
+     - full load 113.99 mW, idle 8.82 mW (7.7%), four QPSK 36.52 mW (32.0%)
+     - PASS
+   * - power
+     - placed, estimated wires
+     - full load 82.58 mW, idle 2.99 mW (3.6%), four QPSK 23.62 mW (28.6%)
+     - PASS (estimate)
+   * - topmetal2
+     - final GDS
+     - no shape on TopMetal2
+     - PASS
+
+Unknown LLR fields after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL fails the reset check. ``llr_valid`` is 0 from the reset on, but the
+output stage of ``irc_llr_out`` (``llr_channel``, ``llr_scheme``,
+``llr_symbol``, ``llr_last`` and ``llr_data``) is a register without a reset,
+clocked by ``u_gate_output`` only while a beat waits. It stays unknown until
+the first beat leaves::
+
+   PASS x_after_reset: llr_valid known in all 3231 cycles
+   FAIL x_after_reset: llr_last unknown in 2264 of 3231 cycles, first at 0.116 us
+   FAIL x_after_reset: llr_channel unknown in 2264 of 3231 cycles, first at 0.116 us
+   FAIL x_after_reset: llr_scheme unknown in 2264 of 3231 cycles, first at 0.116 us
+   FAIL x_after_reset: llr_symbol unknown in 2264 of 3231 cycles, first at 0.116 us
+
+A decoder that samples only under ``llr_valid`` never sees these values, but
+the outputs must be known after reset. Give that ``always_ff`` block an
+asynchronous reset on ``rst_n``. The flops are already scan flops with a
+reset pin, so the area stays the same. The check was not changed to pass.
+
+Power
+~~~~~
+
+The final figures come from the routed SPEF, the placed ones from placement
+estimates without a clock tree. The clock tree is most of the difference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Sequential
+     - Combinational
+     - Clock
+     - Standard cells
+     - SRAMs
+   * - workload, final
+     - 36.33 mW
+     - 42.37 mW
+     - 35.29 mW
+     - 113.99 mW
+     - 107.00 mW
+   * - idle, final
+     - 2.30 mW
+     - 0.02 mW
+     - 6.50 mW
+     - 8.82 mW
+     - 0.10 mW
+   * - qpsk4, final
+     - 10.95 mW
+     - 11.15 mW
+     - 14.41 mW
+     - 36.52 mW
+     - 12.28 mW
+   * - workload, placed
+     - 36.96 mW
+     - 41.98 mW
+     - 3.63 mW
+     - 82.58 mW
+     - 107.03 mW
+
+In idle, the clock network takes three quarters of the standard-cell
+power. Every run passed its testbench on the netlist
+(``BENCH PASS``), and ``report_power`` took the activity of all 567,654 pins
+of the final layout.
+
+Bad inputs
+----------
+
+Each check was run once on an input made wrong on purpose by
+``checks/bad_input``, in a copy under ``build/checks/bad``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - What it reported
+   * - x_after_reset
+     - The RTL with the reset of ``llr_valid`` in ``irc_llr_out.sv``
+       removed
+     - ``FAIL x_after_reset: llr_valid unknown in 10 of 3231 cycles``, on
+       top of the four failures of the RTL
+   * - gating_share
+     - The final netlist with all 339 clock gates replaced by buffers from
+       ``CLK`` to ``GCLK``
+     - ``FAIL gating_share: 0.00% of flops behind clock gates (0 of 15822,
+       behind 0 gates)``
+   * - scan_shift
+     - The placed netlist with ``SCD`` of the 989th flop from
+       ``scan_out[3]`` tied low
+     - ``FAIL chain 3: 1977 flops, 121 of 256 bits out at scan_out[3]``,
+       the other seven chains passed
+   * - power
+     - The traces of the final layout with full load and idle swapped
+     - ``FAIL power: idle 113.99 mW is 1292.5% of full load`` and
+       ``FAIL power: qpsk4 36.52 mW is 414.1% of full load``, and the same
+       on the placed layout's traces
+   * - topmetal2
+     - The final GDS with two TopMetal2 boxes, 6 by 100 um, 4 um apart
+     - ``FAIL topmetal2: 1 places where lines wider than 5 um run side by
+       side over 50 um closer than 5 um``
+
+A few small layouts confirmed the bounds of the TopMetal2 rule: lines 6 um
+apart, lines 4 um apart over 40 um and lines 4.9 um wide 4 um apart pass,
+and 6 um lines 4.9 um apart over 60 um fail.
+
+Not checked
+-----------
+
+- An unknown selector of the ``hrdata`` case statement reads as its default
+  (0) in simulation, so the reset check cannot see a register block whose
+  read index stays unknown. That bad input passed and was replaced by the
+  one above.
+- The scan check shifts only. Capture, the lockup latches between the
+  clock domains and the timing of the shift are left to sign-off.
+- The power figures cover one window of 784 cycles in each run, and the
+  testbench's ``llr_ready`` stays high in all three.
+- The clock gate model holds its enable while ``CLK`` is high, as the
+  Liberty's state table does, but it has no delay, so a glitch of the gated
+  clock would not show.
