@@ -238,10 +238,10 @@ Each check was run once on an input made wrong on purpose by
      - ``FAIL gating_share: 0.00% of flops behind clock gates (0 of 15822,
        behind 0 gates)``
    * - scan_shift
-     - The placed netlist with ``SCD`` of the 989th flop from
-       ``scan_out[3]`` tied low
-     - ``FAIL chain 3: 1977 flops, 121 of 256 bits out at scan_out[3]``,
-       the other seven chains passed
+     - The placed netlist, and then the final one, with ``SCD`` of the
+       989th flop from ``scan_out[3]`` tied low
+     - ``FAIL chain 3: 1977 flops, 121 of 256 bits out at scan_out[3]`` on
+       both, and the other seven chains passed
    * - power
      - The traces of the final layout with full load and idle swapped
      - ``FAIL power: idle 113.99 mW is 1292.5% of full load`` and
