@@ -11,8 +11,8 @@ macro, `jabbah_irc`, in IHP SG13G2 at 112 MHz with ten SRAMs.
 ![placed layout](doc/layout_placed.png)
 
 **Status: not signed off.** The design is synthesized, placed, clock-tree
-built and routed at full size; the whole sign-off run, the power figures
-and GDS are still open and listed in `signoff/pending`.
+built and routed at full size; the whole sign-off run and an X on the LLR sideband after reset
+are still open and listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -34,8 +34,9 @@ below is signed off.
 | Clock skew, clk | at most 0.6 ns | 0.540 ns | clock tree report |
 | Router DRC violations | 0 | 0 | flow check |
 | Equivalence, routed netlist against RTL | proved | proved (exit 0) | equivalence run |
-| Clock-gated flops | at least 92% | 94.5% at synthesis; own script not landed | synthesis count |
-| Idle power, four-QPSK power | 15%, 40% of full load | not measured yet | open |
+| Clock-gated flops | at least 92% | 94.54% (14,958 of 15,822) | gating share check, final layout |
+| Idle power, four-QPSK power | 15%, 40% of full load | 7.7% and 32.0% of 113.99 mW, one 784-cycle window each | power check, routed SPEF, typical corner |
+| Control outputs known after reset | no X | FAIL: four LLR sideband outputs unknown until the first beat | four-state check |
 | Static IR drop | 3% per rail | 2.33% VDD, 1.65% VSS, estimate at placement with default activity | placement run |
 | Sign-off | SIGNOFF PASS | not run in full; function checks pass (lock, design, bench, coverage, mutants) | sign-off run `fn2` |
 
