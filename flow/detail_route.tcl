@@ -20,6 +20,13 @@ global_connect
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer $max_routing_layer \
     -output_drc $results/route/drc.rpt -droute_time_limit $route_time_limit -verbose 1
 
+# Cure antennas below the rule by a margin and route the diodes in, because sign-off's check read a ratio of 203 on an
+# SRAM address net where the router's own read under the limit of 200.
+if {[repair_antennas $antenna_diode -ratio_margin $antenna_margin]} {
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer $max_routing_layer \
+        -output_drc $results/route/drc.rpt -droute_time_limit $route_time_limit -verbose 1
+}
+
 # Repair on the extracted wires with the layout program's own step, where tools/ has one.
 if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/repair_routed.tcl]} {
     source $::env(FLOW_HOOKS)/repair_routed.tcl

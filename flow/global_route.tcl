@@ -23,9 +23,10 @@ set report_dir $results/groute/unrepaired
 file mkdir $report_dir
 source flow/report_timing.tcl
 
-# repair what the routes cost, and route the changed nets again
+# Repair what the routes cost, and route the changed nets again. Long wires are cut too, because sign-off read a slew
+# of 2.57 ns at the end of a 1.7 mm reset branch that the layout's own timer took for 0.22 ns.
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

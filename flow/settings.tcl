@@ -77,8 +77,9 @@ set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.1}
 set congestion_iterations 100
 set slew_margin 15
 set cap_margin 10
+set max_wire_length 800
 set antenna_diode sg13g2_antennanp
-set antenna_margin 10
+set antenna_margin 30
 
 # detailed route
 set route_time_limit 5400
