@@ -329,18 +329,24 @@ Metal2 and Metal3 cut by 30%, for the pins and the grid's via stacks, and of
 Metal4 and Metal5 by 15% and 10%. It writes the congestion map to
 ``groute/congestion.rpt``, times the planned routes, repairs slew and load
 with 15% and 10% kept in hand, setup and hold, and routes the changed nets
-again. Antenna violations are then cured with ``sg13g2_antennanp`` diodes.
-Judge a change at this stage: the overflow should be nil and the setup slack
-no worse than a few tens of picoseconds.
+again. The repair also cuts every wire over 800 um, because the layout's own
+timer read 0.22 ns of slew at the end of a 1.7 mm reset branch driven by an
+``sg13g2_inv_1``, where sign-off read 2.57 ns. Antenna violations are then
+cured with ``sg13g2_antennanp`` diodes, 30% under the rule, because
+sign-off's antenna check reads a little higher than the router's (a ratio of
+203 against 200 on an SRAM address net that the router passed). Judge a
+change at this stage: the overflow should be nil and the setup slack no worse
+than a few tens of picoseconds.
 
 ``flow/detail_route.tcl`` fills the rows with ``sg13g2_fill_*`` before
 routing, so that the router sees the fill. Decap cells are never used, because
 they break rule M1.b. Detailed routing runs on Metal1 to Metal5 and stops at
-``route_time_limit`` rather than run on without closing. The layout program's
-own step then repairs timing on the extracted wires, where ``tools/hooks``
-has one, because the hold into the SRAMs moves by about 0.13 ns from global
-to detailed routes. The database and DEF are written before the final
-extraction, which drops the router's patches.
+``route_time_limit`` rather than run on without closing. Antennas are
+checked again with the same margin, and any new diode is routed in. The
+layout program's own step then repairs timing on the extracted wires, where
+``tools/hooks`` has one, because the hold into the SRAMs moves by about
+0.13 ns from global to detailed routes. The database and DEF are written
+before the final extraction, which drops the router's patches.
 
 Final views
 -----------
