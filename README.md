@@ -28,8 +28,8 @@ below is signed off.
 | Latency, last tone in to last LLR out | at most 84 cycles | 80 (worst run); 86 seen in the lane unit bench with training interleaved at full load, open (review S7) | bench, all runs |
 | Cells | about 110,000 planned, 220,000 ceiling | 141,273 after synthesis | synthesis report |
 | Outline | under 7 mm2, 1.4:1, 62% | 3037.92 x 2173.50 um, 6.60 mm2, 62.1% | floorplan log, floorplan check |
-| Setup slack, slow corner with 5% OCV | at least 0 | +0.059 ns (func), routed, layout tool's own extraction | flow check |
-| Hold slack, fast corner | at least 0 | +0.065 ns (func), routed | flow check |
+| Setup slack, slow corner with 5% OCV | at least 0 | +0.208 ns (func), routed, layout tool's own extraction | flow check, CI run on commit a9461c2 |
+| Hold slack, fast corner | at least 0 | +0.058 ns (func), routed | flow check, CI run on commit a9461c2 |
 | Clock insertion delay, clk | at most 3.0 ns | 2.503 ns | clock tree report, slow corner |
 | Clock skew, clk | at most 0.6 ns | 0.540 ns | clock tree report |
 | Router DRC violations | 0 | 0 | flow check |
