@@ -385,7 +385,8 @@ Resets
 
 While ``rst_n`` is asserted, and until its synchronizer releases the
 ``clk`` domain two cycles after it ends, ``llr_valid`` is 0 and tones are
-not taken. While ``hresetn`` is asserted, ``hreadyout`` is 1, ``hresp`` is
+not taken. Every other ``llr_*`` output is 0 from reset until the first
+beat. While ``hresetn`` is asserted, ``hreadyout`` is 1, ``hresp`` is
 0, ``hrdata`` is 0 and no transfer is taken. The register block leaves
 reset through its own two-stage synchronizer, so an address phase in the
 first two ``hclk`` cycles after ``hresetn`` ends is still ignored (a write

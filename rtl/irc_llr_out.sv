@@ -223,9 +223,14 @@ module irc_llr_out #(
         .gclk    (output_clk)
     );
 
-    // The gate already holds pair_ready, so only the free stage is tested here
-    always_ff @(posedge output_clk) begin
-        if (stage_free) begin
+    // The gate already holds pair_ready, so only the free stage is tested here. Reset clears the stage, so
+    // that no output is unknown before the first beat (interface, Reset).
+    always_ff @(posedge output_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            llr_data <= '0;
+            {llr_symbol, llr_scheme, llr_channel} <= '0;
+            llr_last <= 1'b0;
+        end else if (stage_free) begin
             llr_data <= {head_llr[1], head_llr[0]};
             {llr_symbol, llr_scheme, llr_channel} <= record[record_read];
             llr_last <= head_last[0];
