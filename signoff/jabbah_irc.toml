@@ -54,3 +54,13 @@ reason = "toggle requests and acknowledges of the two register handshakes, each 
 scheme = "qualified"
 from = ["u_regs.cfg_hold_*", "u_regs.stat_hold_*"]
 reason = "holding registers that load only while their handshake is idle, captured under the enable that follows the synchronised request"
+
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "every register access completes with zero wait states and an OKAY response (interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "registers are words at word addresses, so the byte lanes of haddr are not decoded; htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY; no writable register holds more than 8 bits, so hwdata[31:8] is not stored (interface, Registers)"
