@@ -20,7 +20,7 @@ dict for {depth nets} $gated_levels {
         -sink_clustering_size $clock_max_fanout -max_skew $clock_max_skew
 }
 clock_tree_synthesis -clk_nets $clock_roots -buf_list $clock_leaf_buffers -no_inverters \
-    -sink_clustering_size $clock_max_fanout -max_skew $clock_max_skew
+    -sink_clustering_size $clock_tap_leaf_size -max_skew $clock_max_skew
 report_cts -out_file $results/cts/cts.rpt
 
 # SRAM clock pins onto the leaves of their flops

@@ -65,6 +65,8 @@ set clock_trunk_layers Metal4:Metal5
 set clock_pin_clearance 20.0
 set clock_leaf_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_max_fanout 8
+# leaves below the taps take one sink fewer, so that the SRAM clock pins and the sinks they displace find room nearby
+set clock_tap_leaf_size 7
 set clock_max_skew 0.25
 set sram_leaf_flops 1
 set hold_margin 0.1

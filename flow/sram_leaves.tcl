@@ -1,7 +1,7 @@
 # SRAM clocks on the leaves of their flops
 
-# Hang each SRAM's clock pins on the leaf of the flop set beside them, making room under the fanout limit by moving the
-# leaf's farthest sinks to the nearest leaf of flops that has room.
+# Hang each SRAM's clock pins on the leaf of the flop set beside them, making room under the fanout limit by moving
+# the leaf's sinks that lie nearest another leaf of flops with room onto that leaf.
 set tree [ungated_nets $root]
 set flop_leaves {}
 foreach net $tree {
@@ -20,26 +20,26 @@ dict for {sram flops} $sram_flops {
         set leaf [lindex $ranked 0 1]
     }
 
+    # Move off the sinks that land nearest a leaf with room, one at a time, so that no sink is sent far across the
+    # quarter: taking the sinks farthest from the SRAM instead once hung a flop 550 um from its new leaf.
     set over [expr {[lindex [load_count $leaf] 0] + [llength $pins] - $clock_max_fanout}]
-    if {$over > 0} {
-        set movable {}
+    for {set moved 0} {$moved < $over} {incr moved} {
+        set best ""
+        set best_gap 1e9
         foreach iterm [$leaf getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getInst] ni $flops} { lappend movable [list [distance [pin_place $iterm] $here] $iterm] }
-        }
-        foreach pair [lrange [lsort -real -decreasing -index 0 $movable] 0 [expr {$over - 1}]] {
-            set iterm [lindex $pair 1]
+            if {![$iterm isInputSignal] || [$iterm getInst] in $flops} continue
             set place [pin_place $iterm]
-            set target ""
-            set nearest 1e9
             foreach net $flop_leaves {
                 if {$net eq $leaf || [lindex [load_count $net] 0] >= $clock_max_fanout} continue
                 set gap [distance [driver_place $net] $place]
-                if {$gap < $nearest} { set nearest $gap; set target $net }
+                if {$gap < $best_gap} { set best_gap $gap; set best [list $iterm $net] }
             }
-            if {$target eq ""} { error "clock: no leaf has room for [[$iterm getInst] getName]" }
-            $iterm disconnect
-            $iterm connect $target
         }
+        if {$best eq ""} { error "clock: no leaf has room for a sink of [$leaf getName]" }
+        lassign $best iterm target
+        $iterm disconnect
+        $iterm connect $target
+        puts [format "clock: %s moved to %s, %.0f um from its driver" [[$iterm getInst] getName] [$target getName] $best_gap]
     }
     foreach iterm $pins { $iterm connect $leaf }
     lassign [load_count $leaf] loads flop_count
