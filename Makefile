@@ -143,6 +143,46 @@ test-flow:
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final $(BUILD)/equiv $(LOGS)
 
+# Clock tree of the final layout with its extracted wires: insertion delay and skew at the slow corner, clock pin
+# slew at every corner
+CLOCK_CORNERS := slow typical fast
+
+clock-tree-final: $(FINAL).odb scripts/clock_tree_report.tcl
+	for corner in $(CLOCK_CORNERS); do \
+		CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL).spef CHECK_CORNER=$$corner $(LAYOUT) scripts/clock_tree_report.tcl \
+			2>&1 | tee $(BUILD)/final/clock_tree_$$corner.rpt || exit 1; \
+	done
+
+# The project's own checks on the final layout, each also on its bad input. A check that fails passes here only
+# while signoff/pending lists its key.
+OWN_CHECKS := x_after_reset gating_share scan_shift power topmetal2
+
+own-checks: $(FINAL).gds
+	status=0; \
+	for key in $(OWN_CHECKS); do \
+		if $(MAKE) -f Makefile -f checks/checks.mk check-$$(echo $$key | tr _ -); then continue; fi; \
+		if grep -q "^$$key " signoff/pending; then echo "open, listed in signoff/pending: $$key"; \
+		else echo "FAIL: $$key"; status=1; fi; \
+	done; \
+	$(MAKE) -f Makefile -f checks/checks.mk checks-bad || status=1; \
+	exit $$status
+
+# Every result from a clean checkout: GDS and the views, the flow's checks, the project's own checks and the whole
+# sign-off run, which ends SIGNOFF PASS or, with every miss listed in signoff/pending, SIGNOFF OPEN.
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+
+.PHONY: signoff views clock-tree-final own-checks
+views: finish
+
+signoff:
+	$(MAKE) finish
+	$(MAKE) check-flow
+	$(MAKE) check-floorplan
+	$(MAKE) equiv
+	$(MAKE) clock-tree-final
+	$(MAKE) own-checks
+	$(SIGNOFF) signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)
+
 # The project's test, run by CI: function checks of the sign-off command, then the flow
 .PHONY: test test-function tools-present
 test: test-function test-flow
