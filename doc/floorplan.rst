@@ -84,8 +84,9 @@ with the SRAMs placed by the rules below for each trial size, and then rounds
 the core to whole sites (0.48 um) and rows (3.78 um). The core margin is
 10.08 um at the sides and 11.34 um at top and bottom.
 
-The first synthesis of the full RTL and the synthesis of the smaller RTL
-that was first routed gave these figures (run records in ``runs/``):
+The first synthesis of the full RTL, the synthesis of the smaller RTL
+that was first routed, and that of the frozen RTL gave these figures (run
+records in ``runs/``):
 
 .. list-table::
    :header-rows: 1
@@ -93,28 +94,35 @@ that was first routed gave these figures (run records in ``runs/``):
    * - Figure
      - First synthesis
      - First routed
+     - RTL freeze
    * - Cells, registers
      - 156,619, 22,748
      - 141,273, 15,822
+     - 141,500, 15,822
    * - Scan flops, standard-cell area with scan
      - 22,742, 2,736,162 um2
      - 15,816, 2,204,911 um2
+     - 15,816, 2,209,819 um2
    * - SRAM area
+     - 2,641,231 um2
      - 2,641,231 um2
      - 2,641,231 um2
    * - Rows at 62%
      - 4,403,304 um2
      - 3,551,367 um2
+     - 3,555,496 um2 (62.2%)
    * - Core
      - 3210.72 x 2286.90 um
      - 3017.76 x 2150.82 um
+     - 3019.68 x 2150.82 um
    * - Die
      - 3230.88 x 2309.58 um, 7.46 mm2
      - 3037.92 x 2173.50 um, 6.60 mm2
+     - 3039.84 x 2173.50 um, 6.607 mm2
 
 The first synthesis was over the 7 mm2 outline limit. The RTL was then made
-smaller, and the die now passes ``make check-floorplan`` with 0.40 mm2 to
-spare.
+smaller, and the die of the frozen RTL passes ``make check-floorplan`` with
+0.39 mm2 to spare.
 
 SRAM placement
 --------------
