@@ -13,8 +13,9 @@ Running the checks
 ------------------
 
 The targets live in ``checks/checks.mk``, and the programs behind them are
-listed in ``tools/README.rst``. Until the top ``Makefile`` includes the file,
-run them as ``make -f Makefile -f checks/checks.mk TARGET``. Every check
+listed in ``tools/README.rst``. ``make own-checks`` runs all five on the
+final layout and then each on its bad input, and ``make signoff`` runs it;
+a single check runs as ``make -f Makefile -f checks/checks.mk TARGET``. Every check
 reads the final layout once ``build/flow/final`` holds one, and the placed
 layout until then. Set ``CHECK_STAGE`` to check another stage (``place``,
 ``route``). Scratch files and logs go to ``build/checks``.
@@ -101,8 +102,56 @@ rearranged. The trace ends with every signal written as unknown where
 Read whole, the same idle trace of the final layout gave 13.14 mW instead of
 8.82 mW.
 
-Results
--------
+Results on the frozen RTL
+-------------------------
+
+The RTL is that of the freeze, commit 941e9ba; the layout was built from
+commit ebc6897 and written at 17:43 (netlist md5 23376c77f72c, DEF md5
+0311768942dd). ``make own-checks`` ran all five checks and then the five bad
+inputs below, and ended with exit 0 after 43 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Database
+     - Figure
+     - Result
+   * - x_after_reset
+     - RTL
+     - every control output known in all 3,231 ``clk`` and 1,442 ``hclk``
+       cycles, 96 LLR beats
+     - PASS
+   * - gating_share
+     - final
+     - 94.54% (14,958 of 15,822 flops behind 339 gates)
+     - PASS
+   * - scan_shift
+     - final
+     - 8 chains of 1,977 flops, 256 of 256 bits at every ``scan_out``
+     - PASS
+   * - power
+     - final, routed SPEF, typical corner
+     - full load 116.38 mW (sequential 36.29, combinational 42.82, clock
+       37.27), idle 9.84 mW (8.5%), four QPSK 37.82 mW (32.5%); SRAMs
+       107.00, 0.10 and 12.28 mW beside them
+     - PASS
+   * - topmetal2
+     - final GDS
+     - no shape on TopMetal2
+     - PASS
+
+The bad inputs failed as they must: ``llr_valid unknown in 10 of 3231
+cycles`` with its reset removed, ``0.00% of flops behind clock gates`` with
+the gates bypassed, ``chain 3: 1977 flops, 121 of 256 bits out`` with the
+chain cut, ``idle 116.38 mW is 1182.9% of full load`` with the traces
+swapped, and one TopMetal2 pair closer than 5 um.
+
+Results on the first routed layout
+----------------------------------
+
+The four LLR fields unknown after reset, found here, were fixed in the
+freeze commit by a reset on the output stage.
 
 The RTL is that of commit c997917, from which the layout was built. The
 final layout was written at 14:49 (netlist md5 4770bd463966, DEF md5
