@@ -8,37 +8,64 @@ residuals, combines the two antennas with MMSE-IRC weights and sends 6-bit
 max-log LLRs (BPSK, QPSK, 16-QAM) to the FEC decoder. It is one flat hard
 macro, `jabbah_irc`, in IHP SG13G2 at 112 MHz with ten SRAMs.
 
-![placed layout](doc/layout_placed.png)
+![routed layout](doc/layout.png)
 
-**Status: not signed off.** The design is synthesized, placed, clock-tree
-built and routed at full size; the whole sign-off run and an X on the LLR sideband after reset
-are still open and listed in `signoff/pending`.
+**Status: SIGNOFF PASS on the routed layout, with one item of the
+project's own open.** The whole sign-off run (`full1`, 2026-12-24, on commit
+6f51a1f, whose layout files equal those of ebc6897) passed every check, in
+the func, capture and shift modes at the slow, typical and fast corners.
+Open and listed in `signoff/pending`: latency can reach 86 cycles, over the
+84-cycle bound, when training passes interleave with a saturated data
+stream (design review S7, lane unit bench); the bench's runs stay within
+80. Record of the run: `runs/signoff_first.rst`.
+
+**RTL freeze: commit 941e9ba.** Its outline is 3039.84 x 2173.50 um
+(6.607 mm2) at a starting utilization of 62.2% (141,500 cells after
+synthesis, the ten SRAMs among them, and 15,822 registers). A later RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
-Figures from the flow run of 2026-12-24 on the RTL at commit 0e52adb
-(synthesis, placement, clock tree and detailed routing in `build/flow`,
-timed by the layout tool) and from the sign-off command's function checks
-(run `fn2`). The whole sign-off run has not been made yet, so no figure
-below is signed off.
+Sign-off figures are from run `full1`; figures of the project's own checks
+are from `make own-checks` on the same layout (`runs/checks.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 2 tones per cycle | 2.00 | bench workload run |
-| Latency, last tone in to last LLR out | at most 84 cycles | 80 (worst run); 86 seen in the lane unit bench with training interleaved at full load, open (review S7) | bench, all runs |
-| Cells | about 110,000 planned, 220,000 ceiling | 141,273 after synthesis | synthesis report |
-| Outline | under 7 mm2, 1.4:1, 62% | 3037.92 x 2173.50 um, 6.60 mm2, 62.1% | floorplan log, floorplan check |
-| Setup slack, slow corner with 5% OCV | at least 0 | +0.208 ns (func), routed, layout tool's own extraction | flow check, CI run on commit a9461c2 |
-| Hold slack, fast corner | at least 0 | +0.058 ns (func), routed | flow check, CI run on commit a9461c2 |
-| Clock insertion delay, clk | at most 3.0 ns | 2.503 ns | clock tree report, slow corner |
-| Clock skew, clk | at most 0.6 ns | 0.540 ns | clock tree report |
-| Router DRC violations | 0 | 0 | flow check |
-| Equivalence, routed netlist against RTL | proved | proved (exit 0) | equivalence run |
+| Throughput | 2 tones per cycle | 2.00 | sign-off goals, bench |
+| Latency, last tone in to last LLR out | at most 84 cycles | 80 (worst bench run); 86 in the lane unit bench with training interleaved at full load, open (review S7) | sign-off goals; lane unit bench |
+| Cells | about 110,000 planned, 220,000 ceiling | 141,490 standard cells and 10 SRAMs after synthesis | sign-off size |
+| Outline | under 7 mm2 | 3039.84 x 2173.50 um, 6.607 mm2, 62.2% at the floorplan | sign-off placement; floorplan check |
+| Setup slack, slow corner, 5% derates | at least 0 | +0.090 ns (func); capture and shift +22.57 ns | sign-off slack |
+| Hold slack, every corner | at least 0 | +0.027 ns (fast corner, shift); func +0.027 ns fast, +0.187 ns slow | sign-off slack |
+| Clock insertion delay, clk | at most 3.0 ns | 2.365 ns, routed, slow corner | clock tree report on the final layout |
+| Clock skew, clk | at most 0.6 ns | 0.329 ns (own report, every sink); 0.375 ns (sign-off) | clock tree report; sign-off clocks |
+| Clock pin slew, typical corner | at most 0.150 ns | 0.085 ns (own report); 63 ps (sign-off) | clock tree report; sign-off clocks |
+| DRC, LVS, antennas, routing | clean | 0 DRC, LVS matched, 0 antenna, 0 router violations | sign-off drc, lvs, antenna, routing |
+| Static IR drop | 3% per rail | 0.077% (0.92 mV) | sign-off ir |
+| Equivalence, final netlist against RTL | proved | passed; 1,925 of 50,688 compare points rest on 20,000 random cycles | sign-off equiv, rtl |
+| Coverage | 90% of lines and branches | 99.49% lines, 98.41% branches | sign-off coverage |
+| Mutants | 85% of all, 70% of control | 93.3%, 80.0% | sign-off mutants |
 | Clock-gated flops | at least 92% | 94.54% (14,958 of 15,822) | gating share check, final layout |
-| Idle power, four-QPSK power | 15%, 40% of full load | 7.7% and 32.0% of 113.99 mW, one 784-cycle window each | power check, routed SPEF, typical corner |
-| Control outputs known after reset | no X | FAIL: four LLR sideband outputs unknown until the first beat | four-state check |
-| Static IR drop | 3% per rail | 2.33% VDD, 1.65% VSS, estimate at placement with default activity | placement run |
-| Sign-off | SIGNOFF PASS | not run in full; function checks pass (lock, design, bench, coverage, mutants) | sign-off run `fn2` |
+| Idle power, four-QPSK power | 15%, 40% of full load | 8.5% and 32.5% of 116.38 mW (standard cells, routed SPEF, typical corner, one 7 us window each) | power check |
+| Control outputs known after reset | no X | all known in 3,231 `clk` and 1,442 `hclk` cycles | four-state check |
+| Scan | eight chains balanced within 1% | 8 x 1,977 flops, shift clean | scan shift check |
+| TopMetal2 spacing | TM2.bR | no TopMetal2 shape | TopMetal2 check |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed; frozen, rebuilt, levels, faults and record not applicable) | sign-off run `full1` |
+
+Sign-off's power figure, 195.68 mW, is the whole block with the SRAMs over
+its own 40 us workload; the power check's figures are standard cells over
+the windows of its own three runs.
+
+What the run left out or did not prove, as it printed: the DRC deck did
+not check metal and active density, and the layout has no fill shapes
+beyond filler cells; LVS and DRC take the kit's SRAMs as black boxes; the
+netlist-to-RTL comparison rests on random cycles for 1,925 of its 50,688
+compare points and compares only with `scan_en` at 0; power activity comes
+from a simulation without cell delays, so glitch power is left out; the
+static IR drop assumes ideal supplies at the TopMetal1 pins; maximum and
+minimum RC are the nominal extraction scaled by 1.12 and 0.88. Six mutants
+survive and are argued, not proved, unobservable at the ports in
+`tb/README.rst`.
 
 ## Using it
 
@@ -57,10 +84,19 @@ The test command, run by CI on every landing, is
     make test
 
 It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and
-`mutants` checks, the layout flow at full size as far as it goes, the early
+`mutants` checks, the layout flow at full size through detailed routing
+with its checks (constraints that match nothing, unconstrained endpoints,
+macros, supplies, unrouted nets, router violations, slack), the early
 sign-off of the constraints on the placed design, the floorplan check and
-the equivalence of the layout's netlist with the RTL. `make signoff`
-rebuilds everything and runs the whole sign-off.
+the equivalence of the layout's netlist with the RTL.
+
+`make signoff` rebuilds every result from a clean checkout to GDS and the
+hand-off views, runs the flow's checks, the clock tree report on the routed
+layout at every corner, the project's own checks with their bad inputs
+(`runs/checks.rst`) and the whole sign-off run. It took about two and a half
+hours on 8 threads, most of it in sign-off's DRC. `make finish` alone builds the
+hand-off views in `build/flow/final`: GDS, LEF, Liberty at the slow and
+fast corners (each written in a session of its own), netlist, SPEF and SDC.
 
 The project needs, besides make and Python 3: the machine's `signoff`
 command (sign-off), Verilator, OpenROAD, KLayout, and the synthesis,
