@@ -125,3 +125,40 @@ What changed between the two
   nearest another leaf with room, and the taps' trees are clustered by
   seven (commit ebc6897). The one sink moved now lands 27 um from its
   driver.
+
+Probes beyond sign-off
+----------------------
+
+Two decks of the kit were run once by hand on the final GDS of ``full1``
+(sha256 ca64cc09a0ff), since sign-off's DRC printed ``density was not
+checked`` and sign-off's antenna check reads the router's database, not the
+GDS. Neither is a check of the project yet, and neither has been run on a
+bad input.
+
+The kit's antenna deck, made stricter at run time (a diode counts only on
+its own net, and nets joined only through a higher metal are measured
+before that metal), ran in KLayout for 45 minutes and wrote 0 markers in its
+31 rule categories.
+
+The kit's density rules (its DRC runner with ``--density_only``) ran for 22
+minutes and failed with 105 markers, since the layout carries no metal fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Bound
+     - Measured
+   * - M1.j, M2.j, M3.j, M4.j, M5.j: global density
+     - at least 35%
+     - 32.7%, 22.4%, 27.5%, 23.7%, 11.2%
+   * - TM1.c, TM2.c: global density
+     - at least 25%
+     - 15.7%, 0%
+   * - M2Fil.h to M5Fil.h: metal and fill in any 800 x 800 um window
+     - at least 25%
+     - 26, 17, 20 and 35 windows under it on Metal2 to Metal5
+
+This stands in ``signoff/pending`` as ``metal_density``. It needs metal fill
+on Metal1 to TopMetal2 (TopMetal2 fill kept to TM2.bR), merged into the GDS,
+and then the whole DRC again.
