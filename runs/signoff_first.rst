@@ -101,6 +101,28 @@ Figures from its ``report.json``:
    * - Bench
      - 2.0 tones a cycle, latency 73 to 80 cycles
 
+Run ``make_signoff``: SIGNOFF PASS again
+----------------------------------------
+
+``make signoff`` ran whole on a clean clone of commit 32b3304 from 20:07 to
+22:02, after the continuous integration run of that clone had built the
+flow through detailed routing (commit c81978c; the commits between change
+only documents). It built the final layout and views, passed the flow
+check, the floorplan check, equivalence, the clock tree report on the
+routed layout at the three corners (clk insertion 2.365 ns, skew 0.329 ns),
+and the five own checks with the same figures as above, each bad input
+caught. Its sign-off run ended::
+
+   PASS  drc          3 of 3 items passed, 4517 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS jabbah_irc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure equalled that of ``full1`` (setup +0.089721 ns, hold
++0.026573 ns), as the flow runs on a fixed 8 threads.
+
 Run ``full0``: killed
 ---------------------
 

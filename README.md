@@ -100,9 +100,11 @@ the equivalence of the layout's netlist with the RTL.
 `make signoff` rebuilds every result from a clean checkout to GDS and the
 hand-off views, runs the flow's checks, the clock tree report on the routed
 layout at every corner, the project's own checks with their bad inputs
-(`runs/checks.rst`) and the whole sign-off run. Its steps, run one by one
-for run `full1`, took about two and a half hours on 8 threads, most of it
-in sign-off's DRC; the target has not yet been run whole. `make finish` alone builds the
+(`runs/checks.rst`) and the whole sign-off run. Run whole on a clean
+clone of commit 32b3304, after continuous integration had built it through
+detailed routing, it took 115 minutes on 8 threads, most of them in
+sign-off's DRC, and ended SIGNOFF PASS with the same figures as `full1`,
+`record` included (run `make_signoff`, `runs/signoff_first.rst`). `make finish` alone builds the
 hand-off views in `build/flow/final`: GDS, LEF, Liberty at the slow and
 fast corners (each written in a session of its own), netlist, SPEF and SDC.
 
