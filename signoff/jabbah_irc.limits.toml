@@ -137,3 +137,8 @@ min = 2.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 84
+
+# outline fixed at RTL freeze: a 1.4:1 die at the specification's 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6607100
