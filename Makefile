@@ -12,6 +12,7 @@ LOGS := $(BUILD)/logs
 
 SETTINGS := flow/settings.tcl flow/views.tcl flow/libraries.tcl
 CONSTRAINTS := constraints/func.sdc constraints/environment.sdc
+CORNERS_MODES := flow/corners.tcl flow/modes.tcl
 
 .PHONY: all synth floorplan place cts clock-tree-report groute route finish picture check-floorplan check-flow early equiv test-flow clean-flow
 .DELETE_ON_ERROR:
@@ -68,7 +69,8 @@ clock-tree-report:
 # global route, its repair and antenna diodes
 groute: $(BUILD)/groute/$(DESIGN).odb
 
-$(BUILD)/groute/$(DESIGN).odb: $(BUILD)/cts/clock_tree.rpt flow/global_route.tcl $(SETTINGS) $(CONSTRAINTS) $(MODES)
+$(BUILD)/groute/$(DESIGN).odb: $(BUILD)/cts/clock_tree.rpt flow/global_route.tcl flow/report_timing.tcl $(CORNERS_MODES) $(SETTINGS) \
+		$(CONSTRAINTS) $(MODES)
 	@mkdir -p $(LOGS)
 	$(LAYOUT) flow/global_route.tcl 2>&1 | tee $(LOGS)/groute.log
 	@test -s $@
@@ -76,7 +78,8 @@ $(BUILD)/groute/$(DESIGN).odb: $(BUILD)/cts/clock_tree.rpt flow/global_route.tcl
 # fill and detailed route, extraction and routed timing
 route: $(BUILD)/route/$(DESIGN).odb
 
-$(BUILD)/route/$(DESIGN).odb: $(BUILD)/groute/$(DESIGN).odb flow/detail_route.tcl $(wildcard tools/hooks/*.tcl) $(SETTINGS) $(CONSTRAINTS) $(MODES)
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/groute/$(DESIGN).odb flow/detail_route.tcl $(wildcard tools/hooks/*.tcl) flow/report_timing.tcl $(CORNERS_MODES) $(SETTINGS) \
+		$(CONSTRAINTS) $(MODES)
 	@mkdir -p $(LOGS)
 	$(LAYOUT) flow/detail_route.tcl 2>&1 | tee $(LOGS)/route.log
 	@test -s $@
@@ -92,7 +95,7 @@ FINAL := $(BUILD)/final/$(DESIGN)
 
 finish: $(FINAL).gds $(FINAL)_slow.lib $(FINAL)_fast.lib doc/layout.png
 
-$(FINAL).odb: $(BUILD)/route/$(DESIGN).odb flow/finish.tcl
+$(FINAL).odb: $(BUILD)/route/$(DESIGN).odb flow/finish.tcl $(CORNERS_MODES) $(SETTINGS) $(CONSTRAINTS) $(MODES)
 	@mkdir -p $(LOGS)
 	$(LAYOUT) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
 	@test -s $@
@@ -102,18 +105,18 @@ $(FINAL).gds: $(FINAL).odb flow/gds.py
 		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" 2>&1 | tee $(LOGS)/gds.log
 	@test -s $@
 
-$(FINAL)_%.lib: $(FINAL).odb flow/timing_model.tcl $(CONSTRAINTS)
+$(FINAL)_%.lib: $(FINAL).odb flow/timing_model.tcl $(SETTINGS) $(CONSTRAINTS)
 	MODEL_CORNER=$* $(LAYOUT) flow/timing_model.tcl 2>&1 | tee $(LOGS)/model_$*.log
 	@test -s $@
 
-doc/layout.png: $(FINAL).odb flow/picture.tcl
+doc/layout.png: $(FINAL).odb flow/picture.tcl $(SETTINGS)
 	FLOW_DEF=$(FINAL).def FLOW_PNG=$(BUILD)/final/layout.png $(VIEW) flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
 	$(SHRINK) $(BUILD)/final/layout.png $@
 
 # pictures
 picture: doc/layout_placed.png
 
-doc/layout_placed.png: $(BUILD)/place/$(DESIGN).def flow/picture.tcl
+doc/layout_placed.png: $(BUILD)/place/$(DESIGN).def flow/picture.tcl $(SETTINGS)
 	FLOW_DEF=$< FLOW_PNG=$(BUILD)/place/layout.png $(VIEW) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	$(SHRINK) $(BUILD)/place/layout.png $@
 
