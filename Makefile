@@ -19,10 +19,48 @@ CORNERS_MODES := flow/corners.tcl flow/modes.tcl
 
 all: place
 
+# content stamps
+STAMPS := build/stamps
+STAMP := scripts/stamp
+
+# Make -n and -q check a copy of the stamps and take every file that they plan to remake as changed, so that the plan
+# goes on past it while the build's own stamps stay as they are.
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))$(findstring q,$(firstword -$(MAKEFLAGS)))
+ifneq ($(DRY_RUN),)
+STAMPS := build/stamps-dry
+STAMP := scripts/stamp --dry
+$(shell [ $(MAKELEVEL) != 0 ] && [ -d $(STAMPS) ] || { rm -rf $(STAMPS); mkdir -p build/stamps; cp -a build/stamps $(STAMPS); })
+endif
+
+# Every stage rule depends on the stamps of its inputs instead of the files, in one line:
+#
+#     TARGET: $(call stamps,FILES,VARIABLES)
+#
+# FILES are sources and outputs of earlier stages, VARIABLES the make variables of the stage's command lines. The
+# stamp of a file (build/stamps/PATH.md5) holds its checksum and the stamp of a variable
+# (build/stamps/variables/NAME.value) its value, and each is rewritten only when that changes. A stage therefore
+# reruns when the content of an input or a command line changes, not when only a date does, as after a fresh
+# checkout, and a stage whose output comes out the same leaves the next one alone. Without its stamps a stage
+# reruns, because nothing else shows what its outputs were built from.
+stamps = $(patsubst %,$(STAMPS)/%.md5,$(1)) $(patsubst %,$(STAMPS)/variables/%.value,$(2))
+
+.PHONY: FORCE
+.PRECIOUS: $(STAMPS)/%.seen
+
+# Start the lines with + so that they run under make -n too.
+$(STAMPS)/%.md5: % $(STAMPS)/%.seen FORCE
+	+@$(STAMP) $< $@
+
+$(STAMPS)/%.seen: %
+	+@$(STAMP) --seen $< $@
+
+$(STAMPS)/variables/%.value: FORCE
+	+@$(STAMP) --value '$(subst ','\'',$($*))' $@
+
 # synthesis
 synth: $(BUILD)/synth/$(DESIGN).v
 
-$(BUILD)/synth/$(DESIGN).v: $(RTL) tools/synth.tcl $(CONSTRAINTS)
+$(BUILD)/synth/$(DESIGN).v: $(call stamps,$(RTL) tools/synth.tcl $(CONSTRAINTS),SYNTH RTL)
 	@mkdir -p $(LOGS)
 	$(SYNTH) $(BUILD)/synth $(THREADS) $(RTL) 2>&1 | tee $(LOGS)/synth.log
 	@test -s $@
@@ -30,8 +68,8 @@ $(BUILD)/synth/$(DESIGN).v: $(RTL) tools/synth.tcl $(CONSTRAINTS)
 # floorplan, pins, scan swap and power grid
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 
-$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/synth/$(DESIGN).v $(SETTINGS) $(CONSTRAINTS) flow/floorplan.tcl \
-		flow/sram_plan.tcl flow/tracks.tcl flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl
+$(BUILD)/floorplan/$(DESIGN).odb: $(call stamps,$(BUILD)/synth/$(DESIGN).v $(SETTINGS) $(CONSTRAINTS) flow/floorplan.tcl \
+		flow/sram_plan.tcl flow/tracks.tcl flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl,LAYOUT)
 	@mkdir -p $(LOGS)
 	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
 	@test -s $@
@@ -39,8 +77,8 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/synth/$(DESIGN).v $(SETTINGS) $(CONST
 # placement, scan stitch and timing at the slow corner
 place: $(BUILD)/place/$(DESIGN).odb
 
-$(BUILD)/place/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb $(SETTINGS) $(CONSTRAINTS) flow/place.tcl \
-		flow/scan_stitch.tcl flow/report_timing.tcl
+$(BUILD)/place/$(DESIGN).odb: $(call stamps,$(BUILD)/floorplan/$(DESIGN).odb $(SETTINGS) $(CONSTRAINTS) flow/place.tcl \
+		flow/scan_stitch.tcl flow/report_timing.tcl,LAYOUT)
 	@mkdir -p $(LOGS)
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
 	@test -s $@
@@ -51,13 +89,13 @@ MODES := constraints/capture.sdc constraints/shift.sdc constraints/test.sdc
 
 cts: $(BUILD)/cts/clock_tree.rpt
 
-$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb $(SETTINGS) $(CONSTRAINTS) $(MODES) $(CTS_SCRIPTS)
+$(BUILD)/cts/$(DESIGN).odb: $(call stamps,$(BUILD)/place/$(DESIGN).odb $(SETTINGS) $(CONSTRAINTS) $(MODES) $(CTS_SCRIPTS),LAYOUT)
 	@mkdir -p $(LOGS)
 	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 	@test -s $@
 
 # insertion delay and skew at the slow corner, clock pin slew at the typical one
-$(BUILD)/cts/clock_tree.rpt: $(BUILD)/cts/$(DESIGN).odb scripts/clock_tree_report.tcl
+$(BUILD)/cts/clock_tree.rpt: $(call stamps,$(BUILD)/cts/$(DESIGN).odb scripts/clock_tree_report.tcl,LAYOUT)
 	CHECK_DEF=$(BUILD)/cts/$(DESIGN).def CHECK_CORNER=slow $(LAYOUT) scripts/clock_tree_report.tcl 2>&1 | tee $@.slow
 	CHECK_DEF=$(BUILD)/cts/$(DESIGN).def CHECK_CORNER=typical $(LAYOUT) scripts/clock_tree_report.tcl 2>&1 | tee $@.typical
 	grep -h -e '^PASS' -e '^FAIL' -e 'sinks,' -e 'largest slew' $@.slow $@.typical > $@
@@ -69,8 +107,9 @@ clock-tree-report:
 # global route, its repair and antenna diodes
 groute: $(BUILD)/groute/$(DESIGN).odb
 
-$(BUILD)/groute/$(DESIGN).odb: $(BUILD)/cts/clock_tree.rpt flow/global_route.tcl flow/report_timing.tcl $(CORNERS_MODES) $(SETTINGS) \
-		$(CONSTRAINTS) $(MODES)
+# Run the clock tree report first, but rerun on a change of the tree, not of the report.
+$(BUILD)/groute/$(DESIGN).odb: $(call stamps,$(BUILD)/cts/$(DESIGN).odb flow/global_route.tcl flow/report_timing.tcl $(CORNERS_MODES) \
+		$(SETTINGS) $(CONSTRAINTS) $(MODES),LAYOUT) | $(BUILD)/cts/clock_tree.rpt
 	@mkdir -p $(LOGS)
 	$(LAYOUT) flow/global_route.tcl 2>&1 | tee $(LOGS)/groute.log
 	@test -s $@
@@ -78,8 +117,8 @@ $(BUILD)/groute/$(DESIGN).odb: $(BUILD)/cts/clock_tree.rpt flow/global_route.tcl
 # fill and detailed route, extraction and routed timing
 route: $(BUILD)/route/$(DESIGN).odb
 
-$(BUILD)/route/$(DESIGN).odb: $(BUILD)/groute/$(DESIGN).odb flow/detail_route.tcl $(wildcard tools/hooks/*.tcl) flow/report_timing.tcl $(CORNERS_MODES) $(SETTINGS) \
-		$(CONSTRAINTS) $(MODES)
+$(BUILD)/route/$(DESIGN).odb: $(call stamps,$(BUILD)/groute/$(DESIGN).odb flow/detail_route.tcl $(wildcard tools/hooks/*.tcl) \
+		flow/report_timing.tcl $(CORNERS_MODES) $(SETTINGS) $(CONSTRAINTS) $(MODES),LAYOUT)
 	@mkdir -p $(LOGS)
 	$(LAYOUT) flow/detail_route.tcl 2>&1 | tee $(LOGS)/route.log
 	@test -s $@
@@ -95,29 +134,29 @@ FINAL := $(BUILD)/final/$(DESIGN)
 
 finish: $(FINAL).gds $(FINAL)_slow.lib $(FINAL)_fast.lib doc/layout.png
 
-$(FINAL).odb: $(BUILD)/route/$(DESIGN).odb flow/finish.tcl $(CORNERS_MODES) $(SETTINGS) $(CONSTRAINTS) $(MODES)
+$(FINAL).odb: $(call stamps,$(BUILD)/route/$(DESIGN).odb flow/finish.tcl $(CORNERS_MODES) $(SETTINGS) $(CONSTRAINTS) $(MODES),LAYOUT)
 	@mkdir -p $(LOGS)
 	$(LAYOUT) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
 	@test -s $@
 
-$(FINAL).gds: $(FINAL).odb flow/gds.py
+$(FINAL).gds: $(call stamps,$(FINAL).odb flow/gds.py,GDS_MERGE GDS_LEFS GDS_CELLS)
 	$(GDS_MERGE) -r flow/gds.py -rd def=$(FINAL).def -rd out=$@ -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
 		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" 2>&1 | tee $(LOGS)/gds.log
 	@test -s $@
 
-$(FINAL)_%.lib: $(FINAL).odb flow/timing_model.tcl $(SETTINGS) $(CONSTRAINTS)
+$(FINAL)_%.lib: $(call stamps,$(FINAL).odb flow/timing_model.tcl $(SETTINGS) $(CONSTRAINTS),LAYOUT)
 	MODEL_CORNER=$* $(LAYOUT) flow/timing_model.tcl 2>&1 | tee $(LOGS)/model_$*.log
 	@test -s $@
 
-doc/layout.png: $(FINAL).odb flow/picture.tcl $(SETTINGS)
+doc/layout.png: $(call stamps,$(FINAL).odb flow/picture.tcl $(SETTINGS),VIEW SHRINK)
 	FLOW_DEF=$(FINAL).def FLOW_PNG=$(BUILD)/final/layout.png $(VIEW) flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
 	$(SHRINK) $(BUILD)/final/layout.png $@
 
 # pictures
 picture: doc/layout_placed.png
 
-doc/layout_placed.png: $(BUILD)/place/$(DESIGN).def flow/picture.tcl $(SETTINGS)
-	FLOW_DEF=$< FLOW_PNG=$(BUILD)/place/layout.png $(VIEW) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+doc/layout_placed.png: $(call stamps,$(BUILD)/place/$(DESIGN).odb flow/picture.tcl $(SETTINGS),VIEW SHRINK)
+	FLOW_DEF=$(BUILD)/place/$(DESIGN).def FLOW_PNG=$(BUILD)/place/layout.png $(VIEW) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	$(SHRINK) $(BUILD)/place/layout.png $@
 
 # tests and checks
