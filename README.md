@@ -108,6 +108,20 @@ sign-off's DRC, and ended SIGNOFF PASS with the same figures as `full1`,
 hand-off views in `build/flow/final`: GDS, LEF, Liberty at the slow and
 fast corners (each written in a session of its own), netlist, SPEF and SDC.
 
+A stage reruns when the content of one of its inputs changes, not its
+date. The Makefile keeps a checksum of each input file, outputs of earlier
+stages included, and the value of each tool command line in
+`build/stamps`, and rewrites a stamp only when it differs. A fresh checkout
+over a kept build folder therefore redoes only the stages whose inputs
+changed, and a stage whose output comes out the same leaves the later
+stages alone. `make -n` checks a copy of the stamps and takes an output that
+it plans to remake as changed, so it lists the stages after it too. If the
+stamps are lost, every stage reruns. If you know that the build folder was
+made from your checkout, `make -t finish` writes the stamps and marks the
+outputs current without running a tool. A new stage rule names its inputs
+with `$(call stamps,FILES,VARIABLES)`, as described above that function in
+the Makefile.
+
 The project needs, besides make and Python 3: the machine's `signoff`
 command (sign-off), Verilator, OpenROAD, KLayout, and the synthesis,
 layout, simulation and equivalence programs named in `tools/README.rst`,
