@@ -183,12 +183,22 @@ signoff:
 	$(MAKE) own-checks
 	$(SIGNOFF) signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)
 
-# The project's test, run by CI: function checks of the sign-off command, then the flow
+# The project's test, run by CI: function checks of the sign-off command, the reset runs, then the flow
 .PHONY: test test-function tools-present
-test: test-function test-flow
+test: test-function test-reset test-flow
 
 test-function:
 	$(SIGNOFF) signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 tools-present:
 	@for tool in $(TOOL_COMMANDS); do command -v $$tool >/dev/null || { echo "missing: $$tool" >&2; exit 1; }; done
+
+# reset runs of the reset testbench, and each of their checks once on a bad input
+.PHONY: test-reset test-reset-bad
+test-reset:
+	@mkdir -p build
+	tb/reset_runs --work build/reset 2>&1 | tee build/reset.log
+
+test-reset-bad:
+	@mkdir -p build
+	tb/reset_runs --bad --work build/reset/bad 2>&1 | tee build/reset_bad.log
