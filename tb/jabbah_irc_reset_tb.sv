@@ -428,6 +428,22 @@ module jabbah_irc_reset_tb;
 
   always @(posedge hclk) hcycle++;
 
+  // clk cycles from the end of rst_n alone to the first configuration copy
+  longint copy_wait_start;
+  int     copy_wait_min;
+  int     copy_wait_max;
+
+  always @(posedge clk) begin
+    if (!rst_n) copy_wait_start = (hresetn === 1'b1 && copy_wait_start != -2) ? -1 : -2;
+    else if (copy_wait_start == -1) copy_wait_start = cycle;
+    else if (copy_wait_start == -2) copy_wait_start = 0;
+    if (copy_wait_start > 0 && dut.u_regs.cfg_valid === 1'b1) begin
+      if (copy_wait_min == 0 || cycle - copy_wait_start < copy_wait_min) copy_wait_min = int'(cycle - copy_wait_start);
+      if (cycle - copy_wait_start > copy_wait_max) copy_wait_max = int'(cycle - copy_wait_start);
+      copy_wait_start = 0;
+    end
+  end
+
   // Sample the requests half a cycle after the edges that move them.
   always @(negedge clk)
     for (int h = 0; h < 2; h++) begin
@@ -742,6 +758,7 @@ module jabbah_irc_reset_tb;
       else fail("no throughput window");
     end
     if (steps > 0) sweep_report();
+    if (copy_wait_max > 0) $display("FIGURE copy_after_rst_n_cycles %0d to %0d", copy_wait_min, copy_wait_max);
     progress($sformatf("start %s, %0d swept resets", start_state, steps));
     if (errors == 0) $display("RESET PASS: %s", test);
     else begin
@@ -951,6 +968,9 @@ module jabbah_irc_reset_tb;
     ready_level = 1'b1;
     shadow_reset();
     hcycle = 0;
+    copy_wait_start = 0;
+    copy_wait_min = 0;
+    copy_wait_max = 0;
     aligned = -1;
     aligned_offset = 0;
     steps = 0;
@@ -1025,12 +1045,18 @@ module jabbah_irc_reset_tb;
           hclk_reset_power_on(5, 1'b0);
         join
       end
+      // Start the rst_n steps when hresetn falls for the last time, so that the
+      // 4 clk cycles of rst_n lie inside the 4 hclk cycles of hresetn.
       "both": begin
         rst_n = 1'b0;
         hresetn = 1'b0;
         fork
-          clk_reset_power_on(4);
           hclk_reset_power_on(4, 1'b1);
+          begin
+            @(posedge hresetn);
+            @(negedge hresetn);
+            clk_reset_power_on(4);
+          end
         join
       end
       "clk_first": begin
