@@ -395,6 +395,24 @@ phase from the third cycle on is taken normally. Masters of the fabric
 leave the same reset through the same two-stage release, so their first
 transfer cannot come earlier.
 
+The following also hold. The reset runs ``sweep_clk`` and ``sweep_hclk``
+show them (Top-level testbench, Reset runs).
+
+- A register write in the first ``hclk`` cycle after ``rst_n`` alone ends is
+  taken, and it reaches the ``clk`` domain with the first copy after the
+  reset.
+- After ``rst_n`` alone the first copy never lands earlier than 19 ``clk``
+  cycles after ``rst_n`` ends, because the ``clk`` side waits 15 cycles
+  after its synchronizer releases before it captures a copy. A symbol whose
+  pair 0 arrives before then is discarded and adds 52 to ``DISCARDS``. In
+  ``sweep_clk`` every such symbol was discarded, and the copy landed 19
+  cycles after ``rst_n`` ended in each of the 48 resets.
+- While tones are discarded, because ``ENABLE`` is 0 or no copy has landed
+  since ``rst_n``, every valid pair counts once in ``DISCARDS`` and none
+  counts in ``ERRORS``, even a pair that breaks the input contract. A pair 0
+  that comes less than 832 cycles after its channel's previous start then
+  starts nothing, and its symbol adds 52 to ``DISCARDS``.
+
 Where requests meet
 -------------------
 
