@@ -351,8 +351,9 @@ snapshot of ``clk``-domain state. The configuration registers (``CTRL``,
 again and again, so a write reaches it within 16 ``hclk`` cycles plus 8
 ``clk`` cycles. The snapshot is renewed as often, so a read returns
 ``clk``-domain state at most 16 ``hclk`` plus 8 ``clk`` cycles old.
-``THRESHOLD`` applies to the collision decisions made after it lands,
-``FORGET`` and ``LLR_SHIFT`` to passes that start after it lands.
+``THRESHOLD``, ``FORGET`` and ``LLR_SHIFT`` apply to the data passes that
+start after they land. A data pass takes its collision decision in its own
+first 13 cycles, from ``THRESHOLD`` as it was at the pass start.
 
 Resets
 ------

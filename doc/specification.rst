@@ -39,13 +39,14 @@ takes the lower half of the band (tones -52 to -1) and lane 1 the upper half
      - RM_IHPSG13_1P_1024x64_c2_bm_bist
      - h0 and h1, 16-bit I and Q
 
-A lane's work on one channel-symbol is split in two. During arrival the tone
-is written into the symbol buffer, and at a pilot the channel estimate is
-read and the pilot residual ``e = y - p h`` is formed and kept. Once the last
-pair is in, the symbol joins the pass queue. The pass reads the symbol back
-and runs its tones through the covariance update, the weight unit, the
-combiner and the demapper. The pass of one symbol overlaps the arrival of
-the next.
+A lane's work on one channel-symbol is split in two. During arrival each
+tone is written into the symbol buffer, with a pilot's polarity beside it.
+Once the last pair is in, the symbol joins the pass queue. The pass reads
+the symbol back. A data pass starts with its four pilots: it reads each
+pilot and its channel estimate and forms the pilot residual ``e = y - p h``.
+Its data tones follow and run through the covariance update, the weight
+unit, the combiner and the demapper. The pass of one symbol overlaps the
+arrival of the next.
 
 The lanes share the collision detector, the pass queue, the AHB-Lite
 registers and the LLR output merge. One queue makes one decision for every
@@ -194,51 +195,249 @@ Widths
 Schedule
 --------
 
-Each lane issues one tone a cycle. A data pass reads 48 tones, a training
-pass 52. The single-port channel-estimate SRAM serves arrival pilot reads
-first, then LTF2 writes, then pass reads, so a data pass loses at most four
-cycles to the next symbol's pilots. A pass of a slot starts in the cycle
-after the previous one issued its last tone, so 16 channels of back-to-back
-data symbols, 832 cycles of input, take at most 16 x 52 = 832 cycles of
-passes: the block keeps up at two tones a cycle.
+Each lane issues one tone a cycle: a pilot at the head of a data pass, a
+data tone, or a training tone. A data pass is 52 issue cycles, its four
+pilots and then its 48 data tones, and a training pass is 52 tones. Every
+tone uses each SRAM port at one fixed stage after its issue, whatever the
+kind of its pass:
 
-The pilot residuals of a data symbol are kept from its arrival to the end
-of its pass in one of four residual slots, shared by both lanes. Without
-back-pressure at most three data symbols hold a slot at a time (one
-arriving, one waiting for its decision, one in its pass), so four slots
-never drop a symbol at full load. Under a long stall of the decoder a fifth
-waiting data symbol is dropped and counted. A store for every channel would
-take 3,072 flops a lane for the same work.
+.. list-table::
+   :header-rows: 1
 
-A data pass can start only after its collision flag is decided, because the
-flag and the exponent are needed at the covariance update of its first
-tone. The last lane-0 pilot is pair 50, one cycle before the last pair, so
-the decision falls a few cycles after the last pair. Training passes produce
-no LLRs, never wait for ``llr_ready`` and start ahead of waiting data
-passes, so a long stall of the decoder cannot hold a channel's LTF1 pass
-past the arrival of its LTF2.
+   * - Stage
+     - Work of a tone
+   * - 0 (issue)
+     - Symbol-buffer read; covariance read (LTF2 scratch, data tone)
+   * - 2
+     - Symbol-buffer and covariance words arrive; channel-estimate SRAM
+       written (LTF2 ``h``) or read (pilot, data tone)
+   * - 4
+     - Channel estimate arrives; a pilot forms its residual
+   * - 3 to 8
+     - Data and training tones wait in the lane's delay line
+   * - 9
+     - Covariance update input, residual of the nearest pilot
+   * - 12
+     - Covariance write (LTF1 scratch, LTF2 ``d``, data tone with the flag
+       set or first after LTF2)
+   * - 23
+     - LLR pushed into the lane's FIFO
 
-Latency, from a symbol's last pair in to its last LLR out without
-back-pressure, is bounded at 84 cycles:
+Because one tone is issued a cycle and each port is used at one stage, two
+tones never meet at a port. The single-port channel-estimate SRAM needs no
+arbiter and no write queue, and a pass of any kind issues its 52 tones in 52
+cycles and starts in the cycle after the previous pass issued its last tone.
+Arrival uses the symbol buffer's write port alone. The polarity of a pilot
+tone is written into bit 8 of the upper symbol-buffer word, which the tone's
+8 bits leave free.
+
+SRAM accesses
+~~~~~~~~~~~~~
+
+The table gives the accesses of one lane in a window of 52 cycles, for every
+kind of pass running beside every kind of arriving symbol. A data pass
+writes the covariance when its collision flag is set or when it is the
+channel's first data pass after LTF2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Arriving symbol
+     - Channel estimate (single port)
+     - Covariance read
+     - Covariance write
+     - Symbol-buffer read
+     - Symbol-buffer write
+   * - LTF1
+     - LTF1, LTF2 or data
+     - 0
+     - 0
+     - 52
+     - 52
+     - 52
+   * - LTF2
+     - LTF1, LTF2 or data
+     - 52 writes
+     - 52
+     - 52
+     - 52
+     - 52
+   * - Data, writing
+     - LTF1, LTF2 or data
+     - 52 reads (4 pilots, 48 tones)
+     - 48
+     - 48
+     - 52
+     - 52
+   * - Data, not writing
+     - LTF1, LTF2 or data
+     - 52 reads (4 pilots, 48 tones)
+     - 48
+     - 0
+     - 52
+     - 52
+   * - None
+     - LTF1, LTF2 or data
+     - 0
+     - 0
+     - 0
+     - 0
+     - 52
+
+No port exceeds 52 in any window, so the passes keep pace with the input in
+any mix of symbol kinds. An idle port cycle would be lost for good, so the
+schedule never waits on a port.
+
+Collision decision
+~~~~~~~~~~~~~~~~~~
+
+A data pass starts without waiting for its collision decision. Both lanes
+issue the four pilots in the first four cycles of the pass, ahead of any
+training tone, so both report their pilot energy in the same cycle. The
+pilots are pairs 14, 26, 38 and 50 in lane 0 and pairs 1, 13, 25 and 37 in
+lane 1. The decision and the exponent must be ready at the covariance input
+of the first data tone, which is issued at ``S + 4`` for a pass whose first
+pilot is issued at ``S`` and reaches stage 9 at ``S + 13``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Lanes
+     - Collision detector
+   * - S
+     - Pilot 0 issued
+     - Pass start: the channel's ``B`` read
+   * - S + 1
+     -
+     - ``B T`` formed
+   * - S + 3
+     - Pilot 3 issued
+     -
+   * - S + 4
+     - First data tone issued; pilot 0's estimate arrives
+     -
+   * - S + 7
+     - Pilot 3's estimate arrives, its residual formed
+     -
+   * - S + 8
+     - Pilot 3's residual registered and stored
+     -
+   * - S + 9
+     - Antenna powers of pilot 3
+     -
+   * - S + 10
+     - Lane energy ``E`` complete and reported
+     -
+   * - S + 11
+     - Pilot peak registered; exponents formed for the flag set and clear
+     - ``E0 + E1`` registered
+   * - S + 12
+     - Both exponents registered
+     - Flag ``208 E > B T`` registered and sent to both lanes
+   * - S + 13
+     - Pass context holds the flag and its exponent; first data tone at
+       the covariance input
+     - Channel's flag bit and ``COLLISIONS`` updated
+
+The data tones therefore wait five stages (4 to 8) beyond the arrival of
+their channel estimate. The wait is in the delay line, after every read of
+the tone, so it lengthens the pipeline but costs no issue cycle. The
+decision has no slack: a stage removed from the delay line, or added to the
+decision path, breaks it.
+
+Residual slots
+~~~~~~~~~~~~~~
+
+A data symbol takes one of four residual slots at its pair 0 and keeps it
+until its pass retires in both lanes. The slot names the symbol's entry in
+the pass queue and keeps its scheme and data symbol number. The residuals
+themselves are formed at the head of the pass and kept in each lane for two
+passes, the one in flight and the one before it. Without back-pressure a
+slot is held about 130 cycles, less than three symbol times of 52 cycles,
+so at most three are held at a time and four never drop a symbol at full
+load. Under a long stall of the decoder a fifth waiting data symbol is
+dropped and counted. The slots and the drop rules are those of the
+Interface page, and the reference model applies them as it did before the
+pilot reads moved.
+
+Training passes produce no LLRs, never wait for ``llr_ready`` and start
+ahead of waiting data passes, so a long stall of the decoder cannot hold a
+channel's LTF1 pass past the arrival of its LTF2.
+
+A lane issues a data tone only while the free count of its LLR FIFO covers
+every tone in flight, about 24 cycles of pipeline. With ``llr_ready`` high,
+26 entries are the fewest that never hold a tone back at full load, and each
+lane's FIFO holds 28.
+
+Latency
+~~~~~~~
+
+Cycles are counted as the testbench counts them, from the clock edge that
+registers a symbol's last pair at the input to the edge at which the
+decoder takes its last beat.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Cycles
-   * - Last pair registered, last pilot's residual, energy, both lanes'
-       sum, decision, pass start
-     - 7
-   * - 48 data tones plus up to 4 pilot-read stalls
-     - 52
-   * - Read, covariance update, weights, reciprocal, combiner, demapper
-     - about 18
+   * - Last pair registered, symbol queued, first pilot of its pass issued
+     - 3
+   * - Three more pilots and 48 data tones, one a cycle
+     - 51
+   * - Stages 0 to 9, to the covariance input
+     - 9
+   * - Covariance update, weights, reciprocal, combiner and demapper, into
+       the LLR FIFO
+     - 14
    * - LLR FIFO and output register
      - 2
    * - Total
-     - about 79
+     - 79
 
-The testbench measures the figure in every run without back-pressure.
+This holds for every data symbol in any mix of symbol kinds. Let symbol
+``k`` have its last pair registered in cycle ``L(k)``. Its pass can start at
+``L(k) + 3``. The pass before it started no later than ``L(k-1) + 3``, and
+issued its last tone 51 cycles later. Symbols are not interleaved and the
+input carries one pair a cycle, so ``L(k) >= L(k-1) + 52``, and the earlier
+pass has issued its last tone by ``L(k) + 2``. Without back-pressure no
+pass issues for longer than 52 cycles: pilots and training tones never
+wait, and a data tone waits only for FIFO room, which is never short with
+``llr_ready`` high. Every pass therefore starts at ``L(k) + 3`` and no delay
+carries from one symbol to the next.
+
+The argument uses only the spacing of last pairs, so it covers both the
+specified traffic and the interface contract. A symbol period carries up to
+16 channel-symbols in 832 cycles, in any mix of LTF1, LTF2 and data, such
+as 15 LTF2 back to back ahead of one data symbol when the neighbours'
+packets start together. The contract lets a channel send a symbol every 832
+cycles, so LTF2 and data passes can alternate without end. In both the
+worst latency is 79 cycles, 5 under the bound of 84. The testbench measures
+the figure in every run without back-pressure.
+
+Why the pilots are read in the pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the pilots were read on arrival, the four pilot reads of an arriving
+data symbol fell in the window of the pass before it. Beside a data pass
+that gave 48 + 4 = 52 accesses to the channel-estimate SRAM, but beside an
+LTF2 pass, which writes 52 estimates, it gave 56. Each such window delayed
+every later symbol of a back-to-back run by about four cycles, and the delay
+drained only when the input paused (86 cycles in the lane testbench). Per
+symbol the accesses were already balanced, 4 + 48 for data and 52 for LTF2,
+so moving a data symbol's four reads into its own pass brings every window
+to 52 or fewer.
+
+Keeping the pilot tones in flops at arrival would save the four
+symbol-buffer reads, but the symbol buffer's read port has room for them,
+and the flops would cost about 650 a lane. The price of the chosen schedule
+is the delay line (about 1,000 flops a lane), balanced by what goes: the
+channel-estimate write queue, the arrival pilot pipeline, half of the
+residual store and the per-channel decision margins. The residual slots
+are kept, because they bound the data queue and removing them would change
+the drop rules and every bench case that relies on them.
 
 Clock gating and power
 ----------------------
