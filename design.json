@@ -65,6 +65,7 @@
       "+test=idle",
       "+test=qpsk4",
       "+test=mixed",
+      "+test=burst",
       "+test=backpressure",
       "+test=contract",
       "+test=reset_clk",

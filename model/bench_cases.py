@@ -533,6 +533,42 @@ def mixed():
     return case
 
 
+def burst():
+    case = Case("burst", seed=19, interferer=90.0)
+    everyone = list(range(16))
+    even, odd = everyone[0::2], everyone[1::2]
+    case.setup()
+    case.mods({c: 1 + c % 3 for c in everyone})
+
+    # channel 15 trains alone, then 15 LTF2 run back to back ahead of its data symbol
+    case.round(training_plan(case, everyone, 1))
+    case.round(training_plan(case, [15], 2))
+    plan = training_plan(case, everyone[:15], 2)
+    plan[15] = lambda: case.data(15, True)
+    case.round(plan)
+    case.check()
+
+    # full load, then new packets on the odd channels between the even channels' data,
+    # so that LTF1 and then LTF2 alternate with data symbols through whole rounds
+    case.round(data_plan(case, everyone, lambda c: c % 3 == 0))
+    for kind in (1, 2):
+        plan = data_plan(case, even, lambda c: c % 4 == 0)
+        plan.update(training_plan(case, odd, kind))
+        case.round(plan)
+    case.round(data_plan(case, everyone, lambda c: c % 2 == 1))
+    case.check()
+
+    # the burst again on trained channels, with every data symbol colliding
+    for kind in (1, 2):
+        plan = training_plan(case, everyone[:15], kind)
+        plan[15] = lambda: case.data(15, True)
+        case.round(plan)
+    case.round(data_plan(case, everyone, lambda c: True))
+    case.check()
+    case.end()
+    return case
+
+
 def backpressure():
     case = Case("backpressure", seed=15, flags=FLAG_TOLERANT)
     early = list(range(12))
@@ -834,7 +870,7 @@ def registers():
     return case
 
 
-RUNS = [workload, idle, qpsk4, mixed, backpressure, contract, reset_clk, reset_hclk, reset_both, registers]
+RUNS = [workload, idle, qpsk4, mixed, burst, backpressure, contract, reset_clk, reset_hclk, reset_both, registers]
 
 
 def main():

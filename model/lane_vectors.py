@@ -223,6 +223,36 @@ def choke(seed):
     return scenario
 
 
+def interleaved(seed):
+    """Full load with training between the data symbols: LTF2 and data alternate, and 15 LTF2 run ahead of one data symbol."""
+    scenario = Scenario(seed)
+    for channel in range(16):
+        scenario.transmitter(channel, interferer=scenario.rng.choice([0.0, 150.0]))
+    scenario.idle(10)
+    for kind in (1, 2):
+        for channel in range(16):
+            scenario.send(channel, kind)
+
+    # odd channels start new packets between the even channels' data for two packets running
+    for round_index in range(6):
+        for channel in range(16):
+            if channel % 2 == 1 and round_index in (1, 3):
+                scenario.send(channel, 1)
+            elif channel % 2 == 1 and round_index in (2, 4):
+                scenario.send(channel, 2)
+            else:
+                scenario.send(channel, 3, scenario.rng.choice([1, 2, 3]), scenario.rng.random() < 0.5)
+
+    # fifteen LTF2 back to back ahead of one data symbol, then a round of data
+    for kind in (1, 2):
+        for channel in range(15):
+            scenario.send(channel, kind)
+        scenario.send(15, 3, 3, True)
+    for channel in range(16):
+        scenario.send(channel, 3, scenario.rng.choice([1, 2, 3]), scenario.rng.random() < 0.5)
+    return scenario
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")))
@@ -232,6 +262,7 @@ def main():
     single(options.seed).write(options.out, "single")
     multi(options.seed + 1).write(options.out, "multi")
     choke(options.seed + 2).write(options.out, "choke")
+    interleaved(options.seed + 3).write(options.out, "interleaved")
 
 
 if __name__ == "__main__":

@@ -711,6 +711,9 @@ module irc_lane_tb;
     if (test == "choke" || test == "all") begin
       run_test("choke");
     end
+    if (test == "interleaved" || test == "all") begin
+      run_test("interleaved");
+    end
     conclude();
     $finish;
   end
