@@ -6,7 +6,8 @@ through it. Each finding below has its failing case, its severity, the fix
 that the specification now carries (or the reason for none) and the test or
 run that covers it. Runs named ``bench:NAME`` are runs of the top-level
 testbench (``+test=NAME``); the test plan in ``tb/README.rst`` says what
-each checks.
+each checks. Rows P1 to P3 come from the same review of the pilot schedule
+that closes S7.
 
 .. list-table::
    :header-rows: 1
@@ -144,14 +145,15 @@ each checks.
      - At full load, a data pass queued behind an LTF2 pass starts late by
        the LTF2 pass's extra cycles (its channel-estimate writes and the
        next symbol's pilot reads), and with no idle cycle in the input the
-       delay does not drain: the lane testbench measured 86 cycles, over
-       the 84-cycle bound.
-     - medium
-     - Still open. The bound is met in every bench run (worst 80), whose
-       training comes in rounds of its own; traffic that interleaves
-       training with a saturated data stream can exceed it until the input
-       pauses.
-     - listed in ``signoff/pending``; lane unit bench
+       delay does not drain: the lane testbench measured 98 cycles with
+       LTF2 and data alternating, and the top-level testbench 96, over the
+       84-cycle bound.
+     - high
+     - A data symbol's pilots are read at the head of its own pass. Every
+       tone uses each SRAM port at one fixed stage, so no pass window
+       exceeds 52 accesses on any port, and the data tones wait five stages
+       for the decision. Latency is 79 cycles for any mix.
+     - bench:burst; lane testbench, case ``interleaved``
    * - S8
      - Four pilot residual slots replace a store for every channel, to bring
        the outline under 7 mm2; under a long decoder stall a data symbol
@@ -160,3 +162,35 @@ each checks.
      - Dropped and counted like other drops, numbered by ``llr_symbol``.
      - top-level smoke test (five channels during a 400-cycle stall);
        bench:backpressure
+   * - P1
+     - An urgent training pass could take the issue slot between the pilots
+       at the head of a data pass: after a stall, a training pass that has
+       waited 64 cycles becomes urgent at the third pilot, issues its
+       remaining tones, and the decision at the fixed cycle is formed from
+       three pilots, so the flag and the exponent are wrong.
+     - high
+     - The four pilots are one unit, issued in the first four cycles of the
+       pass whatever the urgency and FIFO room. Urgency takes the slot from
+       data tones only, and ``B`` is read in the cycle of the first pilot.
+     - lane testbench, case ``urgent``; assertion in the scheduler that the
+       pilots of a pass issue in four consecutive cycles
+   * - P2
+     - The latency derivation of the pilot schedule left out a cycle: from
+       the push into the LLR FIFO to the edge at which the decoder takes the
+       beat is three cycles, not two, so the figure is 80 without a bypass
+       of the data queue.
+     - low
+     - The data queue passes a symbol straight from its input when empty,
+       as the training queue does, so a pass starts two cycles after the
+       last pair. Latency 79.
+     - latency figure of every bench run without back-pressure; bench:burst
+   * - P3
+     - The Interface page still described the channel-estimate arbiter
+       (pilot read first, then the LTF2 write queue, then the pass read),
+       which the pilot schedule removes, and did not give the outcome where
+       a covariance read meets a covariance write.
+     - low
+     - The table of meeting requests gives the fixed port stages and why
+       no two requests meet on one address. The Passes section says that
+       urgency never interrupts the pilots.
+     - lane testbench, case ``interleaved`` (no tone waits for the port)

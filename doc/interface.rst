@@ -229,8 +229,9 @@ start in the order their symbols were accepted. A training pass starts
 ahead of any waiting data pass. Inside a lane the two kinds share the issue
 slot: a running data pass keeps it while ``llr_ready`` lets it proceed, and
 a training pass takes it while the data pass is held by back-pressure, when
-no data pass runs, or after it has waited 64 cycles. A pass, once started,
-always completes.
+no data pass runs, or after it has waited 64 cycles, but never during the
+four pilots at the head of a data pass, which are issued in the pass's first
+four cycles. A pass, once started, always completes.
 
 LLR format
 ----------
@@ -412,13 +413,19 @@ Where requests meet
      - A symbol completes while its channel's pass is queued or running
      - Cannot happen: that symbol was dropped at its pair 0
    * - Channel-estimate SRAM of a lane
-     - An arrival pilot read, an LTF2 write and a pass read in one cycle
-     - Pilot read first, then the oldest LTF2 write, then the pass read;
-       the pass waits
-   * - Symbol buffer and covariance SRAMs
-     - Arrival write and pass read in one cycle
+     - None: every tone of a pass uses the port once, two cycles after its
+       issue, and one tone is issued a cycle
+     - No request waits
+   * - Symbol buffer of a lane
+     - An arrival write and a pass read in one cycle
      - Never the same address: a channel's buffer is not written while its
        pass is pending
+   * - Covariance SRAMs of a lane
+     - The read of one tone (at its issue) and the write of a tone issued
+       12 cycles earlier, in one cycle
+     - Never the same address: two passes of one channel are at least one
+       symbol (52 cycles) apart, and the pending bit keeps them apart under
+       back-pressure
    * - ``mod_`` update
      - ``mod_valid`` in a pair 0 cycle of the same channel
      - Applies to that symbol

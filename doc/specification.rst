@@ -226,7 +226,9 @@ kind of its pass:
 Because one tone is issued a cycle and each port is used at one stage, two
 tones never meet at a port. The single-port channel-estimate SRAM needs no
 arbiter and no write queue, and a pass of any kind issues its 52 tones in 52
-cycles and starts in the cycle after the previous pass issued its last tone.
+cycles. A pass starts in the cycle after its symbol is queued, taken
+straight from the queue's input when the queue is empty, or in the cycle
+after the previous pass of its kind issued its last tone.
 Arrival uses the symbol buffer's write port alone. The polarity of a pilot
 tone is written into bit 8 of the upper symbol-buffer word, which the tone's
 8 bits leave free.
@@ -293,8 +295,12 @@ Collision decision
 ~~~~~~~~~~~~~~~~~~
 
 A data pass starts without waiting for its collision decision. Both lanes
-issue the four pilots in the first four cycles of the pass, ahead of any
-training tone, so both report their pilot energy in the same cycle. The
+issue the four pilots as one unit, in the cycle the pass starts and the
+three after it, whatever the room in the LLR FIFO and ahead of any training
+tone, urgent or not. A training pass that has waited 64 cycles takes the
+issue slot from the data tones only. Both lanes therefore report their pilot
+energy in the same cycle, and the collision detector reads ``B`` in the
+cycle the first pilot is issued. The
 pilots are pairs 14, 26, 38 and 50 in lane 0 and pairs 1, 13, 25 and 37 in
 lane 1. The decision and the exponent must be ready at the covariance input
 of the first data tone, which is issued at ``S + 4`` for a pass whose first
@@ -307,8 +313,8 @@ pilot is issued at ``S`` and reaches stage 9 at ``S + 13``:
      - Lanes
      - Collision detector
    * - S
-     - Pilot 0 issued
-     - Pass start: the channel's ``B`` read
+     - Pass start, pilot 0 issued
+     - The channel's ``B`` read
    * - S + 1
      -
      - ``B T`` formed
@@ -355,7 +361,7 @@ until its pass retires in both lanes. The slot names the symbol's entry in
 the pass queue and keeps its scheme and data symbol number. The residuals
 themselves are formed at the head of the pass and kept in each lane for two
 passes, the one in flight and the one before it. Without back-pressure a
-slot is held about 130 cycles, less than three symbol times of 52 cycles,
+slot is held about 125 cycles, less than three symbol times of 52 cycles,
 so at most three are held at a time and four never drop a symbol at full
 load. Under a long stall of the decoder a fifth waiting data symbol is
 dropped and counted. The slots and the drop rules are those of the
@@ -376,7 +382,7 @@ Latency
 
 Cycles are counted as the testbench counts them, from the clock edge that
 registers a symbol's last pair at the input to the edge at which the
-decoder takes its last beat.
+decoder takes its last beat. Cycle ``n`` is the cycle after edge ``n``.
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +390,7 @@ decoder takes its last beat.
    * - Step
      - Cycles
    * - Last pair registered, symbol queued, first pilot of its pass issued
-     - 3
+     - 2
    * - Three more pilots and 48 data tones, one a cycle
      - 51
    * - Stages 0 to 9, to the covariance input
@@ -392,21 +398,22 @@ decoder takes its last beat.
    * - Covariance update, weights, reciprocal, combiner and demapper, into
        the LLR FIFO
      - 14
-   * - LLR FIFO and output register
-     - 2
+   * - LLR FIFO, output register and the decoder's edge
+     - 3
    * - Total
      - 79
 
 This holds for every data symbol in any mix of symbol kinds. Let symbol
-``k`` have its last pair registered in cycle ``L(k)``. Its pass can start at
-``L(k) + 3``. The pass before it started no later than ``L(k-1) + 3``, and
+``k`` have its last pair registered at edge ``L(k)``. It is queued in cycle
+``L(k) + 1``, and its pass, training or data, can start in cycle
+``L(k) + 2``. The pass before it started no later than ``L(k-1) + 2`` and
 issued its last tone 51 cycles later. Symbols are not interleaved and the
 input carries one pair a cycle, so ``L(k) >= L(k-1) + 52``, and the earlier
-pass has issued its last tone by ``L(k) + 2``. Without back-pressure no
-pass issues for longer than 52 cycles: pilots and training tones never
+pass has issued its last tone by cycle ``L(k) + 1``. Without back-pressure
+no pass issues for longer than 52 cycles: pilots and training tones never
 wait, and a data tone waits only for FIFO room, which is never short with
-``llr_ready`` high. Every pass therefore starts at ``L(k) + 3`` and no delay
-carries from one symbol to the next.
+``llr_ready`` high. Every pass therefore starts in cycle ``L(k) + 2``, no two
+passes overlap, and no delay carries from one symbol to the next.
 
 The argument uses only the spacing of last pairs, so it covers both the
 specified traffic and the interface contract. A symbol period carries up to
