@@ -188,12 +188,8 @@ def multi(seed):
             if round_index == 2 and channel == 7:
                 scheme = 0
             # The channels behind the stall listen, so that the data symbols held meanwhile fit in the four
-            # residual slots: the top would drop a fifth, which this bench does not model. The channel after
-            # each LTF2 of the next round listens too, because at full load a data pass behind an LTF2 pass
-            # starts up to 19 cycles late and the delay never drains (latency 86 against the bound of 84).
+            # residual slots: the top would drop a fifth, which this bench does not model.
             if round_index == 4 and 4 <= channel <= 7:
-                scheme = 0
-            if round_index == 5 and channel - 1 in retrain[5]:
                 scheme = 0
             colliding = scenario.rng.random() < 0.4
             scenario.send(channel, 3, scheme, colliding, stall=stall)
@@ -253,6 +249,31 @@ def interleaved(seed):
     return scenario
 
 
+def urgent(seed):
+    """Training passes that turn urgent behind data passes held by the decoder, in every cycle of a pass."""
+    scenario = Scenario(seed)
+    for channel in range(16):
+        scenario.transmitter(channel, interferer=scenario.rng.choice([0.0, 150.0]))
+    scenario.idle(10)
+    for kind in (1, 2):
+        for channel in range(12):
+            scenario.send(channel, kind)
+
+    # A stall queues data passes behind a held one, and an LTF1 pass issues in their gaps. Afterwards the decoder
+    # takes a beat on about nine cycles in ten, so the LTF1 pass keeps waiting until it turns urgent. The stall
+    # length moves that moment through the data passes, the four pilots at their heads included.
+    data_channel = 0
+    for episode, stall in enumerate(range(150, 300, 4)):
+        for index in range(4):
+            if index == 3:
+                scenario.send(12 + episode % 4, 1, choke=25)
+            scenario.send(data_channel, 3, scenario.rng.choice([1, 2, 3]), scenario.rng.random() < 0.5,
+                          stall=stall if index == 0 else 0, choke=25)
+            data_channel = (data_channel + 1) % 12
+        scenario.idle(600)
+    return scenario
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")))
@@ -263,6 +284,7 @@ def main():
     multi(options.seed + 1).write(options.out, "multi")
     choke(options.seed + 2).write(options.out, "choke")
     interleaved(options.seed + 3).write(options.out, "interleaved")
+    urgent(options.seed + 4).write(options.out, "urgent")
 
 
 if __name__ == "__main__":

@@ -6,16 +6,14 @@ module irc_collision (
     input  logic              scan_en,
     input  logic [7:0]        cfg_threshold,
 
-    // accepted data symbol
-    input  logic              accept_data,
-    input  logic [3:0]        accept_channel,
+    // data pass start
+    input  logic              start_data,
+    input  logic [3:0]        pass_channel,
 
     // pilot residual energy of each lane
     input  logic              pil_valid_0,
-    input  logic [3:0]        pil_channel_0,
     input  logic [24:0]       pil_energy_0,
     input  logic              pil_valid_1,
-    input  logic [3:0]        pil_channel_1,
     input  logic [24:0]       pil_energy_1,
 
     // LTF2 sums
@@ -26,14 +24,9 @@ module irc_collision (
     input  logic              ltf2_done,
     input  logic [3:0]        ltf2_channel,
 
-    // data pass started with its flag set
-    input  logic              collision_passed,
-
     // decisions
     output logic              decide_valid,
-    output logic [3:0]        decide_channel,
     output logic              decide_flag,
-    output logic [15:0]       decided,
     output logic [15:0]       flag,
     output logic [15:0][20:0] beta,
     output logic [31:0]       collisions
@@ -153,144 +146,125 @@ module irc_collision (
         assign beta[c] = beta_q;
     end
 
-    // Fetch B for a newly accepted data symbol
-    logic        init_valid;
-    logic [3:0]  init_channel;
-    logic [26:0] init_baseline;
-    logic        init_clk;
-    logic [34:0] init_product;
+    // Read B when a data pass starts, and form B T in the cycle after
+    logic        limit_valid;
+    logic [3:0]  decide_channel;
+    logic [26:0] pass_baseline;
+    logic [34:0] limit;
+    logic        start_clk;
+    logic        limit_clk;
 
-    irc_clock_gate u_init_gate (
+    irc_clock_gate u_start_gate (
         .clk     (clk),
-        .enable  (accept_data),
+        .enable  (start_data),
         .scan_en (scan_en),
-        .gclk    (init_clk)
+        .gclk    (start_clk)
+    );
+
+    irc_clock_gate u_limit_gate (
+        .clk     (clk),
+        .enable  (limit_valid),
+        .scan_en (scan_en),
+        .gclk    (limit_clk)
     );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            init_valid <= 1'b0;
+            limit_valid <= 1'b0;
         end else begin
-            init_valid <= accept_data;
+            limit_valid <= start_data;
         end
     end
 
-    always_ff @(posedge init_clk) begin
-        init_channel <= accept_channel;
-        init_baseline <= baseline[accept_channel];
+    always_ff @(posedge start_clk) begin
+        decide_channel <= pass_channel;
+        pass_baseline <= baseline[pass_channel];
     end
 
-    // The threshold is taken here, about 50 cycles before the decision, so that the decision itself needs no multiply.
-    assign init_product = init_baseline * cfg_threshold;
+    always_ff @(posedge limit_clk) begin
+        limit <= pass_baseline * cfg_threshold;
+    end
 
-    // Take one lane's energy at a time. Lane 1's last pilot is pair 37 and lane 0's pair 50, so for one symbol the
-    // lanes report 13 cycles apart, and for different symbols further still.
-    logic        pil_valid;
-    logic [3:0]  pil_channel;
-    logic [24:0] pil_energy;
+    // Add both lanes' pilot energies, which the pilots at the head of the pass bring in the same cycle
+    logic        sum_valid;
+    logic [25:0] energy_sum;
+    logic        sum_clk;
 
-    assign pil_valid = pil_valid_0 || pil_valid_1;
-    assign pil_channel = pil_valid_0 ? pil_channel_0 : pil_channel_1;
-    assign pil_energy = pil_valid_0 ? pil_energy_0 : pil_energy_1;
+    assert property (@(posedge clk) disable iff (!rst_n) pil_valid_0 == pil_valid_1)
+        else $error("pilot energies of the lanes out of step: %0d/%0d", pil_valid_0, pil_valid_1);
 
-    // Check that the lanes never report in the same cycle
-    assert property (@(posedge clk) disable iff (!rst_n) !(pil_valid_0 && pil_valid_1))
-        else $error("pilot energies of both lanes in one cycle: channels %0d and %0d", pil_channel_0, pil_channel_1);
+    irc_clock_gate u_sum_gate (
+        .clk     (clk),
+        .enable  (pil_valid_0),
+        .scan_en (scan_en),
+        .gclk    (sum_clk)
+    );
 
-    // Per-channel margin: B T less 208 E of the lanes seen so far
-    logic [15:0][35:0]  margin;
-    logic [15:0]        half;
-    logic [15:0]        margin_write;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sum_valid <= 1'b0;
+        end else begin
+            sum_valid <= pil_valid_0;
+        end
+    end
+
+    always_ff @(posedge sum_clk) begin
+        energy_sum <= {1'b0, pil_energy_0} + {1'b0, pil_energy_1};
+    end
+
+    // Decide: the flag is set when 208 E > B T, so when B T - 208 E goes negative
     logic [35:0]        energy_wide;
-    logic signed [35:0] scaled_energy;
-    logic signed [35:0] next_margin;
-    logic               complete;
+    logic signed [35:0] margin;
 
     // Scale the energy by 208 = 128 + 64 + 16
-    assign energy_wide = {11'd0, pil_energy};
-    assign scaled_energy = $signed((energy_wide << 7) + (energy_wide << 6) + (energy_wide << 4));
-    assign next_margin = $signed(margin[pil_channel]) - scaled_energy;
-    assign complete = half[pil_channel];
-
-    // Decide: the flag is set when 208 E > B T, so when the margin goes negative
-    logic               write_valid;
-    logic [3:0]         write_channel;
-    logic signed [35:0] write_margin;
-    logic               write_complete;
+    assign energy_wide = {10'd0, energy_sum};
+    assign margin = $signed({1'b0, limit}) - $signed((energy_wide << 7) + (energy_wide << 6) + (energy_wide << 4));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             decide_valid <= 1'b0;
-            write_valid <= 1'b0;
         end else begin
-            decide_valid <= pil_valid && complete;
-            write_valid <= pil_valid;
+            decide_valid <= sum_valid;
         end
     end
 
     // This stage holds for one cycle only, so it loads every cycle and needs no gate.
     always_ff @(posedge clk) begin
-        decide_channel <= pil_channel;
-        decide_flag <= next_margin[35];
-        write_channel <= pil_channel;
-        write_margin <= next_margin;
-        write_complete <= complete;
+        decide_flag <= margin[35];
     end
 
-    // Decode the margin writes one cycle ahead
+    // Keep each channel's latest flag
+    logic [15:0] flag_write;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            margin_write <= '0;
+            flag_write <= '0;
         end else begin
             for (int c = 0; c < 16; c++) begin
-                margin_write[c] <= (accept_data && (accept_channel == 4'(c))) || (pil_valid && (pil_channel == 4'(c)));
+                flag_write[c] <= sum_valid && (decide_channel == 4'(c));
             end
         end
     end
 
-    // Per-channel margin, decision and flag. The second lane's energy comes 13 cycles after the first, long after
-    // the first has been written here.
-    for (genvar c = 0; c < 16; c++) begin : g_margin
-        logic        margin_clk;
-        logic        from_init;
-        logic [35:0] margin_q;
-        logic        half_q;
-        logic        decided_q;
-        logic        flag_q;
-
-        assign from_init = init_valid && (init_channel == 4'(c));
+    for (genvar c = 0; c < 16; c++) begin : g_flag
+        logic flag_clk;
+        logic flag_q;
 
         irc_clock_gate u_gate (
             .clk     (clk),
-            .enable  (margin_write[c]),
+            .enable  (flag_write[c]),
             .scan_en (scan_en),
-            .gclk    (margin_clk)
+            .gclk    (flag_clk)
         );
 
-        always_ff @(posedge margin_clk) begin
-            margin_q <= from_init ? {1'b0, init_product} : write_margin;
-        end
-
-        always_ff @(posedge margin_clk or negedge rst_n) begin
+        always_ff @(posedge flag_clk or negedge rst_n) begin
             if (!rst_n) begin
-                half_q <= 1'b0;
-                decided_q <= 1'b0;
                 flag_q <= 1'b0;
-            end else if (from_init) begin
-                half_q <= 1'b0;
-                decided_q <= 1'b0;
             end else begin
-                half_q <= !write_complete;
-                decided_q <= write_complete;
-                if (write_complete) begin
-                    flag_q <= write_margin[35];
-                end
+                flag_q <= decide_flag;
             end
         end
 
-        assign margin[c] = margin_q;
-        assign half[c] = half_q;
-        assign decided[c] = decided_q;
         assign flag[c] = flag_q;
     end
 
@@ -299,7 +273,7 @@ module irc_collision (
         .clk     (clk),
         .rst_n   (rst_n),
         .scan_en (scan_en),
-        .step    (collision_passed),
+        .step    (decide_valid && decide_flag),
         .count   (collisions)
     );
 

@@ -10,14 +10,13 @@ module irc_lane #(
     input  logic        arr_valid,
     input  logic [3:0]  arr_channel,
     input  logic [5:0]  arr_pair,
-    input  logic [1:0]  arr_kind,
     input  logic [39:0] arr_tone,
     input  logic [3:0]  arr_pilot_signs,
-    input  logic [1:0]  arr_slot,
 
     output logic        pil_valid,
-    output logic [3:0]  pil_channel,
     output logic [24:0] pil_energy,
+    input  logic        decide_valid,
+    input  logic        decide_flag,
 
     input  logic        start_train,
     input  logic        start_data,
@@ -25,12 +24,10 @@ module irc_lane #(
     input  logic [1:0]  pass_kind,
     input  logic [1:0]  pass_scheme,
     input  logic [7:0]  pass_symbol,
-    input  logic        pass_flag,
     input  logic        pass_raw,
     input  logic [20:0] pass_beta,
     input  logic [2:0]  pass_forget,
     input  logic [3:0]  pass_llr_shift,
-    input  logic [1:0]  pass_slot,
 
     output logic        train_issued,
     output logic        data_issued,
@@ -54,25 +51,17 @@ module irc_lane #(
   // Pass scheduler
   logic             read_sym;
   logic             read_cov;
-  logic             read_chan;
   logic [9:0]       read_addr;
-  logic             pass_free;
-  logic             ltf2_room;
   logic [21:0]      pilot_peak;
-  logic             s1_train_valid;
-  logic             s1_data_valid;
-  logic [1:0]       s1_kind;
-  logic [3:0]       s1_channel;
-  logic [1:0]       s1_nearest;
-  logic [1:0]       s1_slot;
+  logic             s2_pilot;
+  logic             s2_data_valid;
   logic             s2_train_valid;
   logic [1:0]       s2_kind;
   logic [3:0]       s2_channel;
   logic [5:0]       s2_pair;
   logic             s2_last;
   logic             s2_tag;
-  logic             cov_valid;
-  logic             cov_train;
+  logic [1:0]       s2_nearest;
   logic [1:0][3:0]  context_channel;
   logic [1:0][1:0]  context_scheme;
   logic [1:0][7:0]  context_symbol;
@@ -113,38 +102,31 @@ module irc_lane #(
       .pass_kind           (pass_kind),
       .pass_scheme         (pass_scheme),
       .pass_symbol         (pass_symbol),
-      .pass_flag           (pass_flag),
       .pass_raw            (pass_raw),
       .pass_beta           (pass_beta),
       .pass_forget         (pass_forget),
       .pass_llr_shift      (pass_llr_shift),
-      .pass_slot           (pass_slot),
       .train_issued        (train_issued),
       .data_issued         (data_issued),
       .train_done          (train_done),
       .data_done           (data_done),
       .out_space           (out_space),
-      .pass_free           (pass_free),
-      .ltf2_room           (ltf2_room),
+      .pil_valid           (pil_valid),
       .pilot_peak          (pilot_peak),
+      .decide_valid        (decide_valid),
+      .decide_flag         (decide_flag),
       .read_sym            (read_sym),
       .read_cov            (read_cov),
-      .read_chan           (read_chan),
       .read_addr           (read_addr),
-      .s1_train_valid      (s1_train_valid),
-      .s1_data_valid       (s1_data_valid),
-      .s1_kind             (s1_kind),
-      .s1_channel          (s1_channel),
-      .s1_nearest          (s1_nearest),
-      .s1_slot             (s1_slot),
+      .s2_pilot            (s2_pilot),
+      .s2_data_valid       (s2_data_valid),
       .s2_train_valid      (s2_train_valid),
       .s2_kind             (s2_kind),
       .s2_channel          (s2_channel),
       .s2_pair             (s2_pair),
       .s2_last             (s2_last),
       .s2_tag              (s2_tag),
-      .cov_valid           (cov_valid),
-      .cov_train           (cov_train),
+      .s2_nearest          (s2_nearest),
       .context_channel     (context_channel),
       .context_scheme      (context_scheme),
       .context_symbol      (context_symbol),
@@ -169,10 +151,24 @@ module irc_lane #(
       .ltf_peak            (ltf_peak)
   );
 
-  // Symbol buffer
+  // Symbol buffer, with each pilot's polarity in bit 8 of the upper word
+  logic [1:0]  arrival_index;
+  logic        arrival_sign;
   logic [31:0] sym_lo_data;
   logic [31:0] sym_hi_data;
   logic [39:0] tone_data;
+
+  irc_pilot_map #(
+      .LANE(LANE)
+  ) u_arrival_map (
+      .pair       (arr_pair),
+      .pilot      (),
+      .pilot_index(arrival_index),
+      .nearest    (),
+      .next_data  ()
+  );
+
+  assign arrival_sign = arr_pilot_signs[arrival_index];
 
   irc_sram_dp1024x32 u_sym_lo (
       .clk    (clk),
@@ -190,7 +186,7 @@ module irc_lane #(
       .scan_en(scan_en),
       .wr_en  (arr_valid),
       .wr_addr({arr_channel, arr_pair}),
-      .wr_data({24'd0, arr_tone[39:32]}),
+      .wr_data({23'd0, arrival_sign, arr_tone[39:32]}),
       .rd_en  (read_sym),
       .rd_addr(read_addr),
       .rd_data(sym_hi_data)
@@ -247,12 +243,112 @@ module irc_lane #(
       .rd_data(chan_rd_data)
   );
 
-  // Arrival, residuals and training arithmetic
+  // Delay line from stage 3 to the covariance input at stage 9
+  //
+  // The data tones wait here for the collision decision of their pass, which their pilots make at its head.
+  // Pilots leave after stage 4, where their residual is formed, and the nearest pilot is last read at stage 8.
+  localparam int FIRST = 3;
+  localparam int LAST = 9;
+
+  logic [LAST:FIRST]        line_valid;
+  logic [LAST:FIRST]        line_train;
+  logic [LAST:FIRST]        line_last;
+  logic [LAST:FIRST]        line_tag;
+  logic [LAST:FIRST][3:0]   line_channel;
+  logic [LAST:FIRST][5:0]   line_pair;
+  logic [LAST:FIRST][39:0]  line_tone;
+  logic [LAST-1:FIRST][1:0] line_nearest;
+  logic [FIRST+1:FIRST]     line_pilot;
+  logic [FIRST+1:FIRST]     line_sign;
+  logic [LAST:FIRST+1][63:0] line_fields;
+  logic [LAST:FIRST+2][43:0] line_h;
+  logic [63:0]              s3_fields;
+  logic                     s2_valid;
+  logic [LAST:FIRST]        line_enable;
+  logic [LAST:FIRST]        line_clock;
+
+  assign s2_valid = s2_pilot | s2_data_valid | s2_train_valid;
+  assign line_enable[FIRST] = s2_valid;
+  assign line_enable[FIRST+1] = line_valid[FIRST];
+  assign line_enable[FIRST+2] = line_valid[FIRST+1] & ~line_pilot[FIRST+1];
+
+  for (genvar stage = FIRST + 3; stage <= LAST; stage++) begin : gen_enable
+    assign line_enable[stage] = line_valid[stage-1];
+  end
+
+  for (genvar stage = FIRST; stage <= LAST; stage++) begin : gen_line
+    irc_clock_gate u_gate (
+        .clk    (clk),
+        .enable (line_enable[stage]),
+        .scan_en(scan_en),
+        .gclk   (line_clock[stage])
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        line_valid[stage] <= 1'b0;
+      end else begin
+        line_valid[stage] <= line_enable[stage];
+      end
+    end
+  end
+
+  // Take the tone and its tags at stage 3
+  always_ff @(posedge line_clock[FIRST]) begin
+    line_train[FIRST] <= s2_train_valid;
+    line_last[FIRST] <= s2_last;
+    line_tag[FIRST] <= s2_tag;
+    line_channel[FIRST] <= s2_channel;
+    line_pair[FIRST] <= s2_pair;
+    line_tone[FIRST] <= tone_data;
+    line_nearest[FIRST] <= s2_nearest;
+    line_pilot[FIRST] <= s2_pilot;
+    line_sign[FIRST] <= sym_hi_data[8];
+  end
+
+  // Shift the later stages
+  for (genvar stage = FIRST + 1; stage <= LAST; stage++) begin : gen_shift
+    always_ff @(posedge line_clock[stage]) begin
+      line_train[stage] <= line_train[stage-1];
+      line_last[stage] <= line_last[stage-1];
+      line_tag[stage] <= line_tag[stage-1];
+      line_channel[stage] <= line_channel[stage-1];
+      line_pair[stage] <= line_pair[stage-1];
+      line_tone[stage] <= line_tone[stage-1];
+    end
+
+    if (stage < LAST) begin : gen_nearest
+      always_ff @(posedge line_clock[stage]) begin
+        line_nearest[stage] <= line_nearest[stage-1];
+      end
+    end
+
+    if (stage == FIRST + 1) begin : gen_pilot
+      always_ff @(posedge line_clock[stage]) begin
+        line_pilot[stage] <= line_pilot[stage-1];
+        line_sign[stage] <= line_sign[stage-1];
+        line_fields[stage] <= s3_fields;
+      end
+    end else begin : gen_fields
+      always_ff @(posedge line_clock[stage]) begin
+        line_fields[stage] <= line_fields[stage-1];
+      end
+    end
+
+    // The weights read only the low 11 bits of each part of h, so only those ride along.
+    if (stage == FIRST + 2) begin : gen_h_first
+      always_ff @(posedge line_clock[stage]) begin
+        line_h[stage] <= {chan_rd_data[48+:11], chan_rd_data[32+:11], chan_rd_data[16+:11], chan_rd_data[0+:11]};
+      end
+    end else if (stage > FIRST + 2) begin : gen_h_next
+      always_ff @(posedge line_clock[stage]) begin
+        line_h[stage] <= line_h[stage-1];
+      end
+    end
+  end
+
+  // Pilot residuals at stage 4, data residuals looked up at stage 8, training arithmetic at stage 2
   logic [47:0] residual;
-  logic [63:0] train_fields;
-  logic [3:0]  train_channel;
-  logic [5:0]  train_pair;
-  logic        train_last;
 
   irc_chan_est #(
       .LANE(LANE)
@@ -260,33 +356,25 @@ module irc_lane #(
       .clk             (clk),
       .rst_n           (rst_n),
       .scan_en         (scan_en),
-      .arr_valid       (arr_valid),
-      .arr_channel     (arr_channel),
-      .arr_pair        (arr_pair),
-      .arr_kind        (arr_kind),
-      .arr_tone        (arr_tone),
-      .arr_pilot_signs (arr_pilot_signs),
-      .arr_slot        (arr_slot),
+      .p4_valid        (line_valid[FIRST+1] & line_pilot[FIRST+1]),
+      .p4_index        (line_nearest[FIRST+1]),
+      .p4_tag          (line_tag[FIRST+1]),
+      .p4_tone         (line_tone[FIRST+1]),
+      .p4_sign         (line_sign[FIRST+1]),
       .pil_valid       (pil_valid),
-      .pil_channel     (pil_channel),
       .pil_energy      (pil_energy),
+      .pilot_peak      (pilot_peak),
       .chan_en         (chan_en),
       .chan_write      (chan_write),
       .chan_addr       (chan_addr),
       .chan_wr_data    (chan_wr_data),
       .chan_rd_data    (chan_rd_data),
-      .pass_read       (read_chan),
-      .pass_addr       (read_addr),
-      .pass_free       (pass_free),
-      .ltf2_room       (ltf2_room),
-      .residual_valid  (s1_data_valid),
-      .residual_slot   (s1_slot),
-      .residual_index  (s1_nearest),
+      .residual_valid  (line_valid[LAST-1] & ~line_train[LAST-1]),
+      .residual_tag    (line_tag[LAST-1]),
+      .residual_index  (line_nearest[LAST-1]),
       .residual        (residual),
-      .peak_slot       (pass_slot),
-      .pilot_peak      (pilot_peak),
-      .s1_train_valid  (s1_train_valid),
-      .s1_kind         (s1_kind),
+      .s2_read         (s2_pilot | s2_data_valid),
+      .s2_data_valid   (s2_data_valid),
       .s2_train_valid  (s2_train_valid),
       .s2_kind         (s2_kind),
       .s2_channel      (s2_channel),
@@ -294,10 +382,7 @@ module irc_lane #(
       .s2_last         (s2_last),
       .tone_data       (tone_data),
       .scratch_data    (stored),
-      .train_fields    (train_fields),
-      .train_channel   (train_channel),
-      .train_pair      (train_pair),
-      .train_last      (train_last),
+      .fields          (s3_fields),
       .ltf_written     (ltf_written),
       .ltf_stats       (ltf_stats),
       .ltf2_sum        (ltf2_sum),
@@ -305,22 +390,16 @@ module irc_lane #(
   );
 
   // Covariance update, shared with the training writes
-  //
-  // The weights read only the low 11 bits of each part of h, so only those ride along.
+  logic                cov_valid;
+  logic                cov_train;
+  logic                cov_tag;
   logic [COV_SIDE-1:0] cov_in_side;
-  logic [63:0]         cov_in_stored;
-  logic [43:0]         h_parts;
 
-  assign cov_in_stored = cov_train ? train_fields : stored;
-  assign h_parts = {chan_rd_data[48+:11], chan_rd_data[32+:11], chan_rd_data[16+:11], chan_rd_data[0+:11]};
-
-  always_comb begin
-    if (cov_train) begin
-      cov_in_side = {1'b1, train_last, 1'b0, train_channel, train_pair, tone_data, h_parts};
-    end else begin
-      cov_in_side = {1'b0, s2_last, s2_tag, s2_channel, s2_pair, tone_data, h_parts};
-    end
-  end
+  assign cov_valid = line_valid[LAST];
+  assign cov_train = line_train[LAST];
+  assign cov_tag = line_tag[LAST];
+  assign cov_in_side = {cov_train, line_last[LAST], cov_tag, line_channel[LAST], line_pair[LAST],
+                        line_tone[LAST], line_h[LAST]};
 
   irc_cov_est #(
       .SIDE_WIDTH(COV_SIDE)
@@ -329,14 +408,14 @@ module irc_lane #(
       .rst_n          (rst_n),
       .scan_en        (scan_en),
       .in_valid       (cov_valid),
-      .in_raw         (context_raw[s2_tag]),
-      .in_flag        (context_flag[s2_tag]),
-      .in_write       (~cov_train & context_write[s2_tag]),
-      .in_old_exponent(context_old_exponent[s2_tag]),
-      .in_exponent    (context_exponent[s2_tag]),
-      .in_beta        (context_beta[s2_tag]),
-      .in_forget      (context_forget[s2_tag]),
-      .in_stored      (cov_in_stored),
+      .in_raw         (context_raw[cov_tag]),
+      .in_flag        (context_flag[cov_tag]),
+      .in_write       (~cov_train & context_write[cov_tag]),
+      .in_old_exponent(context_old_exponent[cov_tag]),
+      .in_exponent    (context_exponent[cov_tag]),
+      .in_beta        (context_beta[cov_tag]),
+      .in_forget      (context_forget[cov_tag]),
+      .in_stored      (line_fields[LAST]),
       .in_residual    (residual),
       .in_side        (cov_in_side),
       .out_valid      (cov_out_valid),

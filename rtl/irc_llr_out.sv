@@ -1,7 +1,7 @@
 // LLR output merge
 
 module irc_llr_out #(
-    parameter int DEPTH = 21
+    parameter int DEPTH = 28
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -32,8 +32,8 @@ module irc_llr_out #(
     input  logic        llr_ready
 );
 
-    // A lane issues a data tone only while its free count covers every tone in flight, about 17 cycles of
-    // pipeline. With llr_ready high, 19 entries are the fewest that never hold a tone back at full load, and
+    // A lane issues a data tone only while its free count covers every tone in flight, about 24 cycles of
+    // pipeline. With llr_ready high, 26 entries are the fewest that never hold a tone back at full load, and
     // the default depth keeps two more.
     //
     // Each lane holds DEPTH beats in DEPTH + 1 slots. The spare slot keeps the

@@ -22,12 +22,7 @@ module irc_pass_queue (
     input  logic [3:0]        enqueue_channel,
     input  logic [1:0]        enqueue_slot,
 
-    // collision decisions
-    input  logic              decide_valid,
-    input  logic [3:0]        decide_channel,
-    input  logic              decide_flag,
-    input  logic [15:0]       decided,
-    input  logic [15:0]       flag,
+    // baselines
     input  logic [15:0][20:0] beta,
 
     // lane progress
@@ -47,12 +42,10 @@ module irc_pass_queue (
     output logic [1:0]        pass_kind,
     output logic [1:0]        pass_scheme,
     output logic [7:0]        pass_symbol,
-    output logic              pass_flag,
     output logic              pass_raw,
     output logic [20:0]       pass_beta,
     output logic [2:0]        pass_forget,
     output logic [3:0]        pass_llr_shift,
-    output logic [1:0]        pass_slot,
 
     // channel state
     output logic [15:0]       pending,
@@ -60,7 +53,6 @@ module irc_pass_queue (
     output logic [15:0]       ltf1_valid,
     output logic              ltf2_done,
     output logic [3:0]        ltf2_channel,
-    output logic              collision_passed,
 
     // residual slot of a finished data pass
     output logic              release_valid,
@@ -162,6 +154,7 @@ module irc_pass_queue (
     logic [5:0] data_entry;
     logic [3:0] data_head;
     logic [1:0] data_slot;
+    logic       data_push;
     logic       data_pop;
 
     irc_channel_fifo #(
@@ -187,15 +180,15 @@ module irc_pass_queue (
         .rst_n         (rst_n),
         .scan_en       (scan_en),
         .write         (enqueue_data),
-        .push          (enqueue_data),
+        .push          (data_push),
         .write_value   ({enqueue_slot, enqueue_channel}),
         .pop           (data_pop),
         .empty         (data_empty),
         .head          (data_entry)
     );
 
-    assign data_head = data_entry[3:0];
-    assign data_slot = data_entry[5:4];
+    assign data_head = data_empty ? enqueue_channel : data_entry[3:0];
+    assign data_slot = data_empty ? enqueue_slot : data_entry[5:4];
 
     // Slot occupancy: a slot frees once both lanes have issued its pass
     logic train_busy;
@@ -221,20 +214,18 @@ module irc_pass_queue (
     assign train_pop = train_go && !train_empty;
     assign train_push = enqueue_train && !(train_go && train_empty);
 
-    // Pick the next data pass once its flag is decided, from the decision itself until the channel's bits are written
-    logic head_hit;
-    logic head_decided;
-    logic head_flag;
+    // Pick the next data pass, straight from the enqueue when the FIFO is empty. Its collision decision comes
+    // from the pilots at the head of the pass.
+    logic data_ready;
     logic data_go;
 
-    assign head_hit = decide_valid && (decide_channel == data_head);
-    assign head_decided = decided[data_head] || head_hit;
-    assign head_flag = head_hit ? decide_flag : flag[data_head];
-
-    assign data_go = !train_go && !data_empty && data_free && head_decided;
-    assign data_pop = data_go;
+    assign data_ready = !data_empty || enqueue_data;
+    assign data_go = !train_go && data_ready && data_free;
+    assign data_pop = data_go && !data_empty;
+    assign data_push = enqueue_data && !(data_go && data_empty);
 
     // Start a pass
+    logic [1:0] pass_slot;
     logic [3:0] next_channel;
     logic       raw_bit;
     logic [15:0] raw;
@@ -246,11 +237,9 @@ module irc_pass_queue (
         if (!rst_n) begin
             start_train <= 1'b0;
             start_data <= 1'b0;
-            collision_passed <= 1'b0;
         end else begin
             start_train <= train_go;
             start_data <= data_go;
-            collision_passed <= data_go && head_flag;
         end
     end
 
@@ -260,7 +249,6 @@ module irc_pass_queue (
             pass_kind <= 2'd0;
             pass_scheme <= 2'd0;
             pass_symbol <= 8'd0;
-            pass_flag <= 1'b0;
             pass_raw <= 1'b0;
             pass_beta <= 21'd0;
             pass_forget <= 3'd0;
@@ -271,7 +259,6 @@ module irc_pass_queue (
             pass_kind <= train_go ? entry_kind[next_channel] : KIND_DATA;
             pass_scheme <= slot_scheme[data_slot];
             pass_symbol <= slot_symbol[data_slot];
-            pass_flag <= !train_go && head_flag;
             pass_raw <= raw_bit;
             pass_beta <= beta[next_channel];
             pass_forget <= cfg_forget;

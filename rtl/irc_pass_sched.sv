@@ -13,12 +13,10 @@ module irc_pass_sched #(
     input  logic [1:0]       pass_kind,
     input  logic [1:0]       pass_scheme,
     input  logic [7:0]       pass_symbol,
-    input  logic             pass_flag,
     input  logic             pass_raw,
     input  logic [20:0]      pass_beta,
     input  logic [2:0]       pass_forget,
     input  logic [3:0]       pass_llr_shift,
-    input  logic [1:0]       pass_slot,
 
     output logic             train_issued,
     output logic             data_issued,
@@ -26,29 +24,24 @@ module irc_pass_sched #(
     output logic             data_done,
 
     input  logic [5:0]       out_space,
-    input  logic             pass_free,
-    input  logic             ltf2_room,
+    input  logic             pil_valid,
     input  logic [21:0]      pilot_peak,
+    input  logic             decide_valid,
+    input  logic             decide_flag,
 
     output logic             read_sym,
     output logic             read_cov,
-    output logic             read_chan,
     output logic [9:0]       read_addr,
 
-    output logic             s1_train_valid,
-    output logic             s1_data_valid,
-    output logic [1:0]       s1_kind,
-    output logic [3:0]       s1_channel,
-    output logic [1:0]       s1_nearest,
-    output logic [1:0]       s1_slot,
+    output logic             s2_pilot,
+    output logic             s2_data_valid,
     output logic             s2_train_valid,
     output logic [1:0]       s2_kind,
     output logic [3:0]       s2_channel,
     output logic [5:0]       s2_pair,
     output logic             s2_last,
     output logic             s2_tag,
-    output logic             cov_valid,
-    output logic             cov_train,
+    output logic [1:0]       s2_nearest,
 
     output logic [1:0][3:0]  context_channel,
     output logic [1:0][1:0]  context_scheme,
@@ -78,6 +71,7 @@ module irc_pass_sched #(
 );
 
   localparam logic [5:0] LAST_PAIR = 6'd51;
+  localparam logic [5:0] FIRST_PILOT = (LANE == 0) ? 6'd14 : 6'd1;
   localparam int TRAIN_PATIENCE = 64;
   localparam int WAIT_WIDTH = $clog2(TRAIN_PATIENCE);
 
@@ -113,15 +107,24 @@ module irc_pass_sched #(
   assign train_now_channel = start_train ? pass_channel : train_channel;
   assign train_now_kind = start_train ? pass_kind : train_kind;
   assign train_now_pair = start_train ? 6'd0 : train_pair;
-  assign train_ready = train_active & ((train_now_kind != 2'd2) | ltf2_room);
+  assign train_ready = train_active;
   assign train_last = train_now_pair == LAST_PAIR;
   assign train_issued = train_go & train_last;
+
+  // Pilots at the head of a data pass, issued in its first four cycles whatever else waits
+  logic       pilot_busy;
+  logic [1:0] pilot_index;
+  logic       pilot_now;
+  logic [1:0] pilot_now_index;
+  logic [5:0] pilot_pair;
+
+  assign pilot_now = pilot_busy | start_data;
+  assign pilot_now_index = start_data ? 2'd0 : pilot_index;
+  assign pilot_pair = FIRST_PILOT + 6'({pilot_now_index, 3'd0}) + 6'({pilot_now_index, 2'd0});
 
   // Data slot
   logic       data_busy;
   logic [3:0] data_channel;
-  logic [1:0] data_residual_slot;
-  logic [1:0] data_now_residual_slot;
   logic [5:0] data_pair;
   logic       data_active;
   logic [3:0] data_now_channel;
@@ -149,7 +152,6 @@ module irc_pass_sched #(
 
   assign data_active = data_busy | start_data;
   assign data_now_channel = start_data ? pass_channel : data_channel;
-  assign data_now_residual_slot = start_data ? pass_slot : data_residual_slot;
   assign data_now_pair = start_data ? 6'd0 : data_pair;
   assign space_ok = in_flight < out_space;
   assign data_flowing = data_active & space_ok;
@@ -158,11 +160,10 @@ module irc_pass_sched #(
 
   // Give a data pass that back-pressure does not hold the issue, because a training pass started behind it
   // would otherwise stretch its latency by a whole pass. A training pass that has waited TRAIN_PATIENCE
-  // cycles takes the issue back, so that a backlog of data passes cannot starve it.
-  assign train_go = train_ready & (train_urgent | ~data_flowing);
-
-  // Leave the cycle after a training tone empty, because a data tone issued then would meet it at the covariance input.
-  assign data_go = data_flowing & ~train_go & ~s1_train_valid & pass_free;
+  // cycles takes the issue back from the data tones, so that a backlog of data passes cannot starve it, but
+  // never from the pilots: the collision decision is timed from the first pilot.
+  assign train_go = train_ready & ~pilot_now & (train_urgent | ~data_flowing);
+  assign data_go = data_flowing & ~pilot_now & ~train_go;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -173,6 +174,8 @@ module irc_pass_sched #(
       data_pair <= '0;
       train_wait <= '0;
       train_urgent <= 1'b0;
+      pilot_busy <= 1'b0;
+      pilot_index <= '0;
       data_busy <= 1'b0;
       in_flight <= '0;
       push_seen <= 1'b0;
@@ -189,30 +192,51 @@ module irc_pass_sched #(
         train_wait <= train_wait + WAIT_WIDTH'(1);
         train_urgent <= train_urgent | (train_wait == WAIT_WIDTH'(TRAIN_PATIENCE - 1));
       end
+      pilot_busy <= pilot_now & (pilot_now_index != 2'd3);
+      pilot_index <= pilot_now_index + 2'd1;
       data_busy <= data_active & ~data_issued;
       push_seen <= llr_push;
       in_flight <= in_flight + 6'(data_go) - 6'(push_seen);
     end
   end
 
+  // Check that the pilots of a pass are never cut by the start of the next
+  assert property (@(posedge clk) disable iff (!rst_n) pilot_busy |-> !start_data)
+    else $error("data pass started during the pilots of the one before");
+
   // Reads at issue
-  assign read_sym = train_go | data_go;
+  always_comb begin
+    if (pilot_now) begin
+      read_addr = {data_now_channel, pilot_pair};
+    end else if (train_go) begin
+      read_addr = {train_now_channel, train_now_pair};
+    end else begin
+      read_addr = {data_now_channel, data_now_pair};
+    end
+  end
+
+  assign read_sym = pilot_now | train_go | data_go;
   assign read_cov = data_go | (train_go & (train_now_kind == 2'd2));
-  assign read_chan = data_go;
-  assign read_addr = train_go ? {train_now_channel, train_now_pair} : {data_now_channel, data_now_pair};
 
   // Issue pipeline
   logic       tag;
   logic       tone_tag;
+  logic       s1_pilot;
+  logic       s1_train_valid;
+  logic       s1_data_valid;
+  logic [1:0] s1_kind;
+  logic [3:0] s1_channel;
   logic [5:0] s1_pair;
   logic       s1_last;
   logic       s1_tag;
+  logic [1:0] s1_nearest;
 
   assign tone_tag = start_data ? ~tag : tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag <= 1'b0;
+      s1_pilot <= 1'b0;
       s1_train_valid <= 1'b0;
       s1_data_valid <= 1'b0;
       s1_kind <= '0;
@@ -221,34 +245,35 @@ module irc_pass_sched #(
       s1_last <= 1'b0;
       s1_tag <= 1'b0;
       s1_nearest <= '0;
-      s1_slot <= '0;
+      s2_pilot <= 1'b0;
       s2_train_valid <= 1'b0;
+      s2_data_valid <= 1'b0;
       s2_kind <= '0;
       s2_channel <= '0;
       s2_pair <= '0;
       s2_last <= 1'b0;
       s2_tag <= 1'b0;
-      cov_valid <= 1'b0;
-      cov_train <= 1'b0;
+      s2_nearest <= '0;
     end else begin
       tag <= tone_tag;
+      s1_pilot <= pilot_now;
       s1_train_valid <= train_go;
       s1_data_valid <= data_go;
       s1_kind <= train_go ? train_now_kind : 2'd3;
       s1_channel <= train_go ? train_now_channel : data_now_channel;
-      s1_pair <= train_go ? train_now_pair : data_now_pair;
-      s1_last <= train_go ? train_last : data_last;
+      s1_pair <= read_addr[5:0];
+      s1_last <= train_go ? train_last : data_go & data_last;
       s1_tag <= tone_tag;
-      s1_nearest <= data_nearest;
-      s1_slot <= data_now_residual_slot;
+      s1_nearest <= pilot_now ? pilot_now_index : data_nearest;
+      s2_pilot <= s1_pilot;
       s2_train_valid <= s1_train_valid;
+      s2_data_valid <= s1_data_valid;
       s2_kind <= s1_kind;
       s2_channel <= s1_channel;
       s2_pair <= s1_pair;
       s2_last <= s1_last;
       s2_tag <= s1_tag;
-      cov_valid <= s1_data_valid | s2_train_valid;
-      cov_train <= s2_train_valid;
+      s2_nearest <= s1_nearest;
     end
   end
 
@@ -264,13 +289,11 @@ module irc_pass_sched #(
   logic [1:0]  slot_scheme;
   logic [7:0]  slot_symbol;
   logic        slot_raw;
-  logic        slot_flag;
   logic [20:0] slot_beta;
   logic [2:0]  slot_forget;
   logic [3:0]  slot_llr_shift;
   logic [4:0]  slot_old_exponent;
   logic [23:0] slot_peak;
-  logic [21:0] slot_pilot_peak;
 
   irc_clock_gate u_gate_slot (
       .clk    (clk),
@@ -281,43 +304,68 @@ module irc_pass_sched #(
 
   always_ff @(posedge slot_clock) begin
     data_channel <= pass_channel;
-    data_residual_slot <= pass_slot;
     slot_scheme <= pass_scheme;
     slot_symbol <= pass_symbol;
     slot_raw <= pass_raw;
-    slot_flag <= pass_flag;
     slot_beta <= pass_beta;
     slot_forget <= pass_forget;
     slot_llr_shift <= pass_llr_shift;
     slot_old_exponent <= exponent[pass_channel];
     slot_peak <= peak[pass_channel];
-    slot_pilot_peak <= pilot_peak;
   end
 
-  // Choose the exponent from the bounds of every field the pass can write
+  // Choose the exponent from the bounds of every field the pass can write, for the flag set and for it clear
   //
   // The bit length of the larger bound is that of the two ORed, and less 15 it is that of the bits above 14.
+  // Both are formed in the cycle after the pilot energy, when the pilot peak is complete, so that the
+  // decision only has to pick one.
+  logic        exponent_load;
+  logic        exponent_clock;
   logic [24:0] bound;
   logic [24:0] pilot_bound;
   logic [24:0] either_bound;
-  logic [4:0]  chosen_exponent;
+  logic [4:0]  flagged_exponent;
+  logic [4:0]  plain_exponent;
 
   assign bound = 25'(slot_peak) + (slot_raw ? 25'(slot_beta) : 25'd0);
-  assign pilot_bound = slot_flag ? 25'(slot_pilot_peak) + 25'(slot_beta) : 25'd0;
+  assign pilot_bound = 25'(pilot_peak) + 25'(slot_beta);
   assign either_bound = bound | pilot_bound;
-  assign chosen_exponent = (slot_raw | slot_flag) ? bit_length(either_bound[24:15]) : slot_old_exponent;
 
-  // Load the pass context one cycle after the start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      exponent_load <= 1'b0;
+    end else begin
+      exponent_load <= pil_valid;
+    end
+  end
+
+  irc_clock_gate u_gate_exponent (
+      .clk    (clk),
+      .enable (exponent_load),
+      .scan_en(scan_en),
+      .gclk   (exponent_clock)
+  );
+
+  always_ff @(posedge exponent_clock) begin
+    flagged_exponent <= bit_length(either_bound[24:15]);
+    plain_exponent <= slot_raw ? bit_length(bound[24:15]) : slot_old_exponent;
+  end
+
+  // Load the pass context in the cycle of the collision decision, two cycles after the pilot energy
   logic [1:0] context_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       context_load <= '0;
     end else begin
-      context_load[0] <= start_data & ~tone_tag;
-      context_load[1] <= start_data & tone_tag;
+      context_load[0] <= exponent_load & ~tag;
+      context_load[1] <= exponent_load & tag;
     end
   end
+
+  // Check that the decision arrives in the cycle the context loads
+  assert property (@(posedge clk) disable iff (!rst_n) decide_valid == |context_load)
+    else $error("collision decision out of step with the pass context");
 
   for (genvar entry = 0; entry < 2; entry++) begin : gen_context
     logic        context_clock;
@@ -344,9 +392,9 @@ module irc_pass_sched #(
       scheme <= slot_scheme;
       symbol <= slot_symbol;
       raw <= slot_raw;
-      flag <= slot_flag;
+      flag <= decide_flag;
       old_exponent <= slot_old_exponent;
-      new_exponent <= chosen_exponent;
+      new_exponent <= decide_flag ? flagged_exponent : plain_exponent;
       beta <= slot_beta;
       forget <= slot_forget;
       llr_shift <= slot_llr_shift;
@@ -468,14 +516,16 @@ module irc_pass_sched #(
   end
 
   // Data completion
+  //
+  // The channel state is written 9 cycles before the last LLR is pushed, through pipelines that never stall,
+  // so the push always completes the pass.
   logic data_pending;
   logic seen_state;
-  logic seen_llr;
   logic llr_landed;
   logic data_complete;
 
   assign llr_landed = llr_push & llr_last;
-  assign data_complete = data_pending & (seen_state | p2_last) & (seen_llr | llr_landed);
+  assign data_complete = data_pending & (seen_state | p2_last) & llr_landed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -483,7 +533,6 @@ module irc_pass_sched #(
       p2_last <= 1'b0;
       data_pending <= 1'b0;
       seen_state <= 1'b0;
-      seen_llr <= 1'b0;
       data_done <= 1'b0;
     end else begin
       p1_valid <= cov_out_valid & ~cov_out_train;
@@ -494,7 +543,6 @@ module irc_pass_sched #(
         data_pending <= 1'b0;
       end
       seen_state <= ~data_issued & ~data_complete & (seen_state | p2_last);
-      seen_llr <= ~data_issued & ~data_complete & (seen_llr | llr_landed);
       data_done <= data_complete;
     end
   end

@@ -32,16 +32,13 @@ module irc_tone_in (
     output logic        arr_valid,
     output logic [3:0]  arr_channel,
     output logic [5:0]  arr_pair,
-    output logic [1:0]  arr_kind,
     output logic [39:0] arr_tone_0,
     output logic [39:0] arr_tone_1,
     output logic [3:0]  arr_pilot_signs_0,
     output logic [3:0]  arr_pilot_signs_1,
-    output logic [1:0]  arr_slot,
 
     // symbol events
     output logic        accept_valid,
-    output logic        accept_data,
     output logic        untrain_valid,
     output logic [3:0]  start_channel,
     output logic [1:0]  accept_kind,
@@ -490,26 +487,22 @@ module irc_tone_in (
     always_ff @(posedge arrival_clk) begin
         arr_channel <= in_channel;
         arr_pair <= in_pair;
-        arr_kind <= in_type;
         arr_tone_0 <= in_data[39:0];
         arr_tone_1 <= in_data[79:40];
         arr_pilot_signs_0 <= starting ? new_signs[3:0] : open_signs[3:0];
         arr_pilot_signs_1 <= starting ? new_signs[7:4] : open_signs[7:4];
-        arr_slot <= starting ? free_slot : open_slot;
     end
 
     // Report symbol events
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             accept_valid <= 1'b0;
-            accept_data <= 1'b0;
             untrain_valid <= 1'b0;
             abandon_valid <= 1'b0;
             enqueue_train <= 1'b0;
             enqueue_data <= 1'b0;
         end else begin
             accept_valid <= accept_now;
-            accept_data <= accept_now && (in_type == KIND_DATA);
             untrain_valid <= enabled && starting && (in_type == KIND_LTF1);
             abandon_valid <= abandon_now;
             enqueue_train <= enqueue_now && (open_type != KIND_DATA);

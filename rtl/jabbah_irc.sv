@@ -115,14 +115,11 @@ module jabbah_irc (
     logic        arr_valid;
     logic [3:0]  arr_channel;
     logic [5:0]  arr_pair;
-    logic [1:0]  arr_kind;
     logic [39:0] arr_tone_0;
     logic [39:0] arr_tone_1;
     logic [3:0]  arr_pilot_signs_0;
     logic [3:0]  arr_pilot_signs_1;
-    logic [1:0]  arr_slot;
     logic        accept_valid;
-    logic        accept_data;
     logic        untrain_valid;
     logic [3:0]  start_channel;
     logic [1:0]  accept_kind;
@@ -162,14 +159,11 @@ module jabbah_irc (
         .arr_valid         (arr_valid),
         .arr_channel       (arr_channel),
         .arr_pair          (arr_pair),
-        .arr_kind          (arr_kind),
         .arr_tone_0        (arr_tone_0),
         .arr_tone_1        (arr_tone_1),
         .arr_pilot_signs_0 (arr_pilot_signs_0),
         .arr_pilot_signs_1 (arr_pilot_signs_1),
-        .arr_slot          (arr_slot),
         .accept_valid      (accept_valid),
-        .accept_data       (accept_data),
         .untrain_valid     (untrain_valid),
         .start_channel     (start_channel),
         .accept_kind       (accept_kind),
@@ -190,10 +184,8 @@ module jabbah_irc (
 
     // Lane results
     logic        pil_valid_0;
-    logic [3:0]  pil_channel_0;
     logic [24:0] pil_energy_0;
     logic        pil_valid_1;
-    logic [3:0]  pil_channel_1;
     logic [24:0] pil_energy_1;
     logic        train_issued_0;
     logic        train_issued_1;
@@ -206,14 +198,23 @@ module jabbah_irc (
     logic [25:0] ltf2_sum_0;
     logic [25:0] ltf2_sum_1;
 
+    // Pass control
+    logic        start_train;
+    logic        start_data;
+    logic [3:0]  pass_channel;
+    logic [1:0]  pass_kind;
+    logic [1:0]  pass_scheme;
+    logic [7:0]  pass_symbol;
+    logic        pass_raw;
+    logic [20:0] pass_beta;
+    logic [2:0]  pass_forget;
+    logic [3:0]  pass_llr_shift;
+
     // Collision detector
     logic              ltf2_done;
     logic [3:0]        ltf2_channel;
-    logic              collision_passed;
     logic              decide_valid;
-    logic [3:0]        decide_channel;
     logic              decide_flag;
-    logic [15:0]       decided;
     logic [15:0][20:0] beta;
 
     irc_collision u_collision (
@@ -221,13 +222,11 @@ module jabbah_irc (
         .rst_n            (rst_n_sync),
         .scan_en          (scan_en),
         .cfg_threshold    (cfg_threshold),
-        .accept_data      (accept_data),
-        .accept_channel   (start_channel),
+        .start_data       (start_data),
+        .pass_channel     (pass_channel),
         .pil_valid_0      (pil_valid_0),
-        .pil_channel_0    (pil_channel_0),
         .pil_energy_0     (pil_energy_0),
         .pil_valid_1      (pil_valid_1),
-        .pil_channel_1    (pil_channel_1),
         .pil_energy_1     (pil_energy_1),
         .train_done_0     (train_done_0),
         .ltf2_sum_0       (ltf2_sum_0),
@@ -235,30 +234,14 @@ module jabbah_irc (
         .ltf2_sum_1       (ltf2_sum_1),
         .ltf2_done        (ltf2_done),
         .ltf2_channel     (ltf2_channel),
-        .collision_passed (collision_passed),
         .decide_valid     (decide_valid),
-        .decide_channel   (decide_channel),
         .decide_flag      (decide_flag),
-        .decided          (decided),
         .flag             (flag),
         .beta             (beta),
         .collisions       (collisions)
     );
 
     // Pass queue
-    logic        start_train;
-    logic        start_data;
-    logic [3:0]  pass_channel;
-    logic [1:0]  pass_kind;
-    logic [1:0]  pass_scheme;
-    logic [7:0]  pass_symbol;
-    logic        pass_flag;
-    logic        pass_raw;
-    logic [20:0] pass_beta;
-    logic [2:0]  pass_forget;
-    logic [3:0]  pass_llr_shift;
-    logic [1:0]  pass_slot;
-
     irc_pass_queue u_queue (
         .clk              (clk),
         .rst_n            (rst_n_sync),
@@ -278,11 +261,6 @@ module jabbah_irc (
         .enqueue_data     (enqueue_data),
         .enqueue_channel  (enqueue_channel),
         .enqueue_slot     (enqueue_slot),
-        .decide_valid     (decide_valid),
-        .decide_channel   (decide_channel),
-        .decide_flag      (decide_flag),
-        .decided          (decided),
-        .flag             (flag),
         .beta             (beta),
         .train_issued_0   (train_issued_0),
         .train_issued_1   (train_issued_1),
@@ -298,18 +276,15 @@ module jabbah_irc (
         .pass_kind        (pass_kind),
         .pass_scheme      (pass_scheme),
         .pass_symbol      (pass_symbol),
-        .pass_flag        (pass_flag),
         .pass_raw         (pass_raw),
         .pass_beta        (pass_beta),
         .pass_forget      (pass_forget),
         .pass_llr_shift   (pass_llr_shift),
-        .pass_slot        (pass_slot),
         .pending          (pending),
         .trained          (trained),
         .ltf1_valid       (ltf1_valid),
         .ltf2_done        (ltf2_done),
         .ltf2_channel     (ltf2_channel),
-        .collision_passed (collision_passed),
         .release_valid    (release_valid),
         .release_slot     (release_slot)
     );
@@ -337,25 +312,22 @@ module jabbah_irc (
         .arr_valid       (arr_valid),
         .arr_channel     (arr_channel),
         .arr_pair        (arr_pair),
-        .arr_kind        (arr_kind),
         .arr_tone        (arr_tone_0),
         .arr_pilot_signs (arr_pilot_signs_0),
-        .arr_slot        (arr_slot),
         .pil_valid       (pil_valid_0),
-        .pil_channel     (pil_channel_0),
         .pil_energy      (pil_energy_0),
+        .decide_valid    (decide_valid),
+        .decide_flag     (decide_flag),
         .start_train     (start_train),
         .start_data      (start_data),
         .pass_channel    (pass_channel),
         .pass_kind       (pass_kind),
         .pass_scheme     (pass_scheme),
         .pass_symbol     (pass_symbol),
-        .pass_flag       (pass_flag),
         .pass_raw        (pass_raw),
         .pass_beta       (pass_beta),
         .pass_forget     (pass_forget),
         .pass_llr_shift  (pass_llr_shift),
-        .pass_slot       (pass_slot),
         .train_issued    (train_issued_0),
         .data_issued     (data_issued_0),
         .train_done      (train_done_0),
@@ -377,25 +349,22 @@ module jabbah_irc (
         .arr_valid       (arr_valid),
         .arr_channel     (arr_channel),
         .arr_pair        (arr_pair),
-        .arr_kind        (arr_kind),
         .arr_tone        (arr_tone_1),
         .arr_pilot_signs (arr_pilot_signs_1),
-        .arr_slot        (arr_slot),
         .pil_valid       (pil_valid_1),
-        .pil_channel     (pil_channel_1),
         .pil_energy      (pil_energy_1),
+        .decide_valid    (decide_valid),
+        .decide_flag     (decide_flag),
         .start_train     (start_train),
         .start_data      (start_data),
         .pass_channel    (pass_channel),
         .pass_kind       (pass_kind),
         .pass_scheme     (pass_scheme),
         .pass_symbol     (pass_symbol),
-        .pass_flag       (pass_flag),
         .pass_raw        (pass_raw),
         .pass_beta       (pass_beta),
         .pass_forget     (pass_forget),
         .pass_llr_shift  (pass_llr_shift),
-        .pass_slot       (pass_slot),
         .train_issued    (train_issued_1),
         .data_issued     (data_issued_1),
         .train_done      (train_done_1),

@@ -8,8 +8,8 @@ module irc_lane_tb;
   localparam int RECORDS = 400;
   localparam int RECORD_LINES = 53;
   localparam int EXPECT_LINES = 49;
-  localparam int DECISION = 7;
-  localparam int FIFO_DEPTH = 21;
+  localparam int DECISION = 2;
+  localparam int FIFO_DEPTH = 28;
   localparam int BOUND = 84;
   localparam int SLOTS = 4;
   localparam int CLEAN_SLOTS = 3;
@@ -31,26 +31,23 @@ module irc_lane_tb;
   logic        arr_valid;
   logic [3:0]  arr_channel;
   logic [5:0]  arr_pair;
-  logic [1:0]  arr_kind;
   logic [79:0] arr_tones;
   logic [7:0]  arr_signs;
-  logic [1:0]  arr_slot;
   logic        start_train;
   logic        start_data;
   logic [3:0]  pass_channel;
   logic [1:0]  pass_kind;
   logic [1:0]  pass_scheme;
   logic [7:0]  pass_symbol;
-  logic        pass_flag;
   logic        pass_raw;
   logic [20:0] pass_beta;
   logic [2:0]  pass_forget;
   logic [3:0]  pass_llr_shift;
-  logic [1:0]  pass_slot;
 
   logic [1:0]  pil_valid;
-  logic [3:0]  pil_channel [2];
   logic [24:0] pil_energy [2];
+  logic        decide_valid;
+  logic        decide_flag;
   logic [1:0]  train_issued;
   logic [1:0]  data_issued;
   logic [1:0]  train_done;
@@ -73,25 +70,22 @@ module irc_lane_tb;
       .arr_valid      (arr_valid),
       .arr_channel    (arr_channel),
       .arr_pair       (arr_pair),
-      .arr_kind       (arr_kind),
       .arr_tone       (arr_tones[39:0]),
       .arr_pilot_signs(arr_signs[3:0]),
-      .arr_slot       (arr_slot),
       .pil_valid      (pil_valid[0]),
-      .pil_channel    (pil_channel[0]),
       .pil_energy     (pil_energy[0]),
+      .decide_valid   (decide_valid),
+      .decide_flag    (decide_flag),
       .start_train    (start_train),
       .start_data     (start_data),
       .pass_channel   (pass_channel),
       .pass_kind      (pass_kind),
       .pass_scheme    (pass_scheme),
       .pass_symbol    (pass_symbol),
-      .pass_flag      (pass_flag),
       .pass_raw       (pass_raw),
       .pass_beta      (pass_beta),
       .pass_forget    (pass_forget),
       .pass_llr_shift (pass_llr_shift),
-      .pass_slot      (pass_slot),
       .train_issued   (train_issued[0]),
       .data_issued    (data_issued[0]),
       .train_done     (train_done[0]),
@@ -115,25 +109,22 @@ module irc_lane_tb;
       .arr_valid      (arr_valid),
       .arr_channel    (arr_channel),
       .arr_pair       (arr_pair),
-      .arr_kind       (arr_kind),
       .arr_tone       (arr_tones[79:40]),
       .arr_pilot_signs(arr_signs[7:4]),
-      .arr_slot       (arr_slot),
       .pil_valid      (pil_valid[1]),
-      .pil_channel    (pil_channel[1]),
       .pil_energy     (pil_energy[1]),
+      .decide_valid   (decide_valid),
+      .decide_flag    (decide_flag),
       .start_train    (start_train),
       .start_data     (start_data),
       .pass_channel   (pass_channel),
       .pass_kind      (pass_kind),
       .pass_scheme    (pass_scheme),
       .pass_symbol    (pass_symbol),
-      .pass_flag      (pass_flag),
       .pass_raw       (pass_raw),
       .pass_beta      (pass_beta),
       .pass_forget    (pass_forget),
       .pass_llr_shift (pass_llr_shift),
-      .pass_slot      (pass_slot),
       .train_issued   (train_issued[1]),
       .data_issued    (data_issued[1]),
       .train_done     (train_done[1]),
@@ -192,7 +183,8 @@ module irc_lane_tb;
 
   int     train_queue[$];
   int     data_queue[$];
-  int     data_ready_cycle [RECORDS];
+  int     decide_cycle;
+  bit     decide_value;
   int     pilot_order [2][$];
   int     output_order [2][$];
   int     train_waiting [2][$];
@@ -227,6 +219,7 @@ module irc_lane_tb;
   int     worst_issue;
   int     worst_backlog;
   int     measured;
+  int     urgent_held;
 
   function automatic void fail(input string message);
     errors++;
@@ -266,7 +259,6 @@ module irc_lane_tb;
     if (current >= 0) begin
       arr_valid = 1'b1;
       arr_channel = 4'(field(current, 0, 4));
-      arr_kind = 2'(field(current, 4, 2));
       arr_pair = 6'(pair_index);
       arr_tones = symbol_lines[current*RECORD_LINES+1+pair_index][79:0];
       arr_signs = {4'(field(current, 43, 4)), 4'(field(current, 39, 4))};
@@ -282,16 +274,25 @@ module irc_lane_tb;
     logic [23:0] expected;
     logic [63:0] values;
 
+    // Decide as the collision detector does, two cycles after both lanes report
+    if (pil_valid[0] != pil_valid[1]) begin
+      fail($sformatf("pilot energies out of step: lane 0 %0d, lane 1 %0d", pil_valid[0], pil_valid[1]));
+    end
+    if (pil_valid[0] && pilot_order[0].size() > 0) begin
+      decide_cycle = cycle + DECISION;
+      decide_value = 1'(field(pilot_order[0][0], 16, 1));
+    end
+
     for (int lane = 0; lane < 2; lane++) begin
       if (pil_valid[lane]) begin
         if (pilot_order[lane].size() == 0) begin
-          fail($sformatf("lane %0d pil_valid with no data symbol", lane));
+          fail($sformatf("lane %0d pil_valid with no data pass", lane));
         end else begin
           record = pilot_order[lane].pop_front();
           values = expected_value(record);
-          if (pil_energy[lane] != values[26*lane+:25] || pil_channel[lane] != 4'(field(record, 0, 4))) begin
-            fail($sformatf("lane %0d symbol %0d pil_energy %0d channel %0d, expected %0d channel %0d", lane, record,
-                           pil_energy[lane], pil_channel[lane], values[26*lane+:25], field(record, 0, 4)));
+          if (pil_energy[lane] != values[26*lane+:25]) begin
+            fail($sformatf("lane %0d symbol %0d pil_energy %0d, expected %0d", lane, record, pil_energy[lane],
+                           values[26*lane+:25]));
           end
           pilot_seen[record][lane] = 1'b1;
         end
@@ -410,14 +411,8 @@ module irc_lane_tb;
       end
       choke = field(current, 86, 8);
       if (field(current, 4, 2) == 3) begin
-        pilot_order[0].push_back(current);
-        pilot_order[1].push_back(current);
         take_slot(current);
       end
-    end
-
-    if (current >= 0) begin
-      arr_slot = 2'(slot_of[current]);
     end
 
     if (current >= 0 && pair_index == 51) begin
@@ -428,7 +423,6 @@ module irc_lane_tb;
       passes_total++;
       if (kind == 3) begin
         data_queue.push_back(current);
-        data_ready_cycle[current] = cycle + DECISION;
       end else begin
         train_queue.push_back(current);
       end
@@ -478,21 +472,21 @@ module irc_lane_tb;
       pass_kind = 2'(field(record, 4, 2));
       pass_scheme = 'x;
       pass_symbol = 'x;
-      pass_flag = 'x;
       pass_raw = 'x;
       pass_beta = 'x;
       pass_forget = 'x;
       pass_llr_shift = 'x;
-      pass_slot = 'x;
     end else if (!data_slot_busy && data_queue.size() > 0) begin
       record = data_queue[0];
-      if (cycle >= data_ready_cycle[record] && pilot_seen[record][0] && pilot_seen[record][1]) begin
+      begin
         void'(data_queue.pop_front());
         data_slot_busy = 1'b1;
         data_issue_seen[0] = 1'b0;
         data_issue_seen[1] = 1'b0;
         data_record = record;
         start_cycle[record] = cycle;
+        pilot_order[0].push_back(record);
+        pilot_order[1].push_back(record);
         output_order[0].push_back(record);
         output_order[1].push_back(record);
         data_waiting[0].push_back(record);
@@ -502,12 +496,10 @@ module irc_lane_tb;
         pass_kind = 2'd3;
         pass_scheme = 2'(field(record, 6, 2));
         pass_symbol = 8'(field(record, 8, 8));
-        pass_flag = 1'(field(record, 16, 1));
         pass_raw = 1'(field(record, 17, 1));
         pass_beta = 21'(field(record, 18, 21));
         pass_forget = 3'(field(record, 63, 3));
         pass_llr_shift = 4'(field(record, 66, 4));
-        pass_slot = 2'(slot_of[record]);
       end
     end
 
@@ -594,6 +586,7 @@ module irc_lane_tb;
     train_slot_busy = 1'b0;
     data_slot_busy = 1'b0;
     stall_until = 0;
+    decide_cycle = -1;
     choke = 0;
     ready_lfsr = 16'hace1;
     passes_done = 0;
@@ -603,6 +596,7 @@ module irc_lane_tb;
     worst_issue = 0;
     worst_backlog = 0;
     measured = 0;
+    urgent_held = 0;
 
     // Reset both lanes
     rst_n = 1'b0;
@@ -631,9 +625,15 @@ module irc_lane_tb;
       drive_arrival();
       note_arrival();
       schedule();
+      decide_valid = (cycle == decide_cycle);
+      decide_flag = (cycle == decide_cycle) ? decide_value : 1'bx;
       #(period_ns / 4.0);
       observe();
       drain();
+      // Count cycles in which an urgent training pass waits behind the pilots of a data pass
+      if (u_lane0.u_sched.pilot_now && u_lane0.u_sched.train_active && u_lane0.u_sched.train_urgent) begin
+        urgent_held++;
+      end
       if (current >= 0 && pair_index == 0 && (current % 16) == 0) begin
         $display("[%s] cycle %0d: symbol %0d of %0d, %0d passes done, %0d errors", name, cycle, current, records,
                  passes_done, errors);
@@ -683,6 +683,10 @@ module irc_lane_tb;
     if (peak_clean_slots > CLEAN_SLOTS) begin
       fail($sformatf("%0d residual slots held at once without back-pressure", peak_clean_slots));
     end
+    $display("[%s] urgent training passes held behind pilots: %0d cycles", name, urgent_held);
+    if (name == "urgent" && urgent_held == 0) begin
+      fail("no urgent training pass met the pilots of a data pass");
+    end
     $display("[%s] %0d passes done in %0d cycles, %0d errors", name, passes_done, cycle, errors);
     repeat (10) @(posedge clk);
   endtask
@@ -693,10 +697,10 @@ module irc_lane_tb;
 
     rst_n = 1'b0;
     arr_valid = 1'b0;
-    arr_slot = 2'd0;
+    decide_valid = 1'b0;
+    decide_flag = 1'bx;
     start_train = 1'b0;
     start_data = 1'b0;
-    pass_slot = 2'd0;
     out_space[0] = 6'(FIFO_DEPTH);
     out_space[1] = 6'(FIFO_DEPTH);
     if (!$value$plusargs("test=%s", test)) begin
@@ -713,6 +717,9 @@ module irc_lane_tb;
     end
     if (test == "interleaved" || test == "all") begin
       run_test("interleaved");
+    end
+    if (test == "urgent" || test == "all") begin
+      run_test("urgent");
     end
     conclude();
     $finish;
