@@ -432,17 +432,21 @@ data symbol fell in the window of the pass before it. Beside a data pass
 that gave 48 + 4 = 52 accesses to the channel-estimate SRAM, but beside an
 LTF2 pass, which writes 52 estimates, it gave 56. Each such window delayed
 every later symbol of a back-to-back run by about four cycles, and the delay
-drained only when the input paused (86 cycles in the lane testbench). Per
-symbol the accesses were already balanced, 4 + 48 for data and 52 for LTF2,
-so moving a data symbol's four reads into its own pass brings every window
-to 52 or fewer.
+drained only when the input paused (98 cycles in the lane testbench's
+``interleaved`` case, 96 in the ``burst`` run of the top-level testbench).
+Per symbol the accesses were already balanced, 4 + 48 for data and 52 for
+LTF2, so moving a data symbol's four reads into its own pass brings every
+window to 52 or fewer. With the change the ``interleaved`` case measures 74
+cycles and the ``burst`` run 79 (run record "Pilot schedule").
 
 Keeping the pilot tones in flops at arrival would save the four
 symbol-buffer reads, but the symbol buffer's read port has room for them,
 and the flops would cost about 650 a lane. The price of the chosen schedule
-is the delay line (about 1,000 flops a lane), balanced by what goes: the
-channel-estimate write queue, the arrival pilot pipeline, half of the
-residual store and the per-channel decision margins. The residual slots
+is the delay line (about 1,000 flops a lane), more than balanced by what
+goes: the channel-estimate write queue, the arrival pilot pipeline, half of
+the residual store and the per-channel decision margins. Synthesis gives
+327 fewer registers and 2.6% less standard-cell area than before
+(run record "Pilot schedule"). The residual slots
 are kept, because they bound the data queue and removing them would change
 the drop rules and every bench case that relies on them.
 

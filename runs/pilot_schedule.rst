@@ -1,0 +1,144 @@
+Pilot schedule
+==============
+
+Cause
+-----
+
+A data symbol's four pilots used to be read on arrival, in the window of the
+pass before it. Beside an LTF2 pass, which writes 52 channel estimates, that
+window needed 56 accesses of the single-port channel-estimate SRAM, and
+every later symbol of a back-to-back run started about four cycles late
+until the input paused (design review S7). The lane testbench's ``multi``
+case hid it by letting the channel after each LTF2 listen. Without that,
+and in the two new mixes, the frozen RTL (941e9ba) measured:
+
+::
+
+   [multi] latency, last pair in to last LLR out: worst 86 cycles over 140 symbols without back-pressure (bound 84)
+   [interleaved] latency, last pair in to last LLR out: worst 98 cycles over 82 symbols without back-pressure (bound 84)
+   ERROR [49.216 us, cycle 5513] channel 1 symbol 0 (scheme 2, case record 34) took 96 cycles from its last pair to its last beat, more than 84
+   FIGURE latency_cycles 96
+
+Fix
+---
+
+Each data pass now reads its own pilots in its first four cycles, and every
+tone uses each SRAM port at one fixed stage, so no pass window needs more
+than 52 accesses on any port. The collision decision comes from both lanes'
+pilot energies 12 cycles after the pass starts, and the data tones wait in a
+five-stage delay line to meet it at the covariance input. The channel-estimate
+write queue, the arrival pilot pipeline, half of the residual store and the
+per-channel decision margins are gone. The Schedule section of the
+specification gives the stages, the access counts and the latency.
+
+Function
+--------
+
+``signoff run signoff/jabbah_irc.toml --only lock,design,bench -j 4 --out build/signoff/function``
+on commit a9f54c9::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        15 of 15 items passed, 20 s
+   figures: bench_latency_cycles=79 bench_tones_per_cycle=2
+
+The worst latency without back-pressure, top-level testbench (built with
+Verilator as the sign-off bench is) and lane testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run or case
+     - Frozen RTL (941e9ba)
+     - Pilot schedule (a9f54c9)
+   * - bench:workload
+     - 79
+     - 79
+   * - bench:idle
+     - 73
+     - 79
+   * - bench:qpsk4
+     - 73
+     - 79
+   * - bench:mixed
+     - 79
+     - 79
+   * - bench:burst
+     - 96 (fails)
+     - 79
+   * - bench:contract
+     - 77
+     - 79
+   * - bench:reset_clk
+     - 80
+     - 79
+   * - bench:reset_hclk
+     - 79
+     - 79
+   * - bench:reset_both
+     - 79
+     - 79
+   * - bench:registers
+     - 77
+     - 79
+   * - lane ``single``
+     - 70
+     - 74
+   * - lane ``multi``
+     - 86 (fails)
+     - 74
+   * - lane ``interleaved``
+     - 98 (fails)
+     - 74
+
+Every run now gives the same figure, because no pass waits for another
+without back-pressure. The lane testbench counts from the lane's arrival
+input to the push into the LLR FIFO, so it leaves out the input registers
+and the LLR merge.
+The ``backpressure`` run and the ``choke`` and ``urgent`` cases stall the
+decoder and give no figure. The ``urgent`` case met an urgent training pass
+behind the pilots in 5 cycles, and every pilot energy and LLR was exact. The
+smoke test of the top and the four-state check passed (``llr_*``,
+``scan_out``, ``hreadyout``, ``hresp`` and ``hrdata`` known after reset,
+96 beats).
+
+Synthesis
+---------
+
+``make synth THREADS=4`` on commit a9f54c9::
+
+   Note: [FLOW-040] 137421 cells, 15495 of them registers, area 4568663.9; the clock of 8.93 ns is met with 0.23 ns to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen RTL (941e9ba)
+     - Pilot schedule (a9f54c9)
+   * - Cells, the ten SRAMs among them
+     - 141,500
+     - 137,421
+   * - Registers
+     - 15,822
+     - 15,495
+   * - Area, SRAMs included (um2)
+     - 4,620,794.8
+     - 4,568,663.9
+   * - Standard-cell area (um2)
+     - 1,979,564
+     - 1,927,433
+
+The standard-cell area falls by 2.6%, so the frozen outline (6.607 mm2) holds
+with room to spare. Scaled from the synthesized area, the starting
+utilization would be about 61% instead of 62.2%.
+
+Not checked
+-----------
+
+The layout has not been rebuilt from this RTL: placement, clock tree,
+routing, timing with parasitics, equivalence, power and the gating share
+still stand at their figures for the frozen RTL. The four pilots' chain to
+the decision has no spare cycle, and the collision detector's two register
+stages sit between the lanes, so the routed timing of ``pil_energy`` and
+``decide_flag`` across the die is the first thing to read after the next
+layout run.
