@@ -102,6 +102,28 @@ smoke test of the top and the four-state check passed (``llr_*``,
 ``scan_out``, ``hreadyout``, ``hresp`` and ``hrdata`` known after reset,
 96 beats).
 
+Coverage and mutants
+--------------------
+
+``signoff run signoff/jabbah_irc.toml --only coverage,mutants -j 4 --out build/signoff/quality``
+on commit a9f54c9::
+
+   PASS  coverage     3 of 3 items passed, 26 s
+   PASS  mutants      2 of 2 items passed, 380 s
+           note: survivor 7 (all): rtl/irc_pass_queue.sv:387: u_queue.train_retire_kind[0] stuck at 0 in 'train_retire_kind == KIND_LTF2', in the logic of u_queue.raw (Yosys's $eq, pin A, bit 0 of 2)
+           note: survivor 92 (control): rtl/irc_ahb_regs.sv:242: u_regs.hclk_wait is never reset
+           note: survivor 101 (control): rtl/irc_pass_tracker.sv:74: u_queue.u_train_tracker.done_1 stuck at 0 in '!done_1', in the logic of u_queue.u_train_tracker.lead
+           note: survivor 107 (control): rtl/irc_pass_sched.sv:193: 'train_wait == WAIT_WIDTH'(TRAIN_PATIENCE - 1)' inverted, in the logic of u_lane0.u_sched.train_urgent
+
+Lines 98.35% and branches 96.66% (99.49% and 98.41% on the frozen RTL),
+mutants 29 of 30 and control 17 of 20 (93.3% and 80.0% before). The branch
+of a training pass that waits (``irc_pass_sched``, ``train_active &
+~train_go``) is no longer reached by the top-level testbench, because
+without back-pressure no two passes overlap and under it a training pass
+issues at once. The lane testbench's ``urgent`` case reaches it. Survivors
+7 and 92 were known; 101 and 107 are new, and the test plan gives why no
+run at the ports can catch them.
+
 Synthesis
 ---------
 
