@@ -17,6 +17,6 @@ write_def $results/final/$design.def
 write_verilog -remove_cells $fill_cells $results/final/$design.v
 file copy -force $results/route/$design.spef $results/final/$design.spef
 
-# constraints of the functional mode with the tree built, and the abstract
-write_sdc -mode func $results/final/$design.sdc
-write_abstract_lef $results/final/$design.lef
+# Close every layer that the block uses (Metal1 to TopMetal1) over the whole die. Grown shapes alone left half of
+# Metal5 open, where the parent's router could pass over the block unseen by its extraction. TopMetal2 stays free.
+write_abstract_lef -bloat_occupied_layers $results/final/$design.lef
