@@ -192,3 +192,37 @@ test-function:
 
 tools-present:
 	@for tool in $(TOOL_COMMANDS); do command -v $$tool >/dev/null || { echo "missing: $$tool" >&2; exit 1; }; done
+
+# Hand-off views in build/handoff: make handoff (make views too)
+HANDOFF := build/handoff
+HANDOFF_CORNERS := slow fast
+HANDOFF_MODES := func capture shift
+HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).spef $(DESIGN)_$(corner).lib) \
+	$(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc)
+
+.PHONY: handoff handoff-views
+views: handoff
+handoff: handoff-views
+
+handoff-views: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+
+# parasitics at each corner, which the timing models read
+$(FINAL).v $(FINAL).lef $(FINAL).spef: $(FINAL).odb
+
+$(FINAL)_%.spef: $(FINAL).spef flow/spef_corner.py
+	python3 flow/spef_corner.py $* $< $@
+
+$(FINAL)_slow.lib: $(FINAL)_slow.spef
+$(FINAL)_fast.lib: $(FINAL)_fast.spef
+
+$(HANDOFF)/$(DESIGN)%: $(FINAL)%
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN)_%.sdc: $(FINAL).odb $(FINAL)_slow.spef $(FINAL)_fast.spef flow/handoff_sdc.tcl \
+		constraints/%.sdc constraints/test.sdc constraints/environment.sdc
+	@mkdir -p $(HANDOFF) $(LOGS)
+	HANDOFF_MODE=$* HANDOFF_SDC=$@ $(LAYOUT) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/handoff_sdc_$*.log
+	@test -s $@
+

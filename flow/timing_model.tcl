@@ -16,11 +16,14 @@ read_liberty $platform/lib/$stdcell.lib
 foreach macro $srams { read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib }
 read_db $results/final/$design.odb
 
+# Read this corner's parasitics ahead of the constraints, so that the mean clock arrival that the port budgets count
+# from is taken on the routed wires.
+read_spef $results/final/${design}_$corner.spef
+
 # Leave the port drivers out, because the parent's own cells drive the ports.
 set port_drivers 0
 set clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-read_spef $results/final/$design.spef
 
 write_timing_model -library_name ${design}_$corner $results/final/${design}_$corner.lib
