@@ -193,17 +193,18 @@ test-function:
 tools-present:
 	@for tool in $(TOOL_COMMANDS); do command -v $$tool >/dev/null || { echo "missing: $$tool" >&2; exit 1; }; done
 
-# Hand-off views in build/handoff: make handoff (make views too)
+# Hand-off views in build/handoff, each read back once: make handoff (make views too)
 HANDOFF := build/handoff
+HANDOFF_CHECK := build/handoff_check
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func capture shift
 HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).spef $(DESIGN)_$(corner).lib) \
 	$(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc)
 
-.PHONY: handoff handoff-views
+.PHONY: handoff handoff-views handoff-read handoff-bad
 views: handoff
-handoff: handoff-views
+handoff: handoff-read handoff-bad
 
 handoff-views: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 
@@ -226,3 +227,35 @@ $(HANDOFF)/$(DESIGN)_%.sdc: $(FINAL).odb $(FINAL)_slow.spef $(FINAL)_fast.spef f
 	HANDOFF_MODE=$* HANDOFF_SDC=$@ $(LAYOUT) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/handoff_sdc_$*.log
 	@test -s $@
 
+HANDOFF_READ = HANDOFF_DIR=$(HANDOFF) $(LAYOUT)
+
+# abstract against the layout, netlist with each mode's constraints, each model against the block at its corner
+handoff-read: handoff-views scripts/handoff_abstract.tcl scripts/handoff_netlist.tcl scripts/handoff_timing.tcl \
+		scripts/handoff_compare.tcl
+	@mkdir -p $(HANDOFF_CHECK)
+	$(HANDOFF_READ) scripts/handoff_abstract.tcl 2>&1 | tee $(HANDOFF_CHECK)/abstract.log
+	for mode in $(HANDOFF_MODES); do \
+		HANDOFF_MODE=$$mode $(HANDOFF_READ) scripts/handoff_netlist.tcl 2>&1 | tee $(HANDOFF_CHECK)/netlist_$$mode.log \
+			|| exit 1; \
+	done
+	for corner in $(HANDOFF_CORNERS); do \
+		for side in block model; do \
+			HANDOFF_CORNER=$$corner HANDOFF_SIDE=$$side HANDOFF_OUT=$(HANDOFF_CHECK)/$${side}_$$corner.tsv \
+				$(HANDOFF_READ) scripts/handoff_timing.tcl 2>&1 | tee $(HANDOFF_CHECK)/$${side}_$$corner.log || exit 1; \
+		done; \
+		tclsh scripts/handoff_compare.tcl $$corner $(HANDOFF_CHECK)/block_$$corner.tsv $(HANDOFF_CHECK)/model_$$corner.tsv \
+			2>&1 | tee $(HANDOFF_CHECK)/compare_$$corner.log || exit 1; \
+	done
+	ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+
+# The comparison must fail (exit 1) on a slow model whose llr_valid tables are 10 ps late.
+handoff-bad: handoff-read
+	@mkdir -p $(HANDOFF_CHECK)/bad
+	checks/bad_input model-shifted --liberty $(HANDOFF)/$(DESIGN)_slow.lib --out $(HANDOFF_CHECK)/bad/$(DESIGN)_slow.lib
+	HANDOFF_CORNER=slow HANDOFF_SIDE=model HANDOFF_LIBERTY=$(HANDOFF_CHECK)/bad/$(DESIGN)_slow.lib \
+		HANDOFF_OUT=$(HANDOFF_CHECK)/bad/model_slow.tsv $(HANDOFF_READ) scripts/handoff_timing.tcl \
+		2>&1 | tee $(HANDOFF_CHECK)/bad/model_slow.log
+	status=0; tclsh scripts/handoff_compare.tcl slow $(HANDOFF_CHECK)/block_slow.tsv $(HANDOFF_CHECK)/bad/model_slow.tsv \
+		2>&1 | tee $(HANDOFF_CHECK)/bad/compare_slow.log || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "bad input failed as it must: shifted model"; \
+	else echo "bad input not caught (exit $$status): shifted model"; exit 1; fi
