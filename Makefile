@@ -229,11 +229,13 @@ $(HANDOFF)/$(DESIGN)_%.sdc: $(FINAL).odb $(FINAL)_slow.spef $(FINAL)_fast.spef f
 
 HANDOFF_READ = HANDOFF_DIR=$(HANDOFF) $(LAYOUT)
 
-# abstract against the layout, netlist with each mode's constraints, each model against the block at its corner
-handoff-read: handoff-views scripts/handoff_abstract.tcl scripts/handoff_netlist.tcl scripts/handoff_timing.tcl \
-		scripts/handoff_compare.tcl
+# abstract against the layout and the GDS, netlist with each mode's constraints, each model against the block at its
+# corner
+handoff-read: handoff-views scripts/handoff_abstract.tcl scripts/handoff_gds.py scripts/handoff_netlist.tcl \
+		scripts/handoff_timing.tcl scripts/handoff_compare.tcl
 	@mkdir -p $(HANDOFF_CHECK)
 	$(HANDOFF_READ) scripts/handoff_abstract.tcl 2>&1 | tee $(HANDOFF_CHECK)/abstract.log
+	$(PYTHON_EXE) scripts/handoff_gds.py $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef 2>&1 | tee $(HANDOFF_CHECK)/gds.log
 	for mode in $(HANDOFF_MODES); do \
 		HANDOFF_MODE=$$mode $(HANDOFF_READ) scripts/handoff_netlist.tcl 2>&1 | tee $(HANDOFF_CHECK)/netlist_$$mode.log \
 			|| exit 1; \

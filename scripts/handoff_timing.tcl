@@ -43,6 +43,21 @@ if {$side eq "block"} {
     link_design $design
     read_spef $handoff/${design}_$corner.spef
     read_sdc $handoff/${design}_func.sdc
+
+    # Every net with a load must be annotated. Unused SRAM outputs drive nets of their own pin alone, which are not
+    # routed and so have no parasitics.
+    with_output_to_variable said { report_parasitic_annotation -report_unannotated }
+    set dangling 0
+    set missing {}
+    foreach line [split $said \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} continue
+        set pin [get_pins -quiet $name]
+        set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : ""}]
+        if {[llength $net] && [llength [get_pins -of_objects $net]] == 1} { incr dangling; continue }
+        lappend missing $name
+    }
+    check [expr {![llength $missing]}] "parasitics on every driver with a load ($dangling drivers of dangling nets) [lrange $missing 0 4]"
     puts "timing: $design routed, $corner corner, $handoff/${design}_func.sdc"
 } else {
     read_lef $platform/lef/sg13g2_tech.lef
