@@ -59,6 +59,8 @@ if {$side eq "block"} {
     }
     check [expr {![llength $missing]}] "parasitics on every driver with a load ($dangling drivers of dangling nets) [lrange $missing 0 4]"
     puts "timing: $design routed, $corner corner, $handoff/${design}_func.sdc"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
 } else {
     read_lef $platform/lef/sg13g2_tech.lef
     read_lef $handoff/$design.lef
