@@ -40,8 +40,13 @@ Running the flow
        timing on extracted wires
    * - ``make finish``
      - ``flow/finish.tcl``, ``flow/gds.py``, ``flow/timing_model.tcl``
-     - ``final/``: DEF, ``.odb``, GDS, netlist, SPEF, SDC, LEF and Liberty at
+     - ``final/``: DEF, ``.odb``, GDS, netlist, SPEF, LEF and Liberty at
        the slow and fast corners, and ``doc/layout.png``
+   * - ``make handoff``
+     - ``flow/spef_corner.py``, ``flow/handoff_sdc.tcl``,
+       ``scripts/handoff_*``
+     - ``build/handoff/``: the views for the parent, each read back once,
+       with the read-back logs in ``build/handoff_check/``
    * - ``make picture``
      - ``flow/picture.tcl``
      - ``doc/layout_placed.png``
@@ -360,19 +365,69 @@ Final views
 -----------
 
 ``make finish`` writes ``final/`` from the routed database: DEF, ``.odb``,
-the netlist without fill, the SPEF, the functional SDC and a LEF abstract.
+the netlist without fill, the SPEF and a LEF abstract. The abstract closes
+Metal1 to TopMetal1 over the whole die (``-bloat_occupied_layers``), so that
+the parent's router can't pass over the block below TopMetal2, and keeps
+the supply pins on the TopMetal1 straps.
 ``flow/gds.py`` merges the DEF with the cell and SRAM layouts in KLayout,
 using the platform's ``sg13g2.lyt``. It names the LEF files by absolute path,
 because the technology's own LEF paths count from the DEF's folder, and a
 DEF streamed from elsewhere would lose its vias. It stops on any master
 without a layout but the SRAMs' own empty BITKIT cells.
 
-``flow/timing_model.tcl`` writes the Liberty view at one corner in a session
-of its own, once for the slow and once for the fast corner, because with
-several corners loaded the fast view would take the slow clock-to-output.
-The ports are left undriven there (``port_drivers 0`` before the SDC is
-read), because the parent's own cells drive them. ``doc/layout.png`` is the
-routed layout.
+The kit's extraction rules are nominal only, so ``flow/spef_corner.py``
+writes the SPEF of the slow corner with the capacitance times 1.12 and that
+of the fast corner times 0.88, resistance unchanged, which are the
+parasitic corners that sign-off times. ``flow/timing_model.tcl`` writes the
+Liberty view at one corner in a session of its own, from that corner's
+SPEF, once for the slow and once for the fast corner, because with several
+corners loaded the fast view would take the slow clock-to-output. The ports
+are left undriven there (``port_drivers 0`` before the SDC is read),
+because the parent's own cells drive them. ``doc/layout.png`` is the routed
+layout.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views for the parent in ``build/handoff``
+and reads each of them back once. You get these files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``jabbah_irc.gds``
+     - final layout, the copy of ``final/jabbah_irc.gds``
+   * - ``jabbah_irc.lef``
+     - abstract: signal pins on Metal2 and Metal3, supply pins on
+       TopMetal1, Metal1 to TopMetal1 obstructed, TopMetal2 free
+   * - ``jabbah_irc.v``
+     - routed netlist without fill cells or supply connections
+   * - ``jabbah_irc_slow.spef``, ``jabbah_irc_fast.spef``
+     - parasitics at the slow (maximum) and fast (minimum) corner
+   * - ``jabbah_irc_slow.lib``, ``jabbah_irc_fast.lib``
+     - timing models of the functional mode
+   * - ``jabbah_irc_func.sdc``, ``jabbah_irc_capture.sdc``,
+       ``jabbah_irc_shift.sdc``
+     - constraints of each mode as plain SDC
+
+``flow/handoff_sdc.tcl`` reads each mode's SDC on the final layout with
+both corners' SPEF and writes it back with ``write_sdc``. The port budgets
+then stand as input and output delays against the clock pin of one
+register (``-reference_pin``), chosen at the mean clock arrival, so the file
+reads without the sign-off helper. The ports are left undriven, as in the
+timing models. Note that the reference pins are leaf pins of the block, so
+a parent that reads this SDC for the block must prefix the instance path.
+
+The read-back compares the abstract with the routed DEF and the GDS, links
+the netlist against the abstract with each mode's SDC, and times each
+Liberty model in an empty parent against the routed block at its corner
+(``scripts/handoff_compare.tcl`` holds the bound). The model is timed as
+the parent will time it, with propagated clocks and the block's 5%
+derates. The checks of setup and hold in the model already hold the
+block's own derates, while its clock-to-output delays and clock tree
+paths take the parent's.
 
 Equivalence
 -----------

@@ -1,0 +1,374 @@
+Hand-off views
+==============
+
+Run ``handoff_views`` built the views for the parent with ``make handoff`` on
+2026-12-24 and read each of them back once. It started from the routed
+database of the frozen layout (RTL 941e9ba, layout from ebc6897, the one that
+sign-off run ``full1`` passed), with ``build/flow/final`` and
+``build/handoff`` removed, so that ``make finish`` ran again from the routed
+database onward. The final DEF came out identical to ``full1``'s (sha256
+eccaef53d586) and the netlist identical to the one that ``make equiv``
+proves (653cdf3353ed). The target took 2 min 15 s on four cores, with a
+peak of 2.5 GB.
+
+Abstract
+--------
+
+``write_abstract_lef`` as ``flow/finish.tcl`` ran it before gave the pins
+with their layers (signal pins on Metal2 and Metal3, ``VDD`` and ``VSS`` on
+the TopMetal1 straps) and no shape on TopMetal2, as the parent needs. Its
+obstructions, though, were the block's shapes grown until they merged, and
+they left a large part of Metal5 open. A parent's router could route there
+over the block, in wires that the block's extraction never saw. The
+abstract is now written with ``-bloat_occupied_layers``, which closes each
+layer in use over the whole die.
+
+.. list-table:: Obstructed share of the die, the union of each layer's OBS rectangles (measured by hand on the frozen build's abstract, and by the abstract check on the new one)
+   :header-rows: 1
+
+   * - Layer
+     - Grown shapes (before)
+     - Now
+   * - Metal1
+     - 95.80%
+     - 100%
+   * - Metal2
+     - 95.24%
+     - 100%
+   * - Metal3
+     - 94.78%
+     - 100%
+   * - Metal4
+     - 88.18%
+     - 100%
+   * - Metal5
+     - 46.69%
+     - 100%
+   * - TopMetal1
+     - 97.79%
+     - 100%
+   * - TopMetal2
+     - none
+     - none
+
+The file shrank from 998,383 to 127,712 bytes.
+
+Corner parasitics and models
+----------------------------
+
+``flow/finish.tcl`` used to copy one nominal SPEF, and both timing models
+read it. The kit's OpenRCX rules have a nominal model only, and sign-off
+reports how it makes its corners from them::
+
+   PASS  corners      15 of 15 items passed, 740 s
+           note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+
+``flow/spef_corner.py`` now writes the slow SPEF with every capacitance
+times 1.12 and the fast one times 0.88, and each model reads its own
+corner's file. Each model is still written in a session that loads only
+its corner's libraries, from ``constraints/func.sdc`` with
+``port_drivers 0``, so no ``set_driving_cell`` of the slow library reaches
+the fast model. The comparison below would show a slow clock-to-output in
+the fast model by nanoseconds.
+
+Files
+-----
+
+.. list-table:: ``build/handoff`` after run ``handoff_views``
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - Contents
+   * - ``jabbah_irc.gds``
+     - 199,566,912
+     - final layout, no metal fill yet
+   * - ``jabbah_irc.lef``
+     - 127,712
+     - abstract, 3039.84 x 2173.50 um, 273 signal and 2 supply pins
+   * - ``jabbah_irc.v``
+     - 20,163,508
+     - routed netlist, 161,560 instances, no fill, no supply connections
+   * - ``jabbah_irc_slow.spef``
+     - 244,525,649
+     - 161,996 nets, capacitance x1.12
+   * - ``jabbah_irc_fast.spef``
+     - 244,624,264
+     - 161,996 nets, capacitance x0.88
+   * - ``jabbah_irc_slow.lib``
+     - 820,178
+     - functional mode, 1.08 V, 125 C
+   * - ``jabbah_irc_fast.lib``
+     - 819,337
+     - functional mode, 1.32 V, -40 C
+   * - ``jabbah_irc_func.sdc``
+     - 92,480
+     - functional mode
+   * - ``jabbah_irc_capture.sdc``
+     - 97,585
+     - scan capture
+   * - ``jabbah_irc_shift.sdc``
+     - 97,585
+     - scan shift (differs from capture in ``scan_en`` only)
+
+Read-back
+---------
+
+Every read-back passed. Logs are in ``build/handoff_check``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read-back
+     - Result
+   * - abstract against the routed DEF
+     - BLOCK, size equal to the die, all 275 pins with the same direction
+       and shapes, supplies on TopMetal1 alone (80 and 81 shapes), signal
+       pins on Metal2 (113) and Metal3 (160), Metal1 to TopMetal1 closed,
+       TopMetal2 free
+   * - GDS against the abstract
+     - one top cell ``jabbah_irc``, outline 3039.84 x 2173.50 um from the
+       origin, 275 pin labels, the abstract's pins exactly
+   * - netlist against the cells, SRAMs and abstract
+     - links without warnings, every instance bound, 273 ports equal to the
+       abstract's signal pins by name and direction
+   * - SDC of each mode against the netlist
+     - no ``source`` and no sign-off helper, no drivers, read without
+       warnings, ``check_setup`` clean of clock gaps and loops, and the same
+       unconstrained endpoints as the project's SDC (func 35: the 27 AHB
+       inputs that no register decodes and 8 scan data pins that
+       ``scan_en`` holds off; capture and shift none)
+   * - SPEF against the netlist
+     - every driver with a load annotated (344 unused SRAM outputs drive
+       dangling nets)
+   * - Liberty against the abstract
+     - 273 pins equal by name, direction and bus width, pg_pins ``VDD`` and
+       ``VSS``, at both corners
+   * - Liberty against the block
+     - within 5 ps on all 444 timed port checks at both corners, below
+
+Liberty against the block
+-------------------------
+
+``scripts/handoff_timing.tcl`` times each port of the functional interfaces
+twice at each corner. The block side is the hand-off netlist with that
+corner's SPEF and ``jabbah_irc_func.sdc``. The model side is the Liberty
+model alone in an empty parent, timed as a parent would, with propagated
+clocks and the 5% derates of ``constraints/func.sdc``. Both sides set a
+zero delay against the port's clock at the clock port and no uncertainty,
+so that an input gives its setup and hold requirement at the port and an
+output its late and early clock-to-output. ``scripts/handoff_compare.tcl``
+fails where the two differ by more than 5 ps, a tenth of the 50 ps hold
+uncertainty that the parent carries at these ports. Of 502 port checks, 58
+have no path on either side (unread AHB inputs, and the constant outputs
+``hreadyout`` and ``hresp``).
+
+.. list-table:: Largest difference, model minus block, in ps
+   :header-rows: 1
+
+   * - Check
+     - Ports
+     - Slow
+     - Fast
+   * - setup, clk
+     - 101
+     - 0.01
+     - 0.01
+   * - hold, clk
+     - 101
+     - 0.01
+     - 0.01
+   * - setup, hclk
+     - 25
+     - +4.60
+     - +3.22
+   * - hold, hclk
+     - 25
+     - 0.00
+     - 0.01
+   * - clock-to-output late, clk
+     - 64
+     - +2.68
+     - +0.30
+   * - clock-to-output early, clk
+     - 64
+     - -0.65
+     - -0.42
+   * - clock-to-output late, hclk
+     - 32
+     - +4.61
+     - +0.79
+   * - clock-to-output early, hclk
+     - 32
+     - -1.98
+     - -0.64
+
+.. list-table:: Sample ports, block and model in ns
+   :header-rows: 1
+
+   * - Port
+     - Check
+     - Slow block
+     - Slow model
+     - Fast block
+     - Fast model
+   * - ``tone_valid``
+     - setup
+     - -0.2552
+     - -0.2552
+     - -0.1767
+     - -0.1767
+   * - ``tone_valid``
+     - hold
+     - 1.0790
+     - 1.0791
+     - 0.4505
+     - 0.4505
+   * - ``tone_data[0]``
+     - setup
+     - 0.1084
+     - 0.1084
+     - -0.0723
+     - -0.0723
+   * - ``mod_valid``
+     - hold
+     - 0.6362
+     - 0.6362
+     - 0.3621
+     - 0.3621
+   * - ``llr_ready``
+     - setup
+     - 0.7049
+     - 0.7049
+     - 0.2487
+     - 0.2487
+   * - ``haddr[10]``
+     - setup
+     - 1.4683
+     - 1.4729
+     - 0.4579
+     - 0.4611
+   * - ``llr_valid``
+     - clock-to-output late
+     - 3.1771
+     - 3.1795
+     - 1.2755
+     - 1.2756
+   * - ``llr_valid``
+     - clock-to-output early
+     - 2.8318
+     - 2.8313
+     - 1.1366
+     - 1.1362
+   * - ``hrdata[9]``
+     - clock-to-output late
+     - 3.4783
+     - 3.4830
+     - 1.3827
+     - 1.3830
+
+The checks on clk agree to the file's rounding, because the model's tables
+are read at zero input and clock slew, which are index points. The output
+delays are interpolated between load points (0.0234 and 0.18 pF about the
+0.040 pF of the LLR bus). The hclk setup differences sit on the AHB
+address decode, whose worst path ends in a 1.07 ns slew at the register
+(``u_regs.read_index[1]``). Their cause was not traced, and at 4.6 ps they
+leave little room under the bound, so a rebuilt layout may need them
+looked at.
+
+The bound was seen to fail once, in ``make handoff-bad``: a copy of the
+slow model with 10 ps added to every table of ``llr_valid``::
+
+   compare: 444 checks compared, 58 with no path on either side; largest difference +12.90 ps (llr_valid output_late)
+   FAIL: llr_valid output_early: model 2.8408 ns, block 2.8318 ns, +9.00 ps
+   FAIL: llr_valid output_late: model 3.1900 ns, block 3.1771 ns, +12.90 ps
+   compare: 2 failure(s) at the slow corner
+   bad input failed as it must: shifted model
+
+The other read-backs were each seen to fail once by hand: the abstract
+check on the frozen build's grown-shape LEF (six layers not closed), the
+GDS check on an abstract with its height and one pin name changed (two
+failures), and the netlist check with ``constraints/func.sdc`` standing in
+for the hand-off SDC (``source`` of the helper found).
+
+Clock insertion delay
+---------------------
+
+The block's own timing of the clock pins of its 15,595 clk and 245 hclk
+sinks (registers and SRAMs) from the clock port, with the hand-off SPEF
+and the 5% derates, gives the insertion delay that the parent balances
+against. The models carry the same latency without derates as
+``min_clock_tree_path`` and ``max_clock_tree_path`` at zero clock slew.
+
+.. list-table:: Insertion delay in ns
+   :header-rows: 1
+
+   * - Clock, corner
+     - Early, derated
+     - Late, derated
+     - Median late
+     - Model, min and max
+   * - clk, slow
+     - 1.870 to 2.189
+     - 2.067 to 2.420
+     - 2.154
+     - 1.968, 2.304
+   * - clk, fast
+     - 0.764 to 0.898
+     - 0.845 to 0.993
+     - 0.889
+     - 0.804, 0.946
+   * - hclk, slow
+     - 0.760 to 0.803
+     - 0.840 to 0.888
+     - 0.860
+     - 0.800, 0.845
+   * - hclk, fast
+     - 0.341 to 0.354
+     - 0.377 to 0.391
+     - 0.388
+     - 0.359, 0.373
+
+Notes for integration
+---------------------
+
+The parent should know these points about the views:
+
+- The hand-off SPEF is the layout tool's extraction. Its nets total
+  1,193.4 pF of nominal capacitance against 1,150.9 pF in the extraction of
+  sign-off run ``full1`` (3.7% more, summed by hand over the ``*D_NET``
+  lines). Timed with the hand-off views in the functional mode
+  (``block_slow.log``, ``block_fast.log``), the block has +0.032 ns of
+  setup slack at the slow corner and +0.031 ns of hold slack at the fast
+  one, against ``full1``'s +0.090 and +0.027 ns. The slow model's ``minimum_period`` of clk is 8.896 ns for
+  the 8.928 ns period, the same 32 ps.
+- The models hold the block's 5% derates inside their setup and hold
+  checks but not in their clock-to-output delays or clock tree paths, so
+  the parent's own derates must apply to those.
+- Each output of the models has two arcs to its clock, the late one plain
+  and the early one marked ``sdf_cond : "1'b1"``. A timer that takes the
+  worst of both arcs for each side reads them right.
+- The models were written from the functional mode. ``rst_n`` and
+  ``hresetn`` appear as setup checks to clk and hclk without a hold check,
+  although they only reach reset synchronizers, so the parent should bound
+  them as ``constraints/func.sdc`` does. The scan outputs get ordinary
+  clock-to-output arcs, because the layout tool leaves exceptions with
+  ``-to`` out of the model. ``test_mode`` and ``scan_en`` have no arcs.
+- The SDC files set the port budgets against the clock pin of one
+  register of the block (``-reference_pin``), so a parent that reads them
+  for the block instance must prefix the instance path.
+- The netlist has no supply connections.
+
+Not checked
+-----------
+
+- The GDS has no metal fill yet. The fill step will replace
+  ``final/jabbah_irc.gds``, and ``make handoff`` copies whatever is there.
+  Neither DRC nor LVS was run on the hand-off GDS here. Sign-off runs both.
+- No parent was routed against the abstract, and no parent read the SDC
+  hierarchically.
+- There are no models of the capture and shift modes, and no typical
+  corner.
+- The hclk setup differences of up to 4.6 ps are not explained.
+- The read-back started from the routed database of the frozen layout, not
+  from a clean checkout through synthesis.

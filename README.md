@@ -105,8 +105,11 @@ clone of commit 32b3304, after continuous integration had built it through
 detailed routing, it took 115 minutes on 8 threads, most of them in
 sign-off's DRC, and ended SIGNOFF PASS with the same figures as `full1`,
 `record` included (run `make_signoff`, `runs/signoff_first.rst`). `make finish` alone builds the
-hand-off views in `build/flow/final`: GDS, LEF, Liberty at the slow and
-fast corners (each written in a session of its own), netlist, SPEF and SDC.
+final layout in `build/flow/final`. `make handoff` (or `make views`)
+gathers the hand-off views in `build/handoff`: GDS, LEF abstract, netlist,
+SPEF and Liberty at the slow and fast corners (each model written in a
+session of its own) and the SDC of each mode, and reads each of them back
+once (`runs/handoff_views.rst`).
 
 The project needs, besides make and Python 3: the machine's `signoff`
 command (sign-off), Verilator, OpenROAD, KLayout, and the synthesis,
