@@ -1,6 +1,6 @@
 # Constraints of one mode for the hand-off
 #
-# laypnr -exit flow/handoff_sdc.tcl, with HANDOFF_MODE set to func, capture or shift and HANDOFF_SDC to the file
+# $(LAYOUT) flow/handoff_sdc.tcl, with HANDOFF_MODE set to func, capture or shift and HANDOFF_SDC to the file
 
 source flow/settings.tcl
 set mode $::env(HANDOFF_MODE)

@@ -1,6 +1,6 @@
 # Timing model at one corner
 #
-# laypnr -exit flow/timing_model.tcl, with MODEL_CORNER set to slow or fast
+# $(LAYOUT) flow/timing_model.tcl, with MODEL_CORNER set to slow or fast
 
 source flow/settings.tcl
 set corner $::env(MODEL_CORNER)

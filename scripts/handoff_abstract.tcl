@@ -1,6 +1,6 @@
 # Abstract against the routed layout
 #
-# laypnr -exit scripts/handoff_abstract.tcl, with HANDOFF_DIR naming the hand-off folder. It exits 1 on any failure.
+# $(LAYOUT) scripts/handoff_abstract.tcl, with HANDOFF_DIR naming the hand-off folder. It exits 1 on any failure.
 
 source flow/settings.tcl
 set handoff $::env(HANDOFF_DIR)

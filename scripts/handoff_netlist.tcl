@@ -1,6 +1,6 @@
 # Netlist and one mode's constraints, read back
 #
-# laypnr -exit scripts/handoff_netlist.tcl, with HANDOFF_DIR naming the hand-off folder and HANDOFF_MODE the mode.
+# $(LAYOUT) scripts/handoff_netlist.tcl, with HANDOFF_DIR naming the hand-off folder and HANDOFF_MODE the mode.
 # It exits 1 on any failure.
 
 source flow/settings.tcl

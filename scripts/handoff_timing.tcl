@@ -1,6 +1,6 @@
 # Port timing of the block or of its timing model
 #
-# laypnr -exit scripts/handoff_timing.tcl, with HANDOFF_DIR naming the hand-off folder, HANDOFF_CORNER slow or fast,
+# $(LAYOUT) scripts/handoff_timing.tcl, with HANDOFF_DIR naming the hand-off folder, HANDOFF_CORNER slow or fast,
 # HANDOFF_SIDE block (the routed netlist with its parasitics and constraints) or model (the Liberty model in an empty
 # parent), HANDOFF_LIBERTY the model to read (default the hand-off's own) and HANDOFF_OUT the table to write.
 # It exits 1 on any failure.
