@@ -416,7 +416,7 @@ and reads each of them back once. You get these files:
 both corners' SPEF and writes it back with ``write_sdc``. The port budgets
 then stand as input and output delays against the clock pin of one
 register (``-reference_pin``), chosen at the mean clock arrival, so the file
-reads without the sign-off helper. The ports are left undriven, as in the
+reads without sign-off's SDC procedures. The ports are left undriven, as in the
 timing models. Note that the reference pins are leaf pins of the block, so
 a parent that reads this SDC for the block must prefix the instance path.
 

@@ -10,7 +10,7 @@ read_db $results/final/$design.odb
 foreach corner {slow fast} { read_spef -corner $corner $results/final/${design}_$corner.spef }
 
 # Resolve the port budgets to their reference pins on the routed wires at both corners, so that the file reads
-# without the sign-off helper. The ports are left undriven, as in the timing models.
+# without sign-off's SDC procedures. The ports are left undriven, as in the timing models.
 set port_drivers 0
 set clock_tree_built 1
 read_sdc constraints/$mode.sdc

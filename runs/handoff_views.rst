@@ -133,7 +133,7 @@ Every read-back passed. Logs are in ``build/handoff_check``.
      - links without warnings, every instance bound, 273 ports equal to the
        abstract's signal pins by name and direction
    * - SDC of each mode against the netlist
-     - no ``source`` and no sign-off helper, no drivers, read without
+     - no ``source`` and nothing of ``/opt/signoff``, no drivers, read without
        warnings, ``check_setup`` clean of clock gaps and loops, and the same
        unconstrained endpoints as the project's SDC (func 35: the 27 AHB
        inputs that no register decodes and 8 scan data pins that
@@ -289,7 +289,7 @@ The other read-backs were each seen to fail once by hand: the abstract
 check on the frozen build's grown-shape LEF (six layers not closed), the
 GDS check on an abstract with its height and one pin name changed (two
 failures), and the netlist check with ``constraints/func.sdc`` standing in
-for the hand-off SDC (``source`` of the helper found).
+for the hand-off SDC (its ``source`` of ``/opt/signoff/sdc.tcl`` found).
 
 Clock insertion delay
 ---------------------

@@ -52,12 +52,12 @@ foreach name [lsort -unique [concat [dict keys $abstract] [dict keys $netlist]]]
 }
 check [expr {![llength $differing]}] "[dict size $netlist] netlist ports match the abstract's signal pins by name and direction [lrange $differing 0 4]"
 
-# constraints, free of the sign-off helper and every name found
+# constraints, free of sign-off's procedures and every name found
 puts "constraints: $sdc"
 set file [open $sdc]
 set text [read $file]
 close $file
-check [expr {![regexp -line {^\s*source\M} $text] && ![string match */opt/signoff* $text]}] "no source command and no sign-off helper"
+check [expr {![regexp -line {^\s*source\M} $text] && ![string match */opt/signoff* $text]}] "no source command and nothing of /opt/signoff"
 check [expr {![regexp -line {^\s*set_driving_cell\M} $text]}] "ports left undriven"
 set_mode handoff
 with_output_to_variable said { read_sdc $sdc }
