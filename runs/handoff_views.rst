@@ -68,8 +68,16 @@ times 1.12 and the fast one times 0.88, and each model reads its own
 corner's file. Each model is still written in a session that loads only
 its corner's libraries, from ``constraints/func.sdc`` with
 ``port_drivers 0``, so no ``set_driving_cell`` of the slow library reaches
-the fast model. The comparison below would show a slow clock-to-output in
-the fast model by nanoseconds.
+the fast model. The log of the fast model reads the fast libraries and the
+fast SPEF alone::
+
+   read .../lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+   read .../sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib
+   read .../sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib
+   read build/flow/final/jabbah_irc_fast.spef
+
+Its clock-to-output delays agree with the block's at the fast corner within
+0.8 ps (below), where a slow one would be off by about 2 ns.
 
 Files
 -----
@@ -284,6 +292,12 @@ slow model with 10 ps added to every table of ``llr_valid``::
    FAIL: llr_valid output_late: model 3.1900 ns, block 3.1771 ns, +12.90 ps
    compare: 2 failure(s) at the slow corner
    bad input failed as it must: shifted model
+
+By hand, OpenSTA 3.1.0 (``sta``) linked the hand-off netlist with the slow
+libraries and read the three SDC files without a message, and it timed the
+slow model in the read-back's parent with the same figures as the layout
+tool for ``tone_valid`` (setup -0.2552 ns, hold 1.0790 ns) and
+``llr_valid`` (3.1795 and 2.8313 ns).
 
 The other read-backs were each seen to fail once by hand: the abstract
 check on the frozen build's grown-shape LEF (six layers not closed), the
