@@ -11,6 +11,11 @@ eccaef53d586) and the netlist identical to the one that ``make equiv``
 proves (653cdf3353ed). The target took 2 min 15 s on four cores, with a
 peak of 2.5 GB.
 
+Run ``handoff_clean`` then ran ``make handoff`` in a fresh clone of commit
+a7b44ef, from synthesis on. It took 13 min 22 s on four cores with a peak
+of 8.3 GB, and gave the same final DEF (eccaef53d586) and netlist, files of
+the same sizes, and every read-back and comparison figure below unchanged.
+
 Abstract
 --------
 
@@ -384,5 +389,6 @@ Not checked
 - There are no models of the capture and shift modes, and no typical
   corner.
 - The hclk setup differences of up to 4.6 ps are not explained.
-- The read-back started from the routed database of the frozen layout, not
-  from a clean checkout through synthesis.
+- The layout checks of ``make test-flow`` and ``make signoff`` were not
+  run in ``handoff_clean``. Its routing log reports the same single wiring
+  fault (``route: 1 wiring faults``) as the frozen build's.

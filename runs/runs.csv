@@ -13,3 +13,4 @@ signoff_timing_second,0e52adb,141273,15822,4615875.3,15816,2204911,3037.92 x 217
 signoff_full1,941e9ba (layout from ebc6897),141500,15822,4620794.8,15816,2209819,3039.84 x 2173.50,6.607,62.2,,,,,,signoff,0.090,0.00,0.027,125,0,2461500,2.365,0.329
 make_signoff,941e9ba (clean clone of 32b3304),141500,15822,4620794.8,15816,2209819,3039.84 x 2173.50,6.607,62.2,,,,,,signoff,0.090,0.00,0.027,125,0,2461500,2.365,0.329
 handoff_views,941e9ba (layout from ebc6897),141500,15822,4620794.8,15816,2209819,3039.84 x 2173.50,6.607,62.2,,,,,,handoff,0.032,0.00,0.031,,,2461500,2.420,0.353
+handoff_clean,941e9ba (clean clone of a7b44ef),141500,15822,4620794.8,15816,2209819,3039.84 x 2173.50,6.607,62.2,,,,,,handoff,0.032,0.00,0.031,,,2461500,2.420,0.353
