@@ -1,6 +1,6 @@
 # Layout checks for continuous integration
 #
-# laypnr -exit scripts/check_flow.tcl, with CHECK_STAGE (place or route). A routed stage also needs its drc.rpt and SPEF
+# $(LAYOUT) scripts/check_flow.tcl, with CHECK_STAGE (place or route). A routed stage also needs its drc.rpt and SPEF
 # beside the database. It exits 1 on any failure.
 
 source flow/settings.tcl

@@ -1,6 +1,6 @@
 # Clock tree report
 #
-# laypnr -exit scripts/clock_tree_report.tcl, with CHECK_DEF naming a DEF from the clock tree stage on, CHECK_CORNER
+# $(LAYOUT) scripts/clock_tree_report.tcl, with CHECK_DEF naming a DEF from the clock tree stage on, CHECK_CORNER
 # (slow, typical or fast; default slow) and CHECK_SPEF for a routed DEF. It exits 1 on any failure.
 
 source flow/settings.tcl
