@@ -14,6 +14,9 @@ file mkdir $results/cts
 # trunk and H-tree of clk
 source flow/clock_trunk.tcl
 
+# Hold every clock net to the library's fanout limit, because the tree builder otherwise gives a tap more children.
+set_max_fanout $clock_max_fanout [current_design]
+
 # trees behind the clock gates, deepest first, then below the taps and hclk
 dict for {depth nets} $gated_levels {
     clock_tree_synthesis -clk_nets $nets -buf_list $clock_leaf_buffers -no_inverters \
