@@ -5,5 +5,12 @@
 # RTL simulation in four states; the check fills in {files}, {top} and {seed}
 CHECK_RTL_SIM = poppy sim -f {files} --top {top} --seed {seed} --threads 4 -nospecify
 
+# gate-level simulation of a layout netlist in four states, from X, with the kit's cell models; plusargs follow
+CHECK_GATE_SIM = poppy sim -f {files} --top {top} --seed {seed} --threads 4 -nospecify
+
+# Verilator-compatible build of the netlist testbench with a VCD trace; the program is {folder}/V{top}
+CHECK_GATE_BUILD = poppy verilate --binary --timing -j 4 --trace --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
+	-f {files} --top-module {top} --Mdir {folder}
+
 # OpenROAD Tcl of the power check, run by laypnr, whose hook reads a window of the trace
 CHECK_LAYOUT = FLOW_HOOKS=tools/hooks laypnr -exit
