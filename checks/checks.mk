@@ -1,7 +1,7 @@
 # Checks of jabbah_irc
 
 include tools/checks.mk
-export CHECK_RTL_SIM CHECK_LAYOUT
+export CHECK_RTL_SIM CHECK_GATE_SIM CHECK_GATE_BUILD CHECK_LAYOUT
 
 CHECK_RESULTS ?= build/flow
 CHECK_WORK ?= build/checks
