@@ -19,7 +19,7 @@ expect_failure = status=0; $(1) 2>&1 | tee $(2) || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "bad input failed as it must: $(2)"; else echo "bad input not caught (exit $$status): $(2)"; exit 1; fi
 
 .PHONY: checks checks-bad check-x-after-reset check-gating-share check-scan-shift check-power check-topmetal2 \
-	check-x-after-reset-bad check-gating-share-bad check-scan-shift-bad check-power-bad check-topmetal2-bad
+	power-activity check-x-after-reset-bad check-gating-share-bad check-scan-shift-bad check-power-bad check-topmetal2-bad
 
 # all checks on the current layout; make -k checks runs every one of them
 checks: check-x-after-reset check-gating-share check-scan-shift check-power check-topmetal2
@@ -38,10 +38,25 @@ check-scan-shift:
 	checks/scan_shift --results $(CHECK_RESULTS) --stage $(CHECK_STAGE) --chain-report $(CHECK_RESULTS)/logs/place.log \
 		--work $(CHECK_WORK)/scan_shift 2>&1 | tee $(CHECK_WORK)/scan_shift.log
 
-check-power:
+# Power windows in ns of simulated time, the same in every run. A trace is kept only when its run passes
+# the testbench on the netlist.
+POWER_WINDOW ?= 16000 23000
+POWER_RUNS := workload idle qpsk4
+POWER_WORK := $(CHECK_WORK)/power/$(CHECK_STAGE)
+POWER_TRACES := $(POWER_RUNS:%=$(POWER_WORK)/%.vcd)
+
+$(POWER_WORK)/obj/Vpower_trace: $(CHECK_NETLIST) tb/jabbah_irc_tb.sv checks/power_trace.sv checks/clock_gate_cells.v
+	checks/power_activity build --netlist $(CHECK_NETLIST) --work $(POWER_WORK)
+
+$(POWER_WORK)/%.vcd: $(POWER_WORK)/obj/Vpower_trace
+	checks/power_activity run $* --window $(POWER_WINDOW) --work $(POWER_WORK)
+
+power-activity: $(POWER_TRACES)
+
+check-power: $(POWER_TRACES)
 	@mkdir -p $(CHECK_WORK)
-	checks/power --results $(CHECK_RESULTS) --stage $(CHECK_STAGE) --work $(CHECK_WORK)/power/$(CHECK_STAGE) 2>&1 \
-		| tee $(CHECK_WORK)/power.log
+	checks/power --results $(CHECK_RESULTS) --stage $(CHECK_STAGE) --window $(POWER_WINDOW) --activity $(POWER_WORK) \
+		--work $(POWER_WORK)/report 2>&1 | tee $(CHECK_WORK)/power.log
 
 check-topmetal2:
 	@mkdir -p $(CHECK_WORK)
@@ -67,10 +82,10 @@ check-scan-shift-bad:
 		--work $(CHECK_BAD)/scan_shift,$(CHECK_BAD)/scan_shift.log)
 
 # the traces of check-power, with full load and idle swapped
-check-power-bad:
-	checks/bad_input activity-swapped --activity $(CHECK_WORK)/power/$(CHECK_STAGE) --out $(CHECK_BAD)/activity
-	$(call expect_failure,checks/power --results $(CHECK_RESULTS) --stage $(CHECK_STAGE) --activity $(CHECK_BAD)/activity \
-		--work $(CHECK_BAD)/power,$(CHECK_BAD)/power.log)
+check-power-bad: $(POWER_TRACES)
+	checks/bad_input activity-swapped --activity $(POWER_WORK) --out $(CHECK_BAD)/activity
+	$(call expect_failure,checks/power --results $(CHECK_RESULTS) --stage $(CHECK_STAGE) --window $(POWER_WINDOW) \
+		--activity $(CHECK_BAD)/activity --work $(CHECK_BAD)/power,$(CHECK_BAD)/power.log)
 
 check-topmetal2-bad:
 	$(CHECK_KLAYOUT_PYTHON) checks/bad_input topmetal2-lines --gds $(CHECK_GDS) --out $(CHECK_BAD)/topmetal2_lines.gds

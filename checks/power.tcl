@@ -1,19 +1,29 @@
-# Standard-cell power at the typical corner
+# Standard-cell power at the typical and slow corners
 
 source flow/settings.tcl
 set_thread_count 4
 source flow/views.tcl
 
-# typical libraries
-read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach sram $srams { read_liberty $kit/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib }
+# libraries of both corners
+set power_corners {
+    typical {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+}
+define_corners {*}[dict keys $power_corners]
+dict for {corner views} $power_corners {
+    lassign $views stdcell sram_corner
+    set libraries [list $platform/lib/$stdcell.lib]
+    foreach sram $srams { lappend libraries $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib }
+    read_liberty -corner $corner $libraries
+}
 
 # layout and constraints
 read_def $::env(CHECK_DEF)
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 
-# Use the extracted wires where the stage has them, and placement estimates before routing.
+# Use the extracted wires where the stage has them, and placement estimates before routing. The one SPEF of the
+# layout serves both corners, because the extraction has a single RC corner.
 if {$::env(CHECK_SPEF) ne ""} {
     puts "power: wires from $::env(CHECK_SPEF)"
     read_spef $::env(CHECK_SPEF)
@@ -31,4 +41,9 @@ if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/read_acti
 } else {
     read_vcd -scope $::env(CHECK_SCOPE) $::env(CHECK_VCD)
 }
-report_power -digits 4
+
+# report each corner from the same activity
+foreach corner [dict keys $power_corners] {
+    puts "power: corner $corner"
+    report_power -corner $corner -digits 4
+}
