@@ -43,20 +43,22 @@ layout until then. Set ``CHECK_STAGE`` to check another stage (``place``,
      - at least 92% of flops behind a clock gate
      - 3 s
    * - ``check-scan-shift``
-     - Gate-level shift in Icarus Verilog with ``test_mode`` and ``scan_en``
-       at 1, one 40 ns tester clock on ``clk`` and ``hclk``, the chain
-       lengths from the stitch report in ``build/flow/logs/place.log``
+     - Four-state gate-level shift in the simulator, from X, with the kit's
+       cell models and no timing, ``test_mode`` and ``scan_en`` at 1, one
+       40 ns tester clock on ``clk`` and ``hclk``, the chain lengths from
+       the stitch report in ``build/flow/logs/place.log``
      - 256 random bits come out of each ``scan_out[i]`` exactly as many
        shifts after they went into ``scan_in[i]`` as the chain has flops
-     - 8 to 9 min
+     - 3 s
    * - ``check-power``
      - The top-level testbench (``+test=workload``, ``idle``, ``qpsk4``)
-       on the netlist in Verilator, with a VCD of the window, then
-       ``report_power`` at the typical corner on the stage's DEF with its
-       SPEF, or with placement estimates where the stage has none
+       on the netlist in a Verilator-compatible build of the simulator,
+       with a VCD of the window, then ``report_power`` at the typical and
+       slow corners on the stage's DEF with its SPEF, or with placement
+       estimates where the stage has none
      - standard-cell power of idle at most 15% and of four QPSK at most 40%
-       of full load
-     - 16 min, 3 min once the netlist is built
+       of full load, at both corners
+     - 10 min, 4 min once the traces are made
    * - ``check-topmetal2``
      - KLayout reads the final GDS, takes every shape on TopMetal2 (layer
        134 of the platform's map, any datatype) and, where there are any,
@@ -67,40 +69,176 @@ layout until then. Set ``CHECK_STAGE`` to check another stage (``place``,
 
 ``make -k checks`` runs all five. ``make checks-bad`` runs each check once on
 its bad input, and passes only when every check fails there with exit 1.
-The standard cells are simulated from Verilog models that yosys writes from
-the kit's typical Liberty. The two clock gate cells have a state table that
-it cannot read, so ``checks/clock_gate_cells.v`` models them. The SRAMs use
-the kit's behavioural models with ``FUNCTIONAL`` defined.
+The scan shift simulates the kit's own cell models. The power testbench is
+built from Verilog models that yosys writes from the kit's typical Liberty,
+which Verilator also builds. The two clock gate cells have a
+state table that yosys cannot read, so ``checks/clock_gate_cells.v`` models
+them there. The SRAMs use the kit's behavioural models with ``FUNCTIONAL``
+defined in both.
 
-The power window
-~~~~~~~~~~~~~~~~
+The power windows
+~~~~~~~~~~~~~~~~~
 
 No run of the testbench prints a measurement window. Only ``workload`` marks
 one, for its throughput figure, and that window starts before training. The
-check therefore takes a fixed window, 16.0 to 23.0 us of simulated time in
-every run (784 ``clk`` cycles). The stream of each run starts 0.74 us after
-time 0 and plays 832-cycle rounds, so the window lies in the first data round
-after the two training rounds:
+check therefore takes a fixed window, 16,000 to 23,000 ns of simulated time
+in every run (784 ``clk`` cycles). The stream of each run starts 0.74 us
+after time 0 and plays 832-cycle rounds, so the window lies in the first data
+round after the two training rounds:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - In the window
-   * - ``workload``
+     - Workload in the window
+     - Window
+     - Corners
+     - Trace
+   * - ``workload`` (full load)
      - 16 channels of 16-QAM, all colliding, back to back
+     - 16,000 to 23,000 ns
+     - typical, slow
+     - ``build/checks/power/final/workload.vcd``
    * - ``idle``
      - no tones, every channel listening and untrained
-   * - ``qpsk4``
-     - four channels of QPSK without collision and two trained channels
+     - 16,000 to 23,000 ns
+     - typical, slow
+     - ``build/checks/power/final/idle.vcd``
+   * - ``qpsk4`` (four QPSK)
+     - four channels of QPSK without collision, and two trained channels
        whose symbols are ignored
+     - 16,000 to 23,000 ns
+     - typical, slow
+     - ``build/checks/power/final/qpsk4.vcd``
+
+make builds the traces as files (``make -f Makefile -f checks/checks.mk
+power-activity``), from the testbench built on the stage's netlist in
+``build/checks/power/STAGE/obj``, and keeps a trace only when its run ends
+with ``BENCH PASS``. Each trace has a record (``RUN.json``) with the netlist's
+MD5 and the window, and the check refuses a trace of another netlist or
+window as unable to run. Both corners are reported in one session from the
+same activity and the same SPEF, because the extraction has one RC corner.
 
 The window is set in simulated time, so it does not move when the RTL
-changes. Change ``--window`` of ``checks/power`` if a run's stream is
-rearranged. The trace ends with every signal written as unknown where
-``$dumpoff`` closes the window, so the check reads only the window of it.
-Read whole, the same idle trace of the final layout gave 13.14 mW instead of
-8.82 mW.
+changes. Change ``POWER_WINDOW`` in ``checks/checks.mk`` if a run's stream is
+rearranged, and remove the old traces. The trace ends with every signal
+written as unknown where ``$dumpoff`` closes the window, so the check reads
+only the window of it. Read whole, the same idle trace of the final layout
+gave 13.14 mW instead of 8.82 mW.
+
+Results at both corners, run ``checks_slow_corner``
+---------------------------------------------------
+
+The power targets hold at the slow corner (1.08 V, 125 C), so the power
+check now reports it beside the typical corner, from the same traces. The
+scan shift and the power testbench moved from Icarus Verilog and Verilator
+to the simulator that Tools names for them, which gave the same results.
+
+Run ``checks_slow_corner`` used commit 0ed5375 on the frozen layout (netlist
+md5 23376c77f72c, DEF md5 0311768942dd, written at 17:43). It started from
+an empty ``build/checks`` and ran::
+
+   make -f Makefile -f checks/checks.mk checks
+   make -f Makefile -f checks/checks.mk checks-bad
+
+The first command passed in 9 min 37 s and the second in 4 min 5 s, both
+with exit 0, on at most four threads and 2.6 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Program
+     - Time
+   * - x_after_reset, RTL
+     - the simulator, four states
+     - 0.5 s
+   * - scan_shift, final netlist
+     - the simulator, four states, the kit's cell models
+     - 2 s (Icarus Verilog took 8 to 9 min)
+   * - power, testbench build on the final netlist
+     - Verilator-compatible build of the simulator
+     - 20 s (Verilator took about 13 min)
+   * - power, traces of ``workload``, ``idle``, ``qpsk4``
+     - the build above
+     - 130 s, 110 s, 84 s
+   * - power, ``report_power`` at both corners
+     - the layout tool
+     - 151 s, 23 s, 45 s
+
+Standard-cell power of the routed netlist with its SPEF, 16,000 to
+23,000 ns of each run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Typical
+     - Share
+     - Slow
+     - Share
+     - Limit
+   * - full load (``workload``)
+     - 116.38 mW
+     - 100%
+     - 93.83 mW
+     - 100%
+     - reference
+   * - idle
+     - 9.84 mW
+     - 8.5%
+     - 7.84 mW
+     - 8.4%
+     - 15%
+   * - four QPSK (``qpsk4``)
+     - 37.82 mW
+     - 32.5%
+     - 30.38 mW
+     - 32.4%
+     - 40%
+
+At the slow corner full load splits into 30.96 mW sequential, 33.77 mW
+combinational and 29.11 mW clock, and idle into 1.88, 0.07 and 5.89 mW.
+Leakage is 0.15 mW of the standard cells at 125 C, against 0.03 mW at 25 C,
+so it moves the idle share little. The typical figures equal those made
+from the Verilator traces in the next section. The SRAMs, outside these
+figures, take 107.00, 0.10 and 12.28 mW at the typical corner and 81.53,
+0.18 and 9.41 mW at the slow one.
+
+::
+
+   PASS power: full load 93.83 mW of standard cells at the slow corner
+   PASS power: idle 7.84 mW is 8.4% of full load at the slow corner, at most 15%
+   PASS power: qpsk4 30.38 mW is 32.4% of full load at the slow corner, at most 40%
+
+Every bad input failed with exit 1 and the figures of the older runs below.
+The swapped traces now fail at both corners::
+
+   FAIL power: idle 116.38 mW is 1182.9% of full load at the typical corner, at most 15%
+   FAIL power: qpsk4 37.82 mW is 384.4% of full load at the typical corner, at most 40%
+   FAIL power: idle 93.83 mW is 1196.4% of full load at the slow corner, at most 15%
+   FAIL power: qpsk4 30.38 mW is 387.4% of full load at the slow corner, at most 40%
+
+The other checks gave the figures of the next section: every control output
+known, 94.54% gated, eight chains of 1,977 shift clean, and no TopMetal2
+shape.
+
+What the power figures leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Glitches. The traces come from a simulation without cell delays, and the
+  clock gate model has none either.
+- The SRAMs' own power. It is reported beside the standard cells from the
+  kit's SRAM Liberty, which has slow and typical views, so no figure here
+  rests on a typical-only SRAM model.
+- The slow RC corner. Both corners take the one nominal SPEF, while
+  sign-off scales it by 1.12 for its maximum. Wire switching power at the
+  slow corner is therefore somewhat low, in full load and in the other two
+  runs alike.
+- Voltage drop, the inputs' drivers and the loads outside the macro.
+- Activity outside the one 784-cycle window of each run, and any
+  ``llr_ready`` back-pressure, since the testbench holds it high.
+- Placed-stage figures at the slow corner, which this run did not make.
 
 Results on the frozen RTL
 -------------------------
@@ -314,8 +452,9 @@ Not checked
   one above.
 - The scan check shifts only. Capture, the lockup latches between the
   clock domains and the timing of the shift are left to sign-off.
-- The power figures cover one window of 784 cycles in each run, and the
-  testbench's ``llr_ready`` stays high in all three.
-- The clock gate model holds its enable while ``CLK`` is high, as the
-  Liberty's state table does, but it has no delay, so a glitch of the gated
-  clock would not show.
+- What the power figures leave out is listed under run
+  ``checks_slow_corner``.
+- The clock gate model of the power testbench holds its enable while
+  ``CLK`` is high, as the Liberty's state table does, but it has no delay,
+  so a glitch of the gated clock would not show. The scan shift uses the
+  kit's own clock gate models.

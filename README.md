@@ -53,7 +53,7 @@ are from `make own-checks` on the same layout (`runs/checks.rst`).
 | Coverage | 90% of lines and branches | 99.49% lines, 98.41% branches | sign-off coverage |
 | Mutants | 85% of all, 70% of control | 93.3%, 80.0% | sign-off mutants |
 | Clock-gated flops | at least 92% | 94.54% (14,958 of 15,822) | gating share check, final layout |
-| Idle power, four-QPSK power | 15%, 40% of full load | 8.5% and 32.5% of 116.38 mW (standard cells, routed SPEF, typical corner, one 7 us window each) | power check |
+| Idle power, four-QPSK power | 15%, 40% of full load | slow corner 8.4% and 32.4% of 93.83 mW; typical corner 8.5% and 32.5% of 116.38 mW (standard cells, routed SPEF, one 7 us window each) | power check, run `checks_slow_corner` |
 | Control outputs known after reset | no X | all known in 3,231 `clk` and 1,442 `hclk` cycles | four-state check |
 | Scan | eight chains balanced within 1% | 8 x 1,977 flops, shift clean | scan shift check |
 | TopMetal2 spacing | TM2.bR | no TopMetal2 shape | TopMetal2 check |
