@@ -213,8 +213,7 @@ own-checks: $(FINAL).gds
 # sign-off run, which ends SIGNOFF PASS or, with every miss listed in signoff/pending, SIGNOFF OPEN.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 
-.PHONY: signoff views clock-tree-final own-checks
-views: finish
+.PHONY: signoff release views clock-tree-final own-checks
 
 signoff:
 	$(MAKE) finish
@@ -222,8 +221,14 @@ signoff:
 	$(MAKE) check-floorplan
 	$(MAKE) equiv
 	$(MAKE) clock-tree-final
+	$(MAKE) handoff
 	$(MAKE) own-checks
+	$(MAKE) test-reset
 	$(SIGNOFF) signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)
+
+# The release bars on the layout that make signoff left, with nothing open
+release:
+	$(SIGNOFF) signoff/$(DESIGN).toml --release -j $(THREADS) --out build/signoff/release
 
 # The project's test, run by CI: function checks of the sign-off command, the reset runs, then the flow
 .PHONY: test test-function tools-present
