@@ -268,7 +268,7 @@ handoff-views: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 # parasitics at each corner, which the timing models read
 $(FINAL).v $(FINAL).lef $(FINAL).spef: $(FINAL).odb
 
-$(FINAL)_%.spef: $(call stamps,$(FINAL).spef flow/spef_corner.py)
+$(FINAL)_slow.spef $(FINAL)_fast.spef: $(FINAL)_%.spef: $(call stamps,$(FINAL).spef flow/spef_corner.py)
 	python3 flow/spef_corner.py $* $(FINAL).spef $@
 
 $(FINAL)_slow.lib: $(call stamps,$(FINAL)_slow.spef)
