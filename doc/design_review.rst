@@ -6,7 +6,7 @@ through it. Each finding below has its failing case, its severity, the fix
 that the specification now carries (or the reason for none) and the test or
 run that covers it. Runs named ``bench:NAME`` are runs of the top-level
 testbench (``+test=NAME``); the test plan in ``tb/README.rst`` says what
-each checks. Rows P1 to P3 come from the same review of the pilot schedule
+each checks. Rows P1 to P4 come from the same review of the pilot schedule
 that closes S7.
 
 .. list-table::
@@ -194,3 +194,15 @@ that closes S7.
        no two requests meet on one address. The Passes section says that
        urgency never interrupts the pilots.
      - lane testbench, case ``interleaved`` (no tone waits for the port)
+   * - P4
+     - The pass tracker still followed each lane with its own read pointer
+       and a signed lead counter. Since the pilot schedule both lanes report
+       every pass done in the same cycle, so the second pointer and the
+       counter are dead logic that no input can reach.
+     - low
+     - One read pointer. A pass retires when both lanes report it done,
+       which they do together.
+     - assertion in the tracker that the two lanes' done signals are equal
+       in every cycle, in every bench run; ``make test-lane-skew-bad`` shows
+       it failing on a copy where lane 1 reports a training pass one cycle
+       late

@@ -14,13 +14,11 @@ module irc_pass_tracker (
     output logic [1:0] retire_label
 );
 
-    // Passes started and not yet done in both lanes, each with the kind of a training pass or the slot of a data pass
-    logic [3:0][5:0]   ring;
-    logic [1:0]        write_pointer;
-    logic [1:0]        read_pointer_0;
-    logic [1:0]        read_pointer_1;
-    logic signed [2:0] lead;
-    logic              ring_clk;
+    // Passes started and not yet done, each with the kind of a training pass or the slot of a data pass
+    logic [3:0][5:0] ring;
+    logic [1:0]      write_pointer;
+    logic [1:0]      read_pointer;
+    logic            ring_clk;
 
     irc_clock_gate u_gate (
         .clk     (clk),
@@ -33,50 +31,27 @@ module irc_pass_tracker (
         ring[write_pointer] <= {start_label, start_channel};
     end
 
-    // Retire a pass when the lane that lags reports it
-    logic [1:0] retire_index;
+    // Retire a pass when the lanes report it done
+    assign retire = done_0 & done_1;
+    assign retire_channel = ring[read_pointer][3:0];
+    assign retire_label = ring[read_pointer][5:4];
 
-    always_comb begin
-        retire = 1'b0;
-        retire_index = read_pointer_0;
-        if (done_0 && done_1) begin
-            retire = 1'b1;
-            retire_index = (lead >= 0) ? read_pointer_1 : read_pointer_0;
-        end else if (done_0) begin
-            retire = (lead < 0);
-            retire_index = read_pointer_0;
-        end else if (done_1) begin
-            retire = (lead > 0);
-            retire_index = read_pointer_1;
-        end
-    end
-
-    assign retire_channel = ring[retire_index][3:0];
-    assign retire_label = ring[retire_index][5:4];
-
-    // Follow each lane
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer <= 2'd0;
-            read_pointer_0 <= 2'd0;
-            read_pointer_1 <= 2'd0;
-            lead <= 3'sd0;
+            read_pointer <= 2'd0;
         end else begin
             if (start) begin
                 write_pointer <= write_pointer + 2'd1;
             end
-            if (done_0) begin
-                read_pointer_0 <= read_pointer_0 + 2'd1;
-            end
-            if (done_1) begin
-                read_pointer_1 <= read_pointer_1 + 2'd1;
-            end
-            if (done_0 && !done_1) begin
-                lead <= lead + 3'sd1;
-            end else if (done_1 && !done_0) begin
-                lead <= lead - 3'sd1;
+            if (retire) begin
+                read_pointer <= read_pointer + 2'd1;
             end
         end
     end
+
+    // Check that both lanes report every pass done in the same cycle, which the one read pointer relies on
+    assert property (@(posedge clk) disable iff (!rst_n) done_0 == done_1)
+        else $error("lanes report a pass done in different cycles");
 
 endmodule
