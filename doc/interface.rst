@@ -414,6 +414,13 @@ show them (Top-level testbench, Reset runs).
   counts in ``ERRORS``, even a pair that breaks the input contract. A pair 0
   that comes less than 832 cycles after its channel's previous start then
   starts nothing, and its symbol adds 52 to ``DISCARDS``.
+- After ``hresetn`` the ``hclk`` side waits 3 cycles after its synchronizer
+  releases before it sends a configuration copy or takes a snapshot. The
+  snapshot registers therefore read 0 for every read whose address phase
+  is in the 4th, 5th or 6th ``hclk`` cycle after ``hresetn`` ends, even
+  where the ``clk`` counters are not 0. The earliest renewal is seen by a
+  read in the 7th cycle. The run ``reset_hclk`` checks the 4th to 6th
+  cycles (Top-level testbench).
 
 Where requests meet
 -------------------

@@ -188,6 +188,10 @@ task automatic reset_value_reads(bit start_now, string context_text);
     first = 2;
   end
   pipe_add(K_NONSEQ, 1'b0, A_THRESHOLD, 0);
+
+  // the snapshot keeps its reset value in the 4th to 6th cycles after hresetn, before the 3-cycle wait has run out
+  if (start_now)
+    repeat (3) pipe_add(K_NONSEQ, 1'b0, A_SYMBOLS, 0);
   pipe_add(K_NONSEQ, 1'b0, A_ID, 0);
   pipe_add(K_NONSEQ, 1'b0, A_FORGET, 0);
   pipe_add(K_NONSEQ, 1'b0, A_LLR_SHIFT, 0);
@@ -196,6 +200,12 @@ task automatic reset_value_reads(bit start_now, string context_text);
   if (start_now)
     pipe_expect(1, 32'h0, {"(second transfer, in the release window) ", context_text});
   pipe_expect(first, 32'h60, {"(first transfer after the window) ", context_text});
+  if (start_now) begin
+    for (int index = 3; index < 6; index++)
+      pipe_expect(index, 32'h0, $sformatf("(transfer %0d after hresetn, snapshot renewed before the wait ran out) %s",
+                                          index + 1, context_text));
+    first = first + 3;
+  end
   pipe_expect(first + 1, ID_VALUE, context_text);
   pipe_expect(first + 2, 32'h3, context_text);
   pipe_expect(first + 3, 32'h6, context_text);
