@@ -245,8 +245,8 @@ test-reset-bad:
 	@mkdir -p build
 	tb/reset_runs --bad --work build/reset/bad 2>&1 | tee build/reset_bad.log
 
-# the pass tracker's check that both lanes report a pass done together, once on a bad input
-.PHONY: test-lane-skew-bad
-test-lane-skew-bad:
+# the RTL assertions of the lanes' done signals and the training kind, each once on a bad input
+.PHONY: test-assertions-bad
+test-assertions-bad:
 	@mkdir -p build
-	SIM='$(SIM)' tb/lane_skew_bad build/lane_skew_bad 2>&1 | tee build/lane_skew_bad.log
+	SIM='$(SIM)' tb/assertions_bad build/assertions_bad 2>&1 | tee build/assertions_bad.log

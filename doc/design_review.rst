@@ -203,6 +203,6 @@ that closes S7.
      - One read pointer. A pass retires when both lanes report it done,
        which they do together.
      - assertion in the tracker that the two lanes' done signals are equal
-       in every cycle, in every bench run; ``make test-lane-skew-bad`` shows
+       in every cycle, in every bench run; ``make test-assertions-bad`` shows
        it failing on a copy where lane 1 reports a training pass one cycle
        late

@@ -393,6 +393,11 @@ module irc_pass_queue (
         end
     end
 
+    // Check that a training pass retires with the kind of an LTF1 or LTF2, never 3, which the updates above rely on
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     train_retire |-> (train_retire_kind == KIND_LTF1 || train_retire_kind == KIND_LTF2))
+        else $error("training pass retired with kind %0d", $sampled(train_retire_kind));
+
     // Tell the collision detector that a baseline is complete
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
