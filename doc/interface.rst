@@ -231,7 +231,10 @@ slot: a running data pass keeps it while ``llr_ready`` lets it proceed, and
 a training pass takes it while the data pass is held by back-pressure, when
 no data pass runs, or after it has waited 64 cycles, but never during the
 four pilots at the head of a data pass, which are issued in the pass's first
-four cycles. A pass, once started, always completes.
+four cycles. A training pass can start two cycles after its last pair, and
+its wait is counted from then. It becomes urgent after exactly 64 cycles of
+waiting and takes the slot at the next data tone. A pass, once started,
+always completes.
 
 LLR format
 ----------

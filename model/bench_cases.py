@@ -31,7 +31,7 @@ STRONG = [130.0, 250.0, 250.0, 250.0]
 OP_CYCLE, OP_IDLE, OP_PAUSE, OP_CHECK, OP_RESET, OP_MARK, OP_HEADER, OP_END = 0, 1, 2, 3, 4, 5, 14, 15
 
 # marks
-READY_HIGH, READY_LOW, READY_RANDOM, ASYNC_SCRIPT, WINDOW_START, WINDOW_END = 0, 1, 2, 3, 4, 5
+READY_HIGH, READY_LOW, READY_RANDOM, ASYNC_SCRIPT, WINDOW_START, WINDOW_END, URGENCY_WATCH = 0, 1, 2, 3, 4, 5, 6
 
 # bus script operations
 BUS_WRITE, BUS_READ, BUS_BOUND, BUS_POLL, BUS_SPECIAL, BUS_WAIT, BUS_READY, BUS_RESUME = range(1, 9)
@@ -597,6 +597,15 @@ def backpressure():
         case.round(data_plan(case, range(16)))
     case.mark(READY_HIGH)
     case.round(data_plan(case, range(16)))
+
+    # A stall queues the data passes of channels 2 to 5. Channel 1's LTF1 then arrives while they flow, so its pass
+    # waits behind them until it turns urgent.
+    case.mark(READY_LOW)
+    case.round(data_plan(case, range(2, 6)), slots=6)
+    case.mark(READY_HIGH)
+    case.mark(URGENCY_WATCH)
+    case.round({0: lambda: case.training(1, 1)}, slots=1)
+    case.settle()
     case.check()
     case.end()
     return case

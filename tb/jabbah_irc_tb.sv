@@ -7,7 +7,7 @@ module jabbah_irc_tb;
   localparam int OP_CYCLE = 0, OP_IDLE = 1, OP_PAUSE = 2, OP_CHECK = 3, OP_RESET = 4, OP_MARK = 5,
                  OP_HEADER = 14, OP_END = 15;
   localparam int READY_HIGH = 0, READY_LOW = 1, READY_RANDOM = 2, ASYNC_SCRIPT = 3, WINDOW_START = 4,
-                 WINDOW_END = 5;
+                 WINDOW_END = 5, URGENCY_WATCH = 6;
   localparam int BUS_WRITE = 1, BUS_READ = 2, BUS_BOUND = 3, BUS_POLL = 4, BUS_SPECIAL = 5, BUS_WAIT = 6,
                  BUS_READY = 7, BUS_RESUME = 8;
   localparam int SPECIAL_REGISTERS = 1, SPECIAL_RESET_SWEEP = 2;
@@ -228,6 +228,35 @@ module jabbah_irc_tb;
     cap_data = llr_data;
   end
 
+  // Urgency of a waiting training pass. A training pass can start two cycles after its last pair and takes the issue
+  // from flowing data tones only after waiting 64 cycles, and a data tone leaves 26 cycles after its issue at the
+  // earliest. With llr_ready high and data passes queued, the beats therefore pause for no more than the pilots'
+  // 4 cycles in the 90 cycles after a training symbol's last pair.
+  localparam int URGENCY_WINDOW = 2 + 64 + 26 - 2;
+  localparam int URGENCY_PAUSE = 8;
+  bit urgency_watch;
+  bit urgency_met;
+  int urgency_age;
+  int urgency_quiet;
+
+  always @(posedge clk) begin
+    if (urgency_watch && tone_valid === 1'b1 && (tone_type == 2'd1 || tone_type == 2'd2) && tone_pair == 6'd51) begin
+      urgency_watch = 1'b0;
+      urgency_met = 1'b1;
+      urgency_age = 1;
+      urgency_quiet = 0;
+    end else if (urgency_age > 0 && urgency_age <= URGENCY_WINDOW) begin
+      if (llr_valid === 1'b1) urgency_quiet = 0;
+      else urgency_quiet++;
+      if (urgency_quiet == URGENCY_PAUSE)
+        fail($sformatf("LLR beats paused for %0d cycles %0d cycles after a training symbol's last pair, with data queued",
+                       URGENCY_PAUSE, urgency_age - URGENCY_PAUSE + 1));
+      if (urgency_age == URGENCY_WINDOW && urgency_quiet < URGENCY_PAUSE)
+        progress($sformatf("%0d cycles after the training symbol, the LLR beats have not paused", URGENCY_WINDOW));
+      urgency_age++;
+    end
+  end
+
   always @(posedge clk) begin
     cycle++;
     if (!rst_n) since_release = 0;
@@ -438,6 +467,10 @@ module jabbah_irc_tb;
       end
       WINDOW_START: window_start = cycle + 1;
       WINDOW_END: window_end = cycle;
+      URGENCY_WATCH: begin
+        urgency_watch = 1'b1;
+        progress("watching the LLR beats after the next training symbol");
+      end
       default: fail($sformatf("bad mark %0d", arg));
     endcase
   endtask
@@ -544,6 +577,7 @@ module jabbah_irc_tb;
     if (missing > 4) fail($sformatf("%0d symbols never came out", missing));
     progress($sformatf("%0d data symbols and %0d beats checked against the model, %0d LLR signs against the bits sent",
                        symbols_seen, beats_seen, signs_checked));
+    if (urgency_watch) fail("the urgency watch met no training symbol");
     if ((run_flags & FLAG_LATENCY) != 0 && latency_count > 0) $display("FIGURE latency_cycles %0d", max_latency);
     if ((run_flags & FLAG_THROUGHPUT) != 0) begin
       if (window_end >= window_start && window_end > 0)
