@@ -124,6 +124,65 @@ issues at once. The lane testbench's ``urgent`` case reaches it. Survivors
 7 and 92 were known; 101 and 107 are new, and the test plan gives why no
 run at the ports can catch them.
 
+Survivors settled
+-----------------
+
+Survivor 101 sat in dead logic. Both lanes report every pass done in the
+same cycle since the pilot schedule, so the pass tracker now keeps one read
+pointer and retires a pass when both lanes report it. An assertion checks
+that the two done signals are equal, and ``make test-assertions-bad`` shows
+it failing on a copy with lane 1 one cycle late (design review P4).
+
+Survivor 107 was not reached at the top level. The backpressure run now
+ends with a second stall that queues four data passes, and channel 1's LTF1
+arrives while they flow, so its pass waits until it turns urgent. The
+testbench checks that the beats do not pause for 8 cycles or more in the 90
+cycles after the LTF1's last pair. The mutant pauses them 29 cycles after.
+
+Survivor 92 is caught by three ``SYMBOLS`` reads in ``reset_hclk``, which
+must read 0 in the 4th to 6th ``hclk`` cycles after ``hresetn``, as the
+Resets section of the Interface page now states. The mutant renews the
+snapshot from the 4th.
+
+Survivor 7 stays. An assertion in the pass queue checks that a retiring
+training pass has kind 1 or 2, and the sequential equivalence check of the
+mutated RTL (``tools/mutant_proof.sh``) ended undecided.
+
+``signoff run signoff/jabbah_irc.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/quality``
+on commit 68f0bbe::
+
+   PASS  bench        15 of 15 items passed, 35 s
+   PASS  coverage     3 of 3 items passed, 38 s
+   PASS  mutants      2 of 2 items passed, 328 s
+           note: survivor 7 (all): rtl/irc_pass_queue.sv:387: u_queue.train_retire_kind[0] stuck at 0 in 'train_retire_kind == KIND_LTF2', in the logic of u_queue.raw (Yosys's $eq, pin A, bit 0 of 2)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - a9f54c9
+     - 68f0bbe
+   * - Lines
+     - 98.35% (1,134 of 1,153)
+     - 99.47% (1,127 of 1,133)
+   * - Branches
+     - 96.66% (347 of 359)
+     - 98.28% (342 of 348)
+   * - Mutants, all
+     - 96.7% (29 of 30)
+     - 96.7% (29 of 30)
+   * - Mutants, control
+     - 85.0% (17 of 20)
+     - 100% (20 of 20)
+   * - Survivors
+     - 7, 92, 101, 107
+     - 7
+
+The control draw replaced mutant 101 with one in the new retire condition
+(96, ``done_1`` inverted), which every run catches. The lock check was not
+applicable in this worktree. The reset runs were repeated for
+``sweep_hclk`` and two random starts only, and all passed.
+
 Synthesis
 ---------
 
