@@ -21,6 +21,9 @@ GDS_MERGE = klayout -zz
 SIM = poppy sim
 EQUIV = tools/equiv.sh
 
+# sequential equivalence of an RTL copy holding one mutant with rtl/, by eqcheck (tools/mutant_proof.sh FOLDER WORK)
+MUTANT_PROOF = tools/mutant_proof.sh
+
 # reset runs of tb/jabbah_irc_reset_tb.sv in four states; tb/reset_runs fills in {files} and {top}
 RESET_SIM = poppy sim -f {files} --top {top} --seed 1 --threads 4
 
