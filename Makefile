@@ -245,6 +245,12 @@ test-reset-bad:
 	@mkdir -p build
 	tb/reset_runs --bad --work build/reset/bad 2>&1 | tee build/reset_bad.log
 
+# sequential equivalence of one mutant with the RTL after both resets; MUTANT is a folder with a copy of the RTL files
+.PHONY: mutant-proof
+mutant-proof:
+	@test -d "$(MUTANT)" || { echo "set MUTANT to a folder with the mutated RTL files" >&2; exit 1; }
+	$(MUTANT_PROOF) $(MUTANT) build/mutant_proof/$(subst /,_,$(MUTANT)) 2>&1 | tee build/mutant_proof_$(subst /,_,$(MUTANT)).log
+
 # the RTL assertions of the lanes' done signals and the training kind, each once on a bad input
 .PHONY: test-assertions-bad
 test-assertions-bad:
