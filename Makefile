@@ -224,6 +224,8 @@ signoff:
 	$(MAKE) handoff
 	$(MAKE) own-checks
 	$(MAKE) test-reset
+	$(MAKE) test-reset-bad
+	$(MAKE) test-assertions-bad
 	$(SIGNOFF) signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)
 
 # The release bars on the layout that make signoff left, with nothing open
@@ -318,3 +320,15 @@ handoff-bad: handoff-read
 		2>&1 | tee $(HANDOFF_CHECK)/bad/compare_slow.log || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "bad input failed as it must: shifted model"; \
 	else echo "bad input not caught (exit $$status): shifted model"; exit 1; fi
+
+# sequential equivalence of one mutant with the RTL after both resets; MUTANT is a folder with a copy of the RTL files
+.PHONY: mutant-proof
+mutant-proof:
+	@test -d "$(MUTANT)" || { echo "set MUTANT to a folder with the mutated RTL files" >&2; exit 1; }
+	$(MUTANT_PROOF) $(MUTANT) build/mutant_proof/$(subst /,_,$(MUTANT)) 2>&1 | tee build/mutant_proof_$(subst /,_,$(MUTANT)).log
+
+# the RTL assertions of the lanes' done signals and the training kind, each once on a bad input
+.PHONY: test-assertions-bad
+test-assertions-bad:
+	@mkdir -p build
+	SIM='$(SIM)' tb/assertions_bad build/assertions_bad 2>&1 | tee build/assertions_bad.log
