@@ -213,6 +213,9 @@ own-checks: $(FINAL).gds
 # sign-off run, which ends SIGNOFF PASS or, with every miss listed in signoff/pending, SIGNOFF OPEN.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 
+# After a change that moves the main figures, run make signoff SIGNOFF_ARGS=--record and commit runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff release views clock-tree-final own-checks
 
 signoff:
@@ -226,7 +229,7 @@ signoff:
 	$(MAKE) test-reset
 	$(MAKE) test-reset-bad
 	$(MAKE) test-assertions-bad
-	$(SIGNOFF) signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)
+	$(SIGNOFF) signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # The release bars on the layout that make signoff left, with nothing open
 release:
