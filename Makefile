@@ -97,9 +97,17 @@ $(FINAL).odb: $(BUILD)/route/$(DESIGN).odb flow/finish.tcl
 	$(LAYOUT) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
 	@test -s $@
 
-$(FINAL).gds: $(FINAL).odb flow/gds.py
+$(FINAL)_unfilled.gds: $(FINAL).odb flow/gds.py
 	$(GDS_MERGE) -r flow/gds.py -rd def=$(FINAL).def -rd out=$@ -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
 		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" 2>&1 | tee $(LOGS)/gds.log
+	@test -s $@
+
+# metal fill on Metal1 to TopMetal1, drawn into the top cell of the merged GDS
+FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FILL_THREADS ?= 4
+
+$(FINAL).gds: $(FINAL)_unfilled.gds flow/fill.py
+	$(FILL_PYTHON) flow/fill.py $< $@ --threads $(FILL_THREADS) 2>&1 | tee $(LOGS)/fill.log
 	@test -s $@
 
 $(FINAL)_%.lib: $(FINAL).odb flow/timing_model.tcl $(CONSTRAINTS)
