@@ -39,9 +39,11 @@ Running the flow
      - ``route/jabbah_irc.{odb,def,v,spef}``, router markers (``drc.rpt``),
        timing on extracted wires
    * - ``make finish``
-     - ``flow/finish.tcl``, ``flow/gds.py``, ``flow/timing_model.tcl``
-     - ``final/``: DEF, ``.odb``, GDS, netlist, SPEF, SDC, LEF and Liberty at
-       the slow and fast corners, and ``doc/layout.png``
+     - ``flow/finish.tcl``, ``flow/gds.py``, ``flow/fill.py``,
+       ``flow/timing_model.tcl``
+     - ``final/``: DEF, ``.odb``, GDS with metal fill and the merge without
+       it (``jabbah_irc_unfilled.gds``), netlist, SPEF, SDC, LEF and Liberty
+       at the slow and fast corners, and ``doc/layout.png``
    * - ``make picture``
      - ``flow/picture.tcl``
      - ``doc/layout_placed.png``
@@ -373,6 +375,128 @@ several corners loaded the fast view would take the slow clock-to-output.
 The ports are left undriven there (``port_drivers 0`` before the SDC is
 read), because the parent's own cells drive them. ``doc/layout.png`` is the
 routed layout.
+
+Metal fill
+----------
+
+``flow/fill.py`` draws metal fill into the merged GDS, so that the kit's
+density rules pass. It reads ``final/jabbah_irc_unfilled.gds`` and writes
+``final/jabbah_irc.gds``, the GDS that sign-off reads. The fill shapes are
+plain shapes on the kit's filler datatype (22) of each layer, placed in the
+top cell ``jabbah_irc`` itself, with no cell of their own and nothing above
+the top cell. Only the GDS holds fill: the DEF, the database and the SPEF
+do not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Fill shapes
+     - Keep-out from drawn shapes
+     - Over the SRAMs
+   * - Metal1, Metal2, Metal3
+     - the free area itself, cut into cells of 5 um by lines of 0.5 um and
+       opened to 1 um
+     - 0.5 um
+     - no
+   * - Metal4
+     - squares of 3 x 3 um, 0.8 um apart, then bars of 1 x 4 um and squares
+       of 1 x 1 um in what is left, 0.6 um apart
+     - 0.5 um
+     - no
+   * - Metal5
+     - as Metal4, with the bars across (4 x 1 um)
+     - 0.5 um
+     - yes
+   * - TopMetal1
+     - squares of 7 x 7 um, 3.2 um apart
+     - 3.4 um
+     - yes
+   * - TopMetal2
+     - none
+     -
+     -
+
+The sizes follow the kit's filler rules: a fill shape is 1 to 5 um wide
+(TopMetal1 5 to 10 um) and at least 0.42 um from other fill and from the
+drawn metal of its layer (TopMetal1 3 um). Every datatype of a layer but the
+fill counts as drawn, so pins and the SRAMs' own shapes are kept out too.
+Fill stays 2 um inside the die edge (TopMetal1 5 um), so that the parent's
+shapes along the block's edge keep their spacing.
+
+The SRAMs draw Metal1 to Metal4 themselves at 37% to 48%, above the 35%
+that the kit asks for, so their outlines and the keep-out around them get no
+fill on those layers. Above them Metal5 and TopMetal1 carry only the power
+grid, and without fill there the 800 um windows over the SRAM rows would
+stay under 25%.
+
+Between the wires of Metal2 and Metal3 and between the cells' Metal1, the
+gaps left after the keep-out are mostly 2 to 3 um wide. A fixed grid of bars
+lands in them only by chance, so on these layers the free area itself is
+cut into pieces. Metal4 and Metal5 are sparser and take grids, with the
+bars along the routing direction. The die is filled in tiles of 200 um by
+four worker processes, and every shape stays half a space from its tile's
+edges. Where two free pieces or two grids meet at a corner, the result can
+break the width or space rule, so every such shape is dropped before the
+GDS is written.
+
+The kit's density rules pass on the filled GDS of the frozen RTL's layout
+(run ``metal_fill``) for every layer but TopMetal2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Global density
+     - Least in an 800 um window
+     - Rule
+   * - Metal1
+     - 40.8%
+     - 38.8%
+     - 35% to 60% global, 25% to 75% in a window
+   * - Metal2
+     - 38.3%
+     - 32.0%
+     - as Metal1
+   * - Metal3
+     - 38.5%
+     - 30.3%
+     - as Metal1
+   * - Metal4
+     - 40.9%
+     - 32.8%
+     - as Metal1
+   * - Metal5
+     - 46.5%
+     - 37.1%
+     - as Metal1
+   * - TopMetal1
+     - 39.0%
+     - 38.5%
+     - 25% to 70% global
+   * - TopMetal2
+     - 0%
+     - 0%
+     - 25% to 70% global, left to the chip
+
+Activ (36.1%) and GatPoly (19.3%) pass without fill, so none is drawn on
+them. The kit's deck reports only what fails, so you print the figures of
+any GDS with ``scripts/density_report.py GDS``, which places its windows as
+the kit's rules do. The deck itself runs from the kit's folder in about 15
+minutes:
+
+``python3 $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=GDS --topcell=jabbah_irc --density_only --density_thr=4 --run_dir=DIR``
+
+It must report TM2.c alone.
+
+TopMetal2 is left to the chip's own fill, which must keep TM2.bR, because
+the chip routes over the block on it. The block draws nothing on
+TopMetal2, and so it cannot meet the TopMetal2 density rule on its own.
+
+The fill is seen by DRC and LVS, and by nothing that extracts parasitics:
+the flow's SPEF and sign-off's extraction both start from the routed
+database. Timing therefore leaves out the coupling of every wire to the
+floating fill beside, above and below it.
 
 Equivalence
 -----------

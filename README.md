@@ -10,7 +10,7 @@ macro, `jabbah_irc`, in IHP SG13G2 at 112 MHz with ten SRAMs.
 
 ![routed layout](doc/layout.png)
 
-**Status: SIGNOFF PASS on the routed layout, with two items of the
+**Status: SIGNOFF PASS on the routed layout, with one item of the
 project's own open.** The whole sign-off run (`full1`, 2026-12-24, on commit
 6f51a1f, whose layout files equal those of ebc6897) passed every check, in
 the func, capture and shift modes at the slow, typical and fast corners.
@@ -18,12 +18,15 @@ Open and listed in `signoff/pending`:
 
 - latency can reach 86 cycles, over the 84-cycle bound, when training
   passes interleave with a saturated data stream (design review S7, lane
-  unit bench); the bench's runs stay within 80;
-- the layout has no metal fill, and the kit's density rules, which
-  sign-off's DRC does not run, fail on it (global Metal1 to Metal5 from
-  11.2% to 32.7% against 35%, TopMetal1 15.7% and TopMetal2 0% against 25%).
+  unit bench); the bench's runs stay within 80.
 
-Record of the run and of the probes: `runs/signoff_first.rst`.
+The final GDS now carries metal fill on Metal1 to TopMetal1, and the kit's
+density rules, which sign-off's DRC does not run, pass on it but for
+TopMetal2, which is left to the chip's own fill. Timing was judged without
+the fill, which no extraction sees.
+
+Record of the run and of the probes: `runs/signoff_first.rst`; of the
+fill: `runs/metal_fill.rst`.
 
 **RTL freeze: commit 941e9ba.** Its outline is 3039.84 x 2173.50 um
 (6.607 mm2) at a starting utilization of 62.2% (141,500 cells after
@@ -47,7 +50,7 @@ are from `make own-checks` on the same layout (`runs/checks.rst`).
 | Clock skew, clk | at most 0.6 ns | 0.329 ns (own report, every sink); 0.375 ns (sign-off) | clock tree report; sign-off clocks |
 | Clock pin slew, typical corner | at most 0.150 ns | 0.085 ns (own report); 63 ps (sign-off) | clock tree report; sign-off clocks |
 | DRC, LVS, antennas, routing | clean | 0 DRC, LVS matched, 0 antenna, 0 router violations | sign-off drc, lvs, antenna, routing |
-| Metal density | the kit's density rules | FAIL, no metal fill: 105 markers (global and 800 um windows), open | kit's density rules run by hand on the final GDS |
+| Metal density | the kit's density rules | with fill, Metal1 to Metal5 38.3% to 46.5% global and at least 30.3% in any 800 um window, TopMetal1 39.0%; TopMetal2 0%, left to the chip (TM2.c, the one marker) | kit's density rules run by hand on the filled GDS; density report |
 | Static IR drop | 3% per rail | 0.077% (0.92 mV) | sign-off ir |
 | Equivalence, final netlist against RTL | proved | passed; 1,925 of 50,688 compare points rest on 20,000 random cycles | sign-off equiv, rtl |
 | Coverage | 90% of lines and branches | 99.49% lines, 98.41% branches | sign-off coverage |
@@ -64,8 +67,8 @@ its own 40 us workload; the power check's figures are standard cells over
 the windows of its own three runs.
 
 What the run left out or did not prove, as it printed: the DRC deck did
-not check density (run by hand, the kit's density rules fail, see above;
-the kit's antenna deck, made stricter, found nothing); LVS and DRC take the kit's SRAMs as black boxes; the
+not check density (run by hand on the filled GDS, see above; the kit's
+antenna deck, made stricter, found nothing); LVS and DRC take the kit's SRAMs as black boxes; the
 netlist-to-RTL comparison rests on random cycles for 1,925 of its 50,688
 compare points and compares only with `scan_en` at 0; power activity comes
 from a simulation without cell delays, so glitch power is left out; the
