@@ -139,9 +139,17 @@ $(FINAL).odb: $(call stamps,$(BUILD)/route/$(DESIGN).odb flow/finish.tcl $(CORNE
 	$(LAYOUT) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
 	@test -s $@
 
-$(FINAL).gds: $(call stamps,$(FINAL).odb flow/gds.py,GDS_MERGE GDS_LEFS GDS_CELLS)
+$(FINAL)_unfilled.gds: $(call stamps,$(FINAL).odb flow/gds.py,GDS_MERGE GDS_LEFS GDS_CELLS)
 	$(GDS_MERGE) -r flow/gds.py -rd def=$(FINAL).def -rd out=$@ -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
 		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" 2>&1 | tee $(LOGS)/gds.log
+	@test -s $@
+
+# metal fill on Metal1 to TopMetal1, drawn into the top cell of the merged GDS
+FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FILL_THREADS ?= 4
+
+$(FINAL).gds: $(call stamps,$(FINAL)_unfilled.gds flow/fill.py,FILL_PYTHON)
+	$(FILL_PYTHON) flow/fill.py $(FINAL)_unfilled.gds $@ --threads $(FILL_THREADS) 2>&1 | tee $(LOGS)/fill.log
 	@test -s $@
 
 $(FINAL)_%.lib: $(call stamps,$(FINAL).odb flow/timing_model.tcl $(SETTINGS) $(CONSTRAINTS),LAYOUT)

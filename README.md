@@ -52,7 +52,7 @@ are from `make own-checks` on the same layout (`runs/checks.rst`).
 | Clock skew, clk | at most 0.6 ns | 0.329 ns (own report, every sink); 0.375 ns (sign-off) | clock tree report; sign-off clocks |
 | Clock pin slew, typical corner | at most 0.150 ns | 0.085 ns (own report); 63 ps (sign-off) | clock tree report; sign-off clocks |
 | DRC, LVS, antennas, routing | clean | 0 DRC, LVS matched, 0 antenna, 0 router violations | sign-off drc, lvs, antenna, routing |
-| Metal density | the kit's density rules | FAIL, no metal fill: 105 markers (global and 800 um windows), open | kit's density rules run by hand on the final GDS |
+| Metal density | the kit's density rules | with fill, Metal1 to Metal5 38.3% to 46.5% global and at least 30.3% in any 800 um window, TopMetal1 39.0%; TopMetal2 0%, left to the chip (TM2.c, the one marker) | kit's density rules run by hand on the filled GDS; density report |
 | Static IR drop | 3% per rail | 0.077% (0.92 mV) | sign-off ir |
 | Equivalence, final netlist against RTL | proved | passed; 1,925 of 50,688 compare points rest on 20,000 random cycles | sign-off equiv, rtl |
 | Coverage | 90% of lines and branches | 98.35% lines, 96.66% branches (pilot schedule, a9f54c9) | sign-off coverage |
@@ -69,8 +69,8 @@ its own 40 us workload; the power check's figures are standard cells over
 the windows of its own three runs.
 
 What the run left out or did not prove, as it printed: the DRC deck did
-not check density (run by hand, the kit's density rules fail, see above;
-the kit's antenna deck, made stricter, found nothing); LVS and DRC take the kit's SRAMs as black boxes; the
+not check density (run by hand on the filled GDS, see above; the kit's
+antenna deck, made stricter, found nothing); LVS and DRC take the kit's SRAMs as black boxes; the
 netlist-to-RTL comparison rests on random cycles for 1,925 of its 50,688
 compare points and compares only with `scan_en` at 0; power activity comes
 from a simulation without cell delays, so glitch power is left out; the
