@@ -1,14 +1,15 @@
-run,rtl,cells,registers,synth_area_um2,scan_flops,cell_area_scan_um2,die_um,die_mm2,utilization_pct,placed_wns_ns,placed_tns_ns,repaired_wns_ns,repaired_tns_ns,ideal_hold_ns,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,router_violations,cell_area_um2,clk_insertion_ns,clk_skew_ns
-first_synthesis,fab4fcd + uncommitted units,156619,22748,5046461.2,22742,2736162,3230.88 x 2309.58,7.462,62.1,-0.59,-8.17,,,-0.50,place,,,,,,,,
-placed_repaired,369663f + uncommitted units,156962,22805,5050360.6,22799,2740887,3232.80 x 2309.58,7.466,62.2,-1.08,-20.00,0.00,0.00,-0.33,place,,,,,,,,
-grid_37um,abaf4a2 + uncommitted units,155565,22516,5027265.0,22510,2713584,3222.72 x 2302.02,7.419,62.2,-0.43,-4.06,0.00,0.00,-0.31,place,,,,,,,,
-groute_adjust_65_50,6fc403e + uncommitted units,154579,22516,5014756.8,22510,2701074,3218.40 x 2302.02,7.409,62.1,,,,,,groute,0.142,0.00,0.097,851,,,,
-groute_channel_caps,6fc403e + uncommitted units,154579,22516,5014756.8,22510,2701074,3218.40 x 2302.02,7.409,62.1,,,,,,groute,-2.416,-110.46,0.003,11139,,,,
-groute_density_065,6fc403e + uncommitted units,154579,22516,5014756.8,22510,2701074,3218.40 x 2302.02,7.409,62.1,,,,,,groute,0.278,0.00,0.100,1564,,,,
-route_adjust_30_30,6fc403e + uncommitted units,154579,22516,5014756.8,22510,2701074,3218.40 x 2302.02,7.409,62.1,,,,,,route,0.278,0.00,0.054,16,0,,2.356,0.475
-routed_first,0e52adb,141273,15822,4615875.3,,,3037.92 x 2173.50,6.603,62.1,,,0.059,0.00,0.065,route,0.059,0.00,0.065,246,0,2445191,2.505,0.609
-signoff_timing_first,0e52adb,141273,15822,4615875.3,15816,2204911,3037.92 x 2173.50,6.603,62.1,,,,,,signoff,-0.080,-0.09,0.005,,,,,
-route_sram_leaves_margins,0e52adb,141273,15822,4615875.3,15816,2204911,3037.92 x 2173.50,6.603,62.1,,,,,,route,0.168,0.00,0.052,178,0,2443687,2.230,0.289
-signoff_timing_second,0e52adb,141273,15822,4615875.3,15816,2204911,3037.92 x 2173.50,6.603,62.1,,,,,,signoff,0.079,0.00,0.023,,,,,
-signoff_full1,941e9ba (layout from ebc6897),141500,15822,4620794.8,15816,2209819,3039.84 x 2173.50,6.607,62.2,,,,,,signoff,0.090,0.00,0.027,125,0,2461500,2.365,0.329
-make_signoff,941e9ba (clean clone of 32b3304),141500,15822,4620794.8,15816,2209819,3039.84 x 2173.50,6.607,62.2,,,,,,signoff,0.090,0.00,0.027,125,0,2461500,2.365,0.329
+run,rtl,cells,registers,synth_area_um2,scan_flops,cell_area_scan_um2,die_um,die_mm2,utilization_pct,placed_wns_ns,placed_tns_ns,repaired_wns_ns,repaired_tns_ns,ideal_hold_ns,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,router_violations,cell_area_um2,clk_insertion_ns,clk_skew_ns,drc_markers
+first_synthesis,fab4fcd + uncommitted units,156619,22748,5046461.2,22742,2736162,3230.88 x 2309.58,7.462,62.1,-0.59,-8.17,,,-0.50,place,,,,,,,,,
+placed_repaired,369663f + uncommitted units,156962,22805,5050360.6,22799,2740887,3232.80 x 2309.58,7.466,62.2,-1.08,-20.00,0.00,0.00,-0.33,place,,,,,,,,,
+grid_37um,abaf4a2 + uncommitted units,155565,22516,5027265.0,22510,2713584,3222.72 x 2302.02,7.419,62.2,-0.43,-4.06,0.00,0.00,-0.31,place,,,,,,,,,
+groute_adjust_65_50,6fc403e + uncommitted units,154579,22516,5014756.8,22510,2701074,3218.40 x 2302.02,7.409,62.1,,,,,,groute,0.142,0.00,0.097,851,,,,,
+groute_channel_caps,6fc403e + uncommitted units,154579,22516,5014756.8,22510,2701074,3218.40 x 2302.02,7.409,62.1,,,,,,groute,-2.416,-110.46,0.003,11139,,,,,
+groute_density_065,6fc403e + uncommitted units,154579,22516,5014756.8,22510,2701074,3218.40 x 2302.02,7.409,62.1,,,,,,groute,0.278,0.00,0.100,1564,,,,,
+route_adjust_30_30,6fc403e + uncommitted units,154579,22516,5014756.8,22510,2701074,3218.40 x 2302.02,7.409,62.1,,,,,,route,0.278,0.00,0.054,16,0,,2.356,0.475,
+routed_first,0e52adb,141273,15822,4615875.3,,,3037.92 x 2173.50,6.603,62.1,,,0.059,0.00,0.065,route,0.059,0.00,0.065,246,0,2445191,2.505,0.609,
+signoff_timing_first,0e52adb,141273,15822,4615875.3,15816,2204911,3037.92 x 2173.50,6.603,62.1,,,,,,signoff,-0.080,-0.09,0.005,,,,,,
+route_sram_leaves_margins,0e52adb,141273,15822,4615875.3,15816,2204911,3037.92 x 2173.50,6.603,62.1,,,,,,route,0.168,0.00,0.052,178,0,2443687,2.230,0.289,
+signoff_timing_second,0e52adb,141273,15822,4615875.3,15816,2204911,3037.92 x 2173.50,6.603,62.1,,,,,,signoff,0.079,0.00,0.023,,,,,,
+signoff_full1,941e9ba (layout from ebc6897),141500,15822,4620794.8,15816,2209819,3039.84 x 2173.50,6.607,62.2,,,,,,signoff,0.090,0.00,0.027,125,0,2461500,2.365,0.329,0
+make_signoff,941e9ba (clean clone of 32b3304),141500,15822,4620794.8,15816,2209819,3039.84 x 2173.50,6.607,62.2,,,,,,signoff,0.090,0.00,0.027,125,0,2461500,2.365,0.329,0
+metal_fill,941e9ba (layout from ebc6897),141500,15822,4620794.8,15816,2209819,3039.84 x 2173.50,6.607,62.2,,,,,,fill,,,,,,,,,
