@@ -181,7 +181,52 @@ at 23:14. LVS passed as on the unfilled GDS::
    PASS  lvs          11 of 11 items passed, 1984 s
            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_2P_1024x32_c2_bm_bist (the kit's)
 
-DRC was still running when this was written: the kit's extra rule sets 1 to 5, the wells and the front-end rules had finished with no marker by 00:12, and rule set 0 and the back-end rules were still running.
+The run then ended without a verdict. At about 00:12, with LVS passed and
+seven of the nine DRC parts done, the sign-off process and its two
+remaining KLayout workers were gone, without a ``report.json`` and without
+an out-of-memory entry in the kernel log. The parts that finished found no
+marker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - DRC part
+     - Rules
+     - Markers
+   * - ``extra1`` to ``extra4``
+     - the kit's maximal rule set, parts 1 to 4
+     - 0
+   * - ``extra5``
+     - maximal rules on metal, among them M1Fil.a1 to M5Fil.d, TM1Fil.a,
+       TM1Fil.b and TM1Fil.d
+     - 0
+   * - ``front``, ``wells``
+     - the main deck's front-end and NWell rules
+     - 0
+   * - ``extra0``
+     - maximal front-end rules (NWell to Pad)
+     - did not finish
+   * - ``back``
+     - the main deck's back-end rules, among them MFil.c and MFil.a2
+     - did not finish
+
+``extra0`` judges only layers that the fill does not touch, and it passed
+on the same shapes in ``full1``. The back-end rules of the main deck that
+bear on metal and fill were then run by hand with the kit's runner, from
+the kit's folder, on the filled GDS:
+
+``python3 run_drc.py --path=build/flow/final/jabbah_irc.gds --topcell=jabbah_irc --table=metal1 --table=metaln --table=metalnfiller --table=topmetal1 --table=topmetal1filler --mp=4 --disable_extra_rules --no_density --run_dir=build/drc_metal/run``
+
+It ran for 7 min 29 s in 3.7 GB and found no marker in the five tables
+(Metal1, Metal2 to Metal5, their fill with MFil.c and MFil.a2, TopMetal1,
+and its fill with TM1Fil.c and TM1Fil.a1)::
+
+   INFO    | ✅ --- KLayout DRC Check Passed: No DRC violations detected in the layout. --- ✅
+
+The back-end deck's rules on vias, passivation and pads were not run again,
+and the fill draws no via. A whole ``--only drc`` run on the filled GDS is
+still to be made, since it takes over an hour, and so is the whole sign-off
+run with fill.
 
 While the run reads the filled GDS, KLayout warns ``Record length larger
 than 0x8000 encountered: interpreting as unsigned`` in the top cell of

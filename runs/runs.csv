@@ -12,4 +12,4 @@ route_sram_leaves_margins,0e52adb,141273,15822,4615875.3,15816,2204911,3037.92 x
 signoff_timing_second,0e52adb,141273,15822,4615875.3,15816,2204911,3037.92 x 2173.50,6.603,62.1,,,,,,signoff,0.079,0.00,0.023,,,,,,
 signoff_full1,941e9ba (layout from ebc6897),141500,15822,4620794.8,15816,2209819,3039.84 x 2173.50,6.607,62.2,,,,,,signoff,0.090,0.00,0.027,125,0,2461500,2.365,0.329,0
 make_signoff,941e9ba (clean clone of 32b3304),141500,15822,4620794.8,15816,2209819,3039.84 x 2173.50,6.607,62.2,,,,,,signoff,0.090,0.00,0.027,125,0,2461500,2.365,0.329,0
-metal_fill,941e9ba (layout from ebc6897),141500,15822,4620794.8,15816,2209819,3039.84 x 2173.50,6.607,62.2,,,,,,fill,,,,,,,,,
+metal_fill,941e9ba (layout from ebc6897),141500,15822,4620794.8,15816,2209819,3039.84 x 2173.50,6.607,62.2,,,,,,fill,,,,,,,,,0 of 7 parts (run cut off)

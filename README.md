@@ -22,8 +22,11 @@ Open and listed in `signoff/pending`:
 
 The final GDS now carries metal fill on Metal1 to TopMetal1, and the kit's
 density rules, which sign-off's DRC does not run, pass on it but for
-TopMetal2, which is left to the chip's own fill. Timing was judged without
-the fill, which no extraction sees.
+TopMetal2, which is left to the chip's own fill. On the filled GDS LVS
+passed, and DRC found no marker in the parts that finished before the run
+was cut off, nor in the kit's metal and fill rules run by hand; a whole DRC
+run with fill is still to be made. Timing was judged without the fill,
+which no extraction sees.
 
 Record of the run and of the probes: `runs/signoff_first.rst`; of the
 fill: `runs/metal_fill.rst`.
