@@ -205,7 +205,7 @@ clock-tree-final: $(FINAL).odb scripts/clock_tree_report.tcl
 
 # The project's own checks on the final layout, each also on its bad input. A check that fails passes here only
 # while signoff/pending lists its key.
-OWN_CHECKS := x_after_reset gating_share scan_shift power topmetal2
+OWN_CHECKS := x_after_reset gating_share scan_shift power topmetal2 density
 
 own-checks: $(FINAL).gds
 	status=0; \

@@ -22,7 +22,7 @@ expect_failure = status=0; $(1) 2>&1 | tee $(2) || status=$$?; \
 	power-activity check-x-after-reset-bad check-gating-share-bad check-scan-shift-bad check-power-bad check-topmetal2-bad
 
 # all checks on the current layout; make -k checks runs every one of them
-checks: check-x-after-reset check-gating-share check-scan-shift check-power check-topmetal2
+checks: check-x-after-reset check-gating-share check-scan-shift check-power check-topmetal2 check-density
 
 check-x-after-reset:
 	@mkdir -p $(CHECK_WORK)
@@ -62,8 +62,14 @@ check-topmetal2:
 	@mkdir -p $(CHECK_WORK)
 	$(CHECK_KLAYOUT_PYTHON) checks/topmetal2 $(CHECK_GDS) 2>&1 | tee $(CHECK_WORK)/topmetal2.log
 
+# the kit's density rules on the filled GDS, TopMetal2's left to the chip
+check-density:
+	@mkdir -p $(CHECK_WORK)
+	$(CHECK_KLAYOUT_PYTHON) checks/density $(CHECK_GDS) --work $(CHECK_WORK)/density 2>&1 | tee $(CHECK_WORK)/density.log
+
 # each check once on a bad input
-checks-bad: check-x-after-reset-bad check-gating-share-bad check-scan-shift-bad check-power-bad check-topmetal2-bad
+checks-bad: check-x-after-reset-bad check-gating-share-bad check-scan-shift-bad check-power-bad check-topmetal2-bad \
+	check-density-bad
 
 check-x-after-reset-bad:
 	checks/bad_input reset-removed --out $(CHECK_BAD)/rtl_reset
@@ -90,3 +96,8 @@ check-power-bad: $(POWER_TRACES)
 check-topmetal2-bad:
 	$(CHECK_KLAYOUT_PYTHON) checks/bad_input topmetal2-lines --gds $(CHECK_GDS) --out $(CHECK_BAD)/topmetal2_lines.gds
 	$(call expect_failure,$(CHECK_KLAYOUT_PYTHON) checks/topmetal2 $(CHECK_BAD)/topmetal2_lines.gds,$(CHECK_BAD)/topmetal2.log)
+
+# the merge without fill
+check-density-bad:
+	$(call expect_failure,$(CHECK_KLAYOUT_PYTHON) checks/density $(CHECK_GDS:.gds=_unfilled.gds) --work $(CHECK_BAD)/density,\
+		$(CHECK_BAD)/density.log)

@@ -182,10 +182,10 @@ at 23:14. LVS passed as on the unfilled GDS::
            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_2P_1024x32_c2_bm_bist (the kit's)
 
 The run then ended without a verdict. At about 00:12, with LVS passed and
-seven of the nine DRC parts done, the sign-off process and its two
-remaining KLayout workers were gone, without a ``report.json`` and without
-an out-of-memory entry in the kernel log. The parts that finished found no
-marker:
+seven of the nine DRC parts done, it was stopped, with its two remaining
+KLayout workers, to leave the machine's memory to the whole sign-off run of
+the final layout (``signoff_final``), whose DRC judges the filled GDS in
+full. The parts that finished found no marker:
 
 .. list-table::
    :header-rows: 1
