@@ -1,10 +1,11 @@
 Design checks
 =============
 
-jabbah_irc has five checks of its own beside sign-off. They cover what
+jabbah_irc has six checks of its own beside sign-off. They cover what
 sign-off does not measure: unknown outputs after reset, the share of clock
 gated flops, a scan shift through every chain, the power of idle and four
-QPSK against full load, and spacing on TopMetal2. Each one prints a ``PASS``
+QPSK against full load, spacing on TopMetal2, and the kit's density rules,
+which sign-off's DRC does not run. Each one prints a ``PASS``
 or ``FAIL`` line with its figure and exits with 1 on a miss. A check that
 can't run (a missing file, an unread report, a crash or a time-out) prints
 ``FAIL ... cannot run`` and exits with 2, which never counts as a pass.
@@ -458,3 +459,37 @@ Not checked
   ``CLK`` is high, as the Liberty's state table does, but it has no delay,
   so a glitch of the gated clock would not show. The scan shift uses the
   kit's own clock gate models.
+
+Density
+-------
+
+``checks/density`` runs the kit's density rules (``run_drc.py
+--density_only --density_thr=4``, from the kit's folder) on the final GDS and
+reads their report. It fails on every rule with a marker but TopMetal2's,
+because TopMetal2 is kept for the chip, carries no shape here, and is left
+to the chip's fill. The deck exits with 1 when a rule fails, so the check
+takes the deck's own completion line, and not its exit code, as the sign
+that it ran.
+
+Run ``density_final`` on the filled GDS of run ``signoff_final``
+(``make -f Makefile -f checks/checks.mk check-density``, 847 s, about 2 GB)::
+
+   density: 8 rules judged in 847 s, 1 markers
+   left to the chip: TM2.c, 1 markers
+   density: 0 rules failed, 847 s
+
+Its bad input is the same layout's merge without fill
+(``check-density-bad``, 1,296 s), which fails as it must::
+
+   density: 18 rules judged in 1296 s, 103 markers
+   FAIL: M1.j, 1 markers
+   FAIL: M2Fil.h, 24 markers
+   FAIL: M5Fil.h, 35 markers
+   FAIL: TM1.c, 1 markers
+   left to the chip: TM2.c, 1 markers
+   density: 10 rules failed, 1296 s
+
+Both were run by hand beside the whole sign-off run ``signoff_final``,
+whose ``make signoff`` did not yet list the density check among its own
+checks.
+
