@@ -41,6 +41,7 @@ LAYERS = [
     ("TopMetal1", 126, TOP, 3.4, True),
 ]
 EDGE_MARGIN = {"TopMetal1": 5.0}
+GRID = 0.005
 EDGE_MARGIN_METAL = 2.0
 
 print("fill: reading %s" % args.input, flush=True)
@@ -122,6 +123,10 @@ def fill_tile(task):
             if index + 1 < len(passes):
                 area -= db.Region(holder.begin_shapes_rec(target)).sized(units(passes[index + 1][2]))
         fill = db.Region(holder.begin_shapes_rec(target))
+
+    # Snap the fill to the kit's 5 nm grid, because the grids that fill_region aligns to each free polygon start
+    # anywhere on the database unit, and DRC marks every vertex off the grid.
+    fill = fill.snapped(units(GRID), units(GRID))
 
     # Drop every shape that breaks the width or space rule. Pieces that meet at a corner leave diagonal necks
     # and slivers, and so do grids that the fill aligns to each free polygon on its own.
