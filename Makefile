@@ -224,10 +224,18 @@ SIGNOFF_OUT := build/signoff/$(DESIGN)
 # After a change that moves the main figures, run make signoff SIGNOFF_ARGS=--record and commit runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff release views clock-tree-final own-checks
+.PHONY: signoff signoff-run signoff-checks release views clock-tree-final own-checks
 
+# The checks of the layout run beside the whole sign-off run, which reads the same final layout and changes
+# nothing in the build.
 signoff:
 	$(MAKE) finish
+	$(MAKE) -j2 signoff-run signoff-checks
+
+signoff-run:
+	$(SIGNOFF) signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+signoff-checks:
 	$(MAKE) check-flow
 	$(MAKE) check-floorplan
 	$(MAKE) equiv
@@ -237,7 +245,6 @@ signoff:
 	$(MAKE) test-reset
 	$(MAKE) test-reset-bad
 	$(MAKE) test-assertions-bad
-	$(SIGNOFF) signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # The release bars on the layout that make signoff left, with nothing open
 release:
