@@ -262,3 +262,26 @@ Timing, power, IR drop and the other sign-off checks were not rerun, since
 they read the database, which the fill does not change. The LEF abstract
 carries no fill, so the parent's own fill is not kept out of the block by
 it.
+
+Fill off the manufacturing grid
+-------------------------------
+
+The first whole sign-off run of the final layout (``signoff_final_offgrid``,
+``runs/signoff_final.rst``) judged the filled GDS in full, and the main
+deck's back-end part found 1,534,490 markers, all in the off-grid rules of
+the fill layers, which the hand-run tables above had not included::
+
+   1030960 metal5_filler_Offgrid
+    370412 metal4_filler_Offgrid
+    111000 topmetal1_filler_Offgrid
+      8939 metal2_filler_Offgrid
+      7166 metal3_filler_Offgrid
+      6013 metal1_filler_Offgrid
+
+``fill_region`` aligns the grid of fill shapes to each free polygon on its
+own, at any database unit, while the kit's grid is 5 nm. ``flow/fill.py``
+now snaps the fill to 5 nm before it drops the shapes that break the width
+or space rules. A count of the fill vertices off the 5 nm grid gave
+1,534,490 on the old fill, equal to the markers, and 0 on the snapped fill,
+whose densities are those of the old one to 0.01 point. The whole run
+``signoff_final`` then judged the snapped fill.
