@@ -102,15 +102,19 @@ records in ``runs/``):
      - First synthesis
      - First routed
      - RTL freeze
+     - Final RTL
    * - Cells, registers
      - 156,619, 22,748
      - 141,273, 15,822
      - 141,500, 15,822
+     - 136,970, 15,485
    * - Scan flops, standard-cell area with scan
      - 22,742, 2,736,162 um2
      - 15,816, 2,204,911 um2
      - 15,816, 2,209,819 um2
+     - 15,479, 2,148,694 um2
    * - SRAM area
+     - 2,641,231 um2
      - 2,641,231 um2
      - 2,641,231 um2
      - 2,641,231 um2
@@ -118,18 +122,25 @@ records in ``runs/``):
      - 4,403,304 um2
      - 3,551,367 um2
      - 3,555,496 um2 (62.2%)
+     - 3,443,223 um2 (62.4%)
    * - Core
      - 3210.72 x 2286.90 um
      - 3017.76 x 2150.82 um
      - 3019.68 x 2150.82 um
+     - 2996.64 x 2131.92 um
    * - Die
      - 3230.88 x 2309.58 um, 7.46 mm2
      - 3037.92 x 2173.50 um, 6.60 mm2
      - 3039.84 x 2173.50 um, 6.607 mm2
+     - 3016.80 x 2154.60 um, 6.500 mm2
 
 The first synthesis was over the 7 mm2 outline limit. The RTL was then made
 smaller, and the die of the frozen RTL passes ``make check-floorplan`` with
-0.39 mm2 to spare.
+0.39 mm2 to spare. The final RTL (b4603df), with the pilot schedule, has
+3.2% fewer cells, and the floorplan sizes the die from the cell area at the
+62% target, so its die is 23.04 um narrower and 18.90 um lower than the
+frozen RTL's, 0.107 mm2 less, still 1.4:1, with the same core margins. The
+figures of this column are from run ``signoff_final``.
 
 SRAM placement
 --------------
