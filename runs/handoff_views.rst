@@ -378,12 +378,53 @@ The parent should know these points about the views:
   for the block instance must prefix the instance path.
 - The netlist has no supply connections.
 
+Final layout
+------------
+
+``make signoff`` builds the views too. In run ``signoff_final``, on the
+layout of the final RTL (b4603df) with its metal fill, every read-back
+passed, and the models agreed with the block within the 5 ps bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Port checks compared
+     - Largest difference, model less block
+   * - slow
+     - 444 (58 more with no path on either side)
+     - +4.83 ps (``hrdata[15]`` clock-to-output, late)
+   * - fast
+     - 444 (58 more with no path on either side)
+     - +2.45 ps (``hsize[1]`` setup)
+
+The shifted slow model failed as it must (2 failures, largest +10.57 ps).
+The slow difference sits 0.17 ps under the bound, on the AHB-Lite outputs,
+so a later layout can fail this comparison without a fault in the model.
+Clock insertion to the register and SRAM clock pins, with the derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Late arrival, least to most (median)
+   * - clk, slow
+     - 2.110 to 2.385 ns (2.238)
+   * - hclk, slow
+     - 0.839 to 0.882 ns (0.860)
+   * - clk, fast
+     - 0.865 to 0.972 ns (0.923)
+   * - hclk, fast
+     - 0.358 to 0.383 ns (0.380)
+
+The hand-off GDS of that run carries the fill (259,444,370 bytes), and
+sign-off's DRC and LVS in the same run judged the same file.
+
 Not checked
 -----------
 
-- The GDS has no metal fill yet. The fill step will replace
-  ``final/jabbah_irc.gds``, and ``make handoff`` copies whatever is there.
-  Neither DRC nor LVS was run on the hand-off GDS here. Sign-off runs both.
+- In ``handoff_views`` and ``handoff_clean`` the GDS had no metal fill,
+  and neither DRC nor LVS was run on the hand-off GDS. Sign-off runs both.
 - No parent was routed against the abstract, and no parent read the SDC
   hierarchically.
 - There are no models of the capture and shift modes, and no typical
