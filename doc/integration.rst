@@ -1,0 +1,218 @@
+Integration notes
+=================
+
+``jabbah_irc`` is delivered as one flat hard macro. It sits between the
+shared FFT engine, which abuts its west edge, and the FEC decoder, which
+lies across a routing channel to the east. This page gives what you need to
+place it, connect it, time it and power it in the collector chip. The ports
+and registers are specified in the Interface page, and the views named here
+are built by ``make handoff`` into ``build/handoff``.
+
+Outline
+-------
+
+The macro is a rectangle of 3016.80 x 2154.60 um (6.500 mm2), placed in R0
+with its origin at the south-west corner. The core is inset by 10.08 um in
+x and 11.34 um in y. Every layer from Metal1 to TopMetal1 is obstructed over
+the whole outline in the LEF, so no wire of the chip may cross the block
+below TopMetal2. TopMetal2 is kept free for the chip: the block draws no
+shape on it.
+
+Pins
+----
+
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the
+north and south edges, two tracks apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Faces
+   * - West, middle
+     - ``tone_valid``, ``tone_channel``, ``tone_pair``, ``tone_type``,
+       ``tone_data``
+     - Metal3
+     - The FFT engine, which abuts
+   * - West, south end
+     - ``clk``, ``rst_n``
+     - Metal3
+     - The clock generator at the south-west corner
+   * - North
+     - ``mod_*``, ``hclk``, ``hresetn`` and the AHB-Lite subordinate
+     - Metal2
+     - The PHY controller and the fabric
+   * - East, middle
+     - ``llr_*``, ``llr_ready``
+     - Metal3
+     - The FEC decoder, across the channel
+   * - South, middle
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - Metal2
+     - The chip's scan controller
+
+Clocks
+------
+
+``clk`` (112 MHz) and ``hclk`` (50 MHz) are asynchronous to each other. The
+root of each tree is its pin, and the ``clk`` trunk runs from the south-west
+corner. The insertion delay is the latency from the pin to the register and
+SRAM clock pins, read on the routed block with its extracted wires and the
+5% derates in run ``signoff_final`` (the range of the late arrivals, and
+their median). You balance the FFT engine and the decoder against it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner
+     - Fast corner
+   * - ``clk``
+     - 2.110 to 2.385 ns (2.238)
+     - 0.865 to 0.972 ns (0.923)
+   * - ``hclk``
+     - 0.839 to 0.882 ns (0.860)
+     - 0.358 to 0.383 ns (0.380)
+
+The timing models carry the same latencies. In the scan modes both clock
+pins take the 25 MHz tester clock.
+
+Port budgets
+------------
+
+The block was closed against these budgets, measured from the mean clock
+arrival at its registers, with 0.27 ns of setup and 0.05 ns of hold
+uncertainty and 5% on-chip variation. Every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+   * - ``tone_*``
+     - ``clk``
+     - 3.6 ns input delay
+   * - ``mod_*``
+     - ``clk``
+     - 4.5 ns input delay
+   * - ``llr_*`` outputs
+     - ``clk``
+     - 4.5 ns output delay, 0.040 pF load
+   * - ``llr_ready``
+     - ``clk``
+     - 4.5 ns input delay
+   * - AHB-Lite inputs and outputs
+     - ``hclk``
+     - 10 ns each way
+   * - ``rst_n``, ``hresetn``
+     - none
+     - Asynchronous assertion, at most one ``clk`` period to the reset
+       synchronizer
+   * - ``scan_in``, ``scan_out``
+     - none in use
+     - One ``clk`` period; budgets in the test modes only
+
+The inputs were driven from ``sg13g2_buf_2`` and the clocks from
+``sg13g2_buf_8`` during closure, and the other outputs were loaded with
+0.020 pF. The timing models are written without drivers, so that the chip's
+own cells drive the ports.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. Each domain leaves
+reset through its own two-stage synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Notes
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - Tones are discarded until the configuration copy lands, 19 ``clk``
+       cycles after the reset ends in the reset runs
+   * - ``hresetn``
+     - 4 ``hclk`` cycles
+     - An AHB-Lite address phase in the first two ``hclk`` cycles after the
+       reset is ignored
+
+Test
+----
+
+Tie ``test_mode`` and ``scan_en`` low in use. For scan, ``test_mode``
+bypasses both reset synchronizers, and ``scan_en`` shifts eight chains of
+1,977 flops each from ``scan_in[7:0]`` to ``scan_out[7:0]`` at 25 MHz. A
+chain crosses between the clock domains only through a lockup latch.
+
+The chains cover every flop of the block. They do not cover the contents of
+the ten SRAMs: their built-in self-test inputs are tied off in the block, so
+the chip has no memory test of this block. The SRAMs' address, data and
+control pins are reached by scan only through the logic around them.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are TopMetal1 straps, 3.0 um wide at a
+pitch of 37.5 um, across the whole core. You connect them from TopMetal2.
+Metal1 rails run under the cell rows, and Metal5 stripes cross the SRAMs'
+Metal4 supply pins. The static IR drop inside the block, with every strap
+fed, is 0.084% of the supply (1.01 mV on VDD) in run ``signoff_final``,
+out of the chip's budget of 3% per rail. The drop of the chip's own grid adds to it.
+
+Sign-off puts the whole block, SRAMs included, at 214.1 mW over its own
+40 us workload at full load. The standard-cell power of full load, idle and
+four QPSK channels, from the routed netlist, the extracted wires and
+gate-level activity, is given in the README with the workload of each
+figure.
+
+Metal fill
+----------
+
+The GDS carries metal fill from Metal1 to TopMetal1 in the block's top cell,
+so that the kit's density rules on those layers pass within the outline.
+TopMetal2 carries no fill. The chip's fill must cover TopMetal2 over the
+block, since the block meets no TopMetal2 density rule on its own.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``build/handoff``
+     - Corner and use
+   * - Layout
+     - ``jabbah_irc.gds``
+     - With fill, for the chip's merge, DRC and LVS
+   * - Abstract
+     - ``jabbah_irc.lef``
+     - Placement and routing of the chip
+   * - Netlist
+     - ``jabbah_irc.v``
+     - Routed, without supply connections, for the chip's timing and
+       equivalence
+   * - Parasitics
+     - ``jabbah_irc_slow.spef``, ``jabbah_irc_fast.spef``
+     - Slow (setup) and fast (hold), for flat timing of the chip
+   * - Timing models
+     - ``jabbah_irc_slow.lib``, ``jabbah_irc_fast.lib``
+     - Slow (setup) and fast (hold), functional mode only
+   * - Constraints
+     - ``jabbah_irc_func.sdc``, ``jabbah_irc_capture.sdc``,
+       ``jabbah_irc_shift.sdc``
+     - One per mode, readable without any helper script
+
+The timing models hold the functional mode only. ``test_mode``, ``scan_en``,
+``hreadyout`` and ``hresp`` have no arcs in them, and ``rst_n`` and
+``hresetn`` appear as setup checks without hold. The ``-reference_pin``
+names in the written SDC are pins inside the block, so add the instance
+path when you read them at the chip. The parasitics come from the layout
+tool's extraction, scaled per corner, and give about 3.7% more capacitance
+than sign-off's extraction. The comparison of the models with the block is
+in the run record of the hand-off views.
