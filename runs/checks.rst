@@ -471,7 +471,7 @@ to the chip's fill. The deck exits with 1 when a rule fails, so the check
 takes the deck's own completion line, and not its exit code, as the sign
 that it ran.
 
-Run ``density_final`` on the filled GDS of run ``signoff_final``
+Run ``density_final`` on the filled GDS of run ``signoff_final_offgrid``
 (``make -f Makefile -f checks/checks.mk check-density``, 847 s, about 2 GB)::
 
    density: 8 rules judged in 847 s, 1 markers
@@ -489,7 +489,9 @@ Its bad input is the same layout's merge without fill
    left to the chip: TM2.c, 1 markers
    density: 10 rules failed, 1296 s
 
-Both were run by hand beside the whole sign-off run ``signoff_final``,
-whose ``make signoff`` did not yet list the density check among its own
-checks.
+Both were run by hand on the GDS of the stopped run
+``signoff_final_offgrid``, before ``make signoff`` listed the density check
+among its own checks. In run ``signoff_final``, on the snapped fill, the
+check passed again (TM2.c alone, 849 s) and its bad input failed with the
+same 10 rules (1,278 s).
 

@@ -17,5 +17,5 @@ pilot_schedule_synthesis,a9f54c9,137421,15495,4568663.9,,,,,,,,,,,synth,,,,,,,,,
 handoff_views,941e9ba (layout from ebc6897),141500,15822,4620794.8,15816,2209819,3039.84 x 2173.50,6.607,62.2,,,,,,handoff,0.032,0.00,0.031,,,2461500,2.420,0.353,
 handoff_clean,941e9ba (clean clone of a7b44ef),141500,15822,4620794.8,15816,2209819,3039.84 x 2173.50,6.607,62.2,,,,,,handoff,0.032,0.00,0.031,,,2461500,2.420,0.353,
 signoff_final_offgrid,b4603df (clean clone of dcd9a17),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,signoff,,,,,0,,2.337,0.266,1534490 (fill off grid; run stopped)
-density_final,b4603df (GDS of signoff_final),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,density,,,,,,,,,0 (TM2.c left to the chip)
+density_final,b4603df (GDS of signoff_final_offgrid),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,density,,,,,,,,,0 (TM2.c left to the chip)
 signoff_final,b4603df (clean clone of 1f93000),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,signoff,0.158,0.00,0.041,,0,2399865,2.337,0.266,0
