@@ -10,74 +10,111 @@ macro, `jabbah_irc`, in IHP SG13G2 at 112 MHz with ten SRAMs.
 
 ![routed layout](doc/layout.png)
 
-**Status: SIGNOFF PASS on the routed layout of the frozen RTL, with one
-item of the project's own open.** The whole sign-off run (`full1`,
-2026-12-24, on commit 6f51a1f, whose layout files equal those of ebc6897)
-passed every check, in the func, capture and shift modes at the slow,
-typical and fast corners. Open and listed in `signoff/pending`:
+**Status: SIGNOFF PASS on the final RTL, with nothing open in
+`signoff/pending`.** `make signoff`, run whole on a clean clone of commit
+1f93000 with an empty `HOME` (run `signoff_final`, 2026-12-25, 85 minutes
+on 8 threads), over the build folder in which continuous integration had
+laid out the same RTL (the content stamps reran only the metal fill and
+the views that read it), passed every check of the sign-off command in the func,
+capture and shift modes at the slow, typical and fast corners, and every
+check of the project's own with its bad input, and the reset runs. Commits
+after 1f93000 change only documents, run records, `runs/signoff.csv` (which
+that run wrote with `--record`) and the layout picture. Record:
+`runs/signoff_final.rst`.
 
-- the layout has no metal fill, and the kit's density rules, which
-  sign-off's DRC does not run, fail on it (global Metal1 to Metal5 from
-  11.2% to 32.7% against 35%, TopMetal1 15.7% and TopMetal2 0% against 25%).
+**Release 1.0: commit 1f93000, signed off.** The sign-off command's
+release bars passed on the layout of run `signoff_final` (run
+`release_1_0`, SIGNOFF PASS, 30 passed, `record` included;
+`runs/release_1_0.rst`).
 
-After the freeze the RTL changed once, for design review S7: each data
-symbol's pilots are now read at the head of its own pass, so training
-interleaved with full-load data no longer delays later symbols. The bench,
-coverage and mutants pass on it, and it has been synthesized, but the layout
-and the layout figures below are still those of the frozen RTL
-(`runs/pilot_schedule.rst`).
-
-Record of the run and of the probes: `runs/signoff_first.rst`.
-
-**RTL freeze: commit 941e9ba.** Its outline is 3039.84 x 2173.50 um
-(6.607 mm2) at a starting utilization of 62.2% (141,500 cells after
-synthesis, the ten SRAMs among them, and 15,822 registers). A later RTL change needs a reason from a
-report, a review or a failing test.
+**RTL freeze: commit b4603df.** The RTL froze first at 941e9ba and changed
+once after that, for two reasons: the latency at full load with training
+interleaved (design review S7), which the `burst` run of the bench and the
+`interleaved` case of the lane testbench failed at 96 and 98 cycles, and
+the pass tracker's second read pointer, which the new schedule left without
+a function (design review P4). Each data pass now reads its own pilots, so
+no SRAM port needs more than 52 accesses in a pass window
+(`runs/pilot_schedule.rst`). The floorplan sizes the die from the cell
+area at the 62% target, so the die of the final RTL is 3016.80 x 2154.60 um
+(6.500 mm2), inside the frozen outline of 3039.84 x 2173.50 um
+(6.607 mm2), and the starting utilization went from 62.2% to 62.4%
+(136,970 cells after synthesis, the ten SRAMs among them).
 
 ## Targets and results
 
-Sign-off figures are from run `full1` unless a row names the pilot schedule
-(`runs/pilot_schedule.rst`); figures of the project's own checks
-are from `make own-checks` on the same layout (`runs/checks.rst`).
+Every figure is from `make signoff` run whole on a clean clone of commit
+1f93000 (run `signoff_final`, `runs/signoff_final.rst`), on the layout of
+the final RTL, unless its row names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 2 tones per cycle | 2.00 | sign-off goals, bench |
-| Latency, last tone in to last LLR out | at most 84 cycles | 79 in every bench run, `burst` (training interleaved at full load) included; 74 in every lane testbench case | sign-off bench; lane testbench |
-| Cells | about 110,000 planned, 220,000 ceiling | 141,490 standard cells and 10 SRAMs after synthesis; 137,411 and 10 SRAMs for the pilot schedule (a9f54c9) | sign-off size; synthesis |
-| Outline | under 7 mm2 | 3039.84 x 2173.50 um, 6.607 mm2, 62.2% at the floorplan | sign-off placement; floorplan check |
-| Setup slack, slow corner, 5% derates | at least 0 | +0.090 ns (func); capture and shift +22.57 ns | sign-off slack |
-| Hold slack, every corner | at least 0 | +0.027 ns (fast corner, shift); func +0.027 ns fast, +0.187 ns slow | sign-off slack |
-| Clock insertion delay, clk | at most 3.0 ns | 2.365 ns, routed, slow corner | clock tree report on the final layout |
-| Clock skew, clk | at most 0.6 ns | 0.329 ns (own report, every sink); 0.375 ns (sign-off) | clock tree report; sign-off clocks |
-| Clock pin slew, typical corner | at most 0.150 ns | 0.085 ns (own report); 63 ps (sign-off) | clock tree report; sign-off clocks |
-| DRC, LVS, antennas, routing | clean | 0 DRC, LVS matched, 0 antenna, 0 router violations | sign-off drc, lvs, antenna, routing |
-| Metal density | the kit's density rules | with fill, Metal1 to Metal5 38.3% to 46.5% global and at least 30.3% in any 800 um window, TopMetal1 39.0%; TopMetal2 0%, left to the chip (TM2.c, the one marker) | kit's density rules run by hand on the filled GDS; density report |
-| Static IR drop | 3% per rail | 0.077% (0.92 mV) | sign-off ir |
-| Equivalence, final netlist against RTL | proved | passed; 1,925 of 50,688 compare points rest on 20,000 random cycles | sign-off equiv, rtl |
-| Coverage | 90% of lines and branches | 98.35% lines, 96.66% branches (pilot schedule, a9f54c9) | sign-off coverage |
-| Mutants | 85% of all, 70% of control | 96.7%, 85.0% (pilot schedule, a9f54c9) | sign-off mutants |
-| Clock-gated flops | at least 92% | 94.54% (14,958 of 15,822) | gating share check, final layout |
-| Idle power, four-QPSK power | 15%, 40% of full load | slow corner 8.4% and 32.4% of 93.83 mW; typical corner 8.5% and 32.5% of 116.38 mW (standard cells, routed SPEF, one 7 us window each) | power check, run `checks_slow_corner` |
+| Throughput | 2 tones per cycle | 2.00 | sign-off bench |
+| Latency, last tone in to last LLR out | at most 84 cycles | 79 in every bench run, `burst` (15 LTF2 ahead of a data symbol, and training mixed into full-load data) included; 74 in every lane testbench case | sign-off bench; lane testbench (`runs/pilot_schedule.rst`) |
+| Cells | about 110,000 planned | 136,960 standard cells and 10 SRAMs after synthesis, 15,485 registers | sign-off size |
+| Outline | 1.4:1, under 7 mm2, at most 6,607,100 um2 after the freeze | 3016.80 x 2154.60 um, 6.500 mm2, 62.4% at the floorplan (62.2% at the first freeze) | sign-off goals; floorplan check |
+| Setup slack, slow corner, 5% derates | at least 0 | +0.158 ns (func); capture and shift +21.94 ns | sign-off slack |
+| Hold slack, every corner | at least 0 | +0.041 ns (fast corner); func +0.059 ns fast, +0.195 ns slow | sign-off slack |
+| Clock insertion delay, clk | at most 3.0 ns | 2.337 ns, routed, slow corner | clock tree report on the final layout |
+| Clock skew, clk | at most 0.6 ns | 0.266 ns (own report, every sink); 0.281 ns (sign-off) | clock tree report; sign-off clocks |
+| Clock pin slew, typical corner | at most 0.150 ns | 0.078 ns (own report) | clock tree report |
+| DRC, LVS, antennas, routing | clean | 0 DRC markers, LVS matched, 0 antenna, 0 router violations | sign-off drc, lvs, antenna, routing |
+| Metal density | the kit's density rules, but TopMetal2's | pass; TM2.c alone, left to the chip's fill | density check |
+| Static IR drop | 3% per rail | 0.084% (1.01 mV) | sign-off ir |
+| Equivalence, final netlist against RTL | proved | proved (exit 0); sign-off's comparison rests 1,440 of 49,677 compare points on 20,000 random cycles | make equiv; sign-off equiv, rtl |
+| Coverage | 90% of lines and branches | 99.47% lines, 98.28% branches | sign-off coverage |
+| Mutants | 85% of all, 70% of control | 96.7%, 100.0% | sign-off mutants |
+| Clock-gated flops | at least 92% | 95.43% (14,778 of 15,485) | gating share check |
+| Idle power, four-QPSK power | 15%, 40% of full load | slow corner 6.0% and 30.8% of 107.08 mW; typical corner 6.1% and 30.9% of 132.62 mW | power check |
 | Control outputs known after reset | no X | all known in 3,231 `clk` and 1,442 `hclk` cycles | four-state check |
-| Scan | eight chains balanced within 1% | 8 x 1,977 flops, shift clean | scan shift check |
-| TopMetal2 spacing | TM2.bR | no TopMetal2 shape | TopMetal2 check |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed; frozen, rebuilt, levels, faults and record not applicable) | sign-off run `full1` |
+| Resets alone, at minimum length, in every handshake cycle, from random states | exact traffic after each | 11 runs pass; each bad input caught | reset runs |
+| Scan | eight chains balanced within 1% | 8 chains of 1,934 to 1,935 flops, shift clean | scan shift check |
+| TopMetal2 | no shape (kept for the chip) | no TopMetal2 shape | TopMetal2 check |
+| Hand-off models against the block | within 5 ps | 4.83 ps slow, 2.45 ps fast, 444 port checks each | `make handoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed; frozen, rebuilt, levels, faults and record not applicable) | sign-off run |
 
-Sign-off's power figure, 195.68 mW, is the whole block with the SRAMs over
-its own 40 us workload; the power check's figures are standard cells over
-the windows of its own three runs.
+What the run left out or did not prove, as it printed: LVS and DRC take
+the kit's SRAMs as black boxes; the netlist-to-RTL comparison rests on
+random cycles for 1,440 of its 49,677 compare points and compares only with
+`scan_en` at 0; power activity comes from simulations without cell delays,
+so glitch power is left out; the static IR drop assumes ideal supplies at
+the TopMetal1 pins; maximum and minimum RC are the nominal extraction scaled
+by 1.12 and 0.88, and no extraction sees the metal fill, which is only in
+the GDS. Sign-off's DRC does not run the kit's density rules: the project's
+density check runs them, and TopMetal2's rule, which the block cannot meet
+without drawing on the chip's layer, is left to the chip's fill. One mutant
+survives (the training kind bit where `raw` is set); it is argued
+unreachable and asserted in the RTL, and its equivalence proof ended
+undecided (`tb/README.rst`).
 
-What the run left out or did not prove, as it printed: the DRC deck did
-not check density (run by hand on the filled GDS, see above; the kit's
-antenna deck, made stricter, found nothing); LVS and DRC take the kit's SRAMs as black boxes; the
-netlist-to-RTL comparison rests on random cycles for 1,925 of its 50,688
-compare points and compares only with `scan_en` at 0; power activity comes
-from a simulation without cell delays, so glitch power is left out; the
-static IR drop assumes ideal supplies at the TopMetal1 pins; maximum and
-minimum RC are the nominal extraction scaled by 1.12 and 0.88. Six mutants
-survive and are argued, not proved, unobservable at the ports in
-`tb/README.rst`.
+## Hand-off views
+
+`make handoff` builds the views into `build/handoff` and reads each of them
+back once: the GDS with its metal fill, the LEF abstract (pins on Metal2
+and Metal3, supplies on TopMetal1, Metal1 to TopMetal1 obstructed, TopMetal2
+free), the routed netlist, SPEF and Liberty models at the slow and fast
+corners (each model written in a session of its own, without port drivers)
+and the SDC of the func, capture and shift modes. The Liberty models agree
+with the block's own timing at the same corner within 5 ps on 444 port
+checks (largest 4.83 ps at the slow corner and 2.45 ps at the fast one, run `signoff_final`, `runs/handoff_views.rst`). `doc/integration.rst` tells the chip team how to place, connect,
+time and power the block.
+
+The three power figures are standard-cell power from the routed netlist
+and SPEF, with the activity of a gate-level simulation of the sign-off
+bench on that netlist, over the window from 16.0 to 23.0 us of each run.
+Make builds the activity files as `build/checks/power/final/RUN.vcd`
+(`make -f Makefile -f checks/checks.mk power-activity`). The figures are
+from the power check of run `signoff_final`. Sign-off's own power check
+puts the whole block, SRAMs included, at 214.10 mW over its 40 us workload.
+
+| Figure | Workload (bench run) | Slow corner | Typical corner |
+|---|---|---|---|
+| Full load | `workload`: 16 channels of 16-QAM, all colliding | 107.08 mW | 132.62 mW |
+| Idle | `idle`: every channel listening | 6.43 mW, 6.0% (limit 15%) | 8.04 mW, 6.1% |
+| Four QPSK | `qpsk4`: four channels of QPSK, no collision, the rest listening | 33.03 mW, 30.8% (limit 40%) | 41.02 mW, 30.9% |
+
+The figures leave out glitches (no cell delays in the simulation), the
+SRAMs' own power (reported beside them by `checks/power`), the drop on
+the supplies and any RC corner but the nominal one.
 
 ## Using it
 
@@ -85,9 +122,10 @@ survive and are argued, not proved, unobservable at the ports in
 |---|---|
 | `doc/specification.rst` | data path, arithmetic, schedule, clocking, floorplan |
 | `doc/interface.rst` | ports, formats, input contract, registers, resets, conflicts |
-| `doc/floorplan.rst` | outline sizing, SRAM and pin placement, grid, flow targets |
+| `doc/floorplan.rst` | outline sizing, SRAM and pin placement, grid, fill, flow targets |
+| `doc/integration.rst` | placing, connecting, timing and powering the macro in the chip |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
-| `tb/README.rst` | the testbench's runs and what each checks |
+| `tb/README.rst` | the testbench's runs, the reset runs and what each checks |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/README.rst` | the programs behind each step, with versions |
 
@@ -96,25 +134,21 @@ The test command, run by CI on every landing, is
     make test
 
 It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and
-`mutants` checks, the layout flow at full size through detailed routing
-with its checks (constraints that match nothing, unconstrained endpoints,
-macros, supplies, unrouted nets, router violations, slack), the early
-sign-off of the constraints on the placed design, the floorplan check and
-the equivalence of the layout's netlist with the RTL.
+`mutants` checks, the reset runs of the reset testbench, the layout flow at
+full size through detailed routing with its checks (constraints that match
+nothing, unconstrained endpoints, macros, supplies, unrouted nets, router
+violations, slack), the early sign-off of the constraints on the placed
+design, the floorplan check and the equivalence of the layout's netlist
+with the RTL.
 
-`make signoff` rebuilds every result from a clean checkout to GDS and the
-hand-off views, runs the flow's checks, the clock tree report on the routed
-layout at every corner, the project's own checks with their bad inputs
-(`runs/checks.rst`) and the whole sign-off run. Run whole on a clean
-clone of commit 32b3304, after continuous integration had built it through
-detailed routing, it took 115 minutes on 8 threads, most of them in
-sign-off's DRC, and ended SIGNOFF PASS with the same figures as `full1`,
-`record` included (run `make_signoff`, `runs/signoff_first.rst`). `make finish` alone builds the
-final layout in `build/flow/final`. `make handoff` (or `make views`)
-gathers the hand-off views in `build/handoff`: GDS, LEF abstract, netlist,
-SPEF and Liberty at the slow and fast corners (each model written in a
-session of its own) and the SDC of each mode, and reads each of them back
-once (`runs/handoff_views.rst`).
+`make signoff` rebuilds every result from a clean checkout to the filled
+GDS and the hand-off views, runs the flow's checks, the clock tree report
+on the routed layout at every corner, the project's own checks with their
+bad inputs (`runs/checks.rst`), the reset runs and the whole sign-off run.
+After a change that moves the main figures, run it with
+`SIGNOFF_ARGS=--record` and commit `runs/signoff.csv`. `make release` runs
+the sign-off command's release bars on the layout that `make signoff` left.
+`make finish` alone builds the final layout in `build/flow/final`.
 
 A stage reruns when the content of one of its inputs changes, not its
 date. The Makefile keeps a checksum of each input file, outputs of earlier
