@@ -223,3 +223,8 @@ the decision has no spare cycle, and the collision detector's two register
 stages sit between the lanes, so the routed timing of ``pil_energy`` and
 ``decide_flag`` across the die is the first thing to read after the next
 layout run.
+
+The layout of the final RTL (run ``signoff_final``, ``runs/signoff_final.rst``)
+then met setup with +0.158 ns at the slow corner and hold with +0.041 ns at
+the fast one in every mode, so the decision's chain across the die closed
+without a change.
