@@ -18,7 +18,7 @@ CHECK_BAD := $(CHECK_WORK)/bad
 expect_failure = status=0; $(1) 2>&1 | tee $(2) || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "bad input failed as it must: $(2)"; else echo "bad input not caught (exit $$status): $(2)"; exit 1; fi
 
-.PHONY: checks checks-bad check-x-after-reset check-gating-share check-scan-shift check-power check-topmetal2 \
+.PHONY: checks checks-bad check-x-after-reset check-gating-share check-scan-shift check-power check-topmetal2 power-breakdown \
 	power-activity check-x-after-reset-bad check-gating-share-bad check-scan-shift-bad check-power-bad check-topmetal2-bad
 
 # all checks on the current layout; make -k checks runs every one of them
@@ -57,6 +57,13 @@ check-power: $(POWER_TRACES)
 	@mkdir -p $(CHECK_WORK)
 	checks/power --results $(CHECK_RESULTS) --stage $(CHECK_STAGE) --window $(POWER_WINDOW) --activity $(POWER_WORK) \
 		--work $(POWER_WORK)/report 2>&1 | tee $(CHECK_WORK)/power.log
+
+# power of every unit and class, from the layout and traces that check-power read
+BREAKDOWN_LABEL ?= $(CHECK_STAGE) layout
+power-breakdown: check-power
+	scripts/power_breakdown.py --layout $(POWER_WORK)/report/layout --activity $(POWER_WORK) --window $(POWER_WINDOW) \
+		--liberty $(CHECK_LIBERTY) --work $(POWER_WORK)/breakdown --label "$(BREAKDOWN_LABEL)" 2>&1 \
+		| tee $(CHECK_WORK)/power_breakdown.log
 
 check-topmetal2:
 	@mkdir -p $(CHECK_WORK)
