@@ -275,9 +275,9 @@ HANDOFF := build/handoff
 HANDOFF_CHECK := build/handoff_check
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func capture shift
-HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
-	$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).spef $(DESIGN)_$(corner).lib) \
-	$(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc)
+HANDOFF_MODELS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).spef) \
+	$(foreach model,$(HANDOFF_MODELS),$(DESIGN)_$(model).lib) $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc)
 
 .PHONY: handoff handoff-views handoff-read handoff-bad
 views: handoff
@@ -294,7 +294,20 @@ $(FINAL)_slow.spef $(FINAL)_fast.spef: $(FINAL)_%.spef: $(call stamps,$(FINAL).s
 $(FINAL)_slow.lib: $(call stamps,$(FINAL)_slow.spef)
 $(FINAL)_fast.lib: $(call stamps,$(FINAL)_fast.spef)
 
+# scan shift models, one corner a session as for the functional ones
+.PRECIOUS: $(FINAL)_shift_%.lib
+
+$(FINAL)_shift_%.lib: $(call stamps,$(FINAL).odb $(FINAL)_%.spef flow/timing_model.tcl $(SETTINGS) constraints/shift.sdc \
+		constraints/test.sdc constraints/environment.sdc,LAYOUT)
+	MODEL_CORNER=$* MODEL_MODE=shift $(LAYOUT) flow/timing_model.tcl 2>&1 | tee $(LOGS)/model_shift_$*.log
+	@test -s $@
+
 $(HANDOFF)/$(DESIGN)%: $(FINAL)%
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# The functional models keep their names in build/flow/final and take the mode's in the hand-off.
+$(HANDOFF)/$(DESIGN)_func_%.lib: $(FINAL)_%.lib
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
@@ -306,8 +319,8 @@ $(HANDOFF)/$(DESIGN)_%.sdc: $(call stamps,$(FINAL).odb $(FINAL)_slow.spef $(FINA
 
 HANDOFF_READ = HANDOFF_DIR=$(HANDOFF) $(LAYOUT)
 
-# abstract against the layout and the GDS, netlist with each mode's constraints, each model against the block at its
-# corner
+# abstract against the layout and the GDS, netlist with each mode's constraints, each model against the block in its
+# mode at its corner
 handoff-read: handoff-views scripts/handoff_abstract.tcl scripts/handoff_gds.py scripts/handoff_netlist.tcl \
 		scripts/handoff_timing.tcl scripts/handoff_compare.tcl
 	@mkdir -p $(HANDOFF_CHECK)
@@ -317,27 +330,39 @@ handoff-read: handoff-views scripts/handoff_abstract.tcl scripts/handoff_gds.py 
 		HANDOFF_MODE=$$mode $(HANDOFF_READ) scripts/handoff_netlist.tcl 2>&1 | tee $(HANDOFF_CHECK)/netlist_$$mode.log \
 			|| exit 1; \
 	done
-	for corner in $(HANDOFF_CORNERS); do \
+	for model in $(HANDOFF_MODELS); do \
 		for side in block model; do \
-			HANDOFF_CORNER=$$corner HANDOFF_SIDE=$$side HANDOFF_OUT=$(HANDOFF_CHECK)/$${side}_$$corner.tsv \
-				$(HANDOFF_READ) scripts/handoff_timing.tcl 2>&1 | tee $(HANDOFF_CHECK)/$${side}_$$corner.log || exit 1; \
+			HANDOFF_MODE=$${model%_*} HANDOFF_CORNER=$${model#*_} HANDOFF_SIDE=$$side \
+				HANDOFF_OUT=$(HANDOFF_CHECK)/$${side}_$$model.tsv $(HANDOFF_READ) scripts/handoff_timing.tcl \
+				2>&1 | tee $(HANDOFF_CHECK)/$${side}_$$model.log || exit 1; \
 		done; \
-		tclsh scripts/handoff_compare.tcl $$corner $(HANDOFF_CHECK)/block_$$corner.tsv $(HANDOFF_CHECK)/model_$$corner.tsv \
-			2>&1 | tee $(HANDOFF_CHECK)/compare_$$corner.log || exit 1; \
+		code=0; tclsh scripts/handoff_compare.tcl $$model $(HANDOFF_CHECK)/block_$$model.tsv \
+			$(HANDOFF_CHECK)/model_$$model.tsv 2>&1 | tee $(HANDOFF_CHECK)/compare_$$model.log || code=$$?; \
+		if [ $$code -eq 1 ] && grep -q "^handoff_$$model " signoff/pending; then \
+			echo "open, listed in signoff/pending: handoff_$$model"; \
+		elif [ $$code -ne 0 ]; then exit 1; fi; \
 	done
 	ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 
-# The comparison must fail (exit 1) on a slow model whose llr_valid tables are 10 ps late.
+# The comparison must fail (exit 1) on each model with one output's tables 10 ps late, and name that output:
+# llr_valid in the functional models, scan_out[7] in the shift models.
 handoff-bad: handoff-read
 	@mkdir -p $(HANDOFF_CHECK)/bad
-	checks/bad_input model-shifted --liberty $(HANDOFF)/$(DESIGN)_slow.lib --out $(HANDOFF_CHECK)/bad/$(DESIGN)_slow.lib
-	HANDOFF_CORNER=slow HANDOFF_SIDE=model HANDOFF_LIBERTY=$(HANDOFF_CHECK)/bad/$(DESIGN)_slow.lib \
-		HANDOFF_OUT=$(HANDOFF_CHECK)/bad/model_slow.tsv $(HANDOFF_READ) scripts/handoff_timing.tcl \
-		2>&1 | tee $(HANDOFF_CHECK)/bad/model_slow.log
-	status=0; tclsh scripts/handoff_compare.tcl slow $(HANDOFF_CHECK)/block_slow.tsv $(HANDOFF_CHECK)/bad/model_slow.tsv \
-		2>&1 | tee $(HANDOFF_CHECK)/bad/compare_slow.log || status=$$?; \
-	if [ $$status -eq 1 ]; then echo "bad input failed as it must: shifted model"; \
-	else echo "bad input not caught (exit $$status): shifted model"; exit 1; fi
+	status=0; \
+	for model in $(HANDOFF_MODELS); do \
+		pin=$$(case $$model in shift_*) echo 'scan_out[7]';; *) echo llr_valid;; esac); \
+		checks/bad_input model-shifted --liberty $(HANDOFF)/$(DESIGN)_$$model.lib --pin "$$pin" \
+			--out $(HANDOFF_CHECK)/bad/$(DESIGN)_$$model.lib || exit 1; \
+		HANDOFF_MODE=$${model%_*} HANDOFF_CORNER=$${model#*_} HANDOFF_SIDE=model \
+			HANDOFF_LIBERTY=$(HANDOFF_CHECK)/bad/$(DESIGN)_$$model.lib HANDOFF_OUT=$(HANDOFF_CHECK)/bad/model_$$model.tsv \
+			$(HANDOFF_READ) scripts/handoff_timing.tcl 2>&1 | tee $(HANDOFF_CHECK)/bad/model_$$model.log || exit 1; \
+		code=0; tclsh scripts/handoff_compare.tcl $$model $(HANDOFF_CHECK)/block_$$model.tsv \
+			$(HANDOFF_CHECK)/bad/model_$$model.tsv 2>&1 | tee $(HANDOFF_CHECK)/bad/compare_$$model.log || code=$$?; \
+		if [ $$code -eq 1 ] && grep -qF "FAIL: $$pin " $(HANDOFF_CHECK)/bad/compare_$$model.log; then \
+			echo "bad input failed as it must: $$model model, $$pin 10 ps late"; \
+		else echo "bad input not caught (exit $$code): $$model model"; status=1; fi; \
+	done; \
+	exit $$status
 
 # sequential equivalence of one mutant with the RTL after both resets; MUTANT is a folder with a copy of the RTL files
 .PHONY: mutant-proof

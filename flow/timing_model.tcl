@@ -1,9 +1,10 @@
 # Timing model at one corner
 #
-# $(LAYOUT) flow/timing_model.tcl, with MODEL_CORNER set to slow or fast
+# $(LAYOUT) flow/timing_model.tcl, with MODEL_CORNER set to slow or fast and MODEL_MODE to func (the default) or shift
 
 source flow/settings.tcl
 set corner $::env(MODEL_CORNER)
+set mode [expr {[info exists ::env(MODEL_MODE)] ? $::env(MODEL_MODE) : "func"}]
 set libraries {
     slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
     fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
@@ -23,7 +24,9 @@ read_spef $results/final/${design}_$corner.spef
 # Leave the port drivers out, because the parent's own cells drive the ports.
 set port_drivers 0
 set clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name ${design}_$corner $results/final/${design}_$corner.lib
+# The functional model keeps the file name of the first release, the others name their mode.
+set name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+write_timing_model -library_name ${design}_${mode}_$corner $results/final/$name.lib

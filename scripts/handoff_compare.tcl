@@ -1,7 +1,8 @@
 # Timing model against the block
 #
-# tclsh scripts/handoff_compare.tcl CORNER BLOCK.tsv MODEL.tsv: exits 1 where a port's check or delay differs by more
-# than the bound, or is timed on one side only, and 2 where a table cannot be read.
+# tclsh scripts/handoff_compare.tcl VIEW BLOCK.tsv MODEL.tsv, with VIEW naming the model's mode and corner (shift_slow):
+# exits 1 where a port's check or delay differs by more than the bound, or is timed on one side only, and 2 where a
+# table cannot be read.
 
 # Hold the model to 5 ps of the block, a tenth of the 50 ps hold uncertainty that the parent carries at these ports.
 # Constraints are read at zero input and clock slew, which are index points of the model's tables, and output delays
@@ -9,10 +10,10 @@
 set bound_ps 5.0
 
 if {[llength $argv] != 3} {
-    puts "usage: tclsh scripts/handoff_compare.tcl CORNER BLOCK.tsv MODEL.tsv"
+    puts "usage: tclsh scripts/handoff_compare.tcl VIEW BLOCK.tsv MODEL.tsv"
     exit 2
 }
-lassign $argv corner block_table model_table
+lassign $argv view block_table model_table
 
 proc read_table {path} {
     if {[catch {open $path} file]} {
@@ -38,7 +39,7 @@ proc read_table {path} {
 
 set block [read_table $block_table]
 set model [read_table $model_table]
-puts "compare: $model_table against $block_table at the $corner corner, bound $bound_ps ps"
+puts "compare: $model_table against $block_table, $view model, bound $bound_ps ps"
 
 set failures {}
 set compared 0
@@ -75,7 +76,7 @@ puts [format "compare: %d checks compared, %d with no path on either side; large
     $compared $untimed {*}$worst]
 foreach failure $failures { puts "FAIL: $failure" }
 if {[llength $failures] || !$compared} {
-    puts "compare: [llength $failures] failure(s) at the $corner corner"
+    puts "compare: [llength $failures] failure(s) in the $view model"
     exit 1
 }
-puts "PASS: timing model at the $corner corner within $bound_ps ps of the block"
+puts "PASS: $view timing model within $bound_ps ps of the block"

@@ -1,16 +1,18 @@
 # Port timing of the block or of its timing model
 #
-# $(LAYOUT) scripts/handoff_timing.tcl, with HANDOFF_DIR naming the hand-off folder, HANDOFF_CORNER slow or fast,
-# HANDOFF_SIDE block (the routed netlist with its parasitics and constraints) or model (the Liberty model in an empty
-# parent), HANDOFF_LIBERTY the model to read (default the hand-off's own) and HANDOFF_OUT the table to write.
-# It exits 1 on any failure.
+# $(LAYOUT) scripts/handoff_timing.tcl, with HANDOFF_DIR naming the hand-off folder, HANDOFF_MODE func or shift,
+# HANDOFF_CORNER slow or fast, HANDOFF_SIDE block (the routed netlist with its parasitics and that mode's constraints)
+# or model (the Liberty model in an empty parent), HANDOFF_LIBERTY the model to read (default the hand-off's own) and
+# HANDOFF_OUT the table to write. It exits 1 on any failure.
 
 source flow/settings.tcl
 set handoff $::env(HANDOFF_DIR)
+set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set side $::env(HANDOFF_SIDE)
 set out $::env(HANDOFF_OUT)
-set liberty [expr {[info exists ::env(HANDOFF_LIBERTY)] ? $::env(HANDOFF_LIBERTY) : "$handoff/${design}_$corner.lib"}]
+set liberty [expr {[info exists ::env(HANDOFF_LIBERTY)] ? $::env(HANDOFF_LIBERTY) : "$handoff/${design}_${mode}_$corner.lib"}]
+set sdc $handoff/${design}_$mode.sdc
 file mkdir [file dirname $out]
 
 set failures 0
@@ -24,11 +26,19 @@ proc complaints {text} {
     lmap line [split $text \n] { if {![regexp {WARNING|ERROR|Error} $line]} continue; set line }
 }
 
-# ports of the functional interfaces; scan, resets, test_mode and the clocks are left out
-set interfaces {
-    clk {tone_* mod_* llr_ready llr_valid llr_channel[*] llr_last llr_scheme[*] llr_symbol[*] llr_data[*]}
-    hclk {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hrdata[*] hreadyout hresp}
-}
+# ports that each mode budgets: the functional interfaces in func, and in shift every port but the clocks,
+# test_mode and scan_en, as constraints/test.sdc sets them
+set interfaces [dict get {
+    func {
+        clk {tone_* mod_* llr_ready llr_valid llr_channel[*] llr_last llr_scheme[*] llr_symbol[*] llr_data[*]}
+        hclk {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hrdata[*] hreadyout hresp}
+    }
+    shift {
+        clk {rst_n scan_in[*] tone_* mod_* llr_ready scan_out[*] llr_valid llr_channel[*] llr_last llr_scheme[*]
+            llr_symbol[*] llr_data[*]}
+        hclk {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hrdata[*] hreadyout hresp}
+    }
+} $mode]
 
 if {$side eq "block"} {
     set libraries {
@@ -42,7 +52,7 @@ if {$side eq "block"} {
     read_verilog $handoff/$design.v
     link_design $design
     read_spef $handoff/${design}_$corner.spef
-    read_sdc $handoff/${design}_func.sdc
+    read_sdc $sdc
 
     # Every net with a load must be annotated. Unused SRAM outputs drive nets of their own pin alone, which are not
     # routed and so have no parasitics.
@@ -58,14 +68,14 @@ if {$side eq "block"} {
         lappend missing $name
     }
     check [expr {![llength $missing]}] "parasitics on every driver with a load ($dangling drivers of dangling nets) [lrange $missing 0 4]"
-    puts "timing: $design routed, $corner corner, $handoff/${design}_func.sdc"
+    puts "timing: $design routed, $mode mode, $corner corner, $sdc"
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
 } else {
     read_lef $platform/lef/sg13g2_tech.lef
     read_lef $handoff/$design.lef
     read_liberty $liberty
-    puts "timing: $liberty in an empty parent"
+    puts "timing: $liberty in an empty parent, $mode mode"
 
     # Liberty pins against the abstract's, each way, by name, direction and bus width
     set master [[ord::get_db] findMaster $design]
@@ -111,7 +121,7 @@ if {$side eq "block"} {
         set base [expr {[regexp {^(.*)\[\d+\]$} $name -> bus] ? $bus : $name}]
         dict set ports $base [dict get $abstract $name]
     }
-    set parent [file dirname $out]/parent_$corner.v
+    set parent [file dirname $out]/parent_${mode}_$corner.v
     set file [open $parent w]
     puts $file "module parent ([join [dict keys $ports] {, }]);"
     dict for {base direction} $ports {
@@ -130,7 +140,7 @@ if {$side eq "block"} {
 
     # Time the model as the parent will: propagated clocks and the block's derates on its delays.
     set port_drivers 0
-    read_sdc constraints/func.sdc
+    read_sdc constraints/$mode.sdc
     set_propagated_clock [all_clocks]
 }
 
