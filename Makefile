@@ -364,6 +364,35 @@ handoff-bad: handoff-read
 	done; \
 	exit $$status
 
+# Timing models of another release against these, port by port, into a table of every figure and its difference:
+# make release-compare RELEASE_BASE=FOLDER [RELEASE_NEW=FOLDER] [RELEASE_BOUND=PS]
+RELEASE_BASE ?= build/release_1_0/handoff
+RELEASE_NEW ?= $(HANDOFF)
+RELEASE_OUT ?= $(HANDOFF_CHECK)/release
+RELEASE_BOUND ?=
+RELEASE_COMPARE = python3 scripts/compare_models.py --design $(DESIGN) --limits signoff/$(DESIGN).limits.toml
+
+.PHONY: release-compare release-compare-bad
+release-compare: $(if $(filter $(HANDOFF),$(RELEASE_NEW)),handoff-views) scripts/compare_models.py
+	@mkdir -p $(RELEASE_OUT)
+	$(RELEASE_COMPARE) $(RELEASE_BASE) $(RELEASE_NEW) --out $(RELEASE_OUT)/models.tsv \
+		$(if $(RELEASE_BOUND),--bound $(RELEASE_BOUND)) 2>&1 | tee $(RELEASE_OUT)/models.log
+
+# The comparison must fail (exit 1) against a copy of the base whose slow functional model has llr_valid 10 ps late,
+# and name that output.
+release-compare-bad: scripts/compare_models.py
+	rm -rf $(RELEASE_OUT)/bad
+	mkdir -p $(RELEASE_OUT)/bad/handoff
+	cp $(RELEASE_BASE)/$(DESIGN)_*.lib $(RELEASE_OUT)/bad/handoff/
+	model=$$(ls $(RELEASE_BASE)/$(DESIGN)_func_slow.lib $(RELEASE_BASE)/$(DESIGN)_slow.lib 2>/dev/null | head -1); \
+	test -n "$$model" || { echo "no slow functional model in $(RELEASE_BASE)"; exit 1; }; \
+	checks/bad_input model-shifted --liberty $$model --out $(RELEASE_OUT)/bad/handoff/$$(basename $$model) || exit 1; \
+	code=0; $(RELEASE_COMPARE) $(RELEASE_BASE) $(RELEASE_OUT)/bad/handoff --out $(RELEASE_OUT)/bad/models.tsv --bound 5 \
+		2>&1 | tee $(RELEASE_OUT)/bad/models.log || code=$$?; \
+	if [ $$code -eq 1 ] && grep -qF "FAIL: func_slow llr_valid output_late" $(RELEASE_OUT)/bad/models.log; then \
+		echo "bad input failed as it must: llr_valid 10 ps late in the slow functional model"; \
+	else echo "bad input not caught (exit $$code): llr_valid 10 ps late"; exit 1; fi
+
 # sequential equivalence of one mutant with the RTL after both resets; MUTANT is a folder with a copy of the RTL files
 .PHONY: mutant-proof
 mutant-proof:
