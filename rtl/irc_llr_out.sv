@@ -118,7 +118,7 @@ module irc_llr_out #(
             assign slot[index] = entry;
         end
 
-        // Read the head slot
+        // Read the head slot. read_slot wraps after LAST_SLOT, so this index never passes the last slot.
         assign head[lane] = slot[read_slot];
         assign head_llr[lane] = head[lane][23:0];
         assign head_last[lane] = head[lane][24];
@@ -245,5 +245,9 @@ module irc_llr_out #(
     assert property (@(posedge clk) disable iff (!rst_n)
         push[0] && (record_load != 2'b00) && (record_read == record_write) |-> (space[0] == EMPTY))
         else $error("LLR record of a waiting symbol overwritten");
+
+    // Check that the shared read pointer never passes the last slot
+    assert property (@(posedge clk) disable iff (!rst_n) read_slot <= LAST_SLOT)
+        else $error("LLR read slot %0d past the last slot", $sampled(read_slot));
 
 endmodule
