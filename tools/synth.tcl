@@ -34,6 +34,12 @@ foreach sram $srams { read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.
 set_dont_use {sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_sdfbbp_* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
+# Group the cells by module where SYNTH_UNITS is 1, for the unit sizes. Logic is still optimised across the module
+# borders, so the design is the flat one.
+if {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS)} {
+    set_keep_hierarchy -all -across
+}
+
 read_rtl -top jabbah_irc {*}$sources
 
 # Keep every register of the RTL under its own name and polarity, because sign-off pairs the netlist with the RTL register by register.
