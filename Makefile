@@ -393,6 +393,18 @@ release-compare-bad: scripts/compare_models.py
 		echo "bad input failed as it must: llr_valid 10 ps late in the slow functional model"; \
 	else echo "bad input not caught (exit $$code): llr_valid 10 ps late"; exit 1; fi
 
+# cells of each unit, from a synthesis that groups the cells by module, for the sizes in the specification
+UNITS := $(BUILD)/synth_units
+UNITS_THREADS ?= 4
+
+.PHONY: synth-units
+synth-units: $(UNITS)/units.txt
+
+$(UNITS)/units.txt: $(call stamps,$(RTL) tools/synth.tcl $(CONSTRAINTS) scripts/unit_cells.py,SYNTH RTL)
+	@mkdir -p $(UNITS) $(LOGS)
+	SYNTH_UNITS=1 $(SYNTH) $(UNITS) $(UNITS_THREADS) $(RTL) 2>&1 | tee $(LOGS)/synth_units.log
+	python3 scripts/unit_cells.py $(UNITS)/$(DESIGN).v --least 1 | tee $@
+
 # sequential equivalence of one mutant with the RTL after both resets; MUTANT is a folder with a copy of the RTL files
 .PHONY: mutant-proof
 mutant-proof:
