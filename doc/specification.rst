@@ -515,6 +515,136 @@ The crossings between ``clk`` and ``hclk`` are two toggle handshakes with
 held data (see the Interface page) and carry a maximum delay, not a false
 path.
 
+Size
+----
+
+Lane count is the design's sizing parameter. It is set to two, its nearest
+value to the size first planned, about 110,000 cells. One lane would come to
+about 74,900 cells (the total below less lane 1, with the shared units as
+they are) and would halve the throughput. The planned size is therefore
+the two-lane count below, 137,569 standard cells and ten SRAMs.
+
+The counts come from a synthesis of the release 1.0 RTL that keeps every
+cell in the module it belongs to (``make synth-units``, run ``synth_units``).
+That synthesis still optimises across module borders. It gives 609 cells
+(0.4%) more than the flat synthesis of the same RTL, which the layout takes
+(136,970 cells), and the same 15,485 registers. Small modules, such as the
+clock gates and the pilot map, count in their parent's unit. Scan later
+swaps the flops one for one, and the clock tree, hold repair and port
+buffers are added in layout.
+
+.. list-table:: Cells and registers of each lane
+   :header-rows: 1
+
+   * - Unit
+     - Instance in ``u_lane0``, ``u_lane1``
+     - Lane 0 cells
+     - Lane 0 registers
+     - Lane 1 cells
+     - Lane 1 registers
+   * - Channel estimator
+     - ``u_chan_est``
+     - 4,818
+     - 844
+     - 4,798
+     - 844
+   * - Covariance estimator
+     - ``u_cov``
+     - 11,766
+     - 743
+     - 11,723
+     - 743
+   * - Weight unit
+     - ``u_weight``
+     - 23,456
+     - 1,500
+     - 23,326
+     - 1,500
+   * - Combiner
+     - ``u_combiner`` without ``u_demap``
+     - 5,892
+     - 110
+     - 5,875
+     - 109
+   * - Demapper
+     - ``u_combiner.u_demap``
+     - 11,158
+     - 360
+     - 11,213
+     - 357
+   * - Pass scheduler
+     - ``u_sched``
+     - 3,318
+     - 819
+     - 3,345
+     - 795
+   * - Decision delay line and lane control
+     - the lane's own logic
+     - 1,936
+     - 998
+     - 1,858
+     - 998
+   * - SRAM wrappers with their input registers
+     - ``u_chan``, ``u_cov_lo``, ``u_cov_hi``, ``u_sym_lo``, ``u_sym_hi``
+     - 556 (5 SRAMs)
+     - 154
+     - 545 (5 SRAMs)
+     - 154
+   * - Lane
+     -
+     - 62,900
+     - 5,528
+     - 62,683
+     - 5,500
+
+.. list-table:: Cells and registers of the shared units and the block
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Cells
+     - Registers
+   * - Collision detector
+     - ``u_collision``
+     - 3,307
+     - 1,076
+   * - Tone input
+     - ``u_tone_in``
+     - 2,488
+     - 929
+   * - Pass queue with its two channel FIFOs
+     - ``u_queue`` without the trackers
+     - 1,604
+     - 336
+   * - Pass trackers
+     - ``u_queue.u_train_tracker``, ``u_queue.u_data_tracker``
+     - 182
+     - 56
+   * - LLR output
+     - ``u_llr_out``
+     - 3,389
+     - 1,591
+   * - AHB-Lite registers
+     - ``u_regs``
+     - 534
+     - 465
+   * - Reset synchronizers and top-level logic
+     - ``u_clk_reset``, ``u_hclk_reset``, ``jabbah_irc``
+     - 492
+     - 4
+   * - Shared units
+     -
+     - 11,996
+     - 4,457
+   * - Two lanes
+     -
+     - 125,583
+     - 11,028
+   * - Block
+     -
+     - 137,579 (137,569 standard cells and 10 SRAMs)
+     - 15,485
+
 Floorplan
 ---------
 

@@ -50,7 +50,7 @@ the final RTL, unless its row names another run.
 |---|---|---|---|
 | Throughput | 2 tones per cycle | 2.00 | sign-off bench |
 | Latency, last tone in to last LLR out | at most 84 cycles | 79 in every bench run, `burst` (15 LTF2 ahead of a data symbol, and training mixed into full-load data) included; 74 in every lane testbench case | sign-off bench; lane testbench (`runs/pilot_schedule.rst`) |
-| Cells | about 110,000 planned | 136,960 standard cells and 10 SRAMs after synthesis, 15,485 registers | sign-off size |
+| Cells | 137,569 standard cells and 10 SRAMs planned, unit by unit for two lanes (`doc/specification.rst`, Size; run `synth_units`) | 136,960 standard cells and 10 SRAMs after synthesis, 15,485 registers | sign-off size |
 | Outline | 1.4:1, under 7 mm2, at most 6,607,100 um2 after the freeze | 3016.80 x 2154.60 um, 6.500 mm2, 62.4% at the floorplan (62.2% at the first freeze) | sign-off goals; floorplan check |
 | Setup slack, slow corner, 5% derates | at least 0 | +0.158 ns (func); capture and shift +21.94 ns | sign-off slack |
 | Hold slack, every corner | at least 0 | +0.041 ns (fast corner); func +0.059 ns fast, +0.195 ns slow | sign-off slack |
