@@ -162,7 +162,9 @@ pitch of 37.5 um, across the whole core. You connect them from TopMetal2.
 Metal1 rails run under the cell rows, and Metal5 stripes cross the SRAMs'
 Metal4 supply pins. The static IR drop inside the block, with every strap
 fed, is 0.084% of the supply (1.01 mV on VDD) in run ``signoff_final``,
-out of the chip's budget of 3% per rail. The drop of the chip's own grid adds to it.
+within the specification's bound of 3% per rail for the block. The drop of
+the chip's own grid adds to the block's, so the chip must count both
+against its own budget.
 
 Sign-off puts the whole block, SRAMs included, at 214.1 mW over its own
 40 us workload at full load. The standard-cell power of full load, idle and
