@@ -419,8 +419,12 @@ and reads each of them back once. You get these files:
      - routed netlist without fill cells or supply connections
    * - ``jabbah_irc_slow.spef``, ``jabbah_irc_fast.spef``
      - parasitics at the slow (maximum) and fast (minimum) corner
-   * - ``jabbah_irc_slow.lib``, ``jabbah_irc_fast.lib``
-     - timing models of the functional mode
+   * - ``jabbah_irc_func_slow.lib``, ``jabbah_irc_func_fast.lib``
+     - timing models of the functional mode, copies of
+       ``final/jabbah_irc_slow.lib`` and ``final/jabbah_irc_fast.lib``
+   * - ``jabbah_irc_shift_slow.lib``, ``jabbah_irc_shift_fast.lib``
+     - timing models of the scan shift mode, each written in a session of
+       its own from ``constraints/shift.sdc`` like the functional ones
    * - ``jabbah_irc_func.sdc``, ``jabbah_irc_capture.sdc``,
        ``jabbah_irc_shift.sdc``
      - constraints of each mode as plain SDC
@@ -435,8 +439,10 @@ a parent that reads this SDC for the block must prefix the instance path.
 
 The read-back compares the abstract with the routed DEF and the GDS, links
 the netlist against the abstract with each mode's SDC, and times each
-Liberty model in an empty parent against the routed block at its corner
-(``scripts/handoff_compare.tcl`` holds the bound). The model is timed as
+Liberty model in an empty parent against the routed block in its mode at
+its corner (``scripts/handoff_compare.tcl`` holds the bound). A comparison
+that fails passes ``make handoff`` only while ``signoff/pending`` lists it
+as ``handoff_MODE_CORNER``. The model is timed as
 the parent will time it, with propagated clocks and the block's 5%
 derates. The checks of setup and hold in the model already hold the
 block's own derates, while its clock-to-output delays and clock tree

@@ -154,6 +154,56 @@ the ten SRAMs: their built-in self-test inputs are tied off in the block, so
 the chip has no memory test of this block. The SRAMs' address, data and
 control pins are reached by scan only through the logic around them.
 
+Time the chains at the chip with the shift models,
+``jabbah_irc_shift_slow.lib`` and ``jabbah_irc_shift_fast.lib``. They are
+written from the block's shift constraints, with ``scan_en`` and
+``test_mode`` held at 1 and both clock pins on the 25 MHz tester clock.
+``scan_in`` has setup and hold checks to ``clk`` and ``scan_out`` has
+clock-to-output arcs from ``clk``. Because ``test_mode`` takes both resets
+past their synchronizers, ``rst_n`` and ``hresetn`` have setup and hold
+checks to ``clk`` and ``hclk``. The functional ports keep their arcs too.
+The block's shift constraints budget every port 10 ns each way from the
+mean clock arrival. The models give these figures at the pins, from the
+clock edge at the clock pin, with the block's 5% derates (run
+``handoff_shift``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Check
+     - Slow corner
+     - Fast corner
+   * - ``scan_in[7:0]``
+     - setup to ``clk``
+     - -1.355 to 0.990 ns
+     - -0.584 to 0.177 ns
+   * - ``scan_in[7:0]``
+     - hold to ``clk``
+     - -0.141 to 1.704 ns
+     - 0.129 to 0.722 ns
+   * - ``scan_out[7:0]``
+     - clock-to-output, early
+     - 2.927 to 4.513 ns
+     - 1.183 to 1.685 ns
+   * - ``scan_out[7:0]``
+     - clock-to-output, late
+     - 3.308 to 5.311 ns
+     - 1.332 to 1.969 ns
+   * - ``rst_n``
+     - setup and hold to ``clk``
+     - 5.558 and 1.061 ns
+     - 2.039 and 0.449 ns
+   * - ``hresetn``
+     - setup and hold to ``hclk``
+     - 4.826 and 0.322 ns
+     - 1.808 and 0.159 ns
+
+The clock-to-output figures are taken at the 0.020 pF load of the scan
+pins. Note that the slow model gives ``scan_out[0]`` 5.1 ps more than the
+block at that load, just over the 5 ps to which every other model figure
+agrees with the block. It stands as an open item in ``signoff/pending``.
+
 Power
 -----
 
@@ -202,19 +252,32 @@ Views
    * - Parasitics
      - ``jabbah_irc_slow.spef``, ``jabbah_irc_fast.spef``
      - Slow (setup) and fast (hold), for flat timing of the chip
-   * - Timing models
-     - ``jabbah_irc_slow.lib``, ``jabbah_irc_fast.lib``
-     - Slow (setup) and fast (hold), functional mode only
+   * - Timing models, functional
+     - ``jabbah_irc_func_slow.lib``, ``jabbah_irc_func_fast.lib``
+     - Slow (setup) and fast (hold), for timing the chip in use
+   * - Timing models, scan shift
+     - ``jabbah_irc_shift_slow.lib``, ``jabbah_irc_shift_fast.lib``
+     - Slow (setup) and fast (hold), for timing the scan chains at 25 MHz
    * - Constraints
      - ``jabbah_irc_func.sdc``, ``jabbah_irc_capture.sdc``,
        ``jabbah_irc_shift.sdc``
      - One per mode, readable without any helper script
 
-The timing models hold the functional mode only. ``test_mode``, ``scan_en``,
-``hreadyout`` and ``hresp`` have no arcs in them, and ``rst_n`` and
-``hresetn`` appear as setup checks without hold. The ``-reference_pin``
+Each timing model is named by its mode and corner. Release 1.0 named the
+functional models ``jabbah_irc_slow.lib`` and ``jabbah_irc_fast.lib``. There
+is no model of the capture mode. In every model ``test_mode``,
+``scan_en``, ``hreadyout`` and ``hresp`` have no arcs. In the functional
+models ``rst_n`` and ``hresetn`` appear as setup checks without hold, so
+bound them as the Port budgets section gives. The ``-reference_pin``
 names in the written SDC are pins inside the block, so add the instance
 path when you read them at the chip. The parasitics come from the layout
 tool's extraction, scaled per corner, and give about 3.7% more capacitance
 than sign-off's extraction. The comparison of the models with the block is
 in the run record of the hand-off views.
+
+To see what changed between the models of two releases, run
+``make release-compare RELEASE_BASE=FOLDER`` with the earlier release's
+hand-off folder. It writes ``build/handoff_check/release/models.tsv`` with
+every arc's setup, hold or clock-to-output, the clock tree paths, every
+pin's capacitance and each port's margin against its budget, for each mode
+and corner of both releases, and their difference.

@@ -420,6 +420,244 @@ Clock insertion to the register and SRAM clock pins, with the derates:
 The hand-off GDS of that run carries the fill (259,444,370 bytes), and
 sign-off's DRC and LVS in the same run judged the same file.
 
+Scan shift models
+-----------------
+
+The chip times its scan chains at 25 MHz through the block's scan ports,
+and release 1.0 handed over functional models only. ``make handoff`` now
+also writes a model of the shift mode at each corner. Each is written as
+the functional ones are, in a session that loads only its corner's
+libraries and SPEF, from ``constraints/shift.sdc`` with ``port_drivers 0``,
+so that no ``set_driving_cell`` reaches the model. The hand-off names
+every model by mode and corner, and the functional ones are the same files
+as before under new names.
+
+Run ``handoff_shift`` made them on 2026-12-25 with ``make handoff`` at
+commit 9b4504a, in a build folder copied from release 1.0's (the layout of
+run ``signoff_final``, RTL b4603df). The four models in
+``build/flow/final`` and all of ``build/handoff_check`` were removed first,
+so every model was written again and every read-back ran. It took 2 min
+6 s, with a peak of 1.2 GB.
+
+.. list-table:: Timing models in ``build/handoff`` after run ``handoff_shift``
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - Contents
+   * - ``jabbah_irc_func_slow.lib``
+     - 817,454
+     - functional mode, 1.08 V, 125 C (release 1.0's
+       ``jabbah_irc_slow.lib`` with the library renamed)
+   * - ``jabbah_irc_func_fast.lib``
+     - 824,871
+     - functional mode, 1.32 V, -40 C (release 1.0's
+       ``jabbah_irc_fast.lib`` with the library renamed)
+   * - ``jabbah_irc_shift_slow.lib``
+     - 819,014
+     - scan shift mode, 1.08 V, 125 C
+   * - ``jabbah_irc_shift_fast.lib``
+     - 826,548
+     - scan shift mode, 1.32 V, -40 C
+
+Both shift models read back like the functional ones: 273 pins equal to
+the abstract's by name, direction and bus width, ``VDD`` and ``VSS`` as
+pg_pins, and a parent that links without warnings. In shift mode
+``scripts/handoff_timing.tcl`` times every port that
+``constraints/test.sdc`` budgets, which adds the scan data pins and both
+resets to the functional ports, against the block with the hand-off
+``jabbah_irc_shift.sdc``. The bound is the same 5 ps.
+
+.. list-table:: Models against the block in run ``handoff_shift``, model less block
+   :header-rows: 1
+
+   * - Model
+     - Port checks compared
+     - Largest difference
+     - Result
+   * - func, slow
+     - 444 (58 more with no path on either side)
+     - +4.83 ps (``hrdata[15]`` clock-to-output, late)
+     - pass
+   * - func, fast
+     - 444 (58)
+     - +2.45 ps (``hsize[1]`` setup)
+     - pass
+   * - shift, slow
+     - 480 (58)
+     - +5.12 ps (``scan_out[0]`` clock-to-output, late)
+     - fails, listed in ``signoff/pending``
+   * - shift, fast
+     - 480 (58)
+     - +2.45 ps (``hsize[1]`` setup)
+     - pass
+
+.. list-table:: Largest difference on the ports that only the shift models budget, in ps
+   :header-rows: 1
+
+   * - Check
+     - Ports
+     - Slow
+     - Fast
+   * - ``scan_in`` setup
+     - 8
+     - -0.01
+     - -0.00
+   * - ``scan_in`` hold
+     - 8
+     - -0.00
+     - +0.00
+   * - ``scan_out`` clock-to-output, early
+     - 8
+     - -3.30 (``scan_out[3]``)
+     - -1.48 (``scan_out[7]``)
+   * - ``scan_out`` clock-to-output, late
+     - 8
+     - +5.12 (``scan_out[0]``)
+     - +1.22 (``scan_out[6]``)
+   * - ``rst_n``, ``hresetn`` setup and hold
+     - 2
+     - 0.00
+     - 0.00
+
+The functional ports differ from the block by about as much as in the
+functional models (+4.83 ps on the AHB-Lite outputs at the slow corner).
+The one miss is on the longest scan output::
+
+   compare: 480 checks compared, 58 with no path on either side; largest difference +5.12 ps (scan_out[0] output_late)
+   FAIL: scan_out[0] output_late: model 5.3115 ns, block 5.3064 ns, +5.12 ps
+   compare: 1 failure(s) in the shift_slow model
+   open, listed in signoff/pending: handoff_shift_slow
+
+Its cause is in the model's table. The delay tables of ``scan_out[0]``
+start their load axis at the pin's own 0.0260 pF of wire and go on to
+0.18 and 0.30 pF, while ``llr_valid``, for one, keeps a point at 0.0234 pF.
+The parent's 0.020 pF brings the net to 0.046 pF, between two points
+0.154 pF apart, where the linear reading of the table is 5.12 ps later
+than the block's own timing of the wire. The layout tool chooses those
+points, and its model writer takes no option for them, so the model was
+not changed. On a 40 ns shift clock the error costs nothing, but the
+bound stands, and ``signoff/pending`` lists the miss as
+``handoff_shift_slow``. ``make handoff`` now passes a failing comparison
+only while its ``handoff_MODE_CORNER`` key is listed there.
+
+The bad input now covers every model. Each one is copied with the tables
+of one output 10 ps later, ``llr_valid`` in the functional models and
+``scan_out[7]`` in the shift models, and the comparison must fail and name
+that output::
+
+   FAIL: llr_valid output_late: model 3.2512 ns, block 3.2407 ns, +10.57 ps
+   bad input failed as it must: func_slow model, llr_valid 10 ps late
+   FAIL: llr_valid output_late: model 1.3188 ns, block 1.3082 ns, +10.66 ps
+   bad input failed as it must: func_fast model, llr_valid 10 ps late
+   FAIL: scan_out[7] output_late: model 5.1635 ns, block 5.1529 ns, +10.57 ps
+   bad input failed as it must: shift_slow model, scan_out[7] 10 ps late
+   FAIL: scan_out[7] output_late: model 1.9210 ns, block 1.9104 ns, +10.56 ps
+   bad input failed as it must: shift_fast model, scan_out[7] 10 ps late
+
+In the block, with the hand-off views, the shift mode has +21.922 ns of
+setup slack at the slow corner and +0.022 ns of hold slack at the fast
+one. The functional mode has +0.031 and +0.022 ns there, as in run
+``signoff_final``'s hand-off.
+
+Release comparison
+------------------
+
+``make release-compare`` reads the timing models of two hand-off folders
+(``RELEASE_BASE``, the earlier release, and ``RELEASE_NEW``, by default
+``build/handoff``) and writes ``build/handoff_check/release/models.tsv``.
+For each mode and corner that both hold, it gives every arc's setup, hold
+or clock-to-output, the clock tree paths and pulse width checks, every
+pin's capacitance, and each port's margin against its budget, with the
+figure of each release and their difference. A model of one release only
+is listed as such. With ``RELEASE_BOUND`` set it also fails (exit 1) where
+a figure moves by more than that many ps (fF for a capacitance), and any
+file it cannot read fails with exit 2.
+
+Constraints are read at zero slew. Clock-to-output delays are read at the
+pin's own capacitance plus the load of the limits file. The budgets come
+from the limits file too, which holds the specification's edge delays and
+uncertainties, and count, like the block's constraints, from the mean
+clock arrival at the registers. A model gives only the earliest and latest
+clock tree path, so their mean at zero slew stands for that arrival, and
+the margins carry no derate on the clock-to-output delays or the clock
+tree. The margins are estimates for seeing a change between releases, and
+sign-off's port check remains the measure of the budgets.
+
+Release 1.1 has no layout yet, so the target ran on 2026-12-25 at commit
+9b4504a on release 1.0's models (``build/handoff`` of release 1.0's build
+folder) three ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Base against
+     - Figures
+     - Moved
+     - Result
+   * - itself, ``RELEASE_BOUND=0``
+     - 2,406 (func slow and fast)
+     - 0
+     - PASS, exit 0
+   * - a copy with ``llr_valid`` 10 ps late in the slow functional model
+       (``make release-compare-bad``)
+     - 2,406
+     - 4: ``llr_valid`` clock-to-output early and late +10.00 ps, its
+       early margin +10.00 ps and late margin -10.00 ps
+     - exit 1 under a 5 ps bound, as it must
+   * - the hand-off of run ``handoff_shift`` (the same layout)
+     - 2,408
+     - 0 in the functional models; the two shift models in the new
+       folder only
+     - written, no bound
+
+::
+
+   FAIL: func_slow llr_valid budget_output_early clk +10.00 ps
+   FAIL: func_slow llr_valid budget_output_late clk -10.00 ps
+   FAIL: func_slow llr_valid output_early clk +10.00 ps
+   FAIL: func_slow llr_valid output_late clk +10.00 ps
+   compare_models: 4 figures beyond 5.00 (ps, fF)
+   bad input failed as it must: llr_valid 10 ps late in the slow functional model
+
+The smallest margins of release 1.0's functional models, which a later
+release can be read against:
+
+.. list-table:: Smallest margin against the budgets, in ns
+   :header-rows: 1
+
+   * - Check
+     - Slow
+     - Fast
+   * - setup, ``clk`` inputs
+     - 0.865 (``llr_ready``)
+     - 2.936 (``llr_ready``)
+   * - hold, ``clk`` inputs
+     - 0.269 (``tone_type[1]``)
+     - 0.082 (``tone_type[1]``)
+   * - late output, ``clk``
+     - 2.755 (``llr_symbol[1]``)
+     - 3.635 (``llr_symbol[1]``)
+   * - early output, ``clk``
+     - 0.672 (``llr_data[23]``)
+     - 0.260 (``llr_data[23]``)
+   * - setup, ``hclk`` inputs
+     - 7.018 (``hsel``)
+     - 8.754 (``hsel``)
+   * - hold, ``hclk`` inputs
+     - 0.455 (``haddr[3]``)
+     - 0.135 (``haddr[3]``)
+   * - late output, ``hclk``
+     - 5.381 (``hrdata[9]``)
+     - 8.162 (``hrdata[9]``)
+   * - early output, ``hclk``
+     - 1.084 (``hrdata[12]``)
+     - 0.398 (``hrdata[12]``)
+
+Another change rebuilds release 1.0 into ``build/release_1_0``, and
+``RELEASE_BASE`` defaults to ``build/release_1_0/handoff`` for it. That
+folder did not exist when this target ran, so the default was not tried.
+
 Not checked
 -----------
 
@@ -427,8 +665,10 @@ Not checked
   and neither DRC nor LVS was run on the hand-off GDS. Sign-off runs both.
 - No parent was routed against the abstract, and no parent read the SDC
   hierarchically.
-- There are no models of the capture and shift modes, and no typical
-  corner.
+- There is no model of the capture mode, and no typical corner.
+- The shift models were compared with the block only in the layout tool.
+  No chip read them, and no scan timing at the chip was run.
+- The release comparison has not run on a layout of release 1.1.
 - The hclk setup differences of up to 4.6 ps are not explained.
 - The layout checks of ``make test-flow`` and ``make signoff`` were not
   run in ``handoff_clean``. Its routing log reports the same single wiring

@@ -21,3 +21,4 @@ density_final,b4603df (GDS of signoff_final_offgrid),136970,15485,4564604.8,1547
 signoff_final,b4603df (clean clone of 1f93000),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,signoff,0.158,0.00,0.041,,0,2399865,2.337,0.266,0
 release_1_0,b4603df (clone of 1f93000),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,release,0.158,0.00,0.041,,0,2399865,,,0
 synth_units,b4603df with the LLR read assertion (7b62536) grouped by module,137579,15485,4569031.9,,,,,,,,,,,synth,,,,,,,,,
+handoff_shift,b4603df (layout of signoff_final),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,handoff,0.031,0.00,0.022,,,2399865,2.385,0.275,

@@ -10,8 +10,7 @@ macro, `jabbah_irc`, in IHP SG13G2 at 112 MHz with ten SRAMs.
 
 ![routed layout](doc/layout.png)
 
-**Status: SIGNOFF PASS on the final RTL, with nothing open in
-`signoff/pending`.** `make signoff`, run whole on a clean clone of commit
+**Status: SIGNOFF PASS on the final RTL.** `make signoff`, run whole on a clean clone of commit
 1f93000 with an empty `HOME` (run `signoff_final`, 2026-12-25, 85 minutes
 on 8 threads), over the build folder in which continuous integration had
 laid out the same RTL (the content stamps reran only the metal fill and
@@ -20,7 +19,10 @@ capture and shift modes at the slow, typical and fast corners, and every
 check of the project's own with its bad input, and the reset runs. Commits
 after 1f93000 change only documents, run records, `runs/signoff.csv` (which
 that run wrote with `--record`) and the layout picture. Record:
-`runs/signoff_final.rst`.
+`runs/signoff_final.rst`. Since then the hand-off has gained models of the
+scan shift mode, and `signoff/pending` lists one open item: the slow shift
+model is 5.12 ps off the block at `scan_out[0]`, over its 5 ps bound
+(`runs/handoff_views.rst`).
 
 **Release 1.0: commit 1f93000, signed off.** The sign-off command's
 release bars passed on the layout of run `signoff_final` (run
@@ -69,7 +71,7 @@ the final RTL, unless its row names another run.
 | Resets alone, at minimum length, in every handshake cycle, from random states | exact traffic after each | 11 runs pass; each bad input caught | reset runs |
 | Scan | eight chains balanced within 1% | 8 chains of 1,934 to 1,935 flops, shift clean | scan shift check |
 | TopMetal2 | no shape (kept for the chip) | no TopMetal2 shape | TopMetal2 check |
-| Hand-off models against the block | within 5 ps | 4.83 ps slow, 2.45 ps fast, 444 port checks each | `make handoff` |
+| Hand-off models against the block | within 5 ps | functional: 4.83 ps slow, 2.45 ps fast, 444 port checks each; shift (run `handoff_shift`): 5.12 ps slow at `scan_out[0]`, open in `signoff/pending`, 2.45 ps fast, 480 port checks each | `make handoff` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed; frozen, rebuilt, levels, faults and record not applicable) | sign-off run |
 
 What the run left out or did not prove, as it printed: LVS and DRC take
@@ -91,12 +93,19 @@ undecided (`tb/README.rst`).
 `make handoff` builds the views into `build/handoff` and reads each of them
 back once: the GDS with its metal fill, the LEF abstract (pins on Metal2
 and Metal3, supplies on TopMetal1, Metal1 to TopMetal1 obstructed, TopMetal2
-free), the routed netlist, SPEF and Liberty models at the slow and fast
-corners (each model written in a session of its own, without port drivers)
-and the SDC of the func, capture and shift modes. The Liberty models agree
-with the block's own timing at the same corner within 5 ps on 444 port
-checks (largest 4.83 ps at the slow corner and 2.45 ps at the fast one, run `signoff_final`, `runs/handoff_views.rst`). `doc/integration.rst` tells the chip team how to place, connect,
-time and power the block.
+free), the routed netlist, SPEF at the slow and fast corners, Liberty
+models of the functional and scan shift modes at both corners (each model
+written in a session of its own, without port drivers, and named by mode
+and corner) and the SDC of the func, capture and shift modes. The
+functional models agree with the block's own timing at the same corner
+within 5 ps on 444 port checks (largest 4.83 ps at the slow corner and
+2.45 ps at the fast one, run `signoff_final`). The shift models agree
+within 2.45 ps at the fast corner, and within 5 ps at the slow one on all
+but `scan_out[0]`, which is 5.12 ps off (run `handoff_shift`,
+`runs/handoff_views.rst`). `make release-compare RELEASE_BASE=FOLDER`
+writes a table of every model figure of two releases and its difference.
+`doc/integration.rst` tells the chip team how to place, connect, time and
+power the block.
 
 The three power figures are standard-cell power from the routed netlist
 and SPEF, with the activity of a gate-level simulation of the sign-off
