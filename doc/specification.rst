@@ -524,8 +524,9 @@ about 74,900 cells (the total below less lane 1, with the shared units as
 they are) and would halve the throughput. The planned size is therefore
 the two-lane count below, 137,569 standard cells and ten SRAMs.
 
-The counts come from a synthesis of the release 1.0 RTL that keeps every
-cell in the module it belongs to (``make synth-units``, run ``synth_units``).
+The counts come from a synthesis that keeps every cell in the module it
+belongs to (``make synth-units``, run ``synth_units``), of the release 1.0
+RTL with one more assertion, which adds no cell.
 That synthesis still optimises across module borders. It gives 609 cells
 (0.4%) more than the flat synthesis of the same RTL, which the layout takes
 (136,970 cells), and the same 15,485 registers. Small modules, such as the

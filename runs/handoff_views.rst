@@ -607,8 +607,8 @@ folder) three ways:
      - exit 1 under a 5 ps bound, as it must
    * - the hand-off of run ``handoff_shift`` (the same layout)
      - 2,408
-     - 0 in the functional models; the two shift models in the new
-       folder only
+     - none in the functional models, and the two shift models are in
+       the new folder only
      - written, no bound
 
 ::
