@@ -350,3 +350,5 @@ mutant-proof:
 test-assertions-bad:
 	@mkdir -p build
 	SIM='$(SIM)' tb/assertions_bad build/assertions_bad 2>&1 | tee build/assertions_bad.log
+
+include checks/dropin.mk

@@ -1,0 +1,32 @@
+# Release 1.0 and the drop-in checks
+
+RELEASE_1_0 := 1f93000bee0662c96f29bc0f79e2db69a535b35e
+RELEASE_1_0_DIR := build/release_1_0
+RELEASE_1_0_FINAL := $(RELEASE_1_0_DIR)/build/flow/final/jabbah_irc
+
+# The release builds with its own Makefile in its own folder. Plain make, without MAKEFLAGS, keeps the variables
+# and options of this run out of it, and make -n only prints the line.
+RELEASE_1_0_MAKE := cd $(RELEASE_1_0_DIR)/source && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make
+
+.PHONY: release-1-0 release-1-0-views
+
+# final DEF, SPEF at each corner and the timing models of release 1.0
+release-1-0: $(RELEASE_1_0_DIR)/source/Makefile
+	$(RELEASE_1_0_MAKE) build/flow/final/jabbah_irc.odb build/flow/final/jabbah_irc_slow.spef \
+		build/flow/final/jabbah_irc_fast.spef build/flow/final/jabbah_irc_slow.lib build/flow/final/jabbah_irc_fast.lib
+	@test -s $(RELEASE_1_0_FINAL).def
+
+# every hand-off view of release 1.0, in $(RELEASE_1_0_DIR)/build/handoff
+release-1-0-views: release-1-0
+	$(RELEASE_1_0_MAKE) handoff-views
+
+# Unpack the committed files of the release once, with its build folder beside them, so that a new unpacking
+# keeps what was built.
+$(RELEASE_1_0_DIR)/source/Makefile:
+	@git cat-file -e $(RELEASE_1_0)^{commit} 2>/dev/null || { echo "release 1.0 ($(RELEASE_1_0)) is not in this" \
+		"checkout: fetch it, or clone without --depth" >&2; exit 1; }
+	rm -rf $(RELEASE_1_0_DIR)/source $(RELEASE_1_0_DIR)/unpacking
+	mkdir -p $(RELEASE_1_0_DIR)/unpacking $(RELEASE_1_0_DIR)/build
+	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)/unpacking
+	ln -s ../build $(RELEASE_1_0_DIR)/unpacking/build
+	mv $(RELEASE_1_0_DIR)/unpacking $(RELEASE_1_0_DIR)/source
