@@ -73,6 +73,7 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(call stamps,$(BUILD)/synth/$(DESIGN).v $(SET
 	@mkdir -p $(LOGS)
 	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
 	@test -s $@
+$(BUILD)/floorplan/$(DESIGN).odb: $(call stamps,flow/pins_1_0.tcl)
 
 # placement, scan stitch and timing at the slow corner
 place: $(BUILD)/place/$(DESIGN).odb

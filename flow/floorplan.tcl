@@ -49,31 +49,14 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: %d cells, %d scan flops, %.0f um2 with scan" [llength [$block getInsts]] $flops $cell_area]
 
-# size the die for the target utilization of the rows left beside the SRAMs
-proc free_area {die_width} {
-    global die_aspect core_margin_x core_margin_y dual single
-    set width [expr {$die_width - 2 * $core_margin_x}]
-    set height [expr {$die_width / $die_aspect - 2 * $core_margin_y}]
-    set plan [sram_plan $width $height $dual $single]
-    expr {$width * $height - [covered_area [keepout_boxes $plan $width $height]]}
+# Keep release 1.0's outline, so that the block stays a drop-in replacement. The core must be whole sites
+# (0.48 um) wide and whole rows (3.78 um) high, because the floorplan would shrink it otherwise, and the SRAMs with it.
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+foreach {size step} [list $core_width 0.48 $core_height 3.78] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} { error "floorplan: core size $size um is no multiple of $step um" }
 }
-# Start no smaller than the SRAMs allow with some logic between them, for small trial netlists.
-lassign $dual dual_w dual_h
-set low [expr {max(3 * $dual_w + $pair_gap + 2 * $macro_halo + $logic_gap_min + 2 * $core_margin_x,
-                   $die_aspect * (4 * $dual_h + 2 * $covariance_channel + $logic_gap_min + 2 * $core_margin_y))}]
-if {$cell_area / [free_area $low] < $target_utilization} {
-    puts "floorplan: the SRAMs set the die, utilization stays under target"
-}
-set high [expr {max($low, 6000.0)}]
-while {$high - $low > 0.5} {
-    set middle [expr {($low + $high) / 2}]
-    if {$cell_area / [free_area $middle] > $target_utilization} { set low $middle } else { set high $middle }
-}
-set core_width [expr {ceil(($high - 2 * $core_margin_x) / 0.48) * 0.48}]
-set core_height [expr {ceil(($high / $die_aspect - 2 * $core_margin_y) / 3.78) * 3.78}]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
-puts [format "floorplan: die %.2f x %.2f um (%.3f mm2), core %.2f x %.2f um" \
+puts [format "floorplan: die %.2f x %.2f um (%.3f mm2), core %.2f x %.2f um, as in release 1.0" \
     $die_width $die_height [expr {$die_width * $die_height / 1e6}] $core_width $core_height]
 
 initialize_floorplan -site CoreSite \
@@ -102,7 +85,11 @@ foreach row [$block getRows] {
     set box [$row getBBox]
     set row_area [expr {$row_area + [$box dx] * [$box dy] / $micron / $micron}]
 }
-puts [format "floorplan: rows %.0f um2, utilization %.1f%%" $row_area [expr {100 * $cell_area / $row_area}]]
+set utilization [expr {$cell_area / $row_area}]
+puts [format "floorplan: rows %.0f um2, utilization %.1f%%" $row_area [expr {100 * $utilization}]]
+if {$utilization > $place_density} {
+    error [format "floorplan: utilization %.1f%% is over the placement density of %.0f%%" [expr {100 * $utilization}] [expr {100 * $place_density}]]
+}
 
 source flow/pins.tcl
 source flow/scan_swap.tcl

@@ -15,12 +15,12 @@ set max_routing_layer Metal5
 # cells that repair may not use
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
-# floorplan
-set target_utilization 0.62
+# floorplan, on release 1.0's outline
+set die_width 3016.80
+set die_height 2154.60
 set die_aspect 1.4
 set core_margin_x 10.08
 set core_margin_y 11.34
-set logic_gap_min 200.0
 set macro_halo 20.0
 set pair_gap 20.0
 set covariance_channel 120.0

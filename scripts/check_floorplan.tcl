@@ -25,6 +25,11 @@ set die_mm2 [expr {[$die dx] * [$die dy] / $micron / $micron / 1e6}]
 check [expr {$die_mm2 < 7.0}] "die [um [$die dx]] x [um [$die dy]] um is [format %.3f $die_mm2] mm2, under 7"
 set aspect [expr {double([$die dx]) / [$die dy]}]
 check [expr {abs($aspect - $die_aspect) < 0.02}] "die aspect [format %.3f $aspect], wide, near $die_aspect"
+set frozen [list 0 0 [expr {round($die_width * $micron)}] [expr {round($die_height * $micron)}] \
+    [expr {round($core_margin_x * $micron)}] [expr {round($core_margin_y * $micron)}] \
+    [expr {round(($die_width - $core_margin_x) * $micron)}] [expr {round(($die_height - $core_margin_y) * $micron)}]]
+set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+check [expr {$outline eq $frozen}] "die and core as in release 1.0: core [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]] um"
 
 # SRAMs: found by master and path, each at its end of the die and facing the logic
 set expected {
@@ -89,7 +94,7 @@ foreach row [$block getRows] {
     set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
 }
 set utilization [expr {100 * $cell_area / $row_area}]
-set limit [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "floorplan" ? 100 * $target_utilization + 1.5 : 75.0}]
+set limit [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "floorplan" ? 100 * $place_density : 75.0}]
 check [expr {$utilization <= $limit}] "utilization [format %.1f $utilization]% of [format %.0f [expr {$row_area / $micron / $micron}]] um2 of rows, at most $limit%"
 
 # pins: each group on its edge and between the SRAMs
