@@ -230,6 +230,7 @@ SIGNOFF_ARGS ?=
 # The checks of the layout run beside the whole sign-off run, which reads the same final layout and changes
 # nothing in the build.
 signoff:
+	$(MAKE) release-1-0
 	$(MAKE) finish
 	$(MAKE) -j2 signoff-run signoff-checks
 

@@ -36,3 +36,24 @@ $(RELEASE_1_0_DIR)/source/Makefile:
 .PHONY: pin-table
 pin-table: release-1-0
 	PIN_DEF=$(RELEASE_1_0_FINAL).def PIN_TABLE=flow/pins_1_0.tcl $(VIEW) scripts/pin_table.tcl
+
+# drop-in checks of the final layout against release 1.0
+DROPIN := build/dropin
+DROPIN_THREADS := 4
+
+# A bad-input run passes only when its check reports a failure (exit 1), not when the check cannot run.
+must_fail = status=0; $(1) 2>&1 | tee $(2) || status=$$?; \
+	if [ $$status -eq 1 ] $(3); then echo "bad input failed as it must: $(2)"; \
+	else echo "bad input not caught (exit $$status): $(2)"; exit 1; fi
+
+.PHONY: frozen frozen-bad
+
+# pins, pin order and outline by the sign-off command's frozen check, from release 1.0's final DEF
+frozen: release-1-0 $(FINAL).odb
+	$(SIGNOFF) signoff/$(DESIGN).toml --only frozen -j $(DROPIN_THREADS) --out build/signoff/frozen
+
+# the frozen check from a start with tone_valid 10 um up the west edge
+frozen-bad: release-1-0 $(FINAL).odb
+	checks/bad_input pin-moved --def $(RELEASE_1_0_FINAL).def --out $(DROPIN)/bad/pin_moved.def
+	$(call must_fail,$(SIGNOFF) signoff/$(DESIGN).toml --only frozen -D release_1_0_def=$(DROPIN)/bad/pin_moved.def \
+		-j $(DROPIN_THREADS) --out build/signoff/frozen_bad,$(DROPIN)/bad/frozen.log,&& grep -q '^FAIL *frozen' $(DROPIN)/bad/frozen.log)

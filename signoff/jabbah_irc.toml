@@ -1,6 +1,10 @@
 include = "signoff/jabbah_irc.limits.toml"
 design = "design.json"
 
+# release 1.0's final layout, from make release-1-0
+[vars]
+release_1_0_def = "build/release_1_0/build/flow/final/jabbah_irc.def"
+
 [files]
 synth = "build/flow/synth/jabbah_irc.v"
 def = "build/flow/final/jabbah_irc.def"
@@ -64,3 +68,8 @@ reason = "every register access completes with zero wait states and an OKAY resp
 what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "htrans[0]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "registers are words at word addresses, so the byte lanes of haddr are not decoded; htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY; no writable register holds more than 8 bits, so hwdata[31:8] is not stored (interface, Registers)"
+
+[frozen]
+start = "$release_1_0_def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.1 replaces release 1.0 in the chip as it stands: the chip's floorplan, its routes to the block and the FFT engine that abuts the west edge take 1.0's die, core and signal pins, so these must not move whatever the cell area"
