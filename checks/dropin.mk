@@ -46,7 +46,7 @@ must_fail = status=0; $(1) 2>&1 | tee $(2) || status=$$?; \
 	if [ $$status -eq 1 ] $(3); then echo "bad input failed as it must: $(2)"; \
 	else echo "bad input not caught (exit $$status): $(2)"; exit 1; fi
 
-.PHONY: frozen frozen-bad
+.PHONY: frozen frozen-bad check-dropin-floorplan check-dropin-floorplan-bad
 
 # pins, pin order and outline by the sign-off command's frozen check, from release 1.0's final DEF
 frozen: release-1-0 $(FINAL).odb
@@ -57,3 +57,13 @@ frozen-bad: release-1-0 $(FINAL).odb
 	checks/bad_input pin-moved --def $(RELEASE_1_0_FINAL).def --out $(DROPIN)/bad/pin_moved.def
 	$(call must_fail,$(SIGNOFF) signoff/$(DESIGN).toml --only frozen -D release_1_0_def=$(DROPIN)/bad/pin_moved.def \
 		-j $(DROPIN_THREADS) --out build/signoff/frozen_bad,$(DROPIN)/bad/frozen.log,&& grep -q '^FAIL *frozen' $(DROPIN)/bad/frozen.log)
+
+# rows, SRAMs, supply pins and power grid as in release 1.0
+check-dropin-floorplan: release-1-0 $(FINAL).odb
+	@mkdir -p $(DROPIN)
+	checks/dropin_floorplan $(RELEASE_1_0_FINAL).def $(FINAL).def 2>&1 | tee $(DROPIN)/floorplan.log
+
+# the final DEF with u_lane0.u_cov_hi one site west
+check-dropin-floorplan-bad: release-1-0 $(FINAL).odb
+	checks/bad_input sram-moved --def $(FINAL).def --out $(DROPIN)/bad/sram_moved.def
+	$(call must_fail,checks/dropin_floorplan $(RELEASE_1_0_FINAL).def $(DROPIN)/bad/sram_moved.def,$(DROPIN)/bad/floorplan.log)
