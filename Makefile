@@ -244,6 +244,7 @@ signoff-checks:
 	$(MAKE) clock-tree-final
 	$(MAKE) handoff
 	$(MAKE) own-checks
+	$(MAKE) dropin-checks
 	$(MAKE) test-reset
 	$(MAKE) test-reset-bad
 	$(MAKE) test-assertions-bad

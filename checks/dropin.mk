@@ -40,13 +40,16 @@ pin-table: release-1-0
 # drop-in checks of the final layout against release 1.0
 DROPIN := build/dropin
 DROPIN_THREADS := 4
+INSERTION_BOUND_NS := 0.1
+INSERTION_CORNERS := slow fast
 
 # A bad-input run passes only when its check reports a failure (exit 1), not when the check cannot run.
 must_fail = status=0; $(1) 2>&1 | tee $(2) || status=$$?; \
 	if [ $$status -eq 1 ] $(3); then echo "bad input failed as it must: $(2)"; \
 	else echo "bad input not caught (exit $$status): $(2)"; exit 1; fi
 
-.PHONY: frozen frozen-bad check-dropin-floorplan check-dropin-floorplan-bad
+.PHONY: frozen frozen-bad check-dropin-floorplan check-dropin-floorplan-bad check-insertion check-insertion-bad \
+	dropin-checks
 
 # pins, pin order and outline by the sign-off command's frozen check, from release 1.0's final DEF
 frozen: release-1-0 $(FINAL).odb
@@ -67,3 +70,29 @@ check-dropin-floorplan: release-1-0 $(FINAL).odb
 check-dropin-floorplan-bad: release-1-0 $(FINAL).odb
 	checks/bad_input sram-moved --def $(FINAL).def --out $(DROPIN)/bad/sram_moved.def
 	$(call must_fail,checks/dropin_floorplan $(RELEASE_1_0_FINAL).def $(DROPIN)/bad/sram_moved.def,$(DROPIN)/bad/floorplan.log)
+
+# median clock insertion of each clock at each corner, within $(INSERTION_BOUND_NS) ns of release 1.0's
+check-insertion: release-1-0 $(FINAL)_slow.spef $(FINAL)_fast.spef scripts/clock_insertion.tcl scripts/insertion_compare.tcl
+	@mkdir -p $(DROPIN)
+	rm -f $(DROPIN)/insertion_*.tsv
+	for corner in $(INSERTION_CORNERS); do \
+		CHECK_DEF=$(RELEASE_1_0_FINAL).def CHECK_SPEF=$(RELEASE_1_0_FINAL)_$$corner.spef CHECK_CORNER=$$corner \
+			CHECK_OUT=$(DROPIN)/insertion_1_0_$$corner.tsv $(LAYOUT) scripts/clock_insertion.tcl \
+			2>&1 | tee $(DROPIN)/insertion_1_0_$$corner.log || exit 1; \
+		CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL)_$$corner.spef CHECK_CORNER=$$corner \
+			CHECK_OUT=$(DROPIN)/insertion_final_$$corner.tsv $(LAYOUT) scripts/clock_insertion.tcl \
+			2>&1 | tee $(DROPIN)/insertion_final_$$corner.log || exit 1; \
+	done
+	cat $(INSERTION_CORNERS:%=$(DROPIN)/insertion_1_0_%.tsv) > $(DROPIN)/insertion_1_0.tsv
+	cat $(INSERTION_CORNERS:%=$(DROPIN)/insertion_final_%.tsv) > $(DROPIN)/insertion_final.tsv
+	tclsh scripts/insertion_compare.tcl $(DROPIN)/insertion_1_0.tsv $(DROPIN)/insertion_final.tsv $(INSERTION_BOUND_NS) \
+		2>&1 | tee $(DROPIN)/insertion.log
+
+# the tables of check-insertion, with the median of clk at the slow corner 0.15 ns later
+check-insertion-bad: check-insertion
+	checks/bad_input insertion-shifted --table $(DROPIN)/insertion_final.tsv --out $(DROPIN)/bad/insertion_late.tsv
+	$(call must_fail,tclsh scripts/insertion_compare.tcl $(DROPIN)/insertion_1_0.tsv $(DROPIN)/bad/insertion_late.tsv \
+		$(INSERTION_BOUND_NS),$(DROPIN)/bad/insertion.log)
+
+# every drop-in check, each also on its bad input; the whole sign-off run holds the frozen check itself
+dropin-checks: check-dropin-floorplan check-dropin-floorplan-bad check-insertion check-insertion-bad frozen-bad
