@@ -78,22 +78,33 @@ netlist in another folder.
 Outline
 -------
 
-The outline is sized from the standard-cell area of the netlist, with every
-flop counted as its scan twin, because scan flops are swapped in before the
-grid is built. Utilization is the cell area over the rows that are left once
-the SRAMs and their halos are cut out of the core, 62% at the floorplan.
-The die is 1.4 times as wide as it is high. ``flow/floorplan.tcl`` searches
-for the die width at which
+The outline is fixed at release 1.0's, so that the block replaces release
+1.0 in the chip without a change there. The die is 3016.80 x 2154.60 um
+(6.500 mm2) and the core margin is 10.08 um at the sides and 11.34 um at
+top and bottom, which leaves a core of 2996.64 x 2131.92 um, 6243 sites
+(0.48 um) wide and 564 rows (3.78 um) high. ``flow/floorplan.tcl`` takes
+the die from ``flow/settings.tcl`` and stops if the core is not a whole
+number of sites and rows, because the SRAM places and the power grid are
+derived from the core.
+
+The utilization follows from the netlist and is reported, not set. It is
+the standard-cell area, with every flop counted as its scan twin, over the
+rows that are left once the SRAMs and their halos are cut out of the core
+(3,443,223 um2). The final RTL of release 1.0 gives 62.4%, and the larger
+netlist of the first RTL freeze 64.2% (run ``dropin``). The floorplan stops
+above the placement density of 70%, which a cell area of about
+2,410,000 um2 with scan reaches, 12% more than the final RTL's.
+
+Release 1.0 sized its die from the cell area instead. It searched for the
+die width at which
 
 ``cell area with scan / (core area - SRAMs with halos) = 0.62``
 
-with the SRAMs placed by the rules below for each trial size, and then rounds
-the core to whole sites (0.48 um) and rows (3.78 um). The core margin is
-10.08 um at the sides and 11.34 um at top and bottom.
-
-The first synthesis of the full RTL, the synthesis of the smaller RTL
-that was first routed, and that of the frozen RTL gave these figures (run
-records in ``runs/``):
+with a 1.4:1 die and the SRAMs placed by the rules below for each trial
+size, and then rounded the core to whole sites and rows. The first
+synthesis of the full RTL, the synthesis of the smaller RTL that was first
+routed, and that of the frozen RTL gave these figures (run records in
+``runs/``):
 
 .. list-table::
    :header-rows: 1
@@ -137,10 +148,11 @@ records in ``runs/``):
 The first synthesis was over the 7 mm2 outline limit. The RTL was then made
 smaller, and the die of the frozen RTL passes ``make check-floorplan`` with
 0.39 mm2 to spare. The final RTL (b4603df), with the pilot schedule, has
-3.2% fewer cells, and the floorplan sizes the die from the cell area at the
-62% target, so its die is 23.04 um narrower and 18.90 um lower than the
-frozen RTL's, 0.107 mm2 less, still 1.4:1, with the same core margins. The
-figures of this column are from run ``signoff_final``.
+3.2% fewer cells, so its die came out 23.04 um narrower and 18.90 um lower
+than the frozen RTL's, 0.107 mm2 less, still 1.4:1, with the same core
+margins. The figures of this column are from run ``signoff_final``, and its
+die is the one that is now fixed. Sized from the cell area, the outline would
+move again with any change of the RTL, and the pins and SRAMs with it.
 
 SRAM placement
 --------------
@@ -184,6 +196,16 @@ and the halos stay where the sizing put them.
 
 Pins
 ----
+
+Every signal pin is placed where release 1.0 has it, with the same layer,
+shape and centre, and fixed there. ``flow/pins.tcl`` reads them from
+``flow/pins_1_0.tcl``, a table of ``place_pin`` commands for the 273 signal
+pins, edge by edge in order along each edge. The floorplan stops on a port
+that the table lacks. ``make pin-table`` writes the table from release
+1.0's final DEF, and you only rerun it to take the pins of another release.
+
+Release 1.0 placed the pins for short wires within these stretches of the
+edges, which the table keeps:
 
 .. list-table::
    :header-rows: 1
@@ -574,6 +596,70 @@ taken off both sides, and ``scan_en`` is held low. Both clocks are listed.
 Only a proof passes, and the run is bounded to 3000 s. The command lines are
 in ``tools/``.
 
+Release 1.0
+-----------
+
+Release 1.1 must drop into the chip in place of release 1.0 (commit
+1f93000). ``make release-1-0`` builds release 1.0 from its committed files
+alone. It unpacks the commit with ``git archive`` into
+``build/release_1_0/source`` and runs that release's own ``make`` there,
+with its own build folder ``build/release_1_0/build``, up to the final DEF,
+the SPEF at each corner and the timing models. ``make release-1-0-views``
+adds every hand-off view in ``build/release_1_0/build/handoff``. The commit
+must be in your checkout, and a shallow clone stops with a message. The
+first build runs the whole flow of release 1.0, and later ones rebuild
+nothing. ``make signoff`` builds it first.
+
+The final layout is held to release 1.0's by these checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Fails on
+   * - ``make frozen``
+     - sign-off's frozen check, from the ``[frozen]`` table of
+       ``signoff/jabbah_irc.toml``
+     - a signal pin's layer, shape or place, the order of the pins along an
+       edge, the die or the core
+   * - ``make check-dropin-floorplan``
+     - ``checks/dropin_floorplan``
+     - a row, an SRAM's master, status, place or orientation, a supply pin
+       shape, any shape or via of the VDD and VSS grid
+   * - ``make check-insertion``
+     - ``scripts/clock_insertion.tcl``, ``scripts/insertion_compare.tcl``
+     - a median clock insertion of ``clk`` or ``hclk``, at the slow or the
+       fast corner, more than 0.1 ns from release 1.0's
+
+The insertion is measured as the integration notes give it: the late
+arrival at every register and SRAM clock pin, with the corner's SPEF, the
+5% derates and the ports undriven. The same script measures both layouts.
+The chip balances the FFT engine and the decoder against release 1.0's
+figures, so a larger shift would have to be balanced again there.
+
+``make dropin-checks`` runs the last two checks and each of the three on a
+bad input, which must make it fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bad input
+   * - ``make frozen-bad``
+     - release 1.0's final DEF with ``tone_valid`` 10 um up the west edge, as
+       the start
+   * - ``make check-dropin-floorplan-bad``
+     - the final DEF with ``u_lane0.u_cov_hi`` one site (0.48 um) west
+   * - ``make check-insertion-bad``
+     - the final layout's figures with the median of ``clk`` at the slow
+       corner 0.15 ns later
+
+``make signoff`` runs ``make dropin-checks`` beside the whole sign-off run,
+which holds the frozen check itself. Note that the frozen check refuses a
+start that equals the final layout, so it cannot judge release 1.0's own
+build.
+
 Continuous integration
 ----------------------
 
@@ -600,7 +686,8 @@ builds into ``build/flow`` in the work tree. Any failing step stops it.
    * - ``make equiv``
      - anything short of a proof
    * - ``make check-floorplan``
-     - outline, SRAM places, halos, pins, grid and chains
+     - outline other than release 1.0's, SRAM places, halos, pins, grid and
+       chains
 
 Note that ``scan_en`` holds the scan data pins untimed in the functional mode,
 so an endpoint counts as unconstrained only if no mode times it.

@@ -18,6 +18,10 @@ the whole outline in the LEF, so no wire of the chip may cross the block
 below TopMetal2. TopMetal2 is kept free for the chip: the block draws no
 shape on it.
 
+Release 1.1 keeps release 1.0's outline and every signal pin of it, with
+the same layer, shape, place and order, and the same supply pins on
+TopMetal1, so it replaces release 1.0 without a change to the chip.
+
 Pins
 ----
 
@@ -77,7 +81,9 @@ their median). You balance the FFT engine and the decoder against it.
      - 0.358 to 0.383 ns (0.380)
 
 The timing models carry the same latencies. In the scan modes both clock
-pins take the 25 MHz tester clock.
+pins take the 25 MHz tester clock. Release 1.1 keeps each median within
+0.1 ns of these figures, which ``make check-insertion`` measures on the
+final layout.
 
 Port budgets
 ------------

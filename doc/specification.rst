@@ -526,7 +526,9 @@ take 2 x 0.264 + 8 x 0.264 = 2.64 mm2. The core is a 1.4:1 rectangle, so
 ``core area = SRAM area with halos + cell area / 0.62``
 
 and the outline must stay under 7 mm2. The sizes measured at the first
-synthesis are recorded in the run records.
+synthesis are recorded in the run records. From release 1.1 on, the outline is
+fixed at release 1.0's (3016.80 x 2154.60 um) so that the block drops into
+the chip in its place, and the utilization follows from the cell area.
 
 Lane 0 owns the north half of the die and lane 1 the south half, mirror
 images of each other. Each long edge holds three dual-ports: the
