@@ -20,3 +20,5 @@ signoff_final_offgrid,b4603df (clean clone of dcd9a17),136970,15485,4564604.8,15
 density_final,b4603df (GDS of signoff_final_offgrid),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,density,,,,,,,,,0 (TM2.c left to the chip)
 signoff_final,b4603df (clean clone of 1f93000),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,signoff,0.158,0.00,0.041,,0,2399865,2.337,0.266,0
 release_1_0,b4603df (clone of 1f93000),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,release,0.158,0.00,0.041,,0,2399865,,,0
+dropin,b4603df (0af687a: outline and pins of release 1.0),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,final,0.161,0.00,0.066,519,0,,2.337,0.266,
+dropin_trial_941e9ba,941e9ba netlist (0af687a: outline and pins of release 1.0),141500,15822,4620794.8,15816,2209819,3016.80 x 2154.60,6.500,64.2,,,,,,floorplan,,,,,,,,,
