@@ -34,11 +34,13 @@ interleaved (design review S7), which the `burst` run of the bench and the
 the pass tracker's second read pointer, which the new schedule left without
 a function (design review P4). Each data pass now reads its own pilots, so
 no SRAM port needs more than 52 accesses in a pass window
-(`runs/pilot_schedule.rst`). The floorplan sizes the die from the cell
+(`runs/pilot_schedule.rst`). Release 1.0 sized the die from the cell
 area at the 62% target, so the die of the final RTL is 3016.80 x 2154.60 um
 (6.500 mm2), inside the frozen outline of 3039.84 x 2173.50 um
 (6.607 mm2), and the starting utilization went from 62.2% to 62.4%
-(136,970 cells after synthesis, the ten SRAMs among them).
+(136,970 cells after synthesis, the ten SRAMs among them). From release 1.1
+on, that die and every pin of release 1.0 are fixed, so the block stays a
+drop-in replacement whatever the cell area (`runs/dropin.rst`).
 
 ## Targets and results
 
@@ -122,7 +124,7 @@ the supplies and any RC corner but the nominal one.
 |---|---|
 | `doc/specification.rst` | data path, arithmetic, schedule, clocking, floorplan |
 | `doc/interface.rst` | ports, formats, input contract, registers, resets, conflicts |
-| `doc/floorplan.rst` | outline sizing, SRAM and pin placement, grid, fill, flow targets |
+| `doc/floorplan.rst` | outline, SRAM and pin placement, grid, fill, flow targets, checks against release 1.0 |
 | `doc/integration.rst` | placing, connecting, timing and powering the macro in the chip |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `tb/README.rst` | the testbench's runs, the reset runs and what each checks |
@@ -145,6 +147,9 @@ with the RTL.
 GDS and the hand-off views, runs the flow's checks, the clock tree report
 on the routed layout at every corner, the project's own checks with their
 bad inputs (`runs/checks.rst`), the reset runs and the whole sign-off run.
+It first builds release 1.0 from commit 1f93000 (`make release-1-0`), and
+holds the final layout to its pins, outline, SRAMs, grid and clock
+insertion (`make frozen`, `make dropin-checks`).
 After a change that moves the main figures, run it with
 `SIGNOFF_ARGS=--record` and commit `runs/signoff.csv`. `make release` runs
 the sign-off command's release bars on the layout that `make signoff` left.
