@@ -73,6 +73,7 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(call stamps,$(BUILD)/synth/$(DESIGN).v $(SET
 	@mkdir -p $(LOGS)
 	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
 	@test -s $@
+$(BUILD)/floorplan/$(DESIGN).odb: $(call stamps,flow/pins_1_0.tcl)
 
 # placement, scan stitch and timing at the slow corner
 place: $(BUILD)/place/$(DESIGN).odb
@@ -229,6 +230,7 @@ SIGNOFF_ARGS ?=
 # The checks of the layout run beside the whole sign-off run, which reads the same final layout and changes
 # nothing in the build.
 signoff:
+	$(MAKE) release-1-0
 	$(MAKE) finish
 	$(MAKE) -j2 signoff-run signoff-checks
 
@@ -242,6 +244,7 @@ signoff-checks:
 	$(MAKE) clock-tree-final
 	$(MAKE) handoff
 	$(MAKE) own-checks
+	$(MAKE) dropin-checks
 	$(MAKE) test-reset
 	$(MAKE) test-reset-bad
 	$(MAKE) test-assertions-bad
@@ -416,3 +419,5 @@ mutant-proof:
 test-assertions-bad:
 	@mkdir -p build
 	SIM='$(SIM)' tb/assertions_bad build/assertions_bad 2>&1 | tee build/assertions_bad.log
+
+include checks/dropin.mk
