@@ -14,6 +14,9 @@ LAYOUT = FLOW_HOOKS=tools/hooks laypnr -exit
 VIEW = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 SHRINK = convert -resize 900x -colors 16 -strip
 
+# extraction as sign-off runs it, for the timing with fill: OpenROAD's, on the DEF
+EXTRACT = openroad -exit -no_init -threads 4
+
 # GDS merge: KLayout, with the platform's technology file
 GDS_MERGE = klayout -zz
 
