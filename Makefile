@@ -203,6 +203,54 @@ clock-tree-final: $(FINAL).odb scripts/clock_tree_report.tcl
 			2>&1 | tee $(BUILD)/final/clock_tree_$$corner.rpt || exit 1; \
 	done
 
+# Extraction with the metal fill. The fill of the final GDS goes into two copies of the final DEF: as fill shapes,
+# which the layout tool extracts as floating metal, and as the wires of a ground net, which sign-off's extraction
+# also sees.
+FILL_TIMING := $(BUILD)/fill_timing
+FILL_MAP = $(PLATFORM_DIR)/sg13g2.map
+FILL_EXTRACTIONS := signoff_none signoff_grounded layout_none layout_floating layout_grounded
+
+.PHONY: extract-fill timing-fill-probe
+
+$(FILL_TIMING)/floating.def $(FILL_TIMING)/grounded.def $(FILL_TIMING)/fill_areas.tsv &: \
+		$(call stamps,$(FINAL).gds $(FINAL).odb scripts/fill_def.py,FILL_PYTHON FILL_MAP)
+	@mkdir -p $(FILL_TIMING)
+	$(FILL_PYTHON) scripts/fill_def.py $(FINAL).gds $(FINAL).def --map $(FILL_MAP) --floating $(FILL_TIMING)/floating.def \
+		--grounded $(FILL_TIMING)/grounded.def --areas $(FILL_TIMING)/fill_areas.tsv 2>&1 | tee $(FILL_TIMING)/fill_def.log
+
+# extraction NAME, fill kind (none, floating or grounded), program
+define fill_extraction
+$(FILL_TIMING)/$(1).spef: $(call stamps,$(if $(filter none,$(2)),$(FINAL).odb,$(FILL_TIMING)/$(2).def \
+		$(FILL_TIMING)/fill_areas.tsv) flow/fill_extract.tcl flow/settings.tcl flow/views.tcl,$(3))
+	@mkdir -p $(FILL_TIMING)
+	FILL_KIND=$(2) FILL_DEF=$(if $(filter none,$(2)),$(FINAL).def,$(FILL_TIMING)/$(2).def) \
+		FILL_AREAS=$(FILL_TIMING)/fill_areas.tsv FILL_SPEF=$$@ $$($(3)) flow/fill_extract.tcl 2>&1 | tee $(FILL_TIMING)/$(1).log
+	@test -s $$@
+endef
+$(eval $(call fill_extraction,signoff_none,none,EXTRACT))
+$(eval $(call fill_extraction,signoff_grounded,grounded,EXTRACT))
+$(eval $(call fill_extraction,layout_none,none,LAYOUT))
+$(eval $(call fill_extraction,layout_floating,floating,LAYOUT))
+$(eval $(call fill_extraction,layout_grounded,grounded,LAYOUT))
+
+# Check first on two wires with fill beside and over them that the layout tool's extraction takes fill shapes as
+# floating metal and that both take a ground net's wires as grounded.
+FILL_PROBE := $(FILL_TIMING)/probe
+
+timing-fill-probe:
+	python3 scripts/fill_probe.py write $(FILL_PROBE)
+	for kind in none floating grounded; do \
+		FILL_KIND=$$kind FILL_DEF=$(FILL_PROBE)/$$kind.def FILL_AREAS=$(FILL_PROBE)/areas.tsv \
+			FILL_SPEF=$(FILL_PROBE)/signoff_$$kind.spef $(EXTRACT) flow/fill_extract.tcl \
+			> $(FILL_PROBE)/signoff_$$kind.log 2>&1 || { tail $(FILL_PROBE)/signoff_$$kind.log; exit 2; }; \
+		FILL_KIND=$$kind FILL_DEF=$(FILL_PROBE)/$$kind.def FILL_AREAS=$(FILL_PROBE)/areas.tsv \
+			FILL_SPEF=$(FILL_PROBE)/layout_$$kind.spef $(LAYOUT) flow/fill_extract.tcl \
+			> $(FILL_PROBE)/layout_$$kind.log 2>&1 || { tail $(FILL_PROBE)/layout_$$kind.log; exit 2; }; \
+	done
+	python3 scripts/fill_probe.py check $(FILL_PROBE) 2>&1 | tee $(FILL_PROBE)/check.log
+
+extract-fill: timing-fill-probe $(addprefix $(FILL_TIMING)/,$(addsuffix .spef,$(FILL_EXTRACTIONS)))
+
 # The project's own checks on the final layout, each also on its bad input. A check that fails passes here only
 # while signoff/pending lists its key.
 OWN_CHECKS := x_after_reset gating_share scan_shift power topmetal2 density
