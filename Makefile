@@ -203,14 +203,20 @@ clock-tree-final: $(FINAL).odb scripts/clock_tree_report.tcl
 			2>&1 | tee $(BUILD)/final/clock_tree_$$corner.rpt || exit 1; \
 	done
 
-# Extraction with the metal fill. The fill of the final GDS goes into two copies of the final DEF: as fill shapes,
-# which the layout tool extracts as floating metal, and as the wires of a ground net, which sign-off's extraction
-# also sees.
+# Timing with the metal fill. The fill of the final GDS goes into two copies of the final DEF: as fill shapes, which
+# the layout tool extracts as floating metal, and as the wires of a ground net, which sign-off's extraction also
+# sees. Every mode is timed at the slow and fast corners on each extraction, and make timing-fill fails when
+# sign-off's extraction with the fill grounded leaves a negative slack.
 FILL_TIMING := $(BUILD)/fill_timing
 FILL_MAP = $(PLATFORM_DIR)/sg13g2.map
+FILL_CORNERS := slow fast
+FILL_MODES := func capture shift
 FILL_EXTRACTIONS := signoff_none signoff_grounded layout_none layout_floating layout_grounded
+FILL_ROWS := $(foreach extraction,$(FILL_EXTRACTIONS),$(foreach corner,$(FILL_CORNERS),\
+	$(foreach mode,$(FILL_MODES),$(FILL_TIMING)/$(extraction)_$(corner)_$(mode).tsv)))
+FILL_REPORT = python3 scripts/fill_timing_report.py --areas $(FILL_TIMING)/fill_areas.tsv
 
-.PHONY: extract-fill timing-fill-probe
+.PHONY: extract-fill timing-fill timing-fill-probe timing-fill-bad
 
 $(FILL_TIMING)/floating.def $(FILL_TIMING)/grounded.def $(FILL_TIMING)/fill_areas.tsv &: \
 		$(call stamps,$(FINAL).gds $(FINAL).odb scripts/fill_def.py,FILL_PYTHON FILL_MAP)
@@ -233,6 +239,22 @@ $(eval $(call fill_extraction,layout_none,none,LAYOUT))
 $(eval $(call fill_extraction,layout_floating,floating,LAYOUT))
 $(eval $(call fill_extraction,layout_grounded,grounded,LAYOUT))
 
+# Time extraction NAME at corner CORNER in each mode, on a scaled copy of its parasitics that is removed afterwards,
+# because the copies of all five extractions would take 2.4 GB.
+define fill_timing_corner
+$(foreach mode,$(FILL_MODES),$(FILL_TIMING)/$(1)_$(2)_$(mode).tsv) &: $(call stamps,$(FILL_TIMING)/$(1).spef \
+		flow/spef_corner.py $(FINAL).odb flow/fill_timing.tcl $(SETTINGS) $(CONSTRAINTS) $(MODES),LAYOUT)
+	python3 flow/spef_corner.py $(2) $(FILL_TIMING)/$(1).spef $(FILL_TIMING)/$(1)_$(2).spef
+	for mode in $(FILL_MODES); do \
+		FILL_EXTRACTION=$(1) FILL_CORNER=$(2) FILL_MODE=$$$$mode FILL_SPEF=$(FILL_TIMING)/$(1)_$(2).spef \
+			FILL_OUT=$(FILL_TIMING)/$(1)_$(2)_$$$$mode.tsv $$(LAYOUT) flow/fill_timing.tcl 2>&1 \
+			| tee $(FILL_TIMING)/$(1)_$(2)_$$$$mode.log || exit 1; \
+	done
+	rm $(FILL_TIMING)/$(1)_$(2).spef
+endef
+$(foreach extraction,$(FILL_EXTRACTIONS),$(foreach corner,$(FILL_CORNERS),\
+	$(eval $(call fill_timing_corner,$(extraction),$(corner)))))
+
 # Check first on two wires with fill beside and over them that the layout tool's extraction takes fill shapes as
 # floating metal and that both take a ground net's wires as grounded.
 FILL_PROBE := $(FILL_TIMING)/probe
@@ -250,6 +272,30 @@ timing-fill-probe:
 	python3 scripts/fill_probe.py check $(FILL_PROBE) 2>&1 | tee $(FILL_PROBE)/check.log
 
 extract-fill: timing-fill-probe $(addprefix $(FILL_TIMING)/,$(addsuffix .spef,$(FILL_EXTRACTIONS)))
+
+timing-fill: timing-fill-probe $(FILL_ROWS)
+	$(FILL_REPORT) --out $(FILL_TIMING)/report.txt $(FILL_ROWS)
+
+# The report must fail (exit 1) on the functional clock cut by 1 ns, and the fill step on the GDS without fill.
+FILL_BAD := $(FILL_TIMING)/bad
+
+timing-fill-bad: $(FILL_ROWS) $(FINAL)_unfilled.gds
+	@mkdir -p $(FILL_BAD)
+	checks/bad_input period-cut --cut 1.0 --out $(FILL_BAD)/constraints
+	python3 flow/spef_corner.py slow $(FILL_TIMING)/signoff_grounded.spef $(FILL_BAD)/signoff_grounded_slow.spef
+	FILL_EXTRACTION=signoff_grounded FILL_CORNER=slow FILL_MODE=func FILL_SPEF=$(FILL_BAD)/signoff_grounded_slow.spef \
+		FILL_SDC_DIR=$(FILL_BAD)/constraints FILL_OUT=$(FILL_BAD)/signoff_grounded_slow_func.tsv $(LAYOUT) \
+		flow/fill_timing.tcl 2>&1 | tee $(FILL_BAD)/signoff_grounded_slow_func.log
+	rm $(FILL_BAD)/signoff_grounded_slow.spef
+	status=0; $(FILL_REPORT) --out $(FILL_BAD)/report.txt $(filter-out %/signoff_grounded_slow_func.tsv,$(FILL_ROWS)) \
+		$(FILL_BAD)/signoff_grounded_slow_func.tsv || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "bad input failed as it must: clk period cut by 1 ns"; \
+	else echo "bad input not caught (exit $$status): clk period cut by 1 ns"; exit 1; fi
+	status=0; $(FILL_PYTHON) scripts/fill_def.py $(FINAL)_unfilled.gds $(FINAL).def --map $(FILL_MAP) \
+		--floating $(FILL_BAD)/floating.def --grounded $(FILL_BAD)/grounded.def --areas $(FILL_BAD)/fill_areas.tsv \
+		2>&1 | tee $(FILL_BAD)/fill_def.log || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "bad input failed as it must: GDS without fill"; \
+	else echo "bad input not caught (exit $$status): GDS without fill"; exit 1; fi
 
 # The project's own checks on the final layout, each also on its bad input. A check that fails passes here only
 # while signoff/pending lists its key.
@@ -288,6 +334,8 @@ signoff-checks:
 	$(MAKE) check-floorplan
 	$(MAKE) equiv
 	$(MAKE) clock-tree-final
+	$(MAKE) timing-fill
+	$(MAKE) timing-fill-bad
 	$(MAKE) handoff
 	$(MAKE) own-checks
 	$(MAKE) test-reset
