@@ -559,10 +559,15 @@ TopMetal2 is left to the chip's own fill, which must keep TM2.bR, because
 the chip routes over the block on it. The block draws nothing on
 TopMetal2, and so it cannot meet the TopMetal2 density rule on its own.
 
-The fill is seen by DRC and LVS, and by nothing that extracts parasitics:
-the flow's SPEF and sign-off's extraction both start from the routed
-database. Timing therefore leaves out the coupling of every wire to the
-floating fill beside, above and below it.
+The fill is seen by DRC and LVS. The flow's SPEF and sign-off's extraction
+both start from the routed database, which holds no fill, so their timing
+leaves out the capacitance of every wire to the fill beside, above and
+below it. ``make timing-fill`` puts the fill of the final GDS back into two
+copies of the final DEF, as floating and as grounded metal, extracts them
+and times every mode at the slow and fast corners. It fails when sign-off's
+extraction with the fill grounded leaves a negative setup or hold slack.
+The run record Timing with the metal fill gives the figures of release 1.0
+and what the extraction leaves out.
 
 Equivalence
 -----------

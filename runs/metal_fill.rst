@@ -254,6 +254,8 @@ hold slack of +0.027 ns at the fast corner are figures without fill. Setup
 is the side at risk, since added capacitance slows the late paths. To
 measure it, the fill would have to enter the database (as DEF fill) and
 be extracted with the wires, which neither extraction step does yet.
+The run record Timing with the metal fill has since done so on the final
+layout.
 
 What was not run
 ----------------

@@ -78,10 +78,15 @@ random cycles for 1,440 of its 49,677 compare points and compares only with
 `scan_en` at 0; power activity comes from simulations without cell delays,
 so glitch power is left out; the static IR drop assumes ideal supplies at
 the TopMetal1 pins; maximum and minimum RC are the nominal extraction scaled
-by 1.12 and 0.88, and no extraction sees the metal fill, which is only in
-the GDS. Sign-off's DRC does not run the kit's density rules: the project's
-density check runs them, and TopMetal2's rule, which the block cannot meet
-without drawing on the chip's layer, is left to the chip's fill. One mutant
+by 1.12 and 0.88, and no extraction of sign-off sees the metal fill, which
+is only in the GDS. `make timing-fill` extracts the final layout with its
+fill apart from sign-off: with the fill taken as grounded metal in
+sign-off's extraction, the setup slack at the slow corner falls to
++0.040 ns and the hold slack at the fast corner is +0.048 ns (run
+`fill_timing`, run record Timing with the metal fill). Sign-off's DRC does
+not run the kit's density rules: the project's density check runs them,
+and TopMetal2's rule, which the block cannot meet without drawing on the
+chip's layer, is left to the chip's fill. One mutant
 survives (the training kind bit where `raw` is set); it is argued
 unreachable and asserted in the RTL, and its equivalence proof ended
 undecided (`tb/README.rst`).
@@ -143,8 +148,9 @@ with the RTL.
 
 `make signoff` rebuilds every result from a clean checkout to the filled
 GDS and the hand-off views, runs the flow's checks, the clock tree report
-on the routed layout at every corner, the project's own checks with their
-bad inputs (`runs/checks.rst`), the reset runs and the whole sign-off run.
+on the routed layout at every corner, the timing with metal fill, the
+project's own checks with their bad inputs (`runs/checks.rst`), the reset
+runs and the whole sign-off run.
 After a change that moves the main figures, run it with
 `SIGNOFF_ARGS=--record` and commit `runs/signoff.csv`. `make release` runs
 the sign-off command's release bars on the layout that `make signoff` left.
