@@ -24,3 +24,4 @@ synth_units,b4603df with the LLR read assertion (7b62536) grouped by module,1375
 handoff_shift,b4603df (layout of signoff_final),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,handoff,0.031,0.00,0.022,,,2399865,2.385,0.275,
 dropin,b4603df (0af687a: outline and pins of release 1.0),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,final,0.161,0.00,0.066,519,0,,2.337,0.266,
 dropin_trial_941e9ba,941e9ba netlist (0af687a: outline and pins of release 1.0),141500,15822,4620794.8,15816,2209819,3016.80 x 2154.60,6.500,64.2,,,,,,floorplan,,,,,,,,,
+fill_timing,b4603df (final layout of signoff_final; sign-off's extraction with the fill grounded),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,fill_timing,0.040,0.00,0.048,,,,,,
