@@ -256,12 +256,11 @@ module irc_lane #(
   logic [LAST:FIRST]        line_tag;
   logic [LAST:FIRST][3:0]   line_channel;
   logic [LAST:FIRST][5:0]   line_pair;
-  logic [LAST:FIRST][39:0]  line_tone;
+  logic [FIRST+1:FIRST][39:0] line_tone;
   logic [LAST-1:FIRST][1:0] line_nearest;
   logic [FIRST+1:FIRST]     line_pilot;
   logic [FIRST+1:FIRST]     line_sign;
-  logic [LAST:FIRST+1][63:0] line_fields;
-  logic [LAST:FIRST+2][43:0] line_h;
+  logic [63:0]              line_fields;
   logic [63:0]              s3_fields;
   logic                     s2_valid;
   logic [LAST:FIRST]        line_enable;
@@ -306,7 +305,7 @@ module irc_lane #(
     line_sign[FIRST] <= sym_hi_data[8];
   end
 
-  // Shift the later stages
+  // Shift the tags of the later stages
   for (genvar stage = FIRST + 1; stage <= LAST; stage++) begin : gen_shift
     always_ff @(posedge line_clock[stage]) begin
       line_train[stage] <= line_train[stage-1];
@@ -314,7 +313,6 @@ module irc_lane #(
       line_tag[stage] <= line_tag[stage-1];
       line_channel[stage] <= line_channel[stage-1];
       line_pair[stage] <= line_pair[stage-1];
-      line_tone[stage] <= line_tone[stage-1];
     end
 
     if (stage < LAST) begin : gen_nearest
@@ -327,24 +325,80 @@ module irc_lane #(
       always_ff @(posedge line_clock[stage]) begin
         line_pilot[stage] <= line_pilot[stage-1];
         line_sign[stage] <= line_sign[stage-1];
-        line_fields[stage] <= s3_fields;
+        line_tone[stage] <= line_tone[stage-1];
+        line_fields <= s3_fields;
       end
-    end else begin : gen_fields
-      always_ff @(posedge line_clock[stage]) begin
-        line_fields[stage] <= line_fields[stage-1];
-      end
+    end
+  end
+
+  // Wide words of stages 5 to 8
+  //
+  // Tone, fields and h skip the registers of stages 5 to 8. The word that enters stage 5 is written into the entry under
+  // the pointer, and stage 9 reads that entry when the pointer comes round again. The pointer must turn at every edge,
+  // valid or not, because the line never stalls and a word reaches stage 9 exactly four edges after stage 5. Scan shift
+  // and capture can leave the pointer in any state until the next functional reset.
+  localparam int ENTRIES = LAST - FIRST - 2;
+  localparam int WORD = 40 + 64 + 44;
+
+  logic [ENTRIES-1:0]           line_pointer;
+  logic [WORD-1:0]              line_word;
+  logic [ENTRIES-1:0][WORD-1:0] line_entry;
+  logic [WORD-1:0]              line_selected;
+  logic [39:0]                  cov_tone;
+  logic [63:0]                  cov_fields;
+  logic [43:0]                  cov_h;
+
+  // The weights read only the low 11 bits of each part of h, so only those ride along.
+  assign line_word = {line_tone[FIRST+1], line_fields,
+                      chan_rd_data[48+:11], chan_rd_data[32+:11], chan_rd_data[16+:11], chan_rd_data[0+:11]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_pointer <= ENTRIES'(1);
+    end else begin
+      line_pointer <= {line_pointer[ENTRIES-2:0], line_pointer[ENTRIES-1]};
+    end
+  end
+
+  // Check that the pointer stays one-hot
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot(line_pointer))
+    else $error("delay line pointer %b not one-hot", $sampled(line_pointer));
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_entry
+    logic            entry_clock;
+    logic [WORD-1:0] entry_word;
+
+    irc_clock_gate u_gate (
+        .clk    (clk),
+        .enable (line_enable[FIRST+2] & line_pointer[entry]),
+        .scan_en(scan_en),
+        .gclk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_word <= line_word;
     end
 
-    // The weights read only the low 11 bits of each part of h, so only those ride along.
-    if (stage == FIRST + 2) begin : gen_h_first
-      always_ff @(posedge line_clock[stage]) begin
-        line_h[stage] <= {chan_rd_data[48+:11], chan_rd_data[32+:11], chan_rd_data[16+:11], chan_rd_data[0+:11]};
-      end
-    end else if (stage > FIRST + 2) begin : gen_h_next
-      always_ff @(posedge line_clock[stage]) begin
-        line_h[stage] <= line_h[stage-1];
-      end
+    assign line_entry[entry] = entry_word & {WORD{line_pointer[entry]}};
+  end
+
+  // Select the entry that stage 5 wrote four edges ago
+  always_comb begin
+    line_selected = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      line_selected = line_selected | line_entry[entry];
     end
+  end
+
+  // Check that stage 9 takes the word that entered stage 5 four edges before
+  assert property (@(posedge clk) disable iff (!rst_n) line_enable[LAST] |-> line_selected === $past(line_word, ENTRIES))
+    else $error("delay line word at stage 9 differs from the word written four edges before");
+
+  // Take the word at stage 9
+  always_ff @(posedge line_clock[LAST]) begin
+    cov_tone <= line_selected[WORD-1-:40];
+    cov_fields <= line_selected[44+:64];
+    cov_h <= line_selected[43:0];
   end
 
   // Pilot residuals at stage 4, data residuals looked up at stage 8, training arithmetic at stage 2
@@ -398,8 +452,7 @@ module irc_lane #(
   assign cov_valid = line_valid[LAST];
   assign cov_train = line_train[LAST];
   assign cov_tag = line_tag[LAST];
-  assign cov_in_side = {cov_train, line_last[LAST], cov_tag, line_channel[LAST], line_pair[LAST],
-                        line_tone[LAST], line_h[LAST]};
+  assign cov_in_side = {cov_train, line_last[LAST], cov_tag, line_channel[LAST], line_pair[LAST], cov_tone, cov_h};
 
   irc_cov_est #(
       .SIDE_WIDTH(COV_SIDE)
@@ -415,7 +468,7 @@ module irc_lane #(
       .in_exponent    (context_exponent[cov_tag]),
       .in_beta        (context_beta[cov_tag]),
       .in_forget      (context_forget[cov_tag]),
-      .in_stored      (line_fields[LAST]),
+      .in_stored      (cov_fields),
       .in_residual    (residual),
       .in_side        (cov_in_side),
       .out_valid      (cov_out_valid),
