@@ -345,8 +345,9 @@ mutant-proof:
 	@test -d "$(MUTANT)" || { echo "set MUTANT to a folder with the mutated RTL files" >&2; exit 1; }
 	$(MUTANT_PROOF) $(MUTANT) build/mutant_proof/$(subst /,_,$(MUTANT)) 2>&1 | tee build/mutant_proof_$(subst /,_,$(MUTANT)).log
 
-# the RTL assertions of the lanes' done signals and the training kind, each once on a bad input
+# the RTL assertions of the lanes' done signals, the training kind and the delay line's pointer, each once on a bad input
 .PHONY: test-assertions-bad
 test-assertions-bad:
 	@mkdir -p build
 	SIM='$(SIM)' tb/assertions_bad build/assertions_bad 2>&1 | tee build/assertions_bad.log
+
