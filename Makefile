@@ -351,3 +351,16 @@ test-assertions-bad:
 	@mkdir -p build
 	SIM='$(SIM)' tb/assertions_bad build/assertions_bad 2>&1 | tee build/assertions_bad.log
 
+# the lane testbench, every case, on the RTL under LANE_RTL (rtl/ by default)
+.PHONY: test-lane
+LANE_RTL ?= .
+LANE_WORK := build/lane
+
+test-lane:
+	@mkdir -p $(LANE_WORK)
+	python3 -c 'import os, sys; sys.path.insert(0, "checks"); import common; \
+		cells = [os.path.join(common.KIT, "sg13g2_stdcell", "verilog", name) for name in ("sg13g2_udp.v", "sg13g2_stdcell.v")]; \
+		print("\n".join(["-DFUNCTIONAL"] + cells + common.sram_models() + common.rtl_files(sys.argv[1]) + ["tb/unit/irc_lane_tb.sv"]))' \
+		$(LANE_RTL) > $(LANE_WORK)/files.f
+	$(SIM) -f $(LANE_WORK)/files.f --top irc_lane_tb --seed 1 2>&1 | tee $(LANE_WORK)/sim.log
+	@grep -q '^BENCH PASS' $(LANE_WORK)/sim.log || { echo "lane testbench failed, see $(LANE_WORK)/sim.log"; exit 1; }
