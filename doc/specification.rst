@@ -214,7 +214,8 @@ kind of its pass:
    * - 4
      - Channel estimate arrives; a pilot forms its residual
    * - 3 to 8
-     - Data and training tones wait in the lane's delay line
+     - Data and training tones wait in the lane's delay line, their wide
+       words in its buffer from stage 5 on
    * - 9
      - Covariance update input, residual of the nearest pilot
    * - 12
@@ -351,7 +352,42 @@ The data tones therefore wait five stages (4 to 8) beyond the arrival of
 their channel estimate. The wait is in the delay line, after every read of
 the tone, so it lengthens the pipeline but costs no issue cycle. The
 decision has no slack: a stage removed from the delay line, or added to the
-decision path, breaks it.
+decision path, breaks it. The buffer of the delay line keeps the count
+exactly, because stage 9 takes each word four edges after stage 5 wrote it.
+
+Delay line
+~~~~~~~~~~
+
+The delay line carries every data and training tone from stage 3 to the
+covariance input at stage 9, one stage a cycle, and never stalls. Stages 3
+and 4 hold the whole tone, and stage 4 adds the 64 covariance bits read at
+issue. Pilots leave after stage 4. From stage 5 on, only the tags shift from
+stage to stage (valid, training, last, pass tag, channel, pair and nearest
+pilot), because they are small and the residual lookup reads some of them
+at stage 8. The wide words (the 40-bit tone, the 64 covariance bits and the
+low 11 bits of each part of ``h``, 148 bits in all) are written at stage 5
+into one of four entries and read back by the stage 9 registers.
+
+A one-hot pointer of four flops selects the entry. It is set to entry 0 by
+``rst_n`` and moves on by one entry at every clock edge, whether or not a
+tone is in flight. A word written at edge ``e`` is taken by stage 9 at edge
+``e + 4``, when the pointer has come round to its entry, which is the edge
+at which its tags reach stage 9. Stage 9 takes the entry through an AND-OR
+select under the same pointer. When stage 5 writes the same entry at that
+edge, stage 9 still takes the old word. Each entry has its own clock gate,
+enabled when stage 5 takes a tone and the pointer selects the entry. The
+enable comes from flops, early in the cycle.
+
+The pointer must move in every cycle. A pointer that moved only with a tone
+would make stage 9 take the wrong entry after every gap in the stream. Two
+RTL assertions check that the pointer is one-hot after reset and that
+stage 9 takes the word written four edges before, and
+``make test-assertions-bad`` shows each of them failing on a copy that
+breaks it. Scan shift and capture can leave the pointer in any state until
+the next functional reset. A reset in the middle of a pass clears the
+pointer and every stage's valid together, and no stale entry is read after
+it, because stage 9 reads an entry only four edges after stage 5 has
+written it.
 
 Residual slots
 ~~~~~~~~~~~~~~
@@ -457,9 +493,49 @@ At least 92% of the flops sit behind integrated clock gates
 (``sg13g2_slgcp_1``, behind ``irc_clock_gate``, test enable on
 ``scan_en``): one gate per pipeline stage group, per-channel register or
 FIFO word, enabled from a flop one stage ahead. Operand isolation comes from
-these gated input registers of each multiplier. The power figures are
-standard-cell power from the routed netlist with activity from gate
-simulation over the same window:
+these gated input registers of each multiplier.
+
+The wide words of the delay line are gated by entry, not by stage. At full
+load nearly every stage holds a tone in every cycle, so stage gates would
+clock each 148-bit word again at every stage from 5 to 8. The buffer clocks
+each word once, and each entry once in four cycles. The four pointer flops
+of each lane run ungated. In release 1.0 the two delay lines took 17.08 mW
+of the 107.08 mW of full-load standard-cell power at the slow corner (run
+record "Power trace of release 1.0"). The buffered line has not yet been
+through layout, so its power is not measured. Synthesis of the buffered line
+(``make synth`` at commit 0b4f5f5) against release 1.0 gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Buffered line
+   * - Standard cells
+     - 136,970
+     - 139,015
+   * - Registers
+     - 15,485
+     - 15,493
+   * - Clock gates
+     - 327
+     - 335
+   * - Standard-cell area
+     - 1,923,374 um2
+     - 1,956,202 um2
+   * - Flops behind clock gates
+     - 95.43%
+     - 95.39%
+
+The flop share comes from the gating share check run on both synthesized
+netlists. Of the 2,045 added cells, 16 are the pointer flops and entry
+gates, and 1,024 are logic, about what two 148-bit four-way selects take.
+The other 1,005 are buffers and inverters, which synthesis spread
+differently over the whole block (4,930 more buffers, 3,925 fewer
+inverters).
+
+The power figures are standard-cell power from the routed netlist with
+activity from gate simulation over the same window:
 
 .. list-table::
    :header-rows: 1
