@@ -346,15 +346,20 @@ mutant-proof:
 	$(MUTANT_PROOF) $(MUTANT) build/mutant_proof/$(subst /,_,$(MUTANT)) 2>&1 | tee build/mutant_proof_$(subst /,_,$(MUTANT)).log
 
 # the RTL assertions of the lanes' done signals, the training kind and the delay line's pointer, each once on a bad input
-.PHONY: test-assertions-bad
+.PHONY: test-assertions-bad test-pointer-recovery
 test-assertions-bad:
 	@mkdir -p build
 	SIM='$(SIM)' tb/assertions_bad build/assertions_bad 2>&1 | tee build/assertions_bad.log
 
+# the delay line's pointer, left as 0000 by reset, in the lane testbench: it must recover, and a plain ring must not
+test-pointer-recovery:
+	@mkdir -p build
+	SIM='$(SIM)' tb/pointer_recovery build/pointer_recovery 2>&1 | tee build/pointer_recovery.log
+
 # the lane testbench, every case, on the RTL under LANE_RTL (rtl/ by default)
 .PHONY: test-lane
 LANE_RTL ?= .
-LANE_WORK := build/lane
+LANE_WORK ?= build/lane
 
 test-lane:
 	@mkdir -p $(LANE_WORK)

@@ -374,17 +374,19 @@ tone is in flight. A word written at edge ``e`` is taken by stage 9 at edge
 ``e + 4``, when the pointer has come round to its entry, which is the edge
 at which its tags reach stage 9. Stage 9 takes the entry through an AND-OR
 select under the same pointer. When stage 5 writes the same entry at that
-edge, stage 9 still takes the old word. Each entry has its own clock gate,
-enabled when stage 5 takes a tone and the pointer selects the entry. The
-enable comes from flops, early in the cycle.
+edge, stage 9 still takes the old word. The select opens only in a cycle in
+which stage 9 loads, so that it stays still while the line is empty. Each
+entry has its own clock gate, enabled when stage 5 takes a tone and the
+pointer selects the entry. The enable comes from flops, early in the cycle.
 
 The pointer must move in every cycle. A pointer that moved only with a tone
 would make stage 9 take the wrong entry after every gap in the stream. Two
 RTL assertions check that the pointer is one-hot after reset and that
 stage 9 takes the word written four edges before, and
 ``make test-assertions-bad`` shows each of them failing on a copy that
-breaks it. Scan shift and capture can leave the pointer in any state until
-the next functional reset. A reset in the middle of a pass clears the
+breaks it. Scan shift and capture can leave the pointer in any state. The
+pointer takes a one into its first entry only behind three zeros, so any
+state comes back to one-hot within four edges, without a reset. A reset in the middle of a pass clears the
 pointer and every stage's valid together, and no stale entry is read after
 it, because stage 9 reads an entry only four edges after stage 5 has
 written it.

@@ -336,7 +336,8 @@ module irc_lane #(
   // Tone, fields and h skip the registers of stages 5 to 8. The word that enters stage 5 is written into the entry under
   // the pointer, and stage 9 reads that entry when the pointer comes round again. The pointer must turn at every edge,
   // valid or not, because the line never stalls and a word reaches stage 9 exactly four edges after stage 5. Scan shift
-  // and capture can leave the pointer in any state until the next functional reset.
+  // and capture can leave the pointer in any state, so a one comes in only behind three zeros, which brings any state
+  // back to one-hot within four edges.
   localparam int ENTRIES = LAST - FIRST - 2;
   localparam int WORD = 40 + 64 + 44;
 
@@ -344,9 +345,9 @@ module irc_lane #(
   logic [WORD-1:0]              line_word;
   logic [ENTRIES-1:0][WORD-1:0] line_entry;
   logic [WORD-1:0]              line_selected;
-  logic [39:0]                  cov_tone;
-  logic [63:0]                  cov_fields;
-  logic [43:0]                  cov_h;
+  logic [39:0]                  line_tone_out;
+  logic [63:0]                  line_fields_out;
+  logic [43:0]                  line_h_out;
 
   // The weights read only the low 11 bits of each part of h, so only those ride along.
   assign line_word = {line_tone[FIRST+1], line_fields,
@@ -356,7 +357,7 @@ module irc_lane #(
     if (!rst_n) begin
       line_pointer <= ENTRIES'(1);
     end else begin
-      line_pointer <= {line_pointer[ENTRIES-2:0], line_pointer[ENTRIES-1]};
+      line_pointer <= {line_pointer[ENTRIES-2:0], ~|line_pointer[ENTRIES-2:0]};
     end
   end
 
@@ -364,7 +365,7 @@ module irc_lane #(
   assert property (@(posedge clk) disable iff (!rst_n) $onehot(line_pointer))
     else $error("delay line pointer %b not one-hot", $sampled(line_pointer));
 
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_entry
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_line_entry
     logic            entry_clock;
     logic [WORD-1:0] entry_word;
 
@@ -379,7 +380,8 @@ module irc_lane #(
       entry_word <= line_word;
     end
 
-    assign line_entry[entry] = entry_word & {WORD{line_pointer[entry]}};
+    // Select only when stage 9 loads, so that the select stays still while the line is empty.
+    assign line_entry[entry] = entry_word & {WORD{line_pointer[entry] & line_enable[LAST]}};
   end
 
   // Select the entry that stage 5 wrote four edges ago
@@ -396,9 +398,9 @@ module irc_lane #(
 
   // Take the word at stage 9
   always_ff @(posedge line_clock[LAST]) begin
-    cov_tone <= line_selected[WORD-1-:40];
-    cov_fields <= line_selected[44+:64];
-    cov_h <= line_selected[43:0];
+    line_tone_out <= line_selected[WORD-1-:40];
+    line_fields_out <= line_selected[44+:64];
+    line_h_out <= line_selected[43:0];
   end
 
   // Pilot residuals at stage 4, data residuals looked up at stage 8, training arithmetic at stage 2
@@ -452,7 +454,7 @@ module irc_lane #(
   assign cov_valid = line_valid[LAST];
   assign cov_train = line_train[LAST];
   assign cov_tag = line_tag[LAST];
-  assign cov_in_side = {cov_train, line_last[LAST], cov_tag, line_channel[LAST], line_pair[LAST], cov_tone, cov_h};
+  assign cov_in_side = {cov_train, line_last[LAST], cov_tag, line_channel[LAST], line_pair[LAST], line_tone_out, line_h_out};
 
   irc_cov_est #(
       .SIDE_WIDTH(COV_SIDE)
@@ -468,7 +470,7 @@ module irc_lane #(
       .in_exponent    (context_exponent[cov_tag]),
       .in_beta        (context_beta[cov_tag]),
       .in_forget      (context_forget[cov_tag]),
-      .in_stored      (cov_fields),
+      .in_stored      (line_fields_out),
       .in_residual    (residual),
       .in_side        (cov_in_side),
       .out_valid      (cov_out_valid),
