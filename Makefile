@@ -510,10 +510,30 @@ mutant-proof:
 	@test -d "$(MUTANT)" || { echo "set MUTANT to a folder with the mutated RTL files" >&2; exit 1; }
 	$(MUTANT_PROOF) $(MUTANT) build/mutant_proof/$(subst /,_,$(MUTANT)) 2>&1 | tee build/mutant_proof_$(subst /,_,$(MUTANT)).log
 
-# the RTL assertions of the lanes' done signals, the training kind and the LLR read pointer, each once on a bad input
-.PHONY: test-assertions-bad
+# the RTL assertions of the lanes' done signals, the training kind, the LLR read pointer and the delay line's pointer,
+# each once on a bad input
+.PHONY: test-assertions-bad test-pointer-recovery
 test-assertions-bad:
 	@mkdir -p build
 	SIM='$(SIM)' tb/assertions_bad build/assertions_bad 2>&1 | tee build/assertions_bad.log
 
 include checks/dropin.mk
+
+# the delay line's pointer, left as 0000 by reset, in the lane testbench: it must recover, and a plain ring must not
+test-pointer-recovery:
+	@mkdir -p build
+	SIM='$(SIM)' tb/pointer_recovery build/pointer_recovery 2>&1 | tee build/pointer_recovery.log
+
+# the lane testbench, every case, on the RTL under LANE_RTL (rtl/ by default)
+.PHONY: test-lane
+LANE_RTL ?= .
+LANE_WORK ?= build/lane
+
+test-lane:
+	@mkdir -p $(LANE_WORK)
+	python3 -c 'import os, sys; sys.path.insert(0, "checks"); import common; \
+		cells = [os.path.join(common.KIT, "sg13g2_stdcell", "verilog", name) for name in ("sg13g2_udp.v", "sg13g2_stdcell.v")]; \
+		print("\n".join(["-DFUNCTIONAL"] + cells + common.sram_models() + common.rtl_files(sys.argv[1]) + ["tb/unit/irc_lane_tb.sv"]))' \
+		$(LANE_RTL) > $(LANE_WORK)/files.f
+	$(SIM) -f $(LANE_WORK)/files.f --top irc_lane_tb --seed 1 2>&1 | tee $(LANE_WORK)/sim.log
+	@grep -q '^BENCH PASS' $(LANE_WORK)/sim.log || { echo "lane testbench failed, see $(LANE_WORK)/sim.log"; exit 1; }
