@@ -20,8 +20,9 @@ EXTRACT = openroad -exit -no_init -threads 4
 # GDS merge: KLayout, with the platform's technology file
 GDS_MERGE = klayout -zz
 
-# simulation, and equivalence of a netlist with the RTL by eqcheck (tools/equiv.sh NETLIST STAGES FOLDER SOURCES..)
-SIM = poppy sim
+# simulation, capped at two threads and two build threads so that it can run beside a sign-off run, and equivalence
+# of a netlist with the RTL by eqcheck (tools/equiv.sh NETLIST STAGES FOLDER SOURCES..)
+SIM = poppy sim --threads 2 --build-threads 2
 EQUIV = tools/equiv.sh
 
 # sequential equivalence of an RTL copy holding one mutant with rtl/, by eqcheck (tools/mutant_proof.sh FOLDER WORK)
