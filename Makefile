@@ -344,6 +344,8 @@ signoff-checks:
 	$(MAKE) test-reset
 	$(MAKE) test-reset-bad
 	$(MAKE) test-assertions-bad
+	$(MAKE) test-lane
+	$(MAKE) test-pointer-recovery
 
 # The release bars on the layout that make signoff left, with nothing open
 release:
