@@ -65,8 +65,12 @@ args = parser.parse_args()
 os.makedirs(args.work, exist_ok=True)
 netlist_path = common.need(os.path.join(args.layout, common.DESIGN + ".v"), "netlist")
 layout_path = common.need(os.path.join(args.layout, common.DESIGN + ".def"), "DEF")
-spef_path = common.need(os.path.join(args.layout, common.DESIGN + ".spef"), "SPEF")
-print("breakdown: %s, netlist %s" % (args.label, common.fingerprint(netlist_path)), flush=True)
+# Before routing the power check estimates the wires from placement, and so does the breakdown.
+spef_path = os.path.join(args.layout, common.DESIGN + ".spef")
+spef_path = spef_path if os.path.isfile(spef_path) else ""
+print("breakdown: %s, netlist %s, %s" % (args.label, common.fingerprint(netlist_path),
+                                         "wires from %s" % spef_path if spef_path else "wires estimated from placement"),
+      flush=True)
 
 
 def plain(name):
