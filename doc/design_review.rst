@@ -7,7 +7,10 @@ that the specification now carries (or the reason for none) and the test or
 run that covers it. Runs named ``bench:NAME`` are runs of the top-level
 testbench (``+test=NAME``); the test plan in ``tb/README.rst`` says what
 each checks. Rows P1 to P4 come from the same review of the pilot schedule
-that closes S7.
+that closes S7. Rows B1 and B2 come from the review of the delay line
+buffer (release 1.1), which found the four-edge delay, the decision's stage
+count, back-pressure, resets, the entry gates' enables and the select's
+timing sound.
 
 .. list-table::
    :header-rows: 1
@@ -206,3 +209,25 @@ that closes S7.
        in every cycle, in every bench run; ``make test-assertions-bad`` shows
        it failing on a copy where lane 1 reports a training pass one cycle
        late
+   * - B1
+     - Scan capture can leave the delay line's pointer not one-hot. With
+       0000 no entry is written and stage 9 takes zeros, and with 0101 two
+       entries are written and stage 9 takes their OR, until the next
+       ``rst_n`` (in a simulation of the proposed buffer, 1,841 of 1,841 and
+       1,767 of 1,843 stage 9 words were wrong).
+     - low
+     - The pointer takes a one into its first entry only behind three
+       zeros, so any state is one-hot again within four edges, without a
+       reset. The one-hot assertion is off while ``rst_n`` is low.
+     - ``make test-pointer-recovery``: the lane testbench passes on a copy
+       whose pointer leaves reset as 0000, and fails on the same copy with a
+       plain ring
+   * - B2
+     - The pointer walks over stale entries while the line is empty, so the
+       select's outputs switch in every cycle at the stage 9 inputs (74 bit
+       flips a cycle per lane with random words), about 0.3 to 0.5 mW a lane
+       in the idle and four-QPSK runs.
+     - low
+     - The select opens only in a cycle in which stage 9 loads, from the
+       stage 8 valid flop.
+     - idle and four-QPSK power of the routed layout (make check-power)
