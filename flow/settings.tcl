@@ -68,6 +68,9 @@ set clock_max_fanout 8
 # leaves below the taps take one sink fewer, so that the SRAM clock pins and the sinks they displace find room nearby
 set clock_tap_leaf_size 7
 set clock_max_skew 0.25
+# The tree builder sizes every buffer below the taps up to the largest that it may use, and the largest drew
+# 30% of the block's power at full load, so the trees below the taps and gates stop one size short of it.
+set clock_tree_dont_use {sg13g2_buf_16}
 set sram_leaf_flops 1
 set hold_margin 0.1
 set insertion_limit 3.0
