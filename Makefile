@@ -83,6 +83,22 @@ $(BUILD)/place/$(DESIGN).odb: $(call stamps,$(BUILD)/floorplan/$(DESIGN).odb $(S
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
 	@test -s $@
 
+# spare groups, added after the scan stitch
+$(BUILD)/place/$(DESIGN).odb: $(call stamps,flow/spares.tcl)
+$(BUILD)/place/spare_cells.csv: $(BUILD)/place/$(DESIGN).odb
+
+# the list of spares, committed, and their distance from every cell
+.PHONY: spare-cells spare-distance
+spare-cells: doc/spare_cells.csv
+finish: doc/spare_cells.csv
+
+doc/spare_cells.csv: $(call stamps,$(BUILD)/place/spare_cells.csv)
+	{ echo "# Spare cells of $(DESIGN), written by make spare-cells from the list of flow/spares.tcl"; \
+		cat $(BUILD)/place/spare_cells.csv; } > $@
+
+spare-distance: $(BUILD)/place/$(DESIGN).odb
+	CHECK_DEF=$(BUILD)/place/$(DESIGN).def $(VIEW) scripts/spare_distance.tcl 2>&1 | tee $(BUILD)/place/spare_distance.rpt
+
 # clock tree, with setup and hold repair in every mode at both corners
 CTS_SCRIPTS := flow/cts.tcl flow/clock_trunk.tcl flow/sram_clocks.tcl flow/sram_leaves.tcl flow/corners.tcl flow/modes.tcl flow/report_timing.tcl
 MODES := constraints/capture.sdc constraints/shift.sdc constraints/test.sdc

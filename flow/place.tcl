@@ -15,6 +15,9 @@ file mkdir $results/place
 global_placement -density $place_density -random_seed $place_seed
 source flow/scan_stitch.tcl
 
+# Add the spare groups once the chains are stitched, so that no spare flop joins a chain.
+source flow/spares.tcl
+
 # buffer the ports, test_mode and scan_en too, which case analysis keeps out of buffer_ports
 buffer_ports
 foreach port {test_mode scan_en} {

@@ -58,6 +58,15 @@ set setup_margin 0.0
 set report_units 2
 set report_slack_limit 0.3
 
+# spares
+set spare_pitch 128.52
+set spare_reach 60.0
+set spare_flop sg13g2_dfrbpq_1
+set spare_lines [list [list $spare_flop sg13g2_slgcp_1] \
+    {sg13g2_inv_1 sg13g2_buf_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_mux2_1}]
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+
 # clock tree
 set clock_trunk_buffer sg13g2_buf_16
 set clock_trunk_spacing 1000.0
