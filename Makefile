@@ -139,6 +139,9 @@ $(BUILD)/route/$(DESIGN).odb: $(call stamps,$(BUILD)/groute/$(DESIGN).odb flow/d
 	$(LAYOUT) flow/detail_route.tcl 2>&1 | tee $(LOGS)/route.log
 	@test -s $@
 
+# decap beside the clock leaves and the multipliers, placed before the detailed route
+$(BUILD)/route/$(DESIGN).odb: $(call stamps,flow/decap.tcl)
+
 # final layout, GDS, picture and the views for the parent
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref

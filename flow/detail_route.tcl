@@ -12,7 +12,9 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [string map {: -} $clock_trunk_layers]
 file mkdir $results/route
 
-# Fill the rows before routing, so that the router sees the fill. Decap cells are left out, because they break M1.b.
+# Place the decap and fill the rest of the rows before routing, so that the router sees both. Decap placed after
+# routing breaks M1.b against the wires.
+source flow/decap.tcl
 filler_placement $fill_cells
 global_connect
 

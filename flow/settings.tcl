@@ -92,6 +92,11 @@ set max_wire_length 800
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 
+# decap, with the gate capacitance in pF from the kit's cell netlist and oxide thickness
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_capacitance {sg13g2_decap_8 0.0480 sg13g2_decap_4 0.0240}
+set decap_reach 10.0
+
 # detailed route
 set route_time_limit 5400
 set routed_hold_margin 0.05
