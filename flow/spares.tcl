@@ -109,7 +109,8 @@ for {set column 0} {$column < $columns} {incr column} {
         if {$x != $base_x || $y != $base_y} { incr moved }
         lappend boxes [list $x $y [expr {$x + $group_width}] [expr {$y + $group_height}]]
 
-        # lay each line out from the left, its ties first, every input on a tie
+        # Lay each line out from the left, its ties first, every input on a tie. A net must not take the name of
+        # an instance, because Verilog readers refuse a netlist where one does.
         set group spare_${column}_${grid_row}
         set tie_count 0
         foreach line $lines orient $orients {
@@ -118,9 +119,9 @@ for {set column 0} {$column < $columns} {incr column} {
             set tie_nets {}
             for {set tie 0} {$tie < $ties} {incr tie} {
                 set name ${group}_tie$tie_count
-                incr tie_count
                 set inst [odb::dbInst_create $block $tie_master $name]
-                set net [odb::dbNet_create $block $name]
+                set net [odb::dbNet_create $block ${group}_low$tie_count]
+                incr tie_count
                 [$inst findITerm L_LO] connect $net
                 $inst setOrient $orient
                 $inst setLocation $cursor $y
@@ -160,7 +161,7 @@ foreach name $spares {
     if {[[$inst getMaster] getName] ne $spare_flop} { lappend kept $name }
 }
 set_dont_touch [get_cells $kept]
-set_dont_touch [get_nets spare_*_tie*]
+set_dont_touch [get_nets spare_*_low*]
 
 # list every spare with its cell and place
 set area 0.0
