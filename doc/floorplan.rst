@@ -49,6 +49,15 @@ Running the flow
        ``scripts/handoff_*``
      - ``build/handoff/``: the views for the parent, each read back once,
        with the read-back logs in ``build/handoff_check/``
+   * - ``make spare-cells``
+     - ``flow/spares.tcl``
+     - ``doc/spare_cells.csv``, the list of spare cells that the placement
+       stage writes in ``place/spare_cells.csv`` (``make finish`` makes it
+       too)
+   * - ``make spare-distance``
+     - ``scripts/spare_distance.tcl``
+     - the largest and mean distance from a cell to its nearest spare group
+       in the placed DEF, in ``place/spare_distance.rpt``
    * - ``make picture``
      - ``flow/picture.tcl``
      - ``doc/layout_placed.png``
@@ -266,7 +275,8 @@ again, timing-driven, with the chains in.
 Placement
 ---------
 
-``flow/place.tcl`` buffers the ports, ``test_mode`` and ``scan_en`` too,
+``flow/place.tcl`` adds the spare groups after the chains are stitched,
+then buffers the ports, ``test_mode`` and ``scan_en`` too,
 places for timing at 70% density, repairs slew, load and fanout (with a
 buffer tree on ``scan_en``), legalizes, reports the timing as placed in
 ``place/unrepaired/`` and then repairs setup once before the final reports.
@@ -280,6 +290,69 @@ and ``place/VSS.voltage.csv``.
 the units (first two levels of the instance path) of their start and end.
 Use it to see which RTL unit holds the late paths, and ``unit_paths.rpt``
 for the worst path of each pair.
+
+Spare cells
+-----------
+
+Spare cells let you make a metal-only change to the logic after the base
+layers are done. ``flow/spares.tcl`` lays one group of them on every point
+of a square grid over the core, 128.52 um (34 rows) apart and centred on
+the core. A square grid leaves no point further than the pitch over the
+square root of two (90.9 um) from a grid point, so every cell has a group
+within about 100 um. Each group takes two rows and holds these cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Cells
+     - Inputs
+   * - lower
+     - ``sg13g2_dfrbpq_1`` (flop with reset, no scan), ``sg13g2_slgcp_1``
+       (clock gate), one ``sg13g2_tielo``
+     - 6
+   * - upper
+     - ``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_nand2_1``,
+       ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+       ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, three ``sg13g2_tielo``
+     - 17
+
+Every input is tied low, eight to a tie cell at most because of the
+Liberty fanout limit, and every output is left open. The flop's clock pin
+is tied low too, so the tree builder does not take it for a sink. The groups
+are added after the scan chains are stitched, so no spare flop joins a
+chain, and they are fixed in place before the timing-driven placement
+spreads the logic around them. A grid point whose rows are cut by an SRAM
+or its halo gets its group at the nearest place within 60 um that has rows
+for it, or none where there is no such place. Repair must neither size nor
+remove a spare, so every spare cell and tie net is ``dont_touch`` except the
+flops, because the tree builder stops on a ``dont_touch`` flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run ``decap_spares``)
+   * - Grid points, groups placed, moved, left out
+     - 24 x 17 = 408, 258, 30, 150
+   * - Spare cells, of them flops and clock gates
+     - 3,612, 258 and 258 (14 to a group with the four tie cells)
+   * - Area of the spare cells
+     - 48,216 um2 (1.4% of the rows)
+   * - Distance from a cell to its nearest group, largest and mean
+     - 89.6 um, 48.7 um
+
+The distance runs from the centre of every standard cell but fill, decap
+and the spares to the centre of the nearest group's box, measured with
+``make spare-distance`` on the placed DEF. The list of spares in
+``doc/spare_cells.csv`` gives each instance with its group, cell, lower
+left corner and orientation. It is written by the placement stage and
+copied by ``make spare-cells``, so rebuild it after any change to the
+floorplan or to ``flow/spares.tcl``.
+
+Note that the spare flops are clocked by no gate, so the share of flops
+behind clock gates counts them as ungated. With them it is 93.87% (14,778
+of 15,743) in run ``decap_spares``, against 95.43% without.
 
 Clock tree
 ----------
@@ -364,15 +437,96 @@ sign-off's antenna check reads a little higher than the router's (a ratio of
 change at this stage: the overflow should be nil and the setup slack no worse
 than a few tens of picoseconds.
 
-``flow/detail_route.tcl`` fills the rows with ``sg13g2_fill_*`` before
-routing, so that the router sees the fill. Decap cells are never used, because
-they break rule M1.b. Detailed routing runs on Metal1 to Metal5 and stops at
+``flow/detail_route.tcl`` places the decap cells (see Decap below) and
+fills the rest of the rows with ``sg13g2_fill_*`` before routing, so that
+the router sees both. Detailed routing runs on Metal1 to Metal5 and stops at
 ``route_time_limit`` rather than run on without closing. Antennas are
 checked again with the same margin, and any new diode is routed in. The
 layout program's own step then repairs timing on the extracted wires, where
 ``tools/hooks`` has one, because the hold into the SRAMs moves by about
 0.13 ns from global to detailed routes. The database and DEF are written
 before the final extraction, which drops the router's patches.
+
+Decap
+-----
+
+The largest current steps come at the clock edge, from the last stages of
+the clock tree and from the multipliers of the weight units and the
+combiners. ``flow/decap.tcl`` therefore puts
+``sg13g2_decap_8`` and ``sg13g2_decap_4`` cells into the gaps of the rows
+beside these cells, in the detailed-route stage just before the fill:
+
+- the last stages of the clock tree are every cell that drives the clock pin
+  of a flop, a clock gate or an SRAM (the leaf buffers, and clock gates that
+  drive registers directly) and every clock gate of the design;
+- the multiplier logic is every cell that a register of a weight unit or a
+  combiner (``u_lane*.u_weight.*``, ``u_lane*.u_combiner.*``) feeds and that
+  feeds one of them, found with ``get_fanout`` and ``get_fanin``.
+
+A gap that touches one of these cells is filled up to 10 um from the cell's
+edge. For the clock cells the gaps of the rows above and below are filled
+too, over the cell's width and 10 um either side. Each stretch takes as
+many ``decap_8`` as fit and then a ``decap_4``. The rest of the rows gets
+plain fill, which keeps Metal1 free for the router and leaves room for the
+cells of a later change. The decap cells are placed before the router runs,
+so the router sees their Metal1 and keeps M1.b. Decap added after routing
+would break M1.b against the wires. ``route/decap.rpt`` gives the count,
+area and gate capacitance that the stage placed.
+
+The capacitance of a decap cell is taken as the gate area of its two
+transistors in the kit's cell netlist times the oxide capacitance, from
+the oxide thickness (``toxo``) of the kit's low-voltage MOS models at the
+typical corner with a relative permittivity of 3.9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - NMOS gate
+     - PMOS gate
+     - Gate capacitance
+     - Leakage, slow / typical / fast
+   * - ``sg13g2_decap_4``
+     - 0.42 x 1.0 um
+     - 1.0 x 1.0 um
+     - 24.0 fF
+     - 98.6 / 395.6 / 1468.6 pW
+   * - ``sg13g2_decap_8``
+     - 0.84 x 1.0 um
+     - 2.0 x 1.0 um
+     - 48.0 fF
+     - 197.3 / 791.2 / 2937.2 pW
+
+The oxide capacitance is 15.41 fF/um2 for NMOS (2.2404 nm) and
+17.53 fF/um2 for PMOS (1.9704 nm). This is the capacitance of the gate
+oxide alone, an upper bound for the capacitance that a decap cell adds,
+since depletion of the gate and the channel lowers it. The leakage is the
+Liberty's ``cell_leakage_power`` at each corner. In the layout of run
+``decap_spares`` the rows hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run ``decap_spares``)
+   * - Targets: clock last stages, multiplier cells
+     - 2,845 and 55,513
+   * - Decap cells placed before routing
+     - 18,445 ``decap_8`` and 9,710 ``decap_4`` (28,155)
+   * - Decap cells in the final layout
+     - 18,432 ``decap_8`` and 9,709 ``decap_4`` (28,141), 304,565 um2
+   * - Gate capacitance
+     - 1,117.7 pF
+   * - Leakage of the decap, slow / typical / fast
+     - 4.6 / 18.4 / 68.4 uW
+
+The timing repair after detailed routing took 20 of them out to make room
+for its own cells, and its refill placed 6 decap cells of its own
+(``FILLER_*``), so the final count differs a little.
+
+The kit's KLayout deck, run with its Metal1 table alone (M1.a, M1.b, M1.e,
+M1.f, M1.g and M1.i) on the final GDS of run ``decap_spares``, found no
+marker. The rest of the deck was not run on this layout.
 
 Final views
 -----------
