@@ -20,3 +20,5 @@ signoff_final_offgrid,b4603df (clean clone of dcd9a17),136970,15485,4564604.8,15
 density_final,b4603df (GDS of signoff_final_offgrid),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,density,,,,,,,,,0 (TM2.c left to the chip)
 signoff_final,b4603df (clean clone of 1f93000),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,signoff,0.158,0.00,0.041,,0,2399865,2.337,0.266,0
 release_1_0,b4603df (clone of 1f93000),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,release,0.158,0.00,0.041,,0,2399865,,,0
+decap_spares,b4603df (layout of cf64374),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,route,0.072,0.00,0.085,184,0,2451911,2.421,0.287,0 (Metal1 rules only)
+decap_spares_signoff,b4603df (layout of cf64374),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,signoff,0.054,0.00,0.059,,0,2451911,,,
