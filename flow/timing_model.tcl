@@ -29,4 +29,195 @@ set_propagated_clock [all_clocks]
 
 # The functional model keeps the file name of the first release, the others name their mode.
 set name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
-write_timing_model -library_name ${design}_${mode}_$corner $results/final/$name.lib
+set model $results/final/$name.lib
+write_timing_model -library_name ${design}_${mode}_$corner $model
+
+# Time every clock-to-output table again on the block, at its own points and at the port's load from the SDC, which
+# is added to its load axis. The model writer ignores set_load and keeps only a few of the output driver's load
+# points, so the load of the SDC can fall between points 0.15 pF apart, and its late arcs run up to 8 ps after the
+# block's latest arrival.
+
+# read the loads of the SDC, then the own capacitance of each output
+set outputs [all_outputs]
+set sdc_load {}
+foreach port $outputs {
+    dict set sdc_load [get_full_name $port] [get_property [get_nets -of_objects $port] pin_capacitance]
+}
+set_load 0 $outputs
+set own_load {}
+set port_of {}
+foreach port $outputs {
+    set net [get_nets -of_objects $port]
+    set port_name [get_full_name $port]
+    dict set port_of $port_name $port
+    dict set own_load $port_name [get_property $net capacitance]
+    dict set sdc_load $port_name [expr {[dict get $sdc_load $port_name] - [get_property $net pin_capacitance]}]
+}
+
+# find the templates and the clock-to-output delay tables
+set file [open $model]
+set lines [split [read $file] \n]
+close $file
+set templates {}
+set tables {}
+set model_load {}
+set failures {}
+set template ""
+set pin ""
+set direction ""
+for {set number 0} {$number < [llength $lines]} {incr number} {
+    set line [lindex $lines $number]
+    if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> template]} {
+        dict set templates $template {}
+        continue
+    }
+    if {$template ne ""} {
+        if {[regexp {^\s*(variable_\d) : (\w+);} $line -> key word]} {
+            dict set templates $template $key $word
+        } elseif {[regexp {^\s*(index_\d)\("([^"]*)"\);} $line -> key list]} {
+            dict set templates $template $key [split $list ,]
+        } else {
+            set template ""
+        }
+        continue
+    }
+    if {[regexp {^\s*bus\(} $line]} {
+        set pin ""
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set direction ""
+    } elseif {$pin eq "" || ($direction eq "" && [regexp {^\s*direction : (\w+);} $line -> direction])} {
+        continue
+    } elseif {[regexp {^\s*(rise|fall)_capacitance : ([\d.]+);} $line -> edge capacitance]} {
+        dict set model_load $pin $edge $capacitance
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+        set arc {related "" type "" side late}
+    } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+        dict set arc related $related
+    } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+        dict set arc type $type
+    } elseif {[regexp {^\s*sdf_cond :} $line]} {
+        dict set arc side early
+    } elseif {$direction eq "output" && [regexp {^(\s*)cell_(rise|fall)\((\w+)\) \{} $line -> indent edge name]} {
+        set last $number
+        while {$last < [llength $lines] && ![regexp {\);\s*$} [lindex $lines $last]]} { incr last }
+        set variables [list [dict get $templates $name variable_1] [dict get $templates $name variable_2]]
+        if {[dict get $arc type] ne "rising_edge"} {
+            lappend failures "$pin: [dict get $arc type] arc, where only rising_edge arcs are timed again"
+        } elseif {$variables ne {input_net_transition total_output_net_capacitance}} {
+            lappend failures "$pin: table $name on $variables"
+        } else {
+            lappend tables [dict create pin $pin edge $edge side [dict get $arc side] clock [dict get $arc related] \
+                template $name first $number last $last indent $indent]
+        }
+        set number $last
+    }
+}
+
+# gather the clock slews and the loads to time
+set clock_ports {}
+set port_clock {}
+set slews {}
+set loads {}
+foreach table $tables {
+    dict with table {
+        if {[dict exists $port_clock $pin] && [dict get $port_clock $pin] ne $clock} {
+            lappend failures "$pin: arcs from $clock and [dict get $port_clock $pin]"
+        }
+        dict set port_clock $pin $clock
+        lappend clock_ports $clock
+        lappend slews {*}[dict get $templates $template index_1]
+        if {abs([dict get $model_load $pin $edge] - [dict get $own_load $pin]) > 0.0001} {
+            lappend failures "$pin: $edge capacitance [dict get $model_load $pin $edge] pF in the model and [dict get $own_load $pin] pF on the block"
+        }
+        dict lappend loads $pin {*}[dict get $templates $template index_2]
+    }
+}
+if {[llength $failures]} {
+    foreach failure $failures { puts "FAIL: $failure" }
+    exit 1
+}
+set slews [lsort -real -unique $slews]
+set steps 0
+dict for {pin points} $loads {
+    set sdc_point [expr {[dict get $own_load $pin] + [dict get $sdc_load $pin]}]
+    set points [lsort -real -unique $points]
+    if {![llength [lmap point $points { if {abs($point - $sdc_point) > 1e-6} continue; set point }]]} {
+        set points [lsort -real [concat $points [format %.6f $sdc_point]]]
+    }
+    dict set loads $pin $points
+    set steps [expr {max($steps, [llength $points])}]
+}
+
+# time the outputs without derates, which the parent applies to the model
+unset_timing_derate
+set arrivals {}
+foreach slew $slews {
+    set_input_transition $slew [get_ports [lsort -unique $clock_ports]]
+    for {set step 0} {$step < $steps} {incr step} {
+        dict for {pin points} $loads {
+            set point [lindex $points [expr {min($step, [llength $points] - 1)}]]
+            set_load [expr {max(0.0, $point - [dict get $own_load $pin])}] [dict get $port_of $pin]
+        }
+        dict for {pin points} $loads {
+            if {$step >= [llength $points]} continue
+            set point [lindex $points $step]
+            foreach {side bound} {late max early min} {
+                foreach edge {rise fall} {
+                    set arrival [get_property [dict get $port_of $pin] arrival_${bound}_$edge]
+                    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+                        lappend failures "$pin: no $side $edge arrival at $slew ns and $point pF"
+                        continue
+                    }
+                    dict set arrivals [format "%s %s %s %.6f %.6f" $pin $side $edge $slew $point] $arrival
+                }
+            }
+        }
+    }
+}
+if {[llength $failures]} {
+    foreach failure [lrange $failures 0 9] { puts "FAIL: $failure" }
+    exit 1
+}
+
+# rewrite each table with the arrivals, and note how far the written values were from them
+set rewritten {}
+set next 0
+set largest {0.0 none}
+foreach table $tables {
+    dict with table {
+        lappend rewritten {*}[lrange $lines $next $first]
+        set points [dict get $loads $pin]
+        set written_points [dict get $templates $template index_2]
+        set written_text [join [lrange $lines [expr {$first + 1}] $last] ""]
+        set written_values [regexp -all -inline {[-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?} [string range $written_text [string first ( $written_text] end]]
+        if {[llength $written_values] != [llength [dict get $templates $template index_1]] * [llength $written_points]} {
+            puts "FAIL: $pin: [llength $written_values] values in a $template table"
+            exit 1
+        }
+        set rows {}
+        set row_index 0
+        foreach slew [dict get $templates $template index_1] {
+            set values {}
+            foreach point $points {
+                set arrival [dict get $arrivals [format "%s %s %s %.6f %.6f" $pin $side $edge $slew $point]]
+                lappend values [format %.5f $arrival]
+                set column [lsearch -exact $written_points $point]
+                if {$column < 0} continue
+                set change [expr {([lindex $written_values [expr {$row_index * [llength $written_points] + $column}]] - $arrival) * 1000.0}]
+                if {abs($change) > abs([lindex $largest 0])} { set largest [list $change "$pin $side $edge"] }
+            }
+            lappend rows "\"[join $values ,]\""
+            incr row_index
+        }
+        if {$points ne $written_points} { lappend rewritten "$indent  index_2(\"[join $points ,]\");" }
+        lappend rewritten " values([join $rows ",\\\n "]);"
+        set next [expr {$last + 1}]
+    }
+}
+lappend rewritten {*}[lrange $lines $next end]
+set file [open $model w]
+puts -nonewline $file [join $rewritten \n]
+close $file
+puts [format "model: %d clock-to-output tables of %d outputs timed again at %d clock slews and up to %d loads;\
+    the model writer's values were up to %+.2f ps off the block (%s)" \
+    [llength $tables] [dict size $loads] [llength $slews] $steps {*}$largest]

@@ -6,7 +6,7 @@
 
 # Hold the model to 5 ps of the block, a tenth of the 50 ps hold uncertainty that the parent carries at these ports.
 # Constraints are read at zero input and clock slew, which are index points of the model's tables, and output delays
-# are interpolated between load points about the 0.020 and 0.040 pF loads.
+# at the load of the SDC, which the model writing adds to each output's load axis.
 set bound_ps 5.0
 
 if {[llength $argv] != 3} {
