@@ -529,17 +529,13 @@ The one miss is on the longest scan output::
    compare: 1 failure(s) in the shift_slow model
    open, listed in signoff/pending: handoff_shift_slow
 
-Its cause is in the model's table. The delay tables of ``scan_out[0]``
-start their load axis at the pin's own 0.0260 pF of wire and go on to
-0.18 and 0.30 pF, while ``llr_valid``, for one, keeps a point at 0.0234 pF.
-The parent's 0.020 pF brings the net to 0.046 pF, between two points
-0.154 pF apart, where the linear reading of the table is 5.12 ps later
-than the block's own timing of the wire. The layout tool chooses those
-points, and its model writer takes no option for them, so the model was
-not changed. On a 40 ns shift clock the error costs nothing, but the
-bound stands, and ``signoff/pending`` lists the miss as
-``handoff_shift_slow``. ``make handoff`` now passes a failing comparison
-only while its ``handoff_MODE_CORNER`` key is listed there.
+This run put the cause in the load axis of the model's table, which skips
+from the pin's own 0.0260 pF to 0.18 pF around the 0.046 pF that the
+parent's 0.020 pF makes. That was only part of it: run
+``handoff_outputs`` (below) found the late arc already 5.1 ps over the
+block at the table's own first point, and closed the miss.
+``make handoff`` passes a failing comparison only while its
+``handoff_MODE_CORNER`` key is listed in ``signoff/pending``.
 
 The bad input now covers every model. Each one is copied with the tables
 of one output 10 ps later, ``llr_valid`` in the functional models and
@@ -559,6 +555,155 @@ In the block, with the hand-off views, the shift mode has +21.922 ns of
 setup slack at the slow corner and +0.022 ns of hold slack at the fast
 one. The functional mode has +0.031 and +0.022 ns there, as in run
 ``signoff_final``'s hand-off.
+
+Clock-to-output tables
+----------------------
+
+Run ``handoff_outputs`` traced the ``scan_out[0]`` miss of run
+``handoff_shift`` and rebuilt the four models on the same layout (release
+1.0's final layout, RTL b4603df) at commit f629610.
+
+Cause
+~~~~~
+
+Two faults of the model writer add up in the clock-to-output tables:
+
+- Its late arcs (the groups without ``sdf_cond``) run later than the
+  block's own latest arrival, by up to 8.4 ps (``hrdata[16]``), while the
+  early arcs agree with the block's earliest arrival at the table points.
+  Without derates, the block times ``scan_out[0]`` rising at 4.96625 ns
+  at zero clock slew and no external load, where the model's early table
+  holds 4.96602 ns and its late table 4.97115 ns. That rising late table
+  is 5.13 ps over the block at every point. The path passes three
+  ``sg13g2_buf_1`` stages with 0.64 to 0.83 ns slews, and falling, with
+  faster edges, the offset is 0.58 ps.
+- Its load axis takes a few of the output driver's load points above the
+  pin's own capacitance, so the load of the SDC falls between points up to
+  0.154 pF apart. The linear reading there was about 3.9 ps early on
+  ``scan_out[1]``.
+
+The comparison of ``handoff_shift`` read both at once. A copy of
+``scripts/handoff_timing.tcl`` that sets every output's load to zero on
+both sides puts each output on the table's first point. Timed that way,
+the shift model at the slow corner missed the bound on four outputs, all
+late arcs::
+
+   compare: 480 checks compared, 58 with no path on either side; largest difference +7.85 ps (hrdata[11] output_late)
+   FAIL: hrdata[0] output_late: model 4.5682 ns, block 4.5614 ns, +6.85 ps
+   FAIL: hrdata[11] output_late: model 4.2230 ns, block 4.2152 ns, +7.85 ps
+   FAIL: hrdata[14] output_late: model 4.1979 ns, block 4.1909 ns, +6.99 ps
+   FAIL: scan_out[0] output_late: model 5.2197 ns, block 5.2146 ns, +5.14 ps
+
+At the 0.020 pF load the interpolation error cancelled part of the late
+offset (``scan_out[1]`` late: +4.00 ps at zero load, +0.14 ps at
+0.020 pF), so the functional models had passed with +4.83 ps.
+
+The model writer takes no option for its table points, and it ignores
+``set_load``. Models written with ``set_load`` of 0 or 0.1 pF, and with
+``-pin_load`` or ``-wire_load``, on the scan outputs were the same file
+byte for byte, and derates did not change its output arcs either.
+
+Fix
+~~~
+
+``flow/timing_model.tcl`` now times every clock-to-output delay table
+again on the block after the model is written. It reads each output's
+load from the SDC (0.020 pF, or 0.040 pF on the LLR bus) and adds the
+pin's own capacitance plus that load to the table's load axis. It then
+removes the derates, which the parent applies to the model, and sets each
+clock slew and output load of the tables on the clock and output ports in
+turn. The block's earliest and latest arrival at the port fill the early
+and late tables. Rows and transition tables are left as written, and the
+setup and hold tables are not touched. The step fails where an output's
+arc is not a ``rising_edge`` arc, where an output has arcs from two
+clocks, or where the model's pin capacitance differs from the block's by
+more than 0.1 fF. That last failure was seen once, on a copy whose
+``scan_out[0]`` capacitance was raised by 10 fF before the step::
+
+   FAIL: scan_out[0]: rise capacitance 0.036008 pF in the model and 0.026008 pF on the block
+
+Each model log gives how far the written values were from the block::
+
+   model: 416 clock-to-output tables of 104 outputs timed again at 9 clock slews and up to 7 loads; the model writer's values were up to +8.38 ps off the block (hrdata[16] late fall)
+
+That is the slow corner. The fast models were up to +1.63 ps off
+(``hrdata[0]``). The whole script took 13 s for the slow shift model.
+
+Result
+~~~~~~
+
+``make handoff`` ran with the four models and ``build/handoff_check``
+removed and ``signoff/pending`` empty. It took 1 min 37 s with a peak of
+1.3 GB, and every read-back and comparison passed.
+
+.. list-table:: Largest difference, model less block, in ps (``handoff_shift`` before, ``handoff_outputs`` after)
+   :header-rows: 1
+
+   * - Model
+     - Late outputs, before
+     - Late outputs, after
+     - Early outputs, before
+     - Early outputs, after
+     - Input checks
+   * - func, slow
+     - +4.83 (``hrdata[15]``)
+     - -0.01
+     - -1.55 (``hrdata[0]``)
+     - +0.01
+     - +4.72 (``haddr[5]`` setup)
+   * - func, fast
+     - +1.12 (``llr_data[2]``)
+     - -0.01
+     - -0.70 (``hrdata[27]``)
+     - +0.01
+     - +2.45 (``hsize[1]`` setup)
+   * - shift, slow
+     - +5.12 (``scan_out[0]``)
+     - -0.01
+     - -3.30 (``scan_out[3]``)
+     - -0.01
+     - +4.73 (``haddr[5]`` setup)
+   * - shift, fast
+     - +1.22 (``scan_out[6]``)
+     - -0.01
+     - -1.48 (``scan_out[7]``)
+     - +0.01
+     - +2.45 (``hsize[1]`` setup)
+
+::
+
+   compare: 480 checks compared, 58 with no path on either side; largest difference +4.73 ps (haddr[5] setup)
+   PASS: shift_slow timing model within 5.0 ps of the block
+
+No figure of the comparison grew. The block side and every setup and
+hold figure of the models are the same as in ``handoff_shift``, and the
+largest difference in each model is now an input check that the step
+leaves alone. The shifted models still failed as they must, each with two
+failures::
+
+   FAIL: scan_out[7] output_late: model 5.1634 ns, block 5.1529 ns, +10.50 ps
+   bad input failed as it must: shift_slow model, scan_out[7] 10 ps late
+
+``make release-compare`` against release 1.0's hand-off moved only the
+clock-to-output figures and the output budgets of the functional models,
+by up to 4.89 ps (``scan_out[0]`` late, slow). OpenSTA 3.1.0 (``sta``)
+read the new slow shift model, with its own index points inside the
+tables, and timed ``scan_out[0]`` in the read-back's parent at 5.30637 ns
+late and 4.51308 ns early, as the block does (5.3064 and 4.5131 ns).
+
+.. list-table:: Timing models in ``build/handoff`` after run ``handoff_outputs``
+   :header-rows: 1
+
+   * - File
+     - Bytes
+   * - ``jabbah_irc_func_slow.lib``
+     - 872,865
+   * - ``jabbah_irc_func_fast.lib``
+     - 888,072
+   * - ``jabbah_irc_shift_slow.lib``
+     - 874,516
+   * - ``jabbah_irc_shift_fast.lib``
+     - 889,725
 
 Release comparison
 ------------------
@@ -666,10 +811,15 @@ Not checked
 - No parent was routed against the abstract, and no parent read the SDC
   hierarchically.
 - There is no model of the capture mode, and no typical corner.
-- The shift models were compared with the block only in the layout tool.
-  No chip read them, and no scan timing at the chip was run.
+- The shift models were compared with the block in the layout tool, and
+  OpenSTA read the slow one for ``scan_out[0]`` alone. No chip read them,
+  and no scan timing at the chip was run.
 - The release comparison has not run on a layout of release 1.1.
-- The hclk setup differences of up to 4.6 ps are not explained.
+- The hclk setup differences, up to 4.73 ps (``haddr[5]``), are not
+  explained. They may share the late offset of the clock-to-output arcs,
+  but the setup tables are still the model writer's.
+- The output transition tables are still the model writer's, read
+  between its points at the load of the SDC.
 - The layout checks of ``make test-flow`` and ``make signoff`` were not
   run in ``handoff_clean``. Its routing log reports the same single wiring
   fault (``route: 1 wiring faults``) as the frozen build's.

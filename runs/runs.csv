@@ -27,3 +27,4 @@ dropin_trial_941e9ba,941e9ba netlist (0af687a: outline and pins of release 1.0),
 fill_timing,b4603df (final layout of signoff_final; sign-off's extraction with the fill grounded),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,fill_timing,0.040,0.00,0.048,,,,,,
 decap_spares,b4603df (layout of cf64374),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,route,0.072,0.00,0.085,184,0,2451911,2.421,0.287,0 (Metal1 rules only)
 decap_spares_signoff,b4603df (layout of cf64374),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,signoff,0.054,0.00,0.059,,0,2451911,,,
+handoff_outputs,b4603df (layout of signoff_final),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,handoff,0.031,0.00,0.022,,,2399865,2.385,0.275,
