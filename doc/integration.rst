@@ -171,7 +171,7 @@ checks to ``clk`` and ``hclk``. The functional ports keep their arcs too.
 The block's shift constraints budget every port 10 ns each way from the
 mean clock arrival. The models give these figures at the pins, from the
 clock edge at the clock pin, with the block's 5% derates (run
-``handoff_shift``):
+``handoff_outputs``):
 
 .. list-table::
    :header-rows: 1
@@ -190,11 +190,11 @@ clock edge at the clock pin, with the block's 5% derates (run
      - 0.129 to 0.722 ns
    * - ``scan_out[7:0]``
      - clock-to-output, early
-     - 2.927 to 4.513 ns
-     - 1.183 to 1.685 ns
+     - 2.930 to 4.513 ns
+     - 1.183 to 1.687 ns
    * - ``scan_out[7:0]``
      - clock-to-output, late
-     - 3.308 to 5.311 ns
+     - 3.308 to 5.306 ns
      - 1.332 to 1.969 ns
    * - ``rst_n``
      - setup and hold to ``clk``
@@ -206,9 +206,11 @@ clock edge at the clock pin, with the block's 5% derates (run
      - 1.808 and 0.159 ns
 
 The clock-to-output figures are taken at the 0.020 pF load of the scan
-pins. Note that the slow model gives ``scan_out[0]`` 5.1 ps more than the
-block at that load, just over the 5 ps to which every other model figure
-agrees with the block. It stands as an open item in ``signoff/pending``.
+pins. Every model has a load point at each output's own capacitance plus
+the load it was closed against (0.020 pF, or 0.040 pF on the LLR bus), and
+its clock-to-output tables are timed on the block itself. At that load
+they agree with the block within 0.01 ps. Every figure of the four models
+agrees with the block within 5 ps.
 
 Power
 -----

@@ -20,9 +20,8 @@ check of the project's own with its bad input, and the reset runs. Commits
 after 1f93000 change only documents, run records, `runs/signoff.csv` (which
 that run wrote with `--record`) and the layout picture. Record:
 `runs/signoff_final.rst`. Since then the hand-off has gained models of the
-scan shift mode, and `signoff/pending` lists one open item: the slow shift
-model is 5.12 ps off the block at `scan_out[0]`, over its 5 ps bound
-(`runs/handoff_views.rst`).
+scan shift mode, and every model agrees with the block within its 5 ps
+bound (`runs/handoff_views.rst`). `signoff/pending` is empty.
 
 **Release 1.0: commit 1f93000, signed off.** The sign-off command's
 release bars passed on the layout of run `signoff_final` (run
@@ -73,7 +72,7 @@ the final RTL, unless its row names another run.
 | Resets alone, at minimum length, in every handshake cycle, from random states | exact traffic after each | 11 runs pass; each bad input caught | reset runs |
 | Scan | eight chains balanced within 1% | 8 chains of 1,934 to 1,935 flops, shift clean | scan shift check |
 | TopMetal2 | no shape (kept for the chip) | no TopMetal2 shape | TopMetal2 check |
-| Hand-off models against the block | within 5 ps | functional: 4.83 ps slow, 2.45 ps fast, 444 port checks each; shift (run `handoff_shift`): 5.12 ps slow at `scan_out[0]`, open in `signoff/pending`, 2.45 ps fast, 480 port checks each | `make handoff` |
+| Hand-off models against the block | within 5 ps | run `handoff_outputs`: functional 4.72 ps slow, 2.45 ps fast, 444 port checks each; shift 4.73 ps slow, 2.45 ps fast, 480 port checks each; clock-to-output within 0.01 ps | `make handoff` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed; frozen, rebuilt, levels, faults and record not applicable) | sign-off run |
 
 What the run left out or did not prove, as it printed: LVS and DRC take
@@ -104,12 +103,13 @@ free), the routed netlist, SPEF at the slow and fast corners, Liberty
 models of the functional and scan shift modes at both corners (each model
 written in a session of its own, without port drivers, and named by mode
 and corner) and the SDC of the func, capture and shift modes. The
-functional models agree with the block's own timing at the same corner
-within 5 ps on 444 port checks (largest 4.83 ps at the slow corner and
-2.45 ps at the fast one, run `signoff_final`). The shift models agree
-within 2.45 ps at the fast corner, and within 5 ps at the slow one on all
-but `scan_out[0]`, which is 5.12 ps off (run `handoff_shift`,
-`runs/handoff_views.rst`). `make release-compare RELEASE_BASE=FOLDER`
+clock-to-output tables of every model are timed again on the block after
+the model is written, at each table point and at the output load of the
+SDC. In run `handoff_outputs` the models agreed with the block's own timing
+at the same corner within 5 ps on every port check (444 functional and 480
+shift), with the largest differences on the setup checks of the AHB-Lite
+inputs (4.73 ps at the slow corner, 2.45 ps at the fast one) and every
+clock-to-output delay within 0.01 ps (`runs/handoff_views.rst`). `make release-compare RELEASE_BASE=FOLDER`
 writes a table of every model figure of two releases and its difference.
 `doc/integration.rst` tells the chip team how to place, connect, time and
 power the block.
