@@ -355,8 +355,6 @@ signoff-checks:
 	$(MAKE) check-floorplan
 	$(MAKE) equiv
 	$(MAKE) clock-tree-final
-	$(MAKE) timing-fill
-	$(MAKE) timing-fill-bad
 	$(MAKE) handoff
 	$(MAKE) own-checks
 	$(MAKE) dropin-checks
@@ -365,6 +363,8 @@ signoff-checks:
 	$(MAKE) test-assertions-bad
 	$(MAKE) test-lane
 	$(MAKE) test-pointer-recovery
+	$(MAKE) timing-fill-bad
+	$(MAKE) timing-fill
 
 # The release bars on the layout that make signoff left, with nothing open
 release:
