@@ -18,19 +18,17 @@ source flow/clock_trunk.tcl
 set_max_fanout $clock_max_fanout [current_design]
 
 # trees behind the clock gates, deepest first, then below the taps and hclk
-set_dont_use $clock_tree_dont_use
 dict for {depth nets} $gated_levels {
     clock_tree_synthesis -clk_nets $nets -buf_list $clock_leaf_buffers -no_inverters \
         -sink_clustering_size $clock_max_fanout -max_skew $clock_max_skew
 }
 clock_tree_synthesis -clk_nets $clock_roots -buf_list $clock_leaf_buffers -no_inverters \
     -sink_clustering_size $clock_tap_leaf_size -max_skew $clock_max_skew
-unset_dont_use $clock_tree_dont_use
-set_dont_use $dont_use
 report_cts -out_file $results/cts/cts.rpt
 
-# SRAM clock pins onto the leaves of their flops
+# SRAM clock pins onto the leaves of their flops, then the leaf buffers sized down
 source flow/sram_leaves.tcl
+source flow/clock_leaves.tcl
 detailed_placement
 
 # Read the constraints again with the tree built, so that the port budgets count from the mean clock arrival.

@@ -13,7 +13,9 @@ set min_routing_layer Metal2
 set max_routing_layer Metal5
 
 # cells that repair may not use
-set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+# Repairs take no sg13g2_buf_1: placed for wire length, one drove 0.15 pF with a 0.96 ns slew on the worst path of
+# release 1.1's first routed trial.
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_buf_1}
 
 # floorplan, on release 1.0's outline
 set die_width 3016.80
@@ -54,7 +56,11 @@ set scan_plain_patterns {*.meta$* *.meta\[*}
 set place_density 0.70
 set place_seed 1
 set port_buffer sg13g2_buf_4
-set setup_margin 0.0
+# Repairs before routing keep 0.3 ns in hand, and the routed repair 0.6 ns, because sign-off's extraction reads the
+# routed setup about 0.26 ns worse than the routed stage's own (the technology LEF's cut resistances are ten times
+# setRC.tcl's), and the metal fill costs up to 0.33 ns more when it is taken as grounded (run record "Timing with
+# the metal fill").
+set setup_margin 0.3
 set report_units 2
 set report_slack_limit 0.3
 
@@ -77,9 +83,8 @@ set clock_max_fanout 8
 # leaves below the taps take one sink fewer, so that the SRAM clock pins and the sinks they displace find room nearby
 set clock_tap_leaf_size 7
 set clock_max_skew 0.25
-# The tree builder sizes every buffer below the taps up to the largest that it may use, and the largest drew
-# 30% of the block's power at full load, so the trees below the taps and gates stop one size short of it.
-set clock_tree_dont_use {sg13g2_buf_16}
+set clock_leaf_from sg13g2_buf_16
+set clock_leaf_to sg13g2_buf_8
 set sram_leaf_flops 1
 set hold_margin 0.1
 set insertion_limit 3.0
@@ -102,6 +107,6 @@ set decap_reach 10.0
 
 # detailed route
 set route_time_limit 5400
-set routed_hold_margin 0.05
-set routed_setup_margin 0.15
+set routed_hold_margin 0.1
+set routed_setup_margin 0.6
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
