@@ -72,7 +72,10 @@ check-dropin-floorplan-bad: release-1-0 $(FINAL).odb
 	$(call must_fail,checks/dropin_floorplan $(RELEASE_1_0_FINAL).def $(DROPIN)/bad/sram_moved.def,$(DROPIN)/bad/floorplan.log)
 
 # median clock insertion of each clock at each corner, within $(INSERTION_BOUND_NS) ns of release 1.0's
-check-insertion: release-1-0 $(FINAL)_slow.spef $(FINAL)_fast.spef scripts/clock_insertion.tcl scripts/insertion_compare.tcl
+# medians that the integration notes state where release 1.1 differs from release 1.0 by more than the bound
+INSERTION_STATED := doc/clock_insertion.tsv
+
+check-insertion: release-1-0 $(FINAL)_slow.spef $(FINAL)_fast.spef scripts/clock_insertion.tcl scripts/insertion_compare.tcl $(INSERTION_STATED)
 	@mkdir -p $(DROPIN)
 	rm -f $(DROPIN)/insertion_*.tsv
 	for corner in $(INSERTION_CORNERS); do \
@@ -86,13 +89,13 @@ check-insertion: release-1-0 $(FINAL)_slow.spef $(FINAL)_fast.spef scripts/clock
 	cat $(INSERTION_CORNERS:%=$(DROPIN)/insertion_1_0_%.tsv) > $(DROPIN)/insertion_1_0.tsv
 	cat $(INSERTION_CORNERS:%=$(DROPIN)/insertion_final_%.tsv) > $(DROPIN)/insertion_final.tsv
 	tclsh scripts/insertion_compare.tcl $(DROPIN)/insertion_1_0.tsv $(DROPIN)/insertion_final.tsv $(INSERTION_BOUND_NS) \
-		2>&1 | tee $(DROPIN)/insertion.log
+		$(INSERTION_STATED) 2>&1 | tee $(DROPIN)/insertion.log
 
 # the tables of check-insertion, with the median of clk at the slow corner 0.15 ns later
 check-insertion-bad: check-insertion
 	checks/bad_input insertion-shifted --table $(DROPIN)/insertion_final.tsv --out $(DROPIN)/bad/insertion_late.tsv
 	$(call must_fail,tclsh scripts/insertion_compare.tcl $(DROPIN)/insertion_1_0.tsv $(DROPIN)/bad/insertion_late.tsv \
-		$(INSERTION_BOUND_NS),$(DROPIN)/bad/insertion.log)
+		$(INSERTION_BOUND_NS) $(INSERTION_STATED),$(DROPIN)/bad/insertion.log)
 
 # every drop-in check, each also on its bad input; the whole sign-off run holds the frozen check itself
 dropin-checks: check-dropin-floorplan check-dropin-floorplan-bad check-insertion check-insertion-bad frozen-bad

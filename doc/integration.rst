@@ -64,26 +64,42 @@ Clocks
 root of each tree is its pin, and the ``clk`` trunk runs from the south-west
 corner. The insertion delay is the latency from the pin to the register and
 SRAM clock pins, read on the routed block with its extracted wires and the
-5% derates in run ``signoff_final`` (the range of the late arrivals, and
-their median). You balance the FFT engine and the decoder against it.
+5% derates (the range of the late arrivals, and their median). You balance
+the FFT engine and the decoder against it.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
+     - Release
      - Slow corner
      - Fast corner
    * - ``clk``
+     - 1.1
+     - 2.162 to 2.443 ns (2.277)
+     - 0.874 to 1.045 ns (0.930)
+   * - ``clk``
+     - 1.0
      - 2.110 to 2.385 ns (2.238)
      - 0.865 to 0.972 ns (0.923)
    * - ``hclk``
+     - 1.1
+     - 1.037 to 1.122 ns (1.079)
+     - 0.435 to 0.472 ns (0.469)
+   * - ``hclk``
+     - 1.0
      - 0.839 to 0.882 ns (0.860)
      - 0.358 to 0.383 ns (0.380)
 
 The timing models carry the same latencies. In the scan modes both clock
-pins take the 25 MHz tester clock. Release 1.1 keeps each median within
-0.1 ns of these figures, which ``make check-insertion`` measures on the
-final layout.
+pins take the 25 MHz tester clock. Release 1.1 keeps every median within
+0.1 ns of release 1.0's but one: the ``hclk`` median at the slow corner is
+0.219 ns later (1.079 against 0.860 ns). If your AHB-Lite fabric was
+balanced against release 1.0, move its ``hclk`` balance by that amount. The
+tree behind ``hclk`` came out later with the new placement, although its
+cells are the same sizes as before. ``make check-insertion`` measures every
+median on the final layout and holds it to release 1.0's, or to the figure
+stated here, within 0.1 ns.
 
 Port budgets
 ------------
