@@ -96,8 +96,8 @@ pins take the 25 MHz tester clock. Release 1.1 keeps every median within
 0.1 ns of release 1.0's but one: the ``hclk`` median at the slow corner is
 0.219 ns later (1.079 against 0.860 ns). If your AHB-Lite fabric was
 balanced against release 1.0, move its ``hclk`` balance by that amount. The
-tree behind ``hclk`` came out later with the new placement, although its
-cells are the same sizes as before. ``make check-insertion`` measures every
+``hclk`` tree came out later with the new placement and repair margins.
+``make check-insertion`` measures every
 median on the final layout and holds it to release 1.0's, or to the figure
 stated here, within 0.1 ns.
 
