@@ -66,43 +66,59 @@ to ``buf_4`` after the last call spread the derated arrivals from 0.45 to
 dont_use as well left only ``buf_4`` and smaller, and the latest arrival rose
 to 2.94 ns against the specification's 3.0 ns.
 
-The change
-----------
+Trial E through routing
+-----------------------
 
-Trial E is the flow now: ``clock_tree_dont_use`` in ``flow/settings.tcl``
-holds ``sg13g2_buf_16`` out of the tree builder's calls below the trunk, and
-``flow/cts.tcl`` releases it again for timing repair. The trunk itself is
-built before, from its own buffers, and keeps them.
+Trial E was taken through the whole flow with the buffered delay line
+(layout int1). Full load fell to 93.68 mW at the slow corner, but the routed
+tree failed the specification's skew: 0.655 ns against 0.6, with the median
+insertion 0.21 ns later than release 1.0's and idle up from 6.43 to
+7.18 mW. With slower gated branches the taps' trees needed more buffers to
+stay balanced, and those run in every cycle.
 
-.. list-table:: Power check on the clock tree stage, placement estimates (mW)
+The change: trial G
+-------------------
+
+Trial G leaves the tree builder alone and sizes the leaves down once the
+tree is built (``flow/clock_leaves.tcl``, sourced from ``flow/cts.tcl``
+after the SRAM clock pins are hung on their leaves). Every leaf buffer of
+``clk`` that drives only flop clock pins goes from ``sg13g2_buf_16`` to
+``sg13g2_buf_8``, 2,181 of them in release 1.1. Every leaf slows by about
+the same delay, so the balance holds. Leaves with an SRAM clock pin and the
+``hclk`` tree keep their cells.
+
+.. list-table:: Routed trials with the buffered delay line, spares and decap
    :header-rows: 1
 
-   * - Run
-     - Release 1.0, slow
-     - Trial E, slow
-     - Release 1.0, typical
-     - Trial E, typical
-   * - Full load
-     - 102.18
-     - 92.05
-     - 125.94
-     - 113.11
-   * - Idle
-     - 5.40
-     - 5.51
-     - 6.70
-     - 6.85
-   * - Four QPSK
-     - 30.97
-     - 28.31
-     - 38.25
-     - 34.90
+   * - Layout
+     - Full load, slow
+     - Idle, slow
+     - clk skew
+     - clk median, slow
+   * - Release 1.0
+     - 107.08 mW
+     - 6.43 mW
+     - 0.266 ns
+     - 2.201 ns
+   * - Trial E (int1, without spares and decap)
+     - 93.68 mW
+     - 7.18 mW
+     - 0.655 ns
+     - 2.449 ns
+   * - Trial G (int3)
+     - 94.65 mW
+     - 7.01 mW
+     - 0.436 ns
+     - 2.274 ns
+   * - Trial G with the repair margins (int6, release 1.1)
+     - 95.12 mW
+     - 7.08 mW
+     - 0.254 ns
+     - 2.227 ns
 
-Full load falls by 9.9% at the slow corner and 10.2% at the typical corner.
-The breakdown of both (``make power-breakdown`` with ``CHECK_STAGE=cts``)
-puts the small rise in idle in the shared tree above the gates, 2.90 mW in
-release 1.0 and 3.13 mW in trial E: with slower gated branches the taps'
-trees need more buffers to stay balanced, and those run in every cycle. The
-skew of 0.43 ns and the later insertion are the price. Both are inside the
-specification's 0.6 and 3.0 ns, and the routed figures of release 1.1 are in
-its run record.
+The skew and medians here are the project's clock tree report on the
+routed layout at the slow corner, every sink counted. The margins of the
+last row are described in run record "Release 1.1". Idle rises in every
+trial, in the shared tree above the gates (4.56 mW against 3.94 mW in
+trial G's breakdown), which the leaf trim does not touch. Its cause within
+that tree was not found, and it stays listed as a miss.
