@@ -76,9 +76,9 @@ What follows
 ------------
 
 The changes of release 1.1 follow from the two lines above: the delay line's
-wide words stop shifting (run record "Delay line buffer"), and the trees behind
-the clock gates aim at a larger slew within the specification's clock slew
-limit, so that smaller buffers serve them (run record "Clock tree trim").
+wide words stop shifting (run record "Delay line buffer"), and the clock
+tree's leaf buffers are sized down once the tree is built (run record
+"Clock tree trim").
 
 Not measured here: the SRAMs' own power, which the requirements leave out of
 the figures, and any power of the scan shift mode.
