@@ -28,3 +28,8 @@ fill_timing,b4603df (final layout of signoff_final; sign-off's extraction with t
 decap_spares,b4603df (layout of cf64374),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,route,0.072,0.00,0.085,184,0,2451911,2.421,0.287,0 (Metal1 rules only)
 decap_spares_signoff,b4603df (layout of cf64374),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,signoff,0.054,0.00,0.059,,0,2451911,,,
 handoff_outputs,b4603df (layout of signoff_final),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,handoff,0.031,0.00,0.022,,,2399865,2.385,0.275,
+power_trace,b4603df and 941e9ba (routed layouts of signoff_final and full1),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,power,,,,,,,,,
+clock_trim_e,b4603df (placement of signoff_final; buf_16 dont_use below the trunk),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,cts,0.163,0.00,0.134,,,,2.598,0.429,
+trial_e_int1,buffered delay line (520cdcf) with the clock trim of trial E,138928,15493,4585949.4,,,3016.80 x 2154.60,6.500,63.0,,,,,,route,0.238,0.00,0.066,,0,,2.865,0.655,
+trial_g_int3,buffered delay line with spares and decap (827c2c7) and leaf trim,138928,15493,4585949.4,,,3016.80 x 2154.60,6.500,63.0,,,,,,route,0.124,0.00,0.052,,0,,2.514,0.436,
+trial_g_int6,release 1.1 candidate (12a8d38): leaf trim and repair margins,138928,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,route,0.161,0.00,0.054,657,0,,2.374,0.254,
