@@ -317,6 +317,28 @@ timing-fill-bad: $(FILL_ROWS) $(FINAL)_unfilled.gds
 	if [ $$status -eq 1 ]; then echo "bad input failed as it must: GDS without fill"; \
 	else echo "bad input not caught (exit $$status): GDS without fill"; exit 1; fi
 
+# Setup ECO of the final layout on sign-off's extraction with the fill grounded, a trial that make finish and make
+# signoff leave out. Its layout goes where the finish stage looks for a routed one, so that the rules above make the
+# final views, the GDS, the fill and the timing with fill in its own folder when BUILD and FLOW_RESULTS name it.
+ECO := $(BUILD)/eco
+
+.PHONY: eco eco-fill
+eco: $(ECO)/route/$(DESIGN).odb
+
+$(ECO)/route/$(DESIGN).odb: $(call stamps,$(FINAL).odb $(FILL_TIMING)/signoff_grounded.spef flow/eco.tcl \
+		flow/spef_corner.py flow/report_timing.tcl $(CORNERS_MODES) $(SETTINGS) $(CONSTRAINTS) $(MODES),LAYOUT)
+	@mkdir -p $(ECO)/route $(LOGS)
+	for corner in $(FILL_CORNERS); do \
+		python3 flow/spef_corner.py $$corner $(FILL_TIMING)/signoff_grounded.spef $(ECO)/route/grounded_$$corner.spef \
+			|| exit 1; \
+	done
+	ECO_SPEF_DIR=$(ECO)/route $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+	rm $(ECO)/route/grounded_*.spef
+	@test -s $@
+
+eco-fill: $(ECO)/route/$(DESIGN).odb
+	FLOW_RESULTS=$(ECO) $(MAKE) BUILD=$(ECO) -o $(ECO)/route/$(DESIGN).odb timing-fill
+
 # The project's own checks on the final layout, each also on its bad input. A check that fails passes here only
 # while signoff/pending lists its key.
 OWN_CHECKS := x_after_reset gating_share scan_shift power topmetal2 density
