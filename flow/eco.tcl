@@ -16,8 +16,9 @@ set eco_dir $results/eco/route
 file mkdir $eco_dir
 
 # Time on sign-off's extraction with the fill as grounded metal, scaled to each corner, so that the repair sees the
-# load that the fill adds. Every scene reads its corner's file, because a mode's scenes other than the first take no
-# parasitics from read_spef -corner slow. Nets that the repair makes get estimates from their global routes.
+# load that the fill adds. Every scene reads its corner's file, because read_spef -corner names one scene, and the
+# scan modes' scenes left without parasitics showed hold misses of 0.86 ns. Nets that the repair makes get estimates
+# from their global routes.
 foreach scene [get_scenes] {
     set name [get_name $scene]
     set corner [expr {[string match *fast $name] ? "fast" : "slow"}]
