@@ -46,7 +46,7 @@ constants: {scan_en: 0}
 hints: ['in/stages']
 report_json: 'report.json'
 log_file: 'eqcheck.log'
-threads: 8
+threads: ${EQUIV_THREADS:-8}
 budget_wall_s: ${EQUIV_BUDGET:-3000}
 JOB
 
