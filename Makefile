@@ -322,7 +322,7 @@ timing-fill-bad: $(FILL_ROWS) $(FINAL)_unfilled.gds
 # final views, the GDS, the fill and the timing with fill in its own folder when BUILD and FLOW_RESULTS name it.
 ECO := $(BUILD)/eco
 
-.PHONY: eco eco-fill
+.PHONY: eco eco-fill eco-equiv
 eco: $(ECO)/route/$(DESIGN).odb
 
 $(ECO)/route/$(DESIGN).odb: $(call stamps,$(FINAL).odb $(FILL_TIMING)/signoff_grounded.spef flow/eco.tcl \
@@ -338,6 +338,10 @@ $(ECO)/route/$(DESIGN).odb: $(call stamps,$(FINAL).odb $(FILL_TIMING)/signoff_gr
 
 eco-fill: $(ECO)/route/$(DESIGN).odb
 	FLOW_RESULTS=$(ECO) $(MAKE) BUILD=$(ECO) -o $(ECO)/route/$(DESIGN).odb timing-fill
+
+# the ECO's netlist against the RTL, on four threads beside a sign-off run
+eco-equiv: $(ECO)/route/$(DESIGN).odb tools/equiv.sh scripts/drop_outputs.py
+	EQUIV_THREADS=4 $(EQUIV) $(ECO)/route/$(DESIGN).v $(BUILD)/synth/stages $(ECO)/equiv $(RTL) 2>&1 | tee $(LOGS)/eco_equiv.log
 
 # The project's own checks on the final layout, each also on its bad input. A check that fails passes here only
 # while signoff/pending lists its key.
