@@ -28,3 +28,4 @@ fill_timing,b4603df (final layout of signoff_final; sign-off's extraction with t
 decap_spares,b4603df (layout of cf64374),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,route,0.072,0.00,0.085,184,0,2451911,2.421,0.287,0 (Metal1 rules only)
 decap_spares_signoff,b4603df (layout of cf64374),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,signoff,0.054,0.00,0.059,,0,2451911,,,
 handoff_outputs,b4603df (layout of signoff_final),136970,15485,4564604.8,15479,2148694,3016.80 x 2154.60,6.500,62.4,,,,,,handoff,0.031,0.00,0.022,,,2399865,2.385,0.275,
+fill_eco,520cdcf (ECO of the release 1.1 candidate's final layout; sign-off's extraction with the fill grounded),138928,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,,,,,,,eco_fill,0.051,0.00,0.107,,0,2440334,,,
