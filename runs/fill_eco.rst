@@ -205,13 +205,27 @@ The stage keeps 0.05 ns, which covers the up to 0.039 ns by which the
 fast-corner hold moved between the grounded and floating forms of the fill
 on the release layout. A margin of 0.02 ns would halve the ECO.
 
+Sign-off checks on the ECO's layout
+-----------------------------------
+
+Run ``fill_eco_partial`` ran five of sign-off's checks on the ECO's final
+layout, from a scratch copy of ``signoff/jabbah_irc.toml`` whose
+``files.def`` and ``files.gds`` name ``build/flow/eco/final`` (the copy is
+not kept)::
+
+   signoff run signoff/eco_check.toml --only electrical,slack,routing,antenna,placement -j 4
+
+All five passed (SIGNOFF PARTIAL, 5 passed). ``electrical`` passed 28 of
+28 items, among them the capacitance limit that the release candidate's
+whole run failed by 0.3 fF on ``u_tone_in.in_data[64]``. Sign-off's slack,
+without fill, is +0.119 ns for setup and +0.082 ns for hold.
+
 What was not run
 ----------------
 
-- No sign-off check ran on the ECO's layout. Sign-off itself still times
-  the release layout, without fill.
-- DRC and LVS were not run. The router's own check and the antenna check
-  are the only layout checks.
+- The other sign-off checks (DRC, LVS, equivalence by sign-off, power, IR
+  drop, clocks and the rest) were not run on the ECO's layout, and no whole
+  ``make signoff`` was made with the stage in the flow.
 - The clock tree report, power, the hand-off views and timing models, and
   the project's own checks were not made for the ECO's layout.
 - The floating fill is still only the estimate above. Sign-off's extraction
