@@ -65,8 +65,26 @@ check [expr {![llength [complaints $said]]}] "reads without warnings [lrange [co
 set_propagated_clock [all_clocks]
 puts "  clocks: [lmap clock [all_clocks] { format {%s %.3f ns} [get_name $clock] [get_property $clock period] }]"
 with_output_to_variable said { check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks }
-set said [string trim $said]
-check [expr {$said eq ""}] "check_setup finds no clock gap or loop [lrange [split $said \n] 0 4]"
+# The spare flops have their clock pin tied, so that the tree builder leaves them free. Take their pins out of
+# the unclocked list, and only theirs.
+set left {}
+set spares 0
+set unclocked 0
+foreach line [split [string trim $said] \n] {
+    if {$line eq ""} continue
+    if {[regexp {^Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.$} $line -> count]} {
+        set unclocked $count
+        continue
+    }
+    if {$unclocked && [regexp {^\s+spare_\S+_dfrbpq/CLK$} $line]} {
+        incr spares
+        continue
+    }
+    lappend left $line
+}
+if {$unclocked && $spares != $unclocked} { lappend left "$unclocked unclocked register pins, $spares of them spare flops" }
+puts "  unclocked register pins of spare flops: $spares"
+check [expr {![llength $left]}] "check_setup finds no clock gap or loop [lrange $left 0 4]"
 
 # The unread AHB inputs and the scan data pins that scan_en holds off are unconstrained by design, so the written
 # file must leave exactly the endpoints open that the project's own constraints leave open.
