@@ -34,3 +34,4 @@ trial_e_int1,buffered delay line (520cdcf) with the clock trim of trial E,138928
 trial_g_int3,buffered delay line with spares and decap (827c2c7) and leaf trim,138928,15493,4585949.4,,,3016.80 x 2154.60,6.500,63.0,,,,,,route,0.124,0.00,0.052,,0,,2.514,0.436,
 trial_g_int6,release 1.1 candidate (12a8d38): leaf trim and repair margins,138928,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,route,0.161,0.00,0.054,657,0,,2.374,0.254,
 fill_eco,520cdcf (ECO of the release 1.1 candidate's final layout; sign-off's extraction with the fill grounded),138928,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,,,,,,,eco_fill,0.051,0.00,0.107,,0,2440334,,,
+signoff_1_1,520cdcf (clean clone of 12a8d38; empty build folder),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,signoff,0.121,0.00,0.027,657,0,2430178,2.374,0.254,0
