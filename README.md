@@ -10,6 +10,9 @@ macro, `jabbah_irc`, in IHP SG13G2 at 112 MHz with ten SRAMs.
 
 ![routed layout](doc/layout.png)
 
+The picture is the routed layout of the release 1.1 candidate (run
+`signoff_1_1`), drawn by `make finish` from `flow/picture.tcl`.
+
 **Release 1.0: commit 1f93000, signed off.** `make signoff` on a clean
 clone gave SIGNOFF PASS (run `signoff_final`) and the sign-off command's
 release bars passed (run `release_1_0`, `runs/release_1_0.rst`). `make
