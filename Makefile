@@ -512,7 +512,7 @@ handoff-bad: handoff-read
 
 # Timing models of another release against these, port by port, into a table of every figure and its difference:
 # make release-compare RELEASE_BASE=FOLDER [RELEASE_NEW=FOLDER] [RELEASE_BOUND=PS]
-RELEASE_BASE ?= build/release_1_0/handoff
+RELEASE_BASE ?= build/release_1_0/source/build/handoff
 RELEASE_NEW ?= $(HANDOFF)
 RELEASE_OUT ?= $(HANDOFF_CHECK)/release
 RELEASE_BOUND ?=

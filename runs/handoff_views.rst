@@ -799,9 +799,10 @@ release can be read against:
      - 1.084 (``hrdata[12]``)
      - 0.398 (``hrdata[12]``)
 
-Another change rebuilds release 1.0 into ``build/release_1_0``, and
-``RELEASE_BASE`` defaults to ``build/release_1_0/handoff`` for it. That
-folder did not exist when this target ran, so the default was not tried.
+``make release-1-0-views`` rebuilds release 1.0's views into
+``build/release_1_0/source/build/handoff``, which ``RELEASE_BASE`` names by
+default. The first default, ``build/release_1_0/handoff``, named no folder
+and stopped the comparison in run ``signoff_1_1``.
 
 Not checked
 -----------
