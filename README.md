@@ -47,11 +47,16 @@ What still misses, with its figure and cause:
   only the latter are timed again after writing (`runs/handoff_views.rst`).
 - The `hclk` insertion median at the slow corner is 0.219 ns later than
   release 1.0's, which the integration notes state (Clocks).
+- The input pin capacitance of 47 ports is over 0.05 pF, up to 0.338 pF
+  on `tone_data[50]` against 0.011 pF in release 1.0, because their input
+  delay cells sit far from the pins. The port budgets are still met
+  (`make release-compare`, `runs/release_1_1.rst`), but the FFT engine must
+  drive that wire. No check holds it.
 - `runs/signoff.csv` still holds release 1.0's figures, so sign-off's
   `record` check fails until release 1.1 is recorded.
 
-Each stands in `signoff/pending` except the idle power and the `hclk`
-shift, which no check holds.
+Each stands in `signoff/pending` except the idle power, the input
+capacitance and the `hclk` shift, which no check holds.
 
 ## Release 1.0 and release 1.1
 
