@@ -406,6 +406,14 @@ Once the tree stands, ``flow/sram_leaves.tcl`` hangs ``A_CLK`` and ``B_CLK``
 on that leaf. Each SRAM is therefore clocked from the same leaf net as the flop
 at its pins, with no offset of its own.
 
+The tree builder sizes every buffer below the taps to ``sg13g2_buf_16``,
+though a leaf drives eight pins at most. ``flow/clock_leaves.tcl`` then sizes
+every ``clk`` leaf that drives only flops down to ``sg13g2_buf_8`` (2,181 in
+release 1.1). Every leaf slows by about the same delay, so the balance holds.
+Leaves with an SRAM clock pin and the ``hclk`` tree keep their cells. Release
+1.0's largest leaf buffers drew 30% of its full-load power (run record "Clock
+tree trim").
+
 The constraints are then read again with ``clock_tree_built`` set, so that
 the port budgets count from the mean clock arrival. The functional mode and
 the two scan modes are each timed at the slow and the fast corner, and setup
