@@ -23,7 +23,8 @@ release-1-0` rebuilds its layout and views from that commit into
 replacement for 1.0 (same outline, pins and function) that cuts full-load
 power by 11%. Its candidate, commit 12a8d38, went through `make signoff` on
 a clean clone with an empty build folder (run `signoff_1_1`,
-`runs/release_1_1.rst`). The sign-off command gave SIGNOFF FAIL with 29 checks passed and two failed: `electrical`, on one flop output that drives 300.3 fF against its 300 fF limit, and `record`, whose figures are still release 1.0's. Sign-off timing, DRC (0 markers), LVS, IR drop, equivalence, coverage, mutants and the `frozen` check against release 1.0 passed. The project's own checks ran on the same build, some of them after two fixes to the hand-off read-back scripts (commits 553b5ec and 175bfdc), and `make timing-fill` failed. The trial ECO (`make eco`, `runs/fill_eco.rst`) closes both the capacitance and the timing with fill on this layout, but it is not yet a stage of the flow, and no whole `make signoff` has run with it. `make release` was not run, and the release of 1.1 waits for that run. The RTL froze for release 1.1 at
+`runs/release_1_1.rst`). The sign-off command gave SIGNOFF FAIL with 29 checks passed and two failed: `electrical`, on one flop output that drives 300.3 fF against its 300 fF limit, and `record`, whose figures are still release 1.0's. Sign-off timing, DRC (0 markers), LVS, IR drop, equivalence, coverage, mutants and the `frozen` check against release 1.0 passed. The project's own checks ran on the same build, some of them after two fixes to the hand-off read-back scripts (commits 553b5ec and 175bfdc). They passed with their bad inputs, but for `make timing-fill` and
+the hand-off models' comparison, which failed. The trial ECO (`make eco`, `runs/fill_eco.rst`) closes both the capacitance and the timing with fill on this layout, but it is not yet a stage of the flow, and no whole `make signoff` has run with it. `make release` was not run, and the release of 1.1 waits for that run. The RTL froze for release 1.1 at
 commit 520cdcf, for one power change (the decision delay line's wide words
 wait in a rotating buffer, `runs/delay_line_buffer.rst`).
 
