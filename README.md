@@ -16,8 +16,8 @@ The picture is the routed layout of the release 1.1 candidate (run
 **Release 1.0: commit 1f93000, signed off.** `make signoff` on a clean
 clone gave SIGNOFF PASS (run `signoff_final`) and the sign-off command's
 release bars passed (run `release_1_0`, `runs/release_1_0.rst`). `make
-release-1-0` rebuilds its layout and views from that commit into
-`build/release_1_0`, byte for byte.
+release-1-0` rebuilds its layout from that commit into `build/release_1_0`,
+byte for byte, and `make release-1-0-views` adds its hand-off views.
 
 **Release 1.1: not signed off, not released.** Release 1.1 is a drop-in
 replacement for 1.0 (same outline, pins and function) that cuts full-load
