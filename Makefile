@@ -150,11 +150,53 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcel
 	$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(KIT_DIR)/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
 GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds \
 	$(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds
+# Setup ECO with the metal fill, the stage between the detailed route and the final views. The routed layout goes to
+# GDS and gets its fill as the final one does; the fill is drawn into a copy of the routed DEF as a ground net's
+# wires, which sign-off's extraction reads, and the ECO repairs setup and hold on that extraction at each corner.
+ROUTED := $(BUILD)/route/$(DESIGN)
+ROUTED_FILL := $(BUILD)/route/fill
+ECO := $(BUILD)/eco
+
+.PHONY: eco
+eco: $(ECO)/$(DESIGN).odb
+
+$(ROUTED)_unfilled.gds: $(call stamps,$(ROUTED).odb flow/gds.py,GDS_MERGE GDS_LEFS GDS_CELLS)
+	$(GDS_MERGE) -r flow/gds.py -rd def=$(ROUTED).def -rd out=$@ -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
+		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" 2>&1 | tee $(LOGS)/gds_routed.log
+	@test -s $@
+
+$(ROUTED).gds: $(call stamps,$(ROUTED)_unfilled.gds flow/fill.py,FILL_PYTHON)
+	$(FILL_PYTHON) flow/fill.py $(ROUTED)_unfilled.gds $@ --threads $(FILL_THREADS) 2>&1 | tee $(LOGS)/fill_routed.log
+	@test -s $@
+
+$(ROUTED_FILL)/floating.def $(ROUTED_FILL)/grounded.def $(ROUTED_FILL)/fill_areas.tsv &: \
+		$(call stamps,$(ROUTED).gds $(ROUTED).odb scripts/fill_def.py,FILL_PYTHON FILL_MAP)
+	@mkdir -p $(ROUTED_FILL)
+	$(FILL_PYTHON) scripts/fill_def.py $(ROUTED).gds $(ROUTED).def --map $(FILL_MAP) --floating $(ROUTED_FILL)/floating.def \
+		--grounded $(ROUTED_FILL)/grounded.def --areas $(ROUTED_FILL)/fill_areas.tsv 2>&1 | tee $(ROUTED_FILL)/fill_def.log
+
+$(ROUTED_FILL)/signoff_grounded.spef: $(call stamps,$(ROUTED_FILL)/grounded.def $(ROUTED_FILL)/fill_areas.tsv \
+		flow/fill_extract.tcl flow/settings.tcl flow/views.tcl,EXTRACT)
+	FILL_KIND=grounded FILL_DEF=$(ROUTED_FILL)/grounded.def FILL_AREAS=$(ROUTED_FILL)/fill_areas.tsv FILL_SPEF=$@ \
+		$(EXTRACT) flow/fill_extract.tcl 2>&1 | tee $(ROUTED_FILL)/signoff_grounded.log
+	@test -s $@
+
+$(ECO)/$(DESIGN).odb: $(call stamps,$(ROUTED).odb $(ROUTED_FILL)/signoff_grounded.spef flow/eco.tcl \
+		flow/spef_corner.py flow/report_timing.tcl $(CORNERS_MODES) $(SETTINGS) $(CONSTRAINTS) $(MODES),LAYOUT)
+	@mkdir -p $(ECO) $(LOGS)
+	for corner in $(FILL_CORNERS); do \
+		python3 flow/spef_corner.py $$corner $(ROUTED_FILL)/signoff_grounded.spef $(ECO)/grounded_$$corner.spef \
+			|| exit 1; \
+	done
+	ECO_SPEF_DIR=$(ECO) $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+	rm $(ECO)/grounded_*.spef
+	@test -s $@
+
 FINAL := $(BUILD)/final/$(DESIGN)
 
 finish: $(FINAL).gds $(FINAL)_slow.lib $(FINAL)_fast.lib doc/layout.png
 
-$(FINAL).odb: $(call stamps,$(BUILD)/route/$(DESIGN).odb flow/finish.tcl $(CORNERS_MODES) $(SETTINGS) $(CONSTRAINTS) $(MODES),LAYOUT)
+$(FINAL).odb: $(call stamps,$(ECO)/$(DESIGN).odb flow/finish.tcl $(CORNERS_MODES) $(SETTINGS) $(CONSTRAINTS) $(MODES),LAYOUT)
 	@mkdir -p $(LOGS)
 	$(LAYOUT) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
 	@test -s $@
@@ -194,24 +236,34 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 early: $(BUILD)/place/$(DESIGN).odb
 	$(SIGNOFF) signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def
 
-# the routed netlist against the RTL, guided by the synthesis stages
-equiv: $(BUILD)/route/$(DESIGN).odb tools/equiv.sh scripts/drop_outputs.py
-	$(EQUIV) $(BUILD)/route/$(DESIGN).v $(BUILD)/synth/stages $(BUILD)/equiv $(RTL) 2>&1 | tee $(LOGS)/equiv.log
+# the final netlist (after the ECO) against the RTL, guided by the synthesis stages; make test-flow checks the routed
+# one, ahead of the ECO
+.PHONY: equiv-route check-flow-route
+equiv: $(FINAL).odb tools/equiv.sh scripts/drop_outputs.py
+	$(EQUIV) $(FINAL).v $(BUILD)/synth/stages $(BUILD)/equiv $(RTL) 2>&1 | tee $(LOGS)/equiv.log
 
-# constraints, macros, supplies, wiring, router markers and slack of a layout stage
-check-flow: $(BUILD)/route/$(DESIGN).odb scripts/check_flow.tcl
-	CHECK_STAGE=route $(LAYOUT) scripts/check_flow.tcl 2>&1 | tee $(LOGS)/check_flow.log
+equiv-route: $(BUILD)/route/$(DESIGN).odb tools/equiv.sh scripts/drop_outputs.py
+	$(EQUIV) $(BUILD)/route/$(DESIGN).v $(BUILD)/synth/stages $(BUILD)/equiv_route $(RTL) 2>&1 | tee $(LOGS)/equiv_route.log
+
+# constraints, macros, supplies, wiring, router markers and slack of a layout stage: the ECO's, which the final views
+# copy, or the routed one for make test-flow
+check-flow: $(ECO)/$(DESIGN).odb scripts/check_flow.tcl
+	CHECK_STAGE=eco $(LAYOUT) scripts/check_flow.tcl 2>&1 | tee $(LOGS)/check_flow.log
+
+check-flow-route: $(BUILD)/route/$(DESIGN).odb scripts/check_flow.tcl
+	CHECK_STAGE=route $(LAYOUT) scripts/check_flow.tcl 2>&1 | tee $(LOGS)/check_flow_route.log
 
 # The flow at full size, as far as it goes, with its checks; make test runs it.
 test-flow:
 	$(MAKE) route
-	$(MAKE) check-flow
+	$(MAKE) check-flow-route
 	$(MAKE) early
-	$(MAKE) equiv
+	$(MAKE) equiv-route
 	$(MAKE) check-floorplan
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final $(BUILD)/equiv $(LOGS)
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/eco \
+		$(BUILD)/final $(BUILD)/equiv $(BUILD)/equiv_route $(LOGS)
 
 # Clock tree of the final layout with its extracted wires: insertion delay and skew at the slow corner, clock pin
 # slew at every corner
@@ -316,32 +368,6 @@ timing-fill-bad: $(FILL_ROWS) $(FINAL)_unfilled.gds
 		2>&1 | tee $(FILL_BAD)/fill_def.log || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "bad input failed as it must: GDS without fill"; \
 	else echo "bad input not caught (exit $$status): GDS without fill"; exit 1; fi
-
-# Setup ECO of the final layout on sign-off's extraction with the fill grounded, a trial that make finish and make
-# signoff leave out. Its layout goes where the finish stage looks for a routed one, so that the rules above make the
-# final views, the GDS, the fill and the timing with fill in its own folder when BUILD and FLOW_RESULTS name it.
-ECO := $(BUILD)/eco
-
-.PHONY: eco eco-fill eco-equiv
-eco: $(ECO)/route/$(DESIGN).odb
-
-$(ECO)/route/$(DESIGN).odb: $(call stamps,$(FINAL).odb $(FILL_TIMING)/signoff_grounded.spef flow/eco.tcl \
-		flow/spef_corner.py flow/report_timing.tcl $(CORNERS_MODES) $(SETTINGS) $(CONSTRAINTS) $(MODES),LAYOUT)
-	@mkdir -p $(ECO)/route $(LOGS)
-	for corner in $(FILL_CORNERS); do \
-		python3 flow/spef_corner.py $$corner $(FILL_TIMING)/signoff_grounded.spef $(ECO)/route/grounded_$$corner.spef \
-			|| exit 1; \
-	done
-	ECO_SPEF_DIR=$(ECO)/route $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
-	rm $(ECO)/route/grounded_*.spef
-	@test -s $@
-
-eco-fill: $(ECO)/route/$(DESIGN).odb
-	FLOW_RESULTS=$(ECO) $(MAKE) BUILD=$(ECO) -o $(ECO)/route/$(DESIGN).odb timing-fill
-
-# the ECO's netlist against the RTL, on four threads beside a sign-off run
-eco-equiv: $(ECO)/route/$(DESIGN).odb tools/equiv.sh scripts/drop_outputs.py
-	EQUIV_THREADS=4 $(EQUIV) $(ECO)/route/$(DESIGN).v $(BUILD)/synth/stages $(ECO)/equiv $(RTL) 2>&1 | tee $(LOGS)/eco_equiv.log
 
 # The project's own checks on the final layout, each also on its bad input. A check that fails passes here only
 # while signoff/pending lists its key.

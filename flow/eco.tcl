@@ -1,18 +1,18 @@
 # Setup ECO with the metal fill
 
 source flow/settings.tcl
-# The ECO runs at four threads, so that it fits beside a sign-off run of the same layout.
+# Four threads: the change is a few hundred nets, and the count stays fixed so that the stage repeats exactly.
 set_thread_count 4
 
 source flow/corners.tcl
-read_db $results/final/$design.odb
+read_db $results/route/$design.odb
 set clock_tree_built 1
 source flow/modes.tcl
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [string map {: -} $clock_trunk_layers]
 set_dont_use $dont_use
-set eco_dir $results/eco/route
+set eco_dir $results/eco
 file mkdir $eco_dir
 
 # Time on sign-off's extraction with the fill as grounded metal, scaled to each corner, so that the repair sees the

@@ -9,8 +9,12 @@ corner in the functional mode::
    signoff_grounded slow func setup: -0.500 ns, 2 ends, worst from u_queue.start_data$_DFF_PP0_/Q to u_lane1.u_cov_hi.u_macro/B_ADDR[4]
    FAIL: sign-off extraction with the fill grounded, setup -0.500 ns (slow func), hold +0.018 ns (fast shift)
 
-Run ``fill_eco`` is a trial of an ECO stage that repairs the routed layout
-on that extraction. It is not part of ``make finish`` or ``make signoff``.
+Run ``fill_eco`` was the trial of an ECO stage that repairs the routed
+layout on that extraction. The stage now stands in the flow between the
+detailed route and the final views (``make eco``), so ``make finish`` and
+``make signoff`` include it. The trial's figures follow. Run
+``signoff_1_1b`` is the first whole sign-off run with the stage in the flow
+(run record "Release 1.1").
 
 Cause
 -----
@@ -31,29 +35,41 @@ extra capacitance on that one net costs over half a nanosecond.
 The stage
 ---------
 
-``flow/eco.tcl`` reads the final layout and sign-off's extraction with the
-fill grounded (``build/flow/fill_timing/signoff_grounded.spef``), scaled
+The routed layout (``build/flow/route``) goes to GDS and gets its metal
+fill exactly as the final layout does. ``scripts/fill_def.py`` draws that
+fill into a copy of the routed DEF as the wires of a ground net, and
+sign-off's extraction reads it (``build/flow/route/fill``).
+``flow/eco.tcl`` then reads the routed layout and that extraction, scaled
 to the slow and fast corners by ``flow/spef_corner.py`` and read into every
-scene of the three modes. It then takes out the fill cells (the decap
-stays), repairs setup with a margin of 0.1 ns and hold with a margin of
-0.05 ns, and legalizes the new and resized cells with every other cell
-locked. The wires of each net whose pins or cells changed are removed, and
-those nets are routed again by an incremental global route and the
-detailed router. After the antenna check, fill cells are placed again.
-The stage writes its layout, DEF, netlist and SPEF (the layout tool's
-extraction without fill) to ``build/flow/eco/route``.
+scene of the three modes. It takes out the fill cells (the decap stays),
+repairs setup with a margin of 0.1 ns and hold with a margin of 0.05 ns,
+and legalizes the new and resized cells with every other cell locked. The
+wires of each net whose pins or cells changed are removed, and those nets
+are routed again by an incremental global route and the detailed router.
+After the antenna check, fill cells are placed again. The stage writes its
+layout, DEF, netlist, SPEF (the layout tool's extraction without fill),
+router markers and timing reports to ``build/flow/eco``, with the timing
+before the repair in ``build/flow/eco/before``. ``flow/finish.tcl`` makes
+the final views from it, and ``make timing-fill`` times the final layout
+with its own fill, drawn again after the ECO.
 
-``make eco-fill`` then runs ``make timing-fill`` with ``BUILD`` and
-``FLOW_RESULTS`` set to ``build/flow/eco``. The final views are made from
-the ECO's layout by ``flow/finish.tcl``, the GDS is merged, its fill is
-drawn again by ``flow/fill.py``, and every mode is timed at both corners on
-all five extractions, as for the release layout.
+``make check-flow`` and ``make equiv`` read the ECO's layout and the final
+netlist. ``make test-flow``, which stops at the detailed route, uses
+``make check-flow-route`` and ``make equiv-route`` on the routed layout.
 
-Commands, on the release 1.1 candidate build::
+In the trial, the stage read the final layout of the release candidate and
+wrote to ``build/flow/eco/route``, and a second make with ``BUILD`` and
+``FLOW_RESULTS`` set to ``build/flow/eco`` made its final views, GDS, fill
+and timing with fill. Commands and times of the trial, on the release 1.1
+candidate build::
 
    make eco         # 1 min 30 s, at most 7.6 GB
    make eco-fill    # about 13 min with the GDS, fill and extractions
    make eco-equiv   # 3 min 30 s
+
+Those two later targets are gone. In the flow, the GDS, fill, fill DEF and
+grounded extraction of the routed layout add about 10 minutes ahead of the
+ECO.
 
 A first run read the parasitics with ``read_spef -corner slow`` and
 ``-corner fast`` alone. The capture and shift scenes then had none and read
