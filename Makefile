@@ -392,11 +392,10 @@ SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-run signoff-checks release views clock-tree-final own-checks
 
-# The checks of the layout run beside the whole sign-off run, which reads the same final layout and changes
-# nothing in the build.
+# Release 1.0's layout builds beside this one, in its own folder. The checks of the layout run beside the whole
+# sign-off run, which reads the same final layout and changes nothing in the build.
 signoff:
-	$(MAKE) release-1-0
-	$(MAKE) finish
+	$(MAKE) -j2 release-1-0 finish
 	$(MAKE) -j2 signoff-run signoff-checks
 
 signoff-run:
