@@ -38,6 +38,13 @@ Running the flow
      - ``flow/detail_route.tcl``
      - ``route/jabbah_irc.{odb,def,v,spef}``, router markers (``drc.rpt``),
        timing on extracted wires
+   * - ``make eco``
+     - ``flow/gds.py``, ``flow/fill.py``, ``scripts/fill_def.py``,
+       ``flow/fill_extract.tcl``, ``flow/eco.tcl``
+     - the routed layout's GDS and fill in ``route/``, its extraction with
+       the fill grounded in ``route/fill/``, and ``eco/jabbah_irc.{odb,def,
+       v,spef}`` repaired on that extraction, with router markers and timing
+       before (``eco/before/``) and after
    * - ``make finish``
      - ``flow/finish.tcl``, ``flow/gds.py``, ``flow/fill.py``,
        ``flow/timing_model.tcl``
@@ -582,6 +589,30 @@ corners loaded the fast view would take the slow clock-to-output. The ports
 are left undriven there (``port_drivers 0`` before the SDC is read),
 because the parent's own cells drive them. ``doc/layout.png`` is the routed
 layout.
+
+The model writer's tables are not used as written. Its clock-to-output
+tables keep only a few load points, and its setup and hold tables leave out
+path exceptions given with ``-through`` or ``-to``. After writing, the
+script times the block again at every point of each table and writes the
+block's figures in: every clock-to-output table, with a load point added at
+the port's own load, and the setup and hold tables of every port that the
+mode budgets. Setup is the clock period less the worst setup slack from the
+port with a zero input delay, and hold the worst hold slack negated, with
+the SDC's derates and without uncertainty. On the release 1.1 candidate's
+layout the writer's setup was up to 60 ps earlier than the block's at a
+2.5 ns data slew, and up to 8.8 ps later at zero slew. The other
+constraint tables (the scan inputs and resets in the functional mode, and
+the clock pins' pulse width and period) stay as written.
+
+The ECO stage sits between the detailed route and the final views. Metal
+fill is drawn only into the GDS, so the routed layout goes to GDS and gets
+its fill first, and ``scripts/fill_def.py`` draws that fill into a copy of
+the routed DEF as the wires of a ground net, which sign-off's extraction
+reads. ``flow/eco.tcl`` repairs setup (margin 0.1 ns) and hold (margin
+0.05 ns) on that extraction at both corners in every mode, with the fill
+cells taken out and every unchanged cell locked, and routes again only the
+nets that changed. The run record "Setup ECO with the metal fill" gives the
+cause and the trial.
 
 Hand-off views
 --------------
