@@ -101,7 +101,8 @@ spare-distance: $(BUILD)/place/$(DESIGN).odb
 	CHECK_DEF=$(BUILD)/place/$(DESIGN).def $(VIEW) scripts/spare_distance.tcl 2>&1 | tee $(BUILD)/place/spare_distance.rpt
 
 # clock tree, with setup and hold repair in every mode at both corners
-CTS_SCRIPTS := flow/cts.tcl flow/clock_trunk.tcl flow/sram_clocks.tcl flow/sram_leaves.tcl flow/corners.tcl flow/modes.tcl flow/report_timing.tcl flow/clock_leaves.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/clock_trunk.tcl flow/sram_clocks.tcl flow/sram_leaves.tcl flow/corners.tcl flow/modes.tcl flow/report_timing.tcl flow/clock_leaves.tcl \
+	flow/clock_branches.tcl
 MODES := constraints/capture.sdc constraints/shift.sdc constraints/test.sdc
 
 cts: $(BUILD)/cts/clock_tree.rpt

@@ -26,9 +26,12 @@ clock_tree_synthesis -clk_nets $clock_roots -buf_list $clock_leaf_buffers -no_in
     -sink_clustering_size $clock_tap_leaf_size -max_skew $clock_max_skew
 report_cts -out_file $results/cts/cts.rpt
 
-# SRAM clock pins onto the leaves of their flops, then the leaf buffers sized down
+# SRAM clock pins onto the leaves of their flops, then the leaf and branch buffers sized down
 source flow/sram_leaves.tcl
 source flow/clock_leaves.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source flow/clock_branches.tcl
 detailed_placement
 
 # Read the constraints again with the tree built, so that the port budgets count from the mean clock arrival.
