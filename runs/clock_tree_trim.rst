@@ -120,5 +120,97 @@ The skew and medians here are the project's clock tree report on the
 routed layout at the slow corner, every sink counted. The margins of the
 last row are described in run record "Release 1.1". Idle rises in every
 trial, in the shared tree above the gates (4.56 mW against 3.94 mW in
-trial G's breakdown), which the leaf trim does not touch. Its cause within
-that tree was not found, and it stays listed as a miss.
+trial G's breakdown), which the leaf trim does not touch.
+
+Branch buffers above the gates
+------------------------------
+
+The ``clk`` tree above the clock gates was walked on both final layouts,
+from the port to each gate's clock pin and each ungated sink, and each of
+its buffers was timed with the idle trace of the power check (slow corner):
+
+.. list-table:: clk tree above the gates, final layouts, idle, slow corner
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1 candidate (``signoff_1_1``)
+   * - Gate, ungated flop and SRAM clock pins
+     - 321, 687, 18
+     - 329, 695, 18
+   * - Buffers (``buf_16``, ``buf_8``, ``buf_4``, ``buf_2``)
+     - 374 (67, 96, 135, 76)
+     - 400 (84, 134, 113, 69)
+   * - Wire and pin capacitance
+     - 7.94 and 6.02 pF
+     - 9.50 and 6.57 pF
+   * - Power, internal and switching
+     - 3.871 mW
+     - 4.526 mW
+
+Both trees are 15 levels deep with the same trunk and H-tree arms (levels
+1 to 6). The extra buffers sit at levels 7 to 10, most of them in the
+northwest quarter (+0.458 mW, 142 to 185 buffers). The placement of
+release 1.1 moved about 160 sinks across the die's centre lines, 44 of
+them from lane 0's scheduler and 21 from the pass queue into the northwest
+quarter, which grew from 581 to 653 sinks while the two east quarters fell
+from 184 to 125. The arms, set from the mean sink distance, grew from 760
+to 822 um across, and the northwest tap feeds sinks 600 to 800 um away
+through long ``buf_16`` and ``buf_8`` branches. The delay line's 16 new
+sinks (8 entry gates and 8 pointer flops) account for about 0.07 mW. The
+leaf trim and the repair settings change nothing above the gates: the tree
+stage's database already holds the same buffers there. Which part of the
+placement shift comes from the new RTL and which from the spare cells was
+not separated.
+
+``flow/clock_branches.tcl``, sourced after ``flow/clock_leaves.tcl``, sizes
+the buffers above the gates down, deepest first and smallest cell first,
+with placement estimates. A smaller cell is kept only while every gate and
+ungated sink stays within 0.03 ns of its arrival before, the spread of the
+sinks behind the gates stays under 0.29 ns or under its figure before
+where that is more, and no pin of that tree gets a slower slew than the
+tree's worst before. The trunk and the ``hclk`` tree keep their cells. On
+release 1.1's placement it resized 179 of the 400 buffers (95 ``buf_4`` to
+``buf_2``, 52 ``buf_8`` to ``buf_2``, 22 ``buf_16`` to ``buf_8`` and 10
+``buf_16`` to ``buf_2``), and the spread stayed at 0.296 ns. A bound of
+0.02 ns or a trim of only the buffers that drive gates alone saved less
+(3.99 and 4.21 mW above the gates, against 3.80 mW, on the tree stage's
+database).
+
+Run ``idle_trim`` took the placed database of commit ee92ddb through the
+clock tree stage with the branch trim, routing, the ECO and the final
+views, then the power check and the clock tree report:
+
+.. list-table:: Routed layouts, slow corner unless marked
+   :header-rows: 1
+
+   * - Layout
+     - Full load
+     - Idle
+     - Four QPSK
+     - clk skew
+     - clk median
+   * - Release 1.0 (``signoff_final``)
+     - 107.08 mW
+     - 6.43 mW (typical 8.04)
+     - 33.03 mW
+     - 0.266 ns
+     - 2.201 ns
+   * - Release 1.1 candidate (``signoff_1_1``)
+     - 95.12 mW
+     - 7.08 mW (typical 8.88)
+     - 30.17 mW
+     - 0.254 ns
+     - 2.227 ns
+   * - Branch trim (``idle_trim``)
+     - 94.69 mW (typical 116.93)
+     - 6.35 mW (typical 7.95)
+     - 29.51 mW (typical 36.57)
+     - 0.270 ns
+     - 2.222 ns
+
+Idle falls below release 1.0's at both corners. The ``hclk`` median moved
+by 8 ps (1.161 to 1.169 ns in the clock tree report). Setup at the routed
+stage is +0.154 ns at the slow corner and hold +0.099 ns at the fast one,
+by the layout tool's extraction. The whole sign-off run of the change is
+run ``signoff_1_1b`` (run record "Release 1.1").
