@@ -225,8 +225,10 @@ The clock-to-output figures are taken at the 0.020 pF load of the scan
 pins. Every model has a load point at each output's own capacitance plus
 the load it was closed against (0.020 pF, or 0.040 pF on the LLR bus), and
 its clock-to-output tables are timed on the block itself. At that load
-they agree with the block within 0.01 ps. Every figure of the four models
-agrees with the block within 5 ps.
+they agree with the block within 0.01 ps. The setup and hold tables of the
+budgeted inputs are timed on the block too, at every slew point of the
+table, so that the exceptions of the block's constraints count in them.
+Every figure of the four models agrees with the block within 5 ps.
 
 Power
 -----
