@@ -209,7 +209,10 @@ views, then the power check and the clock tree report:
      - 0.270 ns
      - 2.222 ns
 
-Idle falls below release 1.0's at both corners. The ``hclk`` median moved
+Idle falls below release 1.0's at both corners. The power breakdown of
+run ``idle_trim`` (``make -f Makefile -f checks/checks.mk power-breakdown``)
+puts the shared tree above the gates at 3.90 mW in idle at the slow corner,
+against 3.94 mW in release 1.0 and 4.62 mW in the candidate. The ``hclk`` median moved
 by 8 ps (1.161 to 1.169 ns in the clock tree report). Setup at the routed
 stage is +0.154 ns at the slow corner and hold +0.099 ns at the fast one,
 by the layout tool's extraction. The whole sign-off run of the change is
