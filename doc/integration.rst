@@ -76,16 +76,16 @@ the FFT engine and the decoder against it.
      - Fast corner
    * - ``clk``
      - 1.1
-     - 2.162 to 2.443 ns (2.277)
-     - 0.874 to 1.045 ns (0.930)
+     - 2.145 to 2.428 ns (2.270)
+     - 0.869 to 1.024 ns (0.924)
    * - ``clk``
      - 1.0
      - 2.110 to 2.385 ns (2.238)
      - 0.865 to 0.972 ns (0.923)
    * - ``hclk``
      - 1.1
-     - 1.037 to 1.122 ns (1.079)
-     - 0.435 to 0.472 ns (0.469)
+     - 1.049 to 1.126 ns (1.087)
+     - 0.439 to 0.475 ns (0.472)
    * - ``hclk``
      - 1.0
      - 0.839 to 0.882 ns (0.860)
@@ -94,12 +94,13 @@ the FFT engine and the decoder against it.
 The timing models carry the same latencies. In the scan modes both clock
 pins take the 25 MHz tester clock. Release 1.1 keeps every median within
 0.1 ns of release 1.0's but one: the ``hclk`` median at the slow corner is
-0.219 ns later (1.079 against 0.860 ns). If your AHB-Lite fabric was
+0.227 ns later (1.087 against 0.860 ns). If your AHB-Lite fabric was
 balanced against release 1.0, move its ``hclk`` balance by that amount. The
 ``hclk`` tree came out later with the new placement and repair margins.
-``make check-insertion`` measures every
-median on the final layout and holds it to release 1.0's, or to the figure
-stated here, within 0.1 ns.
+``make check-insertion`` measures every median on the final layout and
+holds it to release 1.0's within 0.1 ns, or, for the ``hclk`` median at the
+slow corner, to the 1.079 ns measured on the first release 1.1 candidate
+(run signoff_1_1). The figures above are from run signoff_1_1b.
 
 Port budgets
 ------------

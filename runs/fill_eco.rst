@@ -221,6 +221,17 @@ The stage keeps 0.05 ns, which covers the up to 0.039 ns by which the
 fast-corner hold moved between the grounded and floating forms of the fill
 on the release layout. A margin of 0.02 ns would halve the ECO.
 
+In the flow
+-----------
+
+In run ``signoff_1_1b`` the stage ran on release 1.1's routed layout with
+the branch trim of the clock tree. It found setup at -0.405 ns at the slow
+corner with the fill grounded, added 841 cells, resized 152 and routed
+again the wires of 228 nets, with no router marker left. The final layout
+then passed ``make timing-fill`` at +0.043 ns of setup (slow) and
++0.099 ns of hold (fast) with its own fill grounded in sign-off's
+extraction, and the whole sign-off run passed (run record "Release 1.1").
+
 Sign-off checks on the ECO's layout
 -----------------------------------
 
@@ -236,8 +247,10 @@ All five passed (SIGNOFF PARTIAL, 5 passed). ``electrical`` passed 28 of
 whole run failed by 0.3 fF on ``u_tone_in.in_data[64]``. Sign-off's slack,
 without fill, is +0.119 ns for setup and +0.082 ns for hold.
 
-What was not run
-----------------
+What the trial did not run
+--------------------------
+
+The run ``signoff_1_1b`` above ran all of these with the stage in the flow.
 
 - The other sign-off checks (DRC, LVS, equivalence by sign-off, power, IR
   drop, clocks and the rest) were not run on the ECO's layout, and no whole
