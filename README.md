@@ -82,9 +82,9 @@ activity of the sign-off bench, measured the same way for both
 | Spare cells | none | 258 groups of 14 cells (3,612 in all), every cell within 89.6 um of a group (run `signoff_1_1`, same placement) |
 | DRC, LVS | clean | clean: 0 DRC markers (extra rules included), LVS matched |
 
-The decap's leakage was measured on the candidate's 29,957 cells (run
-`signoff_1_1`): 5.0 uW at the slow corner and 20.0 uW at the typical one.
-Release 1.1 has 1.3% more decap cells and was not measured again.
+The decap (20,418 `decap_8` and 9,916 `decap_4` in run `signoff_1_1b`)
+leaks 5.0 uW at the slow corner, 20.1 uW at the typical one and 74.5 uW at
+the fast one, from the Liberty's `cell_leakage_power` of each cell.
 
 ## Targets and results
 
