@@ -19,7 +19,17 @@ signoff_1_1) the flow has three changes:
   again on the block (``flow/timing_model.tcl``).
 
 Run release_1_1 is ``make release`` on the same build, the sign-off
-command's release bars. It had not ended when this record was written.
+command's release bars, started at 13:47::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1788 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS jabbah_irc: 31 passed; not applicable: rebuilt, levels, faults
+
+Its ``record`` check compared the run's figures with those that run
+signoff_1_1b recorded (commit aac3504). The kit's extra DRC rules ran in
+run signoff_1_1b on the same GDS, with 0 markers.
 
 Sign-off
 --------

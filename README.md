@@ -17,8 +17,9 @@ by `make finish` from `flow/picture.tcl`.
 SIGNOFF_ARGS=--record` on a clean clone of that commit with an empty build
 folder gave SIGNOFF PASS with 29 checks passed (run `signoff_1_1b`), every
 project check passed with its bad input, and commit aac3504 holds the
-figures that it recorded in `runs/signoff.csv`. The release bars (`make release`, run `release_1_1`) were running on the same build when this was written
-(`runs/release_1_1.rst`). Release 1.1 is a drop-in replacement for 1.0
+figures that it recorded in `runs/signoff.csv`. `make release` on the same build then passed the sign-off command's
+release bars, SIGNOFF PASS with 31 checks passed, `lock` and `record`
+among them (run `release_1_1`, `runs/release_1_1.rst`). Release 1.1 is a drop-in replacement for 1.0
 (same outline, pins and function) that cuts full-load power by 11.6%. The
 RTL froze at commit 520cdcf for one power change (the decision delay
 line's wide words wait in a rotating buffer, `runs/delay_line_buffer.rst`).
@@ -127,7 +128,9 @@ the TopMetal1 pins; and no extraction of sign-off sees the metal fill,
 which `make timing-fill` extracts apart from sign-off and which the ECO
 stage repairs on. Sign-off's DRC does not run the kit's density rules,
 which the project's density check runs. The `lock` check had nothing to
-compare in run `signoff_1_1b` and passed in the release run. One mutant
+compare in run `signoff_1_1b` and passed in the release run. The release
+run left out the kit's extra DRC rules for a block of this size; run
+`signoff_1_1b` ran them on the same GDS with 0 markers. One mutant
 survives (the training kind bit where `raw` is set); it is argued
 unreachable and asserted in the RTL (`tb/README.rst`).
 
