@@ -145,6 +145,38 @@ floating fill makes in the layout tool's extraction.
      - +0.100
      - +0.109
 
+Every mode at both corners, sign-off's extraction without and with the
+fill grounded (ns, from ``build/flow/fill_timing/report.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode
+     - Setup, no fill
+     - Setup, fill
+     - Hold, no fill
+     - Hold, fill
+   * - slow, func
+     - +0.107
+     - +0.043
+     - +0.269
+     - +0.282
+   * - slow, capture and shift
+     - +23.204
+     - +22.947
+     - +0.269
+     - +0.282
+   * - fast, func
+     - +3.029
+     - +2.953
+     - +0.093
+     - +0.099
+   * - fast, capture and shift
+     - +27.108
+     - +27.021
+     - +0.093
+     - +0.099
+
 The ECO found the routed layout at -0.405 ns of setup with the fill
 grounded and added 841 cells (hold buffers) and resized 152. Its check of
 closure is sign-off's extraction, which passes. The layout tool's own
