@@ -2,7 +2,7 @@
 
 WRAPPER_VIEWS ?= build/flow/final
 WRAPPER_WORK ?= build/handoff_wrapper
-WRAPPER_NETLIST := $(WRAPPER_WORK)/$(DESIGN)_wrapper.v
+WRAPPER_NETLIST = $(WRAPPER_WORK)/$(DESIGN)_wrapper.v
 WRAPPER_MODELS := func_slow func_fast shift_slow shift_fast
 
 # Drive the wrapper's ports with a 0.25 ns ramp, midway between the models' 0.174 and 0.329 ns slew points.
@@ -13,14 +13,14 @@ wrapper_time = WRAPPER_SIDE=$(1) WRAPPER_MODE=$${model%_*} WRAPPER_CORNER=$${mod
 	WRAPPER_NETLIST=$(WRAPPER_NETLIST) WRAPPER_LIBERTY=$(2) WRAPPER_SLEW=$(WRAPPER_SLEW) WRAPPER_OUT=$(3) \
 	$(LAYOUT) scripts/handoff_wrapper.tcl
 
-.PHONY: handoff-wrapper handoff-wrapper-bad
+.PHONY: handoff-wrapper handoff-wrapper-direct handoff-wrapper-bad
 
 # The functional models keep the first release's names in the views (func_slow is $(DESIGN)_slow.lib).
 
 # each model and the block, side by side in the wrapper at both corners of both modes
-handoff-wrapper:
+define wrapper_compare
 	@mkdir -p $(WRAPPER_WORK)
-	python3 scripts/handoff_wrapper.py $(WRAPPER_VIEWS)/$(DESIGN).v --design $(DESIGN) --out $(WRAPPER_NETLIST)
+	python3 scripts/handoff_wrapper.py $(WRAPPER_VIEWS)/$(DESIGN).v --design $(DESIGN) --out $(WRAPPER_NETLIST) $(1)
 	status=0; \
 	for model in $(WRAPPER_MODELS); do \
 		for side in block model; do \
@@ -33,6 +33,16 @@ handoff-wrapper:
 		if [ $$code -ne 0 ]; then status=1; fi; \
 	done; \
 	exit $$status
+endef
+
+handoff-wrapper:
+	$(call wrapper_compare)
+
+# The same without the drivers, every input and clock pin of the block on the 0.25 ns ramp itself, which leaves only
+# the model's interpolation between its slew points.
+handoff-wrapper-direct: WRAPPER_WORK = build/handoff_wrapper/direct
+handoff-wrapper-direct:
+	$(call wrapper_compare,--no-drivers)
 
 # The comparison must fail (exit 1) on the slow functional model with the late clock-to-output arc of llr_valid 10 ps
 # later, and name that output.

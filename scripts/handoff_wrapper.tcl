@@ -112,14 +112,14 @@ dict for {clock patterns} $interfaces {
     set_output_delay 0 -clock $clock $outputs
     foreach port $inputs {
         set name [get_full_name $port]
-        set driver [get_pins drive_[string map {[ _ ] {}} $name]/X]
-        set slew [get_property $driver slew_max]
+        set driver [get_pins -quiet drive_[string map {[ _ ] {}} $name]/X]
+        set slew [get_property [expr {[llength $driver] ? $driver : $port}] slew_max]
         set late [find_timing_paths -from $port -to [get_clocks $clock] -path_delay max]
         set early [find_timing_paths -from $port -to [get_clocks $clock] -path_delay min]
         lappend rows [list $name setup $clock [expr {[llength $late] ? $period - [get_property [lindex $late 0] slack] : "none"}] \
-            $slew [get_property $driver arrival_max]]
+            $slew [expr {[llength $driver] ? [get_property $driver arrival_max] : "none"}]]
         lappend rows [list $name hold $clock [expr {[llength $early] ? -[get_property [lindex $early 0] slack] : "none"}] \
-            $slew [get_property $driver arrival_min]]
+            $slew [expr {[llength $driver] ? [get_property $driver arrival_min] : "none"}]]
     }
     foreach port $outputs {
         set name [get_full_name $port]
@@ -133,7 +133,8 @@ dict for {clock patterns} $interfaces {
 
 # clock at the block's clock pins, whose slew indexes the model's tables with the data slew
 foreach clock [dict keys $interfaces] {
-    set driver [get_pins drive_$clock/X]
+    set driver [get_pins -quiet drive_$clock/X]
+    if {![llength $driver]} { set driver [get_ports $clock] }
     puts [format "wrapper: %s at the block, slew %.4f ns, arrival %.4f ns" $clock [get_property $driver slew_max] \
         [get_property $driver arrival_max_rise]]
 }
