@@ -229,7 +229,21 @@ its clock-to-output tables are timed on the block itself. At that load
 they agree with the block within 0.01 ps. The setup and hold tables of the
 budgeted inputs are timed on the block too, at every slew point of the
 table, so that the exceptions of the block's constraints count in them.
-Every figure of the four models agrees with the block within 5 ps.
+At their own slew points every figure of the four models agrees with the
+block within 5 ps, and at 0.25 ns on every pin, between two points, within
+2.5 ps.
+
+Behind a real driver the models are less exact on ports whose net inside
+the block is long. A Liberty pin carries one capacitance, so your driver
+sees the whole port net as a lumped load and is slower there than on the
+block's routed net. With ``sg13g2_buf_2`` on the inputs and ``sg13g2_buf_8``
+on the clocks, the models differ from the block by 8 to 14 ps on every
+``hclk`` port, and on the 15 ``tone_data`` inputs over 0.05 pF of pin
+capacitance by up to 142 ps of setup and 84 ps of hold at the slow corner
+(49 ps of hold at the fast one). The model's hold is the optimistic side
+there. Time these ports flat, with the netlist and the SPEF, or add the
+differences as margin. The run record "Hand-off wrapper timing" gives the
+cause and the worst ports.
 
 Power
 -----
