@@ -62,11 +62,10 @@ either side (the 27 AHB inputs that no register decodes, ``hreadyout`` and
 The generator also writes the wrapper's own wires as a SPEF, one 1 mOhm
 resistor per net without capacitance, and both sides read it. The layout
 tool joins the block's port nets to the drivers and ports outside only
-through these wires. Without them it warned::
-
-   [WARNING STA-3192] build/flow/final/jabbah_irc_slow.spef: 247 loads of 246 nets are not joined to their drivers by resistors.
-
-and timed those nets as lumped loads with no wire delay. The differences
+through these wires. Without them it reported 247 loads of 246 nets that
+no resistor joined to their drivers (the warning is quoted in
+``tools/README.rst``), and timed those nets as lumped loads with no wire
+delay. The differences
 then grew to 227 ps (``tone_data[59]`` setup) and 68 ps (``hrdata[22]``).
 
 The ramp of 0.25 ns lies midway between the models' slew points of 0.174
