@@ -17,13 +17,17 @@ source flow/clock_trunk.tcl
 # Hold every clock net to the library's fanout limit, because the tree builder otherwise gives a tap more children.
 set_max_fanout $clock_max_fanout [current_design]
 
-# trees behind the clock gates, deepest first, then below the taps and hclk
+# trees behind the clock gates, deepest first, then below the taps
 dict for {depth nets} $gated_levels {
     clock_tree_synthesis -clk_nets $nets -buf_list $clock_leaf_buffers -no_inverters \
         -sink_clustering_size $clock_max_fanout -max_skew $clock_max_skew
 }
-clock_tree_synthesis -clk_nets $clock_roots -buf_list $clock_leaf_buffers -no_inverters \
+set tap_roots [lsearch -all -inline -not -exact $clock_roots [$hclk_net getName]]
+clock_tree_synthesis -clk_nets $tap_roots -buf_list $clock_leaf_buffers -no_inverters \
     -sink_clustering_size $clock_tap_leaf_size -max_skew $clock_max_skew
+
+# hclk in its own call
+source flow/hclk_tree.tcl
 report_cts -out_file $results/cts/cts.rpt
 
 # SRAM clock pins onto the leaves of their flops, then the leaf and branch buffers sized down
