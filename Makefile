@@ -14,7 +14,7 @@ SETTINGS := flow/settings.tcl flow/views.tcl flow/libraries.tcl
 CONSTRAINTS := constraints/func.sdc constraints/environment.sdc
 CORNERS_MODES := flow/corners.tcl flow/modes.tcl
 
-.PHONY: all synth floorplan place cts clock-tree-report groute route finish picture check-floorplan check-flow early equiv test-flow clean-flow
+.PHONY: all synth floorplan place cts clock-tree-report clock-tree-levels groute route finish picture check-floorplan check-flow early equiv test-flow clean-flow
 .DELETE_ON_ERROR:
 
 all: place
@@ -121,6 +121,11 @@ $(BUILD)/cts/clock_tree.rpt: $(call stamps,$(BUILD)/cts/$(DESIGN).odb scripts/cl
 # any DEF from the clock tree on: make clock-tree-report CHECK_DEF=... [CHECK_CORNER=...] [CHECK_SPEF=...]
 clock-tree-report:
 	CHECK_DEF=$(CHECK_DEF) $(LAYOUT) scripts/clock_tree_report.tcl
+
+# a clock's tree level by level, with each buffer's arrivals: make clock-tree-levels CHECK_DEF=... [CHECK_CLOCK=hclk]
+# [CHECK_CORNER=...] [CHECK_SPEF=...]
+clock-tree-levels:
+	CHECK_DEF=$(CHECK_DEF) $(LAYOUT) scripts/clock_tree_levels.tcl
 
 # global route, its repair and antenna diodes
 groute: $(BUILD)/groute/$(DESIGN).odb
