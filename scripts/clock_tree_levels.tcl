@@ -47,6 +47,7 @@ proc arrival_at {name} {
 puts [format "%-5s %-15s %-42s %15s %7s %7s %6s %4s" level cell instance "location (um)" in out slew fan]
 set pending [list [list [$port getNet] 0]]
 set sinks {}
+set other_loads 0
 while {[llength $pending]} {
     lassign [lindex $pending 0] net level
     set pending [lrange $pending 1 end]
@@ -56,7 +57,11 @@ while {[llength $pending]} {
         set master [[$inst getMaster] getName]
         set input "[$inst getName]/[[$iterm getMTerm] getName]"
         if {![string match sg13g2_buf_* $master] && ![string match sg13g2_*gcp_* $master]} {
-            lappend sinks [list [arrival_at $input] [expr {$level + 1}]]
+            if {[[$iterm getMTerm] getName] in {CLK A_CLK B_CLK}} {
+                lappend sinks [list [arrival_at $input] [expr {$level + 1}]]
+            } else {
+                incr other_loads
+            }
             continue
         }
         set output NULL
@@ -80,5 +85,5 @@ set arrivals [lsort -real [lmap sink $sinks { lindex $sink 0 }]]
 set count [llength $arrivals]
 set depths {}
 foreach sink [lsort -integer -index 1 $sinks] { dict incr depths [lindex $sink 1] }
-puts [format "%s: %d sinks, late arrival %.3f to %.3f ns, median %.3f ns, sinks by depth {%s}" $clock_port $count \
-    [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {$count / 2}]] $depths]
+puts [format "%s: %d sinks, late arrival %.3f to %.3f ns, median %.3f ns, sinks by depth {%s}, %d other loads" \
+    $clock_port $count [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {$count / 2}]] $depths $other_loads]
