@@ -14,7 +14,7 @@ SETTINGS := flow/settings.tcl flow/views.tcl flow/libraries.tcl
 CONSTRAINTS := constraints/func.sdc constraints/environment.sdc
 CORNERS_MODES := flow/corners.tcl flow/modes.tcl
 
-.PHONY: all synth floorplan place cts clock-tree-report clock-tree-levels groute route finish picture check-floorplan check-flow early equiv test-flow clean-flow
+.PHONY: all synth floorplan place cts clock-tree-report clock-tree-levels clock-slack groute route finish picture check-floorplan check-flow early equiv test-flow clean-flow
 .DELETE_ON_ERROR:
 
 all: place
@@ -126,6 +126,11 @@ clock-tree-report:
 # [CHECK_CORNER=...] [CHECK_SPEF=...]
 clock-tree-levels:
 	CHECK_DEF=$(CHECK_DEF) $(LAYOUT) scripts/clock_tree_levels.tcl
+
+# worst setup and hold of the paths that one clock captures, in every mode at both corners: make clock-slack
+# CHECK_ODB=... [CHECK_CLOCK=hclk] [CHECK_SPEF=build/flow/final/jabbah_irc_%C.spef]
+clock-slack:
+	CHECK_ODB=$(CHECK_ODB) $(LAYOUT) scripts/clock_slack.tcl
 
 # global route, its repair and antenna diodes
 groute: $(BUILD)/groute/$(DESIGN).odb
