@@ -400,10 +400,20 @@ fixed and kept from repair.
 Before the trunk is built, every clock gate is moved to the middle of the
 registers behind it, so that its gated tree stays short. The tree builder
 then makes a tree behind every clock gate, and after that the leaves below the
-four taps and the whole ``hclk`` tree, which sits near the north pins.
-Building the gated trees first lets the taps' trees be balanced against the
-time behind the gates. Every leaf drives 8 pins at most, because the
-Liberty fanout limit of 8 binds clocks too.
+four taps. Building the gated trees first lets the taps' trees be balanced
+against the time behind the gates. Every leaf drives 8 pins at most, because
+the Liberty fanout limit of 8 binds clocks too.
+
+The ``hclk`` tree is built last, in a call of its own
+(``flow/hclk_tree.tcl``) that may use only ``sg13g2_buf_8`` and
+``sg13g2_buf_16``. Of the 245 ``hclk`` registers, 193 sit behind the
+snapshot gate (``u_regs.u_gate_snapshot``), whose own tree takes about
+0.69 ns at the slow corner, so the ``hclk`` median is set by how early the
+root reaches that gate. Given the smaller buffers too, the tree builder fed
+the gate through two buffers with one load each on both placements that
+left it some 300 um from the middle of the other ``hclk`` sinks, and every
+``hclk`` sink came out about 0.2 ns later (run record "hclk insertion
+delay").
 
 The SRAM clock pins are set aside before the tree is built, because the tree
 builder would give them leaves of their own, earlier than the flops. The

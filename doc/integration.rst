@@ -96,11 +96,18 @@ pins take the 25 MHz tester clock. Release 1.1 keeps every median within
 0.1 ns of release 1.0's but one: the ``hclk`` median at the slow corner is
 0.227 ns later (1.087 against 0.860 ns). If your AHB-Lite fabric was
 balanced against release 1.0, move its ``hclk`` balance by that amount. The
-``hclk`` tree came out later with the new placement and repair margins.
-``make check-insertion`` measures every median on the final layout and
-holds it to release 1.0's within 0.1 ns, or, for the ``hclk`` median at the
-slow corner, to the 1.079 ns measured on the first release 1.1 candidate
-(run signoff_1_1). The figures above are from run signoff_1_1b.
+figures above are from run signoff_1_1b.
+
+The later ``hclk`` tree of release 1.1 came from its placement. Most
+``hclk`` registers are clocked through one clock gate, and release 1.1
+placed that gate about 300 um from the middle of the other ``hclk`` sinks,
+so the tree builder reached it through two extra buffers. The next release
+builds the ``hclk`` tree in a call of its own with large buffers only. On
+release 1.1's placement that brought the ``hclk`` medians back to 0.869 ns
+at the slow corner and 0.379 ns at the fast corner (run hclk_tree), within
+0.1 ns of release 1.0's. The next release's own figures will replace these
+when it is signed off. ``make check-insertion`` measures every median on
+the final layout and holds it to release 1.0's within 0.1 ns.
 
 Port budgets
 ------------

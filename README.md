@@ -36,9 +36,13 @@ byte for byte, and `make release-1-0-views` adds its hand-off views.
 
 What still stands open, with its figure and cause:
 
-- The `hclk` insertion median at the slow corner is 0.227 ns later than
-  release 1.0's (1.087 against 0.860 ns), which the integration notes
-  state (Clocks, 1.079 ns, held within 0.1 ns by `make check-insertion`).
+- The `hclk` insertion median of release 1.1 at the slow corner is
+  0.227 ns later than release 1.0's (1.087 against 0.860 ns), which the
+  integration notes state. The `hclk` tree is now built in its own call,
+  and on release 1.1's placement its medians are back to 0.869 / 0.379 ns
+  (run `hclk_tree`, `runs/hclk_insertion.rst`), so `make check-insertion`
+  again holds every median to release 1.0's. The next release's own
+  layout has not been measured yet.
 - The tone inputs' buffers sit far from their pins, up to 460 um on
   `tone_data[76]`, because the global placer puts each port's buffer beside
   the flop that it feeds. Release 1.0 has the same pattern (up to 384 um).
