@@ -183,6 +183,15 @@ both fail as they must. In ``make clock-tree-final`` the latest ``hclk``
 sink is ``u_regs.reg_threshold[4]``, behind the threshold gate, at 1.023 ns,
 which makes the skew 0.02 ns larger than release 1.1's.
 
+Sign-off's slack, clocks and electrical groups passed on the final layout
+(``signoff run signoff/jabbah_irc.toml --only slack,clocks,electrical``,
+SIGNOFF PARTIAL with 115 of 115 items passed). It gave +0.108 ns of setup at
+the slow corner and +0.096 ns of hold at the fast corner (release 1.1:
++0.110 and +0.093 ns), and put the 217 ``hclk`` registers on port paths
+within 0.071 ns of their mean arrival at the slow corner::
+
+   port_skew/func/slow_1p08V_125C/hclk: 0.070813 ns (at most 0.6), u_regs.reg_threshold[1]$_DFF_PP0_/CLK at 1.026, mean 0.9556; 0 of 217 port registers over
+
 The flow's own reports of the routed layout give +0.156 ns of setup at the
 slow corner and +0.100 ns of hold at the fast one (release 1.1: +0.154 and
 +0.099 ns), and the router left no violations. The hold repair of the clock
@@ -197,7 +206,7 @@ What was not run
 The trials and run ``hclk_tree`` used release 1.1's placement, and the
 trials also used release 1.0's and 941e9ba's placements. Release 1.2's own
 placement, with the input buffers fixed at their pins, was not available.
-No sign-off command was run on this layout, so sign-off's extraction,
-timing with the metal fill, power, equivalence and the timing models are
-unchecked. The ``hclk`` slacks of release 1.0 above were read with the
+Of sign-off only the three groups above were run, so the timing with the
+metal fill, power, equivalence, the timing models and the layout checks
+are unchecked. The ``hclk`` slacks of release 1.0 above were read with the
 current constraints.
