@@ -45,8 +45,8 @@ clock tree stage (slow corner, wires estimated from placement):
 The root goes to the middle of the top-level ``hclk`` sinks: the six clock
 gates and the ungated registers. In release 1.1 four of the five small
 gates lie 170 to 250 um further east, with their registers, so the root
-moved 340 um east and the snapshot gate was left 315 um from it. The tree builder
-reached the gate through a ``buf_16`` and then a ``buf_8`` leaf 10 um from
+moved 340 um east and the snapshot gate was left 315 um from it. The tree
+builder reached the gate through a ``buf_16`` and then a ``buf_8`` leaf 10 um from
 the gate, each driving one load::
 
    level cell            instance                                     location (um)      in     out   slew  fan
@@ -58,9 +58,9 @@ the gate, each driving one load::
 
 On the final layouts the gate's clock pin is reached at 0.293 and 0.479 ns
 at the slow corner, and at 0.120 and 0.199 ns at the fast corner. The
-repair margins of release 1.1 play no part: the tree stage of release 1.1's
-scripts on release 1.0's placed database gives release 1.0's tree again
-(median 0.974 ns slow, 0.451 ns fast). The placement of the first RTL
+scripts and margins of release 1.1 do not make the tree later: its tree
+stage on release 1.0's placed database builds release 1.0's ``hclk`` tree
+again (14 buffers, median 0.974 ns slow and 0.451 ns fast). The placement of the first RTL
 freeze (941e9ba) shows the same fault with a ``buf_2`` leaf of its own
 ahead of the gate, 350 um from the root (median 1.147 ns).
 
