@@ -14,7 +14,7 @@ SETTINGS := flow/settings.tcl flow/views.tcl flow/libraries.tcl
 CONSTRAINTS := constraints/func.sdc constraints/environment.sdc
 CORNERS_MODES := flow/corners.tcl flow/modes.tcl
 
-.PHONY: all synth floorplan place cts clock-tree-report groute route finish picture check-floorplan check-flow early equiv test-flow clean-flow
+.PHONY: all synth floorplan place cts clock-tree-report clock-tree-levels clock-slack groute route finish picture check-floorplan check-flow early equiv test-flow clean-flow
 .DELETE_ON_ERROR:
 
 all: place
@@ -102,7 +102,7 @@ spare-distance: $(BUILD)/place/$(DESIGN).odb
 
 # clock tree, with setup and hold repair in every mode at both corners
 CTS_SCRIPTS := flow/cts.tcl flow/clock_trunk.tcl flow/sram_clocks.tcl flow/sram_leaves.tcl flow/corners.tcl flow/modes.tcl flow/report_timing.tcl flow/clock_leaves.tcl \
-	flow/clock_branches.tcl
+	flow/clock_branches.tcl flow/hclk_tree.tcl
 MODES := constraints/capture.sdc constraints/shift.sdc constraints/test.sdc
 
 cts: $(BUILD)/cts/clock_tree.rpt
@@ -121,6 +121,16 @@ $(BUILD)/cts/clock_tree.rpt: $(call stamps,$(BUILD)/cts/$(DESIGN).odb scripts/cl
 # any DEF from the clock tree on: make clock-tree-report CHECK_DEF=... [CHECK_CORNER=...] [CHECK_SPEF=...]
 clock-tree-report:
 	CHECK_DEF=$(CHECK_DEF) $(LAYOUT) scripts/clock_tree_report.tcl
+
+# a clock's tree level by level, with each buffer's arrivals: make clock-tree-levels CHECK_DEF=... [CHECK_CLOCK=hclk]
+# [CHECK_CORNER=...] [CHECK_SPEF=...]
+clock-tree-levels:
+	CHECK_DEF=$(CHECK_DEF) $(LAYOUT) scripts/clock_tree_levels.tcl
+
+# worst setup and hold of the paths that one clock captures, in every mode at both corners: make clock-slack
+# CHECK_ODB=... [CHECK_CLOCK=hclk] [CHECK_SPEF=build/flow/final/jabbah_irc_%C.spef]
+clock-slack:
+	CHECK_ODB=$(CHECK_ODB) $(LAYOUT) scripts/clock_slack.tcl
 
 # global route, its repair and antenna diodes
 groute: $(BUILD)/groute/$(DESIGN).odb
