@@ -86,6 +86,9 @@ $(BUILD)/place/$(DESIGN).odb: $(call stamps,$(BUILD)/floorplan/$(DESIGN).odb $(S
 
 # spare groups, added after the scan stitch
 $(BUILD)/place/$(DESIGN).odb: $(call stamps,flow/spares.tcl)
+
+# port buffers, fixed at the pins before the first placement
+$(BUILD)/place/$(DESIGN).odb: $(call stamps,flow/port_buffers.tcl)
 $(BUILD)/place/spare_cells.csv: $(BUILD)/place/$(DESIGN).odb
 
 # the list of spares, committed, and their distance from every cell

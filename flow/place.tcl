@@ -11,19 +11,15 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use
 file mkdir $results/place
 
+# buffer the signal ports and fix the buffers at their pins
+source flow/port_buffers.tcl
+
 # spread the cells once, for the chain order
 global_placement -density $place_density -random_seed $place_seed
 source flow/scan_stitch.tcl
 
 # Add the spare groups once the chains are stitched, so that no spare flop joins a chain.
 source flow/spares.tcl
-
-# buffer the ports, test_mode and scan_en too, which case analysis keeps out of buffer_ports
-buffer_ports
-foreach port {test_mode scan_en} {
-    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $port]] \
-        -buffer_name ${port}_buffer -net_name ${port}_buffered
-}
 
 # place again for timing with the chains in
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed

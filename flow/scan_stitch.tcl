@@ -3,6 +3,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_masters [dict values $scan_twins]
+if {![info exists port_buffers]} { set port_buffers {} }
 
 # gather the scan flops at their places
 set flops {}
@@ -78,10 +79,30 @@ foreach order $chains {
         set net [odb::dbNet_create $block "scan_in\[$chain\]"]
         $port connect $net
     }
+    if {[dict exists $port_buffers "scan_in\[$chain\]"]} {
+        set net [[[dict get $port_buffers "scan_in\[$chain\]"] findITerm X] getNet]
+    }
     foreach flop $order {
         set inst [lindex $flop 0]
         [$inst findITerm SCD] connect $net
         set net [net_on [$inst findITerm Q] "scan_link_[$inst getId]"]
+    }
+
+    # Hang the last flop on the port buffer at the pin. The RTL ties the port low, and that tie goes with its net
+    # once nothing else reads it.
+    # The buffer is dont_touch from its placement on, so it is released for the rewiring alone.
+    if {[dict exists $port_buffers "scan_out\[$chain\]"]} {
+        set driver [dict get $port_buffers "scan_out\[$chain\]"]
+        set input [$driver findITerm A]
+        set old [$input getNet]
+        $driver setDoNotTouch 0
+        $input disconnect
+        if {$old ne "NULL"} { drop_unread $old }
+        $input connect $net
+        $driver setDoNotTouch 1
+        puts "scan: chain $chain holds [llength $order] flops"
+        incr chain
+        continue
     }
 
     # Drive the output through a buffer of its own, so that the port's load stays off the functional net of the last flop.

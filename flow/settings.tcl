@@ -55,7 +55,12 @@ set scan_plain_patterns {*.meta$* *.meta\[*}
 # place
 set place_density 0.70
 set place_seed 1
-set port_buffer sg13g2_buf_4
+# Buffer each signal port at its pin. An input takes a buf_4 (0.0035 pF), which leaves 0.0165 pF of the 0.02 pF
+# input limit to the wire, and an output drives its load of up to 0.04 pF through the same cell.
+set port_input_buffer sg13g2_buf_4
+set port_output_buffer sg13g2_buf_4
+set port_buffer_reach 50.0
+set port_buffer_skip {clk hclk}
 # Repairs before routing keep 0.3 ns in hand, and the routed repair 0.6 ns, because sign-off's extraction reads the
 # routed setup about 0.26 ns worse than the routed stage's own (the technology LEF's cut resistances are ten times
 # setRC.tcl's), and the metal fill costs up to 0.33 ns more when it is taken as grounded (run record "Timing with

@@ -77,6 +77,13 @@ set grid_rows [expr {int(ceil(double([$core dy]) / $pitch))}]
 set groups {}
 set boxes {}
 set moved 0
+
+# keep the groups off the port buffers, which are fixed at the pins
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 set skipped 0
 set spares {}
 for {set column 0} {$column < $columns} {incr column} {
