@@ -18,11 +18,12 @@ CHECK_BAD := $(CHECK_WORK)/bad
 expect_failure = status=0; $(1) 2>&1 | tee $(2) || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "bad input failed as it must: $(2)"; else echo "bad input not caught (exit $$status): $(2)"; exit 1; fi
 
+.PHONY: check-ports check-ports-bad
 .PHONY: checks checks-bad check-x-after-reset check-gating-share check-scan-shift check-power check-topmetal2 power-breakdown \
 	power-activity check-x-after-reset-bad check-gating-share-bad check-scan-shift-bad check-power-bad check-topmetal2-bad
 
 # all checks on the current layout; make -k checks runs every one of them
-checks: check-x-after-reset check-gating-share check-scan-shift check-power check-topmetal2 check-density
+checks: check-x-after-reset check-gating-share check-scan-shift check-power check-topmetal2 check-density check-ports
 
 check-x-after-reset:
 	@mkdir -p $(CHECK_WORK)
@@ -74,9 +75,21 @@ check-density:
 	@mkdir -p $(CHECK_WORK)
 	$(CHECK_KLAYOUT_PYTHON) checks/density $(CHECK_GDS) --work $(CHECK_WORK)/density 2>&1 | tee $(CHECK_WORK)/density.log
 
+# Each signal port's first or last cell within 50 um of its pin, and every input at most 0.02 pF in each model.
+# The final layout is read, since the cells are fixed from placement on.
+PORT_DEF ?= $(CHECK_RESULTS)/final/jabbah_irc.def
+PORT_MODELS = func_slow=$(CHECK_RESULTS)/final/jabbah_irc_slow.lib func_fast=$(CHECK_RESULTS)/final/jabbah_irc_fast.lib \
+	shift_slow=$(CHECK_RESULTS)/final/jabbah_irc_shift_slow.lib shift_fast=$(CHECK_RESULTS)/final/jabbah_irc_shift_fast.lib
+PORT_CELLS = python3 scripts/port_cells.py $(addprefix --lef ,$(GDS_LEFS))
+
+check-ports:
+	@mkdir -p $(CHECK_WORK)
+	$(PORT_CELLS) --def $(PORT_DEF) $(addprefix --model ,$(PORT_MODELS)) --out $(CHECK_WORK)/port_cells.tsv 2>&1 \
+		| tee $(CHECK_WORK)/port_cells.log
+
 # each check once on a bad input
 checks-bad: check-x-after-reset-bad check-gating-share-bad check-scan-shift-bad check-power-bad check-topmetal2-bad \
-	check-density-bad
+	check-density-bad check-ports-bad
 
 check-x-after-reset-bad:
 	checks/bad_input reset-removed --out $(CHECK_BAD)/rtl_reset
@@ -108,3 +121,23 @@ check-topmetal2-bad:
 check-density-bad:
 	$(call expect_failure,$(CHECK_KLAYOUT_PYTHON) checks/density $(CHECK_GDS:.gds=_unfilled.gds) --work $(CHECK_BAD)/density,\
 		$(CHECK_BAD)/density.log)
+
+# one port buffer 200 um east of its place, then one input at 0.05 pF in the slow functional model
+check-ports-bad:
+	checks/bad_input port-cell-moved --def $(PORT_DEF) --out $(CHECK_BAD)/port_moved.def
+	$(call expect_failure,$(PORT_CELLS) --def $(CHECK_BAD)/port_moved.def $(addprefix --model ,$(PORT_MODELS)),\
+		$(CHECK_BAD)/port_moved.log)
+	grep -q "^FAIL: tone_data\[40\]: tone_data_40_port is" $(CHECK_BAD)/port_moved.log
+	checks/bad_input capacitance-raised --liberty $(CHECK_RESULTS)/final/jabbah_irc_slow.lib --out $(CHECK_BAD)/port_raised.lib
+	$(call expect_failure,$(PORT_CELLS) --def $(PORT_DEF) \
+		$(addprefix --model ,func_slow=$(CHECK_BAD)/port_raised.lib $(filter-out func_slow=%,$(PORT_MODELS))),\
+		$(CHECK_BAD)/port_raised.log)
+	grep -q "^FAIL: tone_valid has 0.0500 pF in the func_slow model" $(CHECK_BAD)/port_raised.log
+
+# The worst setup path from each budgeted input at the slow corner, through its port buffer to the logic behind it.
+# A report rather than a check: it fails only when it cannot time the inputs.
+.PHONY: input-paths
+input-paths:
+	@mkdir -p $(CHECK_WORK)
+	INPUT_RESULTS=$(CHECK_RESULTS) INPUT_OUT=$(CHECK_WORK)/input_paths.tsv $(CHECK_LAYOUT) scripts/input_paths.tcl 2>&1 \
+		| tee $(CHECK_WORK)/input_paths.log
