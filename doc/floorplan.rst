@@ -297,17 +297,18 @@ flop, because a scan path into it would be a second reader of the crossing.
 After a first global placement, the flops are cut into eight upright strips
 of equal count. Each chain climbs the left half of its strip and comes down
 the right half in 40 um bands, so that it starts and ends near the scan pins
-on the south edge. ``scan_out[i]`` is driven through a buffer of its own,
-and the tie cell that the RTL puts on it is removed. Placement then runs
-again, timing-driven, with the chains in.
+on the south edge. Each chain starts behind the port buffer of ``scan_in[i]``
+and ends on the port buffer of ``scan_out[i]`` (see Port buffers), and the
+tie cell that the RTL puts on ``scan_out[i]`` is removed. Placement then
+runs again, timing-driven, with the chains in.
 
 Placement
 ---------
 
-``flow/place.tcl`` adds the spare groups after the chains are stitched,
-then buffers the ports, ``test_mode`` and ``scan_en`` too,
+``flow/place.tcl`` fixes the port buffers at the pins before the first
+global placement, adds the spare groups after the chains are stitched,
 places for timing at 70% density, repairs slew, load and fanout (with a
-buffer tree on ``scan_en``), legalizes, reports the timing as placed in
+buffer tree on ``scan_en`` behind its port buffer), legalizes, reports the timing as placed in
 ``place/unrepaired/`` and then repairs setup once before the final reports.
 Timing is at the slow corner (1.08 V, 125 C) with ideal clocks, the 5%
 derates on cells and nets, 0.27 ns of setup uncertainty, the scan flops and
@@ -319,6 +320,45 @@ and ``place/VSS.voltage.csv``.
 the units (first two levels of the instance path) of their start and end.
 Use it to see which RTL unit holds the late paths, and ``unit_paths.rpt``
 for the worst path of each pair.
+
+Port buffers
+------------
+
+Every signal port except ``clk`` and ``hclk`` has one buffer at its pin: an
+input drives exactly one buffer, and an output is driven by one.
+``flow/port_buffers.tcl`` inserts them before the first global placement,
+places each on the free row sites nearest its pin, and fixes it there. The
+ports farthest from a free row are placed first, so the pins beside an SRAM
+halo or a row end get the nearest sites and a dense group spreads into
+columns. The buffer and the net between it and the pin are ``dont_touch``,
+so repair can neither move nor resize the buffer nor put a cell in front of
+it. Everything behind the buffer is left to repair, which builds the
+``scan_en`` tree there. The flow stops if a buffer finds no site within
+50 um (``port_buffer_reach``) or if a port net holds any other cell.
+
+Both kinds use ``sg13g2_buf_4``. Its input is 0.0035 pF at the slow corner,
+which leaves 0.0165 pF of the 0.02 pF input limit for at most 50 um of
+wire. ``buf_8`` (0.0080 pF) would leave about half of that. The same cell
+drives an output's 0.02 pF or 0.04 pF load with a short wire, well inside
+its 1.2 pF limit.
+
+The 93 ``tone_*`` pins are the densest group. They span 118 um of the west
+edge (y = 1018.08 to 1136.52 um), but the corridor between the two
+channel-estimate SRAMs leaves only 20 rows (y = 1039.50 to 1115.10 um) once
+the halos are cut out. A ``buf_4`` is 3.84 um (8 sites) wide. The pins
+beyond either end of the corridor take the end rows, up to 8 buffers deep
+from the core edge, and the rows in the middle hold one or two, so the group
+has the shape of a V. The farthest buffer is ``tone_data[33]``'s, 42.9 um
+from its pin.
+On the north edge the 67 ports between x = 1421.76 and 1492.80 um fill up to
+six rows below the pins, because the rows end at the SRAM halo just west of
+them. The 27 ports at the east end of that edge (x = 2261.76 to 2301.12 um)
+meet the other end of the same rows.
+
+Distance is measured from the centre of the pin to the centre of the cell,
+along x plus along y. ``make check-ports`` measures it on the final DEF and
+reads each input's capacitance from the four timing models, and the
+run record "Port buffers" gives the figures.
 
 Spare cells
 -----------
