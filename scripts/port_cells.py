@@ -231,6 +231,11 @@ def main():
             failures.append("%s: %s is %.1f um from its pin, over %.0f um" % (port, worst[0], worst[2], args.distance))
         rows.append([port, direction.lower(), len(cells)] + list(worst or ("-", "-", None)) + capacitances)
 
+    # a port that a model has and the layout lacks
+    for name, pins in models:
+        for pin in sorted(set(pins) - set(ports) - set(args.skip)):
+            failures.append("%s is in the %s model but has no pin in the layout" % (pin, name))
+
     # print the table
     header = ["port", "direction", "cells", "cell", "master", "distance_um"] + ["%s_pF" % name for name, _ in models]
     lines = ["\t".join(header)]
