@@ -36,8 +36,13 @@ placement. The buffers are fixed, and each buffer and its port-side net are
 ``scan_in`` buffer and ends it on the ``scan_out`` buffer, and the spare
 groups keep off the buffers (one group, ``spare_23_9``, moved 4.8 um west,
 so ``doc/spare_cells.csv`` is written again). ``scan_en`` still gets its
-buffer tree from repair, behind its port buffer. The floorplan document
-derives the cell size and the packing of the ``tone_*`` group.
+buffer tree from repair, behind its port buffer. In the final DEF::
+
+   - scan_en ( PIN scan_en ) ( scan_en_port A ) + USE SIGNAL
+   - scan_en_in ( scan_en_port X ) ( rebuffer6474 A ) + USE SIGNAL
+
+The floorplan document derives the cell size and the packing of the
+``tone_*`` group.
 
 Results
 -------
