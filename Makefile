@@ -86,6 +86,9 @@ $(BUILD)/place/$(DESIGN).odb: $(call stamps,$(BUILD)/floorplan/$(DESIGN).odb $(S
 
 # spare groups, added after the scan stitch
 $(BUILD)/place/$(DESIGN).odb: $(call stamps,flow/spares.tcl)
+
+# port buffers, fixed at the pins before the first placement
+$(BUILD)/place/$(DESIGN).odb: $(call stamps,flow/port_buffers.tcl)
 $(BUILD)/place/spare_cells.csv: $(BUILD)/place/$(DESIGN).odb
 
 # the list of spares, committed, and their distance from every cell
@@ -382,7 +385,7 @@ timing-fill-bad: $(FILL_ROWS) $(FINAL)_unfilled.gds
 
 # The project's own checks on the final layout, each also on its bad input. A check that fails passes here only
 # while signoff/pending lists its key.
-OWN_CHECKS := x_after_reset gating_share scan_shift power topmetal2 density
+OWN_CHECKS := x_after_reset gating_share scan_shift power topmetal2 density ports
 
 own-checks: $(FINAL).gds
 	status=0; \

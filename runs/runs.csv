@@ -40,3 +40,4 @@ signoff_1_1b,520cdcf (clean clone of 4c4ee3c; empty build folder; release 1.1),1
 release_1_1,520cdcf (make release on the build of signoff_1_1b),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,release,0.110,0.00,0.093,,0,2438151,2.375,0.270,0
 handoff_wrapper,520cdcf (final views of signoff_1_1b; routed netlist with SPEF and the four models in one wrapper),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,handoff,,,,,,,,,
 hclk_tree,520cdcf (placement of release 1.1's build with the hclk tree of d2c1e76; tree stage through the final views),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,route,0.156,0.00,0.100,1556,0,,2.392,0.284,
+port_buffers,520cdcf (synthesis and floorplan of release 1.1; c8c13b7 from placement through the final views; sign-off slack only),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,0.072,0.00,0.220,0.00,-0.531,signoff,0.003,0.00,0.079,736,0,2448290,2.581,0.503,
