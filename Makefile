@@ -10,7 +10,7 @@ BUILD := build/flow
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 LOGS := $(BUILD)/logs
 
-SETTINGS := flow/settings.tcl flow/views.tcl flow/libraries.tcl
+SETTINGS := flow/settings.tcl flow/views.tcl flow/libraries.tcl flow/rc.tcl
 CONSTRAINTS := constraints/func.sdc constraints/environment.sdc
 CORNERS_MODES := flow/corners.tcl flow/modes.tcl
 

@@ -6,7 +6,7 @@ set_thread_count $threads
 source flow/corners.tcl
 read_db $results/place/$design.odb
 read_sdc constraints/func.sdc
-source $platform/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [string map {: -} $clock_trunk_layers]
 set_dont_use $dont_use
 file mkdir $results/cts

@@ -7,7 +7,7 @@ source flow/corners.tcl
 read_db $results/groute/$design.odb
 set clock_tree_built 1
 source flow/modes.tcl
-source $platform/setRC.tcl
+source flow/rc.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [string map {: -} $clock_trunk_layers]
 file mkdir $results/route
@@ -42,9 +42,7 @@ write_db $results/route/$design.odb
 write_def $results/route/$design.def
 
 # time on the extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/route/$design.spef
-read_spef $results/route/$design.spef
+extract_routed $results/route/$design.spef
 set report_dir $results/route
 source flow/report_timing.tcl
 write_verilog -remove_cells $fill_cells $results/route/$design.v

@@ -8,7 +8,7 @@ source flow/corners.tcl
 read_db $results/route/$design.odb
 set clock_tree_built 1
 source flow/modes.tcl
-source $platform/setRC.tcl
+source flow/rc.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [string map {: -} $clock_trunk_layers]
 set_dont_use $dont_use
@@ -142,8 +142,6 @@ write_def $eco_dir/$design.def
 write_verilog -remove_cells $fill_cells $eco_dir/$design.v
 
 # time on the ECO's own extraction, without fill
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_dir/$design.spef
-read_spef $eco_dir/$design.spef
+extract_routed $eco_dir/$design.spef
 set report_dir $eco_dir
 source flow/report_timing.tcl

@@ -63,7 +63,7 @@ if {$kind ne "none"} {
 }
 
 # Extract on the nominal rules with the cut resistances of the technology LEF, as sign-off does. The routed stage
-# takes the lower via resistance of setRC.tcl, so its SPEF differs from this one.
+# extracts in the layout tool on rules scaled per metal to match this extraction (flow/rc.tcl).
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef

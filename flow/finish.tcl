@@ -7,7 +7,7 @@ source flow/corners.tcl
 read_db $results/eco/$design.odb
 set clock_tree_built 1
 source flow/modes.tcl
-source $platform/setRC.tcl
+source flow/rc.tcl
 set_propagated_clock [all_clocks]
 file mkdir $results/final
 

@@ -8,7 +8,7 @@ source flow/libraries.tcl
 read_verilog $netlist
 link_design $design
 read_sdc constraints/func.sdc
-source $platform/setRC.tcl
+source flow/rc.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -7,7 +7,7 @@ source flow/corners.tcl
 read_db $results/cts/$design.odb
 set clock_tree_built 1
 source flow/modes.tcl
-source $platform/setRC.tcl
+source flow/rc.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [string map {: -} $clock_trunk_layers]
 set_dont_use $dont_use

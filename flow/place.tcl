@@ -6,7 +6,7 @@ set_thread_count $threads
 source flow/libraries.tcl
 read_db $results/floorplan/$design.odb
 read_sdc constraints/func.sdc
-source $platform/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use
 file mkdir $results/place
