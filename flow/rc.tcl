@@ -80,8 +80,8 @@ set technology [ord::get_db_tech]
 set extraction_layer_scale {Metal1 1.0247 Metal2 0.9295 Metal3 0.9818 Metal4 1.0110 Metal5 0.9798}
 set extraction_scale {slow 1.1200 fast 0.8800}
 
-# Write the rules with the capacitance of each metal scaled and its resistance left alone.
-proc write_calibrated_rules {rules calibrated} {
+# Write the rules with the capacitance of each metal scaled, times a corner factor, and the resistance left alone.
+proc write_calibrated_rules {rules calibrated {corner_scale 1.0}} {
     global extraction_layer_scale
     set source [open $rules]
     set target [open $calibrated w]
@@ -89,8 +89,8 @@ proc write_calibrated_rules {rules calibrated} {
     while {[gets $source line] >= 0} {
         if {[regexp {^Metal (\d+) (\S+)} $line -> metal table]} {
             set layer Metal$metal
-            set factor [expr {$table ne "RESOVER" && [dict exists $extraction_layer_scale $layer]
-                ? [dict get $extraction_layer_scale $layer] : 1.0}]
+            set factor [expr {$table eq "RESOVER" ? 1.0 : $corner_scale
+                * ([dict exists $extraction_layer_scale $layer] ? [dict get $extraction_layer_scale $layer] : 1.0)}]
         } elseif {$factor != 1.0 && [llength $line] == 4 && [string is double -strict [lindex $line 0]]} {
             lassign $line distance ground coupling resistance
             set line [format "%s %.6g %.6g %s" $distance [expr {$ground * $factor}] \
@@ -106,6 +106,12 @@ proc write_calibrated_rules {rules calibrated} {
 file mkdir $results
 set extraction_rules $results/rcx_calibrated.rules
 write_calibrated_rules $platform/rcx_patterns.rules $extraction_rules
+
+# The routed repair extracts again in each of its rounds, with one rules file for every scene. It takes the slow
+# corner's capacitance, which setup needs, and hold at the fast corner then reads a little more load than
+# sign-off's there.
+set repair_rules $results/rcx_calibrated_slow.rules
+write_calibrated_rules $platform/rcx_patterns.rules $repair_rules [dict get $extraction_scale slow]
 
 # Write a copy of a SPEF with its capacitance unit scaled.
 proc write_corner_spef {spef corner_spef scale} {
