@@ -370,6 +370,62 @@ timing-fill-bad: $(FILL_ROWS) $(FINAL)_unfilled.gds
 	if [ $$status -eq 1 ]; then echo "bad input failed as it must: GDS without fill"; \
 	else echo "bad input not caught (exit $$status): GDS without fill"; exit 1; fi
 
+# Extraction calibration. flow/rc.tcl is fitted on a routed layout (RC_SOURCE, with its DEF, the layout tool's SPEF
+# as the routed stage wrote it and sign-off's SPEFs in signoff/), and make rc-compare times that layout in every
+# mode on sign-off's extraction and on three of the layout tool's, and compares the worst ends. It fails when the
+# calibrated extraction misses sign-off's by more than RC_LIMIT at an end. The routed stage's former extraction
+# (routed) misses by more, as a bad input must.
+RC_SOURCE ?= build/rc_source
+RC_OUT := build/rc
+RC_SIGNOFF = $(RC_SOURCE)/signoff
+RC_MODES := func capture shift
+RC_ENDS := 1000
+RC_LIMIT := 0.030
+
+.PHONY: rc-calibration rc-compare
+
+rc-calibration:
+	@mkdir -p $(RC_OUT)
+	python3 scripts/rc_fit.py $(RC_SOURCE)/$(DESIGN).def --signoff $(RC_SIGNOFF)/typ_1p20V_25C.spef \
+		--corner slow=$(RC_SIGNOFF)/slow_1p08V_125C.spef --corner fast=$(RC_SIGNOFF)/fast_1p32V_m40C.spef \
+		--layout routed=$(RC_SOURCE)/$(DESIGN).spef --json $(RC_OUT)/calibration.json --tcl flow/rc.tcl \
+		2>&1 | tee $(RC_OUT)/calibration.log
+
+# The routed stage's own extraction (routed) is nominal and was read at both corners. The routed repair's
+# extraction (repair) takes the slow corner's rules at both.
+rc-compare:
+	@mkdir -p $(RC_OUT)/calibrated $(RC_OUT)/repair
+	RC_LAYOUT=$(RC_SOURCE)/$(DESIGN).odb RC_SPEF=$(RC_OUT)/calibrated/$(DESIGN).spef $(LAYOUT) \
+		scripts/extract_layout.tcl 2>&1 | tee $(RC_OUT)/calibrated/extract.log
+	RC_RULES=repair RC_LAYOUT=$(RC_SOURCE)/$(DESIGN).odb RC_SPEF=$(RC_OUT)/repair/$(DESIGN).spef $(LAYOUT) \
+		scripts/extract_layout.tcl 2>&1 | tee $(RC_OUT)/repair/extract.log
+	python3 scripts/rc_fit.py $(RC_SOURCE)/$(DESIGN).def --signoff $(RC_SIGNOFF)/typ_1p20V_25C.spef \
+		--layout calibrated=$(RC_OUT)/calibrated/$(DESIGN).spef --json $(RC_OUT)/calibrated/fit.json \
+		2>&1 | tee $(RC_OUT)/calibrated/fit.log
+	for mode in $(RC_MODES); do for corner in slow fast; do \
+		for extraction in signoff calibrated repair routed; do \
+			case $$extraction.$$corner in \
+				signoff.slow) spef=$(RC_SIGNOFF)/slow_1p08V_125C.spef ;; \
+				signoff.fast) spef=$(RC_SIGNOFF)/fast_1p32V_m40C.spef ;; \
+				calibrated.*) spef=$(RC_OUT)/calibrated/$(DESIGN)_$$corner.spef ;; \
+				repair.*) spef=$(RC_OUT)/repair/$(DESIGN).spef ;; \
+				routed.*) spef=$(RC_SOURCE)/$(DESIGN).spef ;; \
+			esac; \
+			RC_CORNER=$$corner RC_MODE=$$mode RC_SPEF=$$spef RC_ENDS=20000 \
+				RC_LAYOUT=$(RC_SOURCE)/$(DESIGN).odb RC_OUT=$(RC_OUT)/$${extraction}_$${corner}_$$mode.tsv \
+				$(LAYOUT) scripts/extraction_timing.tcl > $(RC_OUT)/$${extraction}_$${corner}_$$mode.log 2>&1 \
+				|| { tail $(RC_OUT)/$${extraction}_$${corner}_$$mode.log; exit 2; }; \
+		done; done; done
+	rm -f $(RC_OUT)/compare.log; status=0; for mode in $(RC_MODES); do for extraction in calibrated repair routed; do \
+		for pair in setup.slow hold.fast; do \
+			check=$${pair%.*}; corner=$${pair#*.}; \
+			python3 scripts/extraction_compare.py $(RC_OUT)/signoff_$${corner}_$$mode.tsv \
+				$(RC_OUT)/$${extraction}_$${corner}_$$mode.tsv --check $$check --ends $(RC_ENDS) \
+				--label $${extraction}_$${corner}_$$mode --limit $(RC_LIMIT) >> $(RC_OUT)/compare.log \
+				|| { [ $$extraction = calibrated ] && status=1; }; \
+		done; done; done; \
+	grep "^extraction_compare" $(RC_OUT)/compare.log; exit $$status
+
 # The project's own checks on the final layout, each also on its bad input. A check that fails passes here only
 # while signoff/pending lists its key.
 OWN_CHECKS := x_after_reset gating_share scan_shift power topmetal2 density
