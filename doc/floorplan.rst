@@ -484,6 +484,22 @@ layout program's own step then repairs timing on the extracted wires, where
 0.13 ns from global to detailed routes. The database and DEF are written
 before the final extraction, which drops the router's patches.
 
+Every stage takes its wire RC from ``flow/rc.tcl``, which ``make
+rc-calibration`` fits on the nets of release 1.1's final layout against
+sign-off's extraction (run record "Extraction calibration"). Each scene gets
+its corner's layer and via values for the estimates. The routed stage and the
+ECO extract on the platform's rules with the capacitance of each metal scaled
+to sign-off's and with sign-off's cut resistances, and each scene reads the
+SPEF with sign-off's corner factor (1.12 slow, 0.88 fast). The routed repair
+extracts on the same rules at the slow corner's capacitance. The setup
+margins cover what is left. Before routing, 0.25 ns covers the global-route
+estimate, which read up to 0.247 ns better than sign-off's extraction over
+its worst 1,000 setup ends. After routing, 0.05 ns covers the routed repair,
+which read up to 26 ps better. The metal fill is repaired in the ECO stage.
+When the layout moves far from release 1.1's, fit again on the new final
+layout with ``make rc-calibration RC_SOURCE=FOLDER`` and check the result
+with ``make rc-compare``.
+
 Decap
 -----
 

@@ -56,11 +56,11 @@ set scan_plain_patterns {*.meta$* *.meta\[*}
 set place_density 0.70
 set place_seed 1
 set port_buffer sg13g2_buf_4
-# Repairs before routing keep 0.3 ns in hand, and the routed repair 0.6 ns, because sign-off's extraction reads the
-# routed setup about 0.26 ns worse than the routed stage's own (the technology LEF's cut resistances are ten times
-# setRC.tcl's), and the metal fill costs up to 0.33 ns more when it is taken as grounded (run record "Timing with
-# the metal fill").
-set setup_margin 0.3
+# Repairs before routing keep 0.25 ns of setup in hand, because the global-route estimate read up to 0.247 ns better
+# than sign-off's extraction over its worst 1,000 setup ends on release 1.1's layout (run record "Extraction
+# calibration"). The placement estimate reads up to 0.78 ns better, and over 0.3 ns at 28 ends, which the
+# global-route repair takes again.
+set setup_margin 0.25
 set report_units 2
 set report_slack_limit 0.3
 
@@ -108,5 +108,8 @@ set decap_reach 10.0
 # detailed route
 set route_time_limit 5400
 set routed_hold_margin 0.1
-set routed_setup_margin 0.6
+# The routed repair keeps 0.05 ns, because its extraction read setup at most 26 ps better than sign-off's over the
+# same ends. The metal fill, which costs up to 0.33 ns when it is taken as grounded, is repaired in the ECO stage on
+# sign-off's extraction with the fill.
+set routed_setup_margin 0.05
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

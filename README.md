@@ -53,6 +53,13 @@ What still stands open, with its figure and cause:
   judges closure, reads +0.043 ns.
 - One mutant is argued unreachable and asserted in the RTL rather than
   proved (`tb/README.rst`).
+- The layout flow's layer and via RC are fitted to sign-off's extraction
+  (`flow/rc.tcl`, `runs/extraction_calibration.rst`). On release 1.1's
+  final layout hold now agrees within 18 ps at each of the worst 1,000
+  ends, but setup reads up to 125 ps worse than sign-off on long data
+  paths, so `make rc-compare` fails. No layout has been built yet with the
+  calibrated RC or the setup margins set from it (0.25 ns before routing,
+  0.05 ns after).
 
 `signoff/pending` is empty.
 
