@@ -1,0 +1,243 @@
+Extraction calibration
+======================
+
+Run ``extraction_calibration`` fits the layout flow's layer and via RC to
+sign-off's extraction on release 1.1's final layout (the layout of run
+``signoff_1_1b``) and compares the two extractions by the slack of the
+worst ends. Release 1.2 is a layout re-spin of the same RTL, so the flow's
+repair margins are set from what is left.
+
+Cause
+-----
+
+Until now the routed stage and the ECO extracted in the layout tool with the
+platform's ``rcx_patterns.rules`` after ``setRC.tcl``, and read that one
+nominal SPEF at both corners. Sign-off extracts the DEF in OpenROAD with the
+same rules file, sets the cut resistances itself (20 ohm on Via1 to Via4,
+4 and 2.2 ohm on TopVia1 and TopVia2) and writes the slow and fast SPEFs
+with ``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF`` over a body that is the
+same byte for byte as its typical SPEF. Resistance is not scaled. Three
+differences follow:
+
+- the saved layout kept the 2 ohm cuts of ``setRC.tcl``, a tenth of
+  sign-off's;
+- the slow corner was read with 12% less capacitance and the fast corner
+  with 12% more;
+- on the same rules the layout tool reads 3.4% more capacitance than
+  OpenROAD (1,023.2 against 989.9 pF over the fitted nets), 7.6% more on
+  Metal2 and 1% less on Metal4.
+
+Fit
+---
+
+``scripts/rc_fit.py`` reads the final DEF and, for each signal net of
+20 um or more without a non-default rule (69,744 nets), its centre-line
+length per layer and its cuts per via layer. It then fits each extraction's
+net capacitance to the lengths, and its summed resistance to the lengths and
+cuts, by least squares. Nets with 90% of their length on one layer check
+the joint fit. Clock nets are averaged apart for ``set_wire_rc -clock``.
+
+.. list-table:: Fitted wire RC, nominal (run ``extraction_calibration``)
+   :header-rows: 1
+
+   * - Layer
+     - Sign-off C (fF/um)
+     - Layout tool C (fF/um)
+     - Rules factor
+     - Sign-off R (ohm/um)
+     - Layout tool R (ohm/um)
+   * - Metal1
+     - 0.1031
+     - 0.1006
+     - 1.0247
+     - 0.688
+     - 0.688
+   * - Metal2
+     - 0.1389
+     - 0.1494
+     - 0.9295
+     - 0.438
+     - 0.438
+   * - Metal3
+     - 0.1755
+     - 0.1788
+     - 0.9818
+     - 0.442
+     - 0.439
+   * - Metal4
+     - 0.1405
+     - 0.1390
+     - 1.0110
+     - 0.440
+     - 0.440
+   * - Metal5
+     - 0.1482
+     - 0.1513
+     - 0.9798
+     - 0.440
+     - 0.440
+
+The cuts fit to 20.06 to 20.15 ohm in sign-off's SPEF and 1.93 to 1.99 ohm
+in the routed stage's. The per-net error of the capacitance fit has a
+standard deviation of 17% in both extractions, because a net's coupling
+depends on its neighbours and a length model does not see them. The
+resistance fit is within 1.2%.
+
+``flow/rc.tcl`` is written by the fit (``make rc-calibration``). It holds
+``set_layer_rc`` and ``set_wire_rc`` for every scene at its corner, with
+sign-off's capacitance times the corner factor, sets sign-off's cut
+resistances on the technology, writes the platform's rules with each
+metal's capacitance times the rules factor into the build, and defines
+``extract_routed``, which extracts on those rules and gives every scene its
+corner's copy of the SPEF. The routed repair extracts on the same rules
+times 1.12 (``repair_rules``).
+
+After calibration the layout tool reads 999.0 pF over the fitted nets
+(+0.9%) and 18.22 against 18.32 Mohm. The net-by-net capacitance ratio to
+sign-off's moved from a median of 1.049 (standard deviation 0.043) to 1.017
+(0.039).
+
+Agreement
+---------
+
+Both SPEFs are timed in the layout tool's timer on the final layout, one
+corner per session, and the slack of each of sign-off's worst 1,000 ends is
+compared. A positive difference means that the layout tool reads the end
+better than sign-off. The calibrated rows are ``make rc-compare``, and the
+estimate rows come from ``scripts/extraction_timing.tcl`` with
+``RC_ESTIMATE`` set.
+
+.. list-table:: Worst 1,000 ends, layout tool minus sign-off (run ``extraction_calibration``)
+   :header-rows: 1
+
+   * - Extraction
+     - Check
+     - Mean (ps)
+     - SD (ps)
+     - Range (ps)
+     - Worst slack, sign-off / layout tool (ns)
+   * - routed stage, before
+     - func setup, slow
+     - +70.9
+     - 99.6
+     - -42.5 to +630.9
+     - +0.1066 / +0.1537
+   * - calibrated
+     - func setup, slow
+     - -46.9
+     - 37.9
+     - -125.0 to +26.2
+     - +0.1066 / +0.1125
+   * - routed stage, before
+     - func hold, fast
+     - +11.4
+     - 10.0
+     - -22.2 to +90.0
+     - +0.0927 / +0.1046
+   * - calibrated
+     - func hold, fast
+     - +0.5
+     - 2.8
+     - -17.9 to +17.9
+     - +0.0927 / +0.0748
+   * - routed stage, before
+     - capture and shift setup, slow
+     - +137.6
+     - 30.6
+     - +60.2 to +188.9
+     - +23.2042 / +23.3718
+   * - calibrated
+     - capture and shift setup, slow
+     - -16.7
+     - 7.5
+     - -33.5 to +12.8
+     - +23.2042 / +23.1768
+   * - routed repair, slow rules
+     - func hold, fast
+     - +1.8
+     - 11.8
+     - -25.0 to +129.4
+     - +0.0927 / +0.0963
+   * - global-route estimate
+     - func setup, slow
+     - -174.2
+     - 256.6
+     - -1973.0 to +246.8
+     - +0.1066 / -0.8799
+   * - placement estimate
+     - func setup, slow
+     - -34.8
+     - 233.9
+     - -1436.7 to +781.3
+     - +0.1066 / -0.5300
+
+The hold rows of capture and shift are within 0.2 ps of the func rows.
+The routed repair's setup at the slow corner equals the calibrated row to the
+picosecond, because a rules factor and a ``*C_UNIT`` factor scale the same
+capacitance. On the rules without the corner factor the repair had read the
+functional setup up to 663 ps better than sign-off (mean +94.6 ps).
+
+From the comparison log::
+
+   calibrated_slow_func setup, worst 1000 ends of the reference: difference mean -46.9 ps, sd 37.9 ps, range -125.0 to +26.2 ps, largest at u_lane0.u_combiner.stage_z_re[24]$_DFF_P_/D
+   calibrated_fast_func hold, worst 1000 ends of the reference: difference mean +0.5 ps, sd 2.8 ps, range -17.9 to +17.9 ps, largest at u_lane1.u_chan_est.difference_peak[8]$_DFFE_PP_/SCD
+   routed_slow_func setup, worst 1000 ends of the reference: difference mean +70.9 ps, sd 99.6 ps, range -42.5 to +630.9 ps, largest at u_lane0.u_cov_hi.u_macro/B_ADDR[9]
+
+The worst slack of every mode now agrees within 30 ps (5.9 ps at setup and
+17.9 ps at hold in func). End by end, hold agrees within 17.9 ps in every
+mode, but setup does not: the calibrated extraction reads up to 125 ps
+worse than sign-off in func and 33.5 ps in the scan modes. The worst of
+those ends lie on long data paths in ``u_lane0.u_combiner``, whose nets the
+layout tool reads 2 to 11% over sign-off, against 1.7% on the median net.
+A factor per layer cannot follow that, so ``make rc-compare`` fails on it.
+
+Margins
+-------
+
+.. list-table:: Setup margins (``flow/settings.tcl``)
+   :header-rows: 1
+
+   * - Setting
+     - Before
+     - Proposed
+     - Reason
+   * - ``setup_margin``
+     - 0.3 ns
+     - 0.25 ns
+     - The global-route estimate reads at most 0.247 ns better than
+       sign-off (99th percentile 0.115 ns). The placement estimate's tail
+       (0.78 ns, 28 ends over 0.3 ns) is repaired again after global
+       routing.
+   * - ``routed_setup_margin``
+     - 0.6 ns
+     - 0.05 ns
+     - The routed repair on the slow-corner rules reads at most 26 ps better
+       than sign-off (99th percentile 15 ps). The metal fill is left to the
+       ECO stage, which repairs on sign-off's extraction with the fill
+       grounded.
+
+The hold margins stay at 0.1 ns. The repair's extraction reads hold at the
+fast corner better than sign-off at the SRAM inputs, by more than the
+0.1 ns margin at two of them (``u_lane0.u_sym_hi.u_macro/A_DIN[4]`` by
+129 ps and ``A_DIN[5]`` by 108 ps) and by up to 95 ps at six others. At
+flop ends it is within 47 ps. The ECO stage's hold repair reads sign-off's
+extraction.
+
+Not done
+--------
+
+- The 30 ps end-by-end target is missed for setup (above). ``make
+  rc-compare`` exits 1 on it.
+- No layout was built with ``flow/rc.tcl`` or the new margins. The stage
+  scripts were checked only through ``scripts/extract_layout.tcl``, which
+  sources ``flow/rc.tcl`` and runs ``extract_routed`` as the routed stage
+  does, and through the estimate runs. The cell count and the ECO's work at
+  the new margins are unknown.
+- Both extractions are timed in the layout tool's timer, not in sign-off's
+  timing sessions.
+- The estimates were compared in func only. The placement estimate leaves
+  9,821 drivers without annotation in ``report_parasitic_annotation``, and 3
+  of sign-off's worst hold ends were missing from its hold list, so its hold
+  row is absent.
+- ``scripts/check_flow.tcl`` and ``scripts/clock_tree_report.tcl`` still
+  source ``setRC.tcl`` for their own estimates.
