@@ -158,12 +158,24 @@ estimate rows come from ``scripts/extraction_timing.tcl`` with
      - 11.8
      - -25.0 to +129.4
      - +0.0927 / +0.0963
+   * - global-route estimate, before
+     - func setup, slow
+     - +67.2
+     - 156.7
+     - -600.1 to +1177.5
+     - +0.1066 / +0.1769
    * - global-route estimate
      - func setup, slow
      - -174.2
      - 256.6
      - -1973.0 to +246.8
      - +0.1066 / -0.8799
+   * - placement estimate, before
+     - func setup, slow
+     - -0.2
+     - 207.2
+     - -1129.2 to +750.9
+     - +0.1066 / -0.3066
    * - placement estimate
      - func setup, slow
      - -34.8
@@ -171,7 +183,13 @@ estimate rows come from ``scripts/extraction_timing.tcl`` with
      - -1436.7 to +781.3
      - +0.1066 / -0.5300
 
-The hold rows of capture and shift are within 0.2 ps of the func rows.
+The hold rows of capture and shift are within 0.2 ps of the func rows. The
+estimate rows marked before take ``setRC.tcl`` in place of ``flow/rc.tcl``.
+With the calibrated values the global-route estimate reads setup 174 ps
+worse than sign-off on average, where it read 67 ps better, but its most
+optimistic end fell from +1.18 ns (an address input of
+``u_lane0.u_cov_lo.u_macro``) to +0.25 ns. Repairs before routing will
+therefore do more work than sign-off needs, which no margin can take back.
 The routed repair's setup at the slow corner equals the calibrated row to the
 picosecond, because a rules factor and a ``*C_UNIT`` factor scale the same
 capacitance. On the rules without the corner factor the repair had read the
@@ -235,7 +253,9 @@ Not done
   the new margins are unknown.
 - Both extractions are timed in the layout tool's timer, not in sign-off's
   timing sessions.
-- The estimates were compared in func only. The placement estimate leaves
+- The estimates were compared in func only, and the rows before
+  calibration came from a copy of ``scripts/extraction_timing.tcl`` that
+  sources ``setRC.tcl``, which is not kept. The placement estimate leaves
   9,821 drivers without annotation in ``report_parasitic_annotation``, and 3
   of sign-off's worst hold ends were missing from its hold list, so its hold
   row is absent.
