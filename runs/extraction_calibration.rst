@@ -241,16 +241,72 @@ fast corner better than sign-off at the SRAM inputs, by more than the
 flop ends it is within 47 ps. The ECO stage's hold repair reads sign-off's
 extraction.
 
+Trial build
+-----------
+
+Run ``rc_trial`` builds the layout again from release 1.1's synthesized
+netlist (copied with its floorplan stamps) with ``flow/rc.tcl`` and the
+proposed margins, through ``make build/flow/final/jabbah_irc.odb``, and
+times the final DEF with ``signoff run signoff/jabbah_irc.toml --only
+slack`` and with the fill grounded (the ``signoff_grounded`` rows of ``make
+timing-fill``, at both corners in every mode)::
+
+   PASS  slack        63 of 63 items passed, 371 s
+   figures: period_ns=8.928 setup_slack_ns=0.11367 hold_slack_ns=0.098795
+
+.. list-table:: Release 1.1 against the trial (runs ``signoff_1_1b`` and ``rc_trial``)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Trial
+   * - Global route, slow setup, layout tool (ns)
+     - +0.151
+     - -0.559
+   * - Routed, slow setup and fast hold, layout tool (ns)
+     - +0.154 / +0.099
+     - +0.105 / +0.077
+   * - Before the ECO, slow setup and fast hold on sign-off's extraction
+       with the fill grounded (ns)
+     - -0.405 / +0.045
+     - +0.036 / +0.086
+   * - ECO cells added and resized
+     - 841 / 152
+     - 668 / 88
+   * - Final, slow setup and fast hold, layout tool (ns)
+     - +0.154 / +0.105
+     - +0.105 / +0.098
+   * - Final, setup and hold, sign-off (ns)
+     - +0.110 / +0.093
+     - +0.114 / +0.099
+   * - Final, slow setup and fast hold on sign-off's extraction with the
+       fill grounded (ns)
+     - +0.043 / +0.099
+     - +0.036 / +0.100
+   * - Standard-cell area without fill and decap (um2)
+     - 2,438,151
+     - 2,444,496
+
+The final layout tool's reading now lies 9 ps under sign-off's at setup and
+1 ps under at hold, where release 1.1's lay 44 ps over at setup and 12 ps
+over at hold. The routed layout meets setup on sign-off's extraction with the fill grounded before
+the ECO, so the ECO only pads hold and keeps the 0.1 ns setup margin. The
+cell area did not fall: the global-route repair upsized 4,573 cells against
+the pessimistic estimate and still left -0.559 ns on three address inputs of
+``u_lane1.u_sym_hi.u_macro`` from ``u_queue``, which detailed routing then
+met. The routed repair found 370 ends under its 0.05 ns margin and could not
+raise all of them, and the ECO could not raise six ends to its own 0.1 ns,
+so the setup slack with the fill grounded stays at +0.036 ns, 7 ps under
+release 1.1's.
+
 Not done
 --------
 
 - The 30 ps end-by-end target is missed for setup (above). ``make
   rc-compare`` exits 1 on it.
-- No layout was built with ``flow/rc.tcl`` or the new margins. The stage
-  scripts were checked only through ``scripts/extract_layout.tcl``, which
-  sources ``flow/rc.tcl`` and runs ``extract_routed`` as the routed stage
-  does, and through the estimate runs. The cell count and the ECO's work at
-  the new margins are unknown.
+- The trial was timed by sign-off for slack alone. Its other checks (DRC,
+  LVS, routing, clocks, electrical, power) were not run, and the hand-off
+  views and Liberty models were not written.
 - Both extractions are timed in the layout tool's timer, not in sign-off's
   timing sessions.
 - The estimates were compared in func only, and the rows before

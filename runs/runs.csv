@@ -39,3 +39,4 @@ idle_trim,520cdcf (placement of ee92ddb with the branch trim of 4c4ee3c; tree st
 signoff_1_1b,520cdcf (clean clone of 4c4ee3c; empty build folder; release 1.1),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,signoff,0.110,0.00,0.093,,0,2438151,2.375,0.270,0
 release_1_1,520cdcf (make release on the build of signoff_1_1b),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,release,0.110,0.00,0.093,,0,2438151,2.375,0.270,0
 extraction_calibration,520cdcf (final layout of signoff_1_1b; the layout tool's calibrated extraction in its own timer; no layout built),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,extraction,0.113,0.00,0.075,,,,,,
+rc_trial,520cdcf (synthesis of release 1.1; layout flow of flow/rc.tcl with setup margins 0.25 / 0.05 ns; signoff --only slack),,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,,,,,,,signoff_slack,0.114,0.00,0.099,,,2444496,,,

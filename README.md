@@ -57,9 +57,11 @@ What still stands open, with its figure and cause:
   (`flow/rc.tcl`, `runs/extraction_calibration.rst`). On release 1.1's
   final layout hold now agrees within 18 ps at each of the worst 1,000
   ends, but setup reads up to 125 ps worse than sign-off on long data
-  paths, so `make rc-compare` fails. No layout has been built yet with the
-  calibrated RC or the setup margins set from it (0.25 ns before routing,
-  0.05 ns after).
+  paths, so `make rc-compare` fails. A trial build with the calibrated RC
+  and the setup margins set from it (0.25 ns before routing, 0.05 ns after)
+  passed sign-off's slack check at +0.114 / +0.099 ns and reads +0.036 ns
+  with the fill grounded, but its cell area is 0.26% above release 1.1's
+  (run `rc_trial`). Its other sign-off checks were not run.
 
 `signoff/pending` is empty.
 
