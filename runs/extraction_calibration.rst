@@ -245,7 +245,7 @@ Trial build
 -----------
 
 Run ``rc_trial`` builds the layout again from release 1.1's synthesized
-netlist (copied with its floorplan stamps) with ``flow/rc.tcl`` and the
+netlist (copied with the build's stamps) with ``flow/rc.tcl`` and the
 proposed margins, through ``make build/flow/final/jabbah_irc.odb``, and
 times the final DEF with ``signoff run signoff/jabbah_irc.toml --only
 slack`` and with the fill grounded (the ``signoff_grounded`` rows of ``make
@@ -289,9 +289,9 @@ timing-fill``, at both corners in every mode)::
 
 The final layout tool's reading now lies 9 ps under sign-off's at setup and
 1 ps under at hold, where release 1.1's lay 44 ps over at setup and 12 ps
-over at hold. The routed layout meets setup on sign-off's extraction with the fill grounded before
-the ECO, so the ECO only pads hold and keeps the 0.1 ns setup margin. The
-cell area did not fall: the global-route repair upsized 4,573 cells against
+over at hold. The routed layout meets setup on sign-off's extraction with
+the fill grounded before the ECO, so the ECO works only toward its own
+0.1 ns setup margin, and pads hold. The cell area did not fall: the global-route repair upsized 4,573 cells against
 the pessimistic estimate and still left -0.559 ns on three address inputs of
 ``u_lane1.u_sym_hi.u_macro`` from ``u_queue``, which detailed routing then
 met. The routed repair found 370 ends under its 0.05 ns margin and could not
@@ -305,8 +305,9 @@ Not done
 - The 30 ps end-by-end target is missed for setup (above). ``make
   rc-compare`` exits 1 on it.
 - The trial was timed by sign-off for slack alone. Its other checks (DRC,
-  LVS, routing, clocks, electrical, power) were not run, and the hand-off
-  views and Liberty models were not written.
+  LVS, routing, clocks, electrical, power), the equivalence run and the
+  flow's own checks were not run, and the hand-off views and Liberty models
+  were not written.
 - Both extractions are timed in the layout tool's timer, not in sign-off's
   timing sessions.
 - The estimates were compared in func only, and the rows before
