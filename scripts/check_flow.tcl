@@ -23,12 +23,16 @@ with_output_to_variable messages { source flow/modes.tcl }
 set unmatched [regexp -all -line {not found|matches nothing|no such} $messages]
 check [expr {$unmatched == 0}] "constraints that match nothing: $unmatched"
 if {$unmatched} { puts [string trim $messages] }
-source $platform/setRC.tcl
+source flow/rc.tcl
 if {$stage eq "place"} {
     estimate_parasitics -placement
 } else {
     set_propagated_clock [all_clocks]
-    read_spef $results/$stage/$design.spef
+    foreach scene [get_scenes] {
+        set name [get_name $scene]
+        set corner [expr {[string match *fast $name] ? "fast" : "slow"}]
+        read_spef -corner $name $results/$stage/${design}_$corner.spef
+    }
 }
 
 # Count an endpoint as unconstrained only if no mode times it: scan_en holds the scan data pins untimed in use, and
