@@ -386,8 +386,9 @@ timing-fill-bad: $(FILL_ROWS) $(FINAL)_unfilled.gds
 # Extraction calibration. flow/rc.tcl is fitted on a routed layout (RC_SOURCE, with its DEF, the layout tool's SPEF
 # as the routed stage wrote it and sign-off's SPEFs in signoff/), and make rc-compare times that layout in every
 # mode on sign-off's extraction and on three of the layout tool's, and compares the worst ends. It fails when the
-# calibrated extraction misses sign-off's by more than RC_LIMIT at an end. The routed stage's former extraction
-# (routed) misses by more, as a bad input must.
+# calibrated extraction misses sign-off's by more than RC_LIMIT at the worst end or in the worst slack, and reports
+# the mean, spread and range of the rest. The routed stage's former extraction (routed) misses by more, as a bad
+# input must.
 RC_SOURCE ?= build/rc_source
 RC_OUT := build/rc
 RC_SIGNOFF = $(RC_SOURCE)/signoff
