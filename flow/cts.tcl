@@ -11,7 +11,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [string 
 set_dont_use $dont_use
 file mkdir $results/cts
 
-# trunk and H-tree of clk
+# split the widest clock gates, then the trunk and H-tree of clk
+source flow/clock_gate_split.tcl
 source flow/clock_trunk.tcl
 
 # Hold every clock net to the library's fanout limit, because the tree builder otherwise gives a tap more children.

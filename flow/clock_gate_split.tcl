@@ -1,0 +1,82 @@
+# Clock gate split
+
+# Split a clock gate whose registers spread over more than clock_gate_span (half perimeter) into gates that each
+# drive one part, cut in halves along the longer side. With the ports' buffers fixed at the pins, the input
+# registers of one gate lie both at the west edge and 800 um inside it, and the tree behind that one gate took four
+# levels more than the rest of clk, which the taps' trees then matched. Each copy takes the same clock, enable and
+# test enable, so the function is the gate's own.
+proc sink_box {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+
+proc split_sinks {iterms span} {
+    lassign [sink_box $iterms] x0 y0 x1 y1
+    if {[llength $iterms] < 2 || ($x1 - $x0) + ($y1 - $y0) <= $span} { return [list $iterms] }
+    set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
+    set keyed {}
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        set key [expr {$axis == 0 ? [$box xMin] + [$box xMax] : [$box yMin] + [$box yMax]}]
+        lappend keyed [list $key $iterm]
+    }
+    set sorted [lmap pair [lsort -integer -index 0 $keyed] { lindex $pair 1 }]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span] [split_sinks [lrange $sorted $half end] $span]
+}
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set span [expr {round($clock_gate_span * $units)}]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_*lgcp_1 [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+
+# copy each wide gate once per part beyond the first
+set split_count 0
+set copy_count 0
+foreach gate $gates {
+    set output [$gate findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set sinks [lsearch -all -inline -not -exact [$net getITerms] $output]
+    if {[llength $sinks] < 2} continue
+    set parts [split_sinks $sinks $span]
+    if {[llength $parts] < 2} continue
+    incr split_count
+    lassign [sink_box $sinks] x0 y0 x1 y1
+    puts [format "clock gate split: %s, %d sinks over %.0f x %.0f um, into %d" [$gate getName] [llength $sinks] \
+        [expr {double($x1 - $x0) / $units}] [expr {double($y1 - $y0) / $units}] [llength $parts]]
+    set index 0
+    foreach part [lrange $parts 1 end] {
+        incr index
+        set name [$gate getName]_split$index
+        set copy [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach pin {CLK GATE SCE} {
+            set source [[$gate findITerm $pin] getNet]
+            if {$source ne "NULL"} { [$copy findITerm $pin] connect $source }
+        }
+        set copy_net [odb::dbNet_create $block ${name}_gclk]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        foreach iterm $part {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        lassign [sink_box $part] px0 py0 px1 py1
+        $copy setLocation [expr {($px0 + $px1) / 2}] [expr {($py0 + $py1) / 2}]
+        $copy setPlacementStatus PLACED
+        incr copy_count
+    }
+}
+puts "clock gate split: $split_count gates wider than $clock_gate_span um, $copy_count copies added"
+
+# put the copies on legal sites before the trunk takes its sinks
+if {$copy_count > 0} { detailed_placement }
