@@ -1,4 +1,4 @@
-# Timing of the final layout on parasitics with or without its metal fill
+# Timing of a routed or final layout on parasitics with or without its metal fill
 
 source flow/settings.tcl
 set_thread_count 4
@@ -19,7 +19,7 @@ lassign [dict get $libraries $corner] stdcell sram_corner
 source flow/views.tcl
 read_liberty $platform/lib/$stdcell.lib
 foreach macro $srams { read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib }
-read_db $results/final/$design.odb
+read_db [expr {[info exists ::env(FILL_DB)] ? $::env(FILL_DB) : "$results/final/$design.odb"}]
 
 # Read the parasitics ahead of the constraints, so that the port budgets count from the clock arrival on them.
 read_spef $spef
