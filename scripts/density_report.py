@@ -12,6 +12,7 @@ parser.add_argument("gds", nargs="?", default="build/flow/final/jabbah_irc.gds")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--window", type=float, default=800.0, help="um")
 parser.add_argument("--floor", type=float, default=25.0, help="count windows under this, %%")
+parser.add_argument("--windows", help="table to write: lower left corner of each window in um, density of each layer")
 args = parser.parse_args()
 start = time.time()
 
@@ -78,15 +79,26 @@ with multiprocessing.get_context("fork").Pool(args.threads) as pool:
         areas[(name, cell)] = area
 
 # Report global density and the spread over the windows
+# Measure every layer in every window
+ratios = {}
+for name, number in LAYERS:
+    for window in windows:
+        inside = [cell for cell in cells if window.contains(cell.p1) and window.contains(cell.p2)]
+        area = sum(areas[(name, (cell.left, cell.bottom, cell.right, cell.top))] for cell in inside)
+        ratios[(name, window.left, window.bottom)] = 100.0 * area / window.area()
+if args.windows:
+    with open(args.windows, "w") as out:
+        out.write("\t".join(["x", "y"] + [name for name, _ in LAYERS]) + "\n")
+        for window in windows:
+            out.write("\t".join(["%.2f" % ((window.left - die.left) * dbu), "%.2f" % ((window.bottom - die.bottom) * dbu)]
+                                 + ["%.2f" % ratios[(name, window.left, window.bottom)] for name, _ in LAYERS]) + "\n")
+
 print("%-10s %8s %8s %8s %s" % ("layer", "global", "window", "window", "windows under %g%%" % args.floor))
 print("%-10s %8s %8s %8s" % ("", "%", "min %", "max %"))
 for name, number in LAYERS:
     total = sum(areas[(name, (cell.left, cell.bottom, cell.right, cell.top))] for cell in cells)
-    ratios = []
-    for window in windows:
-        inside = [cell for cell in cells if window.contains(cell.p1) and window.contains(cell.p2)]
-        area = sum(areas[(name, (cell.left, cell.bottom, cell.right, cell.top))] for cell in inside)
-        ratios.append(100.0 * area / window.area())
-    under = sum(1 for ratio in ratios if ratio < args.floor)
-    print("%-10s %8.2f %8.2f %8.2f %d" % (name, 100.0 * total / die.area(), min(ratios), max(ratios), under))
+    layer_ratios = [ratios[(name, window.left, window.bottom)] for window in windows]
+    under = sum(1 for ratio in layer_ratios if ratio < args.floor)
+    print("%-10s %8.2f %8.2f %8.2f %d" % (name, 100.0 * total / die.area(), min(layer_ratios), max(layer_ratios),
+                                          under))
 print("density: %s, %.0f s" % (args.gds, time.time() - start))
