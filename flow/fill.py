@@ -9,6 +9,8 @@ import klayout.db as db
 parser = argparse.ArgumentParser()
 parser.add_argument("input", help="merged GDS without fill")
 parser.add_argument("output", help="GDS with fill")
+parser.add_argument("--keepout", required=True,
+                    help="TSV of clock and worst-path wires: kind, layer, x0, y0, x1, y1 in um, net")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--tile", type=float, default=200.0, help="um")
 args = parser.parse_args()
@@ -32,7 +34,7 @@ MIN_SPACE = 0.5
 FILL_SPACE = {"TopMetal1": 3.1}
 
 LAYERS = [
-    # name, layer, passes, keep-out from drawn shapes, fill over SRAMs
+    # name, layer, passes, keep-out from supply metal, fill over SRAMs
     ("Metal1", 8, TRACED, 0.5, False),
     ("Metal2", 10, TRACED, 0.5, False),
     ("Metal3", 30, TRACED, 0.5, False),
@@ -40,6 +42,41 @@ LAYERS = [
     ("Metal5", 67, HORIZONTAL, 0.5, True),
     ("TopMetal1", 126, TOP, 3.4, True),
 ]
+STACK = [name for name, *_ in LAYERS]
+
+# Densities in percent that the fill brings each layer to: every tile of 200 um to the window minimum (25%) plus a
+# margin of 1 point, and then the whole layer to its global minimum (35% on Metal1 to Metal5, 25% on TopMetal1)
+# plus the same margin. TopMetal1 has no window rule. The global step takes the shapes farthest from signal wires
+# first, wherever on the die they are. A margin of 2 points put 1% more of the die of Metal2 fill beside the clock
+# leaves and moved the latest clk arrival by 0.025 ns.
+MARGIN = 1.0
+WINDOW_MINIMUM = {"Metal1": 25.0, "Metal2": 25.0, "Metal3": 25.0, "Metal4": 25.0, "Metal5": 25.0, "TopMetal1": None}
+GLOBAL_MINIMUM = {"Metal1": 35.0, "Metal2": 35.0, "Metal3": 35.0, "Metal4": 35.0, "Metal5": 35.0, "TopMetal1": 25.0}
+
+# Metal at least this wide (straps, rails of the macros, SRAM pins) is supply or static and keeps the kit's fill space
+# alone. Narrower metal is taken as signal wiring.
+WIDE = 1.0
+
+# Keep-outs from signal wires in um, the farthest tried first. Fill is taken from the farther bands before the
+# nearer ones until the tile reaches its target, and the last band is the closest fill comes to a signal wire.
+SIGNAL_SPACE = {"TopMetal1": [3.4]}
+SIGNAL_LADDER = [3.0, 2.0, 1.5, 1.0, 0.7, 0.5]
+
+# Keep-outs from the listed clock and worst-path wires: from the wires on their own layer, and from their outline on
+# the layers directly above and below. Fill is also taken last from the zone within CLEAR_SPACE of them on their own
+# layer, or within CLEAR_OVERLAP of their outline up to two layers above and below. With the layers next to a wire
+# kept clear, the extraction takes fill two layers away as the nearest metal above or below, and on release 1.1's
+# routed layout that alone added 2% to the clock nets. Metal2 carries most of the clock leaves and is 23% drawn, so
+# it keeps the smaller hard keep-outs and reaches its target from the zone.
+NET_SPACE = {"Metal2": 1.0}
+NET_SPACE_METAL = 2.0
+NET_OVERLAP = {"Metal2": 0.5, "TopMetal1": 3.0}
+NET_OVERLAP_METAL = 1.0
+CLEAR_SPACE = 2.0
+CLEAR_OVERLAP = {"TopMetal1": 3.0}
+CLEAR_OVERLAP_METAL = 1.0
+CLEAR_REACH = 2
+
 EDGE_MARGIN = {"TopMetal1": 5.0}
 GRID = 0.005
 EDGE_MARGIN_METAL = 2.0
@@ -68,6 +105,26 @@ for instance in top.each_inst():
         macros.insert(instance.bbox())
 print("fill: %d SRAM outlines" % macros.count(), flush=True)
 
+# clock and worst-path wires, by layer
+guarded = {name: db.Region() for name in STACK}
+trunks = {name: db.Region() for name in STACK}
+guarded_count = 0
+with open(args.keepout) as source:
+    for line in source:
+        words = line.rstrip("\n").split("\t")
+        if len(words) != 7 or words[1] not in guarded:
+            raise SystemExit("fill: FAIL, cannot read keep-out line %r" % line)
+        guarded[words[1]].insert(db.Box(*[units(float(word)) for word in words[2:6]]))
+        if words[0] == "trunk":
+            trunks[words[1]].insert(db.Box(*[units(float(word)) for word in words[2:6]]))
+        guarded_count += 1
+if guarded_count == 0:
+    raise SystemExit("fill: FAIL, no wires in %s" % args.keepout)
+for name in STACK:
+    guarded[name].merge()
+    trunks[name].merge()
+print("fill: %d clock and worst-path segments from %s" % (guarded_count, args.keepout), flush=True)
+
 # Read every datatype of a layer but its fill, so that pins and the SRAMs' own shapes are kept out too.
 blocking = {}
 for name, number, *_ in LAYERS:
@@ -86,21 +143,66 @@ def cut_lines(box):
     return lines
 
 
+def drawn_area(number, box):
+    drawn = db.Region()
+    for index in layout.layer_indexes():
+        if layout.get_info(index).layer == number and layout.get_info(index).datatype == 0:
+            drawn += db.Region(db.RecursiveShapeIterator(layout, top, index, box, False))
+    return (drawn & db.Region(box)).area()
+
+
+def spread_key(polygon):
+    center = polygon.bbox().center()
+    return (center.x * 73856093 ^ center.y * 19349663) % 1000003
+
+
 def fill_tile(task):
-    name, number, passes, keepout, over_macros, corners = task
+    name, number, passes, supply_space, over_macros, corners = task
     box = db.Box(*corners)
     margin = units(EDGE_MARGIN.get(name, EDGE_MARGIN_METAL))
     inner = die.enlarged(-margin, -margin)
+
+    drawn = drawn_area(number, box & die)
 
     # Keep half the largest space off the tile edges, so that shapes of two tiles stay apart.
     edge = units(max([CUT_WIDTH] + [space for _, _, space in passes])) // 2 + 1
     area = db.Region(box.enlarged(-edge, -edge) & inner)
 
-    iterator = db.RecursiveShapeIterator(layout, top, blocking[name], box.enlarged(units(keepout) + 1), True)
+    # Split the drawn metal into supply and signal by width.
+    ladder = SIGNAL_SPACE.get(name, SIGNAL_LADDER)
+    reach = units(max(ladder + [supply_space, NET_SPACE_METAL, CLEAR_SPACE, NET_OVERLAP.get(name, NET_OVERLAP_METAL),
+                                CLEAR_OVERLAP.get(name, CLEAR_OVERLAP_METAL)])) + 1
+    iterator = db.RecursiveShapeIterator(layout, top, blocking[name], box.enlarged(reach, reach), True)
     iterator.shape_flags = db.Shapes.SAll & ~db.Shapes.STexts
-    area -= db.Region(iterator).sized(units(keepout))
+    metal = db.Region(iterator)
+    metal.merged_semantics = False
+    supply = metal.with_bbox_min(units(WIDE), die.width(), False)
+    signal = metal.with_bbox_min(units(WIDE), die.width(), True)
+
+    area -= supply.sized(units(supply_space))
+    area -= signal.sized(units(ladder[-1]))
     if not over_macros:
-        area -= macros.sized(units(keepout))
+        area -= macros.sized(units(supply_space))
+
+    # Keep off the listed wires of this layer and the layers next to it, and mark the zone around them.
+    window = db.Region(box.enlarged(reach, reach))
+    area -= (guarded[name] & window).sized(units(NET_SPACE.get(name, NET_SPACE_METAL)))
+    near = (guarded[name] & window).sized(units(CLEAR_SPACE))
+    position = STACK.index(name)
+    for neighbour in STACK[max(position - CLEAR_REACH, 0):position + CLEAR_REACH + 1]:
+        if neighbour == name:
+            continue
+        wires = guarded[neighbour] & window
+        if abs(STACK.index(neighbour) - position) == 1:
+            area -= wires.sized(units(NET_OVERLAP.get(name, NET_OVERLAP_METAL)))
+        near += wires.sized(units(CLEAR_OVERLAP.get(name, CLEAR_OVERLAP_METAL)))
+
+    # Mark the column under and over the trunk nets on every layer, taken after the zone. Under a Metal5 trunk with
+    # Metal4 kept clear, the Metal3 and Metal2 fill became the nearest metal below and added 4% to clock_trunk_3_out.
+    column = db.Region()
+    for other in STACK:
+        if other != name:
+            column += (trunks[other] & window).sized(units(CLEAR_OVERLAP.get(name, CLEAR_OVERLAP_METAL)))
 
     # Trace the free area into pieces, or fill it with each pass in turn, each shape at least the next pass's space
     # from those placed before.
@@ -133,9 +235,21 @@ def fill_tile(task):
     fill.merge()
     least = units(FILL_SPACE.get(name, MIN_SPACE))
     fill -= fill.interacting(fill.width_check(units(MIN_WIDTH)).polygons(1) + fill.space_check(least).polygons(1))
-    return name, [([(point.x, point.y) for point in polygon.each_point_hull()],
-                   [[(point.x, point.y) for point in polygon.each_point_hole(hole)] for hole in range(polygon.holes())])
-                  for polygon in fill.each()]
+
+    # Rank each shape: first whether it stays out of the listed nets' zone and the trunk column, then by the widest
+    # signal keep-out that it clears.
+    band_of = {}
+    for index, space in enumerate(ladder[:-1]):
+        for polygon in fill.not_interacting(signal.sized(units(space))).each():
+            band_of.setdefault(polygon.bbox().to_s(), index)
+    close = dict((polygon.bbox().to_s(), 1) for polygon in fill.interacting(near).each())
+    close.update((polygon.bbox().to_s(), 2) for polygon in fill.interacting(column).each())
+    shapes = [(close.get(polygon.bbox().to_s(), 0), band_of.get(polygon.bbox().to_s(), len(ladder) - 1),
+               spread_key(polygon), polygon.area(),
+               [(point.x, point.y) for point in polygon.each_point_hull()],
+               [[(point.x, point.y) for point in polygon.each_point_hole(hole)] for hole in range(polygon.holes())])
+              for polygon in fill.each()]
+    return name, corners, (box & die).area(), drawn, shapes
 
 
 # Cut the die into tiles and fill them in worker processes, which share the layout read above.
@@ -148,27 +262,79 @@ for layer in LAYERS:
 print("fill: %d layers in %d tiles of %g um, %d threads" % (len(LAYERS), len(tasks) // len(LAYERS), args.tile,
                                                            args.threads), flush=True)
 
-counts = {name: 0 for name, *_ in LAYERS}
-areas = {name: 0 for name, *_ in LAYERS}
-shapes = {name: top.shapes(layout.layer(number, FILL_DATATYPE)) for name, number, *_ in LAYERS}
+candidates = {name: [] for name in STACK}
+drawn_total = {name: 0 for name in STACK}
 done = 0
 with multiprocessing.get_context("fork").Pool(args.threads) as pool:
-    for name, polygons in pool.imap_unordered(fill_tile, tasks, chunksize=4):
-        for hull, holes in polygons:
-            polygon = db.Polygon([db.Point(x, y) for x, y in hull])
-            for hole in holes:
-                polygon.insert_hole([db.Point(x, y) for x, y in hole])
-            shapes[name].insert(polygon)
-            areas[name] += polygon.area()
-        counts[name] += len(polygons)
+    for name, corners, tile_area, drawn, shapes in pool.imap_unordered(fill_tile, tasks, chunksize=4):
+        candidates[name].append((corners, tile_area, drawn, shapes))
+        drawn_total[name] += drawn
         done += 1
         if done % 200 == 0:
             print("fill: %d of %d tiles, %.0f s" % (done, len(tasks), time.time() - start), flush=True)
 
-# Report the fill and write the layout
+# Fill every tile to the window floor, farthest shapes first, then the layer to its global target from the shapes
+# left, again farthest first. Tiles go in a fixed order, so that the result does not depend on the workers.
 die_area = die.area()
+chosen = {name: [] for name in STACK}
+short = {name: 0 for name in STACK}
+for name in STACK:
+    tiles = sorted(candidates[name], key=lambda tile: tile[0])
+    placed = 0
+    left = []
+    for corners, tile_area, drawn, shapes in tiles:
+        shapes.sort(key=lambda shape: shape[:3])
+        floor = WINDOW_MINIMUM[name]
+        need = 0 if floor is None else (floor + MARGIN) / 100.0 * tile_area - drawn
+        taken = 0
+        for index, shape in enumerate(shapes):
+            if taken >= need:
+                left.extend(shapes[index:])
+                break
+            chosen[name].append(shape)
+            taken += shape[3]
+        if taken < need:
+            short[name] += 1
+        placed += taken
+    need = (GLOBAL_MINIMUM[name] + MARGIN) / 100.0 * die_area - drawn_total[name] - placed
+    left.sort(key=lambda shape: shape[:3])
+    for shape in left:
+        if need <= 0:
+            break
+        chosen[name].append(shape)
+        need -= shape[3]
+    print("fill: %-9s drawn %.2f%%, %d tiles short of the window floor, %.2f%% short of the global target" % (
+        name, 100.0 * drawn_total[name] / die_area, short[name], max(need, 0) * 100.0 / die_area), flush=True)
+
+counts = {}
+areas = {}
+bands = {}
+zone = {}
+column_area = {}
 for name, number, *_ in LAYERS:
-    print("fill: %-9s %d/%d  %8d shapes  %6.2f%% of the die" % (name, number, FILL_DATATYPE, counts[name],
-                                                                 100.0 * areas[name] / die_area))
+    target_shapes = top.shapes(layout.layer(number, FILL_DATATYPE))
+    for close, band, _, area, hull, holes in chosen[name]:
+        polygon = db.Polygon([db.Point(x, y) for x, y in hull])
+        for hole in holes:
+            polygon.insert_hole([db.Point(x, y) for x, y in hole])
+        target_shapes.insert(polygon)
+        bands.setdefault(name, {}).setdefault(band, 0)
+        bands[name][band] += area
+        if close:
+            zone[name] = zone.get(name, 0) + area
+        if close == 2:
+            column_area[name] = column_area.get(name, 0) + area
+    counts[name] = len(chosen[name])
+    areas[name] = sum(shape[3] for shape in chosen[name])
+
+# Report the fill and write the layout
+for name, number, *_ in LAYERS:
+    ladder = SIGNAL_SPACE.get(name, SIGNAL_LADDER)
+    split = ", ".join("%g um %.2f%%" % (ladder[band], 100.0 * area / die_area)
+                      for band, area in sorted(bands.get(name, {}).items()))
+    print("fill: %-9s %d/%d  %8d shapes  %6.2f%% of the die, %.2f%% near listed nets, %.2f%% by trunks"
+          "  (by signal keep-out: %s)" % (name, number, FILL_DATATYPE, counts[name], 100.0 * areas[name] / die_area,
+                                          100.0 * zone.get(name, 0) / die_area,
+                                          100.0 * column_area.get(name, 0) / die_area, split))
 layout.write(args.output)
 print("fill: wrote %s, %.0f s" % (args.output, time.time() - start))
