@@ -166,8 +166,19 @@ $(ROUTED)_unfilled.gds: $(call stamps,$(ROUTED).odb flow/gds.py,GDS_MERGE GDS_LE
 		-rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" 2>&1 | tee $(LOGS)/gds_routed.log
 	@test -s $@
 
-$(ROUTED).gds: $(call stamps,$(ROUTED)_unfilled.gds flow/fill.py,FILL_PYTHON)
-	$(FILL_PYTHON) flow/fill.py $(ROUTED)_unfilled.gds $@ --threads $(FILL_THREADS) 2>&1 | tee $(LOGS)/fill_routed.log
+# Fill keeps clear of the clock trees and of the worst setup paths of the layout it is drawn into, as sign-off's
+# extraction without fill times them at the slow corner.
+$(ROUTED_FILL)/keepout.tsv: $(call stamps,$(ROUTED).odb $(ROUTED_FILL)/signoff_none.spef flow/spef_corner.py \
+		flow/fill_nets.tcl $(SETTINGS) $(CONSTRAINTS),LAYOUT)
+	python3 flow/spef_corner.py slow $(ROUTED_FILL)/signoff_none.spef $(ROUTED_FILL)/signoff_none_slow.spef
+	FILL_NETS_STAGE=route FILL_NETS_SPEF=$(ROUTED_FILL)/signoff_none_slow.spef FILL_NETS_OUT=$@ $(LAYOUT) \
+		flow/fill_nets.tcl 2>&1 | tee $(ROUTED_FILL)/keepout.log
+	rm $(ROUTED_FILL)/signoff_none_slow.spef
+	@test -s $@
+
+$(ROUTED).gds: $(call stamps,$(ROUTED)_unfilled.gds $(ROUTED_FILL)/keepout.tsv flow/fill.py,FILL_PYTHON)
+	$(FILL_PYTHON) flow/fill.py $(ROUTED)_unfilled.gds $@ --keepout $(ROUTED_FILL)/keepout.tsv --threads $(FILL_THREADS) \
+		2>&1 | tee $(LOGS)/fill_routed.log
 	@test -s $@
 
 $(ROUTED_FILL)/floating.def $(ROUTED_FILL)/grounded.def $(ROUTED_FILL)/fill_areas.tsv &: \
@@ -181,6 +192,46 @@ $(ROUTED_FILL)/signoff_grounded.spef: $(call stamps,$(ROUTED_FILL)/grounded.def 
 	FILL_KIND=grounded FILL_DEF=$(ROUTED_FILL)/grounded.def FILL_AREAS=$(ROUTED_FILL)/fill_areas.tsv FILL_SPEF=$@ \
 		$(EXTRACT) flow/fill_extract.tcl 2>&1 | tee $(ROUTED_FILL)/signoff_grounded.log
 	@test -s $@
+
+# Timing cost of the fill on the routed layout: sign-off's extraction without fill and with the fill grounded, each
+# timed at both corners in every mode with the insertion delay of both clocks. make fill-cost fails when the fill
+# takes more than 0.1 ns from the worst setup slack at the slow corner or moves an insertion delay or skew by more
+# than 0.02 ns, and make fill-cost-bad shows it failing with both limits at zero.
+ROUTED_COST := $(ROUTED_FILL)/cost
+FILL_COST = python3 scripts/fill_cost.py $(ROUTED_COST)/none $(ROUTED_COST)/grounded
+
+.PHONY: fill-cost fill-cost-bad
+
+$(ROUTED_FILL)/signoff_none.spef: $(call stamps,$(ROUTED).odb flow/fill_extract.tcl flow/settings.tcl flow/views.tcl,EXTRACT)
+	@mkdir -p $(ROUTED_FILL)
+	FILL_KIND=none FILL_DEF=$(ROUTED).def FILL_AREAS=$(ROUTED_FILL)/fill_areas.tsv FILL_SPEF=$@ \
+		$(EXTRACT) flow/fill_extract.tcl 2>&1 | tee $(ROUTED_FILL)/signoff_none.log
+	@test -s $@
+
+$(ROUTED_COST)/%/done: $(call stamps,$(ROUTED_FILL)/signoff_%.spef $(ROUTED).odb flow/spef_corner.py flow/fill_timing.tcl \
+		scripts/clock_insertion.tcl $(SETTINGS) $(CONSTRAINTS) $(MODES),LAYOUT)
+	@mkdir -p $(@D)
+	for corner in $(FILL_CORNERS); do \
+		python3 flow/spef_corner.py $$corner $(ROUTED_FILL)/signoff_$*.spef $(@D)/$$corner.spef || exit 1; \
+		for mode in $(FILL_MODES); do \
+			FILL_DB=$(ROUTED).odb FILL_EXTRACTION=$* FILL_CORNER=$$corner FILL_MODE=$$mode FILL_SPEF=$(@D)/$$corner.spef \
+				FILL_OUT=$(@D)/$${corner}_$$mode.tsv $(LAYOUT) flow/fill_timing.tcl > $(@D)/$${corner}_$$mode.log 2>&1 \
+				|| { tail $(@D)/$${corner}_$$mode.log; exit 2; }; \
+		done; \
+		CHECK_DEF=$(ROUTED).def CHECK_SPEF=$(@D)/$$corner.spef CHECK_CORNER=$$corner CHECK_OUT=$(@D)/insertion_$$corner.tsv \
+			$(LAYOUT) scripts/clock_insertion.tcl > $(@D)/insertion_$$corner.log 2>&1 \
+			|| { tail $(@D)/insertion_$$corner.log; exit 2; }; \
+		rm $(@D)/$$corner.spef; \
+	done
+	touch $@
+
+fill-cost: $(ROUTED_COST)/none/done $(ROUTED_COST)/grounded/done
+	$(FILL_COST) --out $(ROUTED_COST)/report.txt
+
+fill-cost-bad: $(ROUTED_COST)/none/done $(ROUTED_COST)/grounded/done
+	status=0; $(FILL_COST) --setup-limit 0 --clock-limit 0 --out $(ROUTED_COST)/bad.txt || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "bad input failed as it must: limits of zero"; \
+	else echo "bad input not caught (exit $$status): limits of zero"; exit 1; fi
 
 $(ECO)/$(DESIGN).odb: $(call stamps,$(ROUTED).odb $(ROUTED_FILL)/signoff_grounded.spef flow/eco.tcl \
 		flow/spef_corner.py flow/report_timing.tcl $(CORNERS_MODES) $(SETTINGS) $(CONSTRAINTS) $(MODES),LAYOUT)
@@ -211,8 +262,17 @@ $(FINAL)_unfilled.gds: $(call stamps,$(FINAL).odb flow/gds.py,GDS_MERGE GDS_LEFS
 FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FILL_THREADS ?= 4
 
-$(FINAL).gds: $(call stamps,$(FINAL)_unfilled.gds flow/fill.py,FILL_PYTHON)
-	$(FILL_PYTHON) flow/fill.py $(FINAL)_unfilled.gds $@ --threads $(FILL_THREADS) 2>&1 | tee $(LOGS)/fill.log
+$(BUILD)/final/keepout.tsv: $(call stamps,$(FINAL).odb $(BUILD)/fill_timing/signoff_none.spef flow/spef_corner.py \
+		flow/fill_nets.tcl $(SETTINGS) $(CONSTRAINTS),LAYOUT)
+	python3 flow/spef_corner.py slow $(BUILD)/fill_timing/signoff_none.spef $(BUILD)/final/signoff_none_slow.spef
+	FILL_NETS_STAGE=final FILL_NETS_SPEF=$(BUILD)/final/signoff_none_slow.spef FILL_NETS_OUT=$@ $(LAYOUT) \
+		flow/fill_nets.tcl 2>&1 | tee $(LOGS)/keepout.log
+	rm $(BUILD)/final/signoff_none_slow.spef
+	@test -s $@
+
+$(FINAL).gds: $(call stamps,$(FINAL)_unfilled.gds $(BUILD)/final/keepout.tsv flow/fill.py,FILL_PYTHON)
+	$(FILL_PYTHON) flow/fill.py $(FINAL)_unfilled.gds $@ --keepout $(BUILD)/final/keepout.tsv --threads $(FILL_THREADS) \
+		2>&1 | tee $(LOGS)/fill.log
 	@test -s $@
 
 $(FINAL)_%.lib: $(call stamps,$(FINAL).odb flow/timing_model.tcl $(SETTINGS) $(CONSTRAINTS),LAYOUT)
