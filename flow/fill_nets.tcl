@@ -71,25 +71,39 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
 puts [format "fill_nets: worst setup %.3f ns, %d ends within %.2f ns, %d nets on their paths" \
     $worst $ends $window [dict size $path_nets]]
 
-# write the wire segments of both sets, in um
+# Write the wire segments of both sets, in um. Clock nets with more than 1000 um of wire (the trunk, arms, taps and
+# the top of each gated tree) are marked as trunk, because every sink below them sees their load.
 set units [expr {double([$block getDbUnitsPerMicron])}]
-set file [open $out w]
+set trunk_length 1000.0
 set itr [odb::dbWireShapeItr]
 set shape [odb::dbShape]
-set count 0
+set rows {}
+set trunks 0
 foreach {kind nets} [list clock $clock_nets path $path_nets] {
     dict for {name net} $nets {
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
+        set segments {}
+        set length 0.0
         $itr begin $wire
         while {[$itr next $shape]} {
             if {[$shape isVia]} continue
-            puts $file [join [list $kind [[$shape getTechLayer] getName] \
-                [expr {[$shape xMin] / $units}] [expr {[$shape yMin] / $units}] \
-                [expr {[$shape xMax] / $units}] [expr {[$shape yMax] / $units}] $name] \t]
-            incr count
+            set box [list [expr {[$shape xMin] / $units}] [expr {[$shape yMin] / $units}] \
+                [expr {[$shape xMax] / $units}] [expr {[$shape yMax] / $units}]]
+            lassign $box x0 y0 x1 y1
+            set length [expr {$length + max($x1 - $x0, $y1 - $y0)}]
+            lappend segments [list [[$shape getTechLayer] getName] {*}$box]
         }
+        set label $kind
+        if {$kind eq "clock" && $length > $trunk_length} {
+            set label trunk
+            incr trunks
+        }
+        foreach segment $segments { lappend rows [join [list $label {*}$segment $name] \t] }
     }
 }
+set file [open $out w]
+puts $file [join $rows \n]
 close $file
-puts "fill_nets: wrote $count segments to $out"
+puts "fill_nets: $trunks clock nets with more than $trunk_length um of wire"
+puts "fill_nets: wrote [llength $rows] segments to $out"
