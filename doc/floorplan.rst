@@ -667,128 +667,213 @@ Metal fill
 ----------
 
 ``flow/fill.py`` draws metal fill into the merged GDS, so that the kit's
-density rules pass. It reads ``final/jabbah_irc_unfilled.gds`` and writes
-``final/jabbah_irc.gds``, the GDS that sign-off reads. The fill shapes are
-plain shapes on the kit's filler datatype (22) of each layer, placed in the
-top cell ``jabbah_irc`` itself, with no cell of their own and nothing above
-the top cell. Only the GDS holds fill: the DEF, the database and the SPEF
-do not.
+density rules pass. It runs twice: on the routed layout
+(``route/jabbah_irc_unfilled.gds`` to ``route/jabbah_irc.gds``), whose fill
+the ECO stage times, and on the final layout
+(``final/jabbah_irc_unfilled.gds`` to ``final/jabbah_irc.gds``), the GDS
+that sign-off reads. The fill shapes are plain shapes on the kit's filler
+datatype (22) of each layer, placed in the top cell ``jabbah_irc`` itself.
+Only the GDS holds fill: the DEF, the database and the SPEF do not.
 
-.. list-table::
-   :header-rows: 1
+The fill draws only what the density rules need, and it keeps away from
+the wires that it would slow. Every shape it adds loads the wires beside,
+above and below it, and the extraction that sign-off uses takes the fill as
+grounded metal (run record "Timing with the metal fill").
 
-   * - Layer
-     - Fill shapes
-     - Keep-out from drawn shapes
-     - Over the SRAMs
-   * - Metal1, Metal2, Metal3
-     - the free area itself, cut into cells of 5 um by lines of 0.5 um and
-       opened to 1 um
-     - 0.5 um
-     - no
-   * - Metal4
-     - squares of 3 x 3 um, 0.8 um apart, then bars of 1 x 4 um and squares
-       of 1 x 1 um in what is left, 0.6 um apart
-     - 0.5 um
-     - no
-   * - Metal5
-     - as Metal4, with the bars across (4 x 1 um)
-     - 0.5 um
-     - yes
-   * - TopMetal1
-     - squares of 7 x 7 um, 3.2 um apart
-     - 3.4 um
-     - yes
-   * - TopMetal2
-     - none
-     -
-     -
+Density rules
+~~~~~~~~~~~~~
 
-The sizes follow the kit's filler rules: a fill shape is 1 to 5 um wide
-(TopMetal1 5 to 10 um) and at least 0.42 um from other fill and from the
-drawn metal of its layer (TopMetal1 3 um). Every datatype of a layer but the
-fill counts as drawn, so pins and the SRAMs' own shapes are kept out too.
-Fill stays 2 um inside the die edge (TopMetal1 5 um), so that the parent's
-shapes along the block's edge keep their spacing.
-
-The SRAMs draw Metal1 to Metal4 themselves at 37% to 48%, above the 35%
-that the kit asks for, so their outlines and the keep-out around them get no
-fill on those layers. Above them Metal5 and TopMetal1 carry only the power
-grid, and without fill there the 800 um windows over the SRAM rows would
-stay under 25%.
-
-Between the wires of Metal2 and Metal3 and between the cells' Metal1, the
-gaps left after the keep-out are mostly 2 to 3 um wide. A fixed grid of bars
-lands in them only by chance, so on these layers the free area itself is
-cut into pieces. Metal4 and Metal5 are sparser and take grids, with the
-bars along the routing direction. The die is filled in tiles of 200 um by
-four worker processes, and every shape stays half a space from its tile's
-edges. Where two free pieces or two grids meet at a corner, the result can
-break the width or space rule, so every such shape is dropped before the
-GDS is written.
-
-The kit's density rules pass on the filled GDS of the frozen RTL's layout
-(run ``metal_fill``) for every layer but TopMetal2:
+The kit's density deck measures drawn metal and fill together. The windows
+are 800 um squares placed every 400 um from the lower left corner of the
+die, with one more row and column flush with the top and right edges, which
+makes 35 windows on this die.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
      - Global density
-     - Least in an 800 um window
-     - Rule
-   * - Metal1
-     - 40.8%
-     - 38.8%
-     - 35% to 60% global, 25% to 75% in a window
-   * - Metal2
-     - 38.3%
-     - 32.0%
-     - as Metal1
-   * - Metal3
-     - 38.5%
-     - 30.3%
-     - as Metal1
-   * - Metal4
-     - 40.9%
-     - 32.8%
-     - as Metal1
-   * - Metal5
-     - 46.5%
-     - 37.1%
-     - as Metal1
+     - Any 800 um window
+     - Fill shape width
+     - Fill space, to fill and to drawn metal
+   * - Metal1 to Metal5
+     - 35% to 60% (M1.j, Mn.j, M1.k, Mn.k)
+     - 25% to 75% (MnFil.h, MnFil.k)
+     - 1 to 5 um
+     - 0.42 um
    * - TopMetal1
-     - 39.0%
-     - 38.5%
-     - 25% to 70% global
+     - 25% to 70% (TM1.c, TM1.d)
+     - no rule
+     - 5 to 10 um
+     - 3 um
    * - TopMetal2
-     - 0%
-     - 0%
-     - 25% to 70% global, left to the chip
+     - 25% to 70% (TM2.c, TM2.d)
+     - no rule
+     - no fill in the block
+     -
 
-Activ (36.1%) and GatPoly (19.3%) pass without fill, so none is drawn on
-them. The kit's deck reports only what fails, so you print the figures of
-any GDS with ``scripts/density_report.py GDS``, which places its windows as
-the kit's rules do. The deck itself runs from the kit's folder in about 15
-minutes:
+The global minimum of 35% asks for more fill than the window minimum of
+25%, so it sets the amount. Activ (36.7%) and
+GatPoly (19.2%) pass without fill, so none is drawn on them. TopMetal2 is
+left to the chip's own fill, which must keep TM2.bR, because the chip
+routes over the block on it. The deck can therefore never pass TM2.c on the
+block alone.
 
-``python3 $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=GDS --topcell=jabbah_irc --density_only --density_thr=4 --run_dir=DIR``
+Amount
+~~~~~~
 
-It must report TM2.c alone.
+Every tile of 200 um is first brought to the window minimum plus a margin
+of 1 point (26%), and then each layer as a whole to its global minimum plus
+the same margin (36% on Metal1 to Metal5, 26% on TopMetal1). TopMetal1 has
+no window rule and takes the global step alone. The tile floor keeps the
+800 um windows over 25% where the layer is sparse, and the margin covers
+the wires that the ECO stage routes again between the routed and the final
+layout. The fill is drawn again on the final layout, and sign-off judges
+that one.
 
-TopMetal2 is left to the chip's own fill, which must keep TM2.bR, because
-the chip routes over the block on it. The block draws nothing on
-TopMetal2, and so it cannot meet the TopMetal2 density rule on its own.
+Placement
+~~~~~~~~~
 
-The fill is seen by DRC and LVS. The flow's SPEF and sign-off's extraction
-both start from the routed database, which holds no fill, so their timing
-leaves out the capacitance of every wire to the fill beside, above and
-below it. ``make timing-fill`` puts the fill of the final GDS back into two
-copies of the final DEF, as floating and as grounded metal, extracts them
-and times every mode at the slow and fast corners. It fails when sign-off's
-extraction with the fill grounded leaves a negative setup or hold slack.
-The run record Timing with the metal fill gives the figures of release 1.0
-and what the extraction leaves out.
+``flow/fill_nets.tcl`` writes the wires that the fill keeps clear of, as a
+table of layer and rectangle (``route/fill/keepout.tsv`` for the routed
+layout, ``final/keepout.tsv`` for the final one). It lists every net of the
+clk and hclk trees, found by walking back from each register, latch and
+SRAM clock pin through buffers, inverters and clock gates, and the nets of
+every setup path within 0.3 ns of the worst one, timed at the slow corner
+on sign-off's extraction without fill. Clock nets with more than 1000 um of
+wire (the trunk, arms, taps and the top of each gated tree) are marked as
+trunk nets.
+
+``flow/fill.py`` first finds every legal fill shape of a tile with these
+keep-outs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - Keep-out
+   * - supply metal (drawn shapes 1 um wide or more)
+     - 0.5 um, TopMetal1 3.4 um
+   * - signal wires (narrower drawn shapes)
+     - 0.5 um, TopMetal1 3.4 um
+   * - listed nets, on their own layer
+     - 2 um, Metal2 1 um
+   * - listed nets, outline on the layer above and below
+     - 1 um, Metal2 0.5 um, TopMetal1 3 um
+   * - SRAM outlines, Metal1 to Metal4
+     - 0.5 um
+
+It then ranks the shapes and takes them in that order until the tile, and
+then the layer, has its target. Shapes outside every zone come first, then
+shapes within 2 um of a listed net on its own layer or within 1 um of its
+outline up to two layers above and below, and last the shapes within 1 um
+of the outline of a trunk net on any layer. Within each group a shape that
+clears a wider signal keep-out (3, 2, 1.5, 1, 0.7 and 0.5 um) comes first.
+The fill therefore lands in the open areas first and reaches the zones only
+on a layer whose open area is too small.
+
+The zones reach two layers away because a wire with the layers next to it
+kept clear still sees the fill beyond them. With only the adjacent layers
+kept clear, the clock nets gained about 2% of capacitance. Metal2 carries
+most of the clock leaves and is only 23% drawn, so it keeps the smaller
+keep-outs and draws part of its fill from the zone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Fill shapes
+     - Over the SRAMs
+   * - Metal1, Metal2, Metal3
+     - the free area itself, cut into cells of 5 um by lines of 0.5 um and
+       opened to 1 um
+     - no
+   * - Metal4
+     - squares of 3 x 3 um, 0.8 um apart, then bars of 1 x 4 um and squares
+       of 1 x 1 um in what is left, 0.6 um apart
+     - no
+   * - Metal5
+     - as Metal4, with the bars across (4 x 1 um)
+     - yes
+   * - TopMetal1
+     - squares of 7 x 7 um, 3.2 um apart
+     - yes
+
+Every datatype of a layer but the fill counts as drawn, so pins and the
+SRAMs' own shapes are kept out too. Fill stays 2 um inside the die edge
+(TopMetal1 5 um). The SRAMs draw Metal1 to Metal4 themselves at 37% to 48%,
+so their outlines get no fill on those layers. Where two free pieces or two
+grids meet at a corner, the result can break the width or space rule, so
+every such shape is dropped before the ranking. The fill is snapped to the
+kit's 5 nm grid.
+
+Densities
+~~~~~~~~~
+
+On release 1.1's routed layout the fill brings every layer to its target
+(run record "Metal fill of release 1.2"). Metal4 ends at 35.91%, because
+42 of its tiles have too little free area for 26%. Every window of
+Metal1 to Metal5 stays at or above 25.16%. The windows are given by their
+lower left corner, and each cell holds the density without fill and with
+it:
+
+.. csv-table:: Density of each 800 um window in percent, without fill and with the fill, release 1.1's routed layout (run ``metal_fill_1_2``)
+   :header: "x, um", "y, um", Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
+
+   0, 0, "33.52 / 35.62", "28.42 / 38.78", "34.07 / 40.17", "31.10 / 39.96", "13.97 / 44.53", "15.53 / 28.28"
+   0, 400, "32.97 / 33.99", "23.74 / 38.17", "29.81 / 35.27", "26.35 / 38.06", "13.72 / 37.11", "15.75 / 26.12"
+   0, 800, "34.01 / 34.54", "29.27 / 39.19", "33.95 / 37.65", "34.22 / 42.06", "14.00 / 43.14", "15.75 / 28.47"
+   0, 1200, "34.48 / 36.61", "28.50 / 37.51", "32.82 / 39.02", "31.47 / 40.91", "12.85 / 42.64", "15.75 / 28.33"
+   0, 1354.6, "33.56 / 36.58", "28.24 / 38.64", "32.86 / 40.36", "30.38 / 40.81", "12.77 / 42.68", "15.53 / 28.01"
+   400, 0, "33.89 / 35.55", "26.80 / 37.39", "33.72 / 38.16", "29.14 / 37.81", "14.98 / 43.20", "15.63 / 27.58"
+   400, 400, "33.65 / 34.45", "17.51 / 34.04", "24.51 / 30.53", "17.50 / 31.54", "12.22 / 31.71", "15.85 / 23.10"
+   400, 800, "34.65 / 34.94", "20.34 / 34.38", "25.14 / 31.31", "21.63 / 32.88", "10.25 / 34.63", "15.85 / 23.58"
+   400, 1200, "34.88 / 36.66", "24.22 / 35.30", "29.53 / 34.86", "25.85 / 35.88", "12.22 / 38.33", "15.85 / 25.91"
+   400, 1354.6, "34.08 / 36.68", "26.61 / 37.44", "32.33 / 37.99", "28.39 / 38.61", "13.21 / 41.81", "15.63 / 27.11"
+   800, 0, "33.74 / 35.40", "21.56 / 35.54", "27.40 / 35.36", "22.53 / 35.28", "12.29 / 37.75", "15.90 / 26.74"
+   800, 400, "33.80 / 34.48", "11.18 / 30.80", "16.59 / 27.21", "8.06 / 27.32", "8.09 / 25.95", "16.12 / 21.32"
+   800, 800, "34.78 / 35.07", "11.41 / 30.39", "14.87 / 26.22", "8.79 / 25.16", "5.08 / 25.60", "16.12 / 19.59"
+   800, 1200, "34.81 / 36.38", "17.84 / 32.95", "22.43 / 30.16", "18.28 / 29.19", "9.38 / 31.63", "16.12 / 22.48"
+   800, 1354.6, "34.21 / 36.63", "21.46 / 35.67", "26.25 / 34.25", "22.92 / 33.57", "10.65 / 36.67", "15.90 / 24.67"
+   1200, 0, "34.69 / 35.91", "15.11 / 32.19", "20.39 / 29.93", "14.74 / 30.16", "11.40 / 29.64", "15.81 / 23.79"
+   1200, 400, "34.78 / 34.91", "11.49 / 30.03", "16.39 / 27.84", "9.23 / 28.50", "9.15 / 25.88", "16.03 / 22.31"
+   1200, 800, "35.05 / 35.05", "11.26 / 30.75", "14.12 / 28.17", "8.86 / 27.42", "4.95 / 26.01", "16.03 / 20.99"
+   1200, 1200, "34.78 / 35.59", "13.76 / 31.35", "17.34 / 27.79", "13.61 / 26.45", "8.21 / 27.83", "16.03 / 20.62"
+   1200, 1354.6, "34.48 / 36.20", "14.94 / 32.97", "18.50 / 29.58", "15.13 / 28.12", "8.70 / 29.41", "15.81 / 21.55"
+   1600, 0, "35.88 / 37.17", "14.09 / 31.54", "19.09 / 30.43", "14.22 / 29.34", "11.26 / 26.85", "15.63 / 23.77"
+   1600, 400, "36.36 / 36.99", "13.36 / 30.30", "18.12 / 30.09", "12.47 / 29.59", "10.19 / 26.14", "15.85 / 23.42"
+   1600, 800, "35.93 / 36.58", "13.23 / 31.21", "16.12 / 30.70", "11.98 / 29.46", "5.95 / 26.01", "15.85 / 22.76"
+   1600, 1200, "34.90 / 35.62", "14.22 / 30.53", "18.41 / 29.14", "14.33 / 27.40", "10.26 / 25.98", "15.85 / 21.29"
+   1600, 1354.6, "34.84 / 35.95", "14.25 / 30.98", "18.65 / 29.36", "14.43 / 28.07", "10.77 / 26.31", "15.63 / 21.93"
+   2000, 0, "35.42 / 37.01", "25.51 / 36.37", "31.24 / 39.55", "28.39 / 38.20", "13.82 / 36.69", "15.90 / 28.76"
+   2000, 400, "35.96 / 37.43", "19.59 / 33.76", "25.20 / 34.68", "19.64 / 33.52", "11.73 / 30.97", "16.12 / 25.21"
+   2000, 800, "35.56 / 37.43", "20.93 / 35.28", "25.11 / 35.93", "21.49 / 34.51", "9.45 / 31.29", "16.12 / 25.95"
+   2000, 1200, "34.48 / 35.93", "24.72 / 35.40", "30.69 / 37.70", "27.49 / 36.52", "14.49 / 31.41", "16.12 / 27.05"
+   2000, 1354.6, "34.56 / 35.55", "25.67 / 35.27", "31.74 / 37.96", "28.71 / 37.44", "15.05 / 32.72", "15.90 / 27.65"
+   2216.8, 0, "33.62 / 35.87", "31.97 / 40.29", "37.70 / 44.20", "36.03 / 43.20", "15.34 / 41.74", "15.53 / 30.59"
+   2216.8, 400, "33.97 / 36.25", "23.05 / 36.92", "28.55 / 37.77", "23.31 / 36.54", "11.92 / 33.48", "15.75 / 25.48"
+   2216.8, 800, "34.20 / 36.94", "25.31 / 38.78", "29.39 / 39.28", "25.94 / 37.75", "10.57 / 34.27", "15.75 / 26.42"
+   2216.8, 1200, "33.08 / 35.22", "30.49 / 39.87", "35.99 / 42.66", "34.16 / 41.74", "14.98 / 34.32", "15.75 / 29.16"
+   2216.8, 1354.6, "33.33 / 34.67", "31.98 / 39.74", "37.45 / 43.21", "36.07 / 42.77", "15.43 / 36.28", "15.53 / 29.49"
+
+The kit's deck reports only what fails, so you print the figures of any
+GDS with ``scripts/density_report.py GDS``, which places its windows as the
+kit's rules do (``--windows FILE`` writes the table above). The project's
+density check (``make -f Makefile -f checks/checks.mk check-density``) runs
+the kit's deck on the final GDS and must report TM2.c alone.
+
+Timing with the fill
+~~~~~~~~~~~~~~~~~~~~
+
+The flow's SPEF and sign-off's extraction both start from the routed
+database, which holds no fill. ``make fill-cost`` puts the routed fill into
+a copy of the routed DEF as grounded metal, extracts it as sign-off does and
+times every mode at the slow and fast corners with the clock insertion
+delays, against the same extraction without fill. It fails when the fill
+takes more than 0.1 ns from the worst setup slack at the slow corner or
+moves an insertion delay or skew of clk or hclk by more than 0.02 ns.
+``make timing-fill`` does the same for the final layout with its own fill
+and fails on a negative setup or hold slack.
 
 Equivalence
 -----------
