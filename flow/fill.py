@@ -47,14 +47,14 @@ STACK = [name for name, *_ in LAYERS]
 # Densities in percent that the fill brings each layer to: every tile of 200 um to the window minimum (25%) plus a
 # margin of 1 point, and then the whole layer to its global minimum (35% on Metal1 to Metal5, 25% on TopMetal1)
 # plus the same margin. TopMetal1 has no window rule. The global step takes the shapes farthest from signal wires
-# first, wherever on the die they are. A margin of 2 points put 1% more of the die of Metal2 fill beside the clock
-# leaves and moved the latest clk arrival by 0.025 ns.
+# first, wherever on the die they are. The margin is small because Metal2 to Metal4 reach their targets only with
+# fill from the zone of the listed nets below.
 MARGIN = 1.0
 WINDOW_MINIMUM = {"Metal1": 25.0, "Metal2": 25.0, "Metal3": 25.0, "Metal4": 25.0, "Metal5": 25.0, "TopMetal1": None}
 GLOBAL_MINIMUM = {"Metal1": 35.0, "Metal2": 35.0, "Metal3": 35.0, "Metal4": 35.0, "Metal5": 35.0, "TopMetal1": 25.0}
 
-# Metal at least this wide (straps, rails of the macros, SRAM pins) is supply or static and keeps the kit's fill space
-# alone. Narrower metal is taken as signal wiring.
+# Metal at least this wide (the power straps and stripes) is supply and keeps the kit's fill space alone. Narrower
+# metal is taken as signal wiring.
 WIDE = 1.0
 
 # Keep-outs from signal wires in um, the farthest tried first. Fill is taken from the farther bands before the
@@ -64,10 +64,9 @@ SIGNAL_LADDER = [3.0, 2.0, 1.5, 1.0, 0.7, 0.5]
 
 # Keep-outs from the listed clock and worst-path wires: from the wires on their own layer, and from their outline on
 # the layers directly above and below. Fill is also taken last from the zone within CLEAR_SPACE of them on their own
-# layer, or within CLEAR_OVERLAP of their outline up to two layers above and below. With the layers next to a wire
-# kept clear, the extraction takes fill two layers away as the nearest metal above or below, and on release 1.1's
-# routed layout that alone added 2% to the clock nets. Metal2 carries most of the clock leaves and is 23% drawn, so
-# it keeps the smaller hard keep-outs and reaches its target from the zone.
+# layer, or within CLEAR_OVERLAP of their outline up to two layers above and below, because a keep-out on the
+# adjacent layers alone still added about 2% to the clock nets of release 1.1's routed layout. Metal2 carries most
+# of the clock leaves and is 23% drawn, so it keeps smaller keep-outs and reaches its target from the zone.
 NET_SPACE = {"Metal2": 1.0}
 NET_SPACE_METAL = 2.0
 NET_OVERLAP = {"Metal2": 0.5, "TopMetal1": 3.0}

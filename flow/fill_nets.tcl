@@ -48,9 +48,8 @@ foreach clock [all_clocks] {
 }
 puts "fill_nets: [dict size $clock_nets] clock nets"
 
-# Take the nets of every setup path within 0.3 ns of the worst one. Release 1.1's fill cost 0.45 ns on the worst
-# path and about 0.2 ns on a deep path of short nets, and a fill drawn away from the listed nets should cost a path
-# outside the window less than 0.2 ns, which keeps it behind.
+# Take the nets of every setup path within 0.3 ns of the worst one. On release 1.1's routed layout a trial fill that
+# listed no path took at least 0.2 ns from the u_queue paths, so a narrower window would let such a path overtake.
 set worst [worst_slack -max]
 set window 0.3
 set path_nets {}
