@@ -547,6 +547,10 @@ signoff-checks:
 	$(MAKE) test-pointer-recovery
 	$(MAKE) timing-fill-bad
 	$(MAKE) timing-fill
+	$(MAKE) fill-cost
+	$(MAKE) fill-cost-bad
+	$(MAKE) handoff-wrapper
+	$(MAKE) handoff-wrapper-bad
 
 # The release bars on the layout that make signoff left, with nothing open
 release:
@@ -721,6 +725,7 @@ test-assertions-bad:
 	SIM='$(SIM)' tb/assertions_bad build/assertions_bad 2>&1 | tee build/assertions_bad.log
 
 include checks/dropin.mk
+include checks/handoff_wrapper.mk
 
 # the delay line's pointer, left as 0000 by reset, in the lane testbench: it must recover, and a plain ring must not
 test-pointer-recovery:

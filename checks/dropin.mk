@@ -71,15 +71,24 @@ check-dropin-floorplan-bad: release-1-0 $(FINAL).odb
 	checks/bad_input sram-moved --def $(FINAL).def --out $(DROPIN)/bad/sram_moved.def
 	$(call must_fail,checks/dropin_floorplan $(RELEASE_1_0_FINAL).def $(DROPIN)/bad/sram_moved.def,$(DROPIN)/bad/floorplan.log)
 
-# median clock insertion of each clock at each corner, within $(INSERTION_BOUND_NS) ns of release 1.0's
-# medians that the integration notes state where release 1.1 differs from release 1.0 by more than the bound
+# median clock insertion of each clock at each corner, within $(INSERTION_BOUND_NS) ns of release 1.0's, or of the
+# medians that the integration notes state where the final layout differs from release 1.0 by more than the bound.
+# Release 1.0's layout is extracted again with the flow's calibrated RC, as the final layout is, because its own
+# SPEFs took a tenth of sign-off's cut resistance and read its clk median 0.13 ns early at the fast corner.
 INSERTION_STATED := doc/clock_insertion.tsv
+RELEASE_1_0_RC := $(DROPIN)/release_1_0_rc/$(DESIGN)
 
-check-insertion: release-1-0 $(FINAL)_slow.spef $(FINAL)_fast.spef scripts/clock_insertion.tcl scripts/insertion_compare.tcl $(INSERTION_STATED)
+$(RELEASE_1_0_RC).spef: $(call stamps,$(RELEASE_1_0_FINAL).odb flow/rc.tcl scripts/extract_layout.tcl,LAYOUT)
+	@mkdir -p $(dir $@)
+	RC_LAYOUT=$(RELEASE_1_0_FINAL).odb RC_SPEF=$@ $(LAYOUT) scripts/extract_layout.tcl 2>&1 | tee $(dir $@)extract.log
+	@test -s $(RELEASE_1_0_RC)_slow.spef && test -s $(RELEASE_1_0_RC)_fast.spef
+
+check-insertion: release-1-0 $(RELEASE_1_0_RC).spef $(FINAL)_slow.spef $(FINAL)_fast.spef scripts/clock_insertion.tcl \
+		scripts/insertion_compare.tcl $(INSERTION_STATED)
 	@mkdir -p $(DROPIN)
 	rm -f $(DROPIN)/insertion_*.tsv
 	for corner in $(INSERTION_CORNERS); do \
-		CHECK_DEF=$(RELEASE_1_0_FINAL).def CHECK_SPEF=$(RELEASE_1_0_FINAL)_$$corner.spef CHECK_CORNER=$$corner \
+		CHECK_DEF=$(RELEASE_1_0_FINAL).def CHECK_SPEF=$(RELEASE_1_0_RC)_$$corner.spef CHECK_CORNER=$$corner \
 			CHECK_OUT=$(DROPIN)/insertion_1_0_$$corner.tsv $(LAYOUT) scripts/clock_insertion.tcl \
 			2>&1 | tee $(DROPIN)/insertion_1_0_$$corner.log || exit 1; \
 		CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL)_$$corner.spef CHECK_CORNER=$$corner \
