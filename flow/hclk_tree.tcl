@@ -7,3 +7,22 @@
 set hclk_tree_buffers {sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis -clk_nets [$hclk_net getName] -buf_list $hclk_tree_buffers -no_inverters \
     -sink_clustering_size $clock_tap_leaf_size -max_skew $clock_max_skew
+
+# Move the root buffer to the hclk pin and give it the largest size, so that the pin sees a short net rather than
+# the wire to the middle of the registers. The parent's driver otherwise sees that wire as one lumped load, and its
+# models of the hclk ports came out 8 to 14 ps late behind a real driver (run record "Hand-off wrapper timing").
+set hclk_port [$block findBTerm hclk]
+set hclk_roots [lmap iterm [[$hclk_port getNet] getITerms] { $iterm getInst }]
+if {[llength $hclk_roots] != 1} { error "hclk tree: the hclk pin drives [llength $hclk_roots] cells, not one root" }
+set hclk_root [lindex $hclk_roots 0]
+$hclk_root swapMaster [[ord::get_db] findMaster $hclk_root_buffer]
+set pin_box [[lindex [$hclk_port getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set core [$block getCoreArea]
+set reach [expr {round($clock_pin_clearance * [$block getDbUnitsPerMicron])}]
+set root_x [expr {min(max($pin_x, [$core xMin] + $reach), [$core xMax] - $reach)}]
+set root_y [expr {min(max($pin_y, [$core yMin] + $reach), [$core yMax] - $reach)}]
+$hclk_root setLocation $root_x $root_y
+puts [format "hclk tree: root %s (%s) moved to (%.1f, %.1f)" [$hclk_root getName] $hclk_root_buffer \
+    [expr {double($root_x) / [$block getDbUnitsPerMicron]}] [expr {double($root_y) / [$block getDbUnitsPerMicron]}]]

@@ -89,6 +89,7 @@ set clock_max_fanout 8
 set clock_tap_leaf_size 7
 set clock_max_skew 0.25
 set clock_gate_span 800.0
+set hclk_root_buffer sg13g2_buf_16
 set clock_leaf_from sg13g2_buf_16
 set clock_leaf_to sg13g2_buf_8
 set sram_leaf_flops 1
