@@ -53,6 +53,12 @@ What still stands open, with its figure and cause:
   judges closure, reads +0.043 ns.
 - One mutant is argued unreachable and asserted in the RTL rather than
   proved (`tb/README.rst`).
+- The metal fill for release 1.2 draws only what the density rules need and
+  keeps clear of the clock trees and the worst paths
+  (`runs/metal_fill_1_2.rst`). On release 1.1's routed layout it takes
+  0.018 ns of setup, against 0.453 ns for release 1.1's fill, but it still
+  moves the latest clk arrival at the slow corner by 0.024 ns, over the
+  0.02 ns limit of `make fill-cost`.
 
 `signoff/pending` is empty.
 
