@@ -713,11 +713,10 @@ makes 35 windows on this die.
      -
 
 The global minimum of 35% asks for more fill than the window minimum of
-25%, so it sets the amount. Activ (36.7%) and
-GatPoly (19.2%) pass without fill, so none is drawn on them. TopMetal2 is
-left to the chip's own fill, which must keep TM2.bR, because the chip
-routes over the block on it. The deck can therefore never pass TM2.c on the
-block alone.
+25%, so it sets the amount. Activ (36.7%) and GatPoly (19.2%) pass without
+fill, so none is drawn on them. TopMetal2 is left to the chip's own fill,
+which must keep TM2.bR, because the chip routes over the block on it. The
+deck can therefore never pass TM2.c on the block alone.
 
 Amount
 ~~~~~~
