@@ -214,8 +214,11 @@ under the 53 trunk nets last moved the latest arrival by 1 ps only.
 Not run: the final layout's fill (``make finish``) and ``make
 timing-fill``, sign-off's DRC on the new fill (the shapes follow release
 1.1's width, space and grid rules, but only the density rules were run),
-``make fill-cost-bad``, and the hold and setup of the ECO's own layout with
-its fill. A last edit of comments in the fill scripts made the stamps rerun
-the keep-out table and the fill, which came out with the same shape counts,
-and the fill DEF after it was stopped, so the build's fill DEF and SPEF are
-those of the run above.
+and the hold and setup of the ECO's own layout with its fill. A last edit
+of comments in the fill scripts made the stamps rerun the keep-out table
+and the fill, which came out with the same shape counts. ``make
+fill-cost-bad`` then wrote the fill DEF again, found it unchanged and
+failed its report as it must::
+
+   FAIL: worst setup at the slow corner moved by -0.018 ns, limits 0.000 ns setup and 0.000 ns clock
+   bad input failed as it must: limits of zero
