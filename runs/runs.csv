@@ -43,3 +43,4 @@ hclk_tree,520cdcf (placement of release 1.1's build with the hclk tree of d2c1e7
 port_buffers,520cdcf (synthesis and floorplan of release 1.1; c8c13b7 from placement through the final views; sign-off slack only),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,0.072,0.00,0.220,0.00,-0.531,signoff,0.003,0.00,0.079,736,0,2448290,2.581,0.503,
 extraction_calibration,520cdcf (final layout of signoff_1_1b; the layout tool's calibrated extraction in its own timer; no layout built),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,extraction,0.113,0.00,0.075,,,,,,
 rc_trial,520cdcf (synthesis of release 1.1; layout flow of flow/rc.tcl with setup margins 0.25 / 0.05 ns; signoff --only slack),,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,,,,,,,signoff_slack,0.114,0.00,0.099,,,2444496,,,
+metal_fill_1_2,520cdcf (release 1.1's routed layout; fill and keep-out of bc86114),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,route,0.029,0.00,0.051,,0,,2.364,0.290,

@@ -66,6 +66,12 @@ What still stands open, with its figure and cause:
   passed sign-off's slack check at +0.114 / +0.099 ns and reads +0.036 ns
   with the fill grounded, but its cell area is 0.26% above release 1.1's
   (run `rc_trial`). Its other sign-off checks were not run.
+- The metal fill for release 1.2 draws only what the density rules need and
+  keeps clear of the clock trees and the worst paths
+  (`runs/metal_fill_1_2.rst`). On release 1.1's routed layout it takes
+  0.018 ns of setup, against 0.453 ns for release 1.1's fill, but it still
+  moves the latest clk arrival at the slow corner by 0.024 ns, over the
+  0.02 ns limit of `make fill-cost`.
 
 `signoff/pending` is empty.
 
