@@ -56,7 +56,8 @@ puts "eco: $fill_count fill cells removed"
 # the wires it adds, which carry global-route estimates until they are routed: 0.05 ns of setup as for the routed
 # repair, and 0.02 ns of hold on top of the 0.05 ns hold uncertainty of the constraints. On release 1.1, 0.02 ns
 # took 396 hold buffers where 0.05 ns took 1,000 (run record "Setup ECO with the metal fill", Hold margin), and the
-# grounded and floating fill now move the fast-corner hold by under 1 ps (run record "Metal fill of release 1.2").
+# present fill, grounded, moved the fast-corner hold of release 1.1's routed layout by under 1 ps (run record
+# "Metal fill of release 1.2").
 set eco_setup_margin 0.05
 set eco_hold_margin 0.02
 global_route -start_incremental
