@@ -591,6 +591,7 @@ test-assertions-bad:
 	SIM='$(SIM)' tb/assertions_bad build/assertions_bad 2>&1 | tee build/assertions_bad.log
 
 include checks/dropin.mk
+include formal/formal.mk
 
 # the delay line's pointer, left as 0000 by reset, in the lane testbench: it must recover, and a plain ring must not
 test-pointer-recovery:

@@ -1,0 +1,20 @@
+// Clock of the proofs
+
+// The proof front end for SystemVerilog has no global clock, so this module is read by the Verilog one. It toggles
+// clk at every solver step and holds first high in step 0 only.
+module formal_clock (
+    output reg clk,
+    output reg first
+);
+
+    initial begin
+        clk = 1'b0;
+        first = 1'b1;
+    end
+
+    always @($global_clock) begin
+        clk <= !clk;
+        first <= 1'b0;
+    end
+
+endmodule
