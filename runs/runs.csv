@@ -38,3 +38,4 @@ signoff_1_1,520cdcf (clean clone of 12a8d38; empty build folder),138918,15493,45
 idle_trim,520cdcf (placement of ee92ddb with the branch trim of 4c4ee3c; tree stage through the final views),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,route,0.154,0.00,0.099,,0,,2.375,0.270,
 signoff_1_1b,520cdcf (clean clone of 4c4ee3c; empty build folder; release 1.1),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,signoff,0.110,0.00,0.093,,0,2438151,2.375,0.270,0
 release_1_1,520cdcf (make release on the build of signoff_1_1b),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,release,0.110,0.00,0.093,,0,2438151,2.375,0.270,0
+mutant7_proof,520cdcf (irc_tone_in and irc_pass_queue under the harness of de55f33; the training kind assertion undecided),,,,,,,,,,,,,,formal,,,,,,,,,

@@ -52,7 +52,9 @@ What still stands open, with its figure and cause:
   of setup on 9 ends in the pass queue. Sign-off's extraction, which
   judges closure, reads +0.043 ns.
 - One mutant is argued unreachable and asserted in the RTL rather than
-  proved (`tb/README.rst`).
+  proved (`tb/README.rst`). The proof of that assertion on the pass queue
+  with the acceptance logic (`make prove-pass-queue`) is undecided
+  (`runs/mutant7_proof.rst`).
 
 `signoff/pending` is empty.
 
@@ -190,7 +192,7 @@ the supplies and any RC corner but the nominal one.
 | `doc/floorplan.rst` | outline, SRAM and pin placement, grid, fill, flow targets, checks against release 1.0 |
 | `doc/integration.rst` | placing, connecting, timing and powering the macro in the chip |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
-| `tb/README.rst` | the testbench's runs, the reset runs and what each checks |
+| `tb/README.rst` | the testbench's runs, the reset runs, the proof of the training kind and what each checks |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/README.rst` | the programs behind each step, with versions |
 
