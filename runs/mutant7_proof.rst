@@ -76,8 +76,23 @@ Results
      - k-induction over one cycle (3 steps), Yices
      - Undecided, stopped at 1,500 s
      - Base case passes. The solver did not return on the induction step.
+   * - ``make prove-pass-queue`` with ``PROVE_TIMEOUT=1680``
+     - PDR
+     - TIMEOUT, the target fails
+     - Frame 192, no counterexample
+   * - ``make induct-pass-queue`` with ``PROVE_TIMEOUT=1680``
+     - k-induction, Yices
+     - TIMEOUT, the target fails
+     - As above
+   * - The same induction with Z3 as the solver
+     - k-induction, Z3
+     - Stopped at 1,680 s
+     - The solver did not return on the induction step
 
-The last lines of the two PDR runs::
+The two ``make`` runs and the Z3 run ran side by side. The Z3 run used a
+copy of the job with only its engine line changed, which is not committed.
+
+The last lines of the first two PDR runs::
 
    prove:      208 : ... 299 252 272 334 339 364 383 370 423 473 547 576 82 ~1486  167  202  886.24 sec  T/O = 0  PRV = 0
    prove_full: 205 : ... 490 427 454 463 369 301 328 325 402 270 262 238 14 ~1980  373  120  1048.71 sec  T/O = 0  PRV = 0
