@@ -726,6 +726,7 @@ test-assertions-bad:
 
 include checks/dropin.mk
 include checks/handoff_wrapper.mk
+include formal/formal.mk
 
 # the delay line's pointer, left as 0000 by reset, in the lane testbench: it must recover, and a plain ring must not
 test-pointer-recovery:

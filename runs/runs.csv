@@ -44,3 +44,4 @@ port_buffers,520cdcf (synthesis and floorplan of release 1.1; c8c13b7 from place
 extraction_calibration,520cdcf (final layout of signoff_1_1b; the layout tool's calibrated extraction in its own timer; no layout built),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,extraction,0.113,0.00,0.075,,,,,,
 rc_trial,520cdcf (synthesis of release 1.1; layout flow of flow/rc.tcl with setup margins 0.25 / 0.05 ns; signoff --only slack),,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,,,,,,,signoff_slack,0.114,0.00,0.099,,,2444496,,,
 metal_fill_1_2,520cdcf (release 1.1's routed layout; fill and keep-out of bc86114),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,route,0.029,0.00,0.051,,0,,2.364,0.290,
+mutant7_proof,520cdcf (irc_tone_in and irc_pass_queue under the harness of de55f33; the training kind assertion undecided),,,,,,,,,,,,,,formal,,,,,,,,,
