@@ -35,9 +35,9 @@ Function
 --------
 
 ``signoff run signoff/jabbah_irc.toml --only lock,design,bench -j 4 --out build/signoff/function``
-on commit a9f54c9::
+on commit a9f54c9 (``lock`` was not applicable, since no locked copies
+lay beside the checkout)::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 1 s
    PASS  bench        15 of 15 items passed, 20 s
    figures: bench_latency_cycles=79 bench_tones_per_cycle=2
