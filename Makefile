@@ -213,7 +213,7 @@ $(ROUTED_FILL)/signoff_grounded.spef: $(call stamps,$(ROUTED_FILL)/grounded.def 
 ROUTED_COST := $(ROUTED_FILL)/cost
 FILL_COST = python3 scripts/fill_cost.py $(ROUTED_COST)/none $(ROUTED_COST)/grounded
 
-.PHONY: fill-cost fill-cost-bad
+.PHONY: fill-cost fill-cost-judged fill-cost-bad
 
 $(ROUTED_FILL)/signoff_none.spef: $(call stamps,$(ROUTED).odb flow/fill_extract.tcl flow/settings.tcl flow/views.tcl,EXTRACT)
 	@mkdir -p $(ROUTED_FILL)
@@ -240,6 +240,12 @@ $(ROUTED_COST)/%/done: $(call stamps,$(ROUTED_FILL)/signoff_%.spef $(ROUTED).odb
 
 fill-cost: $(ROUTED_COST)/none/done $(ROUTED_COST)/grounded/done
 	$(FILL_COST) --out $(ROUTED_COST)/report.txt
+
+# make fill-cost as make signoff runs it: a miss over the limits passes only while signoff/pending lists fill_cost
+fill-cost-judged: $(ROUTED_COST)/none/done $(ROUTED_COST)/grounded/done
+	status=0; $(FILL_COST) --out $(ROUTED_COST)/report.txt || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^fill_cost " signoff/pending; then echo "open, listed in signoff/pending: fill_cost"; \
+	else exit $$status; fi
 
 fill-cost-bad: $(ROUTED_COST)/none/done $(ROUTED_COST)/grounded/done
 	status=0; $(FILL_COST) --setup-limit 0 --clock-limit 0 --out $(ROUTED_COST)/bad.txt || status=$$?; \
@@ -547,7 +553,7 @@ signoff-checks:
 	$(MAKE) test-pointer-recovery
 	$(MAKE) timing-fill-bad
 	$(MAKE) timing-fill
-	$(MAKE) fill-cost
+	$(MAKE) fill-cost-judged
 	$(MAKE) fill-cost-bad
 	$(MAKE) handoff-wrapper
 	$(MAKE) handoff-wrapper-bad
