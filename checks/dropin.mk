@@ -48,7 +48,7 @@ must_fail = status=0; $(1) 2>&1 | tee $(2) || status=$$?; \
 	if [ $$status -eq 1 ] $(3); then echo "bad input failed as it must: $(2)"; \
 	else echo "bad input not caught (exit $$status): $(2)"; exit 1; fi
 
-.PHONY: frozen frozen-bad check-dropin-floorplan check-dropin-floorplan-bad check-insertion check-insertion-bad \
+.PHONY: frozen frozen-bad check-dropin-floorplan check-dropin-floorplan-bad check-insertion check-insertion-bad insertion-same-rc \
 	dropin-checks
 
 # pins, pin order and outline by the sign-off command's frozen check, from release 1.0's final DEF
@@ -71,24 +71,16 @@ check-dropin-floorplan-bad: release-1-0 $(FINAL).odb
 	checks/bad_input sram-moved --def $(FINAL).def --out $(DROPIN)/bad/sram_moved.def
 	$(call must_fail,checks/dropin_floorplan $(RELEASE_1_0_FINAL).def $(DROPIN)/bad/sram_moved.def,$(DROPIN)/bad/floorplan.log)
 
-# median clock insertion of each clock at each corner, within $(INSERTION_BOUND_NS) ns of release 1.0's, or of the
-# medians that the integration notes state where the final layout differs from release 1.0 by more than the bound.
-# Release 1.0's layout is extracted again with the flow's calibrated RC, as the final layout is, because its own
-# SPEFs took a tenth of sign-off's cut resistance and read its clk median 0.13 ns early at the fast corner.
+# median clock insertion of each clock at each corner, within $(INSERTION_BOUND_NS) ns of release 1.0's as its
+# hand-off SPEFs give them, which the chip was balanced against, or of the medians that the integration notes state
+# where the final layout differs by more than the bound
 INSERTION_STATED := doc/clock_insertion.tsv
-RELEASE_1_0_RC := $(DROPIN)/release_1_0_rc/$(DESIGN)
 
-$(RELEASE_1_0_RC).spef: $(call stamps,$(RELEASE_1_0_FINAL).odb flow/rc.tcl scripts/extract_layout.tcl,LAYOUT)
-	@mkdir -p $(dir $@)
-	RC_LAYOUT=$(RELEASE_1_0_FINAL).odb RC_SPEF=$@ $(LAYOUT) scripts/extract_layout.tcl 2>&1 | tee $(dir $@)extract.log
-	@test -s $(RELEASE_1_0_RC)_slow.spef && test -s $(RELEASE_1_0_RC)_fast.spef
-
-check-insertion: release-1-0 $(RELEASE_1_0_RC).spef $(FINAL)_slow.spef $(FINAL)_fast.spef scripts/clock_insertion.tcl \
-		scripts/insertion_compare.tcl $(INSERTION_STATED)
+check-insertion: release-1-0 $(FINAL)_slow.spef $(FINAL)_fast.spef scripts/clock_insertion.tcl scripts/insertion_compare.tcl $(INSERTION_STATED)
 	@mkdir -p $(DROPIN)
 	rm -f $(DROPIN)/insertion_*.tsv
 	for corner in $(INSERTION_CORNERS); do \
-		CHECK_DEF=$(RELEASE_1_0_FINAL).def CHECK_SPEF=$(RELEASE_1_0_RC)_$$corner.spef CHECK_CORNER=$$corner \
+		CHECK_DEF=$(RELEASE_1_0_FINAL).def CHECK_SPEF=$(RELEASE_1_0_FINAL)_$$corner.spef CHECK_CORNER=$$corner \
 			CHECK_OUT=$(DROPIN)/insertion_1_0_$$corner.tsv $(LAYOUT) scripts/clock_insertion.tcl \
 			2>&1 | tee $(DROPIN)/insertion_1_0_$$corner.log || exit 1; \
 		CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL)_$$corner.spef CHECK_CORNER=$$corner \
@@ -99,6 +91,26 @@ check-insertion: release-1-0 $(RELEASE_1_0_RC).spef $(FINAL)_slow.spef $(FINAL)_
 	cat $(INSERTION_CORNERS:%=$(DROPIN)/insertion_final_%.tsv) > $(DROPIN)/insertion_final.tsv
 	tclsh scripts/insertion_compare.tcl $(DROPIN)/insertion_1_0.tsv $(DROPIN)/insertion_final.tsv $(INSERTION_BOUND_NS) \
 		$(INSERTION_STATED) 2>&1 | tee $(DROPIN)/insertion.log
+
+# The same medians with release 1.0's layout extracted again on the flow's calibrated RC, as the final layout is: the
+# physical change, which its hand-off SPEFs, with a tenth of sign-off's cut resistance, understate. A figure, not
+# a check, so the bound is wide.
+RELEASE_1_0_RC := $(DROPIN)/release_1_0_rc/$(DESIGN)
+
+$(RELEASE_1_0_RC).spef: $(call stamps,$(RELEASE_1_0_FINAL).odb flow/rc.tcl scripts/extract_layout.tcl,LAYOUT)
+	@mkdir -p $(dir $@)
+	RC_LAYOUT=$(RELEASE_1_0_FINAL).odb RC_SPEF=$@ $(LAYOUT) scripts/extract_layout.tcl 2>&1 | tee $(dir $@)extract.log
+	@test -s $(RELEASE_1_0_RC)_slow.spef && test -s $(RELEASE_1_0_RC)_fast.spef
+
+insertion-same-rc: check-insertion $(RELEASE_1_0_RC).spef
+	for corner in $(INSERTION_CORNERS); do \
+		CHECK_DEF=$(RELEASE_1_0_FINAL).def CHECK_SPEF=$(RELEASE_1_0_RC)_$$corner.spef CHECK_CORNER=$$corner \
+			CHECK_OUT=$(DROPIN)/insertion_1_0_rc_$$corner.tsv $(LAYOUT) scripts/clock_insertion.tcl \
+			> $(DROPIN)/insertion_1_0_rc_$$corner.log 2>&1 || exit 1; \
+	done
+	cat $(INSERTION_CORNERS:%=$(DROPIN)/insertion_1_0_rc_%.tsv) > $(DROPIN)/insertion_1_0_rc.tsv
+	tclsh scripts/insertion_compare.tcl $(DROPIN)/insertion_1_0_rc.tsv $(DROPIN)/insertion_final.tsv 1.0 \
+		2>&1 | tee $(DROPIN)/insertion_same_rc.log
 
 # the tables of check-insertion, with the median of clk at the slow corner 0.15 ns later
 check-insertion-bad: check-insertion
