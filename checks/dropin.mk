@@ -119,4 +119,4 @@ check-insertion-bad: check-insertion
 		$(INSERTION_BOUND_NS) $(INSERTION_STATED),$(DROPIN)/bad/insertion.log)
 
 # every drop-in check, each also on its bad input; the whole sign-off run holds the frozen check itself
-dropin-checks: check-dropin-floorplan check-dropin-floorplan-bad check-insertion check-insertion-bad frozen-bad
+dropin-checks: check-dropin-floorplan check-dropin-floorplan-bad check-insertion check-insertion-bad insertion-same-rc frozen-bad
