@@ -318,12 +318,34 @@ early: $(BUILD)/place/$(DESIGN).odb
 
 # the final netlist (after the ECO) against the RTL, guided by the synthesis stages; make test-flow checks the routed
 # one, ahead of the ECO
-.PHONY: equiv-route check-flow-route
-equiv: $(FINAL).odb tools/equiv.sh scripts/drop_outputs.py
-	$(EQUIV) $(FINAL).v $(BUILD)/synth/stages $(BUILD)/equiv $(RTL) 2>&1 | tee $(LOGS)/equiv.log
+.PHONY: equiv-route equiv-merge-bad check-flow-route
+# The copies of the split clock gates are merged back into their gates first, once each is seen to take its gate's
+# clock, enable and test enable, because the comparison finds no partner for them in the RTL.
+equiv: $(FINAL).odb tools/equiv.sh scripts/drop_outputs.py scripts/merge_gate_copies.py
+	@mkdir -p $(BUILD)/equiv_netlist
+	python3 scripts/merge_gate_copies.py $(FINAL).v $(BUILD)/equiv_netlist/$(DESIGN).v 2>&1 | tee $(LOGS)/equiv.log
+	$(EQUIV) $(BUILD)/equiv_netlist/$(DESIGN).v $(BUILD)/synth/stages $(BUILD)/equiv $(RTL) 2>&1 | tee -a $(LOGS)/equiv.log
 
-equiv-route: $(BUILD)/route/$(DESIGN).odb tools/equiv.sh scripts/drop_outputs.py
-	$(EQUIV) $(BUILD)/route/$(DESIGN).v $(BUILD)/synth/stages $(BUILD)/equiv_route $(RTL) 2>&1 | tee $(LOGS)/equiv_route.log
+equiv-route: $(BUILD)/route/$(DESIGN).odb tools/equiv.sh scripts/drop_outputs.py scripts/merge_gate_copies.py
+	@mkdir -p $(BUILD)/equiv_route_netlist
+	python3 scripts/merge_gate_copies.py $(BUILD)/route/$(DESIGN).v $(BUILD)/equiv_route_netlist/$(DESIGN).v 2>&1 \
+		| tee $(LOGS)/equiv_route.log
+	$(EQUIV) $(BUILD)/equiv_route_netlist/$(DESIGN).v $(BUILD)/synth/stages $(BUILD)/equiv_route $(RTL) 2>&1 \
+		| tee -a $(LOGS)/equiv_route.log
+
+# the merge on a copy of the final netlist whose first gate copy takes another gate's enable
+equiv-merge-bad: $(FINAL).odb scripts/merge_gate_copies.py
+	@mkdir -p $(BUILD)/equiv_netlist/bad
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		copy = re.search(r"sg13g2_slgcp_1 (\\\S+_split1|\w+_split1) *\((.*?)\);", text, re.S); \
+		other = re.findall(r"\.GATE\((\\\S+ |[\w\[\]]+)\)", text); \
+		gate = re.search(r"\.GATE\((\\\S+ |[\w\[\]]+)\)", copy.group(2)).group(1); \
+		swap = next(net for net in other if net != gate); \
+		start = copy.start(2); body = copy.group(2).replace(gate, swap, 1); \
+		open(sys.argv[2], "w").write(text[:start] + body + text[copy.end(2):])' \
+		$(FINAL).v $(BUILD)/equiv_netlist/bad/enable_swapped.v
+	$(call must_fail,python3 scripts/merge_gate_copies.py $(BUILD)/equiv_netlist/bad/enable_swapped.v \
+		$(BUILD)/equiv_netlist/bad/merged.v,$(BUILD)/equiv_netlist/bad/merge.log)
 
 # constraints, macros, supplies, wiring, router markers and slack of a layout stage: the ECO's, which the final views
 # copy, or the routed one for make test-flow
@@ -542,6 +564,7 @@ signoff-checks:
 	$(MAKE) check-flow
 	$(MAKE) check-floorplan
 	$(MAKE) equiv
+	$(MAKE) equiv-merge-bad
 	$(MAKE) clock-tree-final
 	$(MAKE) handoff
 	$(MAKE) own-checks
