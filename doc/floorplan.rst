@@ -437,8 +437,17 @@ same time. The trunk nets are routed on Metal4 and Metal5 with a rule of
 double width and double spacing (``clock_trunk``), and the trunk buffers are
 fixed and kept from repair.
 
-Before the trunk is built, every clock gate is moved to the middle of the
-registers behind it, so that its gated tree stays short. The tree builder
+Before the trunk is built, every clock gate whose registers spread over
+more than 800 um (half perimeter of their bounding box) is split
+(``flow/clock_gate_split.tcl``). Its registers are halved along the longer
+side until each part fits, and each part gets a copy of the gate with the
+same clock, enable and test enable. The port buffers at the pins pull the
+registers that they feed to the edge, and the tone arrival gate's tree
+alone otherwise took four levels more than the rest of ``clk``, which every
+other branch then matched (run record "Clock tree of release 1.2"). On
+release 1.2's placement 65 gates become 277. Every clock gate is then moved
+to the middle of the registers behind it, so that its gated tree stays
+short. The tree builder
 then makes a tree behind every clock gate, and after that the leaves below the
 four taps. Building the gated trees first lets the taps' trees be balanced
 against the time behind the gates. Every leaf drives 8 pins at most, because
@@ -453,7 +462,9 @@ root reaches that gate. Given the smaller buffers too, the tree builder fed
 the gate through two buffers with one load each on both placements that
 left it some 300 um from the middle of the other ``hclk`` sinks, and every
 ``hclk`` sink came out about 0.2 ns later (run record "hclk insertion
-delay").
+delay"). Once the tree stands, its root buffer is moved to the ``hclk`` pin,
+20 um inside the core, and made a ``sg13g2_buf_16``, so that the pin sees a
+short net and the root drives the long wire.
 
 The SRAM clock pins are set aside before the tree is built, because the tree
 builder would give them leaves of their own, earlier than the flops. The

@@ -18,9 +18,9 @@ the whole outline in the LEF, so no wire of the chip may cross the block
 below TopMetal2. TopMetal2 is kept free for the chip: the block draws no
 shape on it.
 
-Release 1.1 keeps release 1.0's outline and every signal pin of it, with
-the same layer, shape, place and order, and the same supply pins on
-TopMetal1, so it replaces release 1.0 without a change to the chip.
+Releases 1.1 and 1.2 keep release 1.0's outline and every signal pin of it,
+with the same layer, shape, place and order, and the same supply pins on
+TopMetal1, so either replaces release 1.0 without a change to the chip.
 
 Pins
 ----
@@ -75,6 +75,10 @@ the FFT engine and the decoder against it.
      - Slow corner
      - Fast corner
    * - ``clk``
+     - 1.2
+     - 2.086 to 2.683 ns (2.222)
+     - 0.899 to 1.177 ns (0.964)
+   * - ``clk``
      - 1.1
      - 2.145 to 2.428 ns (2.270)
      - 0.869 to 1.024 ns (0.924)
@@ -82,6 +86,10 @@ the FFT engine and the decoder against it.
      - 1.0
      - 2.110 to 2.385 ns (2.238)
      - 0.865 to 0.972 ns (0.923)
+   * - ``hclk``
+     - 1.2
+     - 0.851 to 0.896 ns (0.890)
+     - 0.376 to 0.409 ns (0.404)
    * - ``hclk``
      - 1.1
      - 1.049 to 1.126 ns (1.087)
@@ -92,22 +100,31 @@ the FFT engine and the decoder against it.
      - 0.358 to 0.383 ns (0.380)
 
 The timing models carry the same latencies. In the scan modes both clock
-pins take the 25 MHz tester clock. Release 1.1 keeps every median within
-0.1 ns of release 1.0's but one: the ``hclk`` median at the slow corner is
-0.227 ns later (1.087 against 0.860 ns). If your AHB-Lite fabric was
-balanced against release 1.0, move its ``hclk`` balance by that amount. The
-figures above are from run signoff_1_1b.
+pins take the 25 MHz tester clock. Each release's figures are read on its
+own hand-off SPEFs (release 1.2: run signoff_1_2, release 1.1: run
+signoff_1_1b). Release 1.2 keeps every median within 0.041 ns of release
+1.0's, so a fabric balanced against release 1.0 needs no change, and the
+``hclk`` medians are back from release 1.1's 1.087 and 0.472 ns. The
+``clk`` sinks spread later than before, up to 2.683 ns at the slow corner,
+on a few leaves near the west edge.
 
-The later ``hclk`` tree of release 1.1 came from its placement. Most
-``hclk`` registers are clocked through one clock gate, and release 1.1
-placed that gate about 300 um from the middle of the other ``hclk`` sinks,
-so the tree builder reached it through two extra buffers. The next release
-builds the ``hclk`` tree in a call of its own with large buffers only. On
-release 1.1's placement that brought the ``hclk`` medians back to 0.869 ns
-at the slow corner and 0.379 ns at the fast corner (run hclk_tree), within
-0.1 ns of release 1.0's. The next release's own figures will replace these
-when it is signed off. ``make check-insertion`` measures every median on
-the final layout and holds it to release 1.0's within 0.1 ns.
+Release 1.2's SPEFs are extracted on RC fitted to the sign-off extraction,
+with its 20 ohm cuts, where release 1.0's and 1.1's took cuts of 2 ohm.
+Read on the same extraction as release 1.2, release 1.0's medians are
+2.342 and 1.033 ns for ``clk`` and 0.891 and 0.406 ns for ``hclk`` (slow
+and fast, ``make insertion-same-rc``), so the physical ``clk`` tree of
+release 1.2 is 0.12 ns earlier at the slow corner than release 1.0's. If
+you timed the chip flat with a sign-off extraction of release 1.0, use
+release 1.2's own SPEFs and models again.
+
+The ``hclk`` tree is built in a call of its own with large buffers, and its
+root buffer sits at the ``hclk`` pin, so your driver sees a short net there.
+Release 1.1's later ``hclk`` came from its placement: most ``hclk``
+registers are clocked through one clock gate, which release 1.1 placed
+about 300 um from the middle of the other ``hclk`` sinks, and the tree
+builder reached it through two extra buffers (run record "hclk insertion
+delay"). ``make check-insertion`` measures every median on the final layout
+and holds it to release 1.0's within 0.1 ns.
 
 Port budgets
 ------------
@@ -240,17 +257,18 @@ At their own slew points every figure of the four models agrees with the
 block within 5 ps, and at 0.25 ns on every pin, between two points, within
 2.5 ps.
 
-Behind a real driver the models are less exact on ports whose net inside
-the block is long. A Liberty pin carries one capacitance, so your driver
-sees the whole port net as a lumped load and is slower there than on the
-block's routed net. With ``sg13g2_buf_2`` on the inputs and ``sg13g2_buf_8``
-on the clocks, the models differ from the block by 8 to 14 ps on every
-``hclk`` port, and on the 15 ``tone_data`` inputs over 0.05 pF of pin
-capacitance by up to 142 ps of setup and 84 ps of hold at the slow corner
-(49 ps of hold at the fast one). The model's hold is the optimistic side
-there. Time these ports flat, with the netlist and the SPEF, or add the
-differences as margin. The run record "Hand-off wrapper timing" gives the
-cause and the worst ports.
+Each signal port of release 1.2 has one buffer within 50 um of its pin
+(``sg13g2_buf_4``), and the ``hclk`` pin drives the ``hclk`` tree's root
+buffer beside it, so the largest input pin capacitance in any model is
+0.0140 pF (``tone_data[33]``, functional slow model) where release 1.1
+had 0.284 pF. A Liberty pin carries one capacitance, so your driver sees
+the port net as a lumped load. With ports this short that costs little:
+with ``sg13g2_buf_2`` on the inputs and ``sg13g2_buf_8`` on the clocks,
+driven at a 0.25 ns slew, every model of release 1.2 agrees with the
+routed block within 2.01 ps on every port check (``make handoff-wrapper``,
+run signoff_1_2). Release 1.1's models differed by 8 to 14 ps on the
+``hclk`` ports and by up to 142 ps of setup and 84 ps of hold on its 15
+``tone_data`` inputs over 0.05 pF (run record "Hand-off wrapper timing").
 
 Power
 -----

@@ -94,6 +94,12 @@ Results
      - 2.716
      - 12 to 16, most at 13
      - 0.922
+   * - ``targeted_split_route``
+     - split of port registers' gates only, 0.1 ns margin (not kept)
+     - 2.500
+     - 2.808
+     - 13 to 18, most at 15
+     - 1.116
 
 In run ``hclk_root_route`` the ``make handoff-wrapper`` comparison of the
 hand-off models with the block passed on every port, within 2.01 ps at
@@ -101,6 +107,30 @@ the ``hclk`` ports, where release 1.1's views missed the 5 ps bound by up
 to 9 ps. The medians of ``make check-insertion`` on the final layout of
 that run, against release 1.0's hand-off SPEFs, were within 0.04 ns at
 both corners for both clocks.
+
+Cost in power, and a narrower split
+-----------------------------------
+
+Every copy is one more sink of the ungated tree, which runs in idle too.
+The power check of run ``hclk_root_route`` read idle at 8.01 mW at the slow
+corner (clock 6.28 mW) against release 1.1's 6.35 mW, and full load at
+98.50 mW against 94.69 mW. The layout's cell area was 1.1% above release
+1.1's, most of it from the global-route repair, which added 2,839 buffers
+and resized 6,014 cells to meet its 0.25 ns margin on the calibrated
+estimate (run record "Extraction calibration").
+
+Run ``targeted_split_route`` tried the two changes that follow from that,
+together: a split of only those wide gates that clock a register that a
+port's buffer reaches through buffers (8 gates, 33 copies), and a setup
+margin of 0.1 ns before routing. The global-route repair then added no
+setup buffer and the routed cell area fell to 2,444,209 um2 (release 1.1:
+2,429,590 um2). But the tone arrival gate was not split, because its
+registers take the tone from the input registers one stage after the
+buffers, and its tree again set the ``clk`` median at 2.500 ns. The new
+placement also left the ``hclk`` tree a level deeper (median 1.116 ns).
+Both fail the drop-in's insertion check, so that change was not kept, and
+its power was not measured. Release 1.2 keeps the split of every gate over
+800 um and the 0.25 ns margin.
 
 What is left
 ------------
@@ -111,5 +141,5 @@ them (``clkbuf_leaf_26_clock_tap_southwest_out``, input at 2.478 ns and
 output slew 0.313 ns). The skew of every sink at the slow corner is
 0.554 ns on the final layout (clock tree report), under the 0.6 ns limit
 but above release 1.1's 0.270 ns. The pairing comes from the tree builder
-and was not mended. The gate split adds 212 clock gates, whose clock pins
-toggle in idle too; their power is in the power check's figures.
+and was not mended. The power that the split and the repair margin cost
+is a miss of release 1.2 (README).
