@@ -45,3 +45,8 @@ extraction_calibration,520cdcf (final layout of signoff_1_1b; the layout tool's 
 rc_trial,520cdcf (synthesis of release 1.1; layout flow of flow/rc.tcl with setup margins 0.25 / 0.05 ns; signoff --only slack),,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,,,,,,,signoff_slack,0.114,0.00,0.099,,,2444496,,,
 metal_fill_1_2,520cdcf (release 1.1's routed layout; fill and keep-out of bc86114),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,route,0.029,0.00,0.051,,0,,2.364,0.290,
 mutant7_proof,520cdcf (irc_tone_in and irc_pass_queue under the harness of de55f33; the training kind assertion undecided),,,,,,,,,,,,,,formal,,,,,,,,,
+ports_rc_route,520cdcf (port buffers of c8c13b7 with the calibrated RC of cdd4ddc and the hclk tree of d2c1e76; floorplan to detailed route),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,route,0.241,0.00,0.091,,0,,2.864,0.476,
+gate_split_route,520cdcf (ports_rc_route with the clock gate split of 2d73f99 over 800 um; floorplan to detailed route),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,route,0.090,0.00,0.088,,0,,2.703,0.587,
+hclk_root_route,520cdcf (gate_split_route with the hclk root at the pin; floorplan to the final views; the layout of signoff_1_2),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,route,0.128,0.00,0.060,,0,2464227,2.716,0.597,
+targeted_split_route,520cdcf (hclk_root_route with the split of port registers' gates only and a 0.1 ns setup margin before routing; not kept),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,route,0.125,0.00,0.073,,0,2444209,2.808,0.538,
+rc_compare_1_2,520cdcf (make rc-compare on the final layout of hclk_root_route with sign-off's SPEFs of it),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,signoff,0.125,0.00,0.073,,,,,,

@@ -10,131 +10,143 @@ macro, `jabbah_irc`, in IHP SG13G2 at 112 MHz with ten SRAMs.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of release 1.1 (run `signoff_1_1b`), drawn
+The picture is the routed layout of release 1.2 (run `signoff_1_2`), drawn
 by `make finish` from `flow/picture.tcl`.
 
-**Release 1.1: commit 4c4ee3c, signed off.** `make signoff
-SIGNOFF_ARGS=--record` on a clean clone of that commit with an empty build
-folder gave SIGNOFF PASS with 29 checks passed (run `signoff_1_1b`), every
-project check passed with its bad input, and commit aac3504 holds the
-figures that it recorded in `runs/signoff.csv`. `make release` on the same build then passed the sign-off command's
-release bars, SIGNOFF PASS with 31 checks passed, `lock` and `record`
-among them (run `release_1_1`, `runs/release_1_1.rst`). Release 1.1 is a drop-in replacement for 1.0
-(same outline, pins and function) that cuts full-load power by 11.6%. The
-RTL froze at commit 520cdcf for one power change (the decision delay
-line's wide words wait in a rotating buffer, `runs/delay_line_buffer.rst`).
-The flow trims the clock tree's leaf and branch buffers
-(`runs/clock_tree_trim.rst`), adds decap and spare cells
-(`runs/decap_spares.rst`), and repairs the routed layout on an extraction
-that sees the metal fill (`runs/fill_eco.rst`).
+**Release 1.2: commit @RELEASE_COMMIT@, signed off.** `make signoff
+SIGNOFF_ARGS=--record` on a clean clone of commit 20b162f with an empty
+build folder, and the locked testbench beside it, gave SIGNOFF PASS with
+@PASSED@ checks passed, `lock` and `frozen` among them (run `signoff_1_2`).
+Its project checks stopped at the netlist-to-RTL comparison, which found no
+partner in the RTL for the copies of the split clock gates. Commit 4d084cd
+merges the copies back into their gates before the comparison, and `make
+signoff-checks` on that checkout over the same build then passed every
+project check with its bad input. @RELEASE_LINE@ Release 1.2 is a layout
+re-spin of release 1.1 on the same RTL (freeze 520cdcf) and a drop-in for
+it: same outline, pins and function. It buffers every signal port at its
+pin (`runs/port_buffers.rst`), draws a metal fill that only meets the
+density rules and keeps clear of the clock and worst-path wires
+(`runs/metal_fill_1_2.rst`), times the layout on RC fitted to sign-off's
+extraction (`runs/extraction_calibration.rst`), and builds the clock trees
+so that both medians stay within 0.041 ns of release 1.0's hand-off
+(`runs/clock_tree_1_2.rst`).
 
-**Release 1.0: commit 1f93000, signed off.** `make signoff` on a clean
-clone gave SIGNOFF PASS (run `signoff_final`) and the sign-off command's
-release bars passed (run `release_1_0`, `runs/release_1_0.rst`). `make
-release-1-0` rebuilds its layout from that commit into `build/release_1_0`,
-byte for byte, and `make release-1-0-views` adds its hand-off views.
+**Release 1.1: commit 4c4ee3c, signed off** (runs `signoff_1_1b` and
+`release_1_1`, `runs/release_1_1.rst`). It cut full-load power by 11.6%
+against release 1.0. Check out that commit and run `make signoff` to
+rebuild it.
 
-What still stands open, with its figure and cause:
+**Release 1.0: commit 1f93000, signed off** (runs `signoff_final` and
+`release_1_0`, `runs/release_1_0.rst`). `make release-1-0` rebuilds its
+layout from that commit into `build/release_1_0`, byte for byte, and `make
+release-1-0-views` adds its hand-off views.
 
-- The `hclk` insertion median of release 1.1 at the slow corner is
-  0.227 ns later than release 1.0's (1.087 against 0.860 ns), which the
-  integration notes state. The `hclk` tree is now built in its own call,
-  and on release 1.1's placement its medians are back to 0.869 / 0.379 ns
-  (run `hclk_tree`, `runs/hclk_insertion.rst`), so `make check-insertion`
-  again holds every median to release 1.0's. The next release's own
-  layout has not been measured yet.
-- The tone inputs' buffers sit far from their pins, up to 460 um on
-  `tone_data[76]`, because the global placer puts each port's buffer beside
-  the flop that it feeds. Release 1.0 has the same pattern (up to 384 um).
-  In release 1.1, 25 of the 80 `tone_data` buffers are more than 50 um
-  from their pins, against 18, and the functional slow model gives 16
-  inputs more than 0.05 pF of pin capacitance (up to 0.284 pF on
-  `tone_data[51]`), against 3 in release 1.0 (up to 0.223 pF). The port
-  budgets are met, but the FFT engine must drive that wire, and no check
-  holds it.
-- The layout tool's own extraction with the fill grounded reads -0.027 ns
-  of setup on 9 ends in the pass queue. Sign-off's extraction, which
-  judges closure, reads +0.043 ns.
-- One mutant is argued unreachable and asserted in the RTL rather than
-  proved (`tb/README.rst`). The proof of that assertion on the pass queue
-  with the acceptance logic (`make prove-pass-queue`) is undecided
-  (`runs/mutant7_proof.rst`).
-- The layout flow's layer and via RC are fitted to sign-off's extraction
-  (`flow/rc.tcl`, `runs/extraction_calibration.rst`). On release 1.1's
-  final layout hold now agrees within 18 ps at each of the worst 1,000
-  ends, but setup reads up to 125 ps worse than sign-off on long data
-  paths, so `make rc-compare` fails. A trial build with the calibrated RC
-  and the setup margins set from it (0.25 ns before routing, 0.05 ns after)
-  passed sign-off's slack check at +0.114 / +0.099 ns and reads +0.036 ns
-  with the fill grounded, but its cell area is 0.26% above release 1.1's
-  (run `rc_trial`). Its other sign-off checks were not run.
-- The metal fill for release 1.2 draws only what the density rules need and
-  keeps clear of the clock trees and the worst paths
-  (`runs/metal_fill_1_2.rst`). On release 1.1's routed layout it takes
-  0.018 ns of setup, against 0.453 ns for release 1.1's fill, but it still
-  moves the latest clk arrival at the slow corner by 0.024 ns, over the
-  0.02 ns limit of `make fill-cost`.
+What release 1.2 misses or leaves open, with its figure and cause:
 
-`signoff/pending` is empty.
+- Standard-cell power rose over release 1.1's at every workload: full load
+  98.50 / 121.81 mW against 94.69 / 116.93 mW (slow / typical), idle 8.01 /
+  10.07 mW against 6.35 / 7.95 mW, and four QPSK 31.79 / 39.49 mW against
+  29.51 / 36.57 mW. Most of the idle rise is the clock: the 212 copies of
+  the split clock gates are sinks of the ungated tree. The full-load rise
+  adds the global-route repair's 2,839 buffers and 6,014 resized cells
+  (cell area +1.1%), which met its 0.25 ns setup margin on the calibrated,
+  pessimistic estimate. A narrower split with a 0.1 ns margin left the
+  tone arrival gate whole and put the `clk` and `hclk` medians 0.26 and
+  0.23 ns late (run `targeted_split_route`), so it was not kept. Listed in
+  `signoff/pending` as `power_1_1`.
+- The metal fill moves the `clk` insertion at the slow corner by +0.022 ns
+  (median) and +0.021 ns (latest), over the 0.02 ns target, with skew
+  unchanged and setup -0.003 ns (`make fill-cost`, listed in
+  `signoff/pending` as `fill_cost`). Metal2 to Metal4 need nearly all their
+  free area to reach the 35% density rule, so fill stays beside the clock
+  leaves.
+- The `clk` skew of every sink is 0.554 ns at the slow corner against
+  release 1.1's 0.270 ns, under the 0.6 ns limit. A few leaves near the
+  west edge hang on a branch buffer 400 um away (`runs/clock_tree_1_2.rst`).
+- End by end, the calibrated extraction reads setup up to 92 ps off
+  sign-off's on release 1.2's worst 1,000 ends (mean -38.8 ps, that is
+  pessimistic). The worst ends agree within 30 ps, as targeted.
+- The proof of the pass queue's assertion that settles mutant 7 is
+  undecided (`make prove-pass-queue`, PDR to frame 208 within 2,400 s,
+  `runs/mutant7_proof.rst`), so one mutant still survives.
+- The netlist-to-RTL comparison runs on the final netlist with the gate
+  copies merged back; the merge itself is checked structurally (each
+  copy's clock, enable and test enable come from its gate's nets through
+  buffers and inverter pairs), not by the comparison.
 
-## Release 1.0 and release 1.1
+## Release 1.1 and release 1.2
 
-Figures of release 1.0 are from run `signoff_final`, those of release 1.1
-from run `signoff_1_1b` on commit 4c4ee3c, unless a row names another run.
-Power is standard-cell power from the routed netlist and SPEF with the
-activity of the sign-off bench, measured the same way for both
-(`runs/power_trace.rst`).
+Figures of release 1.1 are from run `signoff_1_1b`, those of release 1.2
+from run `signoff_1_2`, unless a row names another run. Power is
+standard-cell power from the routed netlist and SPEF with the activity of
+the sign-off bench, measured the same way for both (`runs/power_trace.rst`).
 
-| Figure | Release 1.0 | Release 1.1 |
+| Figure | Release 1.1 | Release 1.2 |
 |---|---|---|
-| Full load, slow / typical corner | 107.08 / 132.62 mW | 94.69 / 116.93 mW (-11.6% / -11.8%; target at most 96.37 / 119.36) |
-| Idle, slow / typical | 6.43 / 8.04 mW (6.0% / 6.1%) | 6.35 / 7.95 mW (6.7% / 6.8%) |
-| Four QPSK, slow / typical | 33.03 / 41.02 mW (30.8% / 30.9%) | 29.51 / 36.57 mW (31.2% / 31.3%) |
-| Whole block with SRAMs, sign-off's power check | 214.10 mW | 198.25 mW |
-| Cells after synthesis, registers | 136,960 and 10 SRAMs, 15,485 | 138,918 and 10 SRAMs, 15,493 |
-| Cell area after layout (sign-off) | 2,399,870 um2 | 2,438,151 um2 (spares, decap and ECO cells included) |
-| Outline, utilization at the floorplan | 3016.80 x 2154.60 um, 62.4% | the same outline and pins, 63.0% |
-| Setup / hold slack, sign-off | +0.158 / +0.041 ns | +0.110 / +0.093 ns |
-| Setup slack with the metal fill grounded, slow corner | +0.040 ns (run `fill_timing`) | +0.043 ns |
-| clk insertion, median slow / fast | 2.238 / 0.923 ns | 2.270 / 0.924 ns |
-| hclk insertion, median slow / fast | 0.860 / 0.380 ns | 1.087 / 0.472 ns, stated in the integration notes |
-| clk skew, every sink (own report) | 0.266 ns | 0.270 ns |
-| Clock-gated flops | 95.43% | 93.82% (the 258 spare flops count as ungated) |
-| Decap | none | 30,334 cells, 1.218 nF of gate capacitance |
-| Spare cells | none | 258 groups of 14 cells (3,612 in all), every cell within 89.6 um of a group (run `signoff_1_1`, same placement) |
-| DRC, LVS | clean | clean: 0 DRC markers (extra rules included), LVS matched |
+| Full load, slow / typical | 94.69 / 116.93 mW | @FULL@ |
+| Idle, slow / typical | 6.35 / 7.95 mW (6.7% / 6.8%) | @IDLE@ |
+| Four QPSK, slow / typical | 29.51 / 36.57 mW (31.2% / 31.3%) | @QPSK@ |
+| Whole block with SRAMs, sign-off's power check | 198.25 mW | @SOPOWER@ |
+| Cells and cell area after layout (fill and decap apart) | 163,983 cells, 2,438,151 um2 | 164,812 cells, 2,464,227 um2 |
+| Port buffers | none (27 inputs without a cell) | 271 `buf_4`, 3,934 um2 |
+| Clock gate copies | none | 212, 6,539 um2 |
+| Spare cells | 3,612, 48,216 um2 | 3,612, 48,216 um2 |
+| Decap | 30,337 cells, 331,286 um2 | 30,027 cells, 328,513 um2 |
+| ECO stage | 841 cells added (8,370 um2), 152 resized | 5 cells added (62 um2), 8 resized |
+| Hold buffers, whole flow | 1,963 | 1,275 |
+| Setup / hold slack, sign-off | +0.110 / +0.093 ns | @SOSLACK@ |
+| Setup / hold with the fill grounded, final layout | +0.043 / +0.099 ns | @FILLSLACK@ |
+| Fill area, Metal1 to TopMetal1 | 6.91 mm2 | 4.50 mm2, each layer 36% (Metal4 35.9%, TopMetal1 26%) |
+| Fill's setup cost before the ECO, slow | -0.512 ns (+0.107 to -0.405) | -0.003 ns (`make fill-cost`) |
+| Fill's move of clk median / skew, slow | not measured | +0.022 / -0.001 ns |
+| Extraction agreement, worst end, setup / hold | +47.1 / +53.5 ps (routed stage's, run `extraction_calibration`) | +2.9 / +18.9 ps (run `rc_compare_1_2`) |
+| Extraction spread, worst 1,000 setup ends | mean +70.9 ps, SD 99.6 ps | mean -38.8 ps, SD 31.4 ps |
+| clk insertion median slow / fast (hand-off SPEF) | 2.270 / 0.924 ns | 2.222 / 0.964 ns |
+| hclk insertion median slow / fast | 1.087 / 0.472 ns | 0.890 / 0.404 ns |
+| clk / hclk skew, slow (own report) | 0.270 / 0.065 ns | 0.554 / 0.050 ns |
+| Largest input pin capacitance, any model | 0.284 pF (`tone_data[51]`) | 0.0140 pF (`tone_data[33]`) |
+| Farthest port cell from its pin | 798.1 um (`hrdata[20]`) | 42.9 um (`tone_data[33]`) |
+| Models against the block in the wrapper | up to 142 ps off (run `handoff_wrapper`) | within 2.01 ps |
+| DRC, LVS | clean | @DRCLVS@ |
 
-The decap (20,418 `decap_8` and 9,916 `decap_4` in run `signoff_1_1b`)
-leaks 5.0 uW at the slow corner, 20.1 uW at the typical one and 74.5 uW at
-the fast one, from the Liberty's `cell_leakage_power` of each cell.
+Release 1.0 against release 1.1 is in `runs/release_1_1.rst`. The hold
+buffers count every hold repair from placement to the ECO. The fill's
+setup cost of release 1.1 is from run `signoff_1_1b`'s ECO stage, and the
+extraction rows of release 1.1 compare its routed stage's extraction with
+sign-off's on its final layout.
 
 ## Targets and results
 
-Figures are from run `signoff_1_1b` (`make signoff` on a clean clone of
-commit 4c4ee3c with an empty build folder, `runs/release_1_1.rst`), unless
-a row names another run.
+Figures are from run `signoff_1_2` (`make signoff` on a clean clone of
+commit 20b162f with an empty build folder, then `make signoff-checks` on
+commit 4d084cd over the same build, `runs/release_1_2.rst`), unless a row
+names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 2 tones per cycle | 2.00 | sign-off bench |
 | Latency, last tone in to last LLR out | at most 84 cycles | 79 in every bench run; 74 in every lane testbench case | sign-off bench; `make test-lane` |
-| Cells | 137,569 standard cells and 10 SRAMs planned for two lanes (`doc/specification.rst`, Size) | 138,918 standard cells and 10 SRAMs after synthesis, 15,493 registers; 3,612 spare cells and 30,334 decap cells added in layout | sign-off size; placement and route logs |
+| Cells | 137,569 standard cells and 10 SRAMs planned for two lanes (`doc/specification.rst`, Size) | 138,918 standard cells and 10 SRAMs after synthesis, 15,493 registers; 271 port buffers, 212 clock gate copies, 3,612 spare cells and 30,027 decap cells added in layout | sign-off size; placement and route logs |
 | Outline | 1.4:1, under 7 mm2, release 1.0's outline and pins | 3016.80 x 2154.60 um, 6.500 mm2, pins as in release 1.0 | sign-off goals and `frozen` |
-| Setup slack, slow corner, 5% derates | at least 0 | +0.110 ns (func); capture and shift +23.21 ns | sign-off slack |
-| Hold slack, every corner | at least 0 | +0.093 ns (fast corner); +0.269 ns slow | sign-off slack |
-| Setup slack with the metal fill | at least 0 | +0.043 ns with the fill grounded in sign-off's extraction; hold +0.099 ns | `make timing-fill` |
-| Clock insertion delay, clk | at most 3.0 ns | 2.375 ns, routed, slow corner | clock tree report |
-| Clock skew, clk | at most 0.6 ns | 0.270 ns (own report, every sink); 0.273 ns (sign-off) | clock tree report; sign-off clocks |
-| Clock pin slew, typical corner | at most 0.150 ns | 0.089 ns (own report); 87.0 ps (sign-off) | clock tree report; sign-off clocks |
+| Setup slack, slow corner, 5% derates | at least 0 | @SETUP@ | sign-off slack |
+| Hold slack, every corner | at least 0 | @HOLD@ | sign-off slack |
+| Setup slack with the metal fill | at least 0 | @TFILL@ | `make timing-fill` |
+| Fill's timing cost | setup at most 0.1 ns, clock insertion and skew at most 0.02 ns | setup -0.003 ns; clk median +0.022 ns and latest +0.021 ns (miss), skew -0.001 ns; hclk +0.003 ns | `make fill-cost` |
+| Extraction agreement, worst end | within 30 ps | setup +2.9 ps, hold +18.9 ps, scan modes -25.1 ps (run `rc_compare_1_2`) | `make rc-compare` |
+| Input pin capacitance, every model; port cell from its pin | at most 0.02 pF; at most 50 um | 0.0140 pF; 42.9 um (inputs), 31.8 um (outputs) | `make check-ports` |
+| Clock insertion delay, clk | at most 3.0 ns | @CLKINS@ | clock tree report |
+| Clock skew, clk | at most 0.6 ns | @CLKSKEW@ | clock tree report; sign-off clocks |
+| Clock insertion medians against release 1.0 | within 0.1 ns | clk -0.016 / +0.040 ns, hclk +0.029 / +0.025 ns (slow / fast) | `make check-insertion` |
+| Clock pin slew, typical corner | at most 0.150 ns | @SLEW@ | clock tree report; sign-off clocks |
 | Slew, capacitance, fanout | the libraries' limits | every item within its limit (28 of 28) | sign-off electrical |
-| DRC, LVS, antennas, routing | clean | 0 DRC markers, LVS matched, 0 antenna, 0 router violations | sign-off drc, lvs, antenna, routing |
-| Static IR drop | 3% per rail | 0.069% (0.83 mV) | sign-off ir |
-| Equivalence, final netlist against RTL | proved | proved (exit 0); sign-off's comparison rests 1,445 of 49,701 compare points on 20,000 random cycles | make equiv; sign-off equiv, rtl |
-| Coverage | 90% of lines and branches | 99.47% lines, 98.29% branches | sign-off coverage |
-| Mutants | 85% of all, 70% of control | 96.7%, 100.0% | sign-off mutants |
-| Clock-gated flops | at least 92% | 93.82% (14,778 of 15,751, the 258 spare flops counted as ungated) | gating share check |
-| Full-load power | at most 96.37 mW slow, 119.36 mW typical | 94.69 mW, 116.93 mW | power check |
-| Idle power, four-QPSK power | 15%, 40% of full load, no rise in mW over release 1.0 | slow corner 6.35 mW (6.7%) and 29.51 mW (31.2%); typical corner 7.95 mW (6.8%) and 36.57 mW (31.3%) | power check |
+| DRC, LVS, antennas, routing | clean | @DRC@ | sign-off drc, lvs, antenna, routing |
+| Static IR drop | 3% per rail | @IR@ | sign-off ir |
+| Equivalence, final netlist against RTL | proved | proved (exit 0) with the gate copies merged back; @SOEQUIV@ | make equiv; sign-off equiv, rtl |
+| Coverage | 90% of lines and branches | @COV@ | sign-off coverage |
+| Mutants | 85% of all, 70% of control | @MUT@ | sign-off mutants |
+| Clock-gated flops | at least 92% | @GATED@ | gating share check |
+| Full-load power | no rise over release 1.1 (94.69 mW slow, 116.93 mW typical) | @FULLT@ (miss) | power check |
+| Idle power, four-QPSK power | 15%, 40% of full load, no rise in mW over release 1.1 | @IDLET@ (both rise over release 1.1: miss) | power check |
 | Control outputs known after reset | no X | all known in 3,231 `clk` and 1,442 `hclk` cycles | four-state check |
 | Scan | eight chains balanced within 1% | 8 chains of 1,935 to 1,936 flops, shift clean | scan shift check |
 | TopMetal2 | no shape (kept for the chip) | no TopMetal2 shape | TopMetal2 check |
