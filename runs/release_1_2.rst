@@ -29,7 +29,26 @@ copies back into their gates before the comparison, after checking that
 each takes its gate's clock, enable and test enable. Its flow is the same
 as 20b162f's, so ``make signoff-checks`` on a checkout of 4d084cd over the
 same build redid no stage of the flow, and ran every project check with
-its bad input.
+its bad input (exit 0). While it ran, the checkout moved to 2faeed5, which
+changed only documents, ``signoff/pending`` and ``runs/signoff.csv``, and
+the timing with the fill, the fill cost and the wrapper timing with their
+bad inputs were run ahead of it in a second ``make`` on the same build;
+``make signoff-checks`` then found their extractions and timing runs
+current and ran the reports again.
+
+Run ``release_1_2`` is ``make release`` on the same build, the sign-off
+command's release bars, on the checkout of commit 2faeed5, which holds the
+figures that run ``signoff_1_2`` recorded. It started at 22:00 and took
+30 minutes::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1761 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS jabbah_irc: 31 passed; not applicable: rebuilt, levels, faults
+
+The kit's extra DRC rules ran in run ``signoff_1_2`` on the same GDS, with
+0 markers.
 
 Sign-off
 --------
@@ -113,7 +132,9 @@ The project's checks
        model with ``llr_valid`` 10 ps late failed as it must
    * - Reset runs, RTL assertion bad inputs, lane testbench, pointer
        recovery
-     - @RESETS@
+     - pass: every reset run, each RTL assertion on its bad copy, the
+       lane testbench (74 cycles in every case) and both pointer recovery
+       runs as they must
 
 Median clock insertion (``make check-insertion``; ``make
 insertion-same-rc`` for the last column):

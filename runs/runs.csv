@@ -51,3 +51,4 @@ hclk_root_route,520cdcf (gate_split_route with the hclk root at the pin; floorpl
 targeted_split_route,520cdcf (hclk_root_route with the split of port registers' gates only and a 0.1 ns setup margin before routing; not kept),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,route,0.125,0.00,0.073,,0,2444209,2.808,0.538,
 rc_compare_1_2,520cdcf (make rc-compare on the final layout of hclk_root_route with sign-off's SPEFs of it),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,signoff,0.125,0.00,0.073,,,,,,
 signoff_1_2,520cdcf (clean clone of 20b162f with the locked testbench beside it; empty build folder; project checks on 4d084cd over the same build; release 1.2),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,signoff,0.135,0.00,0.090,,0,2464227,2.598,0.554,0
+release_1_2,520cdcf (make release on the build of signoff_1_2; checkout of 2faeed5),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,release,0.135,0.00,0.090,,0,2464227,2.598,0.554,0

@@ -13,7 +13,7 @@ macro, `jabbah_irc`, in IHP SG13G2 at 112 MHz with ten SRAMs.
 The picture is the routed layout of release 1.2 (run `signoff_1_2`), drawn
 by `make finish` from `flow/picture.tcl`.
 
-**Release 1.2: commit @RELEASE_COMMIT@, signed off.** `make signoff
+**Release 1.2: commit 4d084cd, signed off.** `make signoff
 SIGNOFF_ARGS=--record` on a clean clone of commit 20b162f with an empty
 build folder, and the locked testbench beside it, gave SIGNOFF PASS with
 30 checks passed, `lock` and `frozen` among them (run `signoff_1_2`).
@@ -21,7 +21,7 @@ Its project checks stopped at the netlist-to-RTL comparison, which found no
 partner in the RTL for the copies of the split clock gates. Commit 4d084cd
 merges the copies back into their gates before the comparison, and `make
 signoff-checks` on that checkout over the same build then passed every
-project check with its bad input. @RELEASE_LINE@ Release 1.2 is a layout
+project check with its bad input. `make release` on the same build then passed the sign-off command's release bars, SIGNOFF PASS with 31 checks passed, `lock` and `record` among them (run `release_1_2`, `runs/release_1_2.rst`), with the figures that commit 2faeed5 recorded. Release 1.2 is a layout
 re-spin of release 1.1 on the same RTL (freeze 520cdcf) and a drop-in for
 it: same outline, pins and function. It buffers every signal port at its
 pin (`runs/port_buffers.rst`), draws a metal fill that only meets the
@@ -51,8 +51,9 @@ What release 1.2 misses or leaves open, with its figure and cause:
   adds the global-route repair's 2,839 buffers and 6,014 resized cells
   (cell area +1.1%), which met its 0.25 ns setup margin on the calibrated,
   pessimistic estimate. A narrower split with a 0.1 ns margin left the
-  tone arrival gate whole and put the `clk` and `hclk` medians 0.26 and
-  0.23 ns late (run `targeted_split_route`), so it was not kept. Listed in
+  tone arrival gate whole and put the `clk` and `hclk` medians at 2.500
+  and 1.116 ns on the routed layout, 0.25 and 0.19 ns later than with the
+  full split (run `targeted_split_route`), so it was not kept. Listed in
   `signoff/pending` as `power_1_1`.
 - The metal fill moves the `clk` insertion at the slow corner by +0.022 ns
   (median) and +0.021 ns (latest), over the 0.02 ns target, with skew
