@@ -92,6 +92,10 @@ set clock_gate_span 800.0
 set hclk_root_buffer sg13g2_buf_16
 set clock_leaf_from sg13g2_buf_16
 set clock_leaf_to sg13g2_buf_8
+# How much later a trimmed leaf's sinks may arrive (flow/clock_leaf_trim.tcl). A buf_4 in place of a buf_8 delays
+# a full leaf by about 0.04 ns at the slow corner (the median move), so this admits the usual leaf and keeps a buf_8
+# where a long or heavy leaf would fall behind its neighbours.
+set clock_leaf_trim_bound 0.05
 set sram_leaf_flops 1
 set hold_margin 0.1
 set insertion_limit 3.0
