@@ -110,7 +110,16 @@ MODES := constraints/capture.sdc constraints/shift.sdc constraints/test.sdc
 
 cts: $(BUILD)/cts/clock_tree.rpt
 
-$(BUILD)/cts/$(DESIGN).odb: $(call stamps,$(BUILD)/place/$(DESIGN).odb $(SETTINGS) $(CONSTRAINTS) $(MODES) $(CTS_SCRIPTS),LAYOUT)
+# each clock gate's tree built alone, which decides the gates that flow/clock_gate_split.tcl splits
+PROBE_SCRIPTS := flow/clock_gate_probe.tcl flow/clock_trunk.tcl flow/sram_clocks.tcl flow/corners.tcl
+
+$(BUILD)/cts/gate_trees.tsv: $(call stamps,$(BUILD)/place/$(DESIGN).odb $(SETTINGS) $(CONSTRAINTS) $(PROBE_SCRIPTS),LAYOUT)
+	@mkdir -p $(LOGS)
+	$(LAYOUT) flow/clock_gate_probe.tcl 2>&1 | tee $(LOGS)/cts_probe.log
+	@test -s $@
+
+$(BUILD)/cts/$(DESIGN).odb: $(call stamps,$(BUILD)/place/$(DESIGN).odb $(BUILD)/cts/gate_trees.tsv $(SETTINGS) $(CONSTRAINTS) $(MODES) \
+		$(CTS_SCRIPTS),LAYOUT)
 	@mkdir -p $(LOGS)
 	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 	@test -s $@

@@ -1,10 +1,12 @@
 # Clock gate split
 
-# Split a clock gate whose registers spread over more than clock_gate_span (half perimeter) into gates that each
-# drive one part, cut in halves along the longer side. With the ports' buffers fixed at the pins, the input
-# registers of one gate lie both at the west edge and 800 um inside it, and the tree behind that one gate took four
-# levels more than the rest of clk, which the taps' trees then matched. Each copy takes the same clock, enable and
-# test enable, so the function is the gate's own.
+# Split a clock gate whose own tree is long into gates that each drive one part of its registers, cut in halves
+# along the longer side until each part spreads over at most clock_gate_span (half perimeter). With the ports'
+# buffers fixed at the pins, the tone arrival gate's registers reach from the west edge 800 um inward, the tree
+# behind that one gate took four levels more than the rest of clk, and the taps' trees then matched it. Splitting
+# every gate wider than 800 um mended that but put 212 copies on the ungated tree, which runs in idle too, so only
+# the gates whose tree, built alone by flow/clock_gate_probe.tcl, is longer than clock_gate_tree_bound are split.
+# Each copy takes the same clock, enable and test enable, so the function is the gate's own.
 proc sink_box {iterms} {
     set xs {}
     set ys {}
@@ -39,7 +41,22 @@ foreach inst [$block getInsts] {
     if {[string match sg13g2_*lgcp_1 [[$inst getMaster] getName]]} { lappend gates $inst }
 }
 
-# copy each wide gate once per part beyond the first
+# each gate's tree delay from the probe
+set probe_file $results/cts/gate_trees.tsv
+if {![file exists $probe_file]} {
+    puts "FAIL: clock gate split: no probe of the gates' trees ($probe_file)"
+    exit 1
+}
+set gate_trees {}
+set handle [open $probe_file]
+foreach line [split [read $handle] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign [split $line "\t"] name count spread tree
+    dict set gate_trees $name $tree
+}
+close $handle
+
+# copy each gate with a long tree once per part beyond the first
 set split_count 0
 set copy_count 0
 foreach gate $gates {
@@ -48,12 +65,18 @@ foreach gate $gates {
     if {$net eq "NULL"} continue
     set sinks [lsearch -all -inline -not -exact [$net getITerms] $output]
     if {[llength $sinks] < 2} continue
+    if {![dict exists $gate_trees [$gate getName]]} {
+        puts "FAIL: clock gate split: [$gate getName] is not in $probe_file"
+        exit 1
+    }
+    if {[dict get $gate_trees [$gate getName]] <= $clock_gate_tree_bound} continue
     set parts [split_sinks $sinks $span]
     if {[llength $parts] < 2} continue
     incr split_count
     lassign [sink_box $sinks] x0 y0 x1 y1
-    puts [format "clock gate split: %s, %d sinks over %.0f x %.0f um, into %d" [$gate getName] [llength $sinks] \
-        [expr {double($x1 - $x0) / $units}] [expr {double($y1 - $y0) / $units}] [llength $parts]]
+    puts [format "clock gate split: %s, tree %.3f ns, %d sinks over %.0f x %.0f um, into %d" [$gate getName] \
+        [dict get $gate_trees [$gate getName]] [llength $sinks] [expr {double($x1 - $x0) / $units}] \
+        [expr {double($y1 - $y0) / $units}] [llength $parts]]
     set index 0
     foreach part [lrange $parts 1 end] {
         incr index
@@ -76,7 +99,7 @@ foreach gate $gates {
         incr copy_count
     }
 }
-puts "clock gate split: $split_count gates wider than $clock_gate_span um, $copy_count copies added"
+puts "clock gate split: $split_count gates with trees over $clock_gate_tree_bound ns and wider than $clock_gate_span um, $copy_count copies added"
 
 # put the copies on legal sites before the trunk takes its sinks
 if {$copy_count > 0} { detailed_placement }

@@ -88,7 +88,14 @@ set clock_max_fanout 8
 # leaves below the taps take one sink fewer, so that the SRAM clock pins and the sinks they displace find room nearby
 set clock_tap_leaf_size 7
 set clock_max_skew 0.25
-set clock_gate_span 800.0
+# A clock gate whose own tree, built alone on the placed layout (flow/clock_gate_probe.tcl), takes longer than
+# clock_gate_tree_bound is split until each part's registers spread over at most clock_gate_span (half perimeter).
+# On release 1.2's placement the probe's trees run from 0.363 ns (median) to 1.077 ns (the tone arrival gate), and
+# the 26 gates over 0.65 ns are, but for two, the gates whose trees ran over 0.9 ns in the whole tree built without
+# a split. Parts of 1100 um gave 76 copies and a clk median 0.06 ns earlier than parts of 1400 um; parts of 800 um
+# gave 168 copies (run record "Clock power recovery").
+set clock_gate_tree_bound 0.65
+set clock_gate_span 1100.0
 set hclk_root_buffer sg13g2_buf_16
 set clock_leaf_from sg13g2_buf_16
 set clock_leaf_to sg13g2_buf_8
