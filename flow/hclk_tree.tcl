@@ -26,3 +26,56 @@ set root_y [expr {min(max($pin_y, [$core yMin] + $reach), [$core yMax] - $reach)
 $hclk_root setLocation $root_x $root_y
 puts [format "hclk tree: root %s (%s) moved to (%.1f, %.1f)" [$hclk_root getName] $hclk_root_buffer \
     [expr {double($root_x) / [$block getDbUnitsPerMicron]}] [expr {double($root_y) / [$block getDbUnitsPerMicron]}]]
+
+# Hang the hclk clock gate with the most registers behind it directly on the root. That gate is the snapshot gate,
+# with 193 of hclk's 245 registers, so the median is how early the root reaches it. On placements after release
+# 1.2's first build the tree builder fed it through one more buffer, and the median came out 0.18 ns later than
+# release 1.0's. The other branches keep the delay that the tree builder gave them.
+proc hclk_registers_behind {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_*gcp_* $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { incr count [hclk_registers_behind [$output getNet]] }
+            }
+        } else {
+            incr count
+        }
+    }
+    return $count
+}
+set hclk_root_net [[$hclk_root findITerm X] getNet]
+set hclk_main_gate ""
+set hclk_main_count 0
+set pending [list $hclk_root_net]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            lappend pending [[$inst findITerm X] getNet]
+        } elseif {[string match sg13g2_*gcp_* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set count [hclk_registers_behind [[$inst findITerm GCLK] getNet]]
+            if {$count > $hclk_main_count} {
+                set hclk_main_gate $inst
+                set hclk_main_count $count
+            }
+        }
+    }
+}
+if {$hclk_main_gate eq ""} { error "hclk tree: no clock gate below the root" }
+set gate_clock [$hclk_main_gate findITerm CLK]
+if {[$gate_clock getNet] ne $hclk_root_net} {
+    set former [[$gate_clock getNet] getName]
+    $gate_clock disconnect
+    $gate_clock connect $hclk_root_net
+    puts "hclk tree: [$hclk_main_gate getName] ($hclk_main_count registers) moved from $former onto the root"
+} else {
+    puts "hclk tree: [$hclk_main_gate getName] ($hclk_main_count registers) already hangs on the root"
+}
