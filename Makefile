@@ -539,7 +539,7 @@ rc-compare:
 
 # The project's own checks on the final layout, each also on its bad input. A check that fails passes here only
 # while signoff/pending lists its key.
-OWN_CHECKS := x_after_reset gating_share scan_shift power topmetal2 density ports
+OWN_CHECKS := x_after_reset gating_share scan_shift power power_1_1 topmetal2 density ports
 
 own-checks: $(FINAL).gds
 	status=0; \

@@ -20,10 +20,11 @@ expect_failure = status=0; $(1) 2>&1 | tee $(2) || status=$$?; \
 
 .PHONY: check-ports check-ports-bad
 .PHONY: checks checks-bad check-x-after-reset check-gating-share check-scan-shift check-power check-topmetal2 power-breakdown \
-	power-activity check-x-after-reset-bad check-gating-share-bad check-scan-shift-bad check-power-bad check-topmetal2-bad
+	power-activity check-x-after-reset-bad check-gating-share-bad check-scan-shift-bad check-power-bad check-topmetal2-bad \
+	check-power-1-1 check-power-1-1-bad
 
 # all checks on the current layout; make -k checks runs every one of them
-checks: check-x-after-reset check-gating-share check-scan-shift check-power check-topmetal2 check-density check-ports
+checks: check-x-after-reset check-gating-share check-scan-shift check-power check-power-1-1 check-topmetal2 check-density check-ports
 
 check-x-after-reset:
 	@mkdir -p $(CHECK_WORK)
@@ -59,6 +60,10 @@ check-power: $(POWER_TRACES)
 	checks/power --results $(CHECK_RESULTS) --stage $(CHECK_STAGE) --window $(POWER_WINDOW) --activity $(POWER_WORK) \
 		--work $(POWER_WORK)/report 2>&1 | tee $(CHECK_WORK)/power.log
 
+# the figures of check-power against release 1.1's, none of which may rise
+check-power-1-1:
+	checks/power_against --log $(CHECK_WORK)/power.log --reference checks/power_1_1.tsv 2>&1 | tee $(CHECK_WORK)/power_1_1.log
+
 # power of every unit and class, from the layout and traces that check-power read
 BREAKDOWN_LABEL ?= $(CHECK_STAGE) layout
 power-breakdown: check-power
@@ -89,7 +94,7 @@ check-ports:
 
 # each check once on a bad input
 checks-bad: check-x-after-reset-bad check-gating-share-bad check-scan-shift-bad check-power-bad check-topmetal2-bad \
-	check-density-bad check-ports-bad
+	check-density-bad check-ports-bad check-power-1-1-bad
 
 check-x-after-reset-bad:
 	checks/bad_input reset-removed --out $(CHECK_BAD)/rtl_reset
@@ -112,6 +117,12 @@ check-power-bad: $(POWER_TRACES)
 	checks/bad_input activity-swapped --activity $(POWER_WORK) --out $(CHECK_BAD)/activity
 	$(call expect_failure,checks/power --results $(CHECK_RESULTS) --stage $(CHECK_STAGE) --window $(POWER_WINDOW) \
 		--activity $(CHECK_BAD)/activity --work $(CHECK_BAD)/power,$(CHECK_BAD)/power.log)
+
+# the same figures against release 1.1's cut by a tenth
+check-power-1-1-bad:
+	@mkdir -p $(CHECK_BAD)
+	$(call expect_failure,checks/power_against --log $(CHECK_WORK)/power.log --reference checks/power_1_1.tsv --scale 0.9,\
+		$(CHECK_BAD)/power_1_1.log)
 
 check-topmetal2-bad:
 	$(CHECK_KLAYOUT_PYTHON) checks/bad_input topmetal2-lines --gds $(CHECK_GDS) --out $(CHECK_BAD)/topmetal2_lines.gds
