@@ -27,10 +27,11 @@ $hclk_root setLocation $root_x $root_y
 puts [format "hclk tree: root %s (%s) moved to (%.1f, %.1f)" [$hclk_root getName] $hclk_root_buffer \
     [expr {double($root_x) / [$block getDbUnitsPerMicron]}] [expr {double($root_y) / [$block getDbUnitsPerMicron]}]]
 
-# Hang the hclk clock gate with the most registers behind it directly on the root. That gate is the snapshot gate,
-# with 193 of hclk's 245 registers, so the median is how early the root reaches it. On placements after release
-# 1.2's first build the tree builder fed it through one more buffer, and the median came out 0.18 ns later than
-# release 1.0's. The other branches keep the delay that the tree builder gave them.
+# Give the hclk clock gate with the most registers behind it a root buffer of its own at the pin. That gate is the
+# snapshot gate, with 193 of hclk's 245 registers, so the median is how early it is reached. On placements after
+# release 1.2's first build the tree builder fed it through one more buffer (the median came out 0.18 ns later than
+# release 1.0's), and hung on the shared root beside three branches it still got a slow edge, 0.08 ns later. The
+# other branches keep the root and the delay that the tree builder gave them.
 proc hclk_registers_behind {net} {
     set count 0
     foreach iterm [$net getITerms] {
@@ -71,11 +72,28 @@ while {[llength $pending]} {
 }
 if {$hclk_main_gate eq ""} { error "hclk tree: no clock gate below the root" }
 set gate_clock [$hclk_main_gate findITerm CLK]
-if {[$gate_clock getNet] ne $hclk_root_net} {
-    set former [[$gate_clock getNet] getName]
-    $gate_clock disconnect
-    $gate_clock connect $hclk_root_net
-    puts "hclk tree: [$hclk_main_gate getName] ($hclk_main_count registers) moved from $former onto the root"
-} else {
-    puts "hclk tree: [$hclk_main_gate getName] ($hclk_main_count registers) already hangs on the root"
+set former [[$gate_clock getNet] getName]
+set gate_root [odb::dbInst_create $block [[ord::get_db] findMaster $hclk_root_buffer] clkbuf_gate_root_hclk]
+[$gate_root findITerm A] connect [$hclk_port getNet]
+set gate_root_net [odb::dbNet_create $block clknet_gate_root_hclk]
+$gate_root_net setSigType CLOCK
+[$gate_root findITerm X] connect $gate_root_net
+$gate_clock disconnect
+$gate_clock connect $gate_root_net
+# a buffer that drove the gate alone now drives nothing: take it out, and so on up the tree
+set loose [$block findNet $former]
+while {$loose ne "NULL" && $loose ne $hclk_root_net && [$loose getSigType] eq "CLOCK"} {
+    set loads [lsearch -all -inline [lmap iterm [$loose getITerms] { $iterm isInputSignal }] 1]
+    if {[llength $loads]} break
+    set driver ""
+    foreach iterm [$loose getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+    set upstream [[$driver findITerm A] getNet]
+    puts "hclk tree: [$driver getName] drives nothing once the gate has moved, taken out"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $loose
+    set loose $upstream
 }
+$gate_root setLocation [expr {$root_x + [[$hclk_root getMaster] getWidth]}] $root_y
+$gate_root setPlacementStatus PLACED
+puts "hclk tree: [$hclk_main_gate getName] ($hclk_main_count registers) moved from $former onto a root of its own, [$gate_root getName]"
