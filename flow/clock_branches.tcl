@@ -6,10 +6,7 @@
 # A smaller cell is kept only while every gate and ungated sink stays within the bound of its arrival before, the
 # skew over the sinks behind the gates stays under the cap (or under the skew before, where that is more), and no
 # pin of the tree gets a slower slew than the tree's worst before. The trunk (clock_*) and hclk stay as they are.
-# The bound is that of the leaf trim (clock_leaf_trim_bound), which lets a leaf's sinks move as far: on release
-# 1.2's tree 0.05 ns took the ungated tree from 4.62 to 4.49 mW (slow, placement estimate) where 0.03 ns had resized
-# 11 of its buf_16, with the clk median 0.01 ns later (run record "Clock power recovery").
-set branch_bound $clock_leaf_trim_bound
+set branch_bound 0.03
 set branch_skew_cap 0.29
 set branch_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set block [ord::get_db_block]
