@@ -437,15 +437,19 @@ same time. The trunk nets are routed on Metal4 and Metal5 with a rule of
 double width and double spacing (``clock_trunk``), and the trunk buffers are
 fixed and kept from repair.
 
-Before the trunk is built, every clock gate whose registers spread over
-more than 800 um (half perimeter of their bounding box) is split
-(``flow/clock_gate_split.tcl``). Its registers are halved along the longer
-side until each part fits, and each part gets a copy of the gate with the
-same clock, enable and test enable. The port buffers at the pins pull the
-registers that they feed to the edge, and the tone arrival gate's tree
-alone otherwise took four levels more than the rest of ``clk``, which every
-other branch then matched (run record "Clock tree of release 1.2"). On
-release 1.2's placement 65 gates become 277. Every clock gate is then moved
+A probe stage ahead of the clock tree (``flow/clock_gate_probe.tcl``)
+builds the trees behind the clock gates alone on the placed layout and
+writes each gate's tree delay. Before the trunk is built, every clock gate
+whose tree is longer than 0.65 ns is split (``flow/clock_gate_split.tcl``).
+Its registers are halved along the longer side until each part spreads over
+at most 1100 um (half perimeter of their bounding box), and each part gets
+a copy of the gate with the same clock, enable and test enable. The port
+buffers at the pins pull the registers that they feed to the edge, and the
+tone arrival gate's tree alone otherwise took four levels more than the
+rest of ``clk``, which every other branch then matched (run record "Clock
+tree of release 1.2"). Each copy is also a sink of the ungated tree, which
+runs in idle too, so only the long trees are split: on release 1.2's
+placement 25 gates become 101 (run record "Clock power recovery"). Every clock gate is then moved
 to the middle of the registers behind it, so that its gated tree stays
 short. The tree builder
 then makes a tree behind every clock gate, and after that the leaves below the
@@ -464,7 +468,11 @@ left it some 300 um from the middle of the other ``hclk`` sinks, and every
 ``hclk`` sink came out about 0.2 ns later (run record "hclk insertion
 delay"). Once the tree stands, its root buffer is moved to the ``hclk`` pin,
 20 um inside the core, and made a ``sg13g2_buf_16``, so that the pin sees a
-short net and the root drives the long wire.
+short net and the root drives the long wire. The snapshot gate then gets a
+``sg13g2_buf_16`` of its own beside the root (``clkbuf_gate_root_hclk``),
+because with the narrower split of ``clk`` the tree builder again fed it
+through one more buffer, and on the shared root's net it still got a slow
+edge.
 
 The SRAM clock pins are set aside before the tree is built, because the tree
 builder would give them leaves of their own, earlier than the flops. The
@@ -480,7 +488,12 @@ every ``clk`` leaf that drives only flops down to ``sg13g2_buf_8`` (2,181 in
 release 1.1). Every leaf slows by about the same delay, so the balance holds.
 Leaves with an SRAM clock pin and the ``hclk`` tree keep their cells. Release
 1.0's largest leaf buffers drew 30% of its full-load power (run record "Clock
-tree trim").
+tree trim"). After the branches above the gates are trimmed,
+``flow/clock_leaf_trim.tcl`` tries ``sg13g2_buf_4`` and then ``sg13g2_buf_2``
+on each such leaf, one at a time, and keeps the smaller cell only while the
+leaf's sinks arrive at most 0.05 ns later, no later than the latest ``clk``
+flop before, and with no slower slew (1,720 of 2,396 leaves in
+release 1.2).
 
 The constraints are then read again with ``clock_tree_built`` set, so that
 the port budgets count from the mean clock arrival. The functional mode and

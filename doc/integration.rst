@@ -76,6 +76,10 @@ the FFT engine and the decoder against it.
      - Fast corner
    * - ``clk``
      - 1.2
+     - 2.202 to 2.444 ns (2.332)
+     - 0.936 to 1.063 ns (1.006)
+   * - ``clk``
+     - 1.2, first build
      - 2.086 to 2.683 ns (2.222)
      - 0.899 to 1.177 ns (0.964)
    * - ``clk``
@@ -88,6 +92,10 @@ the FFT engine and the decoder against it.
      - 0.865 to 0.972 ns (0.923)
    * - ``hclk``
      - 1.2
+     - 0.920 to 1.080 ns (0.927)
+     - 0.406 to 0.502 ns (0.414)
+   * - ``hclk``
+     - 1.2, first build
      - 0.851 to 0.896 ns (0.890)
      - 0.376 to 0.409 ns (0.404)
    * - ``hclk``
@@ -101,12 +109,16 @@ the FFT engine and the decoder against it.
 
 The timing models carry the same latencies. In the scan modes both clock
 pins take the 25 MHz tester clock. Each release's figures are read on its
-own hand-off SPEFs (release 1.2: run signoff_1_2, release 1.1: run
-signoff_1_1b). Release 1.2 keeps every median within 0.041 ns of release
-1.0's, so a fabric balanced against release 1.0 needs no change, and the
-``hclk`` medians are back from release 1.1's 1.087 and 0.472 ns. The
-``clk`` sinks spread later than before, up to 2.683 ns at the slow corner,
-on a few leaves near the west edge.
+own hand-off SPEFs (release 1.2: run signoff_1_2b; its first build, commit
+4d084cd: run signoff_1_2; release 1.1: run signoff_1_1b). Release 1.2
+keeps every median within 0.1 ns of release 1.0's: ``clk`` is 0.094 and
+0.082 ns later (slow, fast), ``hclk`` 0.067 and 0.034 ns later. If your
+fabric was balanced against release 1.0 with less than that in hand, move
+its ``clk`` target by 0.09 ns. The ``clk`` medians are later than the
+first build's because the clock leaf buffers are now sized to their load,
+which saves 6.2 mW of clock power at full load (slow corner), and fewer clock gates
+are split (run record "Clock power recovery"); the sinks spread less, from
+2.202 to 2.444 ns at the slow corner.
 
 Release 1.2's SPEFs are extracted on RC fitted to the sign-off extraction,
 with its 20 ohm cuts, where release 1.0's and 1.1's took cuts of 2 ohm.
@@ -119,6 +131,10 @@ release 1.2's own SPEFs and models again.
 
 The ``hclk`` tree is built in a call of its own with large buffers, and its
 root buffer sits at the ``hclk`` pin, so your driver sees a short net there.
+In release 1.2 the pin drives two ``sg13g2_buf_16`` side by side there:
+the tree's root, and a root of its own for the clock gate behind which 193
+of the 245 ``hclk`` registers sit, so that they are reached first; the
+other ``hclk`` registers come up to 0.15 ns later at the slow corner.
 Release 1.1's later ``hclk`` came from its placement: most ``hclk``
 registers are clocked through one clock gate, which release 1.1 placed
 about 300 um from the middle of the other ``hclk`` sinks, and the tree
@@ -258,15 +274,15 @@ block within 5 ps, and at 0.25 ns on every pin, between two points, within
 2.5 ps.
 
 Each signal port of release 1.2 has one buffer within 50 um of its pin
-(``sg13g2_buf_4``), and the ``hclk`` pin drives the ``hclk`` tree's root
-buffer beside it, so the largest input pin capacitance in any model is
+(``sg13g2_buf_4``), and the ``hclk`` pin drives the ``hclk`` tree's two
+root buffers beside it, so the largest input pin capacitance in any model is
 0.0140 pF (``tone_data[33]``, functional slow model) where release 1.1
 had 0.284 pF. A Liberty pin carries one capacitance, so your driver sees
 the port net as a lumped load. With ports this short that costs little:
 with ``sg13g2_buf_2`` on the inputs and ``sg13g2_buf_8`` on the clocks,
 driven at a 0.25 ns slew, every model of release 1.2 agrees with the
-routed block within 2.01 ps on every port check (``make handoff-wrapper``,
-run signoff_1_2). Release 1.1's models differed by 8 to 14 ps on the
+routed block within 4.22 ps on every port check (``make handoff-wrapper``,
+run signoff_1_2b), the most on the ``hclk`` ports. Release 1.1's models differed by 8 to 14 ps on the
 ``hclk`` ports and by up to 142 ps of setup and 84 ps of hold on its 15
 ``tone_data`` inputs over 0.05 pF (run record "Hand-off wrapper timing").
 
@@ -277,13 +293,13 @@ The supply pins ``VDD`` and ``VSS`` are TopMetal1 straps, 3.0 um wide at a
 pitch of 37.5 um, across the whole core. You connect them from TopMetal2.
 Metal1 rails run under the cell rows, and Metal5 stripes cross the SRAMs'
 Metal4 supply pins. The static IR drop inside the block, with every strap
-fed, is 0.084% of the supply (1.01 mV on VDD) in run ``signoff_final``,
+fed, is 0.191% of the supply (2.29 mV on VDD) in run ``signoff_1_2b``,
 within the specification's bound of 3% per rail for the block. The drop of
 the chip's own grid adds to the block's, so the chip must count both
 against its own budget.
 
-Sign-off puts the whole block, SRAMs included, at 214.1 mW over its own
-40 us workload at full load. The standard-cell power of full load, idle and
+Sign-off puts the whole block, SRAMs included, at 195.6 mW over its own
+40 us workload at full load (run ``signoff_1_2b``). The standard-cell power of full load, idle and
 four QPSK channels, from the routed netlist, the extracted wires and
 gate-level activity, is given in the README with the workload of each
 figure.

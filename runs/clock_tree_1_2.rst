@@ -129,8 +129,14 @@ registers take the tone from the input registers one stage after the
 buffers, and its tree again set the ``clk`` median at 2.500 ns. The new
 placement also left the ``hclk`` tree a level deeper (median 1.116 ns).
 Both fail the drop-in's insertion check, so that change was not kept, and
-its power was not measured. Release 1.2 keeps the split of every gate over
-800 um and the 0.25 ns margin.
+its power was not measured. Release 1.2's first build keeps the split of
+every gate over 800 um and the 0.25 ns margin.
+
+The power check showed the rise to be the clock's alone, not the repair's.
+Release 1.2's second build splits only the gates whose own tree, built
+alone, is long (25 gates, 76 copies), trims the leaf buffers to their load
+and gives the ``hclk`` snapshot gate a root of its own (run record "Clock
+power recovery").
 
 What is left
 ------------
@@ -141,5 +147,5 @@ them (``clkbuf_leaf_26_clock_tap_southwest_out``, input at 2.478 ns and
 output slew 0.313 ns). The skew of every sink at the slow corner is
 0.554 ns on the final layout (clock tree report), under the 0.6 ns limit
 but above release 1.1's 0.270 ns. The pairing comes from the tree builder
-and was not mended. The power that the split and the repair margin cost
-is a miss of release 1.2 (README).
+and was not mended. These figures are of release 1.2's first build; the
+second build's tree is in run record "Release 1.2, second build".

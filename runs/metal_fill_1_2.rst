@@ -222,3 +222,13 @@ failed its report as it must::
 
    FAIL: worst setup at the slow corner moved by -0.018 ns, limits 0.000 ns setup and 0.000 ns clock
    bad input failed as it must: limits of zero
+
+Release 1.2's second build
+--------------------------
+
+The same fill on the routed layout of run ``signoff_1_2b`` (the leaf trim
+and the narrower gate split of run record "Clock power recovery") passed
+``make fill-cost``: setup -0.006 ns at the slow corner, ``clk`` median
++0.015 ns and latest +0.016 ns, skew -0.002 ns, ``hclk`` latest +0.006 ns.
+The first build's move of +0.022 ns is no longer a miss. Why the second
+build's tree is less sensitive to the fill beside it was not traced.

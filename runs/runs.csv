@@ -52,3 +52,8 @@ targeted_split_route,520cdcf (hclk_root_route with the split of port registers' 
 rc_compare_1_2,520cdcf (make rc-compare on the final layout of hclk_root_route with sign-off's SPEFs of it),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,signoff,0.125,0.00,0.073,,,,,,
 signoff_1_2,520cdcf (clean clone of 20b162f with the locked testbench beside it; empty build folder; project checks on 4d084cd over the same build; release 1.2),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,signoff,0.135,0.00,0.090,,0,2464227,2.598,0.554,0
 release_1_2,520cdcf (make release on the build of signoff_1_2; checkout of 2faeed5),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,release,0.135,0.00,0.090,,0,2464227,2.598,0.554,0
+trim_split_route,520cdcf (hclk_root_route with the leaf trim and the probe's split over 0.65 ns in parts of 1100 um; floorplan to the final views and the power check; not kept),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,final,,,,,,,,,
+hclk_fix_route,520cdcf (trim_split_route with the hclk snapshot gate on the hclk root; floorplan to the final views and the power check; not kept),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,final,,,,,,,,,
+branch_bound_route,520cdcf (hclk_fix_route with the snapshot gate on a root of its own and a branch bound of 0.05 ns; floorplan to the final views and the power check; not kept),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,final,,,,,,,,,
+signoff_1_2b,520cdcf (clean clone of c39bec3 with the locked testbench beside it; empty build folder; release 1.2 second build),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,signoff,0.192,0.00,0.090,,0,2434341,2.390,0.231,0
+release_1_2b,520cdcf (make release on the build of signoff_1_2b; checkout of 064e503),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,release,0.192,0.00,0.090,,0,2434341,2.390,0.231,0

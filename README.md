@@ -10,26 +10,31 @@ macro, `jabbah_irc`, in IHP SG13G2 at 112 MHz with ten SRAMs.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of release 1.2 (run `signoff_1_2`), drawn
-by `make finish` from `flow/picture.tcl`.
+The picture is the routed layout of release 1.2 (run `signoff_1_2b`),
+drawn by `make finish` from `flow/picture.tcl`.
 
-**Release 1.2: commit 4d084cd, signed off.** `make signoff
-SIGNOFF_ARGS=--record` on a clean clone of commit 20b162f with an empty
+**Release 1.2: commit c39bec3, signed off.** `make signoff
+SIGNOFF_ARGS=--record` on a clean clone of commit c39bec3 with an empty
 build folder, and the locked testbench beside it, gave SIGNOFF PASS with
-30 checks passed, `lock` and `frozen` among them (run `signoff_1_2`).
-Its project checks stopped at the netlist-to-RTL comparison, which found no
-partner in the RTL for the copies of the split clock gates. Commit 4d084cd
-merges the copies back into their gates before the comparison, and `make
-signoff-checks` on that checkout over the same build then passed every
-project check with its bad input. `make release` on the same build then passed the sign-off command's release bars, SIGNOFF PASS with 31 checks passed, `lock` and `record` among them (run `release_1_2`, `runs/release_1_2.rst`), with the figures that commit 2faeed5 recorded. Release 1.2 is a layout
-re-spin of release 1.1 on the same RTL (freeze 520cdcf) and a drop-in for
-it: same outline, pins and function. It buffers every signal port at its
-pin (`runs/port_buffers.rst`), draws a metal fill that only meets the
-density rules and keeps clear of the clock and worst-path wires
+30 checks passed, `lock` and `frozen` among them, and every project
+check passed with its bad input or stood open as listed in
+`signoff/pending` (run `signoff_1_2b`). `make release` on the same build
+then passed the sign-off command's release bars, SIGNOFF PASS with 31 checks passed, `lock` and `record` among them (run
+`release_1_2b`, `runs/release_1_2b.rst`). Release 1.2 is a layout re-spin of
+release 1.1 on the same RTL (freeze 520cdcf) and a drop-in for it: same
+outline, pins and function. It buffers every signal port at its pin
+(`runs/port_buffers.rst`), draws a metal fill that only meets the density
+rules and keeps clear of the clock and worst-path wires
 (`runs/metal_fill_1_2.rst`), times the layout on RC fitted to sign-off's
-extraction (`runs/extraction_calibration.rst`), and builds the clock trees
-so that both medians stay within 0.041 ns of release 1.0's hand-off
-(`runs/clock_tree_1_2.rst`).
+extraction (`runs/extraction_calibration.rst`), splits only the clock gates
+whose own tree is long, sizes each clock leaf buffer to its load and gives
+the `hclk` snapshot gate a root of its own (`runs/clock_power_1_2.rst`).
+
+Release 1.2's first build, commit 4d084cd (runs `signoff_1_2` and
+`release_1_2`, `runs/release_1_2.rst`), was signed off too, but its
+standard-cell power rose over release 1.1's at every workload. The second
+build replaces it; check out 4d084cd and run `make signoff` to rebuild the
+first.
 
 **Release 1.1: commit 4c4ee3c, signed off** (runs `signoff_1_1b` and
 `release_1_1`, `runs/release_1_1.rst`). It cut full-load power by 11.6%
@@ -43,30 +48,30 @@ release-1-0-views` adds its hand-off views.
 
 What release 1.2 misses or leaves open, with its figure and cause:
 
-- Standard-cell power rose over release 1.1's at every workload: full load
-  98.50 / 121.81 mW against 94.69 / 116.93 mW (slow / typical), idle 8.01 /
-  10.07 mW against 6.35 / 7.95 mW, and four QPSK 31.79 / 39.49 mW against
-  29.51 / 36.57 mW. Most of the idle rise is the clock: the 212 copies of
-  the split clock gates are sinks of the ungated tree. The full-load rise
-  adds the global-route repair's 2,839 buffers and 6,014 resized cells
-  (cell area +1.1%), which met its 0.25 ns setup margin on the calibrated,
-  pessimistic estimate. A narrower split with a 0.1 ns margin left the
-  tone arrival gate whole and put the `clk` and `hclk` medians at 2.500
-  and 1.116 ns on the routed layout, 0.25 and 0.19 ns later than with the
-  full split (run `targeted_split_route`), so it was not kept. Listed in
-  `signoff/pending` as `power_1_1`.
-- The metal fill moves the `clk` insertion at the slow corner by +0.022 ns
-  (median) and +0.021 ns (latest), over the 0.02 ns target, with skew
-  unchanged and setup -0.003 ns (`make fill-cost`, listed in
-  `signoff/pending` as `fill_cost`). Metal2 to Metal4 need nearly all their
-  free area to reach the 35% density rule, so fill stays beside the clock
-  leaves.
-- The `clk` skew of every sink is 0.554 ns at the slow corner against
-  release 1.1's 0.270 ns, under the 0.6 ns limit. A few leaves near the
-  west edge hang on a branch buffer 400 um away (`runs/clock_tree_1_2.rst`).
-- End by end, the calibrated extraction reads setup up to 92 ps off
-  sign-off's on release 1.2's worst 1,000 ends (mean -38.8 ps, that is
-  pessimistic). The worst ends agree within 30 ps, as targeted.
+- Idle power rose over release 1.1's: 6.91 / 8.67 mW against 6.35 /
+  7.95 mW (slow / typical, `make check-power-1-1`; listed in
+  `signoff/pending` as `power_1_1`). Full load (91.93 / 113.54 mW against
+  94.69 / 116.93) and four QPSK (29.20 / 36.21 mW against 29.51 / 36.57)
+  are under release 1.1's. The rise is the ungated clock tree, which draws
+  4.42 mW at the slow corner against release 1.1's 3.90 mW (+0.52 mW;
+  `make power-breakdown` on run `signoff_1_2b`): its branches pad the
+  ungated sinks to the depth of the gated trees, which the port buffers'
+  placement made deeper. Fewer gate copies or slower branches
+  would cut it, but each moved the `clk` median further from release 1.0's,
+  which is already 0.094 ns later at the slow corner against the 0.1 ns
+  bound. Three attempts are in `runs/clock_power_1_2.rst`.
+- The `clk` medians are 0.094 and 0.082 ns later than release 1.0's (slow,
+  fast), within the 0.1 ns bound but with little to spare; release 1.2's
+  first build was within 0.041 ns. `doc/integration.rst` (Clocks) gives
+  the figures. The `hclk` registers outside the snapshot gate come up to
+  0.16 ns after those behind it (skew 0.162 ns, first build 0.050 ns), and
+  the models of the `hclk` ports agree with the block within 4.22 ps in the
+  wrapper, against a 5 ps
+  bound.
+- End by end, the calibrated extraction read setup up to 92 ps off
+  sign-off's on the first build's worst 1,000 ends (mean -38.8 ps, that is
+  pessimistic; run `rc_compare_1_2`). The worst ends agreed within 30 ps, as
+  targeted. It was not measured again on the second build.
 - The proof of the pass queue's assertion that settles mutant 7 is
   undecided (`make prove-pass-queue`, PDR to frame 208 within 2,400 s,
   `runs/mutant7_proof.rst`), so one mutant still survives.
@@ -77,92 +82,94 @@ What release 1.2 misses or leaves open, with its figure and cause:
 
 ## Release 1.1 and release 1.2
 
-Figures of release 1.1 are from run `signoff_1_1b`, those of release 1.2
-from run `signoff_1_2`, unless a row names another run. Power is
-standard-cell power from the routed netlist and SPEF with the activity of
-the sign-off bench, measured the same way for both (`runs/power_trace.rst`).
+Figures of release 1.1 are from run `signoff_1_1b`, those of release 1.2's
+first build from run `signoff_1_2`, and those of release 1.2 from run
+`signoff_1_2b`, unless a row names another run. Power is standard-cell
+power from the routed netlist and SPEF with the activity of the sign-off
+bench, measured the same way for each (`runs/power_trace.rst`).
 
-| Figure | Release 1.1 | Release 1.2 |
-|---|---|---|
-| Full load, slow / typical | 94.69 / 116.93 mW | 98.50 / 121.81 mW (+4.0% / +4.2%, a miss) |
-| Idle, slow / typical | 6.35 / 7.95 mW (6.7% / 6.8%) | 8.01 / 10.07 mW (8.1% / 8.3%, a miss in mW) |
-| Four QPSK, slow / typical | 29.51 / 36.57 mW (31.2% / 31.3%) | 31.79 / 39.49 mW (32.3% / 32.4%, a miss in mW) |
-| Whole block with SRAMs, sign-off's power check | 198.25 mW | 203.43 mW |
-| Cells and cell area after layout (fill and decap apart) | 163,983 cells, 2,438,151 um2 | 164,812 cells, 2,464,227 um2 |
-| Port buffers | none (27 inputs without a cell) | 271 `buf_4`, 3,934 um2 |
-| Clock gate copies | none | 212, 6,539 um2 |
-| Spare cells | 3,612, 48,216 um2 | 3,612, 48,216 um2 |
-| Decap | 30,337 cells, 331,286 um2 | 30,027 cells, 328,513 um2 |
-| ECO stage | 841 cells added (8,370 um2), 152 resized | 5 cells added (62 um2), 8 resized |
-| Hold buffers, whole flow | 1,963 | 1,275 |
-| Setup / hold slack, sign-off | +0.110 / +0.093 ns | +0.135 / +0.090 ns |
-| Setup / hold with the fill grounded, final layout | +0.043 / +0.099 ns | +0.122 / +0.075 ns (without fill +0.125 / +0.073 ns) |
-| Fill area, Metal1 to TopMetal1 | 6.91 mm2 | 4.50 mm2, each layer 36% (Metal4 35.9%, TopMetal1 26%) |
-| Fill's setup cost before the ECO, slow | -0.512 ns (+0.107 to -0.405) | -0.003 ns (`make fill-cost`) |
-| Fill's move of clk median / skew, slow | not measured | +0.022 / -0.001 ns |
-| Extraction agreement, worst end, setup / hold | +47.1 / +53.5 ps (routed stage's, run `extraction_calibration`) | +2.9 / +18.9 ps (run `rc_compare_1_2`) |
-| Extraction spread, worst 1,000 setup ends | mean +70.9 ps, SD 99.6 ps | mean -38.8 ps, SD 31.4 ps |
-| clk insertion median slow / fast (hand-off SPEF) | 2.270 / 0.924 ns | 2.222 / 0.964 ns |
-| hclk insertion median slow / fast | 1.087 / 0.472 ns | 0.890 / 0.404 ns |
-| clk / hclk skew, slow (own report) | 0.270 / 0.065 ns | 0.554 / 0.050 ns |
-| Largest input pin capacitance, any model | 0.284 pF (`tone_data[51]`) | 0.0140 pF (`tone_data[33]`) |
-| Farthest port cell from its pin | 798.1 um (`hrdata[20]`) | 42.9 um (`tone_data[33]`) |
-| Models against the block in the wrapper | up to 142 ps off (run `handoff_wrapper`) | within 2.01 ps |
-| DRC, LVS | clean | clean: 0 DRC markers (extra rules included), LVS matched |
+| Figure | Release 1.1 | Release 1.2, first build | Release 1.2 |
+|---|---|---|---|
+| Full load, slow / typical | 94.69 / 116.93 mW | 98.50 / 121.81 mW | 91.93 / 113.54 mW (-2.9% / -2.9%) |
+| Idle, slow / typical | 6.35 / 7.95 mW (6.7% / 6.8%) | 8.01 / 10.07 mW | 6.91 / 8.67 mW (7.5% / 7.6%; a miss in mW) |
+| Four QPSK, slow / typical | 29.51 / 36.57 mW (31.2% / 31.3%) | 31.79 / 39.49 mW | 29.20 / 36.21 mW (31.8% / 31.9%) |
+| Clock power at full load, slow | 23.87 mW | 27.64 mW | 21.42 mW |
+| Whole block with SRAMs, sign-off's power check | 198.25 mW | 203.43 mW | 195.56 mW |
+| Cells and cell area after layout (fill and decap apart) | 163,983 cells, 2,438,151 um2 | 164,812 cells, 2,464,227 um2 | 163,311 cells, 2,434,341 um2 |
+| Port buffers | none (27 inputs without a cell) | 271 `buf_4`, 3,934 um2 | 271 `buf_4`, 3,934 um2 |
+| Clock gate copies | none | 212, 6,539 um2 | 76, 2,344 um2 |
+| Spare cells | 3,612, 48,216 um2 | 3,612, 48,216 um2 | 3,612, 48,216 um2 |
+| Decap | 30,337 cells, 331,286 um2 | 30,027 cells, 328,513 um2 | 29,960 cells, 330,983 um2 |
+| ECO stage | 841 cells added (8,370 um2), 152 resized | 5 cells added (62 um2), 8 resized | 5 cells added, 3 resized |
+| Hold buffers, whole flow | 1,963 | 1,275 | 1,132 |
+| Setup / hold slack, sign-off | +0.110 / +0.093 ns | +0.135 / +0.090 ns | +0.192 / +0.090 ns |
+| Setup / hold with the fill grounded, final layout | +0.043 / +0.099 ns | +0.122 / +0.075 ns | +0.177 / +0.093 ns (without fill +0.183 / +0.090 ns) |
+| Fill area, Metal1 to TopMetal1 | 6.91 mm2 | 4.50 mm2 | 4.52 mm2 |
+| Fill's setup cost before the ECO, slow | -0.512 ns (+0.107 to -0.405) | -0.003 ns | -0.006 ns |
+| Fill's move of clk median / skew, slow | not measured | +0.022 / -0.001 ns | +0.015 / -0.002 ns |
+| Extraction agreement, worst end, setup / hold | +47.1 / +53.5 ps (routed stage's, run `extraction_calibration`) | +2.9 / +18.9 ps (run `rc_compare_1_2`) | not measured again |
+| clk insertion median slow / fast (hand-off SPEF) | 2.270 / 0.924 ns | 2.222 / 0.964 ns | 2.332 / 1.006 ns |
+| hclk insertion median slow / fast | 1.087 / 0.472 ns | 0.890 / 0.404 ns | 0.927 / 0.414 ns |
+| clk / hclk skew, slow (own report) | 0.270 / 0.065 ns | 0.554 / 0.050 ns | 0.231 / 0.162 ns |
+| Largest input pin capacitance, any model | 0.284 pF (`tone_data[51]`) | 0.0140 pF (`tone_data[33]`) | 0.0153 pF (`tone_data[33]`) |
+| Farthest port cell from its pin | 798.1 um (`hrdata[20]`) | 42.9 um (`tone_data[33]`) | 42.9 um (`tone_data[33]`) |
+| Models against the block in the wrapper | up to 142 ps off (run `handoff_wrapper`) | within 2.01 ps | within 4.22 ps (`hrdata[1]`, behind the `hclk` pin's two root buffers) |
+| DRC, LVS | clean | clean: 0 DRC markers (extra rules included), LVS matched | clean: 0 DRC markers (extra rules included), LVS matched |
 
 Release 1.0 against release 1.1 is in `runs/release_1_1.rst`. The hold
 buffers count every hold repair from placement to the ECO. The fill's
 setup cost of release 1.1 is from run `signoff_1_1b`'s ECO stage, and the
 extraction rows of release 1.1 compare its routed stage's extraction with
-sign-off's on its final layout.
+sign-off's on its final layout. The `hclk` skew of release 1.2 is the
+other `hclk` registers coming after those behind the snapshot gate, which
+now has a root of its own.
 
 ## Targets and results
 
-Figures are from run `signoff_1_2` (`make signoff` on a clean clone of
-commit 20b162f with an empty build folder, then `make signoff-checks` on
-commit 4d084cd over the same build, `runs/release_1_2.rst`), unless a row
-names another run.
+Figures are from run `signoff_1_2b` (`make signoff` on a clean clone of
+commit c39bec3 with an empty build folder, `runs/release_1_2b.rst`), unless
+a row names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 2 tones per cycle | 2.00 | sign-off bench |
 | Latency, last tone in to last LLR out | at most 84 cycles | 79 in every bench run; 74 in every lane testbench case | sign-off bench; `make test-lane` |
-| Cells | 137,569 standard cells and 10 SRAMs planned for two lanes (`doc/specification.rst`, Size) | 138,918 standard cells and 10 SRAMs after synthesis, 15,493 registers; 271 port buffers, 212 clock gate copies, 3,612 spare cells and 30,027 decap cells added in layout | sign-off size; placement and route logs |
+| Cells | 137,569 standard cells and 10 SRAMs planned for two lanes (`doc/specification.rst`, Size) | 138,918 standard cells and 10 SRAMs after synthesis, 15,493 registers; 271 port buffers, 76 clock gate copies, 3,612 spare cells and 29,960 decap cells added in layout | sign-off size; placement and route logs |
 | Outline | 1.4:1, under 7 mm2, release 1.0's outline and pins | 3016.80 x 2154.60 um, 6.500 mm2, pins as in release 1.0 | sign-off goals and `frozen` |
-| Setup slack, slow corner, 5% derates | at least 0 | +0.135 ns (func); capture +25.96 ns | sign-off slack |
-| Hold slack, every corner | at least 0 | +0.090 ns (fast corner); +0.235 ns slow | sign-off slack |
-| Setup slack with the metal fill | at least 0 | +0.122 ns with the fill grounded in sign-off's extraction (+0.125 ns without), hold +0.075 ns; the layout tool's own extraction reads +0.122 ns too | `make timing-fill` |
-| Fill's timing cost | setup at most 0.1 ns, clock insertion and skew at most 0.02 ns | setup -0.003 ns; clk median +0.022 ns and latest +0.021 ns (miss), skew -0.001 ns; hclk +0.003 ns | `make fill-cost` |
-| Extraction agreement, worst end | within 30 ps | setup +2.9 ps, hold +18.9 ps, scan modes -25.1 ps (run `rc_compare_1_2`) | `make rc-compare` |
-| Input pin capacitance, every model; port cell from its pin | at most 0.02 pF; at most 50 um | 0.0140 pF; 42.9 um (inputs), 31.8 um (outputs) | `make check-ports` |
-| Clock insertion delay, clk | at most 3.0 ns | 2.598 ns, final layout, slow corner | clock tree report |
-| Clock skew, clk | at most 0.6 ns | 0.554 ns (own report, every sink); port registers within 0.203 ns of their mean (sign-off) | clock tree report; sign-off clocks |
-| Clock insertion medians against release 1.0 | within 0.1 ns | clk -0.016 / +0.040 ns, hclk +0.029 / +0.025 ns (slow / fast) | `make check-insertion` |
-| Clock pin slew, typical corner | at most 0.150 ns | 0.087 ns (own report); 80.8 ps (sign-off) | clock tree report; sign-off clocks |
+| Setup slack, slow corner, 5% derates | at least 0 | +0.192 ns (func); capture +23.98 ns | sign-off slack |
+| Hold slack, every corner | at least 0 | +0.090 ns (fast corner); +0.250 ns slow | sign-off slack |
+| Setup slack with the metal fill | at least 0 | +0.177 ns with the fill grounded in sign-off's extraction (+0.183 ns without), hold +0.093 ns; the layout tool's own extraction reads +0.177 ns too | `make timing-fill` |
+| Fill's timing cost | setup at most 0.1 ns, clock insertion and skew at most 0.02 ns | setup -0.006 ns; clk median +0.015 ns and latest +0.016 ns, skew -0.002 ns; hclk +0.001 ns (median), +0.006 ns (latest) | `make fill-cost` |
+| Extraction agreement, worst end | within 30 ps | setup +2.9 ps, hold +18.9 ps, scan modes -25.1 ps (run `rc_compare_1_2`, the first build; not measured again) | `make rc-compare` |
+| Input pin capacitance, every model; port cell from its pin | at most 0.02 pF; at most 50 um | 0.0153 pF; 42.9 um (inputs), 31.8 um (outputs) | `make check-ports` |
+| Clock insertion delay, clk | at most 3.0 ns | 2.390 ns, final layout, slow corner | clock tree report |
+| Clock skew, clk | at most 0.6 ns | 0.231 ns (own report, every sink); port registers within 0.081 ns (`clk`) and 0.122 ns (`hclk`) of their mean (sign-off) | clock tree report; sign-off clocks |
+| Clock insertion medians against release 1.0 | within 0.1 ns | clk +0.094 / +0.082 ns, hclk +0.067 / +0.034 ns (slow / fast) | `make check-insertion` |
+| Clock pin slew, typical corner | at most 0.150 ns | 0.091 ns (own report); 87.9 ps (sign-off) | clock tree report; sign-off clocks |
 | Slew, capacitance, fanout | the libraries' limits | every item within its limit (28 of 28) | sign-off electrical |
 | DRC, LVS, antennas, routing | clean | 0 DRC markers (862 rules, extra rules included), LVS matched, 0 antenna, 0 router violations | sign-off drc, lvs, antenna, routing |
-| Static IR drop | 3% per rail | 0.103% (1.24 mV) on VDD, at the tone input buffers | sign-off ir |
-| Equivalence, final netlist against RTL | proved | proved (exit 0) with the gate copies merged back; sign-off's comparison rests 1,443 of 49,701 compare points on 20,000 random cycles | make equiv; sign-off equiv, rtl |
+| Static IR drop | 3% per rail | 0.191% (2.29 mV) on VDD, at the tone input buffers | sign-off ir |
+| Equivalence, final netlist against RTL | proved | proved (exit 0) with the 76 gate copies merged back; sign-off's comparison rests 1,440 of 49,701 compare points on 20,000 random cycles | make equiv; sign-off equiv, rtl |
 | Coverage | 90% of lines and branches | 99.47% lines, 98.29% branches | sign-off coverage |
 | Mutants | 85% of all, 70% of control | 96.7%, 100.0%; survivor 7 (the training kind bit where `raw` is set) undecided | sign-off mutants |
-| Clock-gated flops | at least 92% | 93.82% (14,778 of 15,751 behind 547 gates, the 258 spare flops counted as ungated) | gating share check |
-| Full-load power | no rise over release 1.1 (94.69 mW slow, 116.93 mW typical) | 98.50 mW, 121.81 mW (miss) | power check |
-| Idle power, four-QPSK power | 15%, 40% of full load, no rise in mW over release 1.1 | slow corner 8.01 mW (8.1%) and 31.79 mW (32.3%); typical corner 10.07 mW (8.3%) and 39.49 mW (32.4%) (both rise over release 1.1: miss) | power check |
+| Clock-gated flops | at least 92% | 93.82% (14,778 of 15,751 behind 411 gates, the 258 spare flops counted as ungated) | gating share check |
+| Full-load power | no rise over release 1.1 (94.69 mW slow, 116.93 mW typical) | 91.93 mW, 113.54 mW | power check; `make check-power-1-1` |
+| Idle power, four-QPSK power | 15%, 40% of full load, no rise in mW over release 1.1 | slow corner 6.91 mW (7.5%) and 29.20 mW (31.8%); typical corner 8.67 mW (7.6%) and 36.21 mW (31.9%); idle rises over release 1.1 (miss), four QPSK does not | power check; `make check-power-1-1` |
 | Control outputs known after reset | no X | all known in 3,231 `clk` and 1,442 `hclk` cycles | four-state check |
 | Scan | eight chains balanced within 1% | 8 chains of 1,935 to 1,936 flops, starting behind the `scan_in` buffers and ending on the `scan_out` buffers, shift clean | scan shift check |
 | TopMetal2 | no shape (kept for the chip) | no TopMetal2 shape | TopMetal2 check |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | sign-off run |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | sign-off run |
 
 What the run left out or did not prove, as it printed: LVS and DRC take
 the kit's SRAMs as black boxes; sign-off's netlist-to-RTL comparison rests
-on random cycles for 1,443 of its 49,701 compare points and compares only
+on random cycles for 1,440 of its 49,701 compare points and compares only
 with `scan_en` at 0; power activity comes from simulations without cell
 delays, so glitch power is left out; the static IR drop assumes ideal
 supplies at the TopMetal1 pins; and no extraction of sign-off sees the
 metal fill, which `make timing-fill` extracts apart from sign-off and which
 the ECO stage repairs on. Sign-off's DRC does not run the kit's density
 rules, which the project's density check runs. The `lock` check compared
-the locked testbench in run `signoff_1_2` itself. Mutant 7 (the training
+the locked testbench in run `signoff_1_2b` itself. Mutant 7 (the training
 kind bit where `raw` is set) survives; it is asserted in the RTL and its
 proof is undecided (`runs/mutant7_proof.rst`).
 
@@ -186,12 +193,14 @@ reading of the tables. `make handoff-wrapper` times the block (routed
 netlist with its SPEF) and each model side by side in one wrapper, with a
 `sg13g2_buf_2` on each input and a `sg13g2_buf_8` on each clock driven at
 a 0.25 ns slew and the specification's loads on the outputs, and fails
-over 5 ps on any port's arrival, setup or hold. In run `signoff_1_2` every
-model agreed within 2.01 ps on every port; release 1.1's models missed by
-up to 142 ps on its long input nets (`runs/handoff_wrapper.rst`). `make
-release-compare RELEASE_BASE=FOLDER` writes a table of every model figure
-of two releases and its difference, with each port's margin against its
-budget (release 1.2 against release 1.1: `runs/release_1_2.rst`).
+over 5 ps on any port's arrival, setup or hold. In run `signoff_1_2b` every
+model agreed within 4.22 ps on every port, the most on the `hclk` ports,
+whose pin drives two root buffers (2.01 ps in the first build, with one);
+release 1.1's models missed by up to 142 ps on its long input nets
+(`runs/handoff_wrapper.rst`). `make release-compare RELEASE_BASE=FOLDER`
+writes a table of every model figure of two releases and its difference,
+with each port's margin against its budget (release 1.2 against release
+1.1: `runs/release_1_2b.rst`).
 `doc/integration.rst` tells the chip team how to place, connect, time and
 power the block.
 
@@ -200,23 +209,26 @@ and SPEF, with the activity of a gate-level simulation of the sign-off
 bench on that netlist, over the window from 16.0 to 23.0 us of each run.
 Make builds the activity files as `build/checks/power/final/RUN.vcd`
 (`make -f Makefile -f checks/checks.mk power-activity`). The figures are
-from the power check of run `signoff_1_2`. Sign-off's own power check puts
-the whole block, SRAMs included, at 203.43 mW over its 40 us workload
-(198.25 mW in release 1.1, 214.10 mW in release 1.0).
+from the power check of run `signoff_1_2b`. Sign-off's own power check puts
+the whole block, SRAMs included, at 195.56 mW over its 40 us workload
+(203.43 mW in release 1.2's first build, 198.25 mW in release 1.1,
+214.10 mW in release 1.0).
 
 | Figure | Workload (bench run) | Slow corner | Typical corner |
 |---|---|---|---|
-| Full load | `workload`: 16 channels of 16-QAM, all colliding | 98.50 mW | 121.81 mW |
-| Idle | `idle`: every channel listening | 8.01 mW, 8.1% (limit 15%) | 10.07 mW, 8.3% |
-| Four QPSK | `qpsk4`: four channels of QPSK, no collision, the rest listening | 31.79 mW, 32.3% (limit 40%) | 39.49 mW, 32.4% |
+| Full load | `workload`: 16 channels of 16-QAM, all colliding | 91.93 mW | 113.54 mW |
+| Idle | `idle`: every channel listening | 6.91 mW, 7.5% (limit 15%) | 8.67 mW, 7.6% |
+| Four QPSK | `qpsk4`: four channels of QPSK, no collision, the rest listening | 29.20 mW, 31.8% (limit 40%) | 36.21 mW, 31.9% |
 
-Each figure is above release 1.1's, which the target of release 1.2 does
-not allow (see the open items above).
+`make -f Makefile -f checks/checks.mk check-power-1-1` holds each figure
+to release 1.1's (`checks/power_1_1.tsv`): full load and four QPSK are
+under them, idle is over (see the open items above).
 
 `make -f Makefile -f checks/checks.mk power-breakdown` splits these figures
 by unit and by class (clock tree, registers, logic, leakage);
-`runs/power_trace.rst` traces release 1.0 with it, and run record "Clock
-tree trim" the clock tree above the gates of release 1.1.
+`runs/power_trace.rst` traces release 1.0 with it, run record "Clock
+tree trim" the clock tree above the gates of release 1.1, and run record
+"Clock power recovery" releases 1.1 and 1.2.
 
 The figures leave out glitches (no cell delays in the simulation), the
 SRAMs' own power (reported beside them by `checks/power`), the drop on
