@@ -251,6 +251,57 @@ corners, not a bad input.
      - 5.2
      - -35.8 to +15.7
 
+On release 1.2's second build
+-----------------------------
+
+Run ``rc_compare_1_2b`` repeats the comparison on the layout of release
+1.2's second build. ``make finish`` on a clean clone of commit 618cbe8,
+whose flow inputs are those of commit c39bec3, built the final layout
+again. The layout picture came out unchanged, and ``signoff run
+signoff/jabbah_irc.toml --only slack,clocks,electrical,parasitics,corners``
+on it gave the slacks of run ``signoff_1_2b``::
+
+   PASS  slack        63 of 63 items passed, 446 s
+   figures: period_ns=8.928 setup_slack_ns=0.19207 hold_slack_ns=0.090358
+
+``make rc-compare`` then ran with that layout and the SPEFs of that
+sign-off run as ``RC_SOURCE``. The worst end agrees within 30 ps in every
+mode, and the end-by-end spread is close to the first build's.
+
+.. list-table:: Second build's worst 1,000 ends, layout tool minus sign-off (run ``rc_compare_1_2b``)
+   :header-rows: 1
+
+   * - Check
+     - At the worst end (ps)
+     - Mean (ps)
+     - SD (ps)
+     - Range (ps)
+   * - func setup, slow
+     - -0.5
+     - -39.0
+     - 27.8
+     - -88.7 to +20.9
+   * - func hold, fast
+     - +1.6
+     - +1.9
+     - 2.9
+     - -11.9 to +14.3
+   * - capture and shift setup, slow
+     - -29.7
+     - -18.7
+     - 5.8
+     - -35.9 to +9.8
+
+Hold at the fast corner reads the same in all three modes. The scan modes'
+worst setup end (``u_tone_in.u_symbols.count[25]``, a reset pin) sits
+0.3 ps inside the limit, so it has almost no room left. The routed repair's
+extraction (``repair`` rows) misses hold at the worst end by 51.9 ps, at
+``u_lane1.u_sym_lo.u_macro/B_ADDR[0]``, an SRAM input as on release 1.1.
+That is why the ECO stage repairs hold on sign-off's extraction. The
+``routed`` rows read the calibrated nominal SPEF at the slow corner, whose
+wires are faster than the slow corner's, so they read setup 17.8 ps
+better in func and 130.4 ps better in the scan modes.
+
 Margins
 -------
 

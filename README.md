@@ -68,10 +68,10 @@ What release 1.2 misses or leaves open, with its figure and cause:
   the models of the `hclk` ports agree with the block within 4.22 ps in the
   wrapper, against a 5 ps
   bound.
-- End by end, the calibrated extraction read setup up to 92 ps off
-  sign-off's on the first build's worst 1,000 ends (mean -38.8 ps, that is
-  pessimistic; run `rc_compare_1_2`). The worst ends agreed within 30 ps, as
-  targeted. It was not measured again on the second build.
+- End by end, the calibrated extraction reads setup up to 89 ps off
+  sign-off's on the second build's worst 1,000 ends (mean -39.0 ps, that
+  is pessimistic; run `rc_compare_1_2b`). The worst ends agree within
+  30 ps, as targeted, but the scan modes' worst setup end is 29.7 ps off.
 - The proof of the pass queue's assertion that settles mutant 7 is
   undecided (`make prove-pass-queue`, PDR to frame 208 within 2,400 s,
   `runs/mutant7_proof.rst`), so one mutant still survives.
@@ -107,7 +107,7 @@ bench, measured the same way for each (`runs/power_trace.rst`).
 | Fill area, Metal1 to TopMetal1 | 6.91 mm2 | 4.50 mm2 | 4.52 mm2 |
 | Fill's setup cost before the ECO, slow | -0.512 ns (+0.107 to -0.405) | -0.003 ns | -0.006 ns |
 | Fill's move of clk median / skew, slow | not measured | +0.022 / -0.001 ns | +0.015 / -0.002 ns |
-| Extraction agreement, worst end, setup / hold | +47.1 / +53.5 ps (routed stage's, run `extraction_calibration`) | +2.9 / +18.9 ps (run `rc_compare_1_2`) | not measured again |
+| Extraction agreement, worst end, setup / hold | +47.1 / +53.5 ps (routed stage's, run `extraction_calibration`) | +2.9 / +18.9 ps (run `rc_compare_1_2`) | -0.5 / +1.6 ps (run `rc_compare_1_2b`) |
 | clk insertion median slow / fast (hand-off SPEF) | 2.270 / 0.924 ns | 2.222 / 0.964 ns | 2.332 / 1.006 ns |
 | hclk insertion median slow / fast | 1.087 / 0.472 ns | 0.890 / 0.404 ns | 0.927 / 0.414 ns |
 | clk / hclk skew, slow (own report) | 0.270 / 0.065 ns | 0.554 / 0.050 ns | 0.231 / 0.162 ns |
@@ -140,7 +140,7 @@ a row names another run.
 | Hold slack, every corner | at least 0 | +0.090 ns (fast corner); +0.250 ns slow | sign-off slack |
 | Setup slack with the metal fill | at least 0 | +0.177 ns with the fill grounded in sign-off's extraction (+0.183 ns without), hold +0.093 ns; the layout tool's own extraction reads +0.177 ns too | `make timing-fill` |
 | Fill's timing cost | setup at most 0.1 ns, clock insertion and skew at most 0.02 ns | setup -0.006 ns; clk median +0.015 ns and latest +0.016 ns, skew -0.002 ns; hclk +0.001 ns (median), +0.006 ns (latest) | `make fill-cost` |
-| Extraction agreement, worst end | within 30 ps | setup +2.9 ps, hold +18.9 ps, scan modes -25.1 ps (run `rc_compare_1_2`, the first build; not measured again) | `make rc-compare` |
+| Extraction agreement, worst end | within 30 ps | setup -0.5 ps, hold +1.6 ps, scan modes -29.7 ps (run `rc_compare_1_2b`) | `make rc-compare` |
 | Input pin capacitance, every model; port cell from its pin | at most 0.02 pF; at most 50 um | 0.0153 pF; 42.9 um (inputs), 31.8 um (outputs) | `make check-ports` |
 | Clock insertion delay, clk | at most 3.0 ns | 2.390 ns, final layout, slow corner | clock tree report |
 | Clock skew, clk | at most 0.6 ns | 0.231 ns (own report, every sink); port registers within 0.081 ns (`clk`) and 0.122 ns (`hclk`) of their mean (sign-off) | clock tree report; sign-off clocks |
