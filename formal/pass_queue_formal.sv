@@ -26,16 +26,23 @@ module pass_queue_formal (
     // Start in reset
     logic clk;
     logic first;
+    logic sample;
 
     formal_clock u_clock (
-        .clk   (clk),
-        .first (first)
+        .clk    (clk),
+        .first  (first),
+        .sample (sample)
     );
 
     always_comb begin
         if (first) begin
             assume (!rst_n);
         end
+`ifdef RESET_ONCE
+        else begin
+            assume (rst_n);
+        end
+`endif
     end
 
     // Wire the acceptance logic to the queue as the top does
@@ -296,7 +303,7 @@ module pass_queue_formal (
 
     // Strengthen the induction
     always_comb begin
-        if (rst_n && clk) begin
+        if (rst_n && sample) begin
             // lane counts and the queue's busy flags
             assert (4'(train_waiting_0) + 4'(start_train) == 4'(train_busy && !train_seen_0));
             assert (4'(train_waiting_1) + 4'(start_train) == 4'(train_busy && !train_seen_1));
@@ -363,14 +370,14 @@ module pass_queue_formal (
     logic       retire;
 
     always_comb begin
-        if (rst_n && clk) begin
+        if (rst_n && sample) begin
             assert (!retire || retire_kind == 2'd1 || retire_kind == 2'd2);
         end
     end
 
     // Reach a retiring LTF1 pass
     always_comb begin
-        if (rst_n && clk) begin
+        if (rst_n && sample) begin
             cover (retire && retire_kind == 2'd1);
         end
     end
