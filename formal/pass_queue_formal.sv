@@ -271,9 +271,11 @@ module pass_queue_formal (
     end
 
     logic [15:0][30:0] channel_hits;
-    logic [15:0][4:0]  holders;
+    logic [15:0][30:0] channel_seen;
+    logic [15:0]       channel_shared;
     logic [3:0][10:0]  slot_hits;
-    logic [3:0][3:0]   slot_holders;
+    logic [3:0][10:0]  slot_seen;
+    logic [3:0]        slot_shared;
 
     for (genvar c = 0; c < 16; c++) begin : g_channel
         for (genvar i = 0; i < 16; i++) begin : g_train_entry
@@ -287,7 +289,13 @@ module pass_queue_formal (
         assign channel_hits[c][28] = open_accepted && open_channel == 4'(c);
         assign channel_hits[c][29] = (enqueue_train || enqueue_data) && enqueue_channel == 4'(c);
         assign channel_hits[c][30] = (start_train || start_data) && pass_channel == 4'(c);
-        assign holders[c] = 5'($countones(channel_hits[c]));
+
+        // Count holders with a running OR, not a population count: the solvers stall on sums of many bits
+        assign channel_seen[c][0] = channel_hits[c][0];
+        for (genvar i = 1; i < 31; i++) begin : g_seen
+            assign channel_seen[c][i] = channel_seen[c][i - 1] || channel_hits[c][i];
+        end
+        assign channel_shared[c] = |(channel_hits[c][30:1] & channel_seen[c][29:0]);
     end
 
     for (genvar s = 0; s < 4; s++) begin : g_slot
@@ -298,7 +306,12 @@ module pass_queue_formal (
         assign slot_hits[s][8] = open_accepted && open_type == 2'd3 && open_slot == 2'(s);
         assign slot_hits[s][9] = enqueue_data && enqueue_slot == 2'(s);
         assign slot_hits[s][10] = start_data && pass_slot == 2'(s);
-        assign slot_holders[s] = 4'($countones(slot_hits[s]));
+
+        assign slot_seen[s][0] = slot_hits[s][0];
+        for (genvar i = 1; i < 11; i++) begin : g_seen
+            assign slot_seen[s][i] = slot_seen[s][i - 1] || slot_hits[s][i];
+        end
+        assign slot_shared[s] = |(slot_hits[s][10:1] & slot_seen[s][9:0]);
     end
 
     // Strengthen the induction
@@ -326,12 +339,13 @@ module pass_queue_formal (
 
             // one holder for each pending symbol, and one for each held slot
             for (int c = 0; c < 16; c++) begin
-                assert (holders[c] + 5'(abandon_valid && abandon_channel == 4'(c))
-                        == 5'(pending[c]) + 5'(accept_valid && start_channel == 4'(c)));
-                assert (holders[c] <= 5'd1);
+                assert (2'(channel_seen[c][30]) + 2'(abandon_valid && abandon_channel == 4'(c))
+                        == 2'(pending[c]) + 2'(accept_valid && start_channel == 4'(c)));
+                assert (!channel_shared[c]);
             end
             for (int s = 0; s < 4; s++) begin
-                assert (slot_holders[s] == 4'(slot_busy[s]));
+                assert (slot_seen[s][10] == slot_busy[s]);
+                assert (!slot_shared[s]);
             end
 
             // accepted symbols and their kind entries
