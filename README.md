@@ -73,7 +73,8 @@ What release 1.2 misses or leaves open, with its figure and cause:
   is pessimistic; run `rc_compare_1_2b`). The worst ends agree within
   30 ps, as targeted, but the scan modes' worst setup end is 29.7 ps off.
 - The proof of the pass queue's assertion that settles mutant 7 is
-  undecided (`make prove-pass-queue`, PDR to frame 208 within 2,400 s,
+  undecided (`make prove-pass-queue-cycle`, PDR on the model with the clock
+  gates as enables to frame 153, that is 153 cycles, within 9,000 s,
   `runs/mutant7_proof.rst`), so one mutant still survives.
 - The netlist-to-RTL comparison runs on the final netlist with the gate
   copies merged back; the merge itself is checked structurally (each
@@ -280,8 +281,9 @@ After a change that moves the main figures, run it with
 the sign-off command's release bars on the layout that `make signoff` left.
 `make rc-compare RC_SOURCE=FOLDER` compares the flow's extraction with
 sign-off's on a layout (`runs/extraction_calibration.rst`), and `make
-prove-pass-queue` runs the formal proof of the pass queue's training kind
-(`runs/mutant7_proof.rst`); neither is part of `make signoff`.
+prove-pass-queue` and `make prove-pass-queue-cycle` run the formal proof of
+the pass queue's training kind (`runs/mutant7_proof.rst`); neither is part
+of `make signoff`.
 `make finish` alone builds the final layout in `build/flow/final`.
 
 A stage reruns when the content of one of its inputs changes, not its
