@@ -773,6 +773,80 @@ The grid has Metal5 stripes and TopMetal1 straps, with block pins for VDD
 and VSS on TopMetal1. Metal5 stripes cross each SRAM's Metal4 supply pins.
 Nothing is drawn on TopMetal2. Static IR drop stays within 3% on each rail.
 
+Eight-channel configuration
+---------------------------
+
+The same RTL is built in a second configuration, ``jabbah_irc_c8``, for
+collectors that listen on at most eight channels. One parameter,
+``CHANNELS``, sets the channel count of the RTL and of the reference model.
+It is 16 for ``jabbah_irc`` and 8 for ``jabbah_irc_c8``. Every target of this
+specification holds for both configurations, except where this section
+scales it with the channel count.
+
+What follows the channel count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 16 channels
+     - 8 channels
+   * - SRAM depth (channel x 64 + pair)
+     - 1024, 10-bit addresses
+     - 512, 9-bit addresses (highest used address 7 x 64 + 51 = 499)
+   * - Channel-estimate SRAM
+     - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+   * - Covariance and symbol-buffer SRAMs
+     - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+   * - Spacing of two symbols of one channel
+     - 832 cycles
+     - 416 cycles
+   * - Channel-symbols in a full symbol period
+     - 16 in 832 cycles
+     - 8 in 416 cycles
+   * - Full load for power
+     - 16 channels of 16-QAM, all colliding
+     - 8 channels of 16-QAM, all colliding
+   * - Low-load power case (at most 40% of full load)
+     - 4 channels of QPSK
+     - 2 channels of QPSK (4 channels are reported beside it)
+
+Per-channel state is sized by ``CHANNELS``: each channel's scheme, data symbol
+number, pilot sequence and spacing count at the input, the collision
+baselines, diagonal loads and flags, the pass queue's entries and its channel
+FIFO, the per-channel exponents and pilot peaks of the pass schedulers, and
+the snapshots of ``COLLISION`` and ``TRAINED``. Inside the block a channel is
+``log2(CHANNELS)`` bits wide. The ports keep their widths, so the two
+configurations have the same pins.
+
+The channel fields of ``tone_channel``, ``mod_channel`` and ``llr_channel``
+stay four bits wide at eight channels. A pair of channel 8 to 15 breaks the
+input contract: it is discarded and counted in ``ERRORS``, which raises
+``STATUS`` bit 1, and it abandons an open symbol as a pair of any other
+wrong channel does. It never reaches a per-channel register or an SRAM
+address, so no other channel is touched. A ``mod_valid`` for channel 8 to 15
+is ignored. ``llr_channel`` bit 3 is always 0, and bits 15:8 of
+``COLLISION`` and ``TRAINED`` read 0.
+
+The spacing rule is ``52 x CHANNELS`` cycles, so eight channels still carry
+two tones a cycle at full load. Each pass must have read its symbol out of
+the symbol buffer before the channel's next symbol can be written there,
+416 cycles after the symbol's pair 0. A training pass starts at most 64
+cycles after the cycle two past its last pair and issues its 52 tones in 52
+cycles, so it has read its last tone by cycle 52 + 2 + 64 + 52 = 170 after
+pair 0. A data pass without back-pressure has read its last tone by cycle
+52 + 2 + 51 = 105. Under back-pressure a data pass can be held for longer,
+and the channel's pending bit then drops the next symbol instead of writing
+it, as in the 16-channel configuration.
+
+The SRAM wrappers ``irc_sram_sp`` and ``irc_sram_dp`` have one file for each
+depth, and each configuration's file list takes its own. The hierarchy and
+every instance path of ``jabbah_irc`` stay as they are. The top module's
+name and ``CHANNELS`` are set by the defines ``IRC_TOP`` and
+``IRC_CHANNELS``, which default to ``jabbah_irc`` and 16.
+
 Open items of the specification
 -------------------------------
 
