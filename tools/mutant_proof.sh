@@ -25,7 +25,7 @@ gatesyn ref --top jabbah_irc $(printf -- '--lib %s ' "${libraries[@]}") --ignore
     --findings "$work/in/golden_findings.txt" -o "$work/in/golden.v" $sources
 # eqcheck reads a netlist as the candidate, not word cells
 echo "mutant_proof: synthesis of $mutant"
-gatesyn tools/synth.tcl "$work/synth" "${EQUIV_THREADS:-6}" \
+gatesyn tools/synth.tcl "$work/synth" "${EQUIV_THREADS:-6}" design.json \
     $(for file in $sources; do echo "$mutant/$(basename "$file")"; done) > "$work/synth.log" 2>&1
 cp "$work/synth/jabbah_irc.v" "$work/in/mutant.v"
 cp -r "$work/synth/stages" "$work/in/stages"

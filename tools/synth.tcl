@@ -1,14 +1,69 @@
 # Synthesis of jabbah_irc
 #
-# gatesyn tools/synth.tcl OUT_DIR THREADS SOURCES..
+# gatesyn tools/synth.tcl OUT_DIR THREADS DESIGN_FILE [SOURCES..]
+#
+# The design file (design.json, or designs/NAME.json for another configuration) gives the top, the RTL files, their
+# defines and the SRAMs. SOURCES, where given, take the place of its files, as for a mutant's copy of the RTL.
+
+# Return the JSON value that starts at token $position, as a dict, list or string, and step past it.
+proc json_value {tokens position_name} {
+    upvar $position_name position
+    set token [lindex $tokens $position]
+    incr position
+    switch -- $token {
+        "\{" {
+            set result {}
+            while {[lindex $tokens $position] ne "\}"} {
+                if {[lindex $tokens $position] eq ","} { incr position; continue }
+                set key [json_value $tokens position]
+                incr position
+                dict set result $key [json_value $tokens position]
+            }
+            incr position
+            return $result
+        }
+        "\[" {
+            set result {}
+            while {[lindex $tokens $position] ne "\]"} {
+                if {[lindex $tokens $position] eq ","} { incr position; continue }
+                lappend result [json_value $tokens position]
+            }
+            incr position
+            return $result
+        }
+        null { return "" }
+    }
+    if {[string index $token 0] eq "\""} { return [subst -nocommands -novariables [string range $token 1 end-1]] }
+    return $token
+}
 
 set out [lindex $argv 0]
 set threads [lindex $argv 1]
-set sources [lrange $argv 2 end]
+set design_file [lindex $argv 2]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set srams {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist}
 file mkdir $out
+
+# read the design file
+set handle [open $design_file]
+set tokens [regexp -all -inline {"(?:[^"\\]|\\.)*"|[\[\]\{\}:,]|[^\s\[\]\{\}:,"]+} [read $handle]]
+close $handle
+set position 0
+set design [json_value $tokens position]
+set top [dict get $design top]
+set srams [dict get $design macros]
+set sources [expr {[llength $argv] > 3 ? [lrange $argv 3 end] : [dict get $design files]}]
+
+# Take the defines as a list of NAME=VALUE words or as an object of names and values.
+set defines {}
+if {[dict exists $design defines]} {
+    set given [dict get $design defines]
+    if {[llength [lsearch -all -glob $given *=*]] == [llength $given]} {
+        set defines $given
+    } else {
+        dict for {name value} $given { lappend defines $name=$value }
+    }
+}
 
 set_thread_count $threads
 
@@ -40,7 +95,9 @@ if {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS)} {
     set_keep_hierarchy -all -across
 }
 
-read_rtl -top jabbah_irc {*}$sources
+set define_options {}
+foreach define $defines { lappend define_options -define $define }
+read_rtl -top $top {*}$define_options {*}$sources
 
 # Keep every register of the RTL under its own name and polarity, because sign-off pairs the netlist with the RTL register by register.
 set_design_rules -same_polarity
@@ -54,4 +111,4 @@ report_results > $out/results.rpt
 report_cell_usage > $out/cells.rpt
 report_design_area > $out/area.rpt
 report_checks -path_count 20 -group_path_count 5 > $out/paths.rpt
-write_netlist $out/jabbah_irc.v
+write_netlist $out/$top.v
