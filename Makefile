@@ -5,12 +5,21 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
+# The configuration: jabbah_irc from design.json into build/flow, or another one, such as make DESIGN=jabbah_irc_c8,
+# from designs/NAME.json into build/NAME/flow. The layout scripts take it from FLOW_DESIGN.
 DESIGN := jabbah_irc
-BUILD := build/flow
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+DESIGN_FILE := $(if $(filter jabbah_irc,$(DESIGN)),design.json,designs/$(DESIGN).json)
+BUILD := $(if $(filter jabbah_irc,$(DESIGN)),build/flow,build/$(DESIGN)/flow)
+export FLOW_DESIGN := $(DESIGN)
+design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["$(1)"]))' 2>/dev/null)
+RTL := $(or $(call design_key,files),$(shell ls rtl/*.sv))
+MACROS := $(call design_key,macros)
 LOGS := $(BUILD)/logs
 
-SETTINGS := flow/settings.tcl flow/views.tcl flow/libraries.tcl flow/rc.tcl
+# committed pictures and lists of the configuration: doc/layout.png for jabbah_irc, doc/layout_c8.png for jabbah_irc_c8
+DOC_TAG := $(patsubst jabbah_irc%,%,$(DESIGN))
+
+SETTINGS := flow/settings.tcl flow/$(DESIGN)/settings.tcl flow/views.tcl flow/libraries.tcl flow/rc.tcl
 CONSTRAINTS := constraints/func.sdc constraints/environment.sdc
 CORNERS_MODES := flow/corners.tcl flow/modes.tcl
 
@@ -20,16 +29,17 @@ CORNERS_MODES := flow/corners.tcl flow/modes.tcl
 all: place
 
 # content stamps
-STAMPS := build/stamps
+STAMPS := $(if $(filter jabbah_irc,$(DESIGN)),build/stamps,build/$(DESIGN)/stamps)
 STAMP := scripts/stamp
 
 # Make -n and -q check a copy of the stamps and take every file that they plan to remake as changed, so that the plan
 # goes on past it while the build's own stamps stay as they are.
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))$(findstring q,$(firstword -$(MAKEFLAGS)))
 ifneq ($(DRY_RUN),)
-STAMPS := build/stamps-dry
+STAMPS_BUILT := $(STAMPS)
+STAMPS := $(STAMPS)-dry
 STAMP := scripts/stamp --dry
-$(shell [ $(MAKELEVEL) != 0 ] && [ -d $(STAMPS) ] || { rm -rf $(STAMPS); mkdir -p build/stamps; cp -a build/stamps $(STAMPS); })
+$(shell [ $(MAKELEVEL) != 0 ] && [ -d $(STAMPS) ] || { rm -rf $(STAMPS); mkdir -p $(STAMPS_BUILT); cp -a $(STAMPS_BUILT) $(STAMPS); })
 endif
 
 # Every stage rule depends on the stamps of its inputs instead of the files, in one line:
@@ -60,20 +70,20 @@ $(STAMPS)/variables/%.value: FORCE
 # synthesis
 synth: $(BUILD)/synth/$(DESIGN).v
 
-$(BUILD)/synth/$(DESIGN).v: $(call stamps,$(RTL) tools/synth.tcl $(CONSTRAINTS),SYNTH RTL)
+$(BUILD)/synth/$(DESIGN).v: $(call stamps,$(DESIGN_FILE) $(RTL) tools/synth.tcl $(CONSTRAINTS),SYNTH RTL)
 	@mkdir -p $(LOGS)
-	$(SYNTH) $(BUILD)/synth $(THREADS) $(RTL) 2>&1 | tee $(LOGS)/synth.log
+	$(SYNTH) $(BUILD)/synth $(THREADS) $(DESIGN_FILE) 2>&1 | tee $(LOGS)/synth.log
 	@test -s $@
 
 # floorplan, pins, scan swap and power grid
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 
+# the configuration's SRAM plan, outline and pins in flow/$(DESIGN)/
 $(BUILD)/floorplan/$(DESIGN).odb: $(call stamps,$(BUILD)/synth/$(DESIGN).v $(SETTINGS) $(CONSTRAINTS) flow/floorplan.tcl \
-		flow/sram_plan.tcl flow/tracks.tcl flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl,LAYOUT)
+		$(wildcard flow/$(DESIGN)/*.tcl) flow/tracks.tcl flow/scan_swap.tcl flow/grid.tcl,LAYOUT)
 	@mkdir -p $(LOGS)
 	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
 	@test -s $@
-$(BUILD)/floorplan/$(DESIGN).odb: $(call stamps,flow/pins_1_0.tcl)
 
 # placement, scan stitch and timing at the slow corner
 place: $(BUILD)/place/$(DESIGN).odb
@@ -93,10 +103,10 @@ $(BUILD)/place/spare_cells.csv: $(BUILD)/place/$(DESIGN).odb
 
 # the list of spares, committed, and their distance from every cell
 .PHONY: spare-cells spare-distance
-spare-cells: doc/spare_cells.csv
-finish: doc/spare_cells.csv
+spare-cells: doc/spare_cells$(DOC_TAG).csv
+finish: doc/spare_cells$(DOC_TAG).csv
 
-doc/spare_cells.csv: $(call stamps,$(BUILD)/place/spare_cells.csv)
+doc/spare_cells$(DOC_TAG).csv: $(call stamps,$(BUILD)/place/spare_cells.csv)
 	{ echo "# Spare cells of $(DESIGN), written by make spare-cells from the list of flow/spares.tcl"; \
 		cat $(BUILD)/place/spare_cells.csv; } > $@
 
@@ -169,10 +179,10 @@ $(BUILD)/route/$(DESIGN).odb: $(call stamps,flow/decap.tcl)
 # final layout, GDS, picture and the views for the parent
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# SRAM LEFs as the layout reads them, the platform's where it has one, else the kit's
 GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(KIT_DIR)/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
-GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds \
-	$(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds
+	$(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(macro).lef) $(KIT_DIR)/sg13g2_sram/lef/$(macro).lef))
+GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(MACROS:%=$(KIT_DIR)/sg13g2_sram/gds/%.gds)
 # Setup ECO with the metal fill, the stage between the detailed route and the final views. The routed layout goes to
 # GDS and gets its fill as the final one does; the fill is drawn into a copy of the routed DEF as a ground net's
 # wires, which sign-off's extraction reads, and the ECO repairs setup and hold on that extraction at each corner.
@@ -274,7 +284,7 @@ $(ECO)/$(DESIGN).odb: $(call stamps,$(ROUTED).odb $(ROUTED_FILL)/signoff_grounde
 
 FINAL := $(BUILD)/final/$(DESIGN)
 
-finish: $(FINAL).gds $(FINAL)_slow.lib $(FINAL)_fast.lib doc/layout.png
+finish: $(FINAL).gds $(FINAL)_slow.lib $(FINAL)_fast.lib doc/layout$(DOC_TAG).png
 
 $(FINAL).odb: $(call stamps,$(ECO)/$(DESIGN).odb flow/finish.tcl $(CORNERS_MODES) $(SETTINGS) $(CONSTRAINTS) $(MODES),LAYOUT)
 	@mkdir -p $(LOGS)
@@ -307,19 +317,21 @@ $(FINAL)_%.lib: $(call stamps,$(FINAL).odb flow/timing_model.tcl $(SETTINGS) $(C
 	MODEL_CORNER=$* $(LAYOUT) flow/timing_model.tcl 2>&1 | tee $(LOGS)/model_$*.log
 	@test -s $@
 
-doc/layout.png: $(call stamps,$(FINAL).odb flow/picture.tcl $(SETTINGS),VIEW SHRINK)
+doc/layout$(DOC_TAG).png: $(call stamps,$(FINAL).odb flow/picture.tcl $(SETTINGS),VIEW SHRINK)
 	FLOW_DEF=$(FINAL).def FLOW_PNG=$(BUILD)/final/layout.png $(VIEW) flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
 	$(SHRINK) $(BUILD)/final/layout.png $@
 
 # pictures
-picture: doc/layout_placed.png
+picture: doc/layout$(DOC_TAG)_placed.png
 
-doc/layout_placed.png: $(call stamps,$(BUILD)/place/$(DESIGN).odb flow/picture.tcl $(SETTINGS),VIEW SHRINK)
+doc/layout$(DOC_TAG)_placed.png: $(call stamps,$(BUILD)/place/$(DESIGN).odb flow/picture.tcl $(SETTINGS),VIEW SHRINK)
 	FLOW_DEF=$(BUILD)/place/$(DESIGN).def FLOW_PNG=$(BUILD)/place/layout.png $(VIEW) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	$(SHRINK) $(BUILD)/place/layout.png $@
 
 # tests and checks
+# The outline, the SRAMs, the pins and the grid as the floorplan left them, then the placed layout with its chains.
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
+	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/floorplan/$(DESIGN).def $(VIEW) scripts/check_floorplan.tcl
 	CHECK_DEF=$(BUILD)/place/$(DESIGN).def $(VIEW) scripts/check_floorplan.tcl
 
 early: $(BUILD)/place/$(DESIGN).odb
@@ -333,13 +345,14 @@ early: $(BUILD)/place/$(DESIGN).odb
 equiv: $(FINAL).odb tools/equiv.sh scripts/drop_outputs.py scripts/merge_gate_copies.py
 	@mkdir -p $(BUILD)/equiv_netlist
 	python3 scripts/merge_gate_copies.py $(FINAL).v $(BUILD)/equiv_netlist/$(DESIGN).v 2>&1 | tee $(LOGS)/equiv.log
-	$(EQUIV) $(BUILD)/equiv_netlist/$(DESIGN).v $(BUILD)/synth/stages $(BUILD)/equiv $(RTL) 2>&1 | tee -a $(LOGS)/equiv.log
+	$(EQUIV) $(BUILD)/equiv_netlist/$(DESIGN).v $(BUILD)/synth/stages $(BUILD)/equiv $(DESIGN_FILE) 2>&1 \
+		| tee -a $(LOGS)/equiv.log
 
 equiv-route: $(BUILD)/route/$(DESIGN).odb tools/equiv.sh scripts/drop_outputs.py scripts/merge_gate_copies.py
 	@mkdir -p $(BUILD)/equiv_route_netlist
 	python3 scripts/merge_gate_copies.py $(BUILD)/route/$(DESIGN).v $(BUILD)/equiv_route_netlist/$(DESIGN).v 2>&1 \
 		| tee $(LOGS)/equiv_route.log
-	$(EQUIV) $(BUILD)/equiv_route_netlist/$(DESIGN).v $(BUILD)/synth/stages $(BUILD)/equiv_route $(RTL) 2>&1 \
+	$(EQUIV) $(BUILD)/equiv_route_netlist/$(DESIGN).v $(BUILD)/synth/stages $(BUILD)/equiv_route $(DESIGN_FILE) 2>&1 \
 		| tee -a $(LOGS)/equiv_route.log
 
 # the merge on a copy of the final netlist whose first gate copy takes another gate's enable
@@ -744,9 +757,9 @@ UNITS_THREADS ?= 4
 .PHONY: synth-units
 synth-units: $(UNITS)/units.txt
 
-$(UNITS)/units.txt: $(call stamps,$(RTL) tools/synth.tcl $(CONSTRAINTS) scripts/unit_cells.py,SYNTH RTL)
+$(UNITS)/units.txt: $(call stamps,$(DESIGN_FILE) $(RTL) tools/synth.tcl $(CONSTRAINTS) scripts/unit_cells.py,SYNTH RTL)
 	@mkdir -p $(UNITS) $(LOGS)
-	SYNTH_UNITS=1 $(SYNTH) $(UNITS) $(UNITS_THREADS) $(RTL) 2>&1 | tee $(LOGS)/synth_units.log
+	SYNTH_UNITS=1 $(SYNTH) $(UNITS) $(UNITS_THREADS) $(DESIGN_FILE) 2>&1 | tee $(LOGS)/synth_units.log
 	python3 scripts/unit_cells.py $(UNITS)/$(DESIGN).v --least 1 | tee $@
 
 # sequential equivalence of one mutant with the RTL after both resets; MUTANT is a folder with a copy of the RTL files

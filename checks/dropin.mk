@@ -31,11 +31,11 @@ $(RELEASE_1_0_DIR)/source/Makefile:
 	ln -s ../build $(RELEASE_1_0_DIR)/unpacking/build
 	mv $(RELEASE_1_0_DIR)/unpacking $(RELEASE_1_0_DIR)/source
 
-# Write the signal pins of release 1.0 into flow/pins_1_0.tcl, which the floorplan places them from. Run it only to
-# take the pins of another release, and commit the table.
+# Write the signal pins of release 1.0 into flow/jabbah_irc/pins_1_0.tcl, which the floorplan of jabbah_irc places
+# them from. Run it only to take the pins of another release, and commit the table.
 .PHONY: pin-table
 pin-table: release-1-0
-	PIN_DEF=$(RELEASE_1_0_FINAL).def PIN_TABLE=flow/pins_1_0.tcl $(VIEW) scripts/pin_table.tcl
+	PIN_DEF=$(RELEASE_1_0_FINAL).def PIN_TABLE=flow/jabbah_irc/pins_1_0.tcl $(VIEW) scripts/pin_table.tcl
 
 # drop-in checks of the final layout against release 1.0
 DROPIN := build/dropin

@@ -1,7 +1,7 @@
 # Floorplan of jabbah_irc
 
 source flow/settings.tcl
-source flow/sram_plan.tcl
+source flow/$design/sram_plan.tcl
 set_thread_count $threads
 
 source flow/libraries.tcl
@@ -18,15 +18,15 @@ file mkdir $results/floorplan
 # find the SRAMs by master and path
 set sram_insts {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [regexp {^u_lane[01]\.u_(sym_lo|sym_hi|cov_lo|cov_hi|chan)\.u_macro$} [$inst getName]]} {
+    if {[[$inst getMaster] isBlock] && [regexp $sram_pattern [$inst getName]]} {
         dict set sram_insts [$inst getName] $inst
     }
 }
-if {[dict size $sram_insts] != 10} {
-    error "expected 10 SRAMs at u_laneL.u_KIND.u_macro, found [dict size $sram_insts]: [dict keys $sram_insts]"
+if {[dict size $sram_insts] != $sram_count} {
+    error "expected $sram_count SRAMs at u_laneL.u_KIND.u_macro, found [dict size $sram_insts]: [dict keys $sram_insts]"
 }
-set dual_master [$db findMaster RM_IHPSG13_2P_1024x32_c2_bm_bist]
-set single_master [$db findMaster RM_IHPSG13_1P_1024x64_c2_bm_bist]
+set dual_master [$db findMaster [dict get $sram_masters dual]]
+set single_master [$db findMaster [dict get $sram_masters single]]
 set dual [list [expr {[$dual_master getWidth] / $micron}] [expr {[$dual_master getHeight] / $micron}]]
 set single [list [expr {[$single_master getWidth] / $micron}] [expr {[$single_master getHeight] / $micron}]]
 
@@ -49,15 +49,8 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: %d cells, %d scan flops, %.0f um2 with scan" [llength [$block getInsts]] $flops $cell_area]
 
-# Keep release 1.0's outline, so that the block stays a drop-in replacement. The core must be whole sites
-# (0.48 um) wide and whole rows (3.78 um) high, because the floorplan would shrink it otherwise, and the SRAMs with it.
-set core_width [expr {$die_width - 2 * $core_margin_x}]
-set core_height [expr {$die_height - 2 * $core_margin_y}]
-foreach {size step} [list $core_width 0.48 $core_height 3.78] {
-    if {abs($size / $step - round($size / $step)) > 1e-6} { error "floorplan: core size $size um is no multiple of $step um" }
-}
-puts [format "floorplan: die %.2f x %.2f um (%.3f mm2), core %.2f x %.2f um, as in release 1.0" \
-    $die_width $die_height [expr {$die_width * $die_height / 1e6}] $core_width $core_height]
+# size the die and core of the configuration
+source flow/$design/outline.tcl
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
@@ -72,7 +65,7 @@ set plan [sram_plan [expr {[$core dx] / $micron}] [expr {[$core dy] / $micron}] 
 foreach slot $plan {
     lassign $slot name kind orient x y
     set inst [dict get $sram_insts $name]
-    set expected [expr {$kind eq "dual" ? "RM_IHPSG13_2P_1024x32_c2_bm_bist" : "RM_IHPSG13_1P_1024x64_c2_bm_bist"}]
+    set expected [dict get $sram_masters $kind]
     if {[[$inst getMaster] getName] ne $expected} { error "$name is a [[$inst getMaster] getName], not a $expected" }
     place_macro -macro_name $name -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]] -orientation $orient -exact
     $inst setPlacementStatus FIRM
@@ -91,7 +84,7 @@ if {$utilization > $place_density} {
     error [format "floorplan: utilization %.1f%% is over the placement density of %.0f%%" [expr {100 * $utilization}] [expr {100 * $place_density}]]
 }
 
-source flow/pins.tcl
+source flow/$design/pins.tcl
 source flow/scan_swap.tcl
 source flow/grid.tcl
 

@@ -1,11 +1,12 @@
 # Layout settings
 
 # all stages
-set design jabbah_irc
+# FLOW_DESIGN names the configuration (jabbah_irc, or jabbah_irc_c8), whose results go to a folder of their own.
+set design [expr {[info exists ::env(FLOW_DESIGN)] ? $::env(FLOW_DESIGN) : "jabbah_irc"}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set srams {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist}
-set results [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/flow"}]
+set results [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) :
+    $design eq "jabbah_irc" ? "build/flow" : "build/$design/flow"}]
 set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$results/synth/$design.v"}]
 set threads 8
 set timing_modes {func capture shift}
@@ -17,16 +18,8 @@ set max_routing_layer Metal5
 # release 1.1's first routed trial.
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_buf_1}
 
-# floorplan, on release 1.0's outline
-set die_width 3016.80
-set die_height 2154.60
-set die_aspect 1.4
-set core_margin_x 10.08
-set core_margin_y 11.34
-set macro_halo 20.0
-set pair_gap 20.0
-set covariance_channel 120.0
-set tag_corridor 120.0
+# SRAMs, outline, SRAM plan, pin plan and the floorplan check of the configuration
+source flow/$design/settings.tcl
 
 # pins
 set pin_layer_horizontal Metal3

@@ -1,10 +1,14 @@
 # Floorplan and scan check
 #
-# openroad -exit scripts/check_floorplan.tcl, with CHECK_DEF naming a placed DEF; it exits 1 on any failure.
+# openroad -exit scripts/check_floorplan.tcl, with CHECK_DEF naming a placed DEF, or the floorplan's with
+# CHECK_STAGE=floorplan; it exits 1 on any failure. FLOW_DESIGN names the configuration, whose plan it holds the
+# layout to.
 
 source flow/settings.tcl
 source flow/views.tcl
 read_def $::env(CHECK_DEF)
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
+puts "check_floorplan: $design, $stage stage, $::env(CHECK_DEF)"
 
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
@@ -25,34 +29,75 @@ set die_mm2 [expr {[$die dx] * [$die dy] / $micron / $micron / 1e6}]
 check [expr {$die_mm2 < 7.0}] "die [um [$die dx]] x [um [$die dy]] um is [format %.3f $die_mm2] mm2, under 7"
 set aspect [expr {double([$die dx]) / [$die dy]}]
 check [expr {abs($aspect - $die_aspect) < 0.02}] "die aspect [format %.3f $aspect], wide, near $die_aspect"
-set frozen [list 0 0 [expr {round($die_width * $micron)}] [expr {round($die_height * $micron)}] \
-    [expr {round($core_margin_x * $micron)}] [expr {round($core_margin_y * $micron)}] \
-    [expr {round(($die_width - $core_margin_x) * $micron)}] [expr {round(($die_height - $core_margin_y) * $micron)}]]
-set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
-check [expr {$outline eq $frozen}] "die and core as in release 1.0: core [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]] um"
-
-# SRAMs: found by master and path, each at its end of the die and facing the logic
-set expected {
-    u_lane0.u_sym_lo.u_macro {2P west north N}  u_lane0.u_sym_hi.u_macro {2P west north N}
-    u_lane0.u_cov_lo.u_macro {2P east north N}  u_lane0.u_cov_hi.u_macro {2P east - FS}
-    u_lane0.u_chan.u_macro {1P west - FS}
-    u_lane1.u_sym_lo.u_macro {2P west south FS} u_lane1.u_sym_hi.u_macro {2P west south FS}
-    u_lane1.u_cov_lo.u_macro {2P east south FS} u_lane1.u_cov_hi.u_macro {2P east - N}
-    u_lane1.u_chan.u_macro {1P west - N}
-}
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { dict set macros [$inst getName] $inst }
 }
-check [expr {[dict size $macros] == 10}] "[dict size $macros] SRAMs placed"
-dict for {name want} $expected {
+
+# A frozen outline must be release 1.0's to the database unit. A sized one must give the target utilization over
+# the core less the SRAMs and their halos, which only the floorplan's netlist (the synthesized cells, flops in their
+# scan twins) can show.
+if {![info exists target_utilization]} {
+    set frozen [list 0 0 [expr {round($die_width * $micron)}] [expr {round($die_height * $micron)}] \
+        [expr {round($core_margin_x * $micron)}] [expr {round($core_margin_y * $micron)}] \
+        [expr {round(($die_width - $core_margin_x) * $micron)}] [expr {round(($die_height - $core_margin_y) * $micron)}]]
+    set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+    check [expr {$outline eq $frozen}] "die and core as in release 1.0: core [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]] um"
+} elseif {$stage eq "floorplan"} {
+    # Cut the core at every halo edge and add up the pieces that some SRAM's halo covers.
+    set halo_um [expr {round($macro_halo * $micron)}]
+    set boxes {}
+    set xs [list [$core xMin] [$core xMax]]
+    set ys [list [$core yMin] [$core yMax]]
+    dict for {name inst} $macros {
+        set box [$inst getBBox]
+        set keep [list [expr {max([$core xMin], [$box xMin] - $halo_um)}] [expr {max([$core yMin], [$box yMin] - $halo_um)}] \
+            [expr {min([$core xMax], [$box xMax] + $halo_um)}] [expr {min([$core yMax], [$box yMax] + $halo_um)}]]
+        lappend boxes $keep
+        lappend xs [lindex $keep 0] [lindex $keep 2]
+        lappend ys [lindex $keep 1] [lindex $keep 3]
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    set kept 0.0
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+        for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+            set x [lindex $xs $i]
+            set y [lindex $ys $j]
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {$x0 <= $x && $x < $x1 && $y0 <= $y && $y < $y1} {
+                    set kept [expr {$kept + double([lindex $xs $i+1] - $x) * ([lindex $ys $j+1] - $y)}]
+                    break
+                }
+            }
+        }
+    }
+    set synthesized 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} { set synthesized [expr {$synthesized + double([$master getWidth]) * [$master getHeight]}] }
+    }
+    set core_area [expr {double([$core dx]) * [$core dy]}]
+    set sized [expr {$synthesized / ($core_area - $kept)}]
+    check [expr {abs($sized - $target_utilization) <= 0.005}] [format \
+        "core %.0f um2 = SRAMs with halos %.0f um2 + cells with scan %.0f um2 / %.4f, within 0.005 of %.2f" \
+        [expr {$core_area / $micron / $micron}] [expr {$kept / $micron / $micron}] [expr {$synthesized / $micron / $micron}] \
+        $sized $target_utilization]
+} else {
+    puts "skip: the core by the utilization formula, checked on the floorplan"
+}
+
+# SRAMs: found by master and path, each at its end of the die and facing the logic
+check [expr {[dict size $macros] == $sram_count}] "[dict size $macros] SRAMs placed"
+dict for {name want} $check_srams {
     lassign $want kind end edge orient
     if {![dict exists $macros $name]} { check 0 "$name is missing"; continue }
     set inst [dict get $macros $name]
     set box [$inst getBBox]
     set ok [string match "RM_IHPSG13_${kind}_*" [[$inst getMaster] getName]]
     set ok [expr {$ok && [$inst getOrient] eq [dict get {N R0 FS MX} $orient]}]
-    if {$end eq "west"} { set ok [expr {$ok && [$box xMin] - [$core xMin] < 800 * $micron}] }
+    if {$end eq "west"} { set ok [expr {$ok && [$box xMin] - [$core xMin] <= $check_west_reach * $micron}] }
     if {$end eq "east"} { set ok [expr {$ok && [$box xMax] == [$core xMax]}] }
     if {$edge eq "north"} { set ok [expr {$ok && [$box yMax] == [$core yMax]}] }
     if {$edge eq "south"} { set ok [expr {$ok && [$box yMin] == [$core yMin]}] }
@@ -60,12 +105,10 @@ dict for {name want} $expected {
     check $ok "$name: [[$inst getMaster] getName] [$inst getOrient] at ([um [$box xMin]], [um [$box yMin]]), expected $kind $end $edge $orient"
 }
 
-# covariance stacks: pins face each other across the channel
-foreach lane {0 1} {
-    set first [[dict get $macros u_lane$lane.u_cov_lo.u_macro] getBBox]
-    set second [[dict get $macros u_lane$lane.u_cov_hi.u_macro] getBBox]
-    set gap [expr {$lane == 0 ? [$first yMin] - [$second yMax] : [$second yMin] - [$first yMax]}]
-    check [expr {$gap >= 80 * $micron}] "lane $lane covariance channel [um $gap] um, at least 80"
+# stacked pairs: pins face each other across the channel
+foreach {label lower upper least} $check_channels {
+    set gap [expr {[[[dict get $macros $upper] getBBox] yMin] - [[[dict get $macros $lower] getBBox] yMax]}]
+    check [expr {$gap >= $least * $micron}] "$label channel [um $gap] um, at least $least"
 }
 
 # keep-outs: no standard cell within the halo of an SRAM
@@ -73,9 +116,11 @@ set halo [expr {round($macro_halo * $micron) - 1}]
 set inside 0
 set cell_area 0.0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
     set box [$inst getBBox]
-    set cell_area [expr {$cell_area + double([$box getDX]) * [$box getDY]}]
     dict for {name macro} $macros {
         set keep [$macro getBBox]
         if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
@@ -94,7 +139,7 @@ foreach row [$block getRows] {
     set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
 }
 set utilization [expr {100 * $cell_area / $row_area}]
-set limit [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "floorplan" ? 100 * $place_density : 75.0}]
+set limit [expr {$stage eq "floorplan" ? 100 * $place_density : 75.0}]
 check [expr {$utilization <= $limit}] "utilization [format %.1f $utilization]% of [format %.0f [expr {$row_area / $micron / $micron}]] um2 of rows, at most $limit%"
 
 # pins: each group on its edge and between the SRAMs
@@ -107,20 +152,13 @@ proc edge_of {bterm} {
     if {[$box yMin] <= [$die yMin]} { return south }
     return inside
 }
-set sides {
-    tone_* west  clk west  rst_n west
-    llr_* east
-    mod_* north  hclk north  hresetn north  hsel north  haddr* north  htrans* north  hwrite north
-    hsize* north  hwdata* north  hready north  hrdata* north  hreadyout north  hresp north
-    test_mode south  scan_en south  scan_in* south  scan_out* south
-}
 set misplaced {}
 set high_pins {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
     set want ""
-    foreach {pattern side} $sides { if {[string match $pattern $name]} { set want $side; break } }
+    foreach {pattern side} $check_pin_sides { if {[string match $pattern $name]} { set want $side; break } }
     set pin [lindex [$bterm getBPins] 0]
     if {$pin eq "" || [$pin getPlacementStatus] eq "NONE"} { lappend misplaced "$name unplaced"; continue }
     if {[edge_of $bterm] ne $want} { lappend misplaced "$name on [edge_of $bterm], not $want" }
@@ -130,8 +168,9 @@ foreach bterm [$block getBTerms] {
 check [expr {[llength $misplaced] == 0}] "port sides [lrange $misplaced 0 4]"
 check [expr {[llength $high_pins] == 0}] "signal pins on Metal2 to Metal5 [lrange $high_pins 0 4]"
 set clock_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
-set lowest [[[dict get $macros u_lane1.u_sym_lo.u_macro] getBBox] yMax]
-check [expr {[$clock_box yMin] < $lowest + 200 * $micron}] "clk at the south-west corner, [um [$clock_box yMin]] um up the west edge"
+lassign $check_clock_below corner_sram reach
+set lowest [[[dict get $macros $corner_sram] getBBox] yMax]
+check [expr {[$clock_box yMin] < $lowest + $reach * $micron}] "clk at the south-west corner, [um [$clock_box yMin]] um up the west edge"
 
 # routing layers and the grid: nothing on TopMetal2, supply pins on TopMetal1
 check [expr {$max_routing_layer eq "Metal5"}] "signal routing up to $max_routing_layer"
@@ -150,6 +189,11 @@ check [expr {$top2 == 0}] "$top2 supply shapes on TopMetal2"
 check [expr {[llength $supply_pins] > 0 && [lsort -unique $supply_pins] eq "TopMetal1"}] "supply pins on [lsort -unique $supply_pins]"
 
 # scan chains: every scan flop on one of the chains from scan_in to scan_out
+if {$stage eq "floorplan"} {
+    puts "skip: scan chains, stitched at placement"
+    puts "check_floorplan: $failures failed"
+    exit [expr {$failures ? 1 : 0}]
+}
 set scan_masters [dict values $scan_twins]
 set scan_flops {}
 foreach inst [$block getInsts] { if {[[$inst getMaster] getName] in $scan_masters} { dict set scan_flops [$inst getName] 1 } }

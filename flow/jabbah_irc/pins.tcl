@@ -2,7 +2,7 @@
 
 # Place every signal pin where release 1.0 has it, so that the block stays a drop-in replacement whatever the
 # netlist. place_pin fixes each one, so no later step moves it.
-source flow/pins_1_0.tcl
+source flow/jabbah_irc/pins_1_0.tcl
 
 # stop on a port that the table leaves out
 set placed 0
