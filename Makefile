@@ -763,6 +763,7 @@ test-assertions-bad:
 	SIM='$(SIM)' tb/assertions_bad build/assertions_bad 2>&1 | tee build/assertions_bad.log
 
 include checks/dropin.mk
+include checks/release_1_2.mk
 include checks/handoff_wrapper.mk
 include formal/formal.mk
 

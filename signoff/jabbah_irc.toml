@@ -5,10 +5,12 @@ design = "design.json"
 [vars]
 release_1_0_def = "build/release_1_0/build/flow/final/jabbah_irc.def"
 
+# Release 1.2's layout, built by make release-1-2 from its own commit; the RTL is this checkout's at sixteen channels,
+# which make equiv-freeze proves equal to the frozen RTL that the release was built from.
 [files]
-synth = "build/flow/synth/jabbah_irc.v"
-def = "build/flow/final/jabbah_irc.def"
-gds = "build/flow/final/jabbah_irc.gds"
+synth = "build/release_1_2/build/flow/synth/jabbah_irc.v"
+def = "build/release_1_2/build/flow/final/jabbah_irc.def"
+gds = "build/release_1_2/build/flow/final/jabbah_irc.gds"
 
 # The platform's single-port views give A_DOUT a capacitance limit of 6.4e-14 pF; the kit's own views give 0.064.
 [[macro]]
