@@ -334,6 +334,19 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/floorplan/$(DESIGN).def $(VIEW) scripts/check_floorplan.tcl
 	CHECK_DEF=$(BUILD)/place/$(DESIGN).def $(VIEW) scripts/check_floorplan.tcl
 
+# The same check must fail on the floorplan DEF with the die and its east rows 96 um wider, and with lane 0's
+# channel-estimate SRAM turned upside down.
+FLOORPLAN_BAD := $(BUILD)/floorplan/bad
+
+.PHONY: check-floorplan-bad
+check-floorplan-bad: $(BUILD)/floorplan/$(DESIGN).odb
+	checks/bad_input outline-widened --def $(BUILD)/floorplan/$(DESIGN).def --out $(FLOORPLAN_BAD)/outline_widened.def
+	$(call must_fail,CHECK_STAGE=floorplan CHECK_DEF=$(FLOORPLAN_BAD)/outline_widened.def $(VIEW) \
+		scripts/check_floorplan.tcl,$(FLOORPLAN_BAD)/outline_widened.log)
+	checks/bad_input sram-flipped --def $(BUILD)/floorplan/$(DESIGN).def --out $(FLOORPLAN_BAD)/sram_flipped.def
+	$(call must_fail,CHECK_STAGE=floorplan CHECK_DEF=$(FLOORPLAN_BAD)/sram_flipped.def $(VIEW) \
+		scripts/check_floorplan.tcl,$(FLOORPLAN_BAD)/sram_flipped.log)
+
 early: $(BUILD)/place/$(DESIGN).odb
 	$(SIGNOFF) signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def
 
@@ -585,6 +598,7 @@ signoff-run:
 signoff-checks:
 	$(MAKE) check-flow
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
 	$(MAKE) equiv
 	$(MAKE) equiv-merge-bad
 	$(MAKE) clock-tree-final
