@@ -11,9 +11,14 @@ clock_tree_synthesis -clk_nets [$hclk_net getName] -buf_list $hclk_tree_buffers 
 # Move the root buffer to the hclk pin and give it the largest size, so that the pin sees a short net rather than
 # the wire to the middle of the registers. The parent's driver otherwise sees that wire as one lumped load, and its
 # models of the hclk ports came out 8 to 14 ps late behind a real driver (run record "Hand-off wrapper timing").
+# The tree builder can hang a clock gate on the pin itself beside the root buffer (the snapshot gate, on a trial
+# layout of jabbah_irc_c8), so only a buffer counts as the root. Such a gate is found below with the others.
 set hclk_port [$block findBTerm hclk]
-set hclk_roots [lmap iterm [[$hclk_port getNet] getITerms] { $iterm getInst }]
-if {[llength $hclk_roots] != 1} { error "hclk tree: the hclk pin drives [llength $hclk_roots] cells, not one root" }
+set hclk_roots {}
+foreach iterm [[$hclk_port getNet] getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { lappend hclk_roots [$iterm getInst] }
+}
+if {[llength $hclk_roots] != 1} { error "hclk tree: the hclk pin drives [llength $hclk_roots] buffers, not one root" }
 set hclk_root [lindex $hclk_roots 0]
 $hclk_root swapMaster [[ord::get_db] findMaster $hclk_root_buffer]
 set pin_box [[lindex [$hclk_port getBPins] 0] getBBox]
@@ -51,7 +56,7 @@ proc hclk_registers_behind {net} {
 set hclk_root_net [[$hclk_root findITerm X] getNet]
 set hclk_main_gate ""
 set hclk_main_count 0
-set pending [list $hclk_root_net]
+set pending [list [$hclk_port getNet]]
 while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
