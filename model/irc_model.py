@@ -4,6 +4,10 @@ PAIRS = 52
 DATA_TONES = 48
 LLR_MAX = 31
 
+# channels of jabbah_irc (jabbah_irc_c8 has 8) and SRAM words of each channel
+CHANNELS = 16
+CHANNEL_WORDS = 64
+
 # pilot tones and their pairs in each lane
 PILOT_TONES = (-38, -26, -14, -2, 2, 14, 26, 38)
 PILOT_PAIRS = ((14, 26, 38, 50), (1, 13, 25, 37))
@@ -70,6 +74,11 @@ def nearest_pilot(lane, pair):
 
 def data_pairs(lane):
     return [p for p in range(PAIRS) if pilot_index(lane, p) is None]
+
+
+def spacing(channels=CHANNELS):
+    """Least cycles between the starts of two symbols of one channel."""
+    return PAIRS * channels
 
 
 def pilot_signs(state):
@@ -212,21 +221,37 @@ class Model:
     the same channel, as the drop rule guarantees.
     """
 
-    def __init__(self, threshold=0x60, forget=3, llr_shift=6):
+    def __init__(self, threshold=0x60, forget=3, llr_shift=6, channel_count=CHANNELS):
         self.threshold = threshold
         self.forget = forget
         self.llr_shift = llr_shift
-        self.channels = [ChannelState() for _ in range(16)]
-        self.chan_mem = [[[0] * 4 for _ in range(1024)] for _ in range(2)]
-        self.cov_mem = [[[0] * 4 for _ in range(1024)] for _ in range(2)]
+        self.channel_count = channel_count
+        self.spacing = spacing(channel_count)
+        depth = channel_count * CHANNEL_WORDS
+        self.channels = [ChannelState() for _ in range(channel_count)]
+        self.chan_mem = [[[0] * 4 for _ in range(depth)] for _ in range(2)]
+        self.cov_mem = [[[0] * 4 for _ in range(depth)] for _ in range(2)]
         self.counts = dict(symbols=0, collisions=0, drops=0)
 
+    def exists(self, channel):
+        """A tone pair or modulation update of another channel breaks the contract or is ignored."""
+        return 0 <= channel < self.channel_count
+
     def set_scheme(self, channel, scheme):
-        self.channels[channel].scheme = scheme
+        if self.exists(channel):
+            self.channels[channel].scheme = scheme
+
+    def trained_bits(self):
+        """TRAINED as read over AHB-Lite: bits of channels that do not exist read 0."""
+        return sum(1 << c for c, state in enumerate(self.channels) if state.trained)
+
+    def collision_bits(self):
+        return sum(1 << c for c, state in enumerate(self.channels) if state.flag)
 
     def symbol(self, channel, kind, tones):
         """tones[lane][pair] = (a0r, a0i, a1r, a1i). Returns the data symbol's
         LLR beats, or None for a symbol with no output."""
+        assert self.exists(channel), "channel %d of %d" % (channel, self.channel_count)
         state = self.channels[channel]
         if kind == 1:
             return self._ltf1(channel, state, tones)
@@ -243,7 +268,7 @@ class Model:
         for lane in range(2):
             for pair in range(PAIRS):
                 sign = ltf_sign(lane, pair)
-                self.cov_mem[lane][channel * 64 + pair] = [sign * v for v in tones[lane][pair]]
+                self.cov_mem[lane][channel * CHANNEL_WORDS + pair] = [sign * v for v in tones[lane][pair]]
         return None
 
     def _ltf2(self, channel, state, tones):
@@ -255,7 +280,7 @@ class Model:
         peaks = [0, 0]
         for lane in range(2):
             for pair in range(PAIRS):
-                address = channel * 64 + pair
+                address = channel * CHANNEL_WORDS + pair
                 sign = ltf_sign(lane, pair)
                 first = self.cov_mem[lane][address]
                 second = [sign * v for v in tones[lane][pair]]
@@ -295,7 +320,7 @@ class Model:
         for lane in range(2):
             for index, pair in enumerate(PILOT_PAIRS[lane]):
                 sign = signs[lane * 4 + index]
-                h = self.chan_mem[lane][channel * 64 + pair]
+                h = self.chan_mem[lane][channel * CHANNEL_WORDS + pair]
                 e = [y - sign * c for y, c in zip(tones[lane][pair], h)]
                 residuals[lane][index] = e
                 p0, p1 = ant_power(e)
@@ -315,7 +340,7 @@ class Model:
             write = raw or flag
             written_peak = 0
             for pair in data_pairs(lane):
-                address = channel * 64 + pair
+                address = channel * CHANNEL_WORDS + pair
                 stored = self.cov_mem[lane][address]
                 residual = residuals[lane][nearest_pilot(lane, pair)]
                 if write:
