@@ -9,6 +9,7 @@ while the decoder stalls, so that the fifth finds every residual slot held
 and is dropped.
 """
 
+import argparse
 import os
 import random
 import sys
@@ -57,8 +58,8 @@ STALL_CYCLES = 400
 DROPPED = {(STALL_ROUND, 12)}
 
 
-def write(name, lines):
-    path = os.path.join(OUT, name)
+def write(folder, name, lines):
+    path = os.path.join(folder, name)
     with open(path, "w") as handle:
         handle.write(HEADER)
         handle.writelines(line + "\n" for line in lines)
@@ -66,6 +67,10 @@ def write(name, lines):
 
 
 def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", default=OUT, help="folder of the vector files")
+    folder = parser.parse_args().out
+    os.makedirs(folder, exist_ok=True)
     rng = random.Random(SEED)
     model = Model(threshold=0x60, forget=3, llr_shift=6)
     senders = {
@@ -124,10 +129,10 @@ def main():
     flag_bits = sum(1 << channel for channel, value in flags.items() if value)
     trained_bits = sum(1 << channel for channel in CHANNELS if model.channels[channel].trained)
     counts = model.counts
-    write("smoke_symbols.hex", symbols)
-    write("smoke_tones.hex", tones)
-    write("smoke_beats.hex", beats)
-    write("smoke_counts.hex", [
+    write(folder, "smoke_symbols.hex", symbols)
+    write(folder, "smoke_tones.hex", tones)
+    write(folder, "smoke_beats.hex", beats)
+    write(folder, "smoke_counts.hex", [
         f"{counts['symbols']:08x}",
         f"{counts['collisions']:08x}",
         f"{counts['drops']:08x}",
