@@ -784,3 +784,23 @@ test-lane:
 		$(LANE_RTL) > $(LANE_WORK)/files.f
 	$(SIM) -f $(LANE_WORK)/files.f --top irc_lane_tb --seed 1 2>&1 | tee $(LANE_WORK)/sim.log
 	@grep -q '^BENCH PASS' $(LANE_WORK)/sim.log || { echo "lane testbench failed, see $(LANE_WORK)/sim.log"; exit 1; }
+
+# every case file written again by its generator and compared with the committed one, then the same against a copy
+# of tests/cases with one LLR of the eight-channel workload changed, which must fail
+.PHONY: check-cases check-cases-bad
+check-cases:
+	@mkdir -p build
+	checks/cases --work build/cases 2>&1 | tee build/cases.log
+
+check-cases-bad:
+	rm -rf build/cases_bad
+	mkdir -p build/cases_bad
+	cp -r tests/cases build/cases_bad/reference
+	python3 -c 'import sys; path = sys.argv[1]; lines = open(path).read().split("\n"); \
+		index = int(lines[2][-4:], 16) + 3; lines[index] = lines[index][:-1] + "%x" % (int(lines[index][-1], 16) ^ 1); \
+		open(path, "w").write("\n".join(lines))' build/cases_bad/reference/c8/bench_workload.hex
+	code=0; checks/cases --work build/cases_bad/work --against build/cases_bad/reference 2>&1 | tee build/cases_bad.log \
+		|| code=$$?; \
+	if [ $$code -eq 1 ] && grep -qF "c8/bench_workload.hex differs" build/cases_bad.log; then \
+		echo "bad input failed as it must: one LLR of the eight-channel workload changed"; \
+	else echo "bad input not caught (exit $$code)"; exit 1; fi
