@@ -231,3 +231,114 @@ timing sound.
      - The select opens only in a cycle in which stage 9 loads, from the
        stage 8 valid flop.
      - idle and four-QPSK power of the routed layout (make check-power)
+
+Eight-channel configuration
+---------------------------
+
+The plan for ``jabbah_irc_c8`` (one channel-count parameter, 512-deep SRAMs,
+an outline of its own, ``jabbah_irc`` kept at release 1.2) was reviewed
+twice against the requirements, the released specification and RTL and the
+kit's SRAM views. Rows C1 to C5 come from the review of the plan, rows D1
+to D3 from the review of the planned parameterization before the RTL
+changed. The second review also found sound the 9-bit addresses (highest
+used address 499), the spacing counter at 415, a training FIFO of eight
+entries, the latency argument at 416-cycle spacing, the zero-filled
+``COLLISION`` and ``TRAINED`` snapshots, the reset values of the shrunk
+registers and the scaling of the low-load power case. Runs named
+``c8:NAME`` are runs of the eight-channel testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Kept at 832 cycles, the spacing rule lets eight channels send 8 x 52
+       pairs per 832 cycles, one tone a cycle. The workload measures 1.00
+       against the specification's 2.0, and with tones in half the power
+       window full load falls to about 49 mW, which puts idle near 14%.
+     - high
+     - The spacing is 52 x ``CHANNELS``, 416 cycles at eight channels.
+     - ``c8:workload`` at 416-cycle spacing, printing the throughput;
+       ``c8:contract`` with a channel's symbols exactly 416 cycles apart
+       while its LTF1 pass may still wait, and 415 apart as a break
+   * - C2
+     - A generate branch on the SRAM depth renames the hierarchy, so the
+       locked reset testbench, which reads ``u_lane0.u_chan.u_macro`` and
+       below by path, no longer elaborates, and the sixteen-channel netlist
+       and layout names change.
+     - high
+     - Each configuration's SRAM wrappers are chosen by its file list, and
+       the top module's name and channel count by two defines.
+     - the locked testbenches on this RTL at sixteen channels (``make
+       test-function``, ``make test-reset``); ``make equiv-freeze`` against
+       freeze 520cdcf
+   * - C3
+     - Two builds of release 1.2 on the same RTL moved full load from 98.50
+       to 91.93 mW and ``clk`` skew from 0.554 to 0.231 ns, and the ``clk``
+       median sits 0.006 ns inside its drop-in bound, so a re-placement of
+       ``jabbah_irc`` would fail the drop-in check.
+     - high
+     - No re-spin: ``make release-1-2`` builds release 1.2's layout from
+       its own commit, and ``make signoff`` signs it off with this
+       checkout's RTL, proved equal to the frozen RTL.
+     - ``make release-1-2`` and the ``jabbah_irc`` sign-off run of ``make
+       signoff``
+   * - C4
+     - A second top compared side by side with the first reads as a second
+       design, against the requirement of one design at full size.
+     - medium
+     - One RTL with one parameter, hardened in two configurations, each
+       presented against its own targets.
+     - README and specification (Eight-channel configuration)
+   * - C5
+     - The locked cell bar of 260,000 lets 390,000 synthesized cells pass,
+       and the 7 mm2 outline bound is above ``jabbah_irc``'s own outline,
+       while the formula gives about 5.1 mm2.
+     - medium
+     - The cell value stays a ceiling at twice the estimate. The outline
+       from the formula at the first synthesis replaces the bound at RTL
+       freeze.
+     - first-synthesis cell count in the run records; ``make
+       check-floorplan`` against the formula
+   * - D1
+     - Training passes queue behind each other, and each lane counts the
+       64-cycle wait from its own start, so each one queued ahead adds up to
+       64 cycles. After a decoder stall that leaves four data passes
+       waiting, four LTF1 and four LTF2 back to back with data between
+       them make channel 7's LTF2 pass read its last tone 410 cycles after
+       its pair 0 and retire at 424, so its first data symbol, legal at 416,
+       is dropped.
+     - medium
+     - Not fixed. Counting the wait from the symbol's end would change the
+       sixteen-channel schedule, which stays as released. The specification
+       states the bound without back-pressure and this exception, and the
+       drop never corrupts a buffered word.
+     - ``c8:backpressure`` replays the sequence and checks the drop
+   * - D2
+     - The plan narrows the channel without saying where channels 8 to 15
+       are tested. Narrowed at the port, a channel 9 pair continues an open
+       channel 1 symbol with no error, and ``mod_valid`` for channel 9 sets
+       channel 1's scheme. Left at four bits, ``age_run[9]`` reads past an
+       8-bit vector, and a channel 9 LTF1 can be accepted and its pass
+       overwrite channel 1's covariance.
+     - high
+     - The input registers keep whether the channel is below ``CHANNELS``.
+       An unknown channel never continues or starts a symbol, counts one
+       break a pair and never sets a scheme, and the channel is narrowed
+       only behind the test.
+     - ``c8:contract``: a channel 9 pair inside an open symbol, a whole
+       channel 9 LTF1 (52 breaks, no other change), ``mod_valid`` for
+       channel 9 before a channel 1 data symbol; on RTL and netlists
+   * - D3
+     - The data FIFO and the pass trackers pack ``{slot, channel}`` at fixed
+       slices. With a 3-bit channel in a 6-bit entry, slot 3 reads as slot
+       1, so the symbol leaves with another symbol's scheme and number and
+       frees the wrong slot.
+     - low
+     - The slices follow ``CHANNEL_BITS``.
+     - ``c8:backpressure``, which holds all four slots at once

@@ -822,24 +822,44 @@ the snapshots of ``COLLISION`` and ``TRAINED``. Inside the block a channel is
 configurations have the same pins.
 
 The channel fields of ``tone_channel``, ``mod_channel`` and ``llr_channel``
-stay four bits wide at eight channels. A pair of channel 8 to 15 breaks the
-input contract: it is discarded and counted in ``ERRORS``, which raises
-``STATUS`` bit 1, and it abandons an open symbol as a pair of any other
-wrong channel does. It never reaches a per-channel register or an SRAM
-address, so no other channel is touched. A ``mod_valid`` for channel 8 to 15
-is ignored. ``llr_channel`` bit 3 is always 0, and bits 15:8 of
-``COLLISION`` and ``TRAINED`` read 0.
+stay four bits wide at eight channels. The input registers keep, beside the
+channel, whether it is below ``CHANNELS``, and the channel is narrowed only
+behind that test. A pair of channel 8 to 15 never continues or starts a
+symbol. It breaks an open symbol as a pair of any other wrong channel does,
+and each such pair counts once in ``ERRORS``, so a whole symbol of channel 9
+adds 52. While tones are discarded (``ENABLE`` is 0 or no configuration
+copy has landed) it counts in ``DISCARDS`` instead, as every pair does. A
+``mod_valid`` for channel 8 to 15 changes nothing. None of these pairs
+reaches a per-channel register or an SRAM address, so no other channel is
+touched. ``llr_channel`` bit 3 is always 0, and bits 15:8 of ``COLLISION``
+and ``TRAINED`` read 0. At sixteen channels the test is always true and
+the logic is that of the sixteen-channel release.
 
 The spacing rule is ``52 x CHANNELS`` cycles, so eight channels still carry
 two tones a cycle at full load. Each pass must have read its symbol out of
 the symbol buffer before the channel's next symbol can be written there,
-416 cycles after the symbol's pair 0. A training pass starts at most 64
-cycles after the cycle two past its last pair and issues its 52 tones in 52
-cycles, so it has read its last tone by cycle 52 + 2 + 64 + 52 = 170 after
-pair 0. A data pass without back-pressure has read its last tone by cycle
-52 + 2 + 51 = 105. Under back-pressure a data pass can be held for longer,
-and the channel's pending bit then drops the next symbol instead of writing
-it, as in the 16-channel configuration.
+416 cycles after the symbol's pair 0. Without back-pressure this holds
+with room to spare. A data pass has read its last tone by cycle
+52 + 2 + 51 = 105 after pair 0. A training pass starts when the training
+pass before it has issued its last tone, waits at most 64 cycles for the
+issue slot and issues its 52 tones in 52 cycles. With ``llr_ready`` high
+every pass starts two cycles after its last pair, as the latency argument
+shows, so a training pass has read its last tone by cycle 52 + 2 + 52 = 106.
+
+After a stall of the decoder the lanes can carry a backlog of up to four
+waiting data passes, and then the bound does not hold. Each training pass
+that waits behind another adds up to 64 cycles, because its wait is
+counted from its own start in the lane and not from its symbol's end. In
+the failing case of the design review (D1) four LTF1 and then four LTF2
+arrive back to back with data symbols between them, and the LTF2 pass of
+channel 7 reads its last tone 410 cycles after its pair 0 and retires at
+424. Its first data symbol, at exactly 416, finds the pass still pending and
+is dropped and counted in ``DROPS``. No buffered word is ever overwritten,
+because the pending bit refuses the new symbol. At sixteen channels the
+same case ends well inside 832 cycles. Counting the wait from the end of
+the symbol would bound every training pass at 170 cycles, but it changes
+the sixteen-channel schedule, which is kept as released, so the eight-channel
+configuration carries the exception, and the Interface page states it.
 
 The SRAM wrappers ``irc_sram_sp`` and ``irc_sram_dp`` have one file for each
 depth, and each configuration's file list takes its own. The hierarchy and
