@@ -614,6 +614,16 @@ test-reset-bad:
 	@mkdir -p build
 	tb/reset_runs --bad --work build/reset/bad 2>&1 | tee build/reset_bad.log
 
+# the same for jabbah_irc_c8, from designs/jabbah_irc_c8.json and tests/cases/c8
+.PHONY: test-reset-c8 test-reset-c8-bad
+test-reset-c8:
+	@mkdir -p build
+	tb/reset_runs --design jabbah_irc_c8 --work build/reset_c8 2>&1 | tee build/reset_c8.log
+
+test-reset-c8-bad:
+	@mkdir -p build
+	tb/reset_runs --design jabbah_irc_c8 --bad --work build/reset_c8/bad 2>&1 | tee build/reset_c8_bad.log
+
 # Hand-off views in build/handoff, each read back once: make handoff (make views too)
 HANDOFF := build/handoff
 HANDOFF_CHECK := build/handoff_check

@@ -21,14 +21,34 @@ SRAM_MODELS = [
 ]
 
 
-def sram_models():
-    return [os.path.join(KIT, "sg13g2_sram", "verilog", name) for name in SRAM_MODELS]
+def design_file(name=DESIGN):
+    """Return the design file of a configuration: design.json for jabbah_irc, designs/NAME.json for another."""
+    if name == DESIGN:
+        return os.path.join(ROOT, "design.json")
+    return os.path.join(ROOT, "designs", name + ".json")
 
 
-def rtl_files(root=ROOT):
-    with open(os.path.join(ROOT, "design.json")) as handle:
-        files = json.load(handle)["files"]
-    return [os.path.join(root, path) for path in files]
+def design(name=DESIGN):
+    with open(need(design_file(name), "design file")) as handle:
+        return json.load(handle)
+
+
+def sram_models(macros=None):
+    """Return the kit's SRAM models: the behavioural cores, then the macros given, or jabbah_irc's."""
+    names = SRAM_MODELS if macros is None else SRAM_MODELS[:2] + [macro + ".v" for macro in macros]
+    return [os.path.join(KIT, "sg13g2_sram", "verilog", name) for name in names]
+
+
+def rtl_files(root=ROOT, name=DESIGN):
+    return [os.path.join(root, path) for path in design(name)["files"]]
+
+
+def defines(name=DESIGN):
+    """Return the design's defines as NAME=VALUE words, from a list of words or a table."""
+    given = design(name).get("defines") or []
+    if isinstance(given, dict):
+        return ["%s=%s" % item for item in given.items()]
+    return list(given)
 
 
 def tool(variable):
