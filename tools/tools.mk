@@ -31,8 +31,8 @@ MUTANT_PROOF = tools/mutant_proof.sh
 # reset runs of tb/jabbah_irc_reset_tb.sv in four states; tb/reset_runs fills in {files} and {top}
 RESET_SIM = poppy sim -f {files} --top {top} --seed 1 --threads 4
 
-# random start of every flop and SRAM word of the design, drawn from {seed}, added to RESET_SIM
-RESET_RANDOM_START = --two-state=random:{seed} --two-state-module jabbah_irc
+# random start of every flop and SRAM word of the design's top {design}, drawn from {seed}, added to RESET_SIM
+RESET_RANDOM_START = --two-state=random:{seed} --two-state-module {design}
 export RESET_SIM RESET_RANDOM_START
 
 # sign-off
