@@ -190,6 +190,12 @@ class Case:
                 if channel in self.pending:
                     self.pending.discard(channel)
                     disposition = "drop"
+
+            # A data symbol is marked pending only behind its channel's LTF2, whose pass resets the data symbol
+            # number and the pilot sequence when it retires, so the drop advances neither.
+            elif kind == 3 and channel in self.pending:
+                self.pending.discard(channel)
+                disposition = "drop"
         self.open = dict(channel=channel, kind=kind, next=1, pairs=[data], disposition=disposition,
                          scheme=self.scheme[channel], bits=self.next_bits)
 

@@ -196,6 +196,36 @@ def backpressure():
     case.mark(URGENCY_WATCH)
     case.round({0: lambda: case.training(1, 1)}, slots=1)
     case.settle()
+    case.round({1: lambda: case.training(1, 2)}, slots=2)
+    case.settle()
+    case.round(data_plan(case, range(4)), slots=4)
+
+    # Design review D1: a stall leaves the data passes of channels 0 to 3 waiting, then channels 4 to 7 send LTF1
+    # and LTF2 back to back between the data. Each training pass waits behind the one before it, so channel 7's
+    # LTF2 pass is still pending when its first data symbol arrives exactly one spacing later, and that symbol is
+    # dropped.
+    def release_then(channel):
+        case.mark(READY_HIGH)
+        case.training(channel, 1)
+
+    case.settle()
+    case.mark(READY_LOW)
+    plan = data_plan(case, range(4))
+    plan.update(training_plan(case, range(5, 8), 1))
+    plan[4] = lambda: release_then(4)
+    case.round(plan)
+    plan = data_plan(case, range(4))
+    plan.update(training_plan(case, range(4, 8), 2))
+    case.round(plan)
+    case.pending.add(7)
+    plan = data_plan(case, range(4))
+    plan[7] = lambda: case.data(7, keep_pn=True)
+    case.round(plan)
+
+    # once the lanes have drained, channel 7's next data symbol is its first
+    case.idle(case.spacing)
+    case.round(data_plan(case, EVERYONE))
+    case.settle()
     case.check()
     case.end()
     return case
@@ -234,15 +264,17 @@ def contract():
     case.round(plan)
     case.check()
 
-    # round 3: a whole symbol of channel 13, which the block lacks, and an update of channel 10, which it ignores
+    # round 3: a whole data symbol of channel 13, which the block lacks, and updates of channels 9 and 10 ahead of
+    # channel 1's and channel 2's data, which it ignores
     plan = data_plan(case, normal + [4, 6, 7], colliding)
-    plan[5] = lambda: case.send(13, 3, case.tx[5].data(3, False)[0])
-    case.round(plan, mods={(1, 30): (10, 3)})
+    plan[5] = lambda: drive_pairs(case, 13, 3, case.pairs_of(5, 3), 0, PAIRS - 1)
+    case.round(plan, mods={(0, 40): (9, 1), (1, 30): (10, 3)})
     case.check()
 
-    # Round 4: channels 11, 12, 14 and 15 where a block that dropped bit 3 would see channels 3, 4, 6 and 7. A pair 0
-    # of channel 12 alone, a stray pair, a type change, channel 14 taking over channel 6's symbol at its next pair
-    # and a pair 0 of channel 15 in the middle of channel 7's symbol.
+    # Round 4: channels 8 to 15 where a block that dropped bit 3 would see channels 1, 3, 4, 6 and 7. A whole LTF1
+    # of channel 9 in the slot of channel 1, which sends nothing and stays trained, an update of channel 11 in
+    # channel 3's pair 0, a pair 0 of channel 12 alone, a stray pair, a type change, channel 14 taking over channel
+    # 6's symbol at its next pair and a pair 0 of channel 15 in the middle of channel 7's symbol.
     def alone():
         case.drive(1, 12, 1, 0, case.pairs_of(4, 1)[0])
         case.idle(20)
@@ -254,6 +286,7 @@ def contract():
         case.drive(1, 5, 1, 30, pairs[30])
 
     plan = data_plan(case, normal, colliding)
+    plan[1] = lambda: drive_pairs(case, 9, 1, case.pairs_of(1, 1), 0, PAIRS - 1)
     plan[3] = lambda: case.data(3, True, mods={0: (11, 1)})
     plan[4] = alone
     plan[5] = type_change
