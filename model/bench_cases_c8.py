@@ -2,7 +2,7 @@
 
 from bench_cases import (BORDERLINE, BUS_BOUND, BUS_POLL, BUS_READ, BUS_READY, BUS_SPECIAL, BUS_WAIT, BUS_WRITE,
                          CTRL, ERRORS, FLAG_LATENCY, FLAG_THROUGHPUT, FLAG_TOLERANT, FORGET, HCLK_RESET_CYCLES,
-                         LLR_SHIFT, OP_RESET, PAIRS, READY_HIGH, READY_LOW, READY_RANDOM, SLOT, SPECIAL_REGISTERS,
+                         LLR_SHIFT, PAIRS, READY_HIGH, READY_LOW, READY_RANDOM, SLOT, SPECIAL_REGISTERS,
                          STATUS, STRONG, THRESHOLD, TRAINED, URGENCY_WATCH, WINDOW_END, WINDOW_START, Case, bus,
                          data_plan, fade, training_plan)
 from signals import pack_pair
