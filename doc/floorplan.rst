@@ -70,7 +70,13 @@ Running the flow
      - ``doc/layout_placed.png``
    * - ``make check-floorplan``
      - ``scripts/check_floorplan.tcl``
-     - a pass or FAIL line for each rule, exit 1 on any failure
+     - a pass or FAIL line for each rule, exit 1 on any failure, first on
+       the floorplan DEF and then on the placed one
+   * - ``make check-floorplan-bad``
+     - ``checks/bad_input``, ``scripts/check_floorplan.tcl``
+     - the same check on two bad copies of the floorplan DEF, which must
+       fail: die and east rows 96 um wider, and lane 0's channel-estimate
+       SRAM upside down
    * - ``make check-flow``
      - ``scripts/check_flow.tcl``
      - PASS or FAIL for constraints, macros, supplies, wiring, router markers
@@ -91,6 +97,44 @@ settings of every stage are in ``flow/settings.tcl``, grouped by stage. Set
 ``FLOW_RESULTS`` and ``FLOW_NETLIST`` to run the layout scripts on another
 netlist in another folder.
 
+The same targets build the eight-channel configuration when you add
+``DESIGN=jabbah_irc_c8`` (for example ``make DESIGN=jabbah_irc_c8 place``).
+Its RTL files and defines come from ``designs/jabbah_irc_c8.json``, and its
+results go to ``build/jabbah_irc_c8/flow`` with stamps of their own in
+``build/jabbah_irc_c8/stamps``, so the two configurations never rebuild each
+other. Plain ``make`` builds ``jabbah_irc`` from ``design.json`` into
+``build/flow`` as before. The ``Makefile`` passes the name to the layout
+scripts as ``FLOW_DESIGN``.
+
+What differs between the configurations lies in a folder of its own under
+``flow/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - ``flow/jabbah_irc/``
+     - ``flow/jabbah_irc_c8/``
+   * - ``settings.tcl``
+     - SRAM masters, release 1.0's die, the plan's gaps and the tables of
+       the floorplan check
+     - SRAM masters, the target utilization and aspect, the plan's gaps and
+       the tables of the floorplan check
+   * - ``outline.tcl``
+     - release 1.0's die and core, checked against the site and row grid
+     - the die sized for the target utilization (see Eight-channel
+       configuration)
+   * - ``sram_plan.tcl``
+     - the plan below
+     - the plan of the eight-channel configuration
+   * - ``pins.tcl``
+     - release 1.0's pin table, ``pins_1_0.tcl``
+     - pins placed by region from the SRAM places
+
+Pictures and lists that the flow commits take the configuration's suffix:
+``make DESIGN=jabbah_irc_c8 picture`` writes ``doc/layout_c8_placed.png``,
+and the final stage ``doc/layout_c8.png`` and ``doc/spare_cells_c8.csv``.
+
 Outline
 -------
 
@@ -98,10 +142,11 @@ The outline is fixed at release 1.0's, so that the block replaces release
 1.0 in the chip without a change there. The die is 3016.80 x 2154.60 um
 (6.500 mm2) and the core margin is 10.08 um at the sides and 11.34 um at
 top and bottom, which leaves a core of 2996.64 x 2131.92 um, 6243 sites
-(0.48 um) wide and 564 rows (3.78 um) high. ``flow/floorplan.tcl`` takes
-the die from ``flow/settings.tcl`` and stops if the core is not a whole
-number of sites and rows, because the SRAM places and the power grid are
-derived from the core.
+(0.48 um) wide and 564 rows (3.78 um) high.
+``flow/jabbah_irc/outline.tcl`` takes the die from
+``flow/jabbah_irc/settings.tcl`` and stops if the core is not a whole number
+of sites and rows, because the SRAM places and the power grid are derived
+from the core.
 
 The utilization follows from the netlist and is reported, not set. It is
 the standard-cell area, with every flop counted as its scan twin, over the
@@ -214,9 +259,9 @@ Pins
 ----
 
 Every signal pin is placed where release 1.0 has it, with the same layer,
-shape and centre, and fixed there. ``flow/pins.tcl`` reads them from
-``flow/pins_1_0.tcl``, a table of ``place_pin`` commands for the 273 signal
-pins, edge by edge in order along each edge. The floorplan stops on a port
+shape and centre, and fixed there. ``flow/jabbah_irc/pins.tcl`` reads them
+from ``flow/jabbah_irc/pins_1_0.tcl``, a table of ``place_pin`` commands for
+the 273 signal pins, edge by edge in order along each edge. The floorplan stops on a port
 that the table lacks. ``make pin-table`` writes the table from release
 1.0's final DEF, and you only rerun it to take the pins of another release.
 
@@ -1064,8 +1109,9 @@ builds into ``build/flow`` in the work tree. Any failing step stops it.
    * - ``make equiv``
      - anything short of a proof
    * - ``make check-floorplan``
-     - outline other than release 1.0's, SRAM places, halos, pins, grid and
-       chains
+     - outline other than the configuration's (release 1.0's, or the one
+       sized for 62%), SRAM places and orientations, channels, halos, pins,
+       grid and chains
 
 Note that ``scan_en`` holds the scan data pins untimed in the functional mode,
 so an endpoint counts as unconstrained only if no mode times it.
