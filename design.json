@@ -5,8 +5,8 @@
     "rtl/irc_sync.sv",
     "rtl/irc_reset_sync.sv",
     "rtl/irc_counter.sv",
-    "rtl/irc_sram_dp1024x32.sv",
-    "rtl/irc_sram_sp1024x64.sv",
+    "rtl/sram1024/irc_sram_dp.sv",
+    "rtl/sram1024/irc_sram_sp.sv",
     "rtl/irc_pilot_map.sv",
     "rtl/irc_cov_est.sv",
     "rtl/irc_weight.sv",

@@ -13,22 +13,25 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
 DESIGN = "jabbah_irc"
-SRAM_MODELS = [
+SRAM_CORES = [
     "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
     "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
-    "RM_IHPSG13_1P_1024x64_c2_bm_bist.v",
-    "RM_IHPSG13_2P_1024x32_c2_bm_bist.v",
 ]
 
 
-def sram_models():
-    return [os.path.join(KIT, "sg13g2_sram", "verilog", name) for name in SRAM_MODELS]
+def design_file(design="design.json"):
+    with open(os.path.join(ROOT, design)) as handle:
+        return json.load(handle)
 
 
-def rtl_files(root=ROOT):
-    with open(os.path.join(ROOT, "design.json")) as handle:
-        files = json.load(handle)["files"]
-    return [os.path.join(root, path) for path in files]
+def sram_models(design="design.json"):
+    """Return the kit's behavioural cores and the models of the design's SRAMs."""
+    names = SRAM_CORES + [macro + ".v" for macro in design_file(design)["macros"]]
+    return [os.path.join(KIT, "sg13g2_sram", "verilog", name) for name in names]
+
+
+def rtl_files(root=ROOT, design="design.json"):
+    return [os.path.join(root, path) for path in design_file(design)["files"]]
 
 
 def tool(variable):

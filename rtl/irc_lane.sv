@@ -170,7 +170,7 @@ module irc_lane #(
 
   assign arrival_sign = arr_pilot_signs[arrival_index];
 
-  irc_sram_dp1024x32 u_sym_lo (
+  irc_sram_dp u_sym_lo (
       .clk    (clk),
       .scan_en(scan_en),
       .wr_en  (arr_valid),
@@ -181,7 +181,7 @@ module irc_lane #(
       .rd_data(sym_lo_data)
   );
 
-  irc_sram_dp1024x32 u_sym_hi (
+  irc_sram_dp u_sym_hi (
       .clk    (clk),
       .scan_en(scan_en),
       .wr_en  (arr_valid),
@@ -202,7 +202,7 @@ module irc_lane #(
 
   assign cov_write_en = cov_out_valid & (cov_out_train | cov_out_write);
 
-  irc_sram_dp1024x32 u_cov_lo (
+  irc_sram_dp u_cov_lo (
       .clk    (clk),
       .scan_en(scan_en),
       .wr_en  (cov_write_en),
@@ -213,7 +213,7 @@ module irc_lane #(
       .rd_data(cov_lo_data)
   );
 
-  irc_sram_dp1024x32 u_cov_hi (
+  irc_sram_dp u_cov_hi (
       .clk    (clk),
       .scan_en(scan_en),
       .wr_en  (cov_write_en),
@@ -233,7 +233,7 @@ module irc_lane #(
   logic [63:0] chan_wr_data;
   logic [63:0] chan_rd_data;
 
-  irc_sram_sp1024x64 u_chan (
+  irc_sram_sp u_chan (
       .clk    (clk),
       .scan_en(scan_en),
       .en     (chan_en),

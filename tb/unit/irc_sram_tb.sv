@@ -45,7 +45,7 @@ module irc_sram_tb;
 
     always #(PERIOD / 2) clk = ~clk;
 
-    irc_sram_dp1024x32 u_dp (
+    irc_sram_dp u_dp (
         .clk     (clk),
         .scan_en (1'b0),
         .wr_en   (dp_wr_en),
@@ -56,7 +56,7 @@ module irc_sram_tb;
         .rd_data (dp_rd_data)
     );
 
-    irc_sram_sp1024x64 u_sp (
+    irc_sram_sp u_sp (
         .clk     (clk),
         .scan_en (1'b0),
         .en      (sp_en),

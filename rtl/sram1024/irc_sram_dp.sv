@@ -1,6 +1,6 @@
 // Dual-port SRAM, 1024 x 32
 
-module irc_sram_dp1024x32 (
+module irc_sram_dp (
     input  logic        clk,
     input  logic        scan_en,
     input  logic        wr_en,

@@ -1,6 +1,6 @@
 // Single-port SRAM, 1024 x 64
 
-module irc_sram_sp1024x64 (
+module irc_sram_sp (
     input  logic        clk,
     input  logic        scan_en,
     input  logic        en,
