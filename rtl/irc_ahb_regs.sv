@@ -1,35 +1,37 @@
 // AHB-Lite registers and clock crossings
 
-module irc_ahb_regs (
-    input  logic        hclk,
-    input  logic        hresetn_sync,
-    input  logic        hsel,
-    input  logic [11:0] haddr,
-    input  logic [1:0]  htrans,
-    input  logic        hwrite,
-    input  logic [2:0]  hsize,
-    input  logic [31:0] hwdata,
-    input  logic        hready,
-    output logic [31:0] hrdata,
-    output logic        hreadyout,
-    output logic        hresp,
+module irc_ahb_regs #(
+    parameter int CHANNELS = 16
+) (
+    input  logic                hclk,
+    input  logic                hresetn_sync,
+    input  logic                hsel,
+    input  logic [11:0]         haddr,
+    input  logic [1:0]          htrans,
+    input  logic                hwrite,
+    input  logic [2:0]          hsize,
+    input  logic [31:0]         hwdata,
+    input  logic                hready,
+    output logic [31:0]         hrdata,
+    output logic                hreadyout,
+    output logic                hresp,
 
-    input  logic        clk,
-    input  logic        rst_n_sync,
-    output logic        cfg_valid,
-    output logic        cfg_enable,
-    output logic [7:0]  cfg_threshold,
-    output logic [2:0]  cfg_forget,
-    output logic [3:0]  cfg_llr_shift,
-    input  logic [15:0] stat_collision,
-    input  logic [15:0] stat_trained,
-    input  logic [31:0] stat_symbols,
-    input  logic [31:0] stat_collisions,
-    input  logic [31:0] stat_drops,
-    input  logic [31:0] stat_errors,
-    input  logic [31:0] stat_discards,
+    input  logic                clk,
+    input  logic                rst_n_sync,
+    output logic                cfg_valid,
+    output logic                cfg_enable,
+    output logic [7:0]          cfg_threshold,
+    output logic [2:0]          cfg_forget,
+    output logic [3:0]          cfg_llr_shift,
+    input  logic [CHANNELS-1:0] stat_collision,
+    input  logic [CHANNELS-1:0] stat_trained,
+    input  logic [31:0]         stat_symbols,
+    input  logic [31:0]         stat_collisions,
+    input  logic [31:0]         stat_drops,
+    input  logic [31:0]         stat_errors,
+    input  logic [31:0]         stat_discards,
 
-    input  logic        scan_en
+    input  logic                scan_en
 );
 
     localparam logic [31:0] ID_VALUE = 32'h4A49_5243;
@@ -106,30 +108,30 @@ module irc_ahb_regs (
     logic        cfg_copy_clk;
 
     // Status crossing
-    logic        stat_req;
-    logic        stat_load;
-    logic        stat_ack_seen;
-    logic        stat_hold_clk;
-    logic        stat_hold_valid;
-    logic [15:0] stat_hold_collision;
-    logic [15:0] stat_hold_trained;
-    logic [31:0] stat_hold_symbols;
-    logic [31:0] stat_hold_collisions;
-    logic [31:0] stat_hold_drops;
-    logic [31:0] stat_hold_errors;
-    logic [31:0] stat_hold_discards;
-    logic        stat_ack;
-    logic        stat_capture;
-    logic        stat_req_seen;
-    logic        snapshot_clk;
-    logic        snap_valid;
-    logic [15:0] snap_collision;
-    logic [15:0] snap_trained;
-    logic [31:0] snap_symbols;
-    logic [31:0] snap_collisions;
-    logic [31:0] snap_drops;
-    logic [31:0] snap_errors;
-    logic [31:0] snap_discards;
+    logic                stat_req;
+    logic                stat_load;
+    logic                stat_ack_seen;
+    logic                stat_hold_clk;
+    logic                stat_hold_valid;
+    logic [CHANNELS-1:0] stat_hold_collision;
+    logic [CHANNELS-1:0] stat_hold_trained;
+    logic [31:0]         stat_hold_symbols;
+    logic [31:0]         stat_hold_collisions;
+    logic [31:0]         stat_hold_drops;
+    logic [31:0]         stat_hold_errors;
+    logic [31:0]         stat_hold_discards;
+    logic                stat_ack;
+    logic                stat_capture;
+    logic                stat_req_seen;
+    logic                snapshot_clk;
+    logic                snap_valid;
+    logic [CHANNELS-1:0] snap_collision;
+    logic [CHANNELS-1:0] snap_trained;
+    logic [31:0]         snap_symbols;
+    logic [31:0]         snap_collisions;
+    logic [31:0]         snap_drops;
+    logic [31:0]         snap_errors;
+    logic [31:0]         snap_discards;
 
     // Answer every transfer at once with OKAY
     assign hreadyout = 1'b1;
@@ -227,8 +229,8 @@ module irc_ahb_regs (
             INDEX_FORGET: hrdata = {29'd0, reg_forget};
             INDEX_LLR_SHIFT: hrdata = {28'd0, reg_llr_shift};
             INDEX_STATUS: hrdata = {30'd0, snap_errors != 32'd0, snap_valid};
-            INDEX_COLLISION: hrdata = {16'd0, snap_collision};
-            INDEX_TRAINED: hrdata = {16'd0, snap_trained};
+            INDEX_COLLISION: hrdata = 32'(snap_collision);
+            INDEX_TRAINED: hrdata = 32'(snap_trained);
             INDEX_SYMBOLS: hrdata = snap_symbols;
             INDEX_COLLISIONS: hrdata = snap_collisions;
             INDEX_DROPS: hrdata = snap_drops;
@@ -398,8 +400,8 @@ module irc_ahb_regs (
     always_ff @(posedge snapshot_clk or negedge hresetn_sync) begin
         if (!hresetn_sync) begin
             snap_valid <= 1'b0;
-            snap_collision <= 16'd0;
-            snap_trained <= 16'd0;
+            snap_collision <= '0;
+            snap_trained <= '0;
             snap_symbols <= 32'd0;
             snap_collisions <= 32'd0;
             snap_drops <= 32'd0;

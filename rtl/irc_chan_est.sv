@@ -1,49 +1,51 @@
 // Channel estimation and pilot residuals
 
 module irc_chan_est #(
-    parameter int LANE = 0
+    parameter int LANE = 0,
+    parameter int CHANNELS = 16,
+    localparam int CHANNEL_BITS = $clog2(CHANNELS)
 ) (
-    input  logic        clk,
-    input  logic        rst_n,
-    input  logic        scan_en,
+    input  logic                    clk,
+    input  logic                    rst_n,
+    input  logic                    scan_en,
 
-    input  logic        p4_valid,
-    input  logic [1:0]  p4_index,
-    input  logic        p4_tag,
-    input  logic [39:0] p4_tone,
-    input  logic        p4_sign,
+    input  logic                    p4_valid,
+    input  logic [1:0]              p4_index,
+    input  logic                    p4_tag,
+    input  logic [39:0]             p4_tone,
+    input  logic                    p4_sign,
 
-    output logic        pil_valid,
-    output logic [24:0] pil_energy,
-    output logic [21:0] pilot_peak,
+    output logic                    pil_valid,
+    output logic [24:0]             pil_energy,
+    output logic [21:0]             pilot_peak,
 
-    output logic        chan_en,
-    output logic        chan_write,
-    output logic [9:0]  chan_addr,
-    output logic [63:0] chan_wr_data,
-    input  logic [63:0] chan_rd_data,
+    output logic                    chan_en,
+    output logic                    chan_write,
+    output logic [CHANNEL_BITS+5:0] chan_addr,
+    output logic [63:0]             chan_wr_data,
+    input  logic [63:0]             chan_rd_data,
 
-    input  logic        residual_valid,
-    input  logic        residual_tag,
-    input  logic [1:0]  residual_index,
-    output logic [47:0] residual,
+    input  logic                    residual_valid,
+    input  logic                    residual_tag,
+    input  logic [1:0]              residual_index,
+    output logic [47:0]             residual,
 
-    input  logic        s2_read,
-    input  logic        s2_data_valid,
-    input  logic        s2_train_valid,
-    input  logic [1:0]  s2_kind,
-    input  logic [3:0]  s2_channel,
-    input  logic [5:0]  s2_pair,
-    input  logic        s2_last,
-    input  logic [39:0] tone_data,
-    input  logic [63:0] scratch_data,
+    input  logic                    s2_read,
+    input  logic                    s2_data_valid,
+    input  logic                    s2_train_valid,
+    input  logic [1:0]              s2_kind,
+    input  logic [CHANNEL_BITS-1:0] s2_channel,
+    input  logic [5:0]              s2_pair,
+    input  logic                    s2_last,
+    input  logic [39:0]             tone_data,
+    input  logic [63:0]             scratch_data,
 
-    output logic [63:0] fields,
+    output logic [63:0]             fields,
 
-    output logic        ltf_written,
-    output logic        ltf_stats,
-    output logic [25:0] ltf2_sum,
-    output logic [21:0] ltf_peak
+    output logic                    ltf_written,
+    output logic                    ltf_stats,
+    output logic [25:0]             ltf2_sum,
+    output logic [21:0]             ltf_peak
 );
 
   // Long training signs, built from their rule: this lane's half of the first 104 bits of PN9 (x^9 + x^5 + 1, all-ones start)

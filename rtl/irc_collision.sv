@@ -1,35 +1,38 @@
 // Collision detector and preamble baseline
 
-module irc_collision (
-    input  logic              clk,
-    input  logic              rst_n,
-    input  logic              scan_en,
-    input  logic [7:0]        cfg_threshold,
+module irc_collision #(
+    parameter int CHANNELS = 16,
+    localparam int CHANNEL_BITS = $clog2(CHANNELS)
+) (
+    input  logic                      clk,
+    input  logic                      rst_n,
+    input  logic                      scan_en,
+    input  logic [7:0]                cfg_threshold,
 
     // data pass start
-    input  logic              start_data,
-    input  logic [3:0]        pass_channel,
+    input  logic                      start_data,
+    input  logic [CHANNEL_BITS-1:0]   pass_channel,
 
     // pilot residual energy of each lane
-    input  logic              pil_valid_0,
-    input  logic [24:0]       pil_energy_0,
-    input  logic              pil_valid_1,
-    input  logic [24:0]       pil_energy_1,
+    input  logic                      pil_valid_0,
+    input  logic [24:0]               pil_energy_0,
+    input  logic                      pil_valid_1,
+    input  logic [24:0]               pil_energy_1,
 
     // LTF2 sums
-    input  logic              train_done_0,
-    input  logic [25:0]       ltf2_sum_0,
-    input  logic              train_done_1,
-    input  logic [25:0]       ltf2_sum_1,
-    input  logic              ltf2_done,
-    input  logic [3:0]        ltf2_channel,
+    input  logic                      train_done_0,
+    input  logic [25:0]               ltf2_sum_0,
+    input  logic                      train_done_1,
+    input  logic [25:0]               ltf2_sum_1,
+    input  logic                      ltf2_done,
+    input  logic [CHANNEL_BITS-1:0]   ltf2_channel,
 
     // decisions
-    output logic              decide_valid,
-    output logic              decide_flag,
-    output logic [15:0]       flag,
-    output logic [15:0][20:0] beta,
-    output logic [31:0]       collisions
+    output logic                      decide_valid,
+    output logic                      decide_flag,
+    output logic [CHANNELS-1:0]       flag,
+    output logic [CHANNELS-1:0][20:0] beta,
+    output logic [31:0]               collisions
 );
 
     // Hold each lane's sum from its latest training pass
@@ -61,11 +64,11 @@ module irc_collision (
     end
 
     // Add both lanes once the LTF2 pass is done in both
-    logic [1:0]  beta_stage;
-    logic [3:0]  beta_channel;
-    logic [26:0] new_baseline;
-    logic [15:0] baseline_write;
-    logic        new_baseline_clk;
+    logic [1:0]              beta_stage;
+    logic [CHANNEL_BITS-1:0] beta_channel;
+    logic [26:0]             new_baseline;
+    logic [CHANNELS-1:0]     baseline_write;
+    logic                    new_baseline_clk;
 
     irc_clock_gate u_new_baseline_gate (
         .clk     (clk),
@@ -85,8 +88,8 @@ module irc_collision (
             baseline_write <= '0;
         end else begin
             beta_stage <= {beta_stage[0], ltf2_done};
-            for (int c = 0; c < 16; c++) begin
-                baseline_write[c] <= beta_stage[1] && (beta_channel == 4'(c));
+            for (int c = 0; c < CHANNELS; c++) begin
+                baseline_write[c] <= beta_stage[1] && (beta_channel == CHANNEL_BITS'(c));
             end
         end
     end
@@ -123,9 +126,9 @@ module irc_collision (
     end
 
     // Store B and beta per channel
-    logic [15:0][26:0] baseline;
+    logic [CHANNELS-1:0][26:0] baseline;
 
-    for (genvar c = 0; c < 16; c++) begin : g_baseline
+    for (genvar c = 0; c < CHANNELS; c++) begin : g_baseline
         logic        baseline_clk;
         logic [26:0] baseline_q;
         logic [20:0] beta_q;
@@ -147,12 +150,12 @@ module irc_collision (
     end
 
     // Read B when a data pass starts, and form B T in the cycle after
-    logic        limit_valid;
-    logic [3:0]  decide_channel;
-    logic [26:0] pass_baseline;
-    logic [34:0] limit;
-    logic        start_clk;
-    logic        limit_clk;
+    logic                    limit_valid;
+    logic [CHANNEL_BITS-1:0] decide_channel;
+    logic [26:0]             pass_baseline;
+    logic [34:0]             limit;
+    logic                    start_clk;
+    logic                    limit_clk;
 
     irc_clock_gate u_start_gate (
         .clk     (clk),
@@ -234,19 +237,19 @@ module irc_collision (
     end
 
     // Keep each channel's latest flag
-    logic [15:0] flag_write;
+    logic [CHANNELS-1:0] flag_write;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             flag_write <= '0;
         end else begin
-            for (int c = 0; c < 16; c++) begin
-                flag_write[c] <= sum_valid && (decide_channel == 4'(c));
+            for (int c = 0; c < CHANNELS; c++) begin
+                flag_write[c] <= sum_valid && (decide_channel == CHANNEL_BITS'(c));
             end
         end
     end
 
-    for (genvar c = 0; c < 16; c++) begin : g_flag
+    for (genvar c = 0; c < CHANNELS; c++) begin : g_flag
         logic flag_clk;
         logic flag_q;
 

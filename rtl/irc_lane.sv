@@ -1,97 +1,101 @@
 // Receiver lane
 
 module irc_lane #(
-    parameter int LANE = 0
+    parameter int LANE = 0,
+    parameter int CHANNELS = 16,
+    localparam int CHANNEL_BITS = $clog2(CHANNELS)
 ) (
-    input  logic        clk,
-    input  logic        rst_n,
-    input  logic        scan_en,
+    input  logic                    clk,
+    input  logic                    rst_n,
+    input  logic                    scan_en,
 
-    input  logic        arr_valid,
-    input  logic [3:0]  arr_channel,
-    input  logic [5:0]  arr_pair,
-    input  logic [39:0] arr_tone,
-    input  logic [3:0]  arr_pilot_signs,
+    input  logic                    arr_valid,
+    input  logic [CHANNEL_BITS-1:0] arr_channel,
+    input  logic [5:0]              arr_pair,
+    input  logic [39:0]             arr_tone,
+    input  logic [3:0]              arr_pilot_signs,
 
-    output logic        pil_valid,
-    output logic [24:0] pil_energy,
-    input  logic        decide_valid,
-    input  logic        decide_flag,
+    output logic                    pil_valid,
+    output logic [24:0]             pil_energy,
+    input  logic                    decide_valid,
+    input  logic                    decide_flag,
 
-    input  logic        start_train,
-    input  logic        start_data,
-    input  logic [3:0]  pass_channel,
-    input  logic [1:0]  pass_kind,
-    input  logic [1:0]  pass_scheme,
-    input  logic [7:0]  pass_symbol,
-    input  logic        pass_raw,
-    input  logic [20:0] pass_beta,
-    input  logic [2:0]  pass_forget,
-    input  logic [3:0]  pass_llr_shift,
+    input  logic                    start_train,
+    input  logic                    start_data,
+    input  logic [CHANNEL_BITS-1:0] pass_channel,
+    input  logic [1:0]              pass_kind,
+    input  logic [1:0]              pass_scheme,
+    input  logic [7:0]              pass_symbol,
+    input  logic                    pass_raw,
+    input  logic [20:0]             pass_beta,
+    input  logic [2:0]              pass_forget,
+    input  logic [3:0]              pass_llr_shift,
 
-    output logic        train_issued,
-    output logic        data_issued,
-    output logic        train_done,
-    output logic        data_done,
-    output logic [25:0] ltf2_sum,
+    output logic                    train_issued,
+    output logic                    data_issued,
+    output logic                    train_done,
+    output logic                    data_done,
+    output logic [25:0]             ltf2_sum,
 
-    output logic        out_valid,
-    output logic [23:0] out_llr,
-    output logic [3:0]  out_channel,
-    output logic [1:0]  out_scheme,
-    output logic [7:0]  out_symbol,
-    output logic        out_last,
-    input  logic [5:0]  out_space
+    output logic                    out_valid,
+    output logic [23:0]             out_llr,
+    output logic [CHANNEL_BITS-1:0] out_channel,
+    output logic [1:0]              out_scheme,
+    output logic [7:0]              out_symbol,
+    output logic                    out_last,
+    input  logic [5:0]              out_space
 );
 
-  localparam int COV_SIDE = 97;
+  localparam int ADDRESS_BITS = CHANNEL_BITS + 6;
+  localparam int COV_SIDE = 3 + CHANNEL_BITS + 6 + 40 + 44;
   localparam int WEIGHT_SIDE = 43;
   localparam int COMBINER_SIDE = 3;
 
   // Pass scheduler
-  logic             read_sym;
-  logic             read_cov;
-  logic [9:0]       read_addr;
-  logic [21:0]      pilot_peak;
-  logic             s2_pilot;
-  logic             s2_data_valid;
-  logic             s2_train_valid;
-  logic [1:0]       s2_kind;
-  logic [3:0]       s2_channel;
-  logic [5:0]       s2_pair;
-  logic             s2_last;
-  logic             s2_tag;
-  logic [1:0]       s2_nearest;
-  logic [1:0][3:0]  context_channel;
-  logic [1:0][1:0]  context_scheme;
-  logic [1:0][7:0]  context_symbol;
-  logic [1:0]       context_raw;
-  logic [1:0]       context_flag;
-  logic [1:0]       context_write;
-  logic [1:0][4:0]  context_old_exponent;
-  logic [1:0][4:0]  context_exponent;
-  logic [1:0][20:0] context_beta;
-  logic [1:0][2:0]  context_forget;
-  logic [1:0][3:0]  context_llr_shift;
-  logic             ltf_written;
-  logic             ltf_stats;
-  logic [21:0]      ltf_peak;
+  logic                         read_sym;
+  logic                         read_cov;
+  logic [ADDRESS_BITS-1:0]      read_addr;
+  logic [21:0]                  pilot_peak;
+  logic                         s2_pilot;
+  logic                         s2_data_valid;
+  logic                         s2_train_valid;
+  logic [1:0]                   s2_kind;
+  logic [CHANNEL_BITS-1:0]      s2_channel;
+  logic [5:0]                   s2_pair;
+  logic                         s2_last;
+  logic                         s2_tag;
+  logic [1:0]                   s2_nearest;
+  logic [1:0][CHANNEL_BITS-1:0] context_channel;
+  logic [1:0][1:0]              context_scheme;
+  logic [1:0][7:0]              context_symbol;
+  logic [1:0]                   context_raw;
+  logic [1:0]                   context_flag;
+  logic [1:0]                   context_write;
+  logic [1:0][4:0]              context_old_exponent;
+  logic [1:0][4:0]              context_exponent;
+  logic [1:0][20:0]             context_beta;
+  logic [1:0][2:0]              context_forget;
+  logic [1:0][3:0]              context_llr_shift;
+  logic                         ltf_written;
+  logic                         ltf_stats;
+  logic [21:0]                  ltf_peak;
 
-  logic             cov_out_valid;
-  logic [63:0]      cov_out_fields;
-  logic             cov_out_write;
-  logic [COV_SIDE-1:0] cov_out_side;
-  logic             cov_out_train;
-  logic             cov_out_last;
-  logic             cov_out_tag;
-  logic [3:0]       cov_out_channel;
-  logic [5:0]       cov_out_pair;
-  logic [39:0]      cov_out_y;
-  logic [43:0]      cov_out_h;
-  logic [63:0]      weight_h;
+  logic                    cov_out_valid;
+  logic [63:0]             cov_out_fields;
+  logic                    cov_out_write;
+  logic [COV_SIDE-1:0]     cov_out_side;
+  logic                    cov_out_train;
+  logic                    cov_out_last;
+  logic                    cov_out_tag;
+  logic [CHANNEL_BITS-1:0] cov_out_channel;
+  logic [5:0]              cov_out_pair;
+  logic [39:0]             cov_out_y;
+  logic [43:0]             cov_out_h;
+  logic [63:0]             weight_h;
 
   irc_pass_sched #(
-      .LANE(LANE)
+      .LANE(LANE),
+      .CHANNELS(CHANNELS)
   ) u_sched (
       .clk                 (clk),
       .rst_n               (rst_n),
@@ -227,11 +231,11 @@ module irc_lane #(
   assign stored = {cov_hi_data, cov_lo_data};
 
   // Channel estimates
-  logic        chan_en;
-  logic        chan_write;
-  logic [9:0]  chan_addr;
-  logic [63:0] chan_wr_data;
-  logic [63:0] chan_rd_data;
+  logic                    chan_en;
+  logic                    chan_write;
+  logic [ADDRESS_BITS-1:0] chan_addr;
+  logic [63:0]             chan_wr_data;
+  logic [63:0]             chan_rd_data;
 
   irc_sram_sp u_chan (
       .clk    (clk),
@@ -250,21 +254,21 @@ module irc_lane #(
   localparam int FIRST = 3;
   localparam int LAST = 9;
 
-  logic [LAST:FIRST]        line_valid;
-  logic [LAST:FIRST]        line_train;
-  logic [LAST:FIRST]        line_last;
-  logic [LAST:FIRST]        line_tag;
-  logic [LAST:FIRST][3:0]   line_channel;
-  logic [LAST:FIRST][5:0]   line_pair;
-  logic [FIRST+1:FIRST][39:0] line_tone;
-  logic [LAST-1:FIRST][1:0] line_nearest;
-  logic [FIRST+1:FIRST]     line_pilot;
-  logic [FIRST+1:FIRST]     line_sign;
-  logic [63:0]              line_fields;
-  logic [63:0]              s3_fields;
-  logic                     s2_valid;
-  logic [LAST:FIRST]        line_enable;
-  logic [LAST:FIRST]        line_clock;
+  logic [LAST:FIRST]                   line_valid;
+  logic [LAST:FIRST]                   line_train;
+  logic [LAST:FIRST]                   line_last;
+  logic [LAST:FIRST]                   line_tag;
+  logic [LAST:FIRST][CHANNEL_BITS-1:0] line_channel;
+  logic [LAST:FIRST][5:0]              line_pair;
+  logic [FIRST+1:FIRST][39:0]          line_tone;
+  logic [LAST-1:FIRST][1:0]            line_nearest;
+  logic [FIRST+1:FIRST]                line_pilot;
+  logic [FIRST+1:FIRST]                line_sign;
+  logic [63:0]                         line_fields;
+  logic [63:0]                         s3_fields;
+  logic                                s2_valid;
+  logic [LAST:FIRST]                   line_enable;
+  logic [LAST:FIRST]                   line_clock;
 
   assign s2_valid = s2_pilot | s2_data_valid | s2_train_valid;
   assign line_enable[FIRST] = s2_valid;
@@ -407,7 +411,8 @@ module irc_lane #(
   logic [47:0] residual;
 
   irc_chan_est #(
-      .LANE(LANE)
+      .LANE(LANE),
+      .CHANNELS(CHANNELS)
   ) u_chan_est (
       .clk             (clk),
       .rst_n           (rst_n),

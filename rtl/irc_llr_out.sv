@@ -1,35 +1,37 @@
 // LLR output merge
 
 module irc_llr_out #(
-    parameter int DEPTH = 28
+    parameter int DEPTH = 28,
+    parameter int CHANNELS = 16,
+    localparam int CHANNEL_BITS = $clog2(CHANNELS)
 ) (
-    input  logic        clk,
-    input  logic        rst_n,
-    input  logic        scan_en,
+    input  logic                    clk,
+    input  logic                    rst_n,
+    input  logic                    scan_en,
 
-    input  logic        lane_valid_0,
-    input  logic [23:0] lane_llr_0,
-    input  logic [3:0]  lane_channel_0,
-    input  logic [1:0]  lane_scheme_0,
-    input  logic [7:0]  lane_symbol_0,
-    input  logic        lane_last_0,
-    output logic [5:0]  lane_space_0,
+    input  logic                    lane_valid_0,
+    input  logic [23:0]             lane_llr_0,
+    input  logic [CHANNEL_BITS-1:0] lane_channel_0,
+    input  logic [1:0]              lane_scheme_0,
+    input  logic [7:0]              lane_symbol_0,
+    input  logic                    lane_last_0,
+    output logic [5:0]              lane_space_0,
 
-    input  logic        lane_valid_1,
-    input  logic [23:0] lane_llr_1,
-    input  logic [3:0]  lane_channel_1,
-    input  logic [1:0]  lane_scheme_1,
-    input  logic [7:0]  lane_symbol_1,
-    input  logic        lane_last_1,
-    output logic [5:0]  lane_space_1,
+    input  logic                    lane_valid_1,
+    input  logic [23:0]             lane_llr_1,
+    input  logic [CHANNEL_BITS-1:0] lane_channel_1,
+    input  logic [1:0]              lane_scheme_1,
+    input  logic [7:0]              lane_symbol_1,
+    input  logic                    lane_last_1,
+    output logic [5:0]              lane_space_1,
 
-    output logic        llr_valid,
-    output logic [3:0]  llr_channel,
-    output logic [1:0]  llr_scheme,
-    output logic [7:0]  llr_symbol,
-    output logic        llr_last,
-    output logic [47:0] llr_data,
-    input  logic        llr_ready
+    output logic                    llr_valid,
+    output logic [3:0]              llr_channel,
+    output logic [1:0]              llr_scheme,
+    output logic [7:0]              llr_symbol,
+    output logic                    llr_last,
+    output logic [47:0]             llr_data,
+    input  logic                    llr_ready
 );
 
     // A lane issues a data tone only while its free count covers every tone in flight, about 24 cycles of
@@ -149,10 +151,13 @@ module irc_llr_out #(
     // Fewer than 48 beats fit in a lane, so at most two symbols have beats waiting, and two records suffice.
     // The record of the coming symbol is clocked on every cycle until its first beat is pushed, so that its
     // gate is driven straight from a flop.
-    logic [1:0]  record_load;
-    logic        record_write;
-    logic        record_read;
-    logic [13:0] record [2];
+    localparam int RECORD = 10 + CHANNEL_BITS;
+
+    logic [1:0]        record_load;
+    logic              record_write;
+    logic              record_read;
+    logic [RECORD-1:0] record [2];
+    logic [13:0]       record_out;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -167,8 +172,8 @@ module irc_llr_out #(
     end
 
     for (genvar index = 0; index < 2; index++) begin : g_record
-        logic        record_clk;
-        logic [13:0] value;
+        logic              record_clk;
+        logic [RECORD-1:0] value;
 
         irc_clock_gate u_gate_record (
             .clk     (clk),
@@ -183,6 +188,9 @@ module irc_llr_out #(
 
         assign record[index] = value;
     end
+
+    // The llr_channel port keeps four bits whatever the channel count
+    assign record_out = {record[record_read][CHANNEL_BITS+:10], 4'(record[record_read][CHANNEL_BITS-1:0])};
 
     // Step the shared read pointer on each beat, and the record at each symbol's last beat
     assign read_slot_next = (read_slot == LAST_SLOT) ? '0 : read_slot + POINTER_WIDTH'(1);
@@ -232,7 +240,7 @@ module irc_llr_out #(
             llr_last <= 1'b0;
         end else if (stage_free) begin
             llr_data <= {head_llr[1], head_llr[0]};
-            {llr_symbol, llr_scheme, llr_channel} <= record[record_read];
+            {llr_symbol, llr_scheme, llr_channel} <= record_out;
             llr_last <= head_last[0];
         end
     end

@@ -1,62 +1,65 @@
 // Pass queue and channel state
 
-module irc_pass_queue (
-    input  logic              clk,
-    input  logic              rst_n,
-    input  logic              scan_en,
-    input  logic [2:0]        cfg_forget,
-    input  logic [3:0]        cfg_llr_shift,
+module irc_pass_queue #(
+    parameter int CHANNELS = 16,
+    localparam int CHANNEL_BITS = $clog2(CHANNELS)
+) (
+    input  logic                      clk,
+    input  logic                      rst_n,
+    input  logic                      scan_en,
+    input  logic [2:0]                cfg_forget,
+    input  logic [3:0]                cfg_llr_shift,
 
     // symbol events
-    input  logic              accept_valid,
-    input  logic              untrain_valid,
-    input  logic [3:0]        start_channel,
-    input  logic [1:0]        accept_kind,
-    input  logic [1:0]        accept_scheme,
-    input  logic [7:0]        accept_symbol,
-    input  logic [1:0]        accept_slot,
-    input  logic              abandon_valid,
-    input  logic [3:0]        abandon_channel,
-    input  logic              enqueue_train,
-    input  logic              enqueue_data,
-    input  logic [3:0]        enqueue_channel,
-    input  logic [1:0]        enqueue_slot,
+    input  logic                      accept_valid,
+    input  logic                      untrain_valid,
+    input  logic [CHANNEL_BITS-1:0]   start_channel,
+    input  logic [1:0]                accept_kind,
+    input  logic [1:0]                accept_scheme,
+    input  logic [7:0]                accept_symbol,
+    input  logic [1:0]                accept_slot,
+    input  logic                      abandon_valid,
+    input  logic [CHANNEL_BITS-1:0]   abandon_channel,
+    input  logic                      enqueue_train,
+    input  logic                      enqueue_data,
+    input  logic [CHANNEL_BITS-1:0]   enqueue_channel,
+    input  logic [1:0]                enqueue_slot,
 
     // baselines
-    input  logic [15:0][20:0] beta,
+    input  logic [CHANNELS-1:0][20:0] beta,
 
     // lane progress
-    input  logic              train_issued_0,
-    input  logic              train_issued_1,
-    input  logic              data_issued_0,
-    input  logic              data_issued_1,
-    input  logic              train_done_0,
-    input  logic              train_done_1,
-    input  logic              data_done_0,
-    input  logic              data_done_1,
+    input  logic                      train_issued_0,
+    input  logic                      train_issued_1,
+    input  logic                      data_issued_0,
+    input  logic                      data_issued_1,
+    input  logic                      train_done_0,
+    input  logic                      train_done_1,
+    input  logic                      data_done_0,
+    input  logic                      data_done_1,
 
     // pass control
-    output logic              start_train,
-    output logic              start_data,
-    output logic [3:0]        pass_channel,
-    output logic [1:0]        pass_kind,
-    output logic [1:0]        pass_scheme,
-    output logic [7:0]        pass_symbol,
-    output logic              pass_raw,
-    output logic [20:0]       pass_beta,
-    output logic [2:0]        pass_forget,
-    output logic [3:0]        pass_llr_shift,
+    output logic                      start_train,
+    output logic                      start_data,
+    output logic [CHANNEL_BITS-1:0]   pass_channel,
+    output logic [1:0]                pass_kind,
+    output logic [1:0]                pass_scheme,
+    output logic [7:0]                pass_symbol,
+    output logic                      pass_raw,
+    output logic [20:0]               pass_beta,
+    output logic [2:0]                pass_forget,
+    output logic [3:0]                pass_llr_shift,
 
     // channel state
-    output logic [15:0]       pending,
-    output logic [15:0]       trained,
-    output logic [15:0]       ltf1_valid,
-    output logic              ltf2_done,
-    output logic [3:0]        ltf2_channel,
+    output logic [CHANNELS-1:0]       pending,
+    output logic [CHANNELS-1:0]       trained,
+    output logic [CHANNELS-1:0]       ltf1_valid,
+    output logic                      ltf2_done,
+    output logic [CHANNEL_BITS-1:0]   ltf2_channel,
 
     // residual slot of a finished data pass
-    output logic              release_valid,
-    output logic [1:0]        release_slot
+    output logic                      release_valid,
+    output logic [1:0]                release_slot
 );
 
     localparam logic [1:0] KIND_LTF1 = 2'd1;
@@ -64,12 +67,12 @@ module irc_pass_queue (
     localparam logic [1:0] KIND_DATA = 2'd3;
 
     // Decode the entry writes one cycle after acceptance
-    logic [15:0] entry_write;
-    logic [3:0]  slot_write;
-    logic [1:0]  entry_kind_value;
-    logic [1:0]  entry_scheme_value;
-    logic [7:0]  entry_symbol_value;
-    logic        entry_value_clk;
+    logic [CHANNELS-1:0] entry_write;
+    logic [3:0]          slot_write;
+    logic [1:0]          entry_kind_value;
+    logic [1:0]          entry_scheme_value;
+    logic [7:0]          entry_symbol_value;
+    logic                entry_value_clk;
 
     irc_clock_gate u_entry_value_gate (
         .clk     (clk),
@@ -83,8 +86,8 @@ module irc_pass_queue (
             entry_write <= '0;
             slot_write <= '0;
         end else begin
-            for (int c = 0; c < 16; c++) begin
-                entry_write[c] <= accept_valid && (start_channel == 4'(c));
+            for (int c = 0; c < CHANNELS; c++) begin
+                entry_write[c] <= accept_valid && (start_channel == CHANNEL_BITS'(c));
             end
             for (int slot = 0; slot < 4; slot++) begin
                 slot_write[slot] <= accept_valid && (accept_kind == KIND_DATA) && (accept_slot == 2'(slot));
@@ -99,9 +102,9 @@ module irc_pass_queue (
     end
 
     // Per-channel kind of the pending symbol
-    logic [15:0][1:0] entry_kind;
+    logic [CHANNELS-1:0][1:0] entry_kind;
 
-    for (genvar c = 0; c < 16; c++) begin : g_entry
+    for (genvar c = 0; c < CHANNELS; c++) begin : g_entry
         logic       entry_clk;
         logic [1:0] kind_q;
 
@@ -146,20 +149,20 @@ module irc_pass_queue (
 
     // Queue training passes by channel, and data passes by channel and residual slot. A queued data symbol
     // holds a slot, so four entries never overflow.
-    logic       train_empty;
-    logic [3:0] train_head;
-    logic       train_push;
-    logic       train_pop;
-    logic       data_empty;
-    logic [5:0] data_entry;
-    logic [3:0] data_head;
-    logic [1:0] data_slot;
-    logic       data_push;
-    logic       data_pop;
+    logic                    train_empty;
+    logic [CHANNEL_BITS-1:0] train_head;
+    logic                    train_push;
+    logic                    train_pop;
+    logic                    data_empty;
+    logic [CHANNEL_BITS+1:0] data_entry;
+    logic [CHANNEL_BITS-1:0] data_head;
+    logic [1:0]              data_slot;
+    logic                    data_push;
+    logic                    data_pop;
 
     irc_channel_fifo #(
-        .DEPTH (16),
-        .WIDTH (4)
+        .DEPTH (CHANNELS),
+        .WIDTH (CHANNEL_BITS)
     ) u_train_fifo (
         .clk           (clk),
         .rst_n         (rst_n),
@@ -174,7 +177,7 @@ module irc_pass_queue (
 
     irc_channel_fifo #(
         .DEPTH (4),
-        .WIDTH (6)
+        .WIDTH (CHANNEL_BITS + 2)
     ) u_data_fifo (
         .clk           (clk),
         .rst_n         (rst_n),
@@ -187,8 +190,8 @@ module irc_pass_queue (
         .head          (data_entry)
     );
 
-    assign data_head = data_empty ? enqueue_channel : data_entry[3:0];
-    assign data_slot = data_empty ? enqueue_slot : data_entry[5:4];
+    assign data_head = data_empty ? enqueue_channel : data_entry[CHANNEL_BITS-1:0];
+    assign data_slot = data_empty ? enqueue_slot : data_entry[CHANNEL_BITS+:2];
 
     // Slot occupancy: a slot frees once both lanes have issued its pass
     logic train_busy;
@@ -204,9 +207,9 @@ module irc_pass_queue (
     assign data_free = !data_busy || ((data_seen_0 || data_issued_0) && (data_seen_1 || data_issued_1));
 
     // Pick the next training pass, straight from the enqueue when the FIFO is empty
-    logic       train_ready;
-    logic [3:0] train_channel;
-    logic       train_go;
+    logic                    train_ready;
+    logic [CHANNEL_BITS-1:0] train_channel;
+    logic                    train_go;
 
     assign train_ready = !train_empty || enqueue_train;
     assign train_channel = train_empty ? enqueue_channel : train_head;
@@ -225,10 +228,10 @@ module irc_pass_queue (
     assign data_push = enqueue_data && !(data_go && data_empty);
 
     // Start a pass
-    logic [1:0] pass_slot;
-    logic [3:0] next_channel;
-    logic       raw_bit;
-    logic [15:0] raw;
+    logic [1:0]              pass_slot;
+    logic [CHANNEL_BITS-1:0] next_channel;
+    logic                    raw_bit;
+    logic [CHANNELS-1:0]     raw;
 
     assign next_channel = train_go ? train_channel : data_head;
     assign raw_bit = raw[next_channel];
@@ -245,7 +248,7 @@ module irc_pass_queue (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pass_channel <= 4'd0;
+            pass_channel <= '0;
             pass_kind <= 2'd0;
             pass_scheme <= 2'd0;
             pass_symbol <= 8'd0;
@@ -307,14 +310,16 @@ module irc_pass_queue (
     end
 
     // Follow passes until both lanes are done
-    logic       train_retire;
-    logic [3:0] train_retire_channel;
-    logic [1:0] train_retire_kind;
-    logic       data_retire;
-    logic [3:0] data_retire_channel;
-    logic [1:0] data_retire_slot;
+    logic                    train_retire;
+    logic [CHANNEL_BITS-1:0] train_retire_channel;
+    logic [1:0]              train_retire_kind;
+    logic                    data_retire;
+    logic [CHANNEL_BITS-1:0] data_retire_channel;
+    logic [1:0]              data_retire_slot;
 
-    irc_pass_tracker u_train_tracker (
+    irc_pass_tracker #(
+        .CHANNELS (CHANNELS)
+    ) u_train_tracker (
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (scan_en),
@@ -328,7 +333,9 @@ module irc_pass_queue (
         .retire_label   (train_retire_kind)
     );
 
-    irc_pass_tracker u_data_tracker (
+    irc_pass_tracker #(
+        .CHANNELS (CHANNELS)
+    ) u_data_tracker (
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (scan_en),
@@ -354,18 +361,18 @@ module irc_pass_queue (
             ltf1_valid <= '0;
             raw <= '0;
         end else begin
-            for (int c = 0; c < 16; c++) begin
+            for (int c = 0; c < CHANNELS; c++) begin
                 logic accepted;
                 logic dropped;
                 logic untrained;
                 logic training_done;
                 logic data_done;
 
-                accepted = accept_valid && (start_channel == 4'(c));
-                dropped = abandon_valid && (abandon_channel == 4'(c));
-                untrained = untrain_valid && (start_channel == 4'(c));
-                training_done = train_retire && (train_retire_channel == 4'(c));
-                data_done = data_retire && (data_retire_channel == 4'(c));
+                accepted = accept_valid && (start_channel == CHANNEL_BITS'(c));
+                dropped = abandon_valid && (abandon_channel == CHANNEL_BITS'(c));
+                untrained = untrain_valid && (start_channel == CHANNEL_BITS'(c));
+                training_done = train_retire && (train_retire_channel == CHANNEL_BITS'(c));
+                data_done = data_retire && (data_retire_channel == CHANNEL_BITS'(c));
 
                 if (accepted) begin
                     pending[c] <= 1'b1;
@@ -402,7 +409,7 @@ module irc_pass_queue (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ltf2_done <= 1'b0;
-            ltf2_channel <= 4'd0;
+            ltf2_channel <= '0;
         end else begin
             ltf2_done <= train_retire && (train_retire_kind == KIND_LTF2);
             ltf2_channel <= train_retire_channel;

@@ -1,73 +1,75 @@
 // Pass scheduler
 
 module irc_pass_sched #(
-    parameter int LANE = 0
+    parameter int LANE = 0,
+    parameter int CHANNELS = 16,
+    localparam int CHANNEL_BITS = $clog2(CHANNELS)
 ) (
-    input  logic             clk,
-    input  logic             rst_n,
-    input  logic             scan_en,
+    input  logic                         clk,
+    input  logic                         rst_n,
+    input  logic                         scan_en,
 
-    input  logic             start_train,
-    input  logic             start_data,
-    input  logic [3:0]       pass_channel,
-    input  logic [1:0]       pass_kind,
-    input  logic [1:0]       pass_scheme,
-    input  logic [7:0]       pass_symbol,
-    input  logic             pass_raw,
-    input  logic [20:0]      pass_beta,
-    input  logic [2:0]       pass_forget,
-    input  logic [3:0]       pass_llr_shift,
+    input  logic                         start_train,
+    input  logic                         start_data,
+    input  logic [CHANNEL_BITS-1:0]      pass_channel,
+    input  logic [1:0]                   pass_kind,
+    input  logic [1:0]                   pass_scheme,
+    input  logic [7:0]                   pass_symbol,
+    input  logic                         pass_raw,
+    input  logic [20:0]                  pass_beta,
+    input  logic [2:0]                   pass_forget,
+    input  logic [3:0]                   pass_llr_shift,
 
-    output logic             train_issued,
-    output logic             data_issued,
-    output logic             train_done,
-    output logic             data_done,
+    output logic                         train_issued,
+    output logic                         data_issued,
+    output logic                         train_done,
+    output logic                         data_done,
 
-    input  logic [5:0]       out_space,
-    input  logic             pil_valid,
-    input  logic [21:0]      pilot_peak,
-    input  logic             decide_valid,
-    input  logic             decide_flag,
+    input  logic [5:0]                   out_space,
+    input  logic                         pil_valid,
+    input  logic [21:0]                  pilot_peak,
+    input  logic                         decide_valid,
+    input  logic                         decide_flag,
 
-    output logic             read_sym,
-    output logic             read_cov,
-    output logic [9:0]       read_addr,
+    output logic                         read_sym,
+    output logic                         read_cov,
+    output logic [CHANNEL_BITS+5:0]      read_addr,
 
-    output logic             s2_pilot,
-    output logic             s2_data_valid,
-    output logic             s2_train_valid,
-    output logic [1:0]       s2_kind,
-    output logic [3:0]       s2_channel,
-    output logic [5:0]       s2_pair,
-    output logic             s2_last,
-    output logic             s2_tag,
-    output logic [1:0]       s2_nearest,
+    output logic                         s2_pilot,
+    output logic                         s2_data_valid,
+    output logic                         s2_train_valid,
+    output logic [1:0]                   s2_kind,
+    output logic [CHANNEL_BITS-1:0]      s2_channel,
+    output logic [5:0]                   s2_pair,
+    output logic                         s2_last,
+    output logic                         s2_tag,
+    output logic [1:0]                   s2_nearest,
 
-    output logic [1:0][3:0]  context_channel,
-    output logic [1:0][1:0]  context_scheme,
-    output logic [1:0][7:0]  context_symbol,
-    output logic [1:0]       context_raw,
-    output logic [1:0]       context_flag,
-    output logic [1:0]       context_write,
-    output logic [1:0][4:0]  context_old_exponent,
-    output logic [1:0][4:0]  context_exponent,
-    output logic [1:0][20:0] context_beta,
-    output logic [1:0][2:0]  context_forget,
-    output logic [1:0][3:0]  context_llr_shift,
+    output logic [1:0][CHANNEL_BITS-1:0] context_channel,
+    output logic [1:0][1:0]              context_scheme,
+    output logic [1:0][7:0]              context_symbol,
+    output logic [1:0]                   context_raw,
+    output logic [1:0]                   context_flag,
+    output logic [1:0]                   context_write,
+    output logic [1:0][4:0]              context_old_exponent,
+    output logic [1:0][4:0]              context_exponent,
+    output logic [1:0][20:0]             context_beta,
+    output logic [1:0][2:0]              context_forget,
+    output logic [1:0][3:0]              context_llr_shift,
 
-    input  logic             cov_out_valid,
-    input  logic             cov_out_train,
-    input  logic             cov_out_last,
-    input  logic             cov_out_tag,
-    input  logic [5:0]       cov_out_pair,
-    input  logic [63:0]      cov_out_fields,
+    input  logic                         cov_out_valid,
+    input  logic                         cov_out_train,
+    input  logic                         cov_out_last,
+    input  logic                         cov_out_tag,
+    input  logic [5:0]                   cov_out_pair,
+    input  logic [63:0]                  cov_out_fields,
 
-    input  logic             llr_push,
-    input  logic             llr_last,
+    input  logic                         llr_push,
+    input  logic                         llr_last,
 
-    input  logic             ltf_written,
-    input  logic             ltf_stats,
-    input  logic [21:0]      ltf_peak
+    input  logic                         ltf_written,
+    input  logic                         ltf_stats,
+    input  logic [21:0]                  ltf_peak
 );
 
   localparam logic [5:0] LAST_PAIR = 6'd51;
@@ -89,19 +91,19 @@ module irc_pass_sched #(
   endfunction
 
   // Training slot
-  logic       train_busy;
-  logic [3:0] train_channel;
-  logic [1:0] train_kind;
-  logic [5:0] train_pair;
-  logic       train_active;
-  logic [3:0] train_now_channel;
-  logic [1:0] train_now_kind;
-  logic [5:0] train_now_pair;
-  logic       train_ready;
-  logic       train_go;
-  logic       train_last;
-  logic [WAIT_WIDTH-1:0] train_wait;
-  logic       train_urgent;
+  logic                    train_busy;
+  logic [CHANNEL_BITS-1:0] train_channel;
+  logic [1:0]              train_kind;
+  logic [5:0]              train_pair;
+  logic                    train_active;
+  logic [CHANNEL_BITS-1:0] train_now_channel;
+  logic [1:0]              train_now_kind;
+  logic [5:0]              train_now_pair;
+  logic                    train_ready;
+  logic                    train_go;
+  logic                    train_last;
+  logic [WAIT_WIDTH-1:0]   train_wait;
+  logic                    train_urgent;
 
   assign train_active = train_busy | start_train;
   assign train_now_channel = start_train ? pass_channel : train_channel;
@@ -123,18 +125,18 @@ module irc_pass_sched #(
   assign pilot_pair = FIRST_PILOT + 6'({pilot_now_index, 3'd0}) + 6'({pilot_now_index, 2'd0});
 
   // Data slot
-  logic       data_busy;
-  logic [3:0] data_channel;
-  logic [5:0] data_pair;
-  logic       data_active;
-  logic [3:0] data_now_channel;
-  logic [5:0] data_now_pair;
-  logic [5:0] data_next_pair;
-  logic [1:0] data_nearest;
-  logic       space_ok;
-  logic       data_flowing;
-  logic       data_go;
-  logic       data_last;
+  logic                    data_busy;
+  logic [CHANNEL_BITS-1:0] data_channel;
+  logic [5:0]              data_pair;
+  logic                    data_active;
+  logic [CHANNEL_BITS-1:0] data_now_channel;
+  logic [5:0]              data_now_pair;
+  logic [5:0]              data_next_pair;
+  logic [1:0]              data_nearest;
+  logic                    space_ok;
+  logic                    data_flowing;
+  logic                    data_go;
+  logic                    data_last;
 
   // Keep a pushed tone counted for one more cycle, because the free count may lag a push by a cycle.
   logic [5:0] in_flight;
@@ -219,17 +221,17 @@ module irc_pass_sched #(
   assign read_cov = data_go | (train_go & (train_now_kind == 2'd2));
 
   // Issue pipeline
-  logic       tag;
-  logic       tone_tag;
-  logic       s1_pilot;
-  logic       s1_train_valid;
-  logic       s1_data_valid;
-  logic [1:0] s1_kind;
-  logic [3:0] s1_channel;
-  logic [5:0] s1_pair;
-  logic       s1_last;
-  logic       s1_tag;
-  logic [1:0] s1_nearest;
+  logic                    tag;
+  logic                    tone_tag;
+  logic                    s1_pilot;
+  logic                    s1_train_valid;
+  logic                    s1_data_valid;
+  logic [1:0]              s1_kind;
+  logic [CHANNEL_BITS-1:0] s1_channel;
+  logic [5:0]              s1_pair;
+  logic                    s1_last;
+  logic                    s1_tag;
+  logic [1:0]              s1_nearest;
 
   assign tone_tag = start_data ? ~tag : tag;
 
@@ -278,11 +280,11 @@ module irc_pass_sched #(
   end
 
   // Per-channel exponent and peak
-  logic [15:0]       state_enable;
-  logic [15:0][23:0] peak;
-  logic [15:0][4:0]  exponent;
-  logic [23:0] state_peak;
-  logic [4:0]  state_exponent;
+  logic [CHANNELS-1:0]       state_enable;
+  logic [CHANNELS-1:0][23:0] peak;
+  logic [CHANNELS-1:0][4:0]  exponent;
+  logic [23:0]               state_peak;
+  logic [4:0]                state_exponent;
 
   // Latch the data pass parameters
   logic        slot_clock;
@@ -368,17 +370,17 @@ module irc_pass_sched #(
     else $error("collision decision out of step with the pass context");
 
   for (genvar entry = 0; entry < 2; entry++) begin : gen_context
-    logic        context_clock;
-    logic [3:0]  channel;
-    logic [1:0]  scheme;
-    logic [7:0]  symbol;
-    logic        raw;
-    logic        flag;
-    logic [4:0]  old_exponent;
-    logic [4:0]  new_exponent;
-    logic [20:0] beta;
-    logic [2:0]  forget;
-    logic [3:0]  llr_shift;
+    logic                    context_clock;
+    logic [CHANNEL_BITS-1:0] channel;
+    logic [1:0]              scheme;
+    logic [7:0]              symbol;
+    logic                    raw;
+    logic                    flag;
+    logic [4:0]              old_exponent;
+    logic [4:0]              new_exponent;
+    logic [20:0]             beta;
+    logic [2:0]              forget;
+    logic [3:0]              llr_shift;
 
     irc_clock_gate u_gate (
         .clk    (clk),
@@ -441,14 +443,14 @@ module irc_pass_sched #(
     p1_tag <= cov_out_tag;
   end
 
-  logic        written_clock;
-  logic [15:0] written;
-  logic [15:0] tone_max;
-  logic [15:0] written_next;
-  logic        p2_last;
-  logic        p2_tag;
-  logic        train_update;
-  logic [3:0]  train_update_channel;
+  logic                    written_clock;
+  logic [15:0]             written;
+  logic [15:0]             tone_max;
+  logic [15:0]             written_next;
+  logic                    p2_last;
+  logic                    p2_tag;
+  logic                    train_update;
+  logic [CHANNEL_BITS-1:0] train_update_channel;
 
   assign tone_max = (p1_max[0] > p1_max[1]) ? p1_max[0] : p1_max[1];
   assign written_next = (!p1_first && written > tone_max) ? written : tone_max;
@@ -469,15 +471,15 @@ module irc_pass_sched #(
   end
 
   // Training completion
-  logic       train_pending;
-  logic [3:0] track_channel;
-  logic [1:0] track_kind;
-  logic       seen_cov;
-  logic       seen_written;
-  logic       seen_stats;
-  logic       cov_landed;
-  logic       train_complete;
-  logic       train_finish;
+  logic                    train_pending;
+  logic [CHANNEL_BITS-1:0] track_channel;
+  logic [1:0]              track_kind;
+  logic                    seen_cov;
+  logic                    seen_written;
+  logic                    seen_stats;
+  logic                    cov_landed;
+  logic                    train_complete;
+  logic                    train_finish;
 
   assign cov_landed = cov_out_valid & cov_out_train & cov_out_last;
   assign train_complete = train_pending & (seen_cov | cov_landed) &
@@ -552,9 +554,9 @@ module irc_pass_sched #(
     if (!rst_n) begin
       state_enable <= '0;
     end else begin
-      for (int channel = 0; channel < 16; channel++) begin
-        state_enable[channel] <= (p1_valid & p1_last & context_write[p1_tag] & (context_channel[p1_tag] == 4'(channel))) |
-                                 (train_complete & (track_kind == 2'd2) & (track_channel == 4'(channel)));
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        state_enable[channel] <= (p1_valid & p1_last & context_write[p1_tag] & (context_channel[p1_tag] == CHANNEL_BITS'(channel))) |
+                                 (train_complete & (track_kind == 2'd2) & (track_channel == CHANNEL_BITS'(channel)));
       end
     end
   end
@@ -562,7 +564,7 @@ module irc_pass_sched #(
   assign state_exponent = context_exponent[p2_tag];
   assign state_peak = 24'(written) << state_exponent;
 
-  for (genvar channel = 0; channel < 16; channel++) begin : gen_state
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : gen_state
     logic        state_clock;
     logic [23:0] channel_peak;
     logic [4:0]  channel_exponent;
@@ -575,7 +577,7 @@ module irc_pass_sched #(
     );
 
     always_ff @(posedge state_clock) begin
-      if (train_update && train_update_channel == 4'(channel)) begin
+      if (train_update && train_update_channel == CHANNEL_BITS'(channel)) begin
         channel_peak <= 24'(ltf_peak);
         channel_exponent <= 5'd0;
       end else begin

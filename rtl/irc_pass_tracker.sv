@@ -1,24 +1,27 @@
 // Pass completion tracker
 
-module irc_pass_tracker (
-    input  logic       clk,
-    input  logic       rst_n,
-    input  logic       scan_en,
-    input  logic       start,
-    input  logic [3:0] start_channel,
-    input  logic [1:0] start_label,
-    input  logic       done_0,
-    input  logic       done_1,
-    output logic       retire,
-    output logic [3:0] retire_channel,
-    output logic [1:0] retire_label
+module irc_pass_tracker #(
+    parameter int CHANNELS = 16,
+    localparam int CHANNEL_BITS = $clog2(CHANNELS)
+) (
+    input  logic                    clk,
+    input  logic                    rst_n,
+    input  logic                    scan_en,
+    input  logic                    start,
+    input  logic [CHANNEL_BITS-1:0] start_channel,
+    input  logic [1:0]              start_label,
+    input  logic                    done_0,
+    input  logic                    done_1,
+    output logic                    retire,
+    output logic [CHANNEL_BITS-1:0] retire_channel,
+    output logic [1:0]              retire_label
 );
 
     // Passes started and not yet done, each with the kind of a training pass or the slot of a data pass
-    logic [3:0][5:0] ring;
-    logic [1:0]      write_pointer;
-    logic [1:0]      read_pointer;
-    logic            ring_clk;
+    logic [3:0][CHANNEL_BITS+1:0] ring;
+    logic [1:0]                   write_pointer;
+    logic [1:0]                   read_pointer;
+    logic                         ring_clk;
 
     irc_clock_gate u_gate (
         .clk     (clk),
@@ -33,8 +36,8 @@ module irc_pass_tracker (
 
     // Retire a pass when the lanes report it done
     assign retire = done_0 & done_1;
-    assign retire_channel = ring[read_pointer][3:0];
-    assign retire_label = ring[read_pointer][5:4];
+    assign retire_channel = ring[read_pointer][CHANNEL_BITS-1:0];
+    assign retire_label = ring[read_pointer][CHANNEL_BITS+:2];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -1,62 +1,65 @@
 // Tone input and acceptance
 
-module irc_tone_in (
-    input  logic        clk,
-    input  logic        rst_n,
-    input  logic        scan_en,
+module irc_tone_in #(
+    parameter int CHANNELS = 16,
+    localparam int CHANNEL_BITS = $clog2(CHANNELS)
+) (
+    input  logic                    clk,
+    input  logic                    rst_n,
+    input  logic                    scan_en,
 
     // tone and modulation ports
-    input  logic        tone_valid,
-    input  logic [3:0]  tone_channel,
-    input  logic [5:0]  tone_pair,
-    input  logic [1:0]  tone_type,
-    input  logic [79:0] tone_data,
-    input  logic        mod_valid,
-    input  logic [3:0]  mod_channel,
-    input  logic [1:0]  mod_scheme,
+    input  logic                    tone_valid,
+    input  logic [3:0]              tone_channel,
+    input  logic [5:0]              tone_pair,
+    input  logic [1:0]              tone_type,
+    input  logic [79:0]             tone_data,
+    input  logic                    mod_valid,
+    input  logic [3:0]              mod_channel,
+    input  logic [1:0]              mod_scheme,
 
     // configuration
-    input  logic        cfg_valid,
-    input  logic        cfg_enable,
+    input  logic                    cfg_valid,
+    input  logic                    cfg_enable,
 
     // channel state
-    input  logic [15:0] pending,
-    input  logic [15:0] trained,
-    input  logic [15:0] ltf1_valid,
+    input  logic [CHANNELS-1:0]     pending,
+    input  logic [CHANNELS-1:0]     trained,
+    input  logic [CHANNELS-1:0]     ltf1_valid,
 
     // residual slot freed by a finished data pass
-    input  logic        release_valid,
-    input  logic [1:0]  release_slot,
+    input  logic                    release_valid,
+    input  logic [1:0]              release_slot,
 
     // arrival stream
-    output logic        arr_valid,
-    output logic [3:0]  arr_channel,
-    output logic [5:0]  arr_pair,
-    output logic [39:0] arr_tone_0,
-    output logic [39:0] arr_tone_1,
-    output logic [3:0]  arr_pilot_signs_0,
-    output logic [3:0]  arr_pilot_signs_1,
+    output logic                    arr_valid,
+    output logic [CHANNEL_BITS-1:0] arr_channel,
+    output logic [5:0]              arr_pair,
+    output logic [39:0]             arr_tone_0,
+    output logic [39:0]             arr_tone_1,
+    output logic [3:0]              arr_pilot_signs_0,
+    output logic [3:0]              arr_pilot_signs_1,
 
     // symbol events
-    output logic        accept_valid,
-    output logic        untrain_valid,
-    output logic [3:0]  start_channel,
-    output logic [1:0]  accept_kind,
-    output logic [1:0]  accept_scheme,
-    output logic [7:0]  accept_symbol,
-    output logic [1:0]  accept_slot,
-    output logic        abandon_valid,
-    output logic [3:0]  abandon_channel,
-    output logic        enqueue_train,
-    output logic        enqueue_data,
-    output logic [3:0]  enqueue_channel,
-    output logic [1:0]  enqueue_slot,
+    output logic                    accept_valid,
+    output logic                    untrain_valid,
+    output logic [CHANNEL_BITS-1:0] start_channel,
+    output logic [1:0]              accept_kind,
+    output logic [1:0]              accept_scheme,
+    output logic [7:0]              accept_symbol,
+    output logic [1:0]              accept_slot,
+    output logic                    abandon_valid,
+    output logic [CHANNEL_BITS-1:0] abandon_channel,
+    output logic                    enqueue_train,
+    output logic                    enqueue_data,
+    output logic [CHANNEL_BITS-1:0] enqueue_channel,
+    output logic [1:0]              enqueue_slot,
 
     // counters
-    output logic [31:0] symbols,
-    output logic [31:0] drops,
-    output logic [31:0] errors,
-    output logic [31:0] discards
+    output logic [31:0]             symbols,
+    output logic [31:0]             drops,
+    output logic [31:0]             errors,
+    output logic [31:0]             discards
 );
 
     localparam logic [1:0] KIND_IGNORED = 2'd0;
@@ -70,7 +73,9 @@ module irc_tone_in (
     localparam logic [1:0] MODE_DISCARD = 2'd3;
 
     localparam logic [5:0] LAST_PAIR = 6'd51;
-    localparam logic [9:0] SPACING_END = 10'd831;
+    localparam int SPACING = 52 * CHANNELS;
+    localparam int AGE_BITS = $clog2(SPACING);
+    localparam logic [AGE_BITS-1:0] SPACING_END = AGE_BITS'(SPACING - 1);
 
     // Eight pilot polarities and the next state of x^9 + x^5 + 1
     function automatic logic [16:0] pilot_step(input logic [8:0] state);
@@ -115,11 +120,19 @@ module irc_tone_in (
         in_data <= tone_data;
     end
 
+    // Test the channel against the configuration before it is narrowed. A pair of a channel that the block does
+    // not have never continues or starts a symbol, so it counts as a break and reaches no per-channel state.
+    logic                    in_known;
+    logic [CHANNEL_BITS-1:0] channel;
+
+    assign in_known = 5'(in_channel) < 5'(CHANNELS);
+    assign channel = in_channel[CHANNEL_BITS-1:0];
+
     // Register the modulation ports
-    logic       mod_valid_q;
-    logic [3:0] mod_channel_q;
-    logic [1:0] mod_scheme_q;
-    logic       mod_clk;
+    logic                    mod_valid_q;
+    logic [CHANNEL_BITS-1:0] mod_channel_q;
+    logic [1:0]              mod_scheme_q;
+    logic                    mod_clk;
 
     irc_clock_gate u_mod_gate (
         .clk     (clk),
@@ -128,23 +141,24 @@ module irc_tone_in (
         .gclk    (mod_clk)
     );
 
+    // Drop an update for a channel that the block does not have, before the channel is narrowed
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             mod_valid_q <= 1'b0;
         end else begin
-            mod_valid_q <= mod_valid;
+            mod_valid_q <= mod_valid && (5'(mod_channel) < 5'(CHANNELS));
         end
     end
 
     always_ff @(posedge mod_clk) begin
-        mod_channel_q <= mod_channel;
+        mod_channel_q <= mod_channel[CHANNEL_BITS-1:0];
         mod_scheme_q <= mod_scheme;
     end
 
     // Decode the scheme write one cycle ahead of the channel registers
-    logic [15:0] scheme_write;
-    logic [1:0]  scheme_value;
-    logic        scheme_value_clk;
+    logic [CHANNELS-1:0] scheme_write;
+    logic [1:0]          scheme_value;
+    logic                scheme_value_clk;
 
     irc_clock_gate u_scheme_value_gate (
         .clk     (clk),
@@ -157,8 +171,8 @@ module irc_tone_in (
         if (!rst_n) begin
             scheme_write <= '0;
         end else begin
-            for (int c = 0; c < 16; c++) begin
-                scheme_write[c] <= mod_valid_q && (mod_channel_q == 4'(c));
+            for (int c = 0; c < CHANNELS; c++) begin
+                scheme_write[c] <= mod_valid_q && (mod_channel_q == CHANNEL_BITS'(c));
             end
         end
     end
@@ -168,13 +182,13 @@ module irc_tone_in (
     end
 
     // Per-channel scheme, symbol number and pilot sequence state
-    logic [15:0][1:0] scheme;
-    logic [15:0][7:0] symbol;
-    logic [15:0][8:0] pn_state;
-    logic [15:0]      state_write;
-    logic [7:0]       state_symbol;
-    logic [8:0]       state_pn;
-    logic             state_value_clk;
+    logic [CHANNELS-1:0][1:0] scheme;
+    logic [CHANNELS-1:0][7:0] symbol;
+    logic [CHANNELS-1:0][8:0] pn_state;
+    logic [CHANNELS-1:0]      state_write;
+    logic [7:0]               state_symbol;
+    logic [8:0]               state_pn;
+    logic                     state_value_clk;
 
     irc_clock_gate u_state_value_gate (
         .clk     (clk),
@@ -183,7 +197,7 @@ module irc_tone_in (
         .gclk    (state_value_clk)
     );
 
-    for (genvar c = 0; c < 16; c++) begin : g_channel_state
+    for (genvar c = 0; c < CHANNELS; c++) begin : g_channel_state
         logic       scheme_clk;
         logic       state_clk;
         logic [1:0] scheme_q;
@@ -222,18 +236,18 @@ module irc_tone_in (
         assign pn_state[c] = pn_q;
     end
 
-    // Symbol spacing: each channel counts from its last start and stops at 832
-    logic [15:0]      age_run;
-    logic             restart_valid;
-    logic [3:0]       restart_channel;
-    logic [15:0][9:0] age;
+    // Symbol spacing: each channel counts from its last start and stops at 52 x CHANNELS
+    logic [CHANNELS-1:0]               age_run;
+    logic                              restart_valid;
+    logic [CHANNEL_BITS-1:0]           restart_channel;
+    logic [CHANNELS-1:0][AGE_BITS-1:0] age;
 
-    for (genvar c = 0; c < 16; c++) begin : g_age
-        logic       age_clk;
-        logic       restart_hit;
-        logic [9:0] age_q;
+    for (genvar c = 0; c < CHANNELS; c++) begin : g_age
+        logic                age_clk;
+        logic                restart_hit;
+        logic [AGE_BITS-1:0] age_q;
 
-        assign restart_hit = restart_valid && (restart_channel == 4'(c));
+        assign restart_hit = restart_valid && (restart_channel == CHANNEL_BITS'(c));
 
         irc_clock_gate u_age_gate (
             .clk     (clk),
@@ -245,9 +259,9 @@ module irc_tone_in (
         // Load 2 on the cycle after the start, when the start itself is one cycle old
         always_ff @(posedge age_clk) begin
             if (restart_hit) begin
-                age_q <= 10'd2;
+                age_q <= AGE_BITS'(2);
             end else begin
-                age_q <= age_q + 10'd1;
+                age_q <= age_q + AGE_BITS'(1);
             end
         end
 
@@ -255,13 +269,13 @@ module irc_tone_in (
     end
 
     // Open symbol state
-    logic       open;
-    logic [3:0] open_channel;
-    logic [1:0] open_type;
-    logic [5:0] open_next;
-    logic [1:0] open_mode;
-    logic [7:0] open_signs;
-    logic [1:0] open_slot;
+    logic                    open;
+    logic [CHANNEL_BITS-1:0] open_channel;
+    logic [1:0]              open_type;
+    logic [5:0]              open_next;
+    logic [1:0]              open_mode;
+    logic [7:0]              open_signs;
+    logic [1:0]              open_slot;
 
     // Check the contract
     logic enabled;
@@ -275,9 +289,9 @@ module irc_tone_in (
     logic last;
 
     assign enabled = cfg_valid && cfg_enable;
-    assign continuing = open && in_valid && (in_channel == open_channel) && (in_type == open_type) && (in_pair == open_next);
-    assign is_pair0 = in_valid && (in_pair == 6'd0);
-    assign spacing_ok = !age_run[in_channel];
+    assign continuing = open && in_valid && in_known && (channel == open_channel) && (in_type == open_type) && (in_pair == open_next);
+    assign is_pair0 = in_valid && in_known && (in_pair == 6'd0);
+    assign spacing_ok = !age_run[channel];
     assign starting = is_pair0 && spacing_ok;
     assign broken = open && !continuing;
     assign stray = in_valid && !continuing && !is_pair0;
@@ -293,20 +307,20 @@ module irc_tone_in (
     logic        channel_ltf1;
 
     always_comb begin
-        if (mod_valid_q && (mod_channel_q == in_channel)) begin
+        if (mod_valid_q && (mod_channel_q == channel)) begin
             scheme_now = mod_scheme_q;
-        end else if (scheme_write[in_channel]) begin
+        end else if (scheme_write[channel]) begin
             scheme_now = scheme_value;
         end else begin
-            scheme_now = scheme[in_channel];
+            scheme_now = scheme[channel];
         end
     end
 
-    assign pilot_next = pilot_step(pn_state[in_channel]);
+    assign pilot_next = pilot_step(pn_state[channel]);
     assign new_signs = pilot_next[7:0];
-    assign channel_pending = pending[in_channel];
-    assign channel_trained = trained[in_channel];
-    assign channel_ltf1 = ltf1_valid[in_channel];
+    assign channel_pending = pending[channel];
+    assign channel_trained = trained[channel];
+    assign channel_ltf1 = ltf1_valid[channel];
 
     // Find the lowest free residual slot. The slot of a data symbol that this cycle abandons is free already,
     // so that the pair 0 that breaks it can take it.
@@ -384,7 +398,7 @@ module irc_tone_in (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             open <= 1'b0;
-            open_channel <= 4'd0;
+            open_channel <= '0;
             open_type <= 2'd0;
             open_next <= 6'd0;
             open_mode <= MODE_IGNORE;
@@ -392,7 +406,7 @@ module irc_tone_in (
             open_slot <= 2'd0;
         end else if (starting) begin
             open <= 1'b1;
-            open_channel <= in_channel;
+            open_channel <= channel;
             open_type <= in_type;
             open_next <= 6'd1;
             open_mode <= mode_new;
@@ -436,14 +450,14 @@ module irc_tone_in (
         if (!rst_n) begin
             age_run <= '0;
             restart_valid <= 1'b0;
-            restart_channel <= 4'd0;
+            restart_channel <= '0;
         end else begin
             restart_valid <= starting;
-            restart_channel <= in_channel;
-            for (int c = 0; c < 16; c++) begin
-                if (starting && (in_channel == 4'(c))) begin
+            restart_channel <= channel;
+            for (int c = 0; c < CHANNELS; c++) begin
+                if (starting && (channel == CHANNEL_BITS'(c))) begin
                     age_run[c] <= 1'b1;
-                end else if (age_run[c] && !(restart_valid && (restart_channel == 4'(c))) && (age[c] == SPACING_END)) begin
+                end else if (age_run[c] && !(restart_valid && (restart_channel == CHANNEL_BITS'(c))) && (age[c] == SPACING_END)) begin
                     age_run[c] <= 1'b0;
                 end
             end
@@ -455,14 +469,14 @@ module irc_tone_in (
         if (!rst_n) begin
             state_write <= '0;
         end else begin
-            for (int c = 0; c < 16; c++) begin
-                state_write[c] <= (advance || restart_sequence) && (in_channel == 4'(c));
+            for (int c = 0; c < CHANNELS; c++) begin
+                state_write[c] <= (advance || restart_sequence) && (channel == CHANNEL_BITS'(c));
             end
         end
     end
 
     always_ff @(posedge state_value_clk) begin
-        state_symbol <= restart_sequence ? 8'd0 : symbol[in_channel] + 8'd1;
+        state_symbol <= restart_sequence ? 8'd0 : symbol[channel] + 8'd1;
         state_pn <= restart_sequence ? 9'h1FF : pilot_next[16:8];
     end
 
@@ -485,7 +499,7 @@ module irc_tone_in (
     end
 
     always_ff @(posedge arrival_clk) begin
-        arr_channel <= in_channel;
+        arr_channel <= channel;
         arr_pair <= in_pair;
         arr_tone_0 <= in_data[39:0];
         arr_tone_1 <= in_data[79:40];
@@ -511,10 +525,10 @@ module irc_tone_in (
     end
 
     always_ff @(posedge arrival_clk) begin
-        start_channel <= in_channel;
+        start_channel <= channel;
         accept_kind <= in_type;
         accept_scheme <= scheme_now;
-        accept_symbol <= symbol[in_channel];
+        accept_symbol <= symbol[channel];
         accept_slot <= free_slot;
     end
 

@@ -1,6 +1,17 @@
 // jabbah_irc top
 
-module jabbah_irc (
+// Name and channel count of the configuration
+`ifndef IRC_TOP
+`define IRC_TOP jabbah_irc
+`endif
+
+`ifndef IRC_CHANNELS
+`define IRC_CHANNELS 16
+`endif
+
+module `IRC_TOP #(
+    parameter int CHANNELS = `IRC_CHANNELS
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        hclk,
@@ -46,6 +57,8 @@ module jabbah_irc (
     output logic [7:0]  scan_out
 );
 
+    localparam int CHANNEL_BITS = $clog2(CHANNELS);
+
     // The chains are stitched after placement
     assign scan_out = 8'd0;
 
@@ -68,20 +81,22 @@ module jabbah_irc (
     );
 
     // Registers
-    logic        cfg_valid;
-    logic        cfg_enable;
-    logic [7:0]  cfg_threshold;
-    logic [2:0]  cfg_forget;
-    logic [3:0]  cfg_llr_shift;
-    logic [15:0] flag;
-    logic [15:0] trained;
-    logic [31:0] symbols;
-    logic [31:0] collisions;
-    logic [31:0] drops;
-    logic [31:0] errors;
-    logic [31:0] discards;
+    logic                cfg_valid;
+    logic                cfg_enable;
+    logic [7:0]          cfg_threshold;
+    logic [2:0]          cfg_forget;
+    logic [3:0]          cfg_llr_shift;
+    logic [CHANNELS-1:0] flag;
+    logic [CHANNELS-1:0] trained;
+    logic [31:0]         symbols;
+    logic [31:0]         collisions;
+    logic [31:0]         drops;
+    logic [31:0]         errors;
+    logic [31:0]         discards;
 
-    irc_ahb_regs u_regs (
+    irc_ahb_regs #(
+        .CHANNELS (CHANNELS)
+    ) u_regs (
         .hclk            (hclk),
         .hresetn_sync    (hresetn_sync),
         .hsel            (hsel),
@@ -112,32 +127,34 @@ module jabbah_irc (
     );
 
     // Tone input
-    logic        arr_valid;
-    logic [3:0]  arr_channel;
-    logic [5:0]  arr_pair;
-    logic [39:0] arr_tone_0;
-    logic [39:0] arr_tone_1;
-    logic [3:0]  arr_pilot_signs_0;
-    logic [3:0]  arr_pilot_signs_1;
-    logic        accept_valid;
-    logic        untrain_valid;
-    logic [3:0]  start_channel;
-    logic [1:0]  accept_kind;
-    logic [1:0]  accept_scheme;
-    logic [7:0]  accept_symbol;
-    logic [1:0]  accept_slot;
-    logic        abandon_valid;
-    logic [3:0]  abandon_channel;
-    logic        enqueue_train;
-    logic        enqueue_data;
-    logic [3:0]  enqueue_channel;
-    logic [1:0]  enqueue_slot;
-    logic [15:0] pending;
-    logic [15:0] ltf1_valid;
-    logic        release_valid;
-    logic [1:0]  release_slot;
+    logic                    arr_valid;
+    logic [CHANNEL_BITS-1:0] arr_channel;
+    logic [5:0]              arr_pair;
+    logic [39:0]             arr_tone_0;
+    logic [39:0]             arr_tone_1;
+    logic [3:0]              arr_pilot_signs_0;
+    logic [3:0]              arr_pilot_signs_1;
+    logic                    accept_valid;
+    logic                    untrain_valid;
+    logic [CHANNEL_BITS-1:0] start_channel;
+    logic [1:0]              accept_kind;
+    logic [1:0]              accept_scheme;
+    logic [7:0]              accept_symbol;
+    logic [1:0]              accept_slot;
+    logic                    abandon_valid;
+    logic [CHANNEL_BITS-1:0] abandon_channel;
+    logic                    enqueue_train;
+    logic                    enqueue_data;
+    logic [CHANNEL_BITS-1:0] enqueue_channel;
+    logic [1:0]              enqueue_slot;
+    logic [CHANNELS-1:0]     pending;
+    logic [CHANNELS-1:0]     ltf1_valid;
+    logic                    release_valid;
+    logic [1:0]              release_slot;
 
-    irc_tone_in u_tone_in (
+    irc_tone_in #(
+        .CHANNELS (CHANNELS)
+    ) u_tone_in (
         .clk               (clk),
         .rst_n             (rst_n_sync),
         .scan_en           (scan_en),
@@ -199,25 +216,27 @@ module jabbah_irc (
     logic [25:0] ltf2_sum_1;
 
     // Pass control
-    logic        start_train;
-    logic        start_data;
-    logic [3:0]  pass_channel;
-    logic [1:0]  pass_kind;
-    logic [1:0]  pass_scheme;
-    logic [7:0]  pass_symbol;
-    logic        pass_raw;
-    logic [20:0] pass_beta;
-    logic [2:0]  pass_forget;
-    logic [3:0]  pass_llr_shift;
+    logic                    start_train;
+    logic                    start_data;
+    logic [CHANNEL_BITS-1:0] pass_channel;
+    logic [1:0]              pass_kind;
+    logic [1:0]              pass_scheme;
+    logic [7:0]              pass_symbol;
+    logic                    pass_raw;
+    logic [20:0]             pass_beta;
+    logic [2:0]              pass_forget;
+    logic [3:0]              pass_llr_shift;
 
     // Collision detector
-    logic              ltf2_done;
-    logic [3:0]        ltf2_channel;
-    logic              decide_valid;
-    logic              decide_flag;
-    logic [15:0][20:0] beta;
+    logic                      ltf2_done;
+    logic [CHANNEL_BITS-1:0]   ltf2_channel;
+    logic                      decide_valid;
+    logic                      decide_flag;
+    logic [CHANNELS-1:0][20:0] beta;
 
-    irc_collision u_collision (
+    irc_collision #(
+        .CHANNELS (CHANNELS)
+    ) u_collision (
         .clk              (clk),
         .rst_n            (rst_n_sync),
         .scan_en          (scan_en),
@@ -242,7 +261,9 @@ module jabbah_irc (
     );
 
     // Pass queue
-    irc_pass_queue u_queue (
+    irc_pass_queue #(
+        .CHANNELS (CHANNELS)
+    ) u_queue (
         .clk              (clk),
         .rst_n            (rst_n_sync),
         .scan_en          (scan_en),
@@ -290,22 +311,25 @@ module jabbah_irc (
     );
 
     // Lanes
-    logic        out_valid_0;
-    logic [23:0] out_llr_0;
-    logic [3:0]  out_channel_0;
-    logic [1:0]  out_scheme_0;
-    logic [7:0]  out_symbol_0;
-    logic        out_last_0;
-    logic [5:0]  out_space_0;
-    logic        out_valid_1;
-    logic [23:0] out_llr_1;
-    logic [3:0]  out_channel_1;
-    logic [1:0]  out_scheme_1;
-    logic [7:0]  out_symbol_1;
-    logic        out_last_1;
-    logic [5:0]  out_space_1;
+    logic                    out_valid_0;
+    logic [23:0]             out_llr_0;
+    logic [CHANNEL_BITS-1:0] out_channel_0;
+    logic [1:0]              out_scheme_0;
+    logic [7:0]              out_symbol_0;
+    logic                    out_last_0;
+    logic [5:0]              out_space_0;
+    logic                    out_valid_1;
+    logic [23:0]             out_llr_1;
+    logic [CHANNEL_BITS-1:0] out_channel_1;
+    logic [1:0]              out_scheme_1;
+    logic [7:0]              out_symbol_1;
+    logic                    out_last_1;
+    logic [5:0]              out_space_1;
 
-    irc_lane #(.LANE(0)) u_lane0 (
+    irc_lane #(
+        .LANE     (0),
+        .CHANNELS (CHANNELS)
+    ) u_lane0 (
         .clk             (clk),
         .rst_n           (rst_n_sync),
         .scan_en         (scan_en),
@@ -342,7 +366,10 @@ module jabbah_irc (
         .out_space       (out_space_0)
     );
 
-    irc_lane #(.LANE(1)) u_lane1 (
+    irc_lane #(
+        .LANE     (1),
+        .CHANNELS (CHANNELS)
+    ) u_lane1 (
         .clk             (clk),
         .rst_n           (rst_n_sync),
         .scan_en         (scan_en),
@@ -380,7 +407,9 @@ module jabbah_irc (
     );
 
     // LLR output
-    irc_llr_out u_llr_out (
+    irc_llr_out #(
+        .CHANNELS (CHANNELS)
+    ) u_llr_out (
         .clk            (clk),
         .rst_n          (rst_n_sync),
         .scan_en        (scan_en),
