@@ -60,6 +60,6 @@ cover-pass-queue-cycle:
 formal-bad-rtl:
 	rm -rf $(FORMAL_BAD) && mkdir -p $(FORMAL_BAD) && cp rtl/*.sv $(FORMAL_BAD)/
 	python3 -c 'import sys; path = sys.argv[1]; text = open(path).read(); \
-		old = "entry_write[c] <= accept_valid && (start_channel == 4'"'"'(c));"; \
+		old = "entry_write[c] <= accept_valid && (start_channel == CHANNEL_BITS'"'"'(c));"; \
 		assert text.count(old) == 1, "entry write not found once in " + path; \
 		open(path, "w").write(text.replace(old, "entry_write[c] <= 1'"'"'b0;"))' $(FORMAL_BAD)/irc_pass_queue.sv
