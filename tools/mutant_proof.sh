@@ -1,9 +1,9 @@
 #!/bin/bash
 # Sequential equivalence of an RTL mutant
 #
-# tools/mutant_proof.sh MUTANT_RTL WORK synthesizes the RTL in the folder MUTANT_RTL (the files of design.json, flat)
-# with tools/synth.tcl, proves that netlist equal to rtl/ after both resets with eqcheck, and exits with its code
-# (0 only for a proof).
+# tools/mutant_proof.sh MUTANT_RTL WORK synthesizes the RTL in the folder MUTANT_RTL (the files of design.json, laid out
+# as under rtl/) with tools/synth.tcl, proves that netlist equal to rtl/ after both resets with eqcheck, and exits with
+# its code (0 only for a proof).
 set -euo pipefail
 mutant=$(realpath "$1")
 work=$2
@@ -26,7 +26,7 @@ gatesyn ref --top jabbah_irc $(printf -- '--lib %s ' "${libraries[@]}") --ignore
 # eqcheck reads a netlist as the candidate, not word cells
 echo "mutant_proof: synthesis of $mutant"
 gatesyn tools/synth.tcl "$work/synth" "${EQUIV_THREADS:-6}" \
-    $(for file in $sources; do echo "$mutant/$(basename "$file")"; done) > "$work/synth.log" 2>&1
+    $(for file in $sources; do echo "$mutant/${file#rtl/}"; done) > "$work/synth.log" 2>&1
 cp "$work/synth/jabbah_irc.v" "$work/in/mutant.v"
 cp -r "$work/synth/stages" "$work/in/stages"
 

@@ -1,6 +1,9 @@
 # Synthesis of jabbah_irc
 #
 # gatesyn tools/synth.tcl OUT_DIR THREADS SOURCES..
+#
+# SYNTH_TOP, SYNTH_DEFINES (NAME=VALUE ..) and SYNTH_SRAMS name another configuration of the same RTL, such as
+# jabbah_irc_c8 with its 512-word SRAMs.
 
 set out [lindex $argv 0]
 set threads [lindex $argv 1]
@@ -8,6 +11,7 @@ set sources [lrange $argv 2 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set srams {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist}
+if {[info exists ::env(SYNTH_SRAMS)]} { set srams $::env(SYNTH_SRAMS) }
 file mkdir $out
 
 set_thread_count $threads
@@ -40,7 +44,14 @@ if {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS)} {
     set_keep_hierarchy -all -across
 }
 
-read_rtl -top jabbah_irc {*}$sources
+# Read the RTL of the configuration
+set top jabbah_irc
+if {[info exists ::env(SYNTH_TOP)]} { set top $::env(SYNTH_TOP) }
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) { lappend defines -define $define }
+}
+read_rtl -top $top {*}$defines {*}$sources
 
 # Keep every register of the RTL under its own name and polarity, because sign-off pairs the netlist with the RTL register by register.
 set_design_rules -same_polarity
@@ -54,4 +65,4 @@ report_results > $out/results.rpt
 report_cell_usage > $out/cells.rpt
 report_design_area > $out/area.rpt
 report_checks -path_count 20 -group_path_count 5 > $out/paths.rpt
-write_netlist $out/jabbah_irc.v
+write_netlist $out/$top.v

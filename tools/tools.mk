@@ -25,6 +25,9 @@ GDS_MERGE = klayout -zz
 SIM = poppy sim --threads 2 --build-threads 2
 EQUIV = tools/equiv.sh
 
+# equivalence of the sixteen-channel RTL with a frozen RTL, by synthesis and eqcheck (tools/equiv_freeze.sh FROZEN HEAD WORK)
+EQUIV_FREEZE = tools/equiv_freeze.sh
+
 # sequential equivalence of an RTL copy holding one mutant with rtl/, by eqcheck (tools/mutant_proof.sh FOLDER WORK)
 MUTANT_PROOF = tools/mutant_proof.sh
 
