@@ -1,0 +1,73 @@
+include = "signoff/jabbah_irc_c8.limits.toml"
+design = "designs/jabbah_irc_c8.json"
+
+# the eight-channel layout, from its own flow under build/jabbah_irc_c8
+[files]
+synth = "build/jabbah_irc_c8/flow/synth/jabbah_irc_c8.v"
+def = "build/jabbah_irc_c8/flow/final/jabbah_irc_c8.def"
+gds = "build/jabbah_irc_c8/flow/final/jabbah_irc_c8.gds"
+
+# The platform's single-port views give A_DOUT a capacitance limit of 6.4e-14 pF, as for the 1024-word SRAM; the kit's
+# own views give 0.064.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into eight chains after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "outside resets, asserted at any time and released through irc_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["capture", "shift"]
+reason = "test_mode bypasses the reset synchronisers, so the tester drives both resets as data on its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cfg_req", "u_regs.cfg_ack", "u_regs.stat_req", "u_regs.stat_ack"]
+reason = "toggle requests and acknowledges of the two register handshakes, each through its irc_sync (u_regs.u_sync_*)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_hold_*", "u_regs.stat_hold_*"]
+reason = "holding registers that load only while their handshake is idle, captured under the enable that follows the synchronised request"
+
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "every register access completes with zero wait states and an OKAY response (interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "registers are words at word addresses, so the byte lanes of haddr are not decoded; htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY; no writable register holds more than 8 bits, so hwdata[31:8] is not stored (interface, Registers)"
+
+[[allow]]
+what = "constant_output"
+names = ["llr_channel[3]"]
+reason = "the eight channels take llr_channel[2:0], and the port keeps the four bits of jabbah_irc so that both configurations have the same pins (interface, Configurations)"
