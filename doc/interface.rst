@@ -8,6 +8,37 @@ ports and registers, enough to verify the block from. The arithmetic behind
 the LLR values is in the specification's Arithmetic section, and the reference
 model in ``model/`` implements it bit for bit.
 
+Configurations
+--------------
+
+The same RTL is built as ``jabbah_irc`` with 16 channels and as
+``jabbah_irc_c8`` with 8. Both have the same ports and registers. The
+channel count sets the following, and everything else on this page holds for
+both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``jabbah_irc``
+     - ``jabbah_irc_c8``
+   * - Channels
+     - 0 to 15
+     - 0 to 7
+   * - Symbol spacing (52 cycles a channel)
+     - 832 cycles
+     - 416 cycles
+   * - ``tone_channel``, ``mod_channel``, ``llr_channel``
+     - 4 bits
+     - 4 bits, ``llr_channel`` bit 3 always 0
+   * - Channel bits of ``COLLISION`` and ``TRAINED``
+     - 15:0
+     - 7:0, bits 15:8 read 0
+
+The symbol spacing is the shortest time between the starts of two symbols of
+one channel. At 52 cycles a channel, a full symbol period of every channel
+keeps the input busy in every cycle in both configurations.
+
 Ports
 -----
 
@@ -35,7 +66,7 @@ Every port except the AHB-Lite group is synchronous to ``clk``.
    * - ``tone_channel``
      - in
      - 4
-     - Channel of the pair
+     - Channel of the pair, within the configuration's channels
    * - ``tone_pair``
      - in
      - 6
@@ -55,7 +86,7 @@ Every port except the AHB-Lite group is synchronous to ``clk``.
    * - ``mod_channel``
      - in
      - 4
-     - Channel to update
+     - Channel to update, within the configuration's channels
    * - ``mod_scheme``
      - in
      - 2
@@ -156,7 +187,8 @@ Input contract
 - A channel-symbol is 52 pairs of one channel and one type, in consecutive
   cycles, pair 0 to 51 in order.
 - Channel-symbols may follow each other back to back or with gaps.
-- Two symbols of one channel start at least 832 cycles apart.
+- Two symbols of one channel start at least the symbol spacing apart.
+- Every pair carries a channel of the configuration.
 - ``tone_type`` 0 marks a symbol that the block ignores. Its pairs must still
   keep the contract.
 
@@ -166,12 +198,24 @@ A break of the contract is detected in the cycle it occurs and counted in
 - a cycle without ``tone_valid``, or with another channel, type or pair
   than the next one expected, while a symbol is open;
 - a pair other than 0 while no symbol is open;
-- a pair 0 whose channel started a symbol less than 832 cycles before.
+- a pair 0 whose channel started a symbol less than the symbol spacing
+  before;
+- a pair of a channel that the configuration does not have, which in
+  ``jabbah_irc_c8`` is channel 8 to 15.
 
 The open symbol is abandoned: its pairs are discarded and it is never
 passed on. A pair 0 that breaks an open symbol starts a new one, unless it
 breaks the spacing rule itself. Nothing buffered for another channel, and no
 symbol waiting for its pass, is touched by a break.
+
+A cycle counts at most once in ``ERRORS``, also where a pair breaks the
+contract in two ways. A pair of a channel that the configuration does not
+have never starts or continues a symbol, so each such pair counts once, and
+a whole symbol of channel 9 sent to ``jabbah_irc_c8`` adds 52 to ``ERRORS``.
+Its first pair also abandons an open symbol, without a second count. Such a
+pair reaches no channel's state and no SRAM word, not even those of the
+channel with the same low three bits (channel 1 for channel 9). A
+``mod_valid`` for such a channel is ignored, also in the cycle of a pair 0.
 
 Symbol acceptance
 -----------------
@@ -317,12 +361,13 @@ Addresses not listed read 0 and ignore writes.
      - ``COLLISION``
      - RO
      - 0
-     - Bits 15:0, each channel's collision flag of its latest data symbol
+     - Bit c, channel c's collision flag of its latest data symbol (see
+       `Configurations`_)
    * - 0x01C
      - ``TRAINED``
      - RO
      - 0
-     - Bits 15:0, each channel's trained bit
+     - Bit c, channel c's trained bit (see `Configurations`_)
    * - 0x020
      - ``SYMBOLS``
      - RO
@@ -414,8 +459,9 @@ show them (Top-level testbench, Reset runs).
   cycles after ``rst_n`` ended in each of the 48 resets.
 - While tones are discarded, because ``ENABLE`` is 0 or no copy has landed
   since ``rst_n``, every valid pair counts once in ``DISCARDS`` and none
-  counts in ``ERRORS``, even a pair that breaks the input contract. A pair 0
-  that comes less than 832 cycles after its channel's previous start then
+  counts in ``ERRORS``, even a pair that breaks the input contract, such as
+  a pair of a channel that the configuration does not have. A pair 0 that
+  comes less than the symbol spacing after its channel's previous start then
   starts nothing, and its symbol adds 52 to ``DISCARDS``.
 - After ``hresetn`` the ``hclk`` side waits 3 cycles after its synchronizer
   releases before it sends a configuration copy or takes a snapshot. The
