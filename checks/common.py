@@ -13,25 +13,42 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
 DESIGN = "jabbah_irc"
-SRAM_CORES = [
+SRAM_MODELS = [
     "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
     "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist.v",
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist.v",
 ]
 
 
-def design_file(design="design.json"):
-    with open(os.path.join(ROOT, design)) as handle:
+def design_file(name=DESIGN):
+    """Return the design file of a configuration: design.json for jabbah_irc, designs/NAME.json for another."""
+    if name == DESIGN:
+        return os.path.join(ROOT, "design.json")
+    return os.path.join(ROOT, "designs", name + ".json")
+
+
+def design(name=DESIGN):
+    with open(need(design_file(name), "design file")) as handle:
         return json.load(handle)
 
 
-def sram_models(design="design.json"):
-    """Return the kit's behavioural cores and the models of the design's SRAMs."""
-    names = SRAM_CORES + [macro + ".v" for macro in design_file(design)["macros"]]
+def sram_models(macros=None):
+    """Return the kit's SRAM models: the behavioural cores, then the macros given, or jabbah_irc's."""
+    names = SRAM_MODELS if macros is None else SRAM_MODELS[:2] + [macro + ".v" for macro in macros]
     return [os.path.join(KIT, "sg13g2_sram", "verilog", name) for name in names]
 
 
-def rtl_files(root=ROOT, design="design.json"):
-    return [os.path.join(root, path) for path in design_file(design)["files"]]
+def rtl_files(root=ROOT, name=DESIGN):
+    return [os.path.join(root, path) for path in design(name)["files"]]
+
+
+def defines(name=DESIGN):
+    """Return the design's defines as NAME=VALUE words, from a list of words or a table."""
+    given = design(name).get("defines") or []
+    if isinstance(given, dict):
+        return ["%s=%s" % item for item in given.items()]
+    return list(given)
 
 
 def tool(variable):
