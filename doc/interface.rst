@@ -275,10 +275,18 @@ slot: a running data pass keeps it while ``llr_ready`` lets it proceed, and
 a training pass takes it while the data pass is held by back-pressure, when
 no data pass runs, or after it has waited 64 cycles, but never during the
 four pilots at the head of a data pass, which are issued in the pass's first
-four cycles. A training pass can start two cycles after its last pair, and
-its wait is counted from then. It becomes urgent after exactly 64 cycles of
-waiting and takes the slot at the next data tone. A pass, once started,
-always completes.
+four cycles. A training pass starts once the training pass before it has
+issued its last tone, at the earliest two cycles after its last pair, and
+its wait is counted from its start. It becomes urgent after exactly 64
+cycles of waiting and takes the slot at the next data tone. A pass, once
+started, always completes.
+
+Training passes that queue behind each other after a stall of the decoder
+can hold a channel's pass past its next symbol. In ``jabbah_irc_c8`` such a
+pass can still be pending when the channel's next symbol starts, one symbol
+spacing (416 cycles) after the symbol of the pass. That symbol is then
+dropped and counted in ``DROPS``, as under back-pressure (specification,
+Eight-channel configuration).
 
 LLR format
 ----------
