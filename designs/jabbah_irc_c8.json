@@ -25,10 +25,9 @@
     "rtl/jabbah_irc.sv"
   ],
   "inc": [],
-  "defines": {
-    "IRC_TOP": "jabbah_irc_c8",
-    "IRC_CHANNELS": "8"
-  },
+  "defines": [
+    "IRC_C8=1"
+  ],
   "clocks": [
     {
       "port": "clk",

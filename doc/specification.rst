@@ -863,9 +863,12 @@ configuration carries the exception, and the Interface page states it.
 
 The SRAM wrappers ``irc_sram_sp`` and ``irc_sram_dp`` have one file for each
 depth, and each configuration's file list takes its own. The hierarchy and
-every instance path of ``jabbah_irc`` stay as they are. The top module's
-name and ``CHANNELS`` are set by the defines ``IRC_TOP`` and
-``IRC_CHANNELS``, which default to ``jabbah_irc`` and 16.
+every instance path of ``jabbah_irc`` stay as they are. The define
+``IRC_C8`` selects the top ``jabbah_irc_c8`` with ``CHANNELS`` at 8, and
+without it the top is ``jabbah_irc`` with 16. Both names stand in full in
+the top's file, because the sign-off command's mutant runs find the top by
+its name to put the mutated copy in its place. A name set through a macro
+left the unmutated RTL in place, and no mutant was caught.
 
 Open items of the specification
 -------------------------------

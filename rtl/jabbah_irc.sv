@@ -1,16 +1,14 @@
 // jabbah_irc top
 
-// Name and channel count of the configuration
-`ifndef IRC_TOP
-`define IRC_TOP jabbah_irc
+// Select the eight-channel configuration with IRC_C8. Each top's name stands in the text in full, because sign-off's
+// mutant runs find the top by its name to put the mutated copy in its place.
+`ifdef IRC_C8
+module jabbah_irc_c8 #(
+    parameter int CHANNELS = 8
+`else
+module jabbah_irc #(
+    parameter int CHANNELS = 16
 `endif
-
-`ifndef IRC_CHANNELS
-`define IRC_CHANNELS 16
-`endif
-
-module `IRC_TOP #(
-    parameter int CHANNELS = `IRC_CHANNELS
 ) (
     input  logic        clk,
     input  logic        rst_n,
