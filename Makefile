@@ -325,6 +325,35 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 early: $(BUILD)/place/$(DESIGN).odb
 	$(SIGNOFF) signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def
 
+# The RTL at sixteen channels against the frozen RTL of releases 1.1 and 1.2 (commit 520cdcf), by synthesis of this
+# RTL and two equivalence proofs, register by register: the netlist against the frozen RTL and against this RTL.
+# make equiv-freeze-bad must fail on a copy of this RTL whose TRAINED register reads channel 9's bit inverted.
+FREEZE := 520cdcf
+FREEZE_WORK := build/equiv_freeze
+
+.PHONY: equiv-freeze equiv-freeze-bad
+
+equiv-freeze: $(FREEZE_WORK)/frozen/design.json
+	$(EQUIV_FREEZE) $(FREEZE_WORK)/frozen . $(FREEZE_WORK)/proof 2>&1 | tee $(FREEZE_WORK)/proof.log
+
+equiv-freeze-bad: $(FREEZE_WORK)/frozen/design.json
+	rm -rf $(FREEZE_WORK)/bad
+	mkdir -p $(FREEZE_WORK)/bad/head
+	cp -r design.json rtl $(FREEZE_WORK)/bad/head/
+	python3 -c 'import sys; path = sys.argv[1]; text = open(path).read(); \
+		old = "INDEX_TRAINED: hrdata = 32'"'"'(snap_trained);"; \
+		assert text.count(old) == 1, "TRAINED read not found once in " + path; \
+		open(path, "w").write(text.replace(old, old.replace("snap_trained", "snap_trained ^ CHANNELS'"'"'(1 << 9)")))' \
+		$(FREEZE_WORK)/bad/head/rtl/irc_ahb_regs.sv
+	$(call must_fail,$(EQUIV_FREEZE) $(FREEZE_WORK)/frozen $(FREEZE_WORK)/bad/head $(FREEZE_WORK)/bad/proof,\
+		$(FREEZE_WORK)/bad/proof.log)
+
+# the frozen design file and RTL, unpacked from the commit
+$(FREEZE_WORK)/frozen/design.json:
+	rm -rf $(FREEZE_WORK)/frozen
+	mkdir -p $(FREEZE_WORK)/frozen
+	git archive $(FREEZE) design.json rtl | tar -x -C $(FREEZE_WORK)/frozen
+
 # the final netlist (after the ECO) against the RTL, guided by the synthesis stages; make test-flow checks the routed
 # one, ahead of the ECO
 .PHONY: equiv-route equiv-merge-bad check-flow-route
@@ -758,6 +787,24 @@ $(UNITS)/units.txt: $(call stamps,$(RTL) tools/synth.tcl $(CONSTRAINTS) scripts/
 	@mkdir -p $(UNITS) $(LOGS)
 	SYNTH_UNITS=1 $(SYNTH) $(UNITS) $(UNITS_THREADS) $(RTL) 2>&1 | tee $(LOGS)/synth_units.log
 	python3 scripts/unit_cells.py $(UNITS)/$(DESIGN).v --least 1 | tee $@
+
+# Synthesis of the eight-channel configuration with the top, defines and SRAMs of its design file
+C8 := jabbah_irc_c8
+C8_DESIGN := designs/$(C8).json
+C8_BUILD := build/$(C8)/flow
+c8_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; \
+	print(" ".join("%s=%s" % item for item in value.items()) if isinstance(value, dict) else " ".join(value))' \
+	$(C8_DESIGN) $(1))
+C8_RTL := $(call c8_field,files)
+
+.PHONY: synth-c8
+synth-c8: $(C8_BUILD)/synth/$(C8).v
+
+$(C8_BUILD)/synth/$(C8).v: $(call stamps,$(C8_RTL) $(C8_DESIGN) tools/synth.tcl $(CONSTRAINTS),SYNTH C8_RTL)
+	@mkdir -p $(C8_BUILD)/logs
+	SYNTH_TOP=$(C8) SYNTH_DEFINES="$(call c8_field,defines)" SYNTH_SRAMS="$(call c8_field,macros)" \
+		$(SYNTH) $(C8_BUILD)/synth $(THREADS) $(C8_RTL) 2>&1 | tee $(C8_BUILD)/logs/synth.log
+	@test -s $@
 
 # sequential equivalence of one mutant with the RTL after both resets; MUTANT is a folder with a copy of the RTL files
 .PHONY: mutant-proof
