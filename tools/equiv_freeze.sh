@@ -27,7 +27,7 @@ mkdir -p "$work/in"
 
 # Synthesize the RTL of HEAD as the layout's netlist is synthesized, with its stages as hints
 echo "equiv_freeze: synthesis of $head"
-gatesyn tools/synth.tcl "$work/synth" "${EQUIV_THREADS:-8}" $(sources "$head") > "$work/synth.log" 2>&1 || {
+gatesyn tools/synth.tcl "$work/synth" "${EQUIV_THREADS:-8}" "$head/design.json" $(sources "$head") > "$work/synth.log" 2>&1 || {
     echo "equiv_freeze: synthesis failed, see $work/synth.log"; exit 5; }
 cp "$work/synth/jabbah_irc.v" "$work/in/net.v"
 cp -r "$work/synth/stages" "$work/in/stages"
