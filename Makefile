@@ -815,23 +815,10 @@ $(UNITS)/units.txt: $(call stamps,$(DESIGN_FILE) $(RTL) tools/synth.tcl $(CONSTR
 	SYNTH_UNITS=1 $(SYNTH) $(UNITS) $(UNITS_THREADS) $(DESIGN_FILE) 2>&1 | tee $(LOGS)/synth_units.log
 	python3 scripts/unit_cells.py $(UNITS)/$(DESIGN).v --least 1 | tee $@
 
-# Synthesis of the eight-channel configuration with the top, defines and SRAMs of its design file
-C8 := jabbah_irc_c8
-C8_DESIGN := designs/$(C8).json
-C8_BUILD := build/$(C8)/flow
-c8_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; \
-	print(" ".join("%s=%s" % item for item in value.items()) if isinstance(value, dict) else " ".join(value))' \
-	$(C8_DESIGN) $(1))
-C8_RTL := $(call c8_field,files)
-
+# synthesis of the eight-channel configuration, as make DESIGN=jabbah_irc_c8 synth
 .PHONY: synth-c8
-synth-c8: $(C8_BUILD)/synth/$(C8).v
-
-$(C8_BUILD)/synth/$(C8).v: $(call stamps,$(C8_RTL) $(C8_DESIGN) tools/synth.tcl $(CONSTRAINTS),SYNTH C8_RTL)
-	@mkdir -p $(C8_BUILD)/logs
-	SYNTH_TOP=$(C8) SYNTH_DEFINES="$(call c8_field,defines)" SYNTH_SRAMS="$(call c8_field,macros)" \
-		$(SYNTH) $(C8_BUILD)/synth $(THREADS) $(C8_RTL) 2>&1 | tee $(C8_BUILD)/logs/synth.log
-	@test -s $@
+synth-c8:
+	$(MAKE) DESIGN=jabbah_irc_c8 synth
 
 # sequential equivalence of one mutant with the RTL after both resets; MUTANT is a folder with a copy of the RTL files
 .PHONY: mutant-proof
