@@ -13,7 +13,10 @@ set core_margin_x 10.08
 set core_margin_y 11.34
 set macro_halo 20.0
 set symbol_channel 120.0
-set covariance_channel 120.0
+# The covariance channels are 40 um wider than jabbah_irc's: at 120 um the global route of the first placement
+# overflowed by 754 tracks, nearly all along Metal3 and Metal5 at the west mouth of lane 1's channel, and the
+# detours cost the LLR output 1.7 ns of setup. The rows come out of the stretch between the stacks, not the die.
+set covariance_channel 160.0
 set tag_corridor_min 120.0
 set logic_gap_min 200.0
 
