@@ -19,10 +19,10 @@ proc ports_matching {patterns} {
     return $names
 }
 
-# west: tones into the tag corridor, between the halos of the channel-estimate SRAMs
-set low [expr {[lindex [box_of u_lane1.u_chan.u_macro] 3] + $macro_halo}]
-set high [expr {[lindex [box_of u_lane0.u_chan.u_macro] 1] - $macro_halo}]
-set_io_pin_constraint -pin_names [ports_matching {tone_*}] -region left:$low-$high
+# west: tones into the middle of the tag corridor, between the channel-estimate SRAMs
+set middle [expr {([lindex [box_of u_lane1.u_chan.u_macro] 3] + [lindex [box_of u_lane0.u_chan.u_macro] 1]) / 2}]
+set_io_pin_constraint -pin_names [ports_matching {tone_*}] \
+    -region left:[expr {$middle - $tone_pin_span / 2}]-[expr {$middle + $tone_pin_span / 2}]
 
 # west: clock and reset at the south-west corner, in lane 1's symbol channel beside the clock root
 set low [expr {[lindex [box_of u_lane1.u_sym_lo.u_macro] 3] + $macro_halo}]

@@ -20,6 +20,12 @@ set covariance_channel 160.0
 set tag_corridor_min 120.0
 set logic_gap_min 200.0
 
+# pins
+# Keep the tone pins to the middle 160 um of the tag corridor. Given the whole corridor, the pins gathered at its
+# two ends beside the SRAM halos, and the tone input's wires ran up and down the die's edge there, which the
+# global route overflowed.
+set tone_pin_span 160.0
+
 # floorplan check: kind, end, long edge and orientation of each SRAM
 set check_srams {
     u_lane0.u_sym_lo.u_macro {2P west north N}  u_lane0.u_sym_hi.u_macro {2P west - FS}
