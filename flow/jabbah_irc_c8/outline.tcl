@@ -14,7 +14,7 @@ proc free_area {die_width} {
 lassign $dual dual_w dual_h
 lassign $single single_w single_h
 set west_column [expr {2 * (2 * $dual_h + $symbol_channel + 2 * $macro_halo + $single_h) + $tag_corridor_min}]
-set low [expr {max(2 * $dual_w + 2 * $macro_halo + $logic_gap_min + 2 * $core_margin_x,
+set low [expr {max($west_strip + 2 * $dual_w + 2 * $macro_halo + $logic_gap_min + 2 * $core_margin_x,
                    $die_aspect * ($west_column + 2 * $core_margin_y))}]
 if {$cell_area / [free_area $low] < $target_utilization} {
     puts "floorplan: the SRAMs set the die, utilization stays under target"

@@ -18,6 +18,12 @@ set symbol_channel 120.0
 # detours cost the LLR output 1.7 ns of setup. The rows come out of the stretch between the stacks, not the die.
 set covariance_channel 160.0
 set tag_corridor_min 120.0
+# Stand the west SRAMs one halo (20 um) off the core's edge, which leaves a strip for wires alone, without rows.
+# Flush with it, the only way from the tag corridor to a symbol channel past the channel-estimate SRAM and the
+# inner symbol buffer was the 10 um margin outside the core, and the tone input's wires to the symbol buffers'
+# write pins overflowed it. At 40 um the strip's 20 um of rows filled with tone input and register logic, and its
+# wires overflowed the strip instead.
+set west_strip 20.0
 set logic_gap_min 200.0
 
 # pins
@@ -35,7 +41,7 @@ set check_srams {
     u_lane1.u_cov_lo.u_macro {2P east south FS} u_lane1.u_cov_hi.u_macro {2P east - N}
     u_lane1.u_chan.u_macro {1P west - FS}
 }
-set check_west_reach 0.0
+set check_west_reach 20.0
 
 # SRAM pairs whose pins face each other across a channel of rows, each with the least gap in um
 set check_channels {

@@ -3,19 +3,20 @@
 # Return {slot master_kind orientation x y width height} for the ten SRAMs in a core of the given size.
 # Lane 1 fills the south half and lane 0 mirrors it in the north half. Each lane stacks its symbol buffers at the
 # west end and its covariance SRAMs at the east end, each pair with the pins facing across a channel, and backs its
-# channel-estimate SRAM onto the symbol stack with the pins toward the tag corridor at mid-height.
+# channel-estimate SRAM onto the symbol stack with the pins toward the tag corridor at mid-height. The west SRAMs
+# stand off the core's west edge by west_strip, which leaves a strip of rows from the corridor to both symbol channels.
 proc sram_plan {width height dual single} {
-    global symbol_channel covariance_channel macro_halo
+    global symbol_channel covariance_channel macro_halo west_strip
     lassign $dual dual_w dual_h
     lassign $single single_w single_h
     set plan {}
     foreach lane {0 1} {
         set slots [list \
-            sym_lo dual 0.0 0.0 MX \
-            sym_hi dual 0.0 [expr {$dual_h + $symbol_channel}] R0 \
+            sym_lo dual $west_strip 0.0 MX \
+            sym_hi dual $west_strip [expr {$dual_h + $symbol_channel}] R0 \
             cov_lo dual [expr {$width - $dual_w}] 0.0 MX \
             cov_hi dual [expr {$width - $dual_w}] [expr {$dual_h + $covariance_channel}] R0 \
-            chan single 0.0 [expr {2 * $dual_h + $symbol_channel + 2 * $macro_halo}] MX]
+            chan single $west_strip [expr {2 * $dual_h + $symbol_channel + 2 * $macro_halo}] MX]
         foreach {kind master x y orient} $slots {
             set h [expr {$master eq "dual" ? $dual_h : $single_h}]
             set w [expr {$master eq "dual" ? $dual_w : $single_w}]
