@@ -13,10 +13,11 @@ set core_margin_x 10.08
 set core_margin_y 11.34
 set macro_halo 20.0
 set symbol_channel 120.0
-# The covariance channels are 40 um wider than jabbah_irc's: at 120 um the global route of the first placement
+# The covariance channels are 80 um wider than jabbah_irc's. At 120 um the global route of the first placement
 # overflowed by 754 tracks, nearly all along Metal3 and Metal5 at the west mouth of lane 1's channel, and the
-# detours cost the LLR output 1.7 ns of setup. The rows come out of the stretch between the stacks, not the die.
-set covariance_channel 160.0
+# detours cost the LLR output 1.7 ns of setup. At 160 um the mouth still lacked one or two tracks on each gcell
+# edge along its height. The rows come out of the stretch between the stacks, not the die.
+set covariance_channel 200.0
 set tag_corridor_min 120.0
 # Stand the west SRAMs one halo (20 um) off the core's edge, which leaves a strip for wires alone, without rows.
 # Flush with it, the only way from the tag corridor to a symbol channel past the channel-estimate SRAM and the
