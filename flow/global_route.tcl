@@ -15,6 +15,9 @@ file mkdir $results/groute
 
 # Keep room on the lower layers, which the pins and the grid's vias crowd, and stop on overflow.
 foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+
+# Remove the congestion reports of the last run, because a route without overflow writes none.
+file delete $results/groute/congestion.rpt $results/groute/congestion_repaired.rpt
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $results/groute/congestion.rpt -verbose
 
 # time on the routes as planned
