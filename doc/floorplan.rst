@@ -1083,6 +1083,197 @@ which holds the frozen check itself. Note that the frozen check refuses a
 start that equals the final layout, so it cannot judge release 1.0's own
 build.
 
+Eight-channel configuration
+---------------------------
+
+``jabbah_irc_c8`` is laid out by the same flow from its own netlist
+(``make DESIGN=jabbah_irc_c8 STAGE``), with an outline, an SRAM plan and
+pins of its own in ``flow/jabbah_irc_c8/``. Its ten SRAMs are half as deep
+and about half as tall as ``jabbah_irc``'s, and no drop-in outline binds
+it, so the die is sized from the netlist and the SRAMs are arranged for the
+smaller die rather than scaled from ``jabbah_irc``'s plan.
+
+.. image:: layout_c8_placed.png
+
+Outline
+~~~~~~~
+
+``flow/jabbah_irc_c8/outline.tcl`` sizes the die as release 1.0 sized its
+own. It searches for the die width at which
+
+``cell area with scan / (core area - SRAMs with halos) = 0.62``
+
+holds for a 1.4:1 die with the SRAMs placed by the plan below at each trial
+size, and then rounds the core up to whole sites (0.48 um) and rows
+(3.78 um). The cell area is that of the synthesized netlist with every flop
+but the synchroniser first stages counted as its scan twin, and the SRAM
+area with halos is the union of the SRAM boxes grown by the 20 um halo and
+cut at the core's edge. The core margins are ``jabbah_irc``'s. The figures
+of the netlist from ``designs/jabbah_irc_c8.json`` (run ``c8_route``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells, registers
+     - 133,941, 14,149
+   * - Scan flops, standard-cell area with scan
+     - 14,143, 2,046,253 um2
+   * - SRAM area (2 x 784.48 x 191.34 + 8 x 685.49 x 219.77 um)
+     - 1,505,406 um2
+   * - SRAMs with halos, cut at the core's edge
+     - 1,811,134 um2
+   * - Core
+     - 2681.28 x 1908.90 um (5,118,295 um2)
+   * - Die
+     - 2701.44 x 1931.58 um, 5.218 mm2
+   * - Utilization by the formula, of the rows left by the halos
+     - 61.9%, 62.2% (3,287,232 um2)
+
+The die stays 1.78 mm2 under the 7 mm2 limit, and 1.28 mm2 smaller than
+``jabbah_irc``'s. It moves with every change of the cell area, and the SRAMs
+and pins with it, because the plan and the pin regions are computed from
+the core.
+
+SRAM placement
+~~~~~~~~~~~~~~
+
+Lane 1 owns the south half and lane 0 mirrors it in the north half. A
+half-height SRAM pair stacked pins to pins takes only 560 to 640 um of a
+half core's 954 um, so every pair is stacked, and the long edges keep
+1,290 um between the stacks for the north and south pins and for the lane's
+logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Lane 1
+     - Lane 0
+     - Place
+   * - ``u_sym_lo`` (2P 512x32)
+     - MX
+     - R0
+     - West end of the long edge, pins toward the middle of the die
+   * - ``u_sym_hi`` (2P 512x32)
+     - R0
+     - MX
+     - Over ``u_sym_lo``, pins facing it across a 120 um channel
+   * - ``u_chan`` (1P 512x64)
+     - MX
+     - R0
+     - Backed onto ``u_sym_hi`` (the two halos touch), pins toward the tag
+       corridor at mid-height
+   * - ``u_cov_lo`` (2P 512x32)
+     - MX
+     - R0
+     - East end of the long edge, pins toward the middle
+   * - ``u_cov_hi`` (2P 512x32)
+     - R0
+     - MX
+     - Over ``u_cov_lo``, pins facing it across a 200 um channel
+
+Tones arrive on the west edge, so the symbol buffers, which the arrival
+writes, stand at the west end, and their channel holds the write and read
+ports of both halves of the symbol word. The channel-estimate SRAMs face
+the corridor where the tone input and its tags lie, and the two estimators
+share it. The covariance pairs stand at the east end, where the
+read-modify-write logic in their channel is next to the weight unit and the
+LLR output, and the LLRs leave on the east edge between them.
+
+The west SRAMs stand 20 um (one halo) off the core's west edge, so the halo
+covers the strip and it holds wires alone. The tone input's writes to the
+symbol buffers run down that strip from the corridor into each symbol
+channel. The covariance channels are 200 um, against 120 um in
+``jabbah_irc``, because every wire between the channel and the lane's logic
+leaves by its west mouth beside the SRAMs. The extra rows come out of the
+stretch between the two stacks, which keeps 590 um for the LLR pins. Run
+record "Eight-channel floorplan" gives the global routes behind the three
+gaps.
+
+Pins
+~~~~
+
+``flow/jabbah_irc_c8/pins.tcl`` places the pins as release 1.0 did, by
+region. Each region is computed from the SRAM boxes, and ``place_pins``
+places the pins within it by a trial placement of the netlist. Pins are on
+Metal3 on the west and east edges and on Metal2 on the north and south
+edges, two tracks apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Region
+     - Placed (run ``c8_route``)
+   * - ``tone_*``
+     - west
+     - the middle 160 um of the tag corridor
+     - y = 886.20 to 1044.96 um
+   * - ``clk``, ``rst_n``
+     - west
+     - the 40 um above the halo of lane 1's lower symbol buffer, in its
+       symbol channel, where the clock trunk starts
+     - y = 289.80 and 290.64 um
+   * - ``mod_*`` and AHB-Lite, ``hclk`` and ``hresetn`` with them
+     - north
+     - between the halos of lane 0's symbol and covariance stacks
+     - x = 736.32 to 1985.28 um
+   * - ``llr_*``
+     - east
+     - between the halos of the two covariance stacks
+     - y = 761.04 to 1195.32 um
+   * - ``test_mode``, ``scan_en``, ``scan_in*``, ``scan_out*``
+     - south
+     - 200 um at the middle of the stretch between lane 1's stacks
+     - x = 1261.44 to 1460.16 um
+
+Given the whole corridor, the tone pins gathered at its two ends beside the
+SRAM halos, so their region is kept to the middle. The floorplan stops if a
+port is left unplaced.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``make DESIGN=jabbah_irc_c8 check-floorplan`` holds the layout to the
+tables of ``flow/jabbah_irc_c8/settings.tcl``. On the floorplan DEF it
+recomputes the formula from the netlist there and the SRAM boxes and fails
+if the utilization is more than 0.005 from 0.62. On both DEFs it checks the
+die under 7 mm2 and within 0.02 of 1.4:1, each SRAM's master, side,
+orientation and status, the five channels of at least 80 um (two symbol,
+two covariance and the tag corridor), no cell in a halo, the pin sides and
+layers, ``clk`` in lane 1's symbol channel, no supply shape on TopMetal2
+and supply pins on TopMetal1, and on the placed DEF the eight scan chains.
+``make DESIGN=jabbah_irc_c8 check-floorplan-bad`` shows it failing on a die
+96 um wider (aspect 1.448, utilization 0.590, the east SRAMs and LLR pins
+off the edge) and on lane 0's channel-estimate SRAM turned to FS.
+
+Results
+~~~~~~~
+
+``make DESIGN=jabbah_irc_c8 route`` on 8 threads, slow corner for setup
+and the fast corner for hold, timing from the estimate of each stage and
+from the extraction after the detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Placement
+     - setup +0.821 ns after repair (-0.072 ns as placed), utilization of
+       the rows 66.5%
+   * - Clock tree
+     - ``clk`` insertion 2.482 ns, skew 0.426 ns; ``hclk`` 0.884 ns,
+       0.221 ns; setup +0.348 ns, hold +0.100 ns
+   * - Global route
+     - no overflow before or after repair; setup +0.647 ns, hold +0.100 ns
+   * - Detailed route
+     - 0 router violations, 0 antenna violations; setup +0.751 ns, hold
+       +0.067 ns
+
 Continuous integration
 ----------------------
 
