@@ -58,3 +58,10 @@ branch_bound_route,520cdcf (hclk_fix_route with the snapshot gate on a root of i
 signoff_1_2b,520cdcf (clean clone of c39bec3 with the locked testbench beside it; empty build folder; release 1.2 second build),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,signoff,0.192,0.00,0.090,,0,2434341,2.390,0.231,0
 release_1_2b,520cdcf (make release on the build of signoff_1_2b; checkout of 064e503),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,release,0.192,0.00,0.090,,0,2434341,2.390,0.231,0
 rc_compare_1_2b,520cdcf (make rc-compare on the final layout of make finish on a clean clone of 618cbe8 with sign-off's SPEFs of it),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,signoff,0.192,0.00,0.090,,,,,,
+c8_first,f524cf2 (jabbah_irc_c8; flow of 28e9b6b: covariance channels 120 um),133941,14149,3345749.0,14143,2046253,2693.76 x 1924.02,5.183,62.3,0.32,0.00,0.69,0.00,-0.63,groute,-1.705,-2.43,-0.228,754,,,2.314,0.393,
+c8_channel_160,f524cf2 (jabbah_irc_c8; flow of 91746f8: covariance channels 160 um),133941,14149,3345749.0,14143,2046253,2693.76 x 1924.02,5.183,62.2,0.05,0.00,0.76,0.00,-0.63,groute,0.225,0.00,-0.072,10,,,2.358,0.487,
+c8_tone_pins,f524cf2 (jabbah_irc_c8; flow of 1f8a993: tone pins in the middle 160 um of the corridor),133941,14149,3345749.0,14143,2046253,2693.76 x 1924.02,5.183,62.2,0.06,0.00,0.82,0.00,-0.32,groute,0.577,0.00,-0.005,6,,,2.306,0.350,
+c8_strip_40,f524cf2 (jabbah_irc_c8; flow of 1f8a993 with the west SRAMs 40 um off the core's edge; not kept),133941,14149,3345749.0,14143,2046253,2701.44 x 1931.58,5.218,62.2,0.19,0.00,0.68,0.00,-0.55,groute,0.588,0.00,0.100,86,,,2.372,0.317,
+c8_strip_20,f524cf2 (jabbah_irc_c8; flow of eb63d5e: west SRAMs 20 um off the core's edge),133941,14149,3345749.0,14143,2046253,2701.44 x 1931.58,5.218,62.1,0.25,0.00,0.70,0.00,-0.55,groute,0.488,0.00,0.100,10,,,2.358,0.327,
+c8_channel_200,f524cf2 (jabbah_irc_c8; flow of 56cca28: covariance channels 200 um),133941,14149,3345749.0,14143,2046253,2701.44 x 1931.58,5.218,62.2,-0.07,-0.20,0.82,0.00,-0.30,groute,0.647,0.00,0.100,0,,2289194,2.482,0.426,
+c8_route,f524cf2 (jabbah_irc_c8; flow of fed3d24; make DESIGN=jabbah_irc_c8 route on the layout of c8_channel_200),133941,14149,3345749.0,14143,2046253,2701.44 x 1931.58,5.218,62.2,-0.07,-0.20,0.82,0.00,-0.30,route,0.751,0.00,0.067,0,0,2289564,2.482,0.426,0
