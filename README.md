@@ -285,6 +285,11 @@ prove-pass-queue` and `make prove-pass-queue-cycle` run the formal proof of
 the pass queue's training kind (`runs/mutant7_proof.rst`); neither is part
 of `make signoff`.
 `make finish` alone builds the final layout in `build/flow/final`.
+Add `DESIGN=jabbah_irc_c8` to any flow target to build the eight-channel
+configuration from `designs/jabbah_irc_c8.json` into
+`build/jabbah_irc_c8/flow`, with its own outline, SRAM plan and pins
+(`doc/floorplan.rst`, Eight-channel configuration); it has been taken
+through detailed routing (`runs/c8_floorplan.rst`).
 
 A stage reruns when the content of one of its inputs changes, not its
 date. The Makefile keeps a checksum of each input file, outputs of earlier
