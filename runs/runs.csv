@@ -58,3 +58,4 @@ branch_bound_route,520cdcf (hclk_fix_route with the snapshot gate on a root of i
 signoff_1_2b,520cdcf (clean clone of c39bec3 with the locked testbench beside it; empty build folder; release 1.2 second build),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,signoff,0.192,0.00,0.090,,0,2434341,2.390,0.231,0
 release_1_2b,520cdcf (make release on the build of signoff_1_2b; checkout of 064e503),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,release,0.192,0.00,0.090,,0,2434341,2.390,0.231,0
 rc_compare_1_2b,520cdcf (make rc-compare on the final layout of make finish on a clean clone of 618cbe8 with sign-off's SPEFs of it),138918,15493,4585949.4,15487,,3016.80 x 2154.60,6.500,63.0,,,,,,signoff,0.192,0.00,0.090,,,,,,
+synth_c8,d2d1ff6 (make synth-c8; jabbah_irc_c8 with 512-word SRAMs),133941,14149,3345749.0,,,,,,,,,,,synth,,,,,,,,,
