@@ -356,12 +356,15 @@ def contract():
     case.round(plan)
     case.check()
 
-    # round 11: channel 3 starts one cycle short of the spacing, in channel 2's slot, and is refused
+    # Rounds 11 and 12: channel 3 starts one cycle short of the spacing, in channel 2's slot, and is refused.
+    # Keep both of its starts in one stretch of stream without a check, because a check holds the stream while clk
+    # runs on and would make the two starts legal at the ports. Channel 4 follows at exactly the spacing.
     def early():
         case.idle(SLOT - 1)
         pairs = case.pairs_of(3, 3, colliding=True)
         drive_pairs(case, 3, 3, pairs, 0, PAIRS - 1)
 
+    case.round(data_plan(case, normal + [4, 6, 7], colliding))
     plan = data_plan(case, [0, 1, 4, 6, 7], colliding)
     plan[2] = early
     case.round(plan)
