@@ -92,6 +92,7 @@ class Case:
         self.blocked = 0
         self.unsure = 0
         self.last_any = [-10 * self.spacing] * channels
+        self.paused_at = 0
         self.sign_check = False
 
         # Data symbols completed while this is set carry no latency bound, because a stall queues their passes.
@@ -166,6 +167,11 @@ class Case:
     def _start(self, channel, kind, data, counted):
         if self.cycle - self.last_start[channel] < self.spacing:
             assert not counted, "a pair 0 that breaks twice"
+
+            # A pause or check holds the stream while clk runs on, so across one the ports see a longer spacing than
+            # the stream, and a start that the stream counts as too early may well be legal.
+            assert self.last_start[channel] >= self.paused_at, \
+                "channel %d starts too early only in stream cycles, across a pause" % channel
             self.errors += 1
             return
         assert not self.blocked, "a symbol starts while ENABLE is crossing"
@@ -341,6 +347,7 @@ class Case:
     def pause(self, *ops):
         assert self.open is None and not self.dead, "pause inside a symbol"
         self.stream.append(OP_PAUSE << 100 | len(self.checks) << 104)
+        self.paused_at = self.cycle
         self.script(ops)
         if any(op >> 80 & 0xFF in (BUS_BOUND, BUS_POLL, BUS_SPECIAL) for op in ops):
             self.blocked = self.unsure = 0
@@ -373,6 +380,7 @@ class Case:
                                 collision=collision & mask, mask=mask, status=status, flags=flags,
                                 data_records=data_records))
         self.stream.append(OP_CHECK << 100 | (len(self.checks) - 1) << 104)
+        self.paused_at = self.cycle
         self.blocked = self.unsure = 0
 
     def reset(self, clk_cycles=4, hclk=False):

@@ -46,6 +46,7 @@ class ResetCase(Case):
     def align(self, handshake, offset):
         assert self.open is None and not (self.dead or self.blocked or self.unsure), "align inside a symbol"
         self.stream.append(OP_ALIGN << 100 | (offset | handshake << 8) << 104)
+        self.paused_at = self.cycle
 
     def reset_access(self, clk_cycles, hclk, llr_shift, ctrl=0):
         self.reset(clk_cycles, hclk)
