@@ -23,6 +23,11 @@ CTRL_WRITTEN = 1 << 10
 CLK_OFFSETS = 24
 HCLK_OFFSETS = 32
 
+# The eight-channel steps are shorter, so hclk's phase at each swept reset moves differently, and 24 offsets never
+# hit state 0000011 of the status snapshot. 28 hit every state of both handshakes, and about 30 no longer fit the
+# 16-bit word addresses of the case header.
+EIGHT_CHANNEL_CLK_OFFSETS = 28
+
 # written by the first access after a reset: LLR_SHIFT values away from the reset value 6
 SHIFTS = [4, 5, 7, 3]
 
@@ -79,9 +84,10 @@ def sweep_clk(channels=CHANNELS):
     case.round(training_plan(case, trained, 1), slots=4)
     case.settle()
     case.round(training_plan(case, trained, 2), slots=4)
+    offsets = CLK_OFFSETS if channels == CHANNELS else EIGHT_CHANNEL_CLK_OFFSETS
     step = 0
     for handshake in (CONFIG_COPY, STATUS_SNAPSHOT):
-        for offset in range(CLK_OFFSETS):
+        for offset in range(offsets):
             shift = SHIFTS[step % len(SHIFTS)]
             step += 1
 
