@@ -653,6 +653,13 @@ test-reset-c8-bad:
 	@mkdir -p build
 	tb/reset_runs --design jabbah_irc_c8 --bad --work build/reset_c8/bad 2>&1 | tee build/reset_c8_bad.log
 
+# jabbah_irc_c8's testbench on bad inputs, each of which must fail at its own check: a flipped LLR in a copy of the
+# cases, and copies of the RTL without the tone channel's range test or with llr_channel bit 3 driven
+.PHONY: test-bench-c8-bad
+test-bench-c8-bad:
+	@mkdir -p build
+	SIM='$(SIM)' tb/bench_c8_bad --work build/bench_c8_bad 2>&1 | tee build/bench_c8_bad.log
+
 # Hand-off views in build/handoff, each read back once: make handoff (make views too)
 HANDOFF := build/handoff
 HANDOFF_CHECK := build/handoff_check

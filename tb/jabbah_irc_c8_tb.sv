@@ -109,6 +109,7 @@ module jabbah_irc_c8_tb;
 
   // run state
   string        test;
+  string        cases;
   logic [127:0] mem [MAX_WORDS];
   int           record_base;
   int           record_count;
@@ -794,7 +795,9 @@ module jabbah_irc_c8_tb;
     // case file
     test = "workload";
     void'($value$plusargs("test=%s", test));
-    $readmemh($sformatf("tests/cases/c8/bench_%s.hex", test), mem);
+    cases = "tests/cases/c8";
+    void'($value$plusargs("cases=%s", cases));
+    $readmemh($sformatf("%s/bench_%s.hex", cases, test), mem);
     header = mem[0];
     record_base = int'(header[15:0]);
     record_count = int'(header[31:16]);
@@ -804,7 +807,7 @@ module jabbah_irc_c8_tb;
     check_count = int'(header[111:96]);
     run_flags = int'(header[127:112]);
     if (record_base == 0 || mem[1][103:100] != 4'(OP_HEADER)) begin
-      $display("ERROR no case file tests/cases/c8/bench_%s.hex", test);
+      $display("ERROR no case file %s/bench_%s.hex", cases, test);
       $display("BENCH FAIL: no case");
       $finish;
     end
