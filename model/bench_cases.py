@@ -8,7 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from irc_model import CHANNELS, PAIRS, Model, pack_beat, spacing  # noqa: E402
+from irc_model import CHANNELS, PAIRS, Model, pack_beat, spacing as spacing_of  # noqa: E402
 from signals import Transmitter, pack_pair  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -76,7 +76,7 @@ class Case:
         self.rng = random.Random(seed)
         self.flags = flags
         self.channel_count = channels
-        self.spacing = spacing(channels)
+        self.spacing = spacing_of(channels)
         self.config = dict(threshold=threshold, forget=forget, llr_shift=llr_shift)
         levels = interferer if isinstance(interferer, (list, tuple)) else [interferer] * channels
         assert len(levels) == channels, "one interferer level a channel"
@@ -917,7 +917,61 @@ def registers():
     return case
 
 
-RUNS = [workload, idle, qpsk4, mixed, burst, backpressure, contract, reset_clk, reset_hclk, reset_both, registers]
+def spacing(channels=CHANNELS):
+    """Every channel restarted early at several distances below the spacing, then at exactly the spacing."""
+    case = Case("spacing", seed=21, interferer=[0.0, 0.0, 40.0, 70.0] * (channels // 4), channels=channels)
+    everyone = list(range(channels))
+    period = case.spacing
+    case.setup()
+    case.mods({c: 1 + c % 3 for c in everyone})
+    case.round(training_plan(case, everyone, 1))
+    case.round(training_plan(case, everyone, 2))
+
+    # Each early start is a whole data symbol, which must add 52 to ERRORS, or a lone pair 0, which adds 1. A block
+    # that takes one restarts the channel's count and then refuses its next symbol, which is exactly one spacing
+    # after the last one. Whole symbols in the slots of the other half of the channels take slot multiples, and each
+    # lone pair 0 takes a distance whose remainder by two slots differs, so that no two attempts meet.
+    if channels == CHANNELS:
+        attempts = [("whole", [period - SLOT]), ("lone", [period - 1, period - 132, period - 252]),
+                    ("whole", [11 * SLOT]), ("lone", [period - 18, period - 212, period - 332]), ("whole", [5 * SLOT])]
+    else:
+        attempts = [("whole", [period - SLOT]), ("lone", [period - 1, period - 46, period - 116]),
+                    ("whole", [5 * SLOT]), ("lone", [period - 16, period - 126, period - 236]), ("whole", [3 * SLOT])]
+
+    def attempt(channel, style):
+        pairs = case.pairs_of(channel, 3)
+        for pair in range(PAIRS if style == "whole" else 1):
+            case.drive(1, channel, 3, pair, pairs[pair])
+
+    def periods(group, count, style=None, distances=()):
+        start = case.cycle
+        events = []
+        for index in range(count):
+            for c in group:
+                events.append((start + period * index + SLOT * c, PAIRS, lambda c=c: case.data(c, c % 4 == 3)))
+        for c in group:
+            for distance in distances:
+                events.append((start + SLOT * c + distance, PAIRS if style == "whole" else 1,
+                               lambda c=c: attempt(c, style)))
+        events.sort(key=lambda event: event[0])
+        for index, (at, length, action) in enumerate(events):
+            assert index + 1 == len(events) or at + length <= events[index + 1][0], "two attempts meet"
+            case.idle(at - case.cycle)
+            action()
+        case.idle(start + period * count - case.cycle)
+
+    # Each period with attempts is followed by one without, which takes the attempts that run into it.
+    for group in (everyone[0::2], everyone[1::2]):
+        for style, distances in attempts:
+            periods(group, 2, style, distances)
+        periods(group, 1)
+        case.check()
+    case.end()
+    return case
+
+
+RUNS = [workload, idle, qpsk4, mixed, burst, backpressure, contract, reset_clk, reset_hclk, reset_both, registers,
+        spacing]
 
 
 def case_folder(channels):

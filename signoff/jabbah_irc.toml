@@ -13,6 +13,13 @@ def = "build/release_1_2/build/flow/final/jabbah_irc.def"
 gds = "build/release_1_2/build/flow/final/jabbah_irc.gds"
 
 # The platform's single-port views give A_DOUT a capacitance limit of 6.4e-14 pF; the kit's own views give 0.064.
+# early starts of every channel at several distances below the 832-cycle spacing, and starts at exactly 832
+[[extra_bench]]
+top = "jabbah_irc_tb"
+files = ["tb/jabbah_irc_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=spacing"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"
