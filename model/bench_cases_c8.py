@@ -5,7 +5,8 @@ from bench_cases import (BORDERLINE, BUS_BOUND, BUS_POLL, BUS_READ, BUS_READY, B
                          LLR_SHIFT, PAIRS, READY_HIGH, READY_LOW, READY_RANDOM, SLOT, SPECIAL_REGISTERS,
                          STATUS, STRONG, THRESHOLD, TRAINED, URGENCY_WATCH, WINDOW_END, WINDOW_START, Case, bus,
                          data_plan, fade, training_plan)
-from signals import pack_pair
+from signals import NotchedLink, pack_pair
+import bench_cases
 
 CHANNELS = 8
 EVERYONE = list(range(CHANNELS))
@@ -557,5 +558,34 @@ def registers():
     return case
 
 
+def spacing():
+    return bench_cases.spacing(CHANNELS)
+
+
+def peak():
+    case = eight_channel_case("peak", seed=22, forget=1)
+
+    # Every channel's interferer has a null at the last pilot of lane 0 and the last of lane 1, which the last data
+    # tones of both lanes take their residual from, so those tones hold the smallest covariance of the pass. The
+    # exponent after the fade must come from the largest field that a pass wrote over all its tones.
+    for c in EVERYONE:
+        case.tx[c].interferer = NotchedLink(case.rng, 250.0, -2, 40)
+    case.setup()
+    case.mods({c: 1 + c % 3 for c in EVERYONE})
+    case.round(training_plan(case, EVERYONE, 1))
+    case.round(training_plan(case, EVERYONE, 2))
+    for _ in range(3):
+        case.round(data_plan(case, EVERYONE, lambda c: True))
+    case.check()
+
+    # the interferers fall to a fifth and still set the flags
+    fade(case, EVERYONE, 0.2)
+    for _ in range(2):
+        case.round(data_plan(case, EVERYONE, lambda c: True))
+    case.check()
+    case.end()
+    return case
+
+
 RUNS = [workload, idle, qpsk2, qpsk4, mixed, burst, backpressure, contract, reset_clk, reset_hclk, reset_both,
-        registers]
+        registers, spacing, peak]

@@ -33,6 +33,19 @@ class Link:
         return total
 
 
+class NotchedLink(Link):
+    """An interferer of two paths whose response falls to zero at one tone and every period tones from it."""
+
+    def __init__(self, rng, amplitude, zero, period):
+        delay = 128 / period
+        turn = complex(math.cos(2 * math.pi * delay * zero / 128), math.sin(2 * math.pi * delay * zero / 128))
+        self.gains = []
+        for _ in range(2):
+            first = complex(rng.gauss(0, 1), rng.gauss(0, 1))
+            first *= amplitude / 2 / abs(first)
+            self.gains.append([(first, 0.0), (-first * turn, delay)])
+
+
 def constellation(scheme, bits):
     if scheme == 1:
         return complex(1 - 2 * bits[0], 0)

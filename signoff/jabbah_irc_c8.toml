@@ -7,6 +7,14 @@ synth = "build/jabbah_irc_c8/flow/synth/jabbah_irc_c8.v"
 def = "build/jabbah_irc_c8/flow/final/jabbah_irc_c8.def"
 gds = "build/jabbah_irc_c8/flow/final/jabbah_irc_c8.gds"
 
+# Early starts of every channel below the 416-cycle spacing, and interferers with a null at the last data tones of
+# both lanes, whose covariance peak must come from all the tones of a pass. The design file's bench holds twelve runs.
+[[extra_bench]]
+top = "jabbah_irc_c8_tb"
+files = ["tb/jabbah_irc_c8_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=spacing", "+test=peak"]
+
 # The platform's single-port views give A_DOUT a capacitance limit of 6.4e-14 pF, as for the 1024-word SRAM; the kit's
 # own views give 0.064.
 [[macro]]
