@@ -63,3 +63,14 @@ formal-bad-rtl:
 		old = "entry_write[c] <= accept_valid && (start_channel == CHANNEL_BITS'"'"'(c));"; \
 		assert text.count(old) == 1, "entry write not found once in " + path; \
 		open(path, "w").write(text.replace(old, "entry_write[c] <= 1'"'"'b0;"))' $(FORMAL_BAD)/irc_pass_queue.sv
+
+# Captures of the 512-word single-port SRAM wrapper on writes as well as reads, with a macro whose read data is free:
+# after the first read they load the value that the wrapper already holds. The bad input is a macro whose output
+# changes on writes, which must give a counterexample.
+.PHONY: prove-sram-capture prove-sram-capture-bad
+
+prove-sram-capture:
+	formal/prove --job sram_capture prove $(FORMAL_WORK)/sram_capture
+
+prove-sram-capture-bad:
+	formal/prove --fail --job sram_capture bad $(FORMAL_WORK)/sram_capture_bad

@@ -90,11 +90,15 @@ configuration's sign-off file, because the design file holds twelve runs.
    * - 17 (all)
      - ``read_pending`` of the 512-word channel-estimate SRAM set on writes
        too
-     - None. A write keeps ``A_REN`` low, and the kit's model then holds
-       ``A_DOUT``, so the extra capture loads the value that ``rd_data``
-       already holds. It differs only before the first read after power-up,
-       when ``rd_data`` is not used. The sign-off command's proof cuts the
-       macro out and leaves ``A_DOUT`` free, so it could not prove this.
+     - None at the ports. A write keeps ``A_REN`` low, and the kit's model
+       then holds ``A_DOUT``, so the extra capture loads the value that
+       ``rd_data`` already holds. It differs only before the first read
+       after power-up, when ``rd_data`` is not used. The sign-off command's
+       proof cuts the macro out and leaves ``A_DOUT`` free, so it could not
+       prove this. ``make prove-sram-capture`` proves it with a macro whose
+       read data is free (PASS in 1 s), and ``make prove-sram-capture-bad``
+       gives a counterexample at step 4 with a macro whose output changes
+       on writes.
 
 .. list-table::
    :header-rows: 1
@@ -147,6 +151,6 @@ kind".
 Not checked
 -----------
 
-Gate-level simulation of ``jabbah_irc_c8``, which needs its layout. Survivor
-17 was not proved equivalent, because no proof with a model of the SRAM's
-output was run.
+Gate-level simulation of ``jabbah_irc_c8``, which needs its layout. The
+proof of survivor 17 models the mutant's capture in its harness beside the
+RTL wrapper, and the sign-off command still counts the mutant as a survivor.
