@@ -861,6 +861,23 @@ the symbol would bound every training pass at 170 cycles, but it changes
 the sixteen-channel schedule, which is kept as released, so the eight-channel
 configuration carries the exception, and the Interface page states it.
 
+The eight-channel RTL is frozen at commit d2d1ff6, the RTL of its first
+full pass: every run of its testbench, coverage of 99.5% of lines and 98.6%
+of branches, and mutants caught at the sign-off command's bars (run
+``c8_bench``). A later change of the RTL needs a reason from a report, a
+review or a failing test.
+
+Its first synthesis (run ``synth_c8``) gives 133,931 standard cells, 14,149
+registers and 1,840,343 um2 of standard-cell area, with ten SRAMs of
+1,505,406 um2. This is the planned size of ``jabbah_irc_c8``, against the
+130,000 cells first planned for it; removing eight channels' state takes
+4,987 cells and 1,344 registers off the sixteen-channel count. With the
+flops in their scan twins the cell area is 2,046,253 um2, and the ten SRAMs
+with their 20 um halos take 1,811,134 um2, so the core is
+``1,811,134 + 2,046,253 / 0.62 = 5,111,542 um2`` at 1.4:1. Rounded to whole
+rows and sites and with the core margins, the outline is 2701.44 x
+1931.58 um (5.218 mm2).
+
 The SRAM wrappers ``irc_sram_sp`` and ``irc_sram_dp`` have one file for each
 depth, and each configuration's file list takes its own. The hierarchy and
 every instance path of ``jabbah_irc`` stay as they are. The define
