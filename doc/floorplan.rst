@@ -1117,7 +1117,7 @@ of the netlist from ``designs/jabbah_irc_c8.json`` (run ``c8_route``):
    * - Figure
      - Value
    * - Cells, registers
-     - 133,941, 14,149
+     - 133,941 (133,931 standard cells and 10 SRAMs), 14,149
    * - Scan flops, standard-cell area with scan
      - 14,143, 2,046,253 um2
    * - SRAM area (2 x 784.48 x 191.34 + 8 x 685.49 x 219.77 um)
