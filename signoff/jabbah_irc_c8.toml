@@ -17,6 +17,12 @@ plusargs = ["+test=spacing", "+test=peak"]
 
 # The platform's single-port views give A_DOUT a capacitance limit of 6.4e-14 pF, as for the 1024-word SRAM; the kit's
 # own views give 0.064.
+# Outline fixed at RTL freeze: 2701.44 x 1931.58 um, 1.4:1 at 62% from the first synthesis (specification,
+# Eight-channel configuration)
+[[goal]]
+figure = "die_area_um2"
+max = 5218048
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
