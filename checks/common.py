@@ -12,18 +12,20 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
-DESIGN = "jabbah_irc"
-SRAM_MODELS = [
+
+# The first configuration keeps the plain names: design.json, build/flow, tests/cases. The make variable DESIGN,
+# exported as FLOW_DESIGN, names the one that the checks read.
+BASE = "jabbah_irc"
+DESIGN = os.environ.get("FLOW_DESIGN") or BASE
+SRAM_CORES = [
     "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
     "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
-    "RM_IHPSG13_1P_1024x64_c2_bm_bist.v",
-    "RM_IHPSG13_2P_1024x32_c2_bm_bist.v",
 ]
 
 
 def design_file(name=DESIGN):
     """Return the design file of a configuration: design.json for jabbah_irc, designs/NAME.json for another."""
-    if name == DESIGN:
+    if name == BASE:
         return os.path.join(ROOT, "design.json")
     return os.path.join(ROOT, "designs", name + ".json")
 
@@ -34,9 +36,16 @@ def design(name=DESIGN):
 
 
 def sram_models(macros=None):
-    """Return the kit's SRAM models: the behavioural cores, then the macros given, or jabbah_irc's."""
-    names = SRAM_MODELS if macros is None else SRAM_MODELS[:2] + [macro + ".v" for macro in macros]
+    """Return the kit's SRAM models: the behavioural cores, then the macros given, or the configuration's."""
+    macros = design()["macros"] if macros is None else macros
+    names = SRAM_CORES + [macro + ".v" for macro in macros]
     return [os.path.join(KIT, "sg13g2_sram", "verilog", name) for name in names]
+
+
+def bench(name=DESIGN):
+    """Return the top and the files of the configuration's top-level testbench."""
+    given = design(name)["bench"]
+    return given["top"], [os.path.join(ROOT, path) for path in given["files"]]
 
 
 def rtl_files(root=ROOT, name=DESIGN):
