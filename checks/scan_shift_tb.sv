@@ -14,7 +14,12 @@ module scan_shift_tb;
     logic [CHAINS-1:0] scan_in = '0;
     logic [CHAINS-1:0] scan_out;
 
+    // the design file's define IRC_C8 selects the eight-channel top, as in the RTL
+`ifdef IRC_C8
+    jabbah_irc_c8 dut (
+`else
     jabbah_irc dut (
+`endif
         .clk          (tester_clock),
         .rst_n        (1'b1),
         .hclk         (tester_clock),

@@ -53,7 +53,12 @@ module x_after_reset_tb;
     logic        hresp;
     logic [7:0]  scan_out;
 
+    // the design file's define IRC_C8 selects the eight-channel top, as in the RTL
+`ifdef IRC_C8
+    jabbah_irc_c8 dut (
+`else
     jabbah_irc dut (
+`endif
         .clk          (clk),
         .rst_n        (rst_n),
         .hclk         (hclk),
