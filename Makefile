@@ -10,6 +10,10 @@ SHELL := /bin/bash
 DESIGN := jabbah_irc
 DESIGN_FILE := $(if $(filter jabbah_irc,$(DESIGN)),design.json,designs/$(DESIGN).json)
 BUILD := $(if $(filter jabbah_irc,$(DESIGN)),build/flow,build/$(DESIGN)/flow)
+# checks, hand-off views and extraction comparison of the configuration: build for jabbah_irc, build/NAME for another
+DESIGN_BUILD := $(patsubst %/flow,%,$(BUILD))
+# A failing check of jabbah_irc is listed in signoff/pending by its key alone, one of another configuration as NAME:KEY.
+PENDING := $(if $(filter jabbah_irc,$(DESIGN)),,$(DESIGN):)
 export FLOW_DESIGN := $(DESIGN)
 design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["$(1)"]))' 2>/dev/null)
 RTL := $(or $(call design_key,files),$(shell ls rtl/*.sv))
@@ -593,14 +597,17 @@ rc-compare:
 	grep "^extraction_compare" $(RC_OUT)/compare.log; exit $$status
 
 # The project's own checks on the final layout, each also on its bad input. A check that fails passes here only
-# while signoff/pending lists its key.
-OWN_CHECKS := x_after_reset gating_share scan_shift power power_1_1 topmetal2 density ports
+# while signoff/pending lists its key. Only jabbah_irc is held to release 1.1's power.
+OWN_CHECKS_jabbah_irc := x_after_reset gating_share scan_shift power power_1_1 topmetal2 density ports
+OWN_CHECKS_jabbah_irc_c8 := x_after_reset gating_share scan_shift power topmetal2 density ports
+OWN_CHECKS := $(OWN_CHECKS_$(DESIGN))
 
 own-checks: $(FINAL).gds
+	@test -n "$(OWN_CHECKS)" || { echo "no own checks listed for $(DESIGN)"; exit 2; }
 	status=0; \
 	for key in $(OWN_CHECKS); do \
 		if $(MAKE) -f Makefile -f checks/checks.mk check-$$(echo $$key | tr _ -); then continue; fi; \
-		if grep -q "^$$key " signoff/pending; then echo "open, listed in signoff/pending: $$key"; \
+		if grep -q "^$(PENDING)$$key " signoff/pending; then echo "open, listed in signoff/pending: $(PENDING)$$key"; \
 		else echo "FAIL: $$key"; status=1; fi; \
 	done; \
 	$(MAKE) -f Makefile -f checks/checks.mk checks-bad || status=1; \

@@ -1,9 +1,14 @@
 // Activity window around the top-level testbench
 `timescale 1ns/1ps
 
+// the configuration's top-level testbench, from its design file
+`ifndef POWER_BENCH
+`define POWER_BENCH jabbah_irc_tb
+`endif
+
 module power_trace;
 
-    jabbah_irc_tb bench ();
+    `POWER_BENCH bench ();
 
     real   from_ns;
     real   to_ns;

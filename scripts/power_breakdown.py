@@ -12,7 +12,6 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(
 import common
 import netlist as netlist_reader
 
-RUNS = ("workload", "idle", "qpsk4")
 CORNERS = ("typical", "slow")
 CLASSES = ("clock_root", "clock_gated", "register", "logic", "leakage")
 CLASS_TITLES = {
@@ -54,6 +53,7 @@ UNPLACED = "other (ties, antenna, unreached)"
 parser = argparse.ArgumentParser()
 parser.add_argument("--layout", required=True, help="folder with the measured netlist, DEF and SPEF")
 parser.add_argument("--activity", required=True, help="folder of the power traces")
+parser.add_argument("--runs", nargs="+", default=["workload", "idle", "qpsk4"], help="testbench runs of the traces")
 parser.add_argument("--window", nargs=2, type=float, default=(16000.0, 23000.0), metavar=("FROM_NS", "TO_NS"))
 parser.add_argument("--liberty", required=True)
 parser.add_argument("--work", required=True)
@@ -240,7 +240,7 @@ def classify(name, figures):
 # cell power of each run, from the power check's own script
 first, last = args.window
 tables = {}
-for run in RUNS:
+for run in args.runs:
     vcd = common.need(os.path.join(args.activity, run + ".vcd"), "trace")
     prefix = os.path.join(args.work, run)
     reports = ["%s_%s.json" % (prefix, corner) for corner in CORNERS]
