@@ -267,7 +267,8 @@ fill-cost: $(ROUTED_COST)/none/done $(ROUTED_COST)/grounded/done
 # make fill-cost as make signoff runs it: a miss over the limits passes only while signoff/pending lists fill_cost
 fill-cost-judged: $(ROUTED_COST)/none/done $(ROUTED_COST)/grounded/done
 	status=0; $(FILL_COST) --out $(ROUTED_COST)/report.txt || status=$$?; \
-	if [ $$status -eq 1 ] && grep -q "^fill_cost " signoff/pending; then echo "open, listed in signoff/pending: fill_cost"; \
+	if [ $$status -eq 1 ] && grep -q "^$(PENDING)fill_cost " signoff/pending; then \
+		echo "open, listed in signoff/pending: $(PENDING)fill_cost"; \
 	else exit $$status; fi
 
 fill-cost-bad: $(ROUTED_COST)/none/done $(ROUTED_COST)/grounded/done
@@ -545,8 +546,8 @@ timing-fill-bad: $(FILL_ROWS) $(FINAL)_unfilled.gds
 # calibrated extraction misses sign-off's by more than RC_LIMIT at the worst end or in the worst slack, and reports
 # the mean, spread and range of the rest. The routed stage's former extraction (routed) misses by more, as a bad
 # input must.
-RC_SOURCE ?= build/rc_source
-RC_OUT := build/rc
+RC_SOURCE ?= $(DESIGN_BUILD)/rc_source
+RC_OUT := $(DESIGN_BUILD)/rc
 RC_SIGNOFF = $(RC_SOURCE)/signoff
 RC_MODES := func capture shift
 RC_ENDS := 1000
@@ -687,9 +688,10 @@ test-reset-c8-bad:
 	@mkdir -p build
 	tb/reset_runs --design jabbah_irc_c8 --bad --work build/reset_c8/bad 2>&1 | tee build/reset_c8_bad.log
 
-# Hand-off views in build/handoff, each read back once: make handoff (make views too)
-HANDOFF := build/handoff
-HANDOFF_CHECK := build/handoff_check
+# Hand-off views in build/handoff (build/NAME/handoff for another configuration), each read back once: make handoff
+# (make views too)
+HANDOFF := $(DESIGN_BUILD)/handoff
+HANDOFF_CHECK := $(DESIGN_BUILD)/handoff_check
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func capture shift
 HANDOFF_MODELS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
@@ -755,8 +757,8 @@ handoff-read: handoff-views scripts/handoff_abstract.tcl scripts/handoff_gds.py 
 		done; \
 		code=0; tclsh scripts/handoff_compare.tcl $$model $(HANDOFF_CHECK)/block_$$model.tsv \
 			$(HANDOFF_CHECK)/model_$$model.tsv 2>&1 | tee $(HANDOFF_CHECK)/compare_$$model.log || code=$$?; \
-		if [ $$code -eq 1 ] && grep -q "^handoff_$$model " signoff/pending; then \
-			echo "open, listed in signoff/pending: handoff_$$model"; \
+		if [ $$code -eq 1 ] && grep -q "^$(PENDING)handoff_$$model " signoff/pending; then \
+			echo "open, listed in signoff/pending: $(PENDING)handoff_$$model"; \
 		elif [ $$code -ne 0 ]; then exit 1; fi; \
 	done
 	ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))

@@ -1,7 +1,7 @@
 # Hand-off wrapper timing
 
-WRAPPER_VIEWS ?= build/flow/final
-WRAPPER_WORK ?= build/handoff_wrapper
+WRAPPER_VIEWS ?= $(BUILD)/final
+WRAPPER_WORK ?= $(DESIGN_BUILD)/handoff_wrapper
 WRAPPER_NETLIST = $(WRAPPER_WORK)/$(DESIGN)_wrapper.v
 WRAPPER_MODELS := func_slow func_fast shift_slow shift_fast
 
@@ -40,7 +40,7 @@ handoff-wrapper:
 
 # The same without the drivers, every input and clock pin of the block on the 0.25 ns ramp itself, which leaves only
 # the model's interpolation between its slew points.
-handoff-wrapper-direct: WRAPPER_WORK = build/handoff_wrapper/direct
+handoff-wrapper-direct: WRAPPER_WORK = $(DESIGN_BUILD)/handoff_wrapper/direct
 handoff-wrapper-direct:
 	$(call wrapper_compare,--no-drivers)
 
