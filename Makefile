@@ -632,7 +632,13 @@ signoff:
 signoff-run:
 	$(SIGNOFF) signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
-signoff-checks:
+# Checks of each configuration. jabbah_irc_c8 replaces no release, so it has no drop-in checks, and the unit and
+# assertion runs of the shared RTL stay in jabbah_irc's list.
+signoff-checks: signoff-checks-$(DESIGN)
+
+.PHONY: signoff-checks-jabbah_irc signoff-checks-jabbah_irc_c8
+
+signoff-checks-jabbah_irc:
 	$(MAKE) check-flow
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
@@ -647,6 +653,24 @@ signoff-checks:
 	$(MAKE) test-assertions-bad
 	$(MAKE) test-lane
 	$(MAKE) test-pointer-recovery
+	$(MAKE) timing-fill-bad
+	$(MAKE) timing-fill
+	$(MAKE) fill-cost-judged
+	$(MAKE) fill-cost-bad
+	$(MAKE) handoff-wrapper
+	$(MAKE) handoff-wrapper-bad
+
+signoff-checks-jabbah_irc_c8:
+	$(MAKE) check-flow
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
+	$(MAKE) equiv
+	$(MAKE) equiv-merge-bad
+	$(MAKE) clock-tree-final
+	$(MAKE) handoff
+	$(MAKE) own-checks
+	$(MAKE) test-reset-c8
+	$(MAKE) test-reset-c8-bad
 	$(MAKE) timing-fill-bad
 	$(MAKE) timing-fill
 	$(MAKE) fill-cost-judged
