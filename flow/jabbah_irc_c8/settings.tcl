@@ -13,9 +13,18 @@ set core_margin_x 10.08
 set core_margin_y 11.34
 set macro_halo 20.0
 set symbol_channel 120.0
-set covariance_channel 120.0
+# The covariance channels are 40 um wider than jabbah_irc's: at 120 um the global route of the first placement
+# overflowed by 754 tracks, nearly all along Metal3 and Metal5 at the west mouth of lane 1's channel, and the
+# detours cost the LLR output 1.7 ns of setup. The rows come out of the stretch between the stacks, not the die.
+set covariance_channel 160.0
 set tag_corridor_min 120.0
 set logic_gap_min 200.0
+
+# pins
+# Keep the tone pins to the middle 160 um of the tag corridor. Given the whole corridor, the pins gathered at its
+# two ends beside the SRAM halos, and the tone input's wires ran up and down the die's edge there, which the
+# global route overflowed.
+set tone_pin_span 160.0
 
 # floorplan check: kind, end, long edge and orientation of each SRAM
 set check_srams {
