@@ -10,6 +10,10 @@ SHELL := /bin/bash
 DESIGN := jabbah_irc
 DESIGN_FILE := $(if $(filter jabbah_irc,$(DESIGN)),design.json,designs/$(DESIGN).json)
 BUILD := $(if $(filter jabbah_irc,$(DESIGN)),build/flow,build/$(DESIGN)/flow)
+# checks, hand-off views and extraction comparison of the configuration: build for jabbah_irc, build/NAME for another
+DESIGN_BUILD := $(patsubst %/flow,%,$(BUILD))
+# A failing check of jabbah_irc is listed in signoff/pending by its key alone, one of another configuration as NAME:KEY.
+PENDING := $(if $(filter jabbah_irc,$(DESIGN)),,$(DESIGN):)
 export FLOW_DESIGN := $(DESIGN)
 design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["$(1)"]))' 2>/dev/null)
 RTL := $(or $(call design_key,files),$(shell ls rtl/*.sv))
@@ -263,7 +267,8 @@ fill-cost: $(ROUTED_COST)/none/done $(ROUTED_COST)/grounded/done
 # make fill-cost as make signoff runs it: a miss over the limits passes only while signoff/pending lists fill_cost
 fill-cost-judged: $(ROUTED_COST)/none/done $(ROUTED_COST)/grounded/done
 	status=0; $(FILL_COST) --out $(ROUTED_COST)/report.txt || status=$$?; \
-	if [ $$status -eq 1 ] && grep -q "^fill_cost " signoff/pending; then echo "open, listed in signoff/pending: fill_cost"; \
+	if [ $$status -eq 1 ] && grep -q "^$(PENDING)fill_cost " signoff/pending; then \
+		echo "open, listed in signoff/pending: $(PENDING)fill_cost"; \
 	else exit $$status; fi
 
 fill-cost-bad: $(ROUTED_COST)/none/done $(ROUTED_COST)/grounded/done
@@ -541,8 +546,8 @@ timing-fill-bad: $(FILL_ROWS) $(FINAL)_unfilled.gds
 # calibrated extraction misses sign-off's by more than RC_LIMIT at the worst end or in the worst slack, and reports
 # the mean, spread and range of the rest. The routed stage's former extraction (routed) misses by more, as a bad
 # input must.
-RC_SOURCE ?= build/rc_source
-RC_OUT := build/rc
+RC_SOURCE ?= $(DESIGN_BUILD)/rc_source
+RC_OUT := $(DESIGN_BUILD)/rc
 RC_SIGNOFF = $(RC_SOURCE)/signoff
 RC_MODES := func capture shift
 RC_ENDS := 1000
@@ -593,14 +598,17 @@ rc-compare:
 	grep "^extraction_compare" $(RC_OUT)/compare.log; exit $$status
 
 # The project's own checks on the final layout, each also on its bad input. A check that fails passes here only
-# while signoff/pending lists its key.
-OWN_CHECKS := x_after_reset gating_share scan_shift power power_1_1 topmetal2 density ports
+# while signoff/pending lists its key. Only jabbah_irc is held to release 1.1's power.
+OWN_CHECKS_jabbah_irc := x_after_reset gating_share scan_shift power power_1_1 topmetal2 density ports
+OWN_CHECKS_jabbah_irc_c8 := x_after_reset gating_share scan_shift power topmetal2 density ports
+OWN_CHECKS := $(OWN_CHECKS_$(DESIGN))
 
 own-checks: $(FINAL).gds
+	@test -n "$(OWN_CHECKS)" || { echo "no own checks listed for $(DESIGN)"; exit 2; }
 	status=0; \
 	for key in $(OWN_CHECKS); do \
 		if $(MAKE) -f Makefile -f checks/checks.mk check-$$(echo $$key | tr _ -); then continue; fi; \
-		if grep -q "^$$key " signoff/pending; then echo "open, listed in signoff/pending: $$key"; \
+		if grep -q "^$(PENDING)$$key " signoff/pending; then echo "open, listed in signoff/pending: $(PENDING)$$key"; \
 		else echo "FAIL: $$key"; status=1; fi; \
 	done; \
 	$(MAKE) -f Makefile -f checks/checks.mk checks-bad || status=1; \
@@ -624,7 +632,13 @@ signoff:
 signoff-run:
 	$(SIGNOFF) signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
-signoff-checks:
+# Checks of each configuration. jabbah_irc_c8 replaces no release, so it has no drop-in checks, and the unit and
+# assertion runs of the shared RTL stay in jabbah_irc's list.
+signoff-checks: signoff-checks-$(DESIGN)
+
+.PHONY: signoff-checks-jabbah_irc signoff-checks-jabbah_irc_c8
+
+signoff-checks-jabbah_irc:
 	$(MAKE) check-flow
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
@@ -639,6 +653,24 @@ signoff-checks:
 	$(MAKE) test-assertions-bad
 	$(MAKE) test-lane
 	$(MAKE) test-pointer-recovery
+	$(MAKE) timing-fill-bad
+	$(MAKE) timing-fill
+	$(MAKE) fill-cost-judged
+	$(MAKE) fill-cost-bad
+	$(MAKE) handoff-wrapper
+	$(MAKE) handoff-wrapper-bad
+
+signoff-checks-jabbah_irc_c8:
+	$(MAKE) check-flow
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
+	$(MAKE) equiv
+	$(MAKE) equiv-merge-bad
+	$(MAKE) clock-tree-final
+	$(MAKE) handoff
+	$(MAKE) own-checks
+	$(MAKE) test-reset-c8
+	$(MAKE) test-reset-c8-bad
 	$(MAKE) timing-fill-bad
 	$(MAKE) timing-fill
 	$(MAKE) fill-cost-judged
@@ -687,9 +719,10 @@ test-bench-c8-bad:
 	@mkdir -p build
 	SIM='$(SIM)' tb/bench_c8_bad --work build/bench_c8_bad 2>&1 | tee build/bench_c8_bad.log
 
-# Hand-off views in build/handoff, each read back once: make handoff (make views too)
-HANDOFF := build/handoff
-HANDOFF_CHECK := build/handoff_check
+# Hand-off views in build/handoff (build/NAME/handoff for another configuration), each read back once: make handoff
+# (make views too)
+HANDOFF := $(DESIGN_BUILD)/handoff
+HANDOFF_CHECK := $(DESIGN_BUILD)/handoff_check
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func capture shift
 HANDOFF_MODELS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
@@ -755,8 +788,8 @@ handoff-read: handoff-views scripts/handoff_abstract.tcl scripts/handoff_gds.py 
 		done; \
 		code=0; tclsh scripts/handoff_compare.tcl $$model $(HANDOFF_CHECK)/block_$$model.tsv \
 			$(HANDOFF_CHECK)/model_$$model.tsv 2>&1 | tee $(HANDOFF_CHECK)/compare_$$model.log || code=$$?; \
-		if [ $$code -eq 1 ] && grep -q "^handoff_$$model " signoff/pending; then \
-			echo "open, listed in signoff/pending: handoff_$$model"; \
+		if [ $$code -eq 1 ] && grep -q "^$(PENDING)handoff_$$model " signoff/pending; then \
+			echo "open, listed in signoff/pending: $(PENDING)handoff_$$model"; \
 		elif [ $$code -ne 0 ]; then exit 1; fi; \
 	done
 	ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
