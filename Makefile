@@ -614,20 +614,44 @@ own-checks: $(FINAL).gds
 	$(MAKE) -f Makefile -f checks/checks.mk checks-bad || status=1; \
 	exit $$status
 
-# Every result from a clean checkout: GDS and the views, the flow's checks, the project's own checks and the whole
-# sign-off run, which ends SIGNOFF PASS or, with every miss listed in signoff/pending, SIGNOFF OPEN.
+# Every result of both configurations from a clean checkout. jabbah_irc stays release 1.2: its layout is rebuilt from
+# the release's own commit (make release-1-2), signed off with this checkout's RTL and locked files, and held to the
+# release's own checks, while make equiv-freeze proves this RTL equal to the frozen RTL that the release was built
+# from. jabbah_irc_c8 is built here. Each sign-off run ends SIGNOFF PASS or, with every miss listed in signoff/pending,
+# SIGNOFF OPEN.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 
 # After a change that moves the main figures, run make signoff SIGNOFF_ARGS=--record and commit runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-run signoff-checks release views clock-tree-final own-checks
+.PHONY: signoff signoff-jabbah-irc signoff-jabbah-irc-rtl signoff-jabbah-irc-c8 signoff-run signoff-checks release \
+	release-jabbah-irc release-jabbah-irc-c8 views clock-tree-final own-checks
 
-# Release 1.0's layout builds beside this one, in its own folder. The checks of the layout run beside the whole
-# sign-off run, which reads the same final layout and changes nothing in the build.
 signoff:
-	$(MAKE) -j2 release-1-0 finish
-	$(MAKE) -j2 signoff-run signoff-checks
+	$(MAKE) signoff-jabbah-irc
+	$(MAKE) signoff-jabbah-irc-c8
+
+# Release 1.0's layout, which the drop-in checks read, builds beside release 1.2's. The release's checks run beside
+# the whole sign-off run, which reads the same final layout and changes nothing in the build.
+signoff-jabbah-irc:
+	$(MAKE) -j2 release-1-0 release-1-2
+	$(MAKE) -j2 signoff-run release-1-2-checks
+	$(MAKE) signoff-jabbah-irc-rtl
+
+# this checkout's RTL at sixteen channels
+signoff-jabbah-irc-rtl:
+	$(MAKE) equiv-freeze
+	$(MAKE) equiv-freeze-bad
+	$(MAKE) test-reset
+	$(MAKE) test-reset-bad
+	$(MAKE) test-assertions-bad
+	$(MAKE) test-lane
+	$(MAKE) test-pointer-recovery
+
+signoff-jabbah-irc-c8:
+	$(MAKE) DESIGN=jabbah_irc_c8 finish
+	$(MAKE) -j2 DESIGN=jabbah_irc_c8 signoff-run signoff-checks
+	$(MAKE) test-bench-c8-bad
 
 signoff-run:
 	$(SIGNOFF) signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
@@ -678,16 +702,33 @@ signoff-checks-jabbah_irc_c8:
 	$(MAKE) handoff-wrapper
 	$(MAKE) handoff-wrapper-bad
 
-# The release bars on the layout that make signoff left, with nothing open
-release:
-	$(SIGNOFF) signoff/$(DESIGN).toml --release -j $(THREADS) --out build/signoff/release
+# The release bars of each configuration on the layouts that make signoff left, with nothing open
+release: release-jabbah-irc release-jabbah-irc-c8
 
-# The project's test, run by CI: function checks of the sign-off command, the reset runs, then the flow
-.PHONY: test test-function tools-present
-test: test-function test-reset test-flow
+release-jabbah-irc:
+	$(SIGNOFF) signoff/jabbah_irc.toml --release -j $(THREADS) --out build/signoff/release
+
+release-jabbah-irc-c8:
+	$(SIGNOFF) signoff/jabbah_irc_c8.toml --release -j $(THREADS) --out build/signoff/jabbah_irc_c8_release
+
+# The project's test, run by CI: for each configuration, function checks of the sign-off command, the reset runs,
+# then the flow. The two configurations run side by side.
+.PHONY: test test-jabbah-irc test-jabbah-irc-c8 test-function tools-present
+test:
+	$(MAKE) -j2 test-jabbah-irc test-jabbah-irc-c8
+
+test-jabbah-irc:
+	$(MAKE) test-function
+	$(MAKE) test-reset
+	$(MAKE) test-flow
+
+test-jabbah-irc-c8:
+	$(MAKE) DESIGN=jabbah_irc_c8 test-function
+	$(MAKE) test-reset-c8
+	$(MAKE) DESIGN=jabbah_irc_c8 test-flow
 
 test-function:
-	$(SIGNOFF) signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+	$(SIGNOFF) signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)_function
 
 tools-present:
 	@for tool in $(TOOL_COMMANDS); do command -v $$tool >/dev/null || { echo "missing: $$tool" >&2; exit 1; }; done
