@@ -80,8 +80,3 @@ reason = "every register access completes with zero wait states and an OKAY resp
 what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "htrans[0]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "registers are words at word addresses, so the byte lanes of haddr are not decoded; htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY; no writable register holds more than 8 bits, so hwdata[31:8] is not stored (interface, Registers)"
-
-[[allow]]
-what = "constant_output"
-names = ["llr_channel[3]"]
-reason = "the eight channels take llr_channel[2:0], and the port keeps the four bits of jabbah_irc so that both configurations have the same pins (interface, Configurations)"
