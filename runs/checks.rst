@@ -19,7 +19,9 @@ final layout and then each on its bad input, and ``make signoff`` runs it;
 a single check runs as ``make -f Makefile -f checks/checks.mk TARGET``. Every check
 reads the final layout once ``build/flow/final`` holds one, and the placed
 layout until then. Set ``CHECK_STAGE`` to check another stage (``place``,
-``route``). Scratch files and logs go to ``build/checks``.
+``route``). Scratch files and logs go to ``build/checks``. Add
+``DESIGN=jabbah_irc_c8`` to check the eight-channel configuration instead
+(see Eight-channel configuration below).
 
 .. list-table::
    :header-rows: 1
@@ -126,6 +128,54 @@ rearranged, and remove the old traces. The trace ends with every signal
 written as unknown where ``$dumpoff`` closes the window, so the check reads
 only the window of it. Read whole, the same idle trace of the final layout
 gave 13.14 mW instead of 8.82 mW.
+
+Eight-channel configuration
+---------------------------
+
+Every target above takes ``DESIGN=jabbah_irc_c8``, for example::
+
+   make DESIGN=jabbah_irc_c8 own-checks
+   make DESIGN=jabbah_irc_c8 -f Makefile -f checks/checks.mk check-power
+
+The checks then read the layout in ``build/jabbah_irc_c8/flow`` and write
+to ``build/jabbah_irc_c8/checks``. The design file
+``designs/jabbah_irc_c8.json`` gives them the top, its define ``IRC_C8``,
+the 512-word SRAM models and the testbench (``tb/jabbah_irc_c8_tb.sv`` with
+the cases of ``tests/cases/c8``). The reset check and the scan shift keep
+their own testbenches, which instantiate ``jabbah_irc_c8`` when ``IRC_C8``
+is defined.
+
+The checks of jabbah_irc_c8 are those of jabbah_irc without ``power_1_1``,
+which holds jabbah_irc to release 1.1, with the bounds of the
+specification's eight-channel section:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bound for jabbah_irc_c8
+   * - x_after_reset, gating_share, scan_shift, topmetal2, density, ports
+     - as for jabbah_irc (at least 92% gated, eight chains, inputs at most
+       0.02 pF in every model, each port cell within 50 um of its pin)
+   * - power, ``idle``
+     - at most 15% of full load (``workload``, eight channels of 16-QAM,
+       all colliding)
+   * - power, ``qpsk2``
+     - at most 40% of full load (two channels of QPSK without collision)
+   * - power, ``qpsk4``
+     - reported beside ``qpsk2``, without a limit
+
+A round of jabbah_irc_c8 is 416 cycles, so its power window is two whole
+rounds, 16,000 to 23,428 ns. That lies in the data rounds of ``workload``,
+``qpsk2`` and ``qpsk4``, and in the quiet stretch of ``idle``, whose stream
+is timed as jabbah_irc's up to the training of channel 5.
+``POWER_LOADS_jabbah_irc_c8`` and ``POWER_WINDOW_jabbah_irc_c8`` in
+``checks/checks.mk`` hold the runs and the window.
+
+A failing check of jabbah_irc_c8 passes ``make own-checks`` only while
+``signoff/pending`` lists it as ``jabbah_irc_c8:KEY`` (for example
+``jabbah_irc_c8:power``), so that no row of jabbah_irc excuses it. The same
+holds for the hand-off models and the fill cost.
 
 Results at both corners, run ``checks_slow_corner``
 ---------------------------------------------------
