@@ -553,7 +553,23 @@ RC_MODES := func capture shift
 RC_ENDS := 1000
 RC_LIMIT := 0.030
 
-.PHONY: rc-calibration rc-compare
+.PHONY: rc-source rc-calibration rc-compare
+
+# Make RC_SOURCE the layout that sign-off reads, as the configuration's sign-off file names its DEF, with its database
+# and the layout tool's SPEF beside it, and sign-off's extraction of it at every corner.
+RC_SIGNOFF_RUN := build/signoff/$(DESIGN)_parasitics
+
+rc-source:
+	layout=$$(python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"]["def"])' \
+		signoff/$(DESIGN).toml) || exit 2; \
+	layout=$${layout%.def}; \
+	for kind in def odb spef; do test -s $$layout.$$kind || { echo "no $$layout.$$kind"; exit 2; }; done; \
+	$(SIGNOFF) signoff/$(DESIGN).toml --only parasitics -j $(THREADS) --out $(RC_SIGNOFF_RUN) || exit 2; \
+	rm -rf $(RC_SOURCE); \
+	mkdir -p $(RC_SOURCE)/signoff; \
+	for kind in def odb spef; do ln -s $$(realpath $$layout.$$kind) $(RC_SOURCE)/$(DESIGN).$$kind; done; \
+	for spef in $(RC_SIGNOFF_RUN)/parasitics/*.spef; do ln -s $$(realpath $$spef) $(RC_SOURCE)/signoff/; done
+	ls -l $(RC_SOURCE) $(RC_SOURCE)/signoff
 
 rc-calibration:
 	@mkdir -p $(RC_OUT)

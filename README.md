@@ -235,6 +235,39 @@ The figures leave out glitches (no cell delays in the simulation), the
 SRAMs' own power (reported beside them by `checks/power`), the drop on
 the supplies and any RC corner but the nominal one.
 
+## Eight-channel configuration
+
+`jabbah_irc_c8` is the same RTL with eight channels and 512-word SRAMs
+(specification, Eight-channel configuration), which the flow targets build
+with `DESIGN=jabbah_irc_c8` (see Using it). Its checks, hand-off views
+(`make DESIGN=jabbah_irc_c8 handoff`), wrapper timing and extraction
+comparison take the same variable, read its layout in
+`build/jabbah_irc_c8/flow` and write to `build/jabbah_irc_c8`. `make
+DESIGN=jabbah_irc_c8 signoff-checks`
+runs the layout checks that are not drop-in checks, each with its bad
+input, the project's own checks without `power_1_1`, and the eight-channel
+reset runs (`make test-reset-c8`, `make test-reset-c8-bad`). A miss of
+jabbah_irc_c8 stands open only while `signoff/pending` lists it as
+`jabbah_irc_c8:KEY`.
+
+| Target | Limit | Source |
+|---|---|---|
+| Idle power | at most 15% of full load (eight channels of 16-QAM, all colliding) | power check |
+| Two-QPSK power (`qpsk2`) | at most 40% of full load; four QPSK (`qpsk4`) is reported beside it | power check |
+| Clock-gated flops | at least 92% | gating share check |
+| Scan | eight chains balanced within 1% | scan shift check |
+| Input pin capacitance, every model; port cell from its pin | at most 0.02 pF; at most 50 um | `make check-ports` |
+| Fill's timing cost | setup at most 0.1 ns, clock insertion and skew at most 0.02 ns | `make fill-cost` |
+| Extraction agreement, worst 1,000 setup and hold ends | within 30 ps | `make rc-compare` |
+
+The power window of jabbah_irc_c8 is two of its 416-cycle rounds, 16.0 to
+23.428 us of each run. `runs/checks.rst` (Eight-channel configuration)
+describes the checks, and run record "Eight-channel checks" gives their
+results. `make DESIGN=jabbah_irc_c8 rc-source` fills
+`build/jabbah_irc_c8/rc_source` with the layout that sign-off reads and
+sign-off's extraction of it, which `make DESIGN=jabbah_irc_c8 rc-compare`
+then compares.
+
 ## Using it
 
 | Document | Contents |
