@@ -12,8 +12,9 @@ DESIGN_FILE := $(if $(filter jabbah_irc,$(DESIGN)),design.json,designs/$(DESIGN)
 BUILD := $(if $(filter jabbah_irc,$(DESIGN)),build/flow,build/$(DESIGN)/flow)
 # checks, hand-off views and extraction comparison of the configuration: build for jabbah_irc, build/NAME for another
 DESIGN_BUILD := $(patsubst %/flow,%,$(BUILD))
-# A failing check of jabbah_irc is listed in signoff/pending by its key alone, one of another configuration as NAME:KEY.
-PENDING := $(if $(filter jabbah_irc,$(DESIGN)),,$(DESIGN):)
+# A failing check of jabbah_irc is listed in signoff/pending by its key alone, one of another configuration as
+# NAME/KEY. The sign-off command takes a row NAME:KEY for one of its own checks and refuses any other KEY there.
+PENDING := $(if $(filter jabbah_irc,$(DESIGN)),,$(DESIGN)/)
 export FLOW_DESIGN := $(DESIGN)
 design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["$(1)"]))' 2>/dev/null)
 RTL := $(or $(call design_key,files),$(shell ls rtl/*.sv))

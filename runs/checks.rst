@@ -173,9 +173,11 @@ is timed as jabbah_irc's up to the training of channel 5.
 ``checks/checks.mk`` hold the runs and the window.
 
 A failing check of jabbah_irc_c8 passes ``make own-checks`` only while
-``signoff/pending`` lists it as ``jabbah_irc_c8:KEY`` (for example
-``jabbah_irc_c8:power``), so that no row of jabbah_irc excuses it. The same
-holds for the hand-off models and the fill cost.
+``signoff/pending`` lists it as ``jabbah_irc_c8/KEY`` (for example
+``jabbah_irc_c8/power``), so that no row of jabbah_irc excuses it. The same
+holds for the hand-off models and the fill cost. A row
+``jabbah_irc_c8:KEY`` would belong to the sign-off command, which refuses
+it unless KEY is one of its own checks.
 
 Results at both corners, run ``checks_slow_corner``
 ---------------------------------------------------

@@ -248,7 +248,7 @@ runs the layout checks that are not drop-in checks, each with its bad
 input, the project's own checks without `power_1_1`, and the eight-channel
 reset runs (`make test-reset-c8`, `make test-reset-c8-bad`). A miss of
 jabbah_irc_c8 stands open only while `signoff/pending` lists it as
-`jabbah_irc_c8:KEY`.
+`jabbah_irc_c8/KEY`.
 
 | Target | Limit | Source |
 |---|---|---|
