@@ -243,27 +243,30 @@ with `DESIGN=jabbah_irc_c8` (see Using it). Its checks, hand-off views
 (`make DESIGN=jabbah_irc_c8 handoff`), wrapper timing and extraction
 comparison take the same variable, read its layout in
 `build/jabbah_irc_c8/flow` and write to `build/jabbah_irc_c8`. `make
-DESIGN=jabbah_irc_c8 signoff-checks`
-runs the layout checks that are not drop-in checks, each with its bad
-input, the project's own checks without `power_1_1`, and the eight-channel
-reset runs (`make test-reset-c8`, `make test-reset-c8-bad`). A miss of
-jabbah_irc_c8 stands open only while `signoff/pending` lists it as
-`jabbah_irc_c8/KEY`.
+DESIGN=jabbah_irc_c8 signoff-checks` runs the layout checks that are not
+drop-in checks, each with its bad input, the project's own checks without
+`power_1_1`, and the eight-channel reset runs (`make test-reset-c8`, `make
+test-reset-c8-bad`). A miss of jabbah_irc_c8 stands open only while
+`signoff/pending` lists it as `jabbah_irc_c8/KEY`.
 
-| Target | Limit | Source |
-|---|---|---|
-| Idle power | at most 15% of full load (eight channels of 16-QAM, all colliding) | power check |
-| Two-QPSK power (`qpsk2`) | at most 40% of full load; four QPSK (`qpsk4`) is reported beside it | power check |
-| Clock-gated flops | at least 92% | gating share check |
-| Scan | eight chains balanced within 1% | scan shift check |
-| Input pin capacitance, every model; port cell from its pin | at most 0.02 pF; at most 50 um | `make check-ports` |
-| Fill's timing cost | setup at most 0.1 ns, clock insertion and skew at most 0.02 ns | `make fill-cost` |
-| Extraction agreement, worst 1,000 setup and hold ends | within 30 ps | `make rc-compare` |
+Figures are from run `c8_checks` on jabbah_irc_c8's final layout
+(`runs/c8_checks.rst`).
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Idle power | at most 15% of full load (eight channels of 16-QAM, all colliding) | 5.80 mW, 6.6% of 88.16 mW (slow); 7.25 mW, 6.7% of 109.06 mW (typical) | power check |
+| Two-QPSK power (`qpsk2`) | at most 40% of full load | 26.61 mW, 30.2% (slow); 32.98 mW, 30.2% (typical) | power check |
+| Four-QPSK power (`qpsk4`) | reported beside two QPSK | 46.50 mW, 52.7% (slow); 57.58 mW, 52.8% (typical) | power check |
+| Clock-gated flops | at least 92% | 94.19% (13,547 of 14,382 behind 304 gates) | gating share check |
+| Scan | eight chains balanced within 1% | 8 chains of 1,767 to 1,768 flops, shift clean | scan shift check |
+| Input pin capacitance, every model; port cell from its pin | at most 0.02 pF; at most 50 um | 0.0110 pF; 27.2 um (inputs), 31.8 um (outputs) | `make check-ports` |
+| Fill's timing cost | setup at most 0.1 ns, clock insertion and skew at most 0.02 ns | setup -0.005 ns; clk latest +0.021 ns (miss, listed in `signoff/pending`), median +0.017 ns, skew +0.008 ns | `make fill-cost` |
+| Extraction agreement, worst 1,000 setup and hold ends | within 30 ps | setup +1.1 ps, hold -4.1 ps, scan modes -19.3 ps | `make rc-compare` |
+| Models against the block in the wrapper | within 5 ps | within 3.54 ps (`hrdata[1]`) | `make handoff-wrapper` |
 
 The power window of jabbah_irc_c8 is two of its 416-cycle rounds, 16.0 to
 23.428 us of each run. `runs/checks.rst` (Eight-channel configuration)
-describes the checks, and run record "Eight-channel checks" gives their
-results. `make DESIGN=jabbah_irc_c8 rc-source` fills
+describes the checks. `make DESIGN=jabbah_irc_c8 rc-source` fills
 `build/jabbah_irc_c8/rc_source` with the layout that sign-off reads and
 sign-off's extraction of it, which `make DESIGN=jabbah_irc_c8 rc-compare`
 then compares.
