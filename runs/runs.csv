@@ -66,3 +66,4 @@ c8_strip_40,f524cf2 (jabbah_irc_c8; flow of 1f8a993 with the west SRAMs 40 um of
 c8_strip_20,f524cf2 (jabbah_irc_c8; flow of eb63d5e: west SRAMs 20 um off the core's edge),133941,14149,3345749.0,14143,2046253,2701.44 x 1931.58,5.218,62.1,0.25,0.00,0.70,0.00,-0.55,groute,0.488,0.00,0.100,10,,,2.358,0.327,
 c8_channel_200,f524cf2 (jabbah_irc_c8; flow of 56cca28: covariance channels 200 um),133941,14149,3345749.0,14143,2046253,2701.44 x 1931.58,5.218,62.2,-0.07,-0.20,0.82,0.00,-0.30,groute,0.647,0.00,0.100,0,,2289194,2.482,0.426,
 c8_route,f524cf2 (jabbah_irc_c8; flow of fed3d24; make DESIGN=jabbah_irc_c8 route on the layout of c8_channel_200),133941,14149,3345749.0,14143,2046253,2701.44 x 1931.58,5.218,62.2,-0.07,-0.20,0.82,0.00,-0.30,route,0.751,0.00,0.067,0,0,2289564,2.482,0.426,0
+c8_checks,f524cf2 (jabbah_irc_c8; project checks and hand-off views on the final layout that make DESIGN=jabbah_irc_c8 finish built from the route of c8_route),133941,14149,3345749.0,14143,2046253,2701.44 x 1931.58,5.218,62.2,,,,,,final,0.751,0.00,0.067,,0,,2.521,0.421,
