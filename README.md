@@ -260,7 +260,9 @@ Figures are from run `c8_checks` on jabbah_irc_c8's final layout
 | Clock-gated flops | at least 92% | 94.19% (13,547 of 14,382 behind 304 gates) | gating share check |
 | Scan | eight chains balanced within 1% | 8 chains of 1,767 to 1,768 flops, shift clean | scan shift check |
 | Input pin capacitance, every model; port cell from its pin | at most 0.02 pF; at most 50 um | 0.0110 pF; 27.2 um (inputs), 31.8 um (outputs) | `make check-ports` |
+| Setup slack with the metal fill | at least 0 | +0.745 ns with the fill grounded in sign-off's extraction, hold +0.094 ns | `make timing-fill` |
 | Fill's timing cost | setup at most 0.1 ns, clock insertion and skew at most 0.02 ns | setup -0.005 ns; clk latest +0.021 ns (miss, listed in `signoff/pending`), median +0.017 ns, skew +0.008 ns | `make fill-cost` |
+| Metal density | the kit's density rules, TopMetal2's left to the chip | Metal2 to Metal4 at 34.70 to 34.77% against the global minimum of 35% (miss, listed in `signoff/pending`); every other rule passes | density check |
 | Extraction agreement, worst 1,000 setup and hold ends | within 30 ps | setup +1.1 ps, hold -4.1 ps, scan modes -19.3 ps | `make rc-compare` |
 | Models against the block in the wrapper | within 5 ps | within 3.54 ps (`hrdata[1]`) | `make handoff-wrapper` |
 
