@@ -12,8 +12,9 @@ DESIGN_FILE := $(if $(filter jabbah_irc,$(DESIGN)),design.json,designs/$(DESIGN)
 BUILD := $(if $(filter jabbah_irc,$(DESIGN)),build/flow,build/$(DESIGN)/flow)
 # checks, hand-off views and extraction comparison of the configuration: build for jabbah_irc, build/NAME for another
 DESIGN_BUILD := $(patsubst %/flow,%,$(BUILD))
-# A failing check of jabbah_irc is listed in signoff/pending by its key alone, one of another configuration as NAME:KEY.
-PENDING := $(if $(filter jabbah_irc,$(DESIGN)),,$(DESIGN):)
+# A failing check of jabbah_irc is listed in signoff/pending by its key alone, one of another configuration as
+# NAME/KEY. The sign-off command takes a row NAME:KEY for one of its own checks and refuses any other KEY there.
+PENDING := $(if $(filter jabbah_irc,$(DESIGN)),,$(DESIGN)/)
 export FLOW_DESIGN := $(DESIGN)
 design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["$(1)"]))' 2>/dev/null)
 RTL := $(or $(call design_key,files),$(shell ls rtl/*.sv))
@@ -553,7 +554,23 @@ RC_MODES := func capture shift
 RC_ENDS := 1000
 RC_LIMIT := 0.030
 
-.PHONY: rc-calibration rc-compare
+.PHONY: rc-source rc-calibration rc-compare
+
+# Make RC_SOURCE the layout that sign-off reads, as the configuration's sign-off file names its DEF, with its database
+# and the layout tool's SPEF beside it, and sign-off's extraction of it at every corner.
+RC_SIGNOFF_RUN := build/signoff/$(DESIGN)_parasitics
+
+rc-source:
+	layout=$$(python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"]["def"])' \
+		signoff/$(DESIGN).toml) || exit 2; \
+	layout=$${layout%.def}; \
+	for kind in def odb spef; do test -s $$layout.$$kind || { echo "no $$layout.$$kind"; exit 2; }; done; \
+	$(SIGNOFF) signoff/$(DESIGN).toml --only parasitics -j $(THREADS) --out $(RC_SIGNOFF_RUN) || exit 2; \
+	rm -rf $(RC_SOURCE); \
+	mkdir -p $(RC_SOURCE)/signoff; \
+	for kind in def odb spef; do ln -s $$(realpath $$layout.$$kind) $(RC_SOURCE)/$(DESIGN).$$kind; done; \
+	for spef in $(RC_SIGNOFF_RUN)/parasitics/*.spef; do ln -s $$(realpath $$spef) $(RC_SOURCE)/signoff/; done
+	ls -l $(RC_SOURCE) $(RC_SOURCE)/signoff
 
 rc-calibration:
 	@mkdir -p $(RC_OUT)
