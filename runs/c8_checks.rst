@@ -99,6 +99,15 @@ after that of ``power``.
    * - reset runs (``tb/reset_runs``, changed here)
      - 11 of 11 PASS, and the four bad inputs caught at the first errors
        that the testbench guide gives
+   * - handoff
+     - abstract, GDS and netlist read back, every model within 0.01 ps of
+       the block, PASS; each shifted model fails
+   * - handoff-wrapper
+     - every model within 4.22 ps (``hrdata[1]``), as in run
+       ``signoff_1_2b``, PASS; ``llr_valid`` 10 ps late fails at +11.31 ps
+   * - rc-compare
+     - every line of the comparison equal to run ``rc_compare_1_2b``'s
+       (worst ends -0.5 ps, +1.6 ps and -29.7 ps), PASS
    * - bad inputs
      - each fails with exit 1 and the figures of before (``llr_valid``
        unknown in 10 cycles, 0.00% gated, chain 3 with 121 of 256 bits,
@@ -198,8 +207,13 @@ jabbah_irc_c8
        gated with the gates bypassed, chain 3 with 121 of 256 bits when cut,
        idle at 1521.0% of full load with the traces swapped, one TopMetal2
        pair, ``tone_data_40_port`` 219.0 um from its pin, ``tone_valid`` at
-       0.0500 pF
+       0.0500 pF, 10 density rules failed on the GDS without fill
      - each FAIL, exit 1
+   * - density
+     - final GDS
+     - Metal2 to Metal4 at 34.70 to 34.77% against the global minimum of
+       35% (M2.j, M3.j, M4.j); TM2.c left to the chip
+     - FAIL, open
 
 Power
 -----
@@ -372,7 +386,8 @@ every window rule passes::
    left to the chip: TM2.c, 1 markers
 
 Metal1 and Metal5 reach 36.0% and TopMetal1 26.0%, and jabbah_irc's GDS
-passes every rule. The fill of ``flow/fill.py`` must reach the global
+passes every rule. The GDS without fill, the check's bad input, fails 10
+rules (1,410 s). The fill of ``flow/fill.py`` must reach the global
 minimum on this die too. The miss stands open in ``signoff/pending`` as
 ``jabbah_irc_c8/density``.
 
@@ -383,9 +398,8 @@ What the run left out
   Each of its targets ran on its own on the same final layout, in the
   order of the list, and ``own-checks`` ran as its checks and their bad
   inputs one by one.
-- jabbah_irc's hand-off, wrapper, fill and extraction targets were not run
-  again. ``make -n`` gives their commands unchanged, and none of their
-  scripts changed.
+- jabbah_irc's fill targets were not run again. ``make -n`` gives their
+  commands unchanged, and none of their scripts changed.
 - The scan shift check holds the chains to a clean shift, not to the 1%
   balance of the specification. Both layouts are far inside it (one flop
   apart).
