@@ -67,3 +67,7 @@ c8_strip_20,f524cf2 (jabbah_irc_c8; flow of eb63d5e: west SRAMs 20 um off the co
 c8_channel_200,f524cf2 (jabbah_irc_c8; flow of 56cca28: covariance channels 200 um),133941,14149,3345749.0,14143,2046253,2701.44 x 1931.58,5.218,62.2,-0.07,-0.20,0.82,0.00,-0.30,groute,0.647,0.00,0.100,0,,2289194,2.482,0.426,
 c8_route,f524cf2 (jabbah_irc_c8; flow of fed3d24; make DESIGN=jabbah_irc_c8 route on the layout of c8_channel_200),133941,14149,3345749.0,14143,2046253,2701.44 x 1931.58,5.218,62.2,-0.07,-0.20,0.82,0.00,-0.30,route,0.751,0.00,0.067,0,0,2289564,2.482,0.426,0
 c8_checks,f524cf2 (jabbah_irc_c8; project checks and hand-off views on the final layout that make DESIGN=jabbah_irc_c8 finish built from the route of c8_route),133941,14149,3345749.0,14143,2046253,2701.44 x 1931.58,5.218,62.2,,,,,,final,0.751,0.00,0.067,,0,,2.521,0.421,
+jabbah_irc_logic,520cdcf at sixteen channels (this checkout's RTL of f524cf2 against release 1.2's netlist and layout from make release-1-2; signoff --only equiv rtl structure crossings size),138918,15493,,,,3016.80 x 2154.60,6.500,,,,,,,signoff,,,,,,,,,
+signoff_c8_1,d2d1ff6 (jabbah_irc_c8; signoff run --record on the final layout of make DESIGN=jabbah_irc_c8 finish at 73ef0e8; failed structure on an allowance that matched nothing),133941,14149,3345749.0,14143,2046253,2701.44 x 1931.58,5.218,62.2,,,,,,signoff,0.764,0.00,0.071,,0,2315403,2.521,0.421,0
+c8_fill_trial,d2d1ff6 (jabbah_irc_c8; final unfilled GDS of signoff_c8_1 filled by flow/fill.py with a last keep-out band of 0.42 um; density check only; not kept),133941,14149,3345749.0,14143,2046253,2701.44 x 1931.58,5.218,62.2,,,,,,final,,,,,,,,,
+signoff_c8,d2d1ff6 (jabbah_irc_c8; signoff run on the final layout of signoff_c8_1 with the structure allowance removed; SIGNOFF PASS 30 passed),133941,14149,3345749.0,14143,2046253,2701.44 x 1931.58,5.218,62.2,,,,,,signoff,0.764,0.00,0.071,,0,2315403,2.521,0.421,0
