@@ -363,3 +363,48 @@ hand-off folder. It writes ``build/handoff_check/release/models.tsv`` with
 every arc's setup, hold or clock-to-output, the clock tree paths, every
 pin's capacitance and each port's margin against its budget, for each mode
 and corner of both releases, and their difference.
+
+Eight-channel configuration
+---------------------------
+
+``jabbah_irc_c8`` is integrated as ``jabbah_irc`` is, with the differences
+below. Its ports, pin layers, pin sides and supply pins are those of
+``jabbah_irc``, so the same connections serve, but the outline and the pin
+places are its own: nothing of ``jabbah_irc``'s floorplan carries over.
+Its views are built by ``make DESIGN=jabbah_irc_c8 handoff`` into
+``build/jabbah_irc_c8/handoff``, under the same names with
+``jabbah_irc_c8`` in place of ``jabbah_irc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``jabbah_irc_c8`` (run ``signoff_c8``)
+   * - Outline
+     - 2701.44 x 1931.58 um (5.218 mm2) in R0, the core inset by 10.08 um
+       in x and 11.34 um in y
+   * - Pins
+     - placed by region from the SRAM boxes (layout guide, Eight-channel
+       configuration): tones in the middle 160 um of the west edge's tag
+       corridor, ``clk`` and ``rst_n`` at the south end of the west edge,
+       LLRs on the east edge, modulation, ``hclk`` and AHB-Lite on the north
+       edge and scan on the south edge
+   * - ``clk`` insertion, slow corner
+     - 2.100 to 2.521 ns (median 2.386 ns, own report on the final layout)
+   * - ``hclk`` insertion, slow corner
+     - 0.684 to 0.908 ns (median 0.897 ns)
+   * - Static IR drop
+     - 0.081% (0.97 mV), within the block's 3%
+   * - Whole block with SRAMs, sign-off's power check
+     - 172.7 mW over its own 32.5 us workload at full load
+   * - Channels
+     - 0 to 7; a pair of channel 8 to 15 is a break of the input contract,
+       and two symbols of one channel start at least 416 cycles apart
+       (Interface, Configurations)
+
+The standard-cell power of full load, idle, two and four QPSK channels,
+with the workload of each, is given in the README. The metal fill of
+``jabbah_irc_c8`` leaves Metal2 to Metal4 at 34.7%, just under the kit's
+global minimum of 35% (README, open items). The chip's global density is
+counted over the whole chip, so until the block's fill reaches the minimum
+the chip's own fill on those layers must make up the difference.

@@ -1,17 +1,30 @@
 # jabbah-irc
 
 jabbah-irc is a two-antenna interference-rejection combining (IRC) receiver
-for up to 16 concurrent 802.15.4g MR-OFDM Option 1 channels. It takes two
+for concurrent 802.15.4g MR-OFDM Option 1 channels. It takes two
 frequency-domain tones a cycle from the FFT engine, estimates each channel
 and the noise-plus-interference covariance, detects collisions from the pilot
 residuals, combines the two antennas with MMSE-IRC weights and sends 6-bit
 max-log LLRs (BPSK, QPSK, 16-QAM) to the FEC decoder. It is one flat hard
-macro, `jabbah_irc`, in IHP SG13G2 at 112 MHz with ten SRAMs.
+macro in IHP SG13G2 at 112 MHz with ten SRAMs, built from one RTL in two
+configurations that a channel-count parameter sets.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of release 1.2 (run `signoff_1_2b`),
-drawn by `make finish` from `flow/picture.tcl`.
+The picture is the routed layout of `jabbah_irc`, release 1.2 (run
+`signoff_1_2b`), drawn by `make finish` from `flow/picture.tcl`.
+
+| Configuration | Channels | SRAMs | Outline | Status |
+|---|---|---|---|---|
+| `jabbah_irc` | 16 | 1024 words | 3016.80 x 2154.60 um, 6.500 mm2 | release 1.2, commit c39bec3, signed off |
+| `jabbah_irc_c8` | 8 | 512 words | 2701.44 x 1931.58 um, 5.218 mm2 | RTL freeze d2d1ff6; SIGNOFF PASS on its final layout (run `signoff_c8`), two project checks open, not released |
+
+The specification's section "Eight-channel configuration" gives what the
+channel count changes. `design.json` describes `jabbah_irc` and
+`designs/jabbah_irc_c8.json` the derivative, and each has its sign-off
+configuration in `signoff/`.
+
+## jabbah_irc
 
 **Release 1.2: commit c39bec3, signed off.** `make signoff
 SIGNOFF_ARGS=--record` on a clean clone of commit c39bec3 with an empty
@@ -45,6 +58,19 @@ rebuild it.
 `release_1_0`, `runs/release_1_0.rst`). `make release-1-0` rebuilds its
 layout from that commit into `build/release_1_0`, byte for byte, and `make
 release-1-0-views` adds its hand-off views.
+
+This checkout keeps `jabbah_irc` at release 1.2. Its RTL now carries the
+channel count as a parameter, and at sixteen channels it is proved equal
+to freeze 520cdcf (`make equiv-freeze`, EQUIVALENT, run `c8_rtl`), with
+the locked testbench, the reset runs and the unit runs passing on it. The
+hierarchy and every instance path are those of the release. `make signoff`
+does not re-spin the layout: it rebuilds release 1.2's layout from commit
+c39bec3 into `build/release_1_2` (`make release-1-2`), signs it off with
+this checkout's RTL and locked files, and runs the release's own checks in
+its tree (`make release-1-2-checks`). On this checkout the sign-off
+command's logic checks of this RTL against release 1.2's netlist (`equiv`,
+`rtl`, `structure`, `crossings`, `size`) passed (run `jabbah_irc_logic`);
+the whole `make signoff` has not been run on it.
 
 What release 1.2 misses or leaves open, with its figure and cause:
 
@@ -80,6 +106,108 @@ What release 1.2 misses or leaves open, with its figure and cause:
   copies merged back; the merge itself is checked structurally (each
   copy's clock, enable and test enable come from its gate's nets through
   buffers and inverter pairs), not by the comparison.
+
+## jabbah_irc_c8
+
+`jabbah_irc_c8` is the same RTL with eight channels (`CHANNELS = 8`,
+selected by the define `IRC_C8`) and 512-word SRAMs, in an outline of its
+own. Its ports are those of `jabbah_irc`. A pair of channel 8 to 15 breaks
+the input contract and is counted in `ERRORS`, and two symbols of one
+channel start at least 416 cycles apart (interface, Configurations). Its
+RTL is frozen at commit d2d1ff6.
+
+![jabbah_irc_c8 routed layout](doc/layout_c8.png)
+
+**Signed off by the sign-off command, not yet released.** The final layout
+that `make DESIGN=jabbah_irc_c8 finish` built from the committed files in
+this checkout's build folder gave SIGNOFF PASS with 30 checks passed,
+`lock`, `record` and `goals` among them (run `signoff_c8`,
+`runs/c8_signoff.rst`). On the same layout every project check of `make
+DESIGN=jabbah_irc_c8 signoff-checks` passed with its bad input, except the
+metal density and the fill's clock cost, which are listed in
+`signoff/pending` (run `c8_checks`, `runs/c8_checks.rst`). `make signoff`
+has not yet been run whole on a clean checkout with an empty build folder,
+and `make release` has not been run.
+
+The flow targets build it with `DESIGN=jabbah_irc_c8` (see Using it), and
+the specification's section "Eight-channel configuration" gives what the
+channel count changes. Its checks, hand-off views
+(`make DESIGN=jabbah_irc_c8 handoff`), wrapper timing and extraction
+comparison take the same variable, read its layout in
+`build/jabbah_irc_c8/flow` and write to `build/jabbah_irc_c8`. `make
+DESIGN=jabbah_irc_c8 signoff-checks` runs the layout checks that are not
+drop-in checks, each with its bad input, the project's own checks without
+`power_1_1`, and the eight-channel reset runs (`make test-reset-c8`, `make
+test-reset-c8-bad`). A miss of jabbah_irc_c8 stands open only while
+`signoff/pending` lists it as `jabbah_irc_c8/KEY`.
+
+Figures are from run `signoff_c8` (`signoff run signoff/jabbah_irc_c8.toml`
+on the final layout of `make DESIGN=jabbah_irc_c8 finish`,
+`runs/c8_signoff.rst`) and, for the project's own checks, from run
+`c8_checks` on the same layout (`runs/c8_checks.rst`).
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Throughput | 2 tones per cycle | 2.00, symbols of a channel 416 cycles apart | sign-off bench (`workload`) |
+| Latency, last tone in to last LLR out | at most 84 cycles | 79 in every bench run | sign-off bench |
+| Cells | 133,931 standard cells and 10 SRAMs, the first synthesis (specification, Eight-channel configuration) | 133,931 standard cells and 10 SRAMs after synthesis, 14,149 registers; 158,225 cells placed | `make DESIGN=jabbah_irc_c8 synth`; sign-off size |
+| Outline | 1.4:1 at 62% from the first synthesis, under 7 mm2 | 2701.44 x 1931.58 um, 5.218 mm2; 61.9% by the formula | `make DESIGN=jabbah_irc_c8 check-floorplan`; sign-off goals |
+| Setup slack, slow corner, 5% derates | at least 0 | +0.764 ns (func); capture and shift +23.41 ns | sign-off slack |
+| Hold slack, every corner | at least 0 | +0.071 ns (fast corner); +0.138 ns slow | sign-off slack |
+| Clock insertion delay and skew, clk | at most 3.0 ns, at most 0.6 ns | 2.521 ns and 0.421 ns (own report, every sink, final layout, slow); port registers within 0.272 ns (sign-off) | clock tree report; sign-off clocks |
+| Clock pin slew, typical corner | at most 0.150 ns | 82.7 ps (sign-off) | sign-off clocks |
+| Slew, capacitance, fanout | the libraries' limits | 28 of 28 within their limits | sign-off electrical |
+| DRC, LVS, antennas, routing | clean | 0 DRC markers (extra rules included), LVS matched, 0 antenna, 0 router violations | sign-off drc, lvs, antenna, routing |
+| Static IR drop | 3% per rail | 0.081% (0.97 mV) | sign-off ir |
+| Equivalence, final netlist against RTL | proved | proved (exit 0) with the gate copies merged back | `make DESIGN=jabbah_irc_c8 equiv`; sign-off equiv, rtl |
+| Coverage | 90% of lines and branches | 99.47% lines, 98.57% branches | sign-off coverage |
+| Mutants | 85% of all, 70% of control | 96.7%, 100.0% (90.0% of control by the design's own bench alone); survivor 17 (the 512-word wrapper's read flag also set on writes) shown harmless by `make prove-sram-capture` | sign-off mutants |
+| Idle power | at most 15% of full load (eight channels of 16-QAM, all colliding) | 5.80 mW, 6.6% of 88.16 mW (slow); 7.25 mW, 6.7% of 109.06 mW (typical) | power check |
+| Two-QPSK power (`qpsk2`) | at most 40% of full load | 26.61 mW, 30.2% (slow); 32.98 mW, 30.2% (typical) | power check |
+| Four-QPSK power (`qpsk4`) | reported beside two QPSK | 46.50 mW, 52.7% (slow); 57.58 mW, 52.8% (typical) | power check |
+| Clock-gated flops | at least 92% | 94.19% (13,547 of 14,382 behind 304 gates) | gating share check |
+| Scan | eight chains balanced within 1% | 8 chains of 1,767 to 1,768 flops, shift clean | scan shift check |
+| Input pin capacitance, every model; port cell from its pin | at most 0.02 pF; at most 50 um | 0.0110 pF; 27.2 um (inputs), 31.8 um (outputs) | `make check-ports` |
+| Setup slack with the metal fill | at least 0 | +0.745 ns with the fill grounded in sign-off's extraction, hold +0.094 ns | `make timing-fill` |
+| Fill's timing cost | setup at most 0.1 ns, clock insertion and skew at most 0.02 ns | setup -0.005 ns; clk latest +0.021 ns (miss, listed in `signoff/pending`), median +0.017 ns, skew +0.008 ns | `make fill-cost` |
+| Metal density | the kit's density rules, TopMetal2's left to the chip | Metal2 to Metal4 at 34.70 to 34.77% against the global minimum of 35% (miss, listed in `signoff/pending`); every other rule passes | density check |
+| Extraction agreement, worst 1,000 setup and hold ends | within 30 ps | setup +1.1 ps, hold -4.1 ps, scan modes -19.3 ps | `make rc-compare` |
+| Models against the block in the wrapper | within 5 ps | within 3.54 ps (`hrdata[1]`) | `make handoff-wrapper` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | sign-off run |
+
+The power window of jabbah_irc_c8 is two of its 416-cycle rounds, 16.0 to
+23.428 us of each run. `runs/checks.rst` (Eight-channel configuration)
+describes the checks. `make DESIGN=jabbah_irc_c8 rc-source` fills
+`build/jabbah_irc_c8/rc_source` with the layout that sign-off reads and
+sign-off's extraction of it, which `make DESIGN=jabbah_irc_c8 rc-compare`
+then compares.
+
+What `jabbah_irc_c8` misses or leaves open:
+
+- The metal fill leaves Metal2, Metal3 and Metal4 at 34.70%, 34.69% and
+  34.77% of the die against the kit's global minimum of 35%, listed in
+  `signoff/pending`. The fill draws every band down to 0.5 um from the
+  signal wires and still falls 1.3 points short of its 36% target. A trial
+  fill of the same routed layout with one more band at 0.42 um, the kit's
+  filler space, passed every density rule but TopMetal2's (run
+  `c8_fill_trial`). It is not in the flow yet, because it changes the ECO
+  stage's input and needs the layout signed off again.
+- The fill moves the latest `clk` sink by +0.021 ns at the slow corner
+  against the 0.02 ns bound (median +0.017 ns), listed in
+  `signoff/pending`.
+- After a decoder stall that leaves data passes waiting, training passes
+  queue behind each other, and a channel's first data symbol, exactly 416
+  cycles after its LTF2, can be dropped (design review D1; the
+  `backpressure` run checks the drop). No buffered word is overwritten.
+- Mutant 17 (the 512-word wrapper's read flag also set on writes) survives
+  in the sign-off command's count. `make prove-sram-capture` shows that it
+  only reloads the value the flop holds (`runs/c8_bench.rst`).
+- In the idle run, 3.66 of 5.80 mW (slow) is the clock tree above the gates,
+  built as `jabbah_irc`'s is (`runs/c8_signoff.rst`, Clock power by class).
+- The bench runs take about 64 s together on a loaded machine, above the
+  sign-off command's guidance of 40 s.
+- `make signoff` has not been run whole on a clean checkout, and `make
+  release` has not been run on this layout.
 
 ## Release 1.1 and release 1.2
 
@@ -125,7 +253,7 @@ sign-off's on its final layout. The `hclk` skew of release 1.2 is the
 other `hclk` registers coming after those behind the snapshot gate, which
 now has a root of its own.
 
-## Targets and results
+## Targets and results of jabbah_irc
 
 Figures are from run `signoff_1_2b` (`make signoff` on a clean clone of
 commit c39bec3 with an empty build folder, `runs/release_1_2b.rst`), unless
@@ -174,10 +302,12 @@ the locked testbench in run `signoff_1_2b` itself. Mutant 7 (the training
 kind bit where `raw` is set) survives; it is asserted in the RTL and its
 proof is undecided (`runs/mutant7_proof.rst`).
 
-## Hand-off views
+## Hand-off views of jabbah_irc
 
-`make handoff` builds the views into `build/handoff` and reads each of them
-back once: the GDS with its metal fill, the LEF abstract (pins on Metal2
+Release 1.2's views are built in its own tree by `make release-1-2-views`,
+into `build/release_1_2/build/handoff`. There, as in this checkout, `make
+handoff` builds the views into `build/handoff` and reads each of them back
+once: the GDS with its metal fill, the LEF abstract (pins on Metal2
 and Metal3, supplies on TopMetal1, Metal1 to TopMetal1 obstructed, TopMetal2
 free), the routed netlist, SPEF at the slow and fast corners, Liberty
 models of the functional and scan shift modes at both corners (each model
@@ -235,44 +365,6 @@ The figures leave out glitches (no cell delays in the simulation), the
 SRAMs' own power (reported beside them by `checks/power`), the drop on
 the supplies and any RC corner but the nominal one.
 
-## Eight-channel configuration
-
-`jabbah_irc_c8` is the same RTL with eight channels and 512-word SRAMs
-(specification, Eight-channel configuration), which the flow targets build
-with `DESIGN=jabbah_irc_c8` (see Using it). Its checks, hand-off views
-(`make DESIGN=jabbah_irc_c8 handoff`), wrapper timing and extraction
-comparison take the same variable, read its layout in
-`build/jabbah_irc_c8/flow` and write to `build/jabbah_irc_c8`. `make
-DESIGN=jabbah_irc_c8 signoff-checks` runs the layout checks that are not
-drop-in checks, each with its bad input, the project's own checks without
-`power_1_1`, and the eight-channel reset runs (`make test-reset-c8`, `make
-test-reset-c8-bad`). A miss of jabbah_irc_c8 stands open only while
-`signoff/pending` lists it as `jabbah_irc_c8/KEY`.
-
-Figures are from run `c8_checks` on jabbah_irc_c8's final layout
-(`runs/c8_checks.rst`).
-
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Idle power | at most 15% of full load (eight channels of 16-QAM, all colliding) | 5.80 mW, 6.6% of 88.16 mW (slow); 7.25 mW, 6.7% of 109.06 mW (typical) | power check |
-| Two-QPSK power (`qpsk2`) | at most 40% of full load | 26.61 mW, 30.2% (slow); 32.98 mW, 30.2% (typical) | power check |
-| Four-QPSK power (`qpsk4`) | reported beside two QPSK | 46.50 mW, 52.7% (slow); 57.58 mW, 52.8% (typical) | power check |
-| Clock-gated flops | at least 92% | 94.19% (13,547 of 14,382 behind 304 gates) | gating share check |
-| Scan | eight chains balanced within 1% | 8 chains of 1,767 to 1,768 flops, shift clean | scan shift check |
-| Input pin capacitance, every model; port cell from its pin | at most 0.02 pF; at most 50 um | 0.0110 pF; 27.2 um (inputs), 31.8 um (outputs) | `make check-ports` |
-| Setup slack with the metal fill | at least 0 | +0.745 ns with the fill grounded in sign-off's extraction, hold +0.094 ns | `make timing-fill` |
-| Fill's timing cost | setup at most 0.1 ns, clock insertion and skew at most 0.02 ns | setup -0.005 ns; clk latest +0.021 ns (miss, listed in `signoff/pending`), median +0.017 ns, skew +0.008 ns | `make fill-cost` |
-| Metal density | the kit's density rules, TopMetal2's left to the chip | Metal2 to Metal4 at 34.70 to 34.77% against the global minimum of 35% (miss, listed in `signoff/pending`); every other rule passes | density check |
-| Extraction agreement, worst 1,000 setup and hold ends | within 30 ps | setup +1.1 ps, hold -4.1 ps, scan modes -19.3 ps | `make rc-compare` |
-| Models against the block in the wrapper | within 5 ps | within 3.54 ps (`hrdata[1]`) | `make handoff-wrapper` |
-
-The power window of jabbah_irc_c8 is two of its 416-cycle rounds, 16.0 to
-23.428 us of each run. `runs/checks.rst` (Eight-channel configuration)
-describes the checks. `make DESIGN=jabbah_irc_c8 rc-source` fills
-`build/jabbah_irc_c8/rc_source` with the layout that sign-off reads and
-sign-off's extraction of it, which `make DESIGN=jabbah_irc_c8 rc-compare`
-then compares.
-
 ## Using it
 
 | Document | Contents |
@@ -290,44 +382,57 @@ The test command, run by CI on every landing, is
 
     make test
 
-It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and
-`mutants` checks, the reset runs of the reset testbench, the layout flow at
-full size through detailed routing with its checks (constraints that match
-nothing, unconstrained endpoints, macros, supplies, unrouted nets, router
-violations, slack), the early sign-off of the constraints on the placed
-design, the floorplan check and the equivalence of the layout's netlist
-with the RTL.
+It runs, for each configuration side by side, the sign-off command's
+`lock`, `design`, `bench`, `coverage` and `mutants` checks, the reset runs
+of its reset testbench, the layout flow at full size through detailed
+routing with its checks (constraints that match nothing, unconstrained
+endpoints, macros, supplies, unrouted nets, router violations, slack), the
+early sign-off of the constraints on the placed design, the floorplan
+check and the equivalence of the layout's netlist with the RTL. A local run
+of `.ci/run` with an empty `HOME` on a clean clone of commit 659d436 passed
+in 22 minutes.
 
-`make signoff` rebuilds every result from a clean checkout to the filled
-GDS and the hand-off views, with the setup ECO on the metal fill between
-the detailed route and the final views, and runs the flow's checks, the
-netlist-to-RTL comparison with the clock gate copies merged back (`make
-equiv`, and `make equiv-merge-bad`), the clock tree report on the final
-layout at every corner, the timing with metal fill (`make timing-fill`)
-and the fill's cost on the routed layout (`make fill-cost`), the hand-off
-views with the wrapper timing (`make handoff-wrapper`), the project's own
-checks with their bad inputs, port cells and pin capacitance among them
-(`runs/checks.rst`, `make check-ports`), the reset runs and the whole
-sign-off run. It builds release 1.0 from commit 1f93000 beside the current
-layout (`make release-1-0`), and holds the final layout to its pins,
-outline, SRAMs, grid and clock insertion (`make frozen`, `make
-dropin-checks`). A project check that fails passes there only while
-`signoff/pending` lists its key, with its reason. Run it from a checkout
-with the locked testbench beside it, so that the `lock` check compares it.
-After a change that moves the main figures, run it with
-`SIGNOFF_ARGS=--record` and commit `runs/signoff.csv`. `make release` runs
-the sign-off command's release bars on the layout that `make signoff` left.
+Add `DESIGN=jabbah_irc_c8` to any flow or check target to build or check
+the eight-channel configuration from `designs/jabbah_irc_c8.json` into
+`build/jabbah_irc_c8` (`doc/floorplan.rst`, Eight-channel configuration).
+Plain targets build `jabbah_irc` into `build/flow`. `make finish` builds a
+configuration's final layout.
+
+`make signoff` builds and signs off both configurations from a clean
+checkout. For `jabbah_irc` it rebuilds release 1.2's layout from commit
+c39bec3 into `build/release_1_2` (`make release-1-2`) and release 1.0's
+into `build/release_1_0` (`make release-1-0`), runs the whole sign-off run
+of `signoff/jabbah_irc.toml`, which judges that layout with this
+checkout's RTL and locked files, runs the release's own checks in its tree
+(`make release-1-2-checks`: flow, floorplan, equivalence, clock tree,
+hand-off views and wrapper timing, own checks, drop-in checks, reset and
+unit runs, timing with fill and the fill's cost, each with its bad input),
+and proves this RTL equal to freeze 520cdcf (`make equiv-freeze`, with
+`make equiv-freeze-bad`). For `jabbah_irc_c8` it builds the filled GDS and
+the views with the setup ECO on the metal fill, runs the whole sign-off run
+of `signoff/jabbah_irc_c8.toml` and its checks (`make DESIGN=jabbah_irc_c8
+signoff-checks`), and the eight-channel testbench's bad inputs (`make
+test-bench-c8-bad`). A project check that fails passes there only while
+`signoff/pending` lists its key, with its reason (`jabbah_irc_c8/KEY` for
+the derivative). Run it from a checkout with the locked files beside it,
+so that the `lock` check compares them. After a change that moves the main
+figures, run it with `SIGNOFF_ARGS=--record` and commit `runs/signoff.csv`.
+`make release` runs the sign-off command's release bars of both
+configurations on the layouts that `make signoff` left.
+
+The tree of an older release, such as `build/release_1_2/source`, holds
+that release's own files and none of the locked files added since, such as
+`signoff/jabbah_irc_c8.limits.toml`. Its own `make signoff` therefore
+fails the `lock` check unless you copy today's locked files into it first,
+and its `lock` check compares them only where the locked files lie beside
+that tree. `make signoff` in this checkout avoids both, because it runs the
+sign-off command from here on the release's layout.
+
 `make rc-compare RC_SOURCE=FOLDER` compares the flow's extraction with
 sign-off's on a layout (`runs/extraction_calibration.rst`), and `make
 prove-pass-queue` and `make prove-pass-queue-cycle` run the formal proof of
 the pass queue's training kind (`runs/mutant7_proof.rst`); neither is part
 of `make signoff`.
-`make finish` alone builds the final layout in `build/flow/final`.
-Add `DESIGN=jabbah_irc_c8` to any flow target to build the eight-channel
-configuration from `designs/jabbah_irc_c8.json` into
-`build/jabbah_irc_c8/flow`, with its own outline, SRAM plan and pins
-(`doc/floorplan.rst`, Eight-channel configuration); it has been taken
-through detailed routing (`runs/c8_floorplan.rst`).
 
 A stage reruns when the content of one of its inputs changes, not its
 date. The Makefile keeps a checksum of each input file, outputs of earlier
