@@ -81,6 +81,17 @@ Figures
      - proved, with 1,446 of 45,633 compare points of the ``rtl`` check on
        20,000 random cycles
 
+Project checks
+--------------
+
+``make DESIGN=jabbah_irc_c8 signoff-checks`` ran on the same layout in one
+piece after the second run. Every check passed, and each of its 35 bad
+inputs failed as it must, except two checks that stand open in
+``signoff/pending``::
+
+   open, listed in signoff/pending: jabbah_irc_c8/density
+   open, listed in signoff/pending: jabbah_irc_c8/fill_cost
+
 Clock power by class
 --------------------
 

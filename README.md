@@ -389,8 +389,8 @@ routing with its checks (constraints that match nothing, unconstrained
 endpoints, macros, supplies, unrouted nets, router violations, slack), the
 early sign-off of the constraints on the placed design, the floorplan
 check and the equivalence of the layout's netlist with the RTL. A local run
-of `.ci/run` with an empty `HOME` on a clean clone of commit 659d436 passed
-in 22 minutes.
+of `.ci/run` with an empty `HOME` on a clean clone of commit 3524b94 passed
+in 18 minutes.
 
 Add `DESIGN=jabbah_irc_c8` to any flow or check target to build or check
 the eight-channel configuration from `designs/jabbah_irc_c8.json` into
