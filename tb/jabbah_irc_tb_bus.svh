@@ -180,32 +180,32 @@ task automatic reset_value_reads(bit start_now, string context_text);
   int first;
   pipe_clear();
 
-  // right after hresetn, the first two address phases fall in the release window
+  // right after hresetn, a write in the first cycle is taken and read back in the second, and the reset value is
+  // written again in the third, before the hclk side sends its first configuration copy
   first = 0;
   if (start_now) begin
     pipe_add(K_NONSEQ, 1'b1, A_THRESHOLD, 32'h55);
-    pipe_add(K_NONSEQ, 1'b0, A_ID, 0);
-    first = 2;
+    pipe_add(K_NONSEQ, 1'b0, A_THRESHOLD, 0);
+    pipe_add(K_NONSEQ, 1'b1, A_THRESHOLD, 32'h60);
   end
-  pipe_add(K_NONSEQ, 1'b0, A_THRESHOLD, 0);
 
   // the snapshot keeps its reset value in the 4th to 6th cycles after hresetn, before the 3-cycle wait has run out
   if (start_now)
     repeat (3) pipe_add(K_NONSEQ, 1'b0, A_SYMBOLS, 0);
+  pipe_add(K_NONSEQ, 1'b0, A_THRESHOLD, 0);
   pipe_add(K_NONSEQ, 1'b0, A_ID, 0);
   pipe_add(K_NONSEQ, 1'b0, A_FORGET, 0);
   pipe_add(K_NONSEQ, 1'b0, A_LLR_SHIFT, 0);
   pipe_add(K_NONSEQ, 1'b0, A_CTRL, 0);
   ahb_pipe(start_now);
-  if (start_now)
-    pipe_expect(1, 32'h0, {"(second transfer, in the release window) ", context_text});
-  pipe_expect(first, 32'h60, {"(first transfer after the window) ", context_text});
   if (start_now) begin
+    pipe_expect(1, 32'h55, {"(written in the first cycle after hresetn, read in the second) ", context_text});
     for (int index = 3; index < 6; index++)
       pipe_expect(index, 32'h0, $sformatf("(transfer %0d after hresetn, snapshot renewed before the wait ran out) %s",
                                           index + 1, context_text));
-    first = first + 3;
+    first = 6;
   end
+  pipe_expect(first, 32'h60, context_text);
   pipe_expect(first + 1, ID_VALUE, context_text);
   pipe_expect(first + 2, 32'h3, context_text);
   pipe_expect(first + 3, 32'h6, context_text);
