@@ -631,39 +631,26 @@ own-checks: $(FINAL).gds
 	$(MAKE) -f Makefile -f checks/checks.mk checks-bad || status=1; \
 	exit $$status
 
-# Every result of both configurations from a clean checkout. jabbah_irc stays release 1.2: its layout is rebuilt from
-# the release's own commit (make release-1-2), signed off with this checkout's RTL and locked files, and held to the
-# release's own checks, while make equiv-freeze proves this RTL equal to the frozen RTL that the release was built
-# from. jabbah_irc_c8 is built here. Each sign-off run ends SIGNOFF PASS or, with every miss listed in signoff/pending,
+# Every result of both configurations from a clean checkout: each configuration's final layout is built here, signed
+# off and held to its own checks. Each sign-off run ends SIGNOFF PASS or, with every miss listed in signoff/pending,
 # SIGNOFF OPEN.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 
 # After a change that moves the main figures, run make signoff SIGNOFF_ARGS=--record and commit runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-jabbah-irc signoff-jabbah-irc-rtl signoff-jabbah-irc-c8 signoff-run signoff-checks release \
+.PHONY: signoff signoff-jabbah-irc signoff-jabbah-irc-c8 signoff-run signoff-checks release \
 	release-jabbah-irc release-jabbah-irc-c8 views clock-tree-final own-checks
 
 signoff:
 	$(MAKE) signoff-jabbah-irc
 	$(MAKE) signoff-jabbah-irc-c8
 
-# Release 1.0's layout, which the drop-in checks read, builds beside release 1.2's. The release's checks run beside
-# the whole sign-off run, which reads the same final layout and changes nothing in the build.
+# Release 1.0's layout, which the drop-in checks and the frozen pins read, builds beside this one. The checks run
+# beside the whole sign-off run, which reads the same final layout and changes nothing in the build.
 signoff-jabbah-irc:
-	$(MAKE) -j2 release-1-0 release-1-2
-	$(MAKE) -j2 signoff-run release-1-2-checks
-	$(MAKE) signoff-jabbah-irc-rtl
-
-# this checkout's RTL at sixteen channels
-signoff-jabbah-irc-rtl:
-	$(MAKE) equiv-freeze
-	$(MAKE) equiv-freeze-bad
-	$(MAKE) test-reset
-	$(MAKE) test-reset-bad
-	$(MAKE) test-assertions-bad
-	$(MAKE) test-lane
-	$(MAKE) test-pointer-recovery
+	$(MAKE) -j2 release-1-0 finish
+	$(MAKE) -j2 signoff-run signoff-checks
 
 signoff-jabbah-irc-c8:
 	$(MAKE) DESIGN=jabbah_irc_c8 finish

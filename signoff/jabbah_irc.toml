@@ -5,12 +5,11 @@ design = "design.json"
 [vars]
 release_1_0_def = "build/release_1_0/build/flow/final/jabbah_irc.def"
 
-# Release 1.2's layout, built by make release-1-2 from its own commit; the RTL is this checkout's at sixteen channels,
-# which make equiv-freeze proves equal to the frozen RTL that the release was built from.
+# the final layout, from the flow under build/flow
 [files]
-synth = "build/release_1_2/build/flow/synth/jabbah_irc.v"
-def = "build/release_1_2/build/flow/final/jabbah_irc.def"
-gds = "build/release_1_2/build/flow/final/jabbah_irc.gds"
+synth = "build/flow/synth/jabbah_irc.v"
+def = "build/flow/final/jabbah_irc.def"
+gds = "build/flow/final/jabbah_irc.gds"
 
 # The platform's single-port views give A_DOUT a capacitance limit of 6.4e-14 pF; the kit's own views give 0.064.
 # early starts of every channel at several distances below the 832-cycle spacing, and starts at exactly 832
