@@ -187,13 +187,18 @@ Input contract
 - A channel-symbol is 52 pairs of one channel and one type, in consecutive
   cycles, pair 0 to 51 in order.
 - Channel-symbols may follow each other back to back or with gaps.
-- Two symbols of one channel start at least the symbol spacing apart.
+- Two symbols of one channel start at least the symbol spacing apart. The
+  spacing holds from every pair 0 that starts a symbol, also for dropped and
+  ignored symbols and while tones are discarded.
 - Every pair carries a channel of the configuration.
 - ``tone_type`` 0 marks a symbol that the block ignores. Its pairs must still
   keep the contract.
 
-A break of the contract is detected in the cycle it occurs and counted in
-``ERRORS``. These count as breaks:
+A break of the contract is detected in the cycle it occurs and counted by
+the state of that cycle, whatever the state was at the symbol's pair 0.
+While tones are taken it counts in ``ERRORS``. While they are discarded a
+breaking pair counts only in ``DISCARDS``, and a cycle without
+``tone_valid`` is not counted. These count as breaks:
 
 - a cycle without ``tone_valid``, or with another channel, type or pair
   than the next one expected, while a symbol is open;
@@ -206,7 +211,8 @@ A break of the contract is detected in the cycle it occurs and counted in
 The open symbol is abandoned: its pairs are discarded and it is never
 passed on. A pair 0 that breaks an open symbol starts a new one, unless it
 breaks the spacing rule itself. Nothing buffered for another channel, and no
-symbol waiting for its pass, is touched by a break.
+symbol waiting for its pass, is touched by a break. An abandoned LTF2
+leaves the channel's LTF1-valid bit as it was.
 
 A cycle counts at most once in ``ERRORS``, also where a pair breaks the
 contract in two ways. A pair of a channel that the configuration does not
@@ -222,7 +228,8 @@ Symbol acceptance
 
 A channel-symbol that keeps the contract is accepted, written into the
 symbol buffer and queued for its pass, unless one of the rules below drops
-or ignores it. A dropped symbol is counted in ``DROPS``.
+or ignores it. A dropped symbol is counted in ``DROPS``. The first row of
+the table that applies decides.
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +269,8 @@ of that channel applies to that symbol.
 The data symbol number of a channel counts its data symbols since the LTF2
 that trained it, dropped and ignored ones included, starting at 0. It leaves
 with the symbol's beats as ``llr_symbol``, so the decoder can tell a lost
-symbol and insert erasures.
+symbol and insert erasures. A data symbol abandoned after its pair 0 still
+advances the number and the pilot sequence.
 
 Passes
 ------
@@ -402,7 +410,14 @@ Addresses not listed read 0 and ignore writes.
      - 0
      - Pairs discarded while disabled or unconfigured
 
-The counters wrap at 2^32. Every read-only register except ``ID`` is a
+Bits not listed read 0 and ignore writes, and a read of any size returns
+the whole word. The counters wrap at 2^32. ``ERRORS`` and ``DISCARDS``
+count a pair at the second ``clk`` edge after the edge that registers it at
+the input, and ``SYMBOLS`` and ``DROPS`` count a symbol at the second edge
+after the one that registers its last pair. ``COLLISIONS`` and the
+channel's ``COLLISION`` bit change 13 cycles after its data pass starts
+(specification, Collision decision).
+Every read-only register except ``ID`` is a
 snapshot of ``clk``-domain state. The configuration registers (``CTRL``,
 ``THRESHOLD``, ``FORGET``, ``LLR_SHIFT``) are copied to the ``clk`` domain
 again and again, so a write reaches it within 16 ``hclk`` cycles plus 8
@@ -423,7 +438,8 @@ Resets
      - What it does
    * - ``rst_n`` alone
      - 4 ``clk`` cycles
-     - Clears the ``clk`` domain: open symbols, queued and running passes,
+     - Clears the ``clk`` domain: open symbols, the spacing counts, queued
+       and running passes,
        the LLR FIFO, every channel's trained, LTF1-valid and scheme state,
        the counters and the configuration copy. SRAM contents stay but are
        never used before a channel trains again. The ``hclk`` registers keep
@@ -434,13 +450,17 @@ Resets
    * - ``hresetn`` alone
      - 4 ``hclk`` cycles
      - Returns the registers to their reset values, which are then copied
-       to the ``clk`` domain; the ``clk`` domain otherwise runs on. With
+       to the ``clk`` domain; the ``clk`` domain otherwise runs on. A write
+       that has not landed when ``hresetn`` is asserted may be lost. With
        ``ENABLE`` back at 0, tones are discarded from the copy on. The read
        snapshot is renewed from the running ``clk`` domain.
    * - Both
      - Both of the above
      - Everything returns to its reset state.
 
+Cycle ``n`` after a reset ends is the cycle that ends with rising edge
+``n`` of its clock after the release, and an input sampled at that edge is
+in cycle ``n``.
 While ``rst_n`` is asserted, and until its synchronizer releases the
 ``clk`` domain two cycles after it ends, ``llr_valid`` is 0 and tones are
 not taken. Every other ``llr_*`` output is 0 from reset until the first
