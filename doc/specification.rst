@@ -441,7 +441,8 @@ decoder takes its last beat. Cycle ``n`` is the cycle after edge ``n``.
    * - Total
      - 79
 
-This holds for every data symbol in any mix of symbol kinds. Let symbol
+This holds for every data symbol in any mix of symbol kinds, once the
+passes held by earlier back-pressure have drained. Let symbol
 ``k`` have its last pair registered at edge ``L(k)``. It is queued in cycle
 ``L(k) + 1``, and its pass, training or data, can start in cycle
 ``L(k) + 2``. The pass before it started no later than ``L(k-1) + 2`` and
