@@ -197,10 +197,11 @@ class Case:
                     self.pending.discard(channel)
                     disposition = "drop"
 
-            # A data symbol is marked pending only behind its channel's LTF2, whose pass resets the data symbol
-            # number and the pilot sequence when it retires, so the drop advances neither.
+            # A data symbol is marked pending only behind its channel's LTF2, which restarts the data symbol number
+            # and the pilot sequence at its pair 0, so the drop advances both.
             elif kind == 3 and channel in self.pending:
                 self.pending.discard(channel)
+                self.model.skip(channel)
                 disposition = "drop"
         self.open = dict(channel=channel, kind=kind, next=1, pairs=[data], disposition=disposition,
                          scheme=self.scheme[channel], bits=self.next_bits)

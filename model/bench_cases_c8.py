@@ -204,7 +204,7 @@ def backpressure():
     # Design review D1: a stall leaves the data passes of channels 0 to 3 waiting, then channels 4 to 7 send LTF1
     # and LTF2 back to back between the data. Each training pass waits behind the one before it, so channel 7's
     # LTF2 pass is still pending when its first data symbol arrives exactly one spacing later, and that symbol is
-    # dropped.
+    # dropped but numbered.
     def release_then(channel):
         case.mark(READY_HIGH)
         case.training(channel, 1)
@@ -220,13 +220,76 @@ def backpressure():
     case.round(plan)
     case.pending.add(7)
     plan = data_plan(case, range(4))
-    plan[7] = lambda: case.data(7, keep_pn=True)
+    plan[7] = lambda: case.data(7)
     case.round(plan)
 
-    # once the lanes have drained, channel 7's next data symbol is its first
+    # once the lanes have drained, channel 7's next data symbol is its second
     case.idle(case.spacing)
     case.round(data_plan(case, EVERYONE))
     case.settle()
+    case.check()
+    case.end()
+    return case
+
+
+def backlog(name, seed, last):
+    """Design review D1 on four trained channels, with last(case) driving channel 7 in slot 7 of the last round."""
+    case = eight_channel_case(name, seed=seed)
+    early, late = list(range(4)), list(range(4, 8))
+    case.setup()
+    case.mods({c: 1 + c % 3 for c in early})
+    case.round(training_plan(case, early, 1))
+    case.round(training_plan(case, early, 2))
+    case.round(data_plan(case, early))
+    case.check()
+
+    # hold llr_ready low from slot 0 to the first cycle of slot 4, so that the data passes of channels 0 to 3 wait
+    def release_then(channel):
+        case.mark(READY_HIGH)
+        case.training(channel, 1)
+
+    case.held = True
+    case.mark(READY_LOW)
+    plan = data_plan(case, early)
+    plan.update(training_plan(case, late, 1))
+    plan[4] = lambda: release_then(4)
+    case.round(plan)
+
+    # each late channel sets its scheme during its own LTF2
+    plan = data_plan(case, early)
+    for c in late:
+        plan[c] = lambda c=c: case.training(c, 2, mods={20: (c, 1 + c % 3)})
+    case.round(plan)
+
+    # channel 7's LTF2 pass is still pending at slot 7, exactly one spacing after the LTF2
+    case.pending.add(7)
+    plan = data_plan(case, early)
+    plan[7] = lambda: last(case)
+    case.round(plan)
+    case.held = False
+    return case
+
+
+def backlog_data():
+    """The symbol at one spacing is dropped, and the next one leaves as number 1 with the pilots of number 1."""
+    case = backlog("backlog_data", 23, lambda case: case.data(7))
+    case.idle(case.spacing)
+    for _ in range(2):
+        case.round(data_plan(case, EVERYONE))
+    case.check()
+    case.end()
+    return case
+
+
+def backlog_retrain():
+    """An LTF1 dropped behind the pending LTF2 pass leaves channel 7 untrained, so the new packet is dropped."""
+    case = backlog("backlog_retrain", 24, lambda case: case.training(7, 1))
+    plan = data_plan(case, range(4))
+    plan[7] = lambda: case.training(7, 2)
+    case.round(plan)
+    case.check()
+    for _ in range(2):
+        case.round(data_plan(case, EVERYONE))
     case.check()
     case.end()
     return case
@@ -587,5 +650,5 @@ def peak():
     return case
 
 
-RUNS = [workload, idle, qpsk2, qpsk4, mixed, burst, backpressure, contract, reset_clk, reset_hclk, reset_both,
-        registers, spacing, peak]
+RUNS = [workload, idle, qpsk2, qpsk4, mixed, burst, backpressure, backlog_data, backlog_retrain, contract, reset_clk,
+        reset_hclk, reset_both, registers, spacing, peak]

@@ -302,6 +302,13 @@ class Model:
         state.pn_state = 0x1FF
         return None
 
+    def skip(self, channel):
+        """A data symbol dropped behind its channel's pending pass still takes a number and eight pilot polarities."""
+        state = self.channels[channel]
+        if state.trained:
+            _, state.pn_state = pilot_signs(state.pn_state)
+            state.symbol = (state.symbol + 1) & 0xFF
+
     def _data(self, channel, state, tones):
         if not state.trained:
             self.counts["drops"] += 1
