@@ -61,6 +61,7 @@ module pass_queue_formal (
     logic [1:0]  enqueue_slot;
     logic [15:0] pending;
     logic [15:0] trained;
+    logic [15:0] training;
     logic [15:0] ltf1_valid;
     logic        release_valid;
     logic [1:0]  release_slot;
@@ -86,6 +87,7 @@ module pass_queue_formal (
         .cfg_enable        (cfg_enable),
         .pending           (pending),
         .trained           (trained),
+        .training          (training),
         .ltf1_valid        (ltf1_valid),
         .release_valid     (release_valid),
         .release_slot      (release_slot),
@@ -155,6 +157,7 @@ module pass_queue_formal (
         .pass_llr_shift  (),
         .pending         (pending),
         .trained         (trained),
+        .training        (training),
         .ltf1_valid      (ltf1_valid),
         .ltf2_done       (),
         .ltf2_channel    (),

@@ -53,6 +53,7 @@ module irc_pass_queue #(
     // channel state
     output logic [CHANNELS-1:0]       pending,
     output logic [CHANNELS-1:0]       trained,
+    output logic [CHANNELS-1:0]       training,
     output logic [CHANNELS-1:0]       ltf1_valid,
     output logic                      ltf2_done,
     output logic [CHANNEL_BITS-1:0]   ltf2_channel,
@@ -358,6 +359,7 @@ module irc_pass_queue #(
         if (!rst_n) begin
             pending <= '0;
             trained <= '0;
+            training <= '0;
             ltf1_valid <= '0;
             raw <= '0;
         end else begin
@@ -380,13 +382,21 @@ module irc_pass_queue #(
                     pending[c] <= 1'b0;
                 end
 
+                // Hold an accepted LTF2 as training until its pass retires. An LTF1 at its pair 0 cancels it, also
+                // when the LTF1 is dropped behind that pass, so that the retiring pass no longer sets the trained bit.
+                if (accepted && (accept_kind == KIND_LTF2)) begin
+                    training[c] <= 1'b1;
+                end else if (untrained || dropped || training_done) begin
+                    training[c] <= 1'b0;
+                end
+
                 // A new LTF1 wins over a training pass finishing in the same cycle
                 if (untrained) begin
                     trained[c] <= 1'b0;
                     ltf1_valid[c] <= 1'b0;
                 end else if (training_done && (train_retire_kind == KIND_LTF1)) begin
                     ltf1_valid[c] <= 1'b1;
-                end else if (training_done && (train_retire_kind == KIND_LTF2)) begin
+                end else if (training_done && (train_retire_kind == KIND_LTF2) && training[c]) begin
                     trained[c] <= 1'b1;
                     ltf1_valid[c] <= 1'b0;
                 end

@@ -25,6 +25,7 @@ module irc_tone_in #(
     // channel state
     input  logic [CHANNELS-1:0]     pending,
     input  logic [CHANNELS-1:0]     trained,
+    input  logic [CHANNELS-1:0]     training,
     input  logic [CHANNELS-1:0]     ltf1_valid,
 
     // residual slot freed by a finished data pass
@@ -304,6 +305,7 @@ module irc_tone_in #(
     logic [7:0]  new_signs;
     logic        channel_pending;
     logic        channel_trained;
+    logic        channel_training;
     logic        channel_ltf1;
 
     always_comb begin
@@ -320,6 +322,7 @@ module irc_tone_in #(
     assign new_signs = pilot_next[7:0];
     assign channel_pending = pending[channel];
     assign channel_trained = trained[channel];
+    assign channel_training = training[channel];
     assign channel_ltf1 = ltf1_valid[channel];
 
     // Find the lowest free residual slot. The slot of a data symbol that this cycle abandons is free already,
@@ -377,7 +380,9 @@ module irc_tone_in #(
         end
     end
 
-    assign advance = enabled && starting && (in_type == KIND_DATA) && channel_trained;
+    // Number the data symbols from the LTF2's pair 0, while its pass is still pending too, because a backlog of
+    // training passes can hold that pass past the channel's next symbol.
+    assign advance = enabled && starting && (in_type == KIND_DATA) && (channel_trained || channel_training);
     assign restart_sequence = starting && (in_type == KIND_LTF2) && (mode_new == MODE_ACCEPT);
 
     // Classify the pair. The enable counts at pair 0 only, so a symbol keeps the outcome of its pair 0 to the end

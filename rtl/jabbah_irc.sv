@@ -146,6 +146,7 @@ module jabbah_irc #(
     logic [CHANNEL_BITS-1:0] enqueue_channel;
     logic [1:0]              enqueue_slot;
     logic [CHANNELS-1:0]     pending;
+    logic [CHANNELS-1:0]     training;
     logic [CHANNELS-1:0]     ltf1_valid;
     logic                    release_valid;
     logic [1:0]              release_slot;
@@ -168,6 +169,7 @@ module jabbah_irc #(
         .cfg_enable        (cfg_enable),
         .pending           (pending),
         .trained           (trained),
+        .training          (training),
         .ltf1_valid        (ltf1_valid),
         .release_valid     (release_valid),
         .release_slot      (release_slot),
@@ -301,6 +303,7 @@ module jabbah_irc #(
         .pass_llr_shift   (pass_llr_shift),
         .pending          (pending),
         .trained          (trained),
+        .training         (training),
         .ltf1_valid       (ltf1_valid),
         .ltf2_done        (ltf2_done),
         .ltf2_channel     (ltf2_channel),
