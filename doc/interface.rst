@@ -242,8 +242,9 @@ or ignores it. A dropped symbol is counted in ``DROPS``.
    * - LTF2 without the channel's LTF1-valid bit
      - Dropped. The trained bit stays clear
    * - LTF2 with LTF1-valid
-     - Accepted. Its pass sets the trained bit and resets the data symbol
-       number and the pilot sequence
+     - Accepted. The data symbol number and the pilot sequence restart at
+       its pair 0. Its pass sets the trained bit when it retires, unless an
+       LTF1 of the channel has started in the meantime
    * - Data, channel not trained
      - Dropped
    * - Data, channel trained, scheme 1 to 3, all four residual slots held
@@ -286,7 +287,11 @@ can hold a channel's pass past its next symbol. In ``jabbah_irc_c8`` such a
 pass can still be pending when the channel's next symbol starts, one symbol
 spacing (416 cycles) after the symbol of the pass. That symbol is then
 dropped and counted in ``DROPS``, as under back-pressure (specification,
-Eight-channel configuration).
+Eight-channel configuration). A data symbol dropped behind a pending LTF2
+pass still takes its data symbol number and advances the pilot sequence.
+An LTF1 dropped there clears the trained bit, and the pending pass then
+retires without setting it, so the channel stays untrained until its next
+LTF1 and LTF2.
 
 LLR format
 ----------

@@ -854,7 +854,9 @@ the failing case of the design review (D1) four LTF1 and then four LTF2
 arrive back to back with data symbols between them, and the LTF2 pass of
 channel 7 reads its last tone 410 cycles after its pair 0 and retires at
 424. Its first data symbol, at exactly 416, finds the pass still pending and
-is dropped and counted in ``DROPS``. No buffered word is ever overwritten,
+is dropped and counted in ``DROPS``. The dropped symbol still takes data
+symbol number 0 and the first eight pilot polarities, so the channel's next
+data symbol is number 1. No buffered word is ever overwritten,
 because the pending bit refuses the new symbol. At sixteen channels the
 same case ends well inside 832 cycles. Counting the wait from the end of
 the symbol would bound every training pass at 170 cycles, but it changes
