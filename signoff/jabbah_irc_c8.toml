@@ -7,13 +7,15 @@ synth = "build/jabbah_irc_c8/flow/synth/jabbah_irc_c8.v"
 def = "build/jabbah_irc_c8/flow/final/jabbah_irc_c8.def"
 gds = "build/jabbah_irc_c8/flow/final/jabbah_irc_c8.gds"
 
-# Early starts of every channel below the 416-cycle spacing, and interferers with a null at the last data tones of
-# both lanes, whose covariance peak must come from all the tones of a pass. The design file's bench holds twelve runs.
+# Early starts of every channel below the 416-cycle spacing; interferers with a null at the last data tones of both
+# lanes, whose covariance peak must come from all the tones of a pass; and a training backlog after a decoder stall,
+# behind which a data symbol is dropped but numbered, and a new LTF1 leaves its channel untrained. The design file's
+# bench holds twelve runs.
 [[extra_bench]]
 top = "jabbah_irc_c8_tb"
 files = ["tb/jabbah_irc_c8_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=spacing", "+test=peak"]
+plusargs = ["+test=spacing", "+test=peak", "+test=backlog_data", "+test=backlog_retrain"]
 
 # The platform's single-port views give A_DOUT a capacitance limit of 6.4e-14 pF, as for the 1024-word SRAM; the kit's
 # own views give 0.064.
