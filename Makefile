@@ -955,11 +955,16 @@ test-lane:
 	$(SIM) -f $(LANE_WORK)/files.f --top irc_lane_tb --seed 1 2>&1 | tee $(LANE_WORK)/sim.log
 	@grep -q '^BENCH PASS' $(LANE_WORK)/sim.log || { echo "lane testbench failed, see $(LANE_WORK)/sim.log"; exit 1; }
 
-# a configuration copy that lands at a data pass start, in both configurations
-.PHONY: test-threshold
+# a configuration copy that lands at a data pass start, in both configurations, and the same on a copy of the RTL
+# that takes THRESHOLD two edges after LLR_SHIFT, which must fail
+.PHONY: test-threshold test-threshold-bad
 test-threshold:
 	@mkdir -p build
 	SIM='$(SIM)' tb/threshold_runs --work build/threshold 2>&1 | tee build/threshold.log
+
+test-threshold-bad:
+	@mkdir -p build
+	SIM='$(SIM)' tb/threshold_runs --bad --work build/threshold 2>&1 | tee build/threshold_bad.log
 
 # every case file written again by its generator and compared with the committed one, then the same against a copy
 # of tests/cases with one LLR of the eight-channel workload changed, which must fail

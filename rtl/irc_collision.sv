@@ -7,11 +7,11 @@ module irc_collision #(
     input  logic                      clk,
     input  logic                      rst_n,
     input  logic                      scan_en,
-    input  logic [7:0]                cfg_threshold,
 
     // data pass start
     input  logic                      start_data,
     input  logic [CHANNEL_BITS-1:0]   pass_channel,
+    input  logic [7:0]                pass_threshold,
 
     // pilot residual energy of each lane
     input  logic                      pil_valid_0,
@@ -149,10 +149,11 @@ module irc_collision #(
         assign beta[c] = beta_q;
     end
 
-    // Read B when a data pass starts, and form B T in the cycle after
+    // Read B and the pass's T when a data pass starts, and form B T in the cycle after
     logic                    limit_valid;
     logic [CHANNEL_BITS-1:0] decide_channel;
     logic [26:0]             pass_baseline;
+    logic [7:0]              decide_threshold;
     logic [34:0]             limit;
     logic                    start_clk;
     logic                    limit_clk;
@@ -182,10 +183,11 @@ module irc_collision #(
     always_ff @(posedge start_clk) begin
         decide_channel <= pass_channel;
         pass_baseline <= baseline[pass_channel];
+        decide_threshold <= pass_threshold;
     end
 
     always_ff @(posedge limit_clk) begin
-        limit <= pass_baseline * cfg_threshold;
+        limit <= pass_baseline * decide_threshold;
     end
 
     // Add both lanes' pilot energies, which the pilots at the head of the pass bring in the same cycle

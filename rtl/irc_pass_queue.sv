@@ -7,6 +7,7 @@ module irc_pass_queue #(
     input  logic                      clk,
     input  logic                      rst_n,
     input  logic                      scan_en,
+    input  logic [7:0]                cfg_threshold,
     input  logic [2:0]                cfg_forget,
     input  logic [3:0]                cfg_llr_shift,
 
@@ -47,6 +48,7 @@ module irc_pass_queue #(
     output logic [7:0]                pass_symbol,
     output logic                      pass_raw,
     output logic [20:0]               pass_beta,
+    output logic [7:0]                pass_threshold,
     output logic [2:0]                pass_forget,
     output logic [3:0]                pass_llr_shift,
 
@@ -254,6 +256,7 @@ module irc_pass_queue #(
             pass_symbol <= 8'd0;
             pass_raw <= 1'b0;
             pass_beta <= 21'd0;
+            pass_threshold <= 8'd0;
             pass_forget <= 3'd0;
             pass_llr_shift <= 4'd0;
             pass_slot <= 2'd0;
@@ -264,6 +267,7 @@ module irc_pass_queue #(
             pass_symbol <= slot_symbol[data_slot];
             pass_raw <= raw_bit;
             pass_beta <= beta[next_channel];
+            pass_threshold <= cfg_threshold;
             pass_forget <= cfg_forget;
             pass_llr_shift <= cfg_llr_shift;
             pass_slot <= data_slot;

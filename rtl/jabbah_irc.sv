@@ -222,6 +222,7 @@ module jabbah_irc #(
     logic [7:0]              pass_symbol;
     logic                    pass_raw;
     logic [20:0]             pass_beta;
+    logic [7:0]              pass_threshold;
     logic [2:0]              pass_forget;
     logic [3:0]              pass_llr_shift;
 
@@ -238,9 +239,9 @@ module jabbah_irc #(
         .clk              (clk),
         .rst_n            (rst_n_sync),
         .scan_en          (scan_en),
-        .cfg_threshold    (cfg_threshold),
         .start_data       (start_data),
         .pass_channel     (pass_channel),
+        .pass_threshold   (pass_threshold),
         .pil_valid_0      (pil_valid_0),
         .pil_energy_0     (pil_energy_0),
         .pil_valid_1      (pil_valid_1),
@@ -265,6 +266,7 @@ module jabbah_irc #(
         .clk              (clk),
         .rst_n            (rst_n_sync),
         .scan_en          (scan_en),
+        .cfg_threshold    (cfg_threshold),
         .cfg_forget       (cfg_forget),
         .cfg_llr_shift    (cfg_llr_shift),
         .accept_valid     (accept_valid),
@@ -297,6 +299,7 @@ module jabbah_irc #(
         .pass_symbol      (pass_symbol),
         .pass_raw         (pass_raw),
         .pass_beta        (pass_beta),
+        .pass_threshold   (pass_threshold),
         .pass_forget      (pass_forget),
         .pass_llr_shift   (pass_llr_shift),
         .pending          (pending),
