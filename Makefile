@@ -729,7 +729,7 @@ release-jabbah-irc-c8:
 	$(SIGNOFF) signoff/jabbah_irc_c8.toml --release -j $(THREADS) --out build/signoff/jabbah_irc_c8_release
 
 # The project's test, run by CI: for each configuration, function checks of the sign-off command, the reset runs,
-# then the flow. The two configurations run side by side.
+# then the flow. The two configurations run side by side. The test of a copy at a pass start runs both.
 .PHONY: test test-jabbah-irc test-jabbah-irc-c8 test-function tools-present
 test:
 	$(MAKE) -j2 test-jabbah-irc test-jabbah-irc-c8
@@ -737,6 +737,7 @@ test:
 test-jabbah-irc:
 	$(MAKE) test-function
 	$(MAKE) test-reset
+	$(MAKE) test-threshold
 	$(MAKE) test-flow
 
 test-jabbah-irc-c8:
