@@ -140,8 +140,8 @@ module jabbah_irc_threshold_tb;
         @(negedge hclk);
     endtask
 
-    // Write two registers back to back, the second address phase in the first one's data phase. The first register
-    // takes its value at the rising edge after the negedge the task starts on plus one hclk cycle.
+    // Write two registers back to back, starting on a falling edge. The first register takes its value 1.5 hclk
+    // cycles after the start, the second one cycle later.
     task automatic bus_write_pair(input logic [11:0] first, input logic [31:0] first_value,
                                   input logic [11:0] second, input logic [31:0] second_value);
         hsel = 1'b1;
@@ -175,8 +175,8 @@ module jabbah_irc_threshold_tb;
 
     // Tones. The channel estimate is h = s u on every tone, with s the training sign, and the LTF difference is
     // d = s v, so B is 104 |v|^2. The pilots of data symbol 0 are p s u plus n on antenna 0 Q, with p the pilot
-    // polarity, so the pilot energy is 8 |n|^2: an eighth of B T at THRESHOLD 0xFF, and above B T at THRESHOLD 0.
-    // A small |v| keeps the LLRs large enough that LLR_SHIFT 6 and 3 give different beats.
+    // polarity, so the pilot energy is 8 |n|^2. That sets the flag at THRESHOLD 0 and leaves it clear at 0xFF by a
+    // factor of about 9. A small |v| keeps the LLRs large enough that LLR_SHIFT 6 and 3 give different beats.
     localparam int U = 100;
     localparam int V = 6;
     localparam int N = 8;
@@ -239,8 +239,8 @@ module jabbah_irc_threshold_tb;
         end
     end
 
-    // Watch the pass context. The pass queue takes LLR_SHIFT at the edge before start_data, so the copy that a
-    // pass holds is the one seen at that edge; the collision detector's limit then shows the threshold it used.
+    // Watch the pass context. The pass queue takes LLR_SHIFT at the edge before start_data, so the pass holds the
+    // copy seen at that edge. The collision detector's limit shows the threshold that it used.
     logic [7:0] threshold_before;
     logic [7:0] threshold_issued;
     logic [7:0] threshold_at_limit;
