@@ -716,7 +716,7 @@ release-jabbah-irc-c8:
 	$(SIGNOFF) signoff/jabbah_irc_c8.toml --release -j $(THREADS) --out build/signoff/jabbah_irc_c8_release
 
 # The project's test, run by CI: for each configuration, function checks of the sign-off command, the reset runs,
-# then the flow. The two configurations run side by side.
+# then the flow. The two configurations run side by side. The test of a copy at a pass start runs both.
 .PHONY: test test-jabbah-irc test-jabbah-irc-c8 test-function tools-present
 test:
 	$(MAKE) -j2 test-jabbah-irc test-jabbah-irc-c8
@@ -724,6 +724,7 @@ test:
 test-jabbah-irc:
 	$(MAKE) test-function
 	$(MAKE) test-reset
+	$(MAKE) test-threshold
 	$(MAKE) test-flow
 
 test-jabbah-irc-c8:
@@ -941,6 +942,17 @@ test-lane:
 		$(LANE_RTL) > $(LANE_WORK)/files.f
 	$(SIM) -f $(LANE_WORK)/files.f --top irc_lane_tb --seed 1 2>&1 | tee $(LANE_WORK)/sim.log
 	@grep -q '^BENCH PASS' $(LANE_WORK)/sim.log || { echo "lane testbench failed, see $(LANE_WORK)/sim.log"; exit 1; }
+
+# a configuration copy that lands at a data pass start, in both configurations, and the same on a copy of the RTL
+# that takes THRESHOLD two edges after LLR_SHIFT, which must fail
+.PHONY: test-threshold test-threshold-bad
+test-threshold:
+	@mkdir -p build
+	SIM='$(SIM)' tb/threshold_runs --work build/threshold 2>&1 | tee build/threshold.log
+
+test-threshold-bad:
+	@mkdir -p build
+	SIM='$(SIM)' tb/threshold_runs --bad --work build/threshold 2>&1 | tee build/threshold_bad.log
 
 # every case file written again by its generator and compared with the committed one, then the same against a copy
 # of tests/cases with one LLR of the eight-channel workload changed, which must fail
