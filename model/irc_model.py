@@ -193,7 +193,9 @@ def weight_tone(fields, exponent, beta, h, y, scheme, llr_shift):
             else:
                 values.append(2 * z - (bound if z > 0 else -bound))
             values.append(bound - abs(z))
-    shift = 16 + e - q + llr_shift
+    # The fields hold R >> x, so adj(F) / det(F) is 2^x R^-1 and x is shifted out with the rest. A shift at or
+    # past the product width leaves 0, as rshift gives for any |v r1| < 2^44.
+    shift = 16 + e - q + llr_shift + exponent
     llrs = [max(-LLR_MAX, min(LLR_MAX, rshift(v * r1, shift))) for v in values]
     return llrs + [0] * (4 - len(llrs))
 

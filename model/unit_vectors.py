@@ -46,7 +46,7 @@ def weight_half(fields, exponent, beta, h):
     return gn, s, q, r1, e
 
 
-def combine(gn, s, q, r1, e, y, scheme, llr_shift):
+def combine(gn, s, q, r1, e, y, scheme, llr_shift, exponent):
     """The combiner's part of weight_tone: four LLRs."""
     g0r, g0i, g1r, g1i = gn
     y0r, y0i, y1r, y1i = y
@@ -66,7 +66,7 @@ def combine(gn, s, q, r1, e, y, scheme, llr_shift):
             else:
                 values.append(2 * z - (bound if z > 0 else -bound))
             values.append(bound - abs(z))
-    shift = 16 + e - q + llr_shift
+    shift = 16 + e - q + llr_shift + exponent
     llrs = [max(-irc_model.LLR_MAX, min(irc_model.LLR_MAX, rshift(v * r1, shift))) for v in values]
     return llrs + [0] * (4 - len(llrs))
 
@@ -222,7 +222,7 @@ def weight_vectors(rng, recorder):
     for args, llrs in rng.sample(recorder.weights, min(1500, len(recorder.weights))):
         fields, exponent, beta, h, y, scheme, llr_shift = args
         half = weight_half(fields, exponent, beta, h)
-        if combine(*half, y, scheme, llr_shift) != llrs:
+        if combine(*half, y, scheme, llr_shift, exponent) != llrs:
             raise SystemExit(f"split disagrees with weight_tone at {args}")
         checked += 1
         words.append(weight_case(fields, exponent, beta, h))
@@ -276,10 +276,10 @@ def weight_vectors(rng, recorder):
     return words
 
 
-def combiner_case(gn, s, q, r1, e, y, scheme, llr_shift):
-    llrs = combine(gn, s, q, r1, e, y, scheme, llr_shift)
+def combiner_case(gn, s, q, r1, e, y, scheme, llr_shift, exponent):
+    llrs = combine(gn, s, q, r1, e, y, scheme, llr_shift, exponent)
     return pack([(pack_list(gn, 16), 64), (s, 27), (q, 4), (r1, 16), (e, 5), (pack_list(y, 10), 40),
-                 (scheme, 2), (llr_shift, 4), (pack_list(llrs, 6), 24)])
+                 (scheme, 2), (llr_shift, 4), (exponent, 5), (pack_list(llrs, 6), 24)])
 
 
 def combiner_vectors(rng, recorder):
@@ -290,7 +290,7 @@ def combiner_vectors(rng, recorder):
         fields, exponent, beta, h, y, scheme, llr_shift = args
         half = weight_half(fields, exponent, beta, h)
         for scheme in (1, 2, 3):
-            words.append(combiner_case(*half, y, scheme, rng.randint(0, 15)))
+            words.append(combiner_case(*half, y, scheme, rng.randint(0, 15), exponent))
 
     # Draw random and corner tones
     for _ in range(3000):
@@ -301,7 +301,7 @@ def combiner_vectors(rng, recorder):
         r1 = pick(rng, 0, 65535)
         e = pick(rng, 0, 31)
         scheme = rng.randrange(4)
-        words.append(combiner_case(gn, s, q, r1, e, y, scheme, pick(rng, 0, 15)))
+        words.append(combiner_case(gn, s, q, r1, e, y, scheme, pick(rng, 0, 15), pick(rng, 0, 7)))
 
     # Keep the LLRs in range so that rounding shows
     for _ in range(1500):
@@ -311,17 +311,29 @@ def combiner_vectors(rng, recorder):
         r1 = rng.randint(1 << 15, 65535)
         q = rng.randint(0, 11)
         llr_shift = rng.randint(0, 15)
-        e = max(0, min(31, 25 + q - llr_shift + rng.randint(-4, 3)))
-        words.append(combiner_case(gn, s, q, r1, e, y, rng.choice((1, 2, 3)), llr_shift))
+        exponent = rng.randint(0, 7)
+        e = max(0, min(31, 25 + q - llr_shift - exponent + rng.randint(-4, 3)))
+        words.append(combiner_case(gn, s, q, r1, e, y, rng.choice((1, 2, 3)), llr_shift, exponent))
 
     # Reach the largest z, the largest value and shifts past the product
     for scheme in range(4):
         for s in (0, S_MAX):
-            for e, q, llr_shift in ((0, 11, 0), (31, 0, 15), (31, 11, 15), (0, 0, 0)):
+            for e, q, llr_shift, exponent in ((0, 11, 0, 0), (31, 0, 15, 0), (31, 11, 15, 7), (0, 0, 0, 7),
+                                              (30, 0, 15, 7), (31, 0, 15, 7), (28, 0, 15, 4)):
                 for sign in (-1, 1):
                     gn = [-FIELD_MAX - 1] * 4
                     y = [sign * Y_MAX - (sign < 0)] * 4
-                    words.append(combiner_case(gn, s, q, 65535, e, y, scheme, llr_shift))
+                    words.append(combiner_case(gn, s, q, 65535, e, y, scheme, llr_shift, exponent))
+
+    # Sweep the shift across the product width, where a shift of 64 or more must not wrap
+    for shift in range(36, 70):
+        for sign in (-1, 1):
+            exponent = min(7, shift - 36)
+            llr_shift = min(15, shift - 36 - exponent)
+            e = shift - 16 - llr_shift - exponent
+            gn = [sign * FIELD_MAX] * 4
+            y = [Y_MAX] * 4
+            words.append(combiner_case(gn, S_MAX, 0, 65535, e, y, rng.choice((1, 2, 3)), llr_shift, exponent))
     return words
 
 

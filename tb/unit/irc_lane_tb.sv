@@ -185,6 +185,7 @@ module irc_lane_tb;
   int     data_queue[$];
   int     decide_cycle;
   bit     decide_value;
+  logic [23:0] beat_llr [RECORDS][48][2];
   int     pilot_order [2][$];
   int     output_order [2][$];
   int     train_waiting [2][$];
@@ -305,6 +306,7 @@ module irc_lane_tb;
           record = output_order[lane][0];
           beat = beats_seen[record][lane];
           expected = expected_beat(record, beat)[24*lane+:24];
+          beat_llr[record][beat][lane] = out_llr[lane];
           if (out_llr[lane] !== expected) begin
             fail($sformatf("lane %0d symbol %0d beat %0d LLR %06h, expected %06h", lane, record, beat, out_llr[lane], expected));
           end
@@ -527,6 +529,155 @@ module irc_lane_tb;
     end
   endtask
 
+  // Pair of a lane's data tone
+  function automatic int data_pair(input int lane, input int beat);
+    int count;
+    bit pilot;
+    count = 0;
+    for (int pair = 0; pair < 52; pair++) begin
+      pilot = (lane == 0) ? (pair == 14 || pair == 26 || pair == 38 || pair == 50) :
+                            (pair == 1 || pair == 13 || pair == 25 || pair == 37);
+      if (!pilot) begin
+        if (count == beat) begin
+          return pair;
+        end
+        count++;
+      end
+    end
+    return -1;
+  endfunction
+
+  // One component of a tone as it arrived
+  function automatic real component(input int record, input int lane, input int pair, input int part);
+    logic [79:0] tones;
+    tones = symbol_lines[record*RECORD_LINES+1+pair][79:0];
+    return real'(signed'(tones[40*lane+10*part+:10]));
+  endfunction
+
+  // Re(h^H R^-1 y) of one tone in floating point, with h and d from the two training symbols and R = d d^H + beta I.
+  // The training sign of the tone is left in h and d, so only ratios of two such values for one tone are meaningful.
+  function automatic real combined(input int first, input int second, input int data, input int lane, input int pair,
+                                   input real beta);
+    real h_re [2];
+    real h_im [2];
+    real d_re [2];
+    real d_im [2];
+    real y_re [2];
+    real y_im [2];
+    real r11;
+    real r22;
+    real r12_re;
+    real r12_im;
+    real det;
+    real w_re [2];
+    real w_im [2];
+
+    for (int antenna = 0; antenna < 2; antenna++) begin
+      h_re[antenna] = (component(first, lane, pair, 2 * antenna) + component(second, lane, pair, 2 * antenna)) / 2.0;
+      h_im[antenna] = (component(first, lane, pair, 2 * antenna + 1) + component(second, lane, pair, 2 * antenna + 1)) / 2.0;
+      d_re[antenna] = (component(first, lane, pair, 2 * antenna) - component(second, lane, pair, 2 * antenna)) / 2.0;
+      d_im[antenna] = (component(first, lane, pair, 2 * antenna + 1) - component(second, lane, pair, 2 * antenna + 1)) / 2.0;
+      y_re[antenna] = component(data, lane, pair, 2 * antenna);
+      y_im[antenna] = component(data, lane, pair, 2 * antenna + 1);
+    end
+
+    // Invert R
+    r11 = d_re[0] * d_re[0] + d_im[0] * d_im[0] + beta;
+    r22 = d_re[1] * d_re[1] + d_im[1] * d_im[1] + beta;
+    r12_re = d_re[0] * d_re[1] + d_im[0] * d_im[1];
+    r12_im = d_im[0] * d_re[1] - d_re[0] * d_im[1];
+    det = r11 * r22 - r12_re * r12_re - r12_im * r12_im;
+
+    // Form w = R^-1 y
+    w_re[0] = (r22 * y_re[0] - (r12_re * y_re[1] - r12_im * y_im[1])) / det;
+    w_im[0] = (r22 * y_im[0] - (r12_re * y_im[1] + r12_im * y_re[1])) / det;
+    w_re[1] = (r11 * y_re[1] - (r12_re * y_re[0] + r12_im * y_im[0])) / det;
+    w_im[1] = (r11 * y_im[1] - (r12_re * y_im[0] - r12_im * y_re[0])) / det;
+
+    return h_re[0] * w_re[0] + h_im[0] * w_im[0] + h_re[1] * w_re[1] + h_im[1] * w_im[1];
+  endfunction
+
+  // Training records of the packet that a data record belongs to
+  function automatic void training_of(input int record, output int first, output int second);
+    first = -1;
+    second = -1;
+    for (int earlier = 0; earlier < record; earlier++) begin
+      if (field(earlier, 0, 4) == field(record, 0, 4) && field(earlier, 4, 2) == 1) begin
+        first = earlier;
+      end
+      if (field(earlier, 0, 4) == field(record, 0, 4) && field(earlier, 4, 2) == 2) begin
+        second = earlier;
+      end
+    end
+  endfunction
+
+  // Check each BPSK LLR against the same tone of the reference record, scaled by the ratio of Re(h^H R^-1 y) and by
+  // 2^G. Both LLRs are rounded, so each may lie half a step off, and 1/8 more covers the weights' fixed point.
+  task automatic check_scaling();
+    int   reference;
+    int   first [2];
+    int   second [2];
+    int   pair;
+    int   checked;
+    int   outside;
+    int   seen;
+    int   base;
+    real  scale;
+    real  worst;
+    real  deviation;
+    real  allowed;
+    real  smallest;
+    real  largest;
+
+    for (int record = 0; record < records; record++) begin
+      if (field(record, 94, 9) == 0) begin
+        continue;
+      end
+      reference = field(record, 94, 9) - 1;
+      training_of(reference, first[0], second[0]);
+      training_of(record, first[1], second[1]);
+      if (field(record, 6, 2) != 1 || field(reference, 6, 2) != 1 || first[0] < 0 || second[0] < 0 || first[1] < 0 ||
+          second[1] < 0) begin
+        fail($sformatf("symbol %0d: scaling check needs BPSK symbols after a whole training", record));
+        continue;
+      end
+      checked = 0;
+      outside = 0;
+      worst = 0.0;
+      smallest = 1.0e9;
+      largest = 0.0;
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int beat = 0; beat < 48; beat++) begin
+          pair = data_pair(lane, beat);
+          scale = combined(first[1], second[1], record, lane, pair, real'(field(record, 18, 21))) /
+                  combined(first[0], second[0], reference, lane, pair, real'(field(reference, 18, 21))) *
+                  real'(longint'(1) << field(reference, 66, 4)) / real'(longint'(1) << field(record, 66, 4));
+          seen = int'(signed'(beat_llr[record][beat][lane][5:0]));
+          base = int'(signed'(beat_llr[reference][beat][lane][5:0]));
+          if (base == 31 || base == -31) begin
+            fail($sformatf("symbol %0d lane %0d beat %0d: reference LLR %0d saturated", reference, lane, beat, base));
+          end
+          deviation = real'(seen) - real'(base) * scale;
+          deviation = deviation < 0.0 ? -deviation : deviation;
+          allowed = 0.5 + 0.5 * scale + 0.125;
+          if (deviation > allowed) begin
+            outside++;
+            fail($sformatf("symbol %0d lane %0d beat %0d: LLR %0d, expected %0d x %f = %f within %f", record, lane, beat,
+                           seen, base, scale, real'(base) * scale, allowed));
+          end
+          if (checked == 0 || deviation - allowed > worst) begin
+            worst = deviation - allowed;
+          end
+          smallest = scale < smallest ? scale : smallest;
+          largest = scale > largest ? scale : largest;
+          checked++;
+        end
+      end
+      $display("[%s] symbol %0d against symbol %0d: scale %f to %f, %0d of %0d LLRs outside the allowance, smallest margin %f",
+               test_name, record, reference, smallest, largest, outside, checked, -worst);
+    end
+  endtask
+
   // Run one vector set
   task automatic run_test(input string name);
     string symbols_path;
@@ -687,6 +838,7 @@ module irc_lane_tb;
     if (name == "urgent" && urgent_held == 0) begin
       fail("no urgent training pass met the pilots of a data pass");
     end
+    check_scaling();
     $display("[%s] %0d passes done in %0d cycles, %0d errors", name, passes_done, cycle, errors);
     repeat (10) @(posedge clk);
   endtask
@@ -720,6 +872,9 @@ module irc_lane_tb;
     end
     if (test == "urgent" || test == "all") begin
       run_test("urgent");
+    end
+    if (test == "scaling" || test == "all") begin
+      run_test("scaling");
     end
     conclude();
     $finish;
