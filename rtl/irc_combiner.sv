@@ -15,6 +15,7 @@ module irc_combiner #(
     input  logic [39:0]           in_y,
     input  logic [1:0]            in_scheme,
     input  logic [3:0]            in_llr_shift,
+    input  logic [4:0]            in_exponent,
     input  logic [SIDE_WIDTH-1:0] in_side,
     output logic                  out_valid,
     output logic [23:0]           out_llr,
@@ -65,16 +66,17 @@ module irc_combiner #(
   assign bound_sum = (in_s << 6) + (in_s << 4) + in_s + 33'd64;
 
   // Sum the LLR shift
-  logic [5:0] shift;
+  // The fields hold R >> x, so adj(F) / det(F) carries 2^x, and the lane's exponent x is shifted out here.
+  logic [6:0] shift;
 
-  assign shift = 6'd16 + in_det_exp + in_llr_shift - in_q;
+  assign shift = 7'd16 + in_det_exp + in_llr_shift + in_exponent - in_q;
 
   // Register stage 1
   logic [27:0]           stage_z_re;
   logic [27:0]           stage_z_im;
   logic [25:0]           stage_bound;
   logic [15:0]           stage_recip;
-  logic [5:0]            stage_shift;
+  logic [6:0]            stage_shift;
   logic [1:0]            stage_scheme;
   logic [SIDE_WIDTH-1:0] stage_side;
 

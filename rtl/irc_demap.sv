@@ -11,7 +11,7 @@ module irc_demap #(
     input  logic [27:0]           in_z_im,
     input  logic [25:0]           in_bound,
     input  logic [15:0]           in_recip,
-    input  logic [5:0]            in_shift,
+    input  logic [6:0]            in_shift,
     input  logic [1:0]            in_scheme,
     input  logic [SIDE_WIDTH-1:0] in_side,
     output logic                  out_valid,
@@ -113,7 +113,7 @@ module irc_demap #(
   // Register stage 1
   logic signed [28:0]    stage1_value [4];
   logic        [15:0]    stage1_recip;
-  logic        [5:0]     stage1_shift;
+  logic        [6:0]     stage1_shift;
   logic [SIDE_WIDTH-1:0] stage1_side;
 
   always_ff @(posedge stage_clock[1]) begin
@@ -135,7 +135,7 @@ module irc_demap #(
 
   // Register stage 2
   logic signed [44:0]    stage2_product [4];
-  logic        [5:0]     stage2_shift;
+  logic        [6:0]     stage2_shift;
   logic [SIDE_WIDTH-1:0] stage2_side;
 
   always_ff @(posedge stage_clock[2]) begin
@@ -145,13 +145,13 @@ module irc_demap #(
   end
 
   // Round, shift and saturate
-  // The shift runs up to 62, past the product width, so the round bit is taken from a shift by one
+  // The shift runs up to 68, past the product width, so the round bit is taken from a shift by one
   // less and the bits below it are masked rather than shifted.
-  logic [5:0]  shift_less;
+  logic [6:0]  shift_less;
   logic [44:0] below_round;
   logic [5:0]  llr [4];
 
-  assign shift_less = stage2_shift - 6'd1;
+  assign shift_less = stage2_shift - 7'd1;
   assign below_round = (45'd1 << shift_less) - 45'd1;
 
   for (genvar index = 0; index < 4; index++) begin : gen_llr

@@ -548,6 +548,7 @@ module irc_lane #(
       .in_y        (weight_y),
       .in_scheme   (context_scheme[weight_tag]),
       .in_llr_shift(context_llr_shift[weight_tag]),
+      .in_exponent (context_exponent[weight_tag]),
       .in_side     ({weight_train, weight_last, weight_tag}),
       .out_valid   (combiner_valid),
       .out_llr     (out_llr),

@@ -7,7 +7,7 @@ module irc_combiner_tb;
   localparam int LATENCY = 4;
 
   typedef struct packed {
-    logic [1:0]  marker;
+    logic        marker;
     logic [63:0] g;
     logic [26:0] s;
     logic [3:0]  q;
@@ -16,6 +16,7 @@ module irc_combiner_tb;
     logic [39:0] y;
     logic [1:0]  scheme;
     logic [3:0]  llr_shift;
+    logic [4:0]  exponent;
     logic [23:0] llr;
   } vector_t;
 
@@ -45,6 +46,7 @@ module irc_combiner_tb;
   logic [39:0]           in_y = '0;
   logic [1:0]            in_scheme = '0;
   logic [3:0]            in_llr_shift = '0;
+  logic [4:0]            in_exponent = '0;
   logic [SIDE_WIDTH-1:0] in_side = '0;
   logic                  out_valid;
   logic [23:0]           out_llr;
@@ -65,6 +67,7 @@ module irc_combiner_tb;
       .in_y        (in_y),
       .in_scheme   (in_scheme),
       .in_llr_shift(in_llr_shift),
+      .in_exponent (in_exponent),
       .in_side     (in_side),
       .out_valid   (out_valid),
       .out_llr     (out_llr),
@@ -120,6 +123,7 @@ module irc_combiner_tb;
       in_y <= vector.y;
       in_scheme <= vector.scheme;
       in_llr_shift <= vector.llr_shift;
+      in_exponent <= vector.exponent;
       in_side <= SIDE_WIDTH'(issued);
       issue_cycle[issued] <= cycle + 1;
       issued <= issued + 1;
@@ -133,6 +137,7 @@ module irc_combiner_tb;
       in_y <= 40'({$urandom, $urandom});
       in_scheme <= 2'($urandom);
       in_llr_shift <= 4'($urandom);
+      in_exponent <= 5'($urandom);
       in_side <= SIDE_WIDTH'($urandom);
     end
   end
