@@ -136,8 +136,11 @@ For each data tone, with ``F`` the 16-bit fields:
    BPSK ``Re z``; QPSK ``Re z`` and ``Im z``; 16-QAM, per axis,
    ``z`` inside the bound or ``2z - sign(z) b`` outside it, and ``b - |z|``.
 #. Each value is scaled by the SINR ``s / det`` in the form
-   ``(v r) >> (16 + e - q + G)``, with ``G`` the ``LLR_SHIFT`` register, and
-   saturated to -31..31.
+   ``(v r) >> (16 + e - q + G + x)``, with ``G`` the ``LLR_SHIFT`` register
+   and ``x`` the exponent of the fields that the tone used, and saturated to
+   -31..31. The fields hold ``R >> x``, so ``adj(F) / det(F)`` is
+   ``2^x R^-1``, and the ``x`` in the shift takes that factor out. A shift at
+   or past the width of ``v r`` gives 0.
 
 Every right shift rounds to nearest with ties away from zero and then
 saturates. The reference model (``model/irc_model.py``) is the definition of
@@ -188,6 +191,12 @@ Widths
    * - Demapper value ``v``
      - 29 signed
      - 2z + b
+   * - ``v r``
+     - 45 signed
+     - 2^28 x 2^16
+   * - LLR shift
+     - 7 unsigned
+     - 16 + 30 + 15 + 7 = 68
    * - LLR
      - 6 signed
      - -31..31
