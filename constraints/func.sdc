@@ -47,11 +47,16 @@ set_input_delay {*}$bus_edge -min 0.0 $bus_inputs
 set_output_delay {*}$bus_edge -max 10.0 $bus_outputs
 set_output_delay {*}$bus_edge -min 0.0 $bus_outputs
 
-# asynchronous resets
-# Bound the raw resets instead of timing them, because each one only reaches its reset synchroniser (irc_reset_sync)
-# and asserts at any time. Their hold is cut for the same reason.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n hresetn}] $clk_period
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+# Time the release of hresetn like the bus inputs, because AHB-Lite releases it just after a rising hclk edge and the
+# address phase and register file leave reset with it directly.
+set_input_delay {*}$bus_edge -max 10.0 [get_ports hresetn]
+set_input_delay {*}$bus_edge -min 0.0 [get_ports hresetn]
+
+# asynchronous reset
+# Bound rst_n instead of timing it, because it only reaches its reset synchroniser (irc_reset_sync) and asserts at
+# any time. Its hold is cut for the same reason.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
+set_false_path -hold -from [get_ports rst_n]
 
 # clk and hclk handshakes
 # Bound the paths between the two clocks to one clk period, because each request crosses through a two-flop

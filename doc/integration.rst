@@ -170,10 +170,14 @@ uncertainty and 5% on-chip variation. Every minimum delay is 0.
    * - AHB-Lite inputs and outputs
      - ``hclk``
      - 10 ns each way
-   * - ``rst_n``, ``hresetn``
+   * - ``rst_n``
      - none
      - Asynchronous assertion, at most one ``clk`` period to the reset
        synchronizer
+   * - ``hresetn``
+     - ``hclk``
+     - Asynchronous assertion, release at most 10 ns after a rising
+       ``hclk`` edge
    * - ``scan_in``, ``scan_out``
      - none in use
      - One ``clk`` period; budgets in the test modes only
@@ -187,7 +191,9 @@ Resets
 ------
 
 Both resets are active low and asserted asynchronously. Each domain leaves
-reset through its own two-stage synchronizer.
+reset through its own two-stage synchronizer, except the AHB-Lite address
+phase and the register file, which leave reset with ``hresetn`` itself.
+Release ``hresetn`` just after a rising ``hclk`` edge, as AHB-Lite requires.
 
 .. list-table::
    :header-rows: 1
@@ -201,8 +207,7 @@ reset through its own two-stage synchronizer.
        cycles after the reset ends in the reset runs
    * - ``hresetn``
      - 4 ``hclk`` cycles
-     - An AHB-Lite address phase in the first two ``hclk`` cycles after the
-       reset is ignored
+     - The first AHB-Lite address phase after the reset is taken
 
 Test
 ----
@@ -349,8 +354,8 @@ Each timing model is named by its mode and corner. Release 1.0 named the
 functional models ``jabbah_irc_slow.lib`` and ``jabbah_irc_fast.lib``. There
 is no model of the capture mode. In every model ``test_mode``,
 ``scan_en``, ``hreadyout`` and ``hresp`` have no arcs. In the functional
-models ``rst_n`` and ``hresetn`` appear as setup checks without hold, so
-bound them as the Port budgets section gives. The ``-reference_pin``
+models ``rst_n`` appears as a setup check without hold, so bound it as the
+Port budgets section gives. The ``-reference_pin``
 names in the written SDC are pins inside the block, so add the instance
 path when you read them at the chip. The parasitics come from the layout
 tool's extraction, scaled per corner, and give about 3.7% more capacitance

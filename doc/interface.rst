@@ -445,13 +445,8 @@ While ``rst_n`` is asserted, and until its synchronizer releases the
 ``clk`` domain two cycles after it ends, ``llr_valid`` is 0 and tones are
 not taken. Every other ``llr_*`` output is 0 from reset until the first
 beat. While ``hresetn`` is asserted, ``hreadyout`` is 1, ``hresp`` is
-0, ``hrdata`` is 0 and no transfer is taken. The register block leaves
-reset through its own two-stage synchronizer, so an address phase in the
-first two ``hclk`` cycles after ``hresetn`` ends is still ignored (a write
-is lost and a read returns 0, with an OKAY response), and the first address
-phase from the third cycle on is taken normally. Masters of the fabric
-leave the same reset through the same two-stage release, so their first
-transfer cannot come earlier.
+0, ``hrdata`` is 0 and no transfer is taken. An address phase in the first
+``hclk`` cycle after ``hresetn`` ends is taken normally.
 
 The following also hold. The reset runs ``sweep_clk`` and ``sweep_hclk``
 show them (Top-level testbench, Reset runs).

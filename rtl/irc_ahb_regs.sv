@@ -4,6 +4,7 @@ module irc_ahb_regs #(
     parameter int CHANNELS = 16
 ) (
     input  logic                hclk,
+    input  logic                hresetn,
     input  logic                hresetn_sync,
     input  logic                hsel,
     input  logic [11:0]         haddr,
@@ -142,9 +143,12 @@ module irc_ahb_regs #(
     assign word_write = transfer & hwrite & (hsize == 3'b010);
     assign listed = (haddr[11:6] == 6'd0) & (haddr[5:2] <= INDEX_DISCARDS);
 
-    // Register the address phase
-    always_ff @(posedge hclk or negedge hresetn_sync) begin
-        if (!hresetn_sync) begin
+    // Register the address phase. The address phase and the register file
+    // leave reset with hresetn itself, whose release AHB-Lite makes
+    // synchronous to hclk, so that a transfer in the first cycle after it is
+    // taken. Only the crossings wait for hresetn_sync.
+    always_ff @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
             write_ctrl <= 1'b0;
             write_threshold <= 1'b0;
             write_forget <= 1'b0;
@@ -188,32 +192,32 @@ module irc_ahb_regs #(
         .gclk    (llr_shift_clk)
     );
 
-    always_ff @(posedge ctrl_clk or negedge hresetn_sync) begin
-        if (!hresetn_sync) begin
+    always_ff @(posedge ctrl_clk or negedge hresetn) begin
+        if (!hresetn) begin
             reg_enable <= 1'b0;
         end else begin
             reg_enable <= hwdata[0];
         end
     end
 
-    always_ff @(posedge threshold_clk or negedge hresetn_sync) begin
-        if (!hresetn_sync) begin
+    always_ff @(posedge threshold_clk or negedge hresetn) begin
+        if (!hresetn) begin
             reg_threshold <= THRESHOLD_RESET;
         end else begin
             reg_threshold <= hwdata[7:0];
         end
     end
 
-    always_ff @(posedge forget_clk or negedge hresetn_sync) begin
-        if (!hresetn_sync) begin
+    always_ff @(posedge forget_clk or negedge hresetn) begin
+        if (!hresetn) begin
             reg_forget <= FORGET_RESET;
         end else begin
             reg_forget <= hwdata[2:0];
         end
     end
 
-    always_ff @(posedge llr_shift_clk or negedge hresetn_sync) begin
-        if (!hresetn_sync) begin
+    always_ff @(posedge llr_shift_clk or negedge hresetn) begin
+        if (!hresetn) begin
             reg_llr_shift <= LLR_SHIFT_RESET;
         end else begin
             reg_llr_shift <= hwdata[3:0];

@@ -96,6 +96,7 @@ module jabbah_irc #(
         .CHANNELS (CHANNELS)
     ) u_regs (
         .hclk            (hclk),
+        .hresetn         (hresetn),
         .hresetn_sync    (hresetn_sync),
         .hsel            (hsel),
         .haddr           (haddr),

@@ -521,7 +521,7 @@ module jabbah_irc_c8_reset_tb;
     bus_unlock();
   endtask
 
-  // hresetn alone for its minimum length, then the release window and the first transfer taken
+  // hresetn alone for its minimum length, then transfers from the first cycle after it
   task automatic hclk_reset_access(logic [31:0] shift);
     realtime start;
     bus_lock();
@@ -540,10 +540,12 @@ module jabbah_irc_c8_reset_tb;
     @(negedge hclk);
     hresetn = 1'b1;
 
-    // two transfers in the release window, then a write that is taken
+    // a write in the first cycle after hresetn, read back in the second, and the reset value written again in the
+    // third, before the hclk side sends its first configuration copy; then the run's LLR_SHIFT
     pipe_clear();
     pipe_add(K_NONSEQ, 1'b1, A_THRESHOLD, 32'h55);
-    pipe_add(K_NONSEQ, 1'b0, A_ID, 0);
+    pipe_add(K_NONSEQ, 1'b0, A_THRESHOLD, 0);
+    pipe_add(K_NONSEQ, 1'b1, A_THRESHOLD, 32'h60);
     pipe_add(K_NONSEQ, 1'b1, A_LLR_SHIFT, shift);
     pipe_add(K_NONSEQ, 1'b0, A_LLR_SHIFT, 0);
     pipe_add(K_NONSEQ, 1'b0, A_THRESHOLD, 0);
@@ -551,13 +553,12 @@ module jabbah_irc_c8_reset_tb;
     pipe_add(K_NONSEQ, 1'b0, A_CTRL, 0);
     pipe_add(K_NONSEQ, 1'b0, A_ID, 0);
     ahb_pipe(1'b1);
-    shadow_threshold = 32'h60;
-    pipe_expect(1, 32'h0, "(second transfer after hresetn, in the release window)");
-    pipe_expect(3, shift, "(written in the third hclk cycle after hresetn)");
-    pipe_expect(4, 32'h60, "(the write in the first hclk cycle after hresetn is lost)");
-    pipe_expect(5, 32'h3, "after hresetn");
-    pipe_expect(6, 32'h0, "after hresetn (the write during hresetn is lost)");
-    pipe_expect(7, ID_VALUE, "after hresetn");
+    pipe_expect(1, 32'h55, "(written in the first hclk cycle after hresetn, read in the second)");
+    pipe_expect(4, shift, "(written in the fourth hclk cycle after hresetn)");
+    pipe_expect(5, 32'h60, "(written back to its reset value in the third hclk cycle after hresetn)");
+    pipe_expect(6, 32'h3, "after hresetn");
+    pipe_expect(7, 32'h0, "after hresetn (the write during hresetn is lost)");
+    pipe_expect(8, ID_VALUE, "after hresetn");
     bus_unlock();
   endtask
 

@@ -118,6 +118,7 @@ module irc_ahb_regs_tb;
 
     irc_ahb_regs dut (
         .hclk            (hclk),
+        .hresetn         (hresetn),
         .hresetn_sync    (hresetn_sync),
         .hsel            (hsel),
         .haddr           (haddr),
@@ -877,6 +878,41 @@ module irc_ahb_regs_tb;
         ahb_write(ADDR_FORGET, $urandom);
     endtask
 
+    // Take a write and a read in the first two address phases after hresetn
+    task automatic test_first_phase_after_hresetn();
+        $display("[%0t] first address phases after hresetn", $realtime);
+        @(posedge hclk);
+        #1;
+        hresetn = 1'b0;
+        set_model(CONFIG_RESET);
+        repeat (4) @(posedge hclk);
+        #1;
+        hresetn = 1'b1;
+
+        // write CTRL at the first edge after the release, read ID at the second
+        hsel = 1'b1;
+        haddr = ADDR_CTRL;
+        htrans = 2'b10;
+        hwrite = 1'b1;
+        @(posedge hclk);
+        #1;
+        hwdata = 32'd1;
+        haddr = ADDR_ID;
+        hwrite = 1'b0;
+        @(posedge hclk);
+        #1;
+        bus_idle();
+        read_phase = 1'b1;
+        @(negedge hclk);
+        check(hrdata == 32'h4A49_5243, $sformatf("ID = %h in the second address phase after hresetn", hrdata));
+        @(posedge hclk);
+        #0.5;
+        read_phase = 1'b0;
+        model_write(ADDR_CTRL, 32'd1);
+        read_check(ADDR_CTRL);
+        read_check(ADDR_ID);
+    endtask
+
     // Run the reset trials and recheck the registers and snapshot
     task automatic test_resets();
         $display("[%0t] clk reset alone, %0d trials", $realtime, RESET_TRIALS);
@@ -947,6 +983,7 @@ module irc_ahb_regs_tb;
         test_status();
         test_status_after_clk_reset();
         test_resets();
+        test_first_phase_after_hresetn();
 
         $display("configuration captures %0d, closest to a hold change %0.2f ns", captures, cfg_closest);
         $display("status captures %0d, closest to a hold change %0.2f ns", snapshots, stat_closest);
