@@ -942,6 +942,33 @@ test-lane:
 	$(SIM) -f $(LANE_WORK)/files.f --top irc_lane_tb --seed 1 2>&1 | tee $(LANE_WORK)/sim.log
 	@grep -q '^BENCH PASS' $(LANE_WORK)/sim.log || { echo "lane testbench failed, see $(LANE_WORK)/sim.log"; exit 1; }
 
+# the register unit testbench on the RTL under REGS_RTL (rtl/ by default), and on a copy whose crossings copy every
+# acknowledged request, which must fail both long-reset tests
+.PHONY: test-regs test-regs-bad
+REGS_RTL ?= .
+REGS_WORK ?= build/regs
+
+test-regs:
+	@mkdir -p $(REGS_WORK)
+	python3 -c 'import os, sys; sys.path.insert(0, "checks"); import common; \
+		cells = [os.path.join(common.KIT, "sg13g2_stdcell", "verilog", name) for name in ("sg13g2_udp.v", "sg13g2_stdcell.v")]; \
+		rtl = [os.path.join(sys.argv[1], "rtl", name + ".sv") for name in ("irc_clock_gate", "irc_sync", "irc_reset_sync", "irc_ahb_regs")]; \
+		print("\n".join(cells + rtl + ["tb/unit/irc_ahb_regs_tb.sv"]))' $(REGS_RTL) > $(REGS_WORK)/files.f
+	$(SIM) -f $(REGS_WORK)/files.f --top irc_ahb_regs_tb --seed 1 2>&1 | tee $(REGS_WORK)/sim.log
+	@grep -q '^BENCH PASS' $(REGS_WORK)/sim.log || { echo "register testbench failed, see $(REGS_WORK)/sim.log"; exit 1; }
+
+test-regs-bad:
+	rm -rf build/regs_bad
+	mkdir -p build/regs_bad/rtl
+	sed -e 's/(cfg_capture & cfg_armed)/(cfg_capture)/' -e 's/(stat_capture & stat_armed)/(stat_capture)/' \
+		rtl/irc_ahb_regs.sv > build/regs_bad/rtl/irc_ahb_regs.sv
+	cp rtl/irc_clock_gate.sv rtl/irc_sync.sv rtl/irc_reset_sync.sv build/regs_bad/rtl/
+	code=0; $(MAKE) test-regs REGS_RTL=build/regs_bad REGS_WORK=build/regs_bad/work || code=$$?; \
+	if [ $$code -ne 0 ] && grep -q 'first copy after .* rst_n shows ENABLE 1' build/regs_bad/work/sim.log \
+		&& grep -q 'DISCARDS read .* hresetn is .* clk cycles old' build/regs_bad/work/sim.log; then \
+		echo "bad input failed as it must: crossings that copy every acknowledged request"; \
+	else echo "bad input not caught (exit $$code)"; exit 1; fi
+
 # every case file written again by its generator and compared with the committed one, then the same against a copy
 # of tests/cases with one LLR of the eight-channel workload changed, which must fail
 .PHONY: check-cases check-cases-bad

@@ -203,8 +203,8 @@ Release ``hresetn`` just after a rising ``hclk`` edge, as AHB-Lite requires.
      - Notes
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - Tones are discarded until the configuration copy lands, 19 ``clk``
-       cycles after the reset ends in the reset runs
+     - Tones are discarded until the configuration copy lands, 29 to 31
+       ``clk`` cycles after the reset ends in the reset runs
    * - ``hresetn``
      - 4 ``hclk`` cycles
      - The first AHB-Lite address phase after the reset is taken

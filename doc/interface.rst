@@ -454,12 +454,14 @@ show them (Top-level testbench, Reset runs).
 - A register write in the first ``hclk`` cycle after ``rst_n`` alone ends is
   taken, and it reaches the ``clk`` domain with the first copy after the
   reset.
-- After ``rst_n`` alone the first copy never lands earlier than 19 ``clk``
-  cycles after ``rst_n`` ends, because the ``clk`` side waits 15 cycles
-  after its synchronizer releases before it captures a copy. A symbol whose
-  pair 0 arrives before then is discarded and adds 52 to ``DISCARDS``. In
-  ``sweep_clk`` every such symbol was discarded, and the copy landed 19
-  cycles after ``rst_n`` ended in each of the 48 resets.
+- After ``rst_n`` alone the ``clk`` side waits 15 cycles after its
+  synchronizer releases. A copy that is still requested then was loaded
+  before the reset ended, so it is acknowledged and not taken, and the first
+  copy is the next one. It lands 29 to 31 ``clk`` cycles after ``rst_n``
+  ends in ``sweep_clk``. A symbol whose pair 0 arrives before then is
+  discarded and adds 52 to ``DISCARDS``. The reset run ``long_clk`` holds
+  ``rst_n`` for up to 39 cycles, writes ``ENABLE`` 0 during it or just
+  after it, and checks that every LTF1 that follows is discarded.
 - While tones are discarded, because ``ENABLE`` is 0 or no copy has landed
   since ``rst_n``, every valid pair counts once in ``DISCARDS`` and none
   counts in ``ERRORS``, even a pair that breaks the input contract, such as
@@ -467,12 +469,14 @@ show them (Top-level testbench, Reset runs).
   comes less than the symbol spacing after its channel's previous start then
   starts nothing, and its symbol adds 52 to ``DISCARDS``.
 - After ``hresetn`` the ``hclk`` side waits 3 cycles after its synchronizer
-  releases before it sends a configuration copy or takes a snapshot. The
-  snapshot registers therefore read 0 for every read whose address phase
-  is in the 4th, 5th or 6th ``hclk`` cycle after ``hresetn`` ends, even
-  where the ``clk`` counters are not 0. The earliest renewal is seen by a
-  read in the 7th cycle. The run ``reset_hclk`` checks the 4th to 6th
-  cycles (Top-level testbench).
+  releases before it sends a configuration copy or takes a snapshot, and a
+  snapshot still requested then is acknowledged and not taken. The snapshot
+  registers therefore read 0 for every read whose address phase is in the
+  4th, 5th or 6th ``hclk`` cycle after ``hresetn`` ends, even where the
+  ``clk`` counters are not 0. The run ``reset_hclk`` checks the 4th to 6th
+  cycles (Top-level testbench). The first renewal holds state from after
+  the reset, whatever its length. In the register testbench it is seen by
+  a read in the 12th cycle and is at most 10 ``clk`` cycles old.
 
 Where requests meet
 -------------------

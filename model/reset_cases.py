@@ -7,7 +7,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import bench_cases  # noqa: E402
-from bench_cases import (BUS_BOUND, BUS_POLL, BUS_READ, BUS_WRITE, CHANNELS, CTRL, FORGET, ID,  # noqa: E402
+from bench_cases import (BUS_BOUND, BUS_POLL, BUS_READ, BUS_WAIT, BUS_WRITE, CHANNELS, CTRL, FORGET, ID,  # noqa: E402
                          LLR_SHIFT, PAIRS, ROOT, STATUS, THRESHOLD, Case, bus, case_folder, data_plan, options,
                          sign_errors, training_plan)
 
@@ -158,6 +158,39 @@ def sweep_hclk(channels=CHANNELS):
     return case
 
 
+# long rst_n: its length in clk cycles, the clk cycles from its start to a background ENABLE 0 write (None: only the
+# write in the fifth hclk cycle after it), and the idle clk cycles from its end to the first LTF1
+LONG_CLK_TRIALS = [(4, None, 14), (4, 3, 20), (12, 11, 26), (12, 4, 33), (20, None, 20), (20, 19, 14),
+                   (20, 17, 40), (28, 27, 24), (28, 10, 30), (39, None, 26), (39, 38, 19), (39, 36, 36)]
+
+
+def long_clk(channels=CHANNELS):
+    """rst_n alone for up to 39 cycles with ENABLE 0 written during it or just after it, then LTF1 on every channel."""
+    case = ResetCase("long_clk", seed=34, channels=channels)
+    case.setup()
+    for step, (length, write_at, gap) in enumerate(LONG_CLK_TRIALS):
+        shift = SHIFTS[step % len(SHIFTS)]
+        case.settle()
+        case.reset_access(length, False, shift, ctrl=0)
+
+        # The background write starts while rst_n is low, so its address phase falls during rst_n or at the first
+        # or second hclk edge after it, ahead of the testbench's own accesses.
+        if write_at is not None:
+            case.async_script(bus(BUS_WAIT, data=write_at), bus(BUS_WRITE, CTRL, 0))
+
+        # ENABLE 0 reaches the clk domain with the first copy, so every pair after rst_n is discarded, whether
+        # before or after that copy lands
+        case.unsure = 0
+        case.idle(length + gap)
+        for channel in range(channels):
+            case.training(channel, 1)
+        case.check()
+        case.pause(bus(BUS_READ, CTRL, 0), bus(BUS_WRITE, CTRL, 1), bus(BUS_BOUND))
+        case.enabled = True
+    case.end()
+    return case
+
+
 def random_start(channels=CHANNELS):
     """Exact traffic after the resets of the power-on sequence, then each reset again in traffic."""
     config = dict(threshold=0x58, forget=2, llr_shift=5)
@@ -230,7 +263,7 @@ def random_start(channels=CHANNELS):
     return case
 
 
-RUNS = [sweep_clk, sweep_hclk, random_start]
+RUNS = [sweep_clk, sweep_hclk, random_start, long_clk]
 
 
 def main():

@@ -104,6 +104,7 @@ module irc_ahb_regs #(
     logic [2:0]  cfg_hold_forget;
     logic [3:0]  cfg_hold_llr_shift;
     logic        cfg_ack;
+    logic        cfg_armed;
     logic        cfg_capture;
     logic        cfg_req_seen;
     logic        cfg_copy_clk;
@@ -122,6 +123,7 @@ module irc_ahb_regs #(
     logic [31:0]         stat_hold_errors;
     logic [31:0]         stat_hold_discards;
     logic                stat_ack;
+    logic                stat_armed;
     logic                stat_capture;
     logic                stat_req_seen;
     logic                snapshot_clk;
@@ -270,6 +272,12 @@ module irc_ahb_regs #(
     // toggle handshakes that run all the time. A holding register loads only
     // while the synchronised acknowledge equals its request, and it has no
     // reset, so a reset on either side never changes it under a capture.
+    //
+    // A reset of the capturing side clears its acknowledge but not the far
+    // request, so the hold stops loading at the reset and may still look
+    // requested when the wait ends. Such a request is acknowledged without a
+    // copy, and copies start with the next one, whose hold was loaded after
+    // the reset. The handshake itself keeps its timing.
     irc_sync u_sync_cfg_ack (
         .clk (hclk),
         .d   (cfg_ack),
@@ -312,15 +320,17 @@ module irc_ahb_regs #(
         if (!rst_n_sync) begin
             cfg_ack <= 1'b0;
             cfg_capture <= 1'b0;
+            cfg_armed <= 1'b0;
         end else begin
             cfg_ack <= cfg_ack ^ cfg_capture;
             cfg_capture <= clk_ready & ~cfg_capture & (cfg_req_seen != cfg_ack);
+            cfg_armed <= cfg_armed | cfg_capture | (clk_ready & (cfg_req_seen == cfg_ack));
         end
     end
 
     irc_clock_gate u_gate_cfg_copy (
         .clk     (clk),
-        .enable  (cfg_capture),
+        .enable  (cfg_capture & cfg_armed),
         .scan_en (scan_en),
         .gclk    (cfg_copy_clk)
     );
@@ -388,15 +398,17 @@ module irc_ahb_regs #(
         if (!hresetn_sync) begin
             stat_ack <= 1'b0;
             stat_capture <= 1'b0;
+            stat_armed <= 1'b0;
         end else begin
             stat_ack <= stat_ack ^ stat_capture;
             stat_capture <= hclk_ready & ~stat_capture & (stat_req_seen != stat_ack);
+            stat_armed <= stat_armed | stat_capture | (hclk_ready & (stat_req_seen == stat_ack));
         end
     end
 
     irc_clock_gate u_gate_snapshot (
         .clk     (hclk),
-        .enable  (stat_capture),
+        .enable  (stat_capture & stat_armed),
         .scan_en (scan_en),
         .gclk    (snapshot_clk)
     );

@@ -913,6 +913,112 @@ module irc_ahb_regs_tb;
         read_check(ADDR_ID);
     endtask
 
+    // Write one register with its address phase at the given hclk edge from now
+    task automatic write_at_edge(input int edge_count, input logic [11:0] address, input logic [31:0] data);
+        repeat (edge_count - 1) @(posedge hclk);
+        #1;
+        hsel = 1'b1;
+        haddr = address;
+        htrans = 2'b10;
+        hwrite = 1'b1;
+        @(posedge hclk);
+        #1;
+        bus_idle();
+        hwdata = data;
+        @(posedge hclk);
+        model_write(address, data);
+        #1;
+    endtask
+
+    // Write ENABLE 0 during or just after a long rst_n: the first copy must hold it
+    task automatic test_long_clk_reset_write();
+        int lengths [4] = '{4, 12, 20, 39};
+
+        $display("[%0t] ENABLE 0 written around a long rst_n", $realtime);
+        for (int trial = 0; trial < 16; trial++) begin
+            ahb_write(ADDR_CTRL, 32'd1);
+            settle();
+            #($urandom_range(20000) / 1000.0);
+            @(negedge clk);
+            clk_reset_expected = 1'b1;
+            rst_n = 1'b0;
+            if (trial % 4 == 3) begin
+                fork
+                    write_at_edge(1 + lengths[trial / 4] / 6, ADDR_CTRL, 32'd0);
+                join_none
+            end
+            repeat (lengths[trial / 4]) @(negedge clk);
+            rst_n = 1'b1;
+            #0.01;
+            clk_reset_expected = 1'b0;
+            if (trial % 4 != 3) begin
+                write_at_edge(1 + trial % 4, ADDR_CTRL, 32'd0);
+            end
+            wait (cfg_valid === 1'b1);
+            check({cfg_enable, cfg_threshold, cfg_forget, cfg_llr_shift} == model,
+                  $sformatf("first copy after %0d clk cycles of rst_n shows ENABLE %b, written 0 %s", lengths[trial / 4],
+                            cfg_enable, trial % 4 == 3 ? "during it" : $sformatf("at hclk edge %0d after it", 1 + trial % 4)));
+            #(BOUND);
+        end
+    endtask
+
+    // Read DISCARDS in every hclk cycle after a long hresetn: every renewed value must be fresh
+    task automatic test_long_hclk_reset_reads();
+        logic [31:0] value;
+        int          age;
+        int          first_age;
+        int          first_read;
+
+        $display("[%0t] snapshot reads after a long hresetn", $realtime);
+        epoch_running = 1'b1;
+        for (int length = 4; length <= 36; length += 8) begin
+            settle();
+            @(posedge hclk);
+            #1;
+            hresetn = 1'b0;
+            set_model(CONFIG_RESET);
+            repeat (length) @(posedge hclk);
+            #1;
+            hresetn = 1'b1;
+
+            // address phases from the third edge after the release
+            @(posedge hclk);
+            @(posedge hclk);
+            #1;
+            hsel = 1'b1;
+            haddr = ADDR_DISCARDS;
+            htrans = 2'b10;
+            hwrite = 1'b0;
+            first_age = -1;
+            for (int cycle = 0; cycle < 40; cycle++) begin
+                @(posedge hclk);
+                #1;
+                read_phase = 1'b1;
+                @(negedge hclk);
+                value = hrdata;
+                if (value != 32'd0) begin
+                    age = int'(epoch - decode_epoch(ADDR_DISCARDS, value));
+                    if (first_age < 0) begin
+                        first_age = age;
+                        first_read = cycle + 3;
+                    end
+                    check(age >= 0 && age <= AGE_LIMIT,
+                          $sformatf("DISCARDS read %0d hclk cycles after %0d hclk cycles of hresetn is %0d clk cycles old",
+                                    cycle + 3, length, age));
+                end
+            end
+            @(posedge hclk);
+            #1;
+            bus_idle();
+            @(posedge hclk);
+            #0.5;
+            read_phase = 1'b0;
+            $display("[%0t] after %0d hclk cycles of hresetn the first renewed DISCARDS, read in cycle %0d, is %0d clk cycles old",
+                     $realtime, length, first_read, first_age);
+            check(first_age >= 0, "DISCARDS never renewed after hresetn");
+        end
+    endtask
+
     // Run the reset trials and recheck the registers and snapshot
     task automatic test_resets();
         $display("[%0t] clk reset alone, %0d trials", $realtime, RESET_TRIALS);
@@ -984,6 +1090,8 @@ module irc_ahb_regs_tb;
         test_status_after_clk_reset();
         test_resets();
         test_first_phase_after_hresetn();
+        test_long_clk_reset_write();
+        test_long_hclk_reset_reads();
 
         $display("configuration captures %0d, closest to a hold change %0.2f ns", captures, cfg_closest);
         $display("status captures %0d, closest to a hold change %0.2f ns", snapshots, stat_closest);
