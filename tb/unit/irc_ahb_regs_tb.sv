@@ -786,7 +786,7 @@ module irc_ahb_regs_tb;
         hresetn = 1'b1;
         released = $realtime;
 
-        // The first address phase sampled two edges after the release is taken
+        // Read CTRL back after the release
         @(posedge hclk);
         ahb_read(ADDR_CTRL, value);
         check(value == 32'd0, $sformatf("CTRL = %h after hclk reset", value));
