@@ -53,9 +53,9 @@ reason = "scan flops are swapped in after the floorplan and stitched into eight 
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "outside resets, asserted at any time and released through irc_reset_sync"
+reason = "outside reset, asserted at any time and released through irc_reset_sync"
 
 [[crossing]]
 scheme = "other"
