@@ -358,7 +358,9 @@ early: $(BUILD)/place/$(DESIGN).odb
 
 # The RTL at sixteen channels against the frozen RTL of releases 1.1 and 1.2 (commit 520cdcf), by synthesis of this
 # RTL and two equivalence proofs, register by register: the netlist against the frozen RTL and against this RTL.
-# make equiv-freeze-bad must fail on a copy of this RTL whose TRAINED register reads channel 9's bit inverted.
+# make equiv-freeze-bad must fail on a copy of this RTL whose TRAINED register reads channel 9's bit inverted. The
+# proof holds up to commit fecb52e; the RTL since carries the mends of six design faults and differs from the freeze
+# on purpose, so neither make signoff nor CI runs it.
 FREEZE := 520cdcf
 FREEZE_WORK := build/equiv_freeze
 

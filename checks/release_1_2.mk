@@ -1,4 +1,5 @@
 # Release 1.2 of jabbah_irc, rebuilt from its own commit
+# Neither make signoff nor CI runs these targets, because jabbah_irc is laid out from this checkout again.
 
 RELEASE_1_2 := c39bec3e32d9e8100cee06905aa44386559512dc
 RELEASE_1_2_DIR := build/release_1_2
