@@ -683,6 +683,10 @@ signoff-checks-jabbah_irc:
 	$(MAKE) test-assertions-bad
 	$(MAKE) test-lane
 	$(MAKE) test-pointer-recovery
+	$(MAKE) test-threshold
+	$(MAKE) test-threshold-bad
+	$(MAKE) test-regs
+	$(MAKE) test-regs-bad
 	$(MAKE) timing-fill-bad
 	$(MAKE) timing-fill
 	$(MAKE) fill-cost-judged
@@ -727,6 +731,7 @@ test-jabbah-irc:
 	$(MAKE) test-function
 	$(MAKE) test-reset
 	$(MAKE) test-threshold
+	$(MAKE) test-regs
 	$(MAKE) test-flow
 
 test-jabbah-irc-c8:
