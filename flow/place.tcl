@@ -24,6 +24,22 @@ source flow/spares.tcl
 # place again for timing with the chains in
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
+# Move each lockup latch and its tie onto the flop that launches into it, for detailed placement to legalize. The
+# placer draws the latch toward the far end of the link, whose half period of slack needs no short wire, while the
+# near end shares its clock leaf with the latch only when the two sit together.
+set block [ord::get_db_block]
+foreach latch [$block getInsts] {
+    if {![string match scan_lockup_* [$latch getName]] || [$latch findITerm GATE_N] eq "NULL"} continue
+    foreach iterm [[[$latch findITerm D] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+    }
+    lassign [$source getLocation] x y
+    foreach cell [list $latch [$block findInst [string map {scan_lockup_ scan_lockup_tie_} [$latch getName]]]] {
+        $cell setLocation $x $y
+    }
+    puts "scan: [$latch getName] moved onto [$source getName]"
+}
+
 # Repair the nets of case-analysed ports too, so that scan_en gets its own buffer tree.
 estimate_parasitics -placement
 repair_design -case_ports

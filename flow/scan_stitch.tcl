@@ -5,42 +5,109 @@ set db [ord::get_db]
 set scan_masters [dict values $scan_twins]
 if {![info exists port_buffers]} { set port_buffers {} }
 
-# gather the scan flops at their places
-set flops {}
+# Return the clock port behind a clock net, through buffers, inverters and clock gates.
+proc clock_port {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] } }
+        set driver NULL
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm; break } }
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} { set input [$inst findITerm A] }
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# gather the scan flops at their places, by clock port
+set domains {}
+set ports {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} continue
+    set clock [[$inst findITerm CLK] getNet]
+    if {![dict exists $ports [$clock getName]]} { dict set ports [$clock getName] [clock_port $clock] }
+    set port [dict get $ports [$clock getName]]
+    if {$port ni $scan_clock_order} { error "scan: [$inst getName] is clocked from '$port', not from $scan_clock_order" }
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+    dict lappend domains $port [list $inst $x $y]
 }
-set count [llength $flops]
+lassign $scan_clock_order main other
+set main_flops [lsort -integer -index 1 [dict get $domains $main]]
+set other_flops [expr {[dict exists $domains $other] ? [dict get $domains $other] : {}}]
+set count [expr {[llength $main_flops] + [llength $other_flops]}]
 if {$count < $scan_chains} { error "scan: only $count scan flops for $scan_chains chains" }
-
-# Cut the die into as many upright strips as chains, with equal flop counts.
-# Each chain climbs the left half of its strip and comes back down the right half, so that it starts and ends near the south edge.
-set flops [lsort -integer -index 1 $flops]
-set band [expr {int(40 * [$block getDbUnitsPerMicron])}]
-set chains {}
+puts "scan: $count scan flops, [llength $main_flops] on $main and [llength $other_flops] on $other"
+set sizes {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set first [expr {$chain * $count / $scan_chains}]
-    set last [expr {($chain + 1) * $count / $scan_chains - 1}]
-    set strip [lrange $flops $first $last]
-    set half [expr {[llength $strip] / 2}]
-    set order {}
-    foreach side {up down} part [list [lrange $strip 0 [expr {$half - 1}]] [lrange $strip $half end]] {
-        # snake across bands of 40 um so that neighbours in the chain stay close
-        set rows {}
-        foreach flop $part { dict lappend rows [expr {[lindex $flop 2] / $band}] $flop }
-        set keys [lsort -integer [dict keys $rows]]
-        if {$side eq "down"} { set keys [lreverse $keys] }
-        set turn 0
-        foreach key $keys {
-            set row [lsort -integer -index 1 [dict get $rows $key]]
-            if {$turn % 2} { set row [lreverse $row] }
-            lappend order {*}$row
-            incr turn
+    lappend sizes [expr {($chain + 1) * $count / $scan_chains - $chain * $count / $scan_chains}]
+}
+if {[llength $other_flops] > [tcl::mathfunc::min {*}$sizes]} {
+    error "scan: [llength $other_flops] $other flops do not fit one chain of [tcl::mathfunc::min {*}$sizes]"
+}
+
+# Give every flop of the second clock to one chain, after its flops of the first clock, so that each chain crosses
+# between the clocks at most once. Take the chain whose strip lies nearest the median x of those flops.
+proc strip_counts {sizes mixed others} {
+    set counts {}
+    set chain 0
+    foreach size $sizes {
+        lappend counts [expr {$chain == $mixed ? $size - $others : $size}]
+        incr chain
+    }
+    return $counts
+}
+set mixed -1
+if {[llength $other_flops]} {
+    set middle [lindex [lsort -integer [lmap flop $other_flops { lindex $flop 1 }]] [expr {[llength $other_flops] / 2}]]
+    set nearest {}
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set counts [strip_counts $sizes $chain [llength $other_flops]]
+        set first [tcl::mathop::+ 0 {*}[lrange $counts 0 [expr {$chain - 1}]]]
+        set low [lindex $main_flops $first 1]
+        set high [lindex $main_flops [expr {$first + [lindex $counts $chain] - 1}] 1]
+        set distance [expr {$middle < $low ? $low - $middle : $middle > $high ? $middle - $high : 0}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set mixed $chain
         }
     }
-    lappend chains $order
+}
+set counts [strip_counts $sizes $mixed [llength $other_flops]]
+
+# Order flops across bands of 40 um, climbing or descending, so that neighbours in the chain stay close.
+set band [expr {int(40 * [$block getDbUnitsPerMicron])}]
+proc snake {flops band side} {
+    set rows {}
+    foreach flop $flops { dict lappend rows [expr {[lindex $flop 2] / $band}] $flop }
+    set keys [lsort -integer [dict keys $rows]]
+    if {$side eq "down"} { set keys [lreverse $keys] }
+    set order {}
+    set turn 0
+    foreach key $keys {
+        set row [lsort -integer -index 1 [dict get $rows $key]]
+        if {$turn % 2} { set row [lreverse $row] }
+        lappend order {*}$row
+        incr turn
+    }
+    return $order
+}
+
+# Cut the die into as many upright strips as chains.
+# Each chain climbs the left half of its strip and comes back down the right half, so that it starts and ends near
+# the south edge. The mixed chain climbs its whole strip and comes down through the flops of the second clock.
+set chains {}
+set first 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set strip [lrange $main_flops $first [expr {$first + [lindex $counts $chain] - 1}]]
+    incr first [lindex $counts $chain]
+    if {$chain == $mixed} {
+        lappend chains [concat [snake $strip $band up] [snake $other_flops $band down]]
+        continue
+    }
+    set half [expr {[llength $strip] / 2}]
+    lappend chains [concat [snake [lrange $strip 0 [expr {$half - 1}]] $band up] [snake [lrange $strip $half end] $band down]]
 }
 
 # Return the net on a pin, made if the pin has none.
@@ -82,10 +149,39 @@ foreach order $chains {
     if {[dict exists $port_buffers "scan_in\[$chain\]"]} {
         set net [[[dict get $port_buffers "scan_in\[$chain\]"] findITerm X] getNet]
     }
+    set previous ""
     foreach flop $order {
         set inst [lindex $flop 0]
+        set clock [[$inst findITerm CLK] getNet]
+
+        # Pass a link from one clock to the other through a latch that is open while the launching clock is low.
+        # It holds the bit through that clock's high phase, so either clock pin can lead the other by up to half
+        # a period without the bit running through two flops in one shift.
+        if {$previous ne "" && [dict get $ports [$previous_clock getName]] ne [dict get $ports [$clock getName]]} {
+            set latch [odb::dbInst_create $block [$db findMaster $scan_lockup_latch] "scan_lockup_$chain"]
+            set tie [odb::dbInst_create $block [$db findMaster $scan_lockup_tie] "scan_lockup_tie_$chain"]
+            set high [odb::dbNet_create $block "scan_lockup_high_$chain"]
+            [$tie findITerm L_HI] connect $high
+            [$latch findITerm RESET_B] connect $high
+            [$latch findITerm GATE_N] connect $previous_clock
+            [$latch findITerm D] connect $net
+            set net [odb::dbNet_create $block "scan_lockup_$chain"]
+            [$latch findITerm Q] connect $net
+
+            # start both on the launching flop
+            lassign [$previous getLocation] x y
+            foreach cell [list $latch $tie] {
+                $cell setLocation $x $y
+                $cell setPlacementStatus PLACED
+            }
+            puts "scan: chain $chain crosses from [dict get $ports [$previous_clock getName]] to\
+                [dict get $ports [$clock getName]] through scan_lockup_$chain, after [$previous getName]"
+        }
+
         [$inst findITerm SCD] connect $net
         set net [net_on [$inst findITerm Q] "scan_link_[$inst getId]"]
+        set previous $inst
+        set previous_clock $clock
     }
 
     # Hang the last flop on the port buffer at the pin. The RTL ties the port low, and that tie goes with its net
