@@ -165,7 +165,7 @@ foreach order $chains {
             [$latch findITerm RESET_B] connect $high
             [$latch findITerm GATE_N] connect $previous_clock
             [$latch findITerm D] connect $net
-            set net [odb::dbNet_create $block "scan_lockup_$chain"]
+            set net [odb::dbNet_create $block "scan_lockup_q_$chain"]
             [$latch findITerm Q] connect $net
 
             # start both on the launching flop
