@@ -21,7 +21,7 @@ expect_failure = status=0; $(1) 2>&1 | tee $(2) || status=$$?; \
 
 .PHONY: check-ports check-ports-bad
 .PHONY: checks checks-bad check-x-after-reset check-gating-share check-scan-shift check-power check-topmetal2 power-breakdown \
-	power-activity check-x-after-reset-bad check-gating-share-bad check-scan-shift-bad check-power-bad check-topmetal2-bad \
+	power-activity check-x-after-reset-bad check-gating-share-bad check-scan-shift-bad check-scan-lockup-bad check-power-bad check-topmetal2-bad \
 	check-power-1-1 check-power-1-1-bad
 
 # all checks of the configuration (OWN_CHECKS) on its current layout; make -k checks runs every one of them
@@ -121,6 +121,14 @@ check-scan-shift-bad:
 	$(call expect_failure,checks/scan_shift --results $(CHECK_RESULTS) --stage $(CHECK_STAGE) \
 		--chain-report $(CHECK_RESULTS)/logs/place.log --netlist $(CHECK_BAD)/chain_cut.v \
 		--work $(CHECK_BAD)/scan_shift,$(CHECK_BAD)/scan_shift.log)
+
+# the chains with their lockup latches replaced by buffers, so that a scan link runs straight from clk to hclk
+check-scan-shift-bad: check-scan-lockup-bad
+check-scan-lockup-bad:
+	checks/bad_input lockups-bypassed --netlist $(CHECK_NETLIST) --liberty $(CHECK_LIBERTY) --out $(CHECK_BAD)/lockups_bypassed.v
+	$(call expect_failure,checks/scan_shift --results $(CHECK_RESULTS) --stage $(CHECK_STAGE) \
+		--chain-report $(CHECK_RESULTS)/logs/place.log --netlist $(CHECK_BAD)/lockups_bypassed.v \
+		--work $(CHECK_BAD)/scan_lockup,$(CHECK_BAD)/scan_lockup.log)
 
 # the traces of check-power, with full load and idle swapped
 check-power-bad: $(POWER_TRACES)

@@ -6,7 +6,7 @@ LIBERTY_CELL = re.compile(r'^\s*cell\s*\(\s*"?([\w]+)"?\s*\)\s*\{')
 
 
 def read_liberty(path):
-    """Return each cell's input and output pins, its output functions and its kind (flop, clock gate, other)."""
+    """Return each cell's input and output pins, its output functions and its kind (flop, latch, clock gate, other)."""
     cells = {}
     cell = None
     pin = None
@@ -16,7 +16,8 @@ def read_liberty(path):
         for line in handle:
             match = LIBERTY_CELL.match(line)
             if match and cell is None:
-                cell = {"inputs": [], "outputs": [], "function": {}, "flop": False, "clock_gate": False, "clock": None}
+                cell = {"inputs": [], "outputs": [], "function": {}, "flop": False, "latch": False, "clock_gate": False,
+                        "clock": None}
                 cells[match.group(1)] = cell
                 cell_depth = depth
             elif cell is not None:
@@ -26,6 +27,8 @@ def read_liberty(path):
                     pin_depth = depth
                 if re.match(r'^\s*(ff|ff_bank)\s*\(', line):
                     cell["flop"] = True
+                if re.match(r'^\s*(latch|latch_bank)\s*\(', line):
+                    cell["latch"] = True
                 if "clock_gating_integrated_cell" in line:
                     cell["clock_gate"] = True
                 clocked = re.search(r'clocked_on\s*:\s*"([^"]+)"', line)

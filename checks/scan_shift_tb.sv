@@ -7,9 +7,15 @@ module scan_shift_tb;
     localparam int MAX_LENGTH = 65536;
     localparam real PERIOD = 40.0;
 
-    // One tester clock drives both clock ports, as in the shift mode.
+    // One tester clock reaches both clock ports, each after a delay of its own, so that one pin leads the other.
     logic tester_clock = 1'b0;
+    logic clk_pin = 1'b0;
+    logic hclk_pin = 1'b0;
+    real clk_delay = 0.0;
+    real hclk_delay = 0.0;
     always #(PERIOD / 2.0) tester_clock = ~tester_clock;
+    always @(tester_clock) clk_pin <= #(clk_delay) tester_clock;
+    always @(tester_clock) hclk_pin <= #(hclk_delay) tester_clock;
 
     logic [CHAINS-1:0] scan_in = '0;
     logic [CHAINS-1:0] scan_out;
@@ -20,9 +26,9 @@ module scan_shift_tb;
 `else
     jabbah_irc dut (
 `endif
-        .clk          (tester_clock),
+        .clk          (clk_pin),
         .rst_n        (1'b1),
-        .hclk         (tester_clock),
+        .hclk         (hclk_pin),
         .hresetn      (1'b1),
         .tone_valid   (1'b0),
         .tone_channel (4'd0),
@@ -57,6 +63,7 @@ module scan_shift_tb;
 
     int length [CHAINS];
     int pattern_bits;
+    real skew;
     int longest;
     logic sent [CHAINS][MAX_LENGTH];
     logic [CHAINS-1:0] observed;
@@ -65,23 +72,18 @@ module scan_shift_tb;
     int failures;
     logic [31:0] lfsr [CHAINS];
 
-    initial begin
-        if (!$value$plusargs("pattern_bits=%d", pattern_bits)) pattern_bits = 512;
-        longest = 0;
+    // Shift a fresh pattern through every chain, with hclk late by the given time (clk late if negative).
+    task automatic shift_pass(input real late);
+        string lead;
+        hclk_delay = late > 0.0 ? late : 0.0;
+        clk_delay = late < 0.0 ? -late : 0.0;
+        lead = late > 0.0 ? $sformatf("hclk %.1f ns after clk", late) : $sformatf("clk %.1f ns after hclk", -late);
+        $display("scan_shift: shifting %0d bits through %0d chains of up to %0d flops, %s", pattern_bits, CHAINS,
+                 longest, lead);
         for (int chain = 0; chain < CHAINS; chain++) begin
-            int given;
-            if (!$value$plusargs($sformatf("length%0d=%%d", chain), given)) given = 0;
-            length[chain] = given;
-            if (given < 1 || given + pattern_bits > MAX_LENGTH) begin
-                $display("FAIL chain %0d: no length given", chain);
-                $finish;
-            end
-            if (length[chain] > longest) longest = length[chain];
             matched[chain] = 0;
             first_miss[chain] = -1;
-            lfsr[chain] = 32'hACE1_0000 + chain;
         end
-        $display("scan_shift: shifting %0d bits through %0d chains of up to %0d flops", pattern_bits, CHAINS, longest);
 
         // Drive each chain's bit and sample every scan_out on the falling edge, half a period from the shift.
         for (int shift = 0; shift < longest + pattern_bits; shift++) begin
@@ -103,18 +105,39 @@ module scan_shift_tb;
             if (shift % 1000 == 999) $display("scan_shift: %0d shifts", shift + 1);
         end
 
-        failures = 0;
         for (int chain = 0; chain < CHAINS; chain++) begin
             if (matched[chain] == pattern_bits) begin
-                $display("PASS chain %0d: %0d flops, %0d of %0d bits out at scan_out[%0d]", chain, length[chain],
-                         matched[chain], pattern_bits, chain);
+                $display("PASS chain %0d: %0d flops, %0d of %0d bits out at scan_out[%0d], %s", chain, length[chain],
+                         matched[chain], pattern_bits, chain, lead);
             end else begin
                 failures++;
-                $display("FAIL chain %0d: %0d flops, %0d of %0d bits out at scan_out[%0d], first miss at bit %0d",
-                         chain, length[chain], matched[chain], pattern_bits, chain, first_miss[chain]);
+                $display("FAIL chain %0d: %0d flops, %0d of %0d bits out at scan_out[%0d], first miss at bit %0d, %s",
+                         chain, length[chain], matched[chain], pattern_bits, chain, first_miss[chain], lead);
             end
         end
-        $display("scan_shift: %0d of %0d chains failed", failures, CHAINS);
+    endtask
+
+    initial begin
+        if (!$value$plusargs("pattern_bits=%d", pattern_bits)) pattern_bits = 512;
+        if (!$value$plusargs("skew=%f", skew)) skew = 3.0;
+        longest = 0;
+        for (int chain = 0; chain < CHAINS; chain++) begin
+            int given;
+            if (!$value$plusargs($sformatf("length%0d=%%d", chain), given)) given = 0;
+            length[chain] = given;
+            if (given < 1 || given + pattern_bits > MAX_LENGTH) begin
+                $display("FAIL chain %0d: no length given", chain);
+                $finish;
+            end
+            if (length[chain] > longest) longest = length[chain];
+            lfsr[chain] = 32'hACE1_0000 + chain;
+        end
+
+        // skew the clock pins each way in turn
+        failures = 0;
+        shift_pass(skew);
+        shift_pass(-skew);
+        $display("scan_shift: %0d of %0d chains failed", failures, 2 * CHAINS);
         $finish;
     end
 
