@@ -47,8 +47,9 @@ if {[llength $other_flops] > [tcl::mathfunc::min {*}$sizes]} {
     error "scan: [llength $other_flops] $other flops do not fit one chain of [tcl::mathfunc::min {*}$sizes]"
 }
 
-# Give every flop of the second clock to one chain, after its flops of the first clock, so that each chain crosses
-# between the clocks at most once. Take the chain whose strip lies nearest the median x of those flops.
+# Give every flop of the second clock to one chain, in one run amid its flops of the first clock, so that the
+# chain crosses between the clocks twice and the others never. Its scan_in and scan_out then stay on the first
+# clock, as every other chain's. Take the chain whose strip lies nearest the median x of those flops.
 proc strip_counts {sizes mixed others} {
     set counts {}
     set chain 0
@@ -96,18 +97,16 @@ proc snake {flops band side} {
 
 # Cut the die into as many upright strips as chains.
 # Each chain climbs the left half of its strip and comes back down the right half, so that it starts and ends near
-# the south edge. The mixed chain climbs its whole strip and comes down through the flops of the second clock.
+# the south edge. The mixed chain passes through the flops of the second clock at the top of its climb.
 set chains {}
 set first 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set strip [lrange $main_flops $first [expr {$first + [lindex $counts $chain] - 1}]]
     incr first [lindex $counts $chain]
-    if {$chain == $mixed} {
-        lappend chains [concat [snake $strip $band up] [snake $other_flops $band down]]
-        continue
-    }
     set half [expr {[llength $strip] / 2}]
-    lappend chains [concat [snake [lrange $strip 0 [expr {$half - 1}]] $band up] [snake [lrange $strip $half end] $band down]]
+    set between [expr {$chain == $mixed ? [snake $other_flops $band down] : {}}]
+    lappend chains [concat [snake [lrange $strip 0 [expr {$half - 1}]] $band up] $between \
+        [snake [lrange $strip $half end] $band down]]
 }
 
 # Return the net on a pin, made if the pin has none.
@@ -150,6 +149,7 @@ foreach order $chains {
         set net [[[dict get $port_buffers "scan_in\[$chain\]"] findITerm X] getNet]
     }
     set previous ""
+    set crossing 0
     foreach flop $order {
         set inst [lindex $flop 0]
         set clock [[$inst findITerm CLK] getNet]
@@ -158,14 +158,15 @@ foreach order $chains {
         # It holds the bit through that clock's high phase, so either clock pin can lead the other by up to half
         # a period without the bit running through two flops in one shift.
         if {$previous ne "" && [dict get $ports [$previous_clock getName]] ne [dict get $ports [$clock getName]]} {
-            set latch [odb::dbInst_create $block [$db findMaster $scan_lockup_latch] "scan_lockup_$chain"]
-            set tie [odb::dbInst_create $block [$db findMaster $scan_lockup_tie] "scan_lockup_tie_$chain"]
-            set high [odb::dbNet_create $block "scan_lockup_high_$chain"]
+            set name scan_lockup_${chain}_$crossing
+            set latch [odb::dbInst_create $block [$db findMaster $scan_lockup_latch] $name]
+            set tie [odb::dbInst_create $block [$db findMaster $scan_lockup_tie] scan_lockup_tie_${chain}_$crossing]
+            set high [odb::dbNet_create $block scan_lockup_high_${chain}_$crossing]
             [$tie findITerm L_HI] connect $high
             [$latch findITerm RESET_B] connect $high
             [$latch findITerm GATE_N] connect $previous_clock
             [$latch findITerm D] connect $net
-            set net [odb::dbNet_create $block "scan_lockup_q_$chain"]
+            set net [odb::dbNet_create $block scan_lockup_q_${chain}_$crossing]
             [$latch findITerm Q] connect $net
 
             # start both on the launching flop
@@ -175,7 +176,8 @@ foreach order $chains {
                 $cell setPlacementStatus PLACED
             }
             puts "scan: chain $chain crosses from [dict get $ports [$previous_clock getName]] to\
-                [dict get $ports [$clock getName]] through scan_lockup_$chain, after [$previous getName]"
+                [dict get $ports [$clock getName]] through $name, after [$previous getName]"
+            incr crossing
         }
 
         [$inst findITerm SCD] connect $net

@@ -44,8 +44,8 @@ set scan_twins {
 }
 # synchroniser first stages, left plain
 set scan_plain_patterns {*.meta$* *.meta\[*}
-# Chains take the clk flops first and the hclk flops last, and the one chain that holds both crosses through a
-# latch open while clk is low, with its reset tied off.
+# One chain takes every hclk flop, amid its clk flops, and each crossing passes through a latch that is open while
+# the launching clock is low, with its reset tied off.
 set scan_clock_order {clk hclk}
 set scan_lockup_latch sg13g2_dllrq_1
 set scan_lockup_tie sg13g2_tiehi
