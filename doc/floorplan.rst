@@ -344,8 +344,20 @@ of equal count. Each chain climbs the left half of its strip and comes down
 the right half in 40 um bands, so that it starts and ends near the scan pins
 on the south edge. Each chain starts behind the port buffer of ``scan_in[i]``
 and ends on the port buffer of ``scan_out[i]`` (see Port buffers), and the
-tie cell that the RTL puts on ``scan_out[i]`` is removed. Placement then
-runs again, timing-driven, with the chains in.
+tie cell that the RTL puts on ``scan_out[i]`` is removed.
+
+Every ``hclk`` flop goes to one chain, the one whose strip lies nearest
+their median x, and that chain has as many fewer ``clk`` flops. It takes
+them in one run at the top of its climb, in 40 um bands from the north, so
+every other chain holds ``clk`` flops alone. Each of its two crossings
+passes through a lockup latch (``scan_lockup_<chain>_<n>``, an
+``sg13g2_dllrq_1`` with its reset tied high by ``scan_lockup_tie_<chain>_<n>``).
+The latch is clocked by the launching flop's clock net and is open while
+that clock is low, so it holds the bit through the high phase. Placement
+then runs again, timing-driven, with the chains in. Because the placer
+draws each latch toward the far end of its link, the latch and its tie are
+moved back onto the launching flop before legalization, so that the latch
+shares that flop's clock leaf.
 
 Placement
 ---------

@@ -210,7 +210,11 @@ Test
 Tie ``test_mode`` and ``scan_en`` low in use. For scan, ``test_mode``
 bypasses both reset synchronizers, and ``scan_en`` shifts eight chains of
 1,977 flops each from ``scan_in[7:0]`` to ``scan_out[7:0]`` at 25 MHz. A
-chain crosses between the clock domains only through a lockup latch.
+chain crosses between the clock domains only through a lockup latch. Every
+chain starts and ends on a ``clk`` flop, and one of them holds all the
+``hclk`` flops between two such latches. Each latch is open while its
+launching clock is low, so in shift the tester clock may reach ``clk`` and
+``hclk`` up to 15 ns apart either way.
 
 The chains cover every flop of the block. They do not cover the contents of
 the ten SRAMs: their built-in self-test inputs are tied off in the block, so
