@@ -1,4 +1,4 @@
-# Scan chain stitching by location
+# Scan chain stitching by location and clock
 
 set block [ord::get_db_block]
 set db [ord::get_db]

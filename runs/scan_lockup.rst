@@ -106,8 +106,17 @@ is not kept as a bad input.
 included, equal to the RTL with ``scan_en`` held at 0.
 
 The clock tree stage passes its report as before (``clk`` 2.351 ns and
-skew 0.270 ns, ``hclk`` 1.064 ns and 0.162 ns), with every mode met:
-shift at the slow corner has 17.475 ns of setup and 0.178 ns of hold.
+skew 0.270 ns, ``hclk`` 1.064 ns and 0.162 ns), with every mode met, and
+so does global route (``make groute THREADS=4``)::
+
+   slow: setup worst 0.116 tns 0.000, hold worst 0.299 tns 0.000
+   fast: setup worst 2.933 tns 0.000, hold worst 0.100 tns 0.000
+   shift_slow: setup worst 17.370 tns 0.000, hold worst 0.299 tns 0.000
+   shift_fast: setup worst 18.774 tns 0.000, hold worst 0.100 tns 0.000
+
+On the global-route database with propagated clocks, the two latch links
+keep 18.998 ns of hold and 17.423 ns of setup, and with either clock 15 ns
+late still 3.998 ns of hold and 2.423 ns of setup.
 
 Open
 ----
