@@ -198,42 +198,73 @@ set scan_masters [dict values $scan_twins]
 set scan_flops {}
 foreach inst [$block getInsts] { if {[[$inst getMaster] getName] in $scan_masters} { dict set scan_flops [$inst getName] 1 } }
 
-# Return the scan inputs and output ports that a net reaches through buffers and inverters, each with its inversions.
-proc scan_loads {net {inverted 0}} {
+# Return the scan inputs and output ports that a net reaches through buffers, inverters and lockup latches, each
+# with its inversions and the latches passed.
+proc scan_loads {net {inverted 0} {latches 0}} {
     set found {}
-    foreach bterm [$net getBTerms] { if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName] $inverted] } }
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName] $inverted $latches] }
+    }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[[$iterm getMTerm] getName] eq "SCD"} { lappend found [list flop $inst $inverted] }
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD"} { lappend found [list flop $inst $inverted $latches] }
         set flip [string match sg13g2_inv_* $master]
-        if {$flip || [string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        set latch [expr {[string match {sg13g2_dl[hl]*} $master] && $pin eq "D"}]
+        if {$flip || $latch || [string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                    lappend found {*}[scan_loads [$out getNet] [expr {$inverted ^ $flip}]]
+                    lappend found {*}[scan_loads [$out getNet] [expr {$inverted ^ $flip}] [expr {$latches + $latch}]]
                 }
             }
         }
     }
     return $found
 }
+
+# Return the clock port behind a clock net, through buffers, inverters and clock gates.
+proc clock_port {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] } }
+        set driver NULL
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm; break } }
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} { set input [$inst findITerm A] }
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
 set lengths {}
 set inversions 0
 set seen {}
 set broken {}
+set latched 0
+set unlatched {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     set net [$port getNet]
     set length 0
     set end ""
+    set previous ""
     while {$net ne "NULL" && $length <= [dict size $scan_flops]} {
         set loads [scan_loads $net]
         if {[llength $loads] != 1} { lappend broken "chain $chain forks or stops after $length flops"; if {[info exists ::env(CHECK_VERBOSE)]} { puts "  [$net getName]: $loads" }; break }
-        lassign [lindex $loads 0] kind item flipped
+        lassign [lindex $loads 0] kind item flipped passed
         incr inversions $flipped
         if {$kind eq "port"} { set end $item; break }
         dict set seen [$item getName] 1
+
+        # note each link from one clock port to the other, and whether a latch holds it
+        set port [clock_port [[$item findITerm CLK] getNet]]
+        if {$previous ne "" && $port ne $previous} {
+            if {$passed} { incr latched } else { lappend unlatched "chain $chain at [$item getName]" }
+        }
+        set previous $port
         incr length
         set net [[$item findITerm Q] getNet]
     }
@@ -241,6 +272,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend lengths $length
 }
 check [expr {[llength $broken] == 0}] "chains run scan_in\[i\] to scan_out\[i\] [lrange $broken 0 3]"
+check [expr {[llength $unlatched] == 0}] \
+    "$latched links between clock ports through a lockup latch, [llength $unlatched] without [lrange $unlatched 0 3]"
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 check [expr {[dict size $seen] == [dict size $scan_flops] && $spread <= 1}] \
     "[dict size $seen] of [dict size $scan_flops] scan flops on $scan_chains chains of $lengths, $inversions links inverted"
