@@ -41,6 +41,12 @@ chain has more than 1% more flops than the shortest. ``make -f Makefile -f
 checks/checks.mk check-scan-shift-bad`` now also runs
 ``check-scan-lockup-bad``, which replaces each latch by a buffer.
 
+The floorplan check (``make check-floorplan``) walked each chain from flop
+to flop through buffers and inverters only, so it would have taken the
+first latch for a broken chain. It now walks through a latch from ``D`` to
+``Q`` as well, traces each flop's clock to its port, and fails on a link
+between ``clk`` and ``hclk`` flops that passes no latch.
+
 Results
 -------
 
@@ -81,6 +87,10 @@ latch links have 19.00 ns of hold and 17.42 ns of setup or more.
      - not applicable
      - FAIL, chain 1 both ways
      - FAIL, chain 0 both ways
+   * - Floorplan check, latched links
+     - FAIL, 206 without a latch
+     - pass, 2 with, 0 without
+     - pass, 2 with, 0 without
 
 The scan shift on the layout of before, without skew (``--skew 0``),
 passes every chain, so the failure is the skew's. On the restitched
@@ -102,8 +112,8 @@ chains 1 and 2 given as 1,900 and 1,972 flops (``chains of 1900 to 1972
 flops, not balanced within 1%``). That input also fails the shift, so it
 is not kept as a bad input.
 
-``tools/equiv.sh`` proves jabbah_irc's placed netlist, latches and ties
-included, equal to the RTL with ``scan_en`` held at 0.
+``tools/equiv.sh`` proves the placed netlists of both configurations,
+latches and ties included, equal to their RTL with ``scan_en`` held at 0.
 
 The clock tree stage passes its report as before (``clk`` 2.351 ns and
 skew 0.270 ns, ``hclk`` 1.064 ns and 0.162 ns), with every mode met, and
@@ -126,5 +136,5 @@ not list, so both configurations need an ``[[allow]]`` entry for
 ``scan_lockup_*`` with ``what = "latch"`` before the new layouts are signed
 off. ``structure``, ``crossings``, ``equiv`` and ``rtl`` were not run,
 because they judge a final layout, and neither configuration was routed
-here. jabbah_irc_c8 was taken only through placement, and its equivalence
-was not run. The hand-off models were not rebuilt.
+here. jabbah_irc_c8 was taken only through placement. The hand-off models
+were not rebuilt.
