@@ -68,6 +68,11 @@ from = ["u_regs.cfg_hold_*", "u_regs.stat_hold_*"]
 reason = "holding registers that load only while their handshake is idle, captured under the enable that follows the synchronised request"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where the scan chain that holds the hclk flops enters and leaves them, open while the launching clock is low (specification, Test)"
+
+[[allow]]
 what = "constant_output"
 names = ["hreadyout", "hresp"]
 reason = "every register access completes with zero wait states and an OKAY response (interface, Registers)"
