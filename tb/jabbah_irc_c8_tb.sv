@@ -178,6 +178,7 @@ module jabbah_irc_c8_tb;
   endfunction
 
   `include "jabbah_irc_tb_bus.svh"
+  `include "jabbah_irc_tb_wait.svh"
 
   function automatic int record_epoch(int index);
     return int'(mem[record_base + RECORD_WORDS * index][23:16]);
@@ -797,7 +798,8 @@ module jabbah_irc_c8_tb;
     void'($value$plusargs("test=%s", test));
     cases = "tests/cases/c8";
     void'($value$plusargs("cases=%s", cases));
-    $readmemh($sformatf("%s/bench_%s.hex", cases, test), mem);
+    if (test == "hresetn_wait") mem[0] = '0;
+    else $readmemh($sformatf("%s/bench_%s.hex", cases, test), mem);
     header = mem[0];
     record_base = int'(header[15:0]);
     record_count = int'(header[31:16]);
@@ -806,7 +808,7 @@ module jabbah_irc_c8_tb;
     stream_cycles = longint'(header[95:64]);
     check_count = int'(header[111:96]);
     run_flags = int'(header[127:112]);
-    if (record_base == 0 || mem[1][103:100] != 4'(OP_HEADER)) begin
+    if (test != "hresetn_wait" && (record_base == 0 || mem[1][103:100] != 4'(OP_HEADER))) begin
       $display("ERROR no case file %s/bench_%s.hex", cases, test);
       $display("BENCH FAIL: no case");
       $finish;
@@ -861,7 +863,14 @@ module jabbah_irc_c8_tb;
     hresetn = 1'b1;
     repeat (4) @(negedge clk);
     armed = 1'b1;
-    play();
+
+    // a run of its own, without a case file
+    if (test == "hresetn_wait") begin
+      hresetn_wait_run();
+      finish_run();
+    end else begin
+      play();
+    end
   end
 
 endmodule
