@@ -19,6 +19,13 @@ files = ["tb/jabbah_irc_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=spacing"]
 
+# DISCARDS read in every hclk cycle after eight resets of hresetn alone, none renewed before the 12th cycle
+[[extra_bench]]
+top = "jabbah_irc_wait_tb"
+files = ["tb/jabbah_irc_wait_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=hresetn_wait"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"

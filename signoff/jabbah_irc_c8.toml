@@ -9,13 +9,14 @@ gds = "build/jabbah_irc_c8/flow/final/jabbah_irc_c8.gds"
 
 # Early starts of every channel below the 416-cycle spacing; interferers with a null at the last data tones of both
 # lanes, whose covariance peak must come from all the tones of a pass; and a training backlog after a decoder stall,
-# behind which a data symbol is dropped but numbered, and a new LTF1 leaves its channel untrained. The design file's
-# bench holds twelve runs.
+# behind which a data symbol is dropped but numbered, and a new LTF1 leaves its channel untrained; and DISCARDS read in
+# every hclk cycle after resets of hresetn alone, none renewed before the 12th cycle. The design file's bench holds
+# twelve runs.
 [[extra_bench]]
 top = "jabbah_irc_c8_tb"
 files = ["tb/jabbah_irc_c8_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=spacing", "+test=peak", "+test=backlog_data", "+test=backlog_retrain"]
+plusargs = ["+test=spacing", "+test=peak", "+test=backlog_data", "+test=backlog_retrain", "+test=hresetn_wait"]
 
 # The platform's single-port views give A_DOUT a capacitance limit of 6.4e-14 pF, as for the 1024-word SRAM; the kit's
 # own views give 0.064.
