@@ -961,6 +961,17 @@ test-threshold-bad:
 	@mkdir -p build
 	SIM='$(SIM)' tb/threshold_runs --bad --work build/threshold 2>&1 | tee build/threshold_bad.log
 
+# snapshot reads in every hclk cycle after hresetn alone, in both configurations, and the same on a copy of the RTL
+# whose hclk wait count keeps its value through hresetn, which must fail
+.PHONY: test-hresetn-wait test-hresetn-wait-bad
+test-hresetn-wait:
+	@mkdir -p build
+	SIM='$(SIM)' tb/hresetn_wait_runs --work build/hresetn_wait 2>&1 | tee build/hresetn_wait.log
+
+test-hresetn-wait-bad:
+	@mkdir -p build
+	SIM='$(SIM)' tb/hresetn_wait_runs --bad --work build/hresetn_wait 2>&1 | tee build/hresetn_wait_bad.log
+
 # the register unit testbench on the RTL under REGS_RTL (rtl/ by default), and on a copy whose crossings copy every
 # acknowledged request, which must fail both long-reset tests
 .PHONY: test-regs test-regs-bad
