@@ -732,6 +732,7 @@ test-jabbah-irc:
 	$(MAKE) test-reset
 	$(MAKE) test-threshold
 	$(MAKE) test-regs
+	$(MAKE) test-hresetn-wait
 	$(MAKE) test-flow
 
 test-jabbah-irc-c8:
