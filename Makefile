@@ -687,6 +687,8 @@ signoff-checks-jabbah_irc:
 	$(MAKE) test-threshold-bad
 	$(MAKE) test-regs
 	$(MAKE) test-regs-bad
+	$(MAKE) test-hresetn-wait
+	$(MAKE) test-hresetn-wait-bad
 	$(MAKE) timing-fill-bad
 	$(MAKE) timing-fill
 	$(MAKE) fill-cost-judged
