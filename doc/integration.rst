@@ -214,14 +214,15 @@ Test
 
 Tie ``test_mode`` and ``scan_en`` low in use. For scan, ``test_mode``
 bypasses both reset synchronizers, and ``scan_en`` shifts eight chains of
-1,977 flops each from ``scan_in[7:0]`` to ``scan_out[7:0]`` at 25 MHz. A
+1,940 to 1,941 flops from ``scan_in[7:0]`` to ``scan_out[7:0]`` at 25 MHz. A
 chain crosses between the clock domains only through a lockup latch. Every
 chain starts and ends on a ``clk`` flop, and one of them holds all the
 ``hclk`` flops between two such latches. Each latch is open while its
 launching clock is low, so in shift the tester clock may reach ``clk`` and
 ``hclk`` up to 15 ns apart either way.
 
-The chains cover every flop of the block. They do not cover the contents of
+Every flop of the block is in a chain except the first stage of each
+synchronizer and the spare flops. The chains do not cover the contents of
 the ten SRAMs: their built-in self-test inputs are tied off in the block, so
 the chip has no memory test of this block. The SRAMs' address, data and
 control pins are reached by scan only through the logic around them.
@@ -406,6 +407,9 @@ Its views are built by ``make DESIGN=jabbah_irc_c8 handoff`` into
      - 0.081% (0.97 mV), within the block's 3%
    * - Whole block with SRAMs, sign-off's power check
      - 172.7 mW over its own 32.5 us workload at full load
+   * - Scan chains
+     - eight chains of 1,771 to 1,772 flops, one of them holding the
+       ``hclk`` flops between two lockup latches
    * - Channels
      - 0 to 7; a pair of channel 8 to 15 is a break of the input contract,
        and two symbols of one channel start at least 416 cycles apart
