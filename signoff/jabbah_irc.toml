@@ -26,6 +26,13 @@ files = ["tb/jabbah_irc_wait_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=hresetn_wait"]
 
+# AHB-Lite releases HRESETn synchronously to HCLK, and the first address phase after it is taken (interface, Resets),
+# so hresetn gets the budget of the other AHB-Lite inputs, which the limits do not list for it.
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"

@@ -26,6 +26,13 @@ plusargs = ["+test=spacing", "+test=peak", "+test=backlog_data", "+test=backlog_
 figure = "die_area_um2"
 max = 5218048
 
+# AHB-Lite releases HRESETn synchronously to HCLK, and the first address phase after it is taken (interface, Resets),
+# so hresetn gets the budget of the other AHB-Lite inputs, which the limits do not list for it.
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
