@@ -569,8 +569,9 @@ Test
 ----
 
 Full scan uses eight chains balanced within 1%, stitched by location and
-clock after global placement. In ``shift`` and ``capture`` both clock ports carry the
-25 MHz tester clock. ``test_mode`` bypasses the reset synchronizers. A chain
+clock after global placement. In ``shift`` and ``capture`` both clock ports
+carry the 25 MHz tester clock. ``test_mode`` bypasses the reset
+synchronizers. A chain
 crosses between the clock domains only through a lockup latch, and none ends
 on a synchronizer's first stage.
 
