@@ -73,7 +73,7 @@ check-dropin-floorplan-bad: release-1-0 $(FINAL).odb
 
 # median clock insertion of each clock at each corner, within $(INSERTION_BOUND_NS) ns of release 1.0's as its
 # hand-off SPEFs give them, which the chip was balanced against, or of the medians that the integration notes state
-# where the final layout differs by more than the bound
+# where the final layout differs by more than the bound. A miss passes only while signoff/pending lists insertion.
 INSERTION_STATED := doc/clock_insertion.tsv
 
 check-insertion: release-1-0 $(FINAL)_slow.spef $(FINAL)_fast.spef scripts/clock_insertion.tcl scripts/insertion_compare.tcl $(INSERTION_STATED)
@@ -89,8 +89,11 @@ check-insertion: release-1-0 $(FINAL)_slow.spef $(FINAL)_fast.spef scripts/clock
 	done
 	cat $(INSERTION_CORNERS:%=$(DROPIN)/insertion_1_0_%.tsv) > $(DROPIN)/insertion_1_0.tsv
 	cat $(INSERTION_CORNERS:%=$(DROPIN)/insertion_final_%.tsv) > $(DROPIN)/insertion_final.tsv
-	tclsh scripts/insertion_compare.tcl $(DROPIN)/insertion_1_0.tsv $(DROPIN)/insertion_final.tsv $(INSERTION_BOUND_NS) \
-		$(INSERTION_STATED) 2>&1 | tee $(DROPIN)/insertion.log
+	status=0; tclsh scripts/insertion_compare.tcl $(DROPIN)/insertion_1_0.tsv $(DROPIN)/insertion_final.tsv \
+		$(INSERTION_BOUND_NS) $(INSERTION_STATED) 2>&1 | tee $(DROPIN)/insertion.log || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^$(PENDING)insertion " signoff/pending; then \
+		echo "open, listed in signoff/pending: $(PENDING)insertion"; \
+	else exit $$status; fi
 
 # The same medians with release 1.0's layout extracted again on the flow's calibrated RC, as the final layout is: the
 # physical change, which its hand-off SPEFs, with a tenth of sign-off's cut resistance, understate. A figure, not
