@@ -75,6 +75,10 @@ the FFT engine and the decoder against it.
      - Slow corner
      - Fast corner
    * - ``clk``
+     - this layout
+     - 2.130 to 2.529 ns (2.365)
+     - 0.926 to 1.124 ns (1.032)
+   * - ``clk``
      - 1.2
      - 2.202 to 2.444 ns (2.332)
      - 0.936 to 1.063 ns (1.006)
@@ -90,6 +94,10 @@ the FFT engine and the decoder against it.
      - 1.0
      - 2.110 to 2.385 ns (2.238)
      - 0.865 to 0.972 ns (0.923)
+   * - ``hclk``
+     - this layout
+     - 0.827 to 0.901 ns (0.891)
+     - 0.369 to 0.411 ns (0.405)
    * - ``hclk``
      - 1.2
      - 0.920 to 1.080 ns (0.927)
@@ -108,39 +116,35 @@ the FFT engine and the decoder against it.
      - 0.358 to 0.383 ns (0.380)
 
 The timing models carry the same latencies. In the scan modes both clock
-pins take the 25 MHz tester clock. Each release's figures are read on its
-own hand-off SPEFs (release 1.2: run signoff_1_2b; its first build, commit
-4d084cd: run signoff_1_2; release 1.1: run signoff_1_1b). Release 1.2
-keeps every median within 0.1 ns of release 1.0's: ``clk`` is 0.094 and
-0.082 ns later (slow, fast), ``hclk`` 0.067 and 0.034 ns later. If your
-fabric was balanced against release 1.0 with less than that in hand, move
-its ``clk`` target by 0.09 ns. The ``clk`` medians are later than the
-first build's because the clock leaf buffers are now sized to their load,
-which saves 6.2 mW of clock power at full load (slow corner), and fewer clock gates
-are split (run record "Clock power recovery"); the sinks spread less, from
-2.202 to 2.444 ns at the slow corner.
+pins take the 25 MHz tester clock. Each layout's figures are read on its
+own hand-off SPEFs (this layout: run mends_checks; release 1.2: run
+signoff_1_2b; its first build, commit 4d084cd: run signoff_1_2; release
+1.1: run signoff_1_1b). In this layout ``clk`` is 0.127 and 0.109 ns later
+than release 1.0's (slow, fast), beyond the 0.1 ns that releases 1.1 and
+1.2 kept, and ``hclk`` 0.031 and 0.025 ns later. If your fabric was
+balanced against release 1.0, move its ``clk`` target by 0.13 ns.
 
-Release 1.2's SPEFs are extracted on RC fitted to the sign-off extraction,
-with its 20 ohm cuts, where release 1.0's and 1.1's took cuts of 2 ohm.
-Read on the same extraction as release 1.2, release 1.0's medians are
-2.342 and 1.033 ns for ``clk`` and 0.891 and 0.406 ns for ``hclk`` (slow
-and fast, ``make insertion-same-rc``), so the physical ``clk`` tree of
-release 1.2 is 0.12 ns earlier at the slow corner than release 1.0's. If
-you timed the chip flat with a sign-off extraction of release 1.0, use
-release 1.2's own SPEFs and models again.
+The SPEFs of release 1.2 and of this layout are extracted on RC fitted to
+the sign-off extraction, with its 20 ohm cuts, where release 1.0's and
+1.1's took cuts of 2 ohm. Read on that extraction, release 1.0's medians
+are 2.342 and 1.033 ns for ``clk`` and 0.891 and 0.406 ns for ``hclk``
+(slow and fast, ``make insertion-same-rc``), so the physical ``clk`` tree
+of this layout is 0.023 ns later than release 1.0's at the slow corner and
+level with it at the fast one. If you timed the chip flat with a
+sign-off extraction of release 1.0, use this layout's own SPEFs and models.
 
 The ``hclk`` tree is built in a call of its own with large buffers, and its
 root buffer sits at the ``hclk`` pin, so your driver sees a short net there.
-In release 1.2 the pin drives two ``sg13g2_buf_16`` side by side there:
-the tree's root, and a root of its own for the clock gate behind which 193
-of the 245 ``hclk`` registers sit, so that they are reached first; the
-other ``hclk`` registers come up to 0.15 ns later at the slow corner.
+As in release 1.2, the pin drives two ``sg13g2_buf_16`` side by side
+there: the tree's root, and a root of its own for the clock gate behind
+which most ``hclk`` registers sit, so that they are reached first.
 Release 1.1's later ``hclk`` came from its placement: most ``hclk``
 registers are clocked through one clock gate, which release 1.1 placed
 about 300 um from the middle of the other ``hclk`` sinks, and the tree
 builder reached it through two extra buffers (run record "hclk insertion
 delay"). ``make check-insertion`` measures every median on the final layout
-and holds it to release 1.0's within 0.1 ns.
+and holds it to release 1.0's within 0.1 ns; this layout's ``clk`` misses
+that bound, as listed in the README.
 
 Port budgets
 ------------
@@ -283,18 +287,19 @@ At their own slew points every figure of the four models agrees with the
 block within 5 ps, and at 0.25 ns on every pin, between two points, within
 2.5 ps.
 
-Each signal port of release 1.2 has one buffer within 50 um of its pin
+Each signal port has one buffer within 50 um of its pin
 (``sg13g2_buf_4``), and the ``hclk`` pin drives the ``hclk`` tree's two
 root buffers beside it, so the largest input pin capacitance in any model is
-0.0140 pF (``tone_data[33]``, functional slow model) where release 1.1
+0.0153 pF (``tone_data[33]``, functional slow model) where release 1.1
 had 0.284 pF. A Liberty pin carries one capacitance, so your driver sees
 the port net as a lumped load. With ports this short that costs little:
 with ``sg13g2_buf_2`` on the inputs and ``sg13g2_buf_8`` on the clocks,
-driven at a 0.25 ns slew, every model of release 1.2 agrees with the
-routed block within 4.22 ps on every port check (``make handoff-wrapper``,
-run signoff_1_2b), the most on the ``hclk`` ports. Release 1.1's models differed by 8 to 14 ps on the
-``hclk`` ports and by up to 142 ps of setup and 84 ps of hold on its 15
-``tone_data`` inputs over 0.05 pF (run record "Hand-off wrapper timing").
+driven at a 0.25 ns slew, every model of this layout agrees with the
+routed block within 4.23 ps on every port check (``make
+handoff-wrapper``, run mends_checks). Release 1.1's models differed by 8 to
+14 ps on the ``hclk`` ports and by up to 142 ps of setup and 84 ps of hold
+on its 15 ``tone_data`` inputs over 0.05 pF (run record "Hand-off wrapper
+timing").
 
 Power
 -----

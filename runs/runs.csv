@@ -71,3 +71,8 @@ jabbah_irc_logic,520cdcf at sixteen channels (this checkout's RTL of f524cf2 aga
 signoff_c8_1,d2d1ff6 (jabbah_irc_c8; signoff run --record on the final layout of make DESIGN=jabbah_irc_c8 finish at 73ef0e8; failed structure on an allowance that matched nothing),133941,14149,3345749.0,14143,2046253,2701.44 x 1931.58,5.218,62.2,,,,,,signoff,0.764,0.00,0.071,,0,2315403,2.521,0.421,0
 c8_fill_trial,d2d1ff6 (jabbah_irc_c8; final unfilled GDS of signoff_c8_1 filled by flow/fill.py with a last keep-out band of 0.42 um; density check only; not kept),133941,14149,3345749.0,14143,2046253,2701.44 x 1931.58,5.218,62.2,,,,,,final,,,,,,,,,
 signoff_c8,d2d1ff6 (jabbah_irc_c8; signoff run on the final layout of signoff_c8_1 with the structure allowance removed; SIGNOFF PASS 30 passed),133941,14149,3345749.0,14143,2046253,2701.44 x 1931.58,5.218,62.2,,,,,,signoff,0.764,0.00,0.071,,0,2315403,2.521,0.421,0
+mends_layout,979800c (jabbah_irc with the six fault mends; flow of ab3440f; make finish at 8 threads),139716,15533,4594067.6,15527,,3016.80 x 2154.60,6.500,,0.207,0.00,0.208,0.00,-0.586,route,0.132,0.00,0.074,1097,0,,2.485,0.391,
+mends_layout_c8,979800c (jabbah_irc_c8 with the six fault mends; flow of ab3440f; make DESIGN=jabbah_irc_c8 finish at 8 threads),133927,14181,3345431.5,14175,,2701.44 x 1931.58,5.218,,-0.000,-0.00,0.658,0.00,-0.341,route,0.586,0.00,0.075,2,0,,2.469,0.428,
+mends_checks,979800c (jabbah_irc; make THREADS=4 signoff-checks on the final layout of mends_layout; own checks stopped on density; the rest run on their own),139716,15533,4594067.6,15527,,3016.80 x 2154.60,6.500,,,,,,,final,0.123,0.00,0.096,,,,2.485,0.391,
+mends_checks_c8,979800c (jabbah_irc_c8; make DESIGN=jabbah_irc_c8 THREADS=4 signoff-checks on the final layout of mends_layout_c8),133927,14181,3345431.5,14175,,2701.44 x 1931.58,5.218,,,,,,,final,0.591,0.00,0.085,,,,2.469,0.428,
+signoff_mends_c8_1,979800c (jabbah_irc_c8; signoff run --record on the final layout of mends_layout_c8; failed sdc on hresetn's input delay and was stopped before drc and lvs ended; slack read from its reports),133927,14181,3345431.5,14175,,2701.44 x 1931.58,5.218,,,,,,,signoff,0.597,0.00,0.078,,,,,,
