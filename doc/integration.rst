@@ -308,13 +308,13 @@ The supply pins ``VDD`` and ``VSS`` are TopMetal1 straps, 3.0 um wide at a
 pitch of 37.5 um, across the whole core. You connect them from TopMetal2.
 Metal1 rails run under the cell rows, and Metal5 stripes cross the SRAMs'
 Metal4 supply pins. The static IR drop inside the block, with every strap
-fed, is 0.191% of the supply (2.29 mV on VDD) in run ``signoff_1_2b``,
+fed, is 0.07% of the supply (0.81 mV on VDD) in run ``signoff_mends``,
 within the specification's bound of 3% per rail for the block. The drop of
 the chip's own grid adds to the block's, so the chip must count both
 against its own budget.
 
-Sign-off puts the whole block, SRAMs included, at 195.6 mW over its own
-40 us workload at full load (run ``signoff_1_2b``). The standard-cell power of full load, idle and
+Sign-off puts the whole block, SRAMs included, at 198.8 mW over its own
+40 us workload at full load (run ``signoff_mends``). The standard-cell power of full load, idle and
 four QPSK channels, from the routed netlist, the extracted wires and
 gate-level activity, is given in the README with the workload of each
 figure.
@@ -394,7 +394,8 @@ Its views are built by ``make DESIGN=jabbah_irc_c8 handoff`` into
    :header-rows: 1
 
    * - Item
-     - ``jabbah_irc_c8`` (run ``signoff_c8``)
+     - ``jabbah_irc_c8`` (run ``mends_checks_c8``, unless the row names
+       another)
    * - Outline
      - 2701.44 x 1931.58 um (5.218 mm2) in R0, the core inset by 10.08 um
        in x and 11.34 um in y
@@ -405,13 +406,15 @@ Its views are built by ``make DESIGN=jabbah_irc_c8 handoff`` into
        LLRs on the east edge, modulation, ``hclk`` and AHB-Lite on the north
        edge and scan on the south edge
    * - ``clk`` insertion, slow corner
-     - 2.100 to 2.521 ns (median 2.386 ns, own report on the final layout)
+     - 2.041 to 2.469 ns (median 2.287 ns, own report on the final layout)
    * - ``hclk`` insertion, slow corner
-     - 0.684 to 0.908 ns (median 0.897 ns)
+     - 0.753 to 0.890 ns (median 0.872 ns)
    * - Static IR drop
-     - 0.081% (0.97 mV), within the block's 3%
+     - 0.069% (0.82 mV) on VDD and 0.077% (0.93 mV) on VSS (run
+       ``signoff_mends_c8``), within the block's 3%
    * - Whole block with SRAMs, sign-off's power check
-     - 172.7 mW over its own 32.5 us workload at full load
+     - 174.3 mW over its own 32.5 us workload at full load (run
+       ``signoff_mends_c8``)
    * - Scan chains
      - eight chains of 1,771 to 1,772 flops, one of them holding the
        ``hclk`` flops between two lockup latches
@@ -422,7 +425,7 @@ Its views are built by ``make DESIGN=jabbah_irc_c8 handoff`` into
 
 The standard-cell power of full load, idle, two and four QPSK channels,
 with the workload of each, is given in the README. The metal fill of
-``jabbah_irc_c8`` leaves Metal2 to Metal4 at 34.7%, just under the kit's
+``jabbah_irc_c8`` leaves Metal2 to Metal4 at 34.1% to 34.8%, under the kit's
 global minimum of 35% (README, open items). The chip's global density is
 counted over the whole chip, so until the block's fill reaches the minimum
 the chip's own fill on those layers must make up the difference.

@@ -11,97 +11,99 @@ configurations that a channel-count parameter sets.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of `jabbah_irc`, release 1.2 (run
-`signoff_1_2b`), drawn by `make finish` from `flow/picture.tcl`.
+The picture is the routed layout of `jabbah_irc` (run `signoff_mends`),
+drawn by `make finish` from `flow/picture.tcl`.
 
 | Configuration | Channels | SRAMs | Outline | Status |
 |---|---|---|---|---|
-| `jabbah_irc` | 16 | 1024 words | 3016.80 x 2154.60 um, 6.500 mm2 | release 1.2, commit c39bec3, signed off |
-| `jabbah_irc_c8` | 8 | 512 words | 2701.44 x 1931.58 um, 5.218 mm2 | RTL freeze d2d1ff6; SIGNOFF PASS on its final layout (run `signoff_c8`), two project checks open, not released |
+| `jabbah_irc` | 16 | 1024 words | 3016.80 x 2154.60 um, 6.500 mm2 | RTL with the fault mends, laid out here; signed off (SIGNOFF PASS, run `signoff_mends`), not released; last release 1.2 (commit c39bec3) |
+| `jabbah_irc_c8` | 8 | 512 words | 2701.44 x 1931.58 um, 5.218 mm2 | RTL with the fault mends, laid out here; signed off (SIGNOFF PASS, run `signoff_mends_c8`), not released |
 
 The specification's section "Eight-channel configuration" gives what the
 channel count changes. `design.json` describes `jabbah_irc` and
 `designs/jabbah_irc_c8.json` the derivative, and each has its sign-off
 configuration in `signoff/`.
 
+Both configurations carry the mends of six design faults found after their
+RTL freezes (`runs/fault_mends.rst`, `runs/scan_lockup.rst`): LLRs are
+scaled by the per-tone SINR alone, a data symbol dropped behind a pending
+LTF2 pass is numbered and an LTF1 cancels that pass's trained bit,
+`THRESHOLD` is taken with the pass, neither register crossing copies a hold
+that a reset froze, the first address phase after `hresetn` is taken, and
+each scan chain crosses between `clk` and `hclk` only through a lockup
+latch. Each configuration was synthesized and laid out once with them, from
+this checkout.
+
 ## jabbah_irc
 
-**Release 1.2: commit c39bec3, signed off.** `make signoff
-SIGNOFF_ARGS=--record` on a clean clone of commit c39bec3 with an empty
-build folder, and the locked testbench beside it, gave SIGNOFF PASS with
-30 checks passed, `lock` and `frozen` among them, and every project
-check passed with its bad input or stood open as listed in
-`signoff/pending` (run `signoff_1_2b`). `make release` on the same build
-then passed the sign-off command's release bars, SIGNOFF PASS with 31 checks passed, `lock` and `record` among them (run
-`release_1_2b`, `runs/release_1_2b.rst`). Release 1.2 is a layout re-spin of
-release 1.1 on the same RTL (freeze 520cdcf) and a drop-in for it: same
-outline, pins and function. It buffers every signal port at its pin
-(`runs/port_buffers.rst`), draws a metal fill that only meets the density
-rules and keeps clear of the clock and worst-path wires
-(`runs/metal_fill_1_2.rst`), times the layout on RC fitted to sign-off's
-extraction (`runs/extraction_calibration.rst`), splits only the clock gates
-whose own tree is long, sizes each clock leaf buffer to its load and gives
-the `hclk` snapshot gate a root of its own (`runs/clock_power_1_2.rst`).
+**Laid out with the fault mends and signed off, not released.** `make
+finish` built the final layout from the committed files
+(`runs/mends_layout.rst`). The project checks of `make signoff-checks` ran
+on the first build (run `mends_checks`): each passed with its bad input or
+stands open as listed in `signoff/pending`. A second build from the same
+commit, in an empty build folder, drew the same picture and spare-cell
+list byte for byte, and the whole sign-off run on it, `make signoff-run
+SIGNOFF_ARGS=--record` (run `signoff_mends`), gave SIGNOFF PASS with 30 checks passed (`rebuilt`, `levels`, `faults` and
+`record` not applicable); a run on the first build that ended before its
+DRC did read the same slack. The floorplan, outline, pins, SRAM places and
+power grid are release 1.0's, as the `frozen` and drop-in checks hold.
+Release 1.2 (commit c39bec3) stays the last release of `jabbah_irc`: the
+project checks were not run again on the second build, so `make signoff`
+has not run whole on one build, and `make release` has not been run.
 
-Release 1.2's first build, commit 4d084cd (runs `signoff_1_2` and
-`release_1_2`, `runs/release_1_2.rst`), was signed off too, but its
-standard-cell power rose over release 1.1's at every workload. The second
-build replaces it; check out 4d084cd and run `make signoff` to rebuild the
-first.
+Earlier releases, each rebuilt by `make signoff` at its own commit:
 
-**Release 1.1: commit 4c4ee3c, signed off** (runs `signoff_1_1b` and
-`release_1_1`, `runs/release_1_1.rst`). It cut full-load power by 11.6%
-against release 1.0. Check out that commit and run `make signoff` to
-rebuild it.
+- **Release 1.2: commit c39bec3** (runs `signoff_1_2b` and `release_1_2b`,
+  `runs/release_1_2b.rst`), a layout re-spin of release 1.1 on the same
+  RTL (freeze 520cdcf) that buffers every signal port at its pin, draws a
+  metal fill that keeps clear of the clock and worst-path wires and times
+  the layout on RC fitted to sign-off's extraction. Its first build,
+  commit 4d084cd (runs `signoff_1_2` and `release_1_2`), was replaced
+  because its standard-cell power rose over release 1.1's.
+- **Release 1.1: commit 4c4ee3c** (runs `signoff_1_1b` and `release_1_1`,
+  `runs/release_1_1.rst`), which cut full-load power by 11.6% against
+  release 1.0.
+- **Release 1.0: commit 1f93000** (runs `signoff_final` and `release_1_0`,
+  `runs/release_1_0.rst`). `make release-1-0` rebuilds its layout from that
+  commit into `build/release_1_0`, byte for byte, and `make
+  release-1-0-views` adds its hand-off views. The drop-in checks and the
+  sign-off command's `frozen` check read it.
 
-**Release 1.0: commit 1f93000, signed off** (runs `signoff_final` and
-`release_1_0`, `runs/release_1_0.rst`). `make release-1-0` rebuilds its
-layout from that commit into `build/release_1_0`, byte for byte, and `make
-release-1-0-views` adds its hand-off views.
+`make release-1-2` still rebuilds release 1.2's layout from its commit
+into `build/release_1_2`, and `make release-1-2-checks` runs the release's
+own checks there; neither is part of `make signoff` or CI any longer.
+`make equiv-freeze`, which proved the channel-count RTL equal to freeze
+520cdcf, holds up to commit fecb52e, the last before the fault mends, and
+runs there; on later commits it fails, because the mends change the RTL.
 
-This checkout keeps `jabbah_irc` at release 1.2. Its RTL now carries the
-channel count as a parameter, and at sixteen channels it is proved equal
-to freeze 520cdcf (`make equiv-freeze`, EQUIVALENT, run `c8_rtl`), with
-the locked testbench, the reset runs and the unit runs passing on it. The
-hierarchy and every instance path are those of the release. `make signoff`
-does not re-spin the layout: it rebuilds release 1.2's layout from commit
-c39bec3 into `build/release_1_2` (`make release-1-2`), signs it off with
-this checkout's RTL and locked files, and runs the release's own checks in
-its tree (`make release-1-2-checks`). On this checkout the sign-off
-command's logic checks of this RTL against release 1.2's netlist (`equiv`,
-`rtl`, `structure`, `crossings`, `size`) passed (run `jabbah_irc_logic`);
-the whole `make signoff` has not been run on it.
+What `jabbah_irc` misses or leaves open, with its figure and cause:
 
-What release 1.2 misses or leaves open, with its figure and cause:
-
-- Idle power rose over release 1.1's: 6.91 / 8.67 mW against 6.35 /
-  7.95 mW (slow / typical, `make check-power-1-1`; listed in
-  `signoff/pending` as `power_1_1`). Full load (91.93 / 113.54 mW against
-  94.69 / 116.93) and four QPSK (29.20 / 36.21 mW against 29.51 / 36.57)
-  are under release 1.1's. The rise is the ungated clock tree, which draws
-  4.42 mW at the slow corner against release 1.1's 3.90 mW (+0.52 mW;
-  `make power-breakdown` on run `signoff_1_2b`): its branches pad the
-  ungated sinks to the depth of the gated trees, which the port buffers'
-  placement made deeper. Fewer gate copies or slower branches
-  would cut it, but each moved the `clk` median further from release 1.0's,
-  which is already 0.094 ns later at the slow corner against the 0.1 ns
-  bound. Three attempts are in `runs/clock_power_1_2.rst`.
-- The `clk` medians are 0.094 and 0.082 ns later than release 1.0's (slow,
-  fast), within the 0.1 ns bound but with little to spare; release 1.2's
-  first build was within 0.041 ns. `doc/integration.rst` (Clocks) gives
-  the figures. The `hclk` registers outside the snapshot gate come up to
-  0.16 ns after those behind it (skew 0.162 ns, first build 0.050 ns), and
-  the models of the `hclk` ports agree with the block within 4.22 ps in the
-  wrapper, against a 5 ps
-  bound.
-- End by end, the calibrated extraction reads setup up to 89 ps off
-  sign-off's on the second build's worst 1,000 ends (mean -39.0 ps, that
-  is pessimistic; run `rc_compare_1_2b`). The worst ends agree within
-  30 ps, as targeted, but the scan modes' worst setup end is 29.7 ps off.
-- The proof of the pass queue's assertion that settles mutant 7 is
-  undecided (`make prove-pass-queue-cycle`, PDR on the model with the clock
-  gates as enables to frame 153, that is 153 cycles, within 9,000 s,
-  `runs/mutant7_proof.rst`), so one mutant still survives.
+- The `clk` insertion medians are 0.127 and 0.109 ns later than release
+  1.0's (slow, fast) against the 0.1 ns bound that releases 1.1 and 1.2
+  kept (+0.094 and +0.082 ns in release 1.2), listed in `signoff/pending`
+  as `insertion`. Read on the same extraction, the tree is 0.023 ns later
+  than release 1.0's at the slow corner. A chip balanced against release
+  1.0 must move its `clk` target by 0.13 ns (`doc/integration.rst`,
+  Clocks). The cause of the further delay was not traced.
+- Idle and four-QPSK standard-cell power rise over release 1.1's: 7.58 /
+  9.53 mW and 30.53 / 37.89 mW against 6.35 / 7.95 mW and 29.51 / 36.57 mW
+  (slow / typical), listed as `power_1_1`. Full load, 94.47 / 116.72 mW,
+  stays under release 1.1's. Release 1.2 already missed idle through its
+  ungated clock tree (`runs/clock_power_1_2.rst`); the further rise on this
+  layout, which carries 40 more registers, was not traced.
+- One 800 x 800 um window of Metal4 in the middle of the logic holds 24.90%
+  against the kit's local minimum of 25% (rule M4Fil.h), listed as
+  `density`. The fill flow is release 1.2's, whose layout passed.
+- Mutant 6 (the training kind bit where `raw` is set) survives; the RTL
+  asserts that the kind is never 3, and the proof of that assertion is
+  undecided (`make prove-pass-queue-cycle`, `runs/mutant7_proof.rst`, where
+  the same mutant had number 7).
+- Mutant 92 (the `hclk` start-up wait count without its reset) is caught
+  only by the extra bench `jabbah_irc_wait_tb` (`hresetn_wait`), which does
+  not count at a release; the locked benches do not catch it.
+- The long `hresetn` of the register crossings' fault has no reset run,
+  because the locked reset testbench holds `hresetn` for 4 cycles; the
+  register unit testbench checks it (`make test-regs`).
 - The netlist-to-RTL comparison runs on the final netlist with the gate
   copies merged back; the merge itself is checked structurally (each
   copy's clock, enable and test enable come from its gate's nets through
@@ -113,21 +115,23 @@ What release 1.2 misses or leaves open, with its figure and cause:
 selected by the define `IRC_C8`) and 512-word SRAMs, in an outline of its
 own. Its ports are those of `jabbah_irc`. A pair of channel 8 to 15 breaks
 the input contract and is counted in `ERRORS`, and two symbols of one
-channel start at least 416 cycles apart (interface, Configurations). Its
-RTL is frozen at commit d2d1ff6.
+channel start at least 416 cycles apart (interface, Configurations).
 
 ![jabbah_irc_c8 routed layout](doc/layout_c8.png)
 
-**Signed off by the sign-off command, not yet released.** The final layout
-that `make DESIGN=jabbah_irc_c8 finish` built from the committed files in
-this checkout's build folder gave SIGNOFF PASS with 30 checks passed,
-`lock`, `record` and `goals` among them (run `signoff_c8`,
-`runs/c8_signoff.rst`). On the same layout every project check of `make
-DESIGN=jabbah_irc_c8 signoff-checks` passed with its bad input, except the
-metal density and the fill's clock cost, which are listed in
-`signoff/pending` (run `c8_checks`, `runs/c8_checks.rst`). `make signoff`
-has not yet been run whole on a clean checkout with an empty build folder,
-and `make release` has not been run.
+**Laid out with the fault mends and signed off, not released.** `make
+DESIGN=jabbah_irc_c8 finish` built the final layout from the committed
+files (`runs/mends_layout.rst`). The project checks of `make
+DESIGN=jabbah_irc_c8 signoff-checks` ran on the first build (run
+`mends_checks_c8`): each passed with its bad input, except the metal
+density, which is listed in `signoff/pending`. A second build from the
+same commit, in an empty build folder, drew the same picture and
+spare-cell list byte for byte, and the whole sign-off run on it, `make
+DESIGN=jabbah_irc_c8 signoff-run SIGNOFF_ARGS=--record` (run
+`signoff_mends_c8`), gave SIGNOFF PASS with 29 checks passed (`frozen`,
+`rebuilt`, `levels`, `faults` and `record` not applicable). The first
+build's run, `signoff_mends_c8_1`, had failed `sdc` on the input delay of
+`hresetn`, which is now budgeted as the other AHB-Lite inputs are.
 
 The flow targets build it with `DESIGN=jabbah_irc_c8` (see Using it), and
 the specification's section "Eight-channel configuration" gives what the
@@ -141,73 +145,64 @@ drop-in checks, each with its bad input, the project's own checks without
 test-reset-c8-bad`). A miss of jabbah_irc_c8 stands open only while
 `signoff/pending` lists it as `jabbah_irc_c8/KEY`.
 
-Figures are from run `signoff_c8` (`signoff run signoff/jabbah_irc_c8.toml`
-on the final layout of `make DESIGN=jabbah_irc_c8 finish`,
-`runs/c8_signoff.rst`) and, for the project's own checks, from run
-`c8_checks` on the same layout (`runs/c8_checks.rst`).
+Figures are from the project's checks of run `mends_checks_c8` (`make
+DESIGN=jabbah_irc_c8 THREADS=4 signoff-checks` on the final layout) and
+from the whole sign-off run `signoff_mends_c8`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 2 tones per cycle | 2.00, symbols of a channel 416 cycles apart | sign-off bench (`workload`) |
 | Latency, last tone in to last LLR out | at most 84 cycles | 79 in every bench run | sign-off bench |
-| Cells | 133,931 standard cells and 10 SRAMs, the first synthesis (specification, Eight-channel configuration) | 133,931 standard cells and 10 SRAMs after synthesis, 14,149 registers; 158,225 cells placed | `make DESIGN=jabbah_irc_c8 synth`; sign-off size |
-| Outline | 1.4:1 at 62% from the first synthesis, under 7 mm2 | 2701.44 x 1931.58 um, 5.218 mm2; 61.9% by the formula | `make DESIGN=jabbah_irc_c8 check-floorplan`; sign-off goals |
-| Setup slack, slow corner, 5% derates | at least 0 | +0.764 ns (func); capture and shift +23.41 ns | sign-off slack |
-| Hold slack, every corner | at least 0 | +0.071 ns (fast corner); +0.138 ns slow | sign-off slack |
-| Clock insertion delay and skew, clk | at most 3.0 ns, at most 0.6 ns | 2.521 ns and 0.421 ns (own report, every sink, final layout, slow); port registers within 0.272 ns (sign-off) | clock tree report; sign-off clocks |
-| Clock pin slew, typical corner | at most 0.150 ns | 82.7 ps (sign-off) | sign-off clocks |
-| Slew, capacitance, fanout | the libraries' limits | 28 of 28 within their limits | sign-off electrical |
-| DRC, LVS, antennas, routing | clean | 0 DRC markers (extra rules included), LVS matched, 0 antenna, 0 router violations | sign-off drc, lvs, antenna, routing |
-| Static IR drop | 3% per rail | 0.081% (0.97 mV) | sign-off ir |
-| Equivalence, final netlist against RTL | proved | proved (exit 0) with the gate copies merged back | `make DESIGN=jabbah_irc_c8 equiv`; sign-off equiv, rtl |
-| Coverage | 90% of lines and branches | 99.47% lines, 98.57% branches | sign-off coverage |
-| Mutants | 85% of all, 70% of control | 96.7%, 100.0% (90.0% of control by the design's own bench alone); survivor 17 (the 512-word wrapper's read flag also set on writes) shown harmless by `make prove-sram-capture` | sign-off mutants |
-| Idle power | at most 15% of full load (eight channels of 16-QAM, all colliding) | 5.80 mW, 6.6% of 88.16 mW (slow); 7.25 mW, 6.7% of 109.06 mW (typical) | power check |
-| Two-QPSK power (`qpsk2`) | at most 40% of full load | 26.61 mW, 30.2% (slow); 32.98 mW, 30.2% (typical) | power check |
-| Four-QPSK power (`qpsk4`) | reported beside two QPSK | 46.50 mW, 52.7% (slow); 57.58 mW, 52.8% (typical) | power check |
-| Clock-gated flops | at least 92% | 94.19% (13,547 of 14,382 behind 304 gates) | gating share check |
-| Scan | eight chains balanced within 1% | 8 chains of 1,767 to 1,768 flops, shift clean | scan shift check |
-| Input pin capacitance, every model; port cell from its pin | at most 0.02 pF; at most 50 um | 0.0110 pF; 27.2 um (inputs), 31.8 um (outputs) | `make check-ports` |
-| Setup slack with the metal fill | at least 0 | +0.745 ns with the fill grounded in sign-off's extraction, hold +0.094 ns | `make timing-fill` |
-| Fill's timing cost | setup at most 0.1 ns, clock insertion and skew at most 0.02 ns | setup -0.005 ns; clk latest +0.021 ns (miss, listed in `signoff/pending`), median +0.017 ns, skew +0.008 ns | `make fill-cost` |
-| Metal density | the kit's density rules, TopMetal2's left to the chip | Metal2 to Metal4 at 34.70 to 34.77% against the global minimum of 35% (miss, listed in `signoff/pending`); every other rule passes | density check |
-| Extraction agreement, worst 1,000 setup and hold ends | within 30 ps | setup +1.1 ps, hold -4.1 ps, scan modes -19.3 ps | `make rc-compare` |
-| Models against the block in the wrapper | within 5 ps | within 3.54 ps (`hrdata[1]`) | `make handoff-wrapper` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | sign-off run |
+| Cells | 133,931 standard cells and 10 SRAMs, the first synthesis (specification, Eight-channel configuration) | 133,927 standard cells and 10 SRAMs after synthesis, 14,181 registers | `make DESIGN=jabbah_irc_c8 synth`; sign-off size |
+| Outline | 1.4:1 at 62% from the first synthesis, under 7 mm2 | 2701.44 x 1931.58 um, 5.218 mm2 | `make DESIGN=jabbah_irc_c8 check-floorplan` |
+| Setup slack, slow corner, 5% derates | at least 0 | +0.597 ns (func); capture and shift +17.51 ns | sign-off slack |
+| Hold slack, every corner | at least 0 | +0.078 ns (fast corner); +0.281 ns slow | sign-off slack |
+| Clock insertion delay and skew, clk | at most 3.0 ns, at most 0.6 ns | 2.469 ns and 0.428 ns (own report, every sink, final layout, slow) | clock tree report |
+| DRC, LVS, antennas, routing | clean | 0 DRC markers (862 rules, extra rules included; density is left to the density check below), LVS matched, 0 antenna, 0 router violations | sign-off drc, lvs, antenna, routing |
+| Static IR drop | 3% per rail | 0.07% (0.82 mV) on VDD, 0.08% (0.93 mV) on VSS | sign-off ir |
+| Equivalence, final netlist against RTL | proved | sign-off `equiv` passed; `make DESIGN=jabbah_irc_c8 equiv` proved (exit 0) with the gate copies merged back | sign-off equiv; `make equiv` |
+| Coverage | 90% of lines and branches | 99.5% lines, 98.6% branches | sign-off coverage |
+| Mutants | 85% of all, 70% of control | 96.7%, 100.0% (85.0% of control by the design's own bench alone); survivor 17 (the 512-word wrapper's read flag also set on writes) shown harmless by `make prove-sram-capture` (`make test-function`) | sign-off mutants |
+| Idle power | at most 15% of full load (eight channels of 16-QAM, all colliding) | 5.89 mW, 6.6% of 89.55 mW (slow); 7.37 mW, 6.7% of 110.81 mW (typical) | power check |
+| Two-QPSK power (`qpsk2`) | at most 40% of full load | 27.02 mW, 30.2% (slow); 33.50 mW, 30.2% (typical) | power check |
+| Four-QPSK power (`qpsk4`) | reported beside two QPSK | 47.22 mW, 52.7% (slow); 58.48 mW, 52.8% (typical) | power check |
+| Clock-gated flops | at least 92% | 94.08% (13,561 of 14,414 behind 331 gates) | gating share check |
+| Scan | eight chains balanced within 1%, lockup latches between clk and hclk | 8 chains of 1,771 to 1,772 flops, two lockup latches, shift clean with either clock pin 3.0 ns late | scan shift check |
+| Input pin capacitance, every model; port cell from its pin | at most 0.02 pF; at most 50 um | 0.0109 pF; 27.2 um (inputs), 33.7 um (outputs) | `make check-ports` |
+| Setup slack with the metal fill | at least 0 | +0.591 ns with the fill grounded in sign-off's extraction, hold +0.085 ns | `make timing-fill` |
+| Fill's timing cost | setup at most 0.1 ns, clock insertion and skew at most 0.02 ns | setup -0.006 ns; clk median and latest +0.017 ns, skew +0.002 ns | `make fill-cost` |
+| Metal density | the kit's density rules, TopMetal2's left to the chip | Metal2 to Metal4 at 34.77%, 34.31% and 34.12% against the global minimum of 35% (miss, listed in `signoff/pending`); every other rule passes | density check |
+| Models against the block in the wrapper | within 5 ps | within 4.87 ps (`hrdata[1]`) | `make handoff-wrapper` |
+| Extraction agreement, worst 1,000 setup and hold ends | within 30 ps | not run on this layout (`make rc-compare` is not part of `make signoff`) | `make rc-compare` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (run `signoff_mends_c8`) | sign-off run |
 
 The power window of jabbah_irc_c8 is two of its 416-cycle rounds, 16.0 to
 23.428 us of each run. `runs/checks.rst` (Eight-channel configuration)
-describes the checks. `make DESIGN=jabbah_irc_c8 rc-source` fills
-`build/jabbah_irc_c8/rc_source` with the layout that sign-off reads and
-sign-off's extraction of it, which `make DESIGN=jabbah_irc_c8 rc-compare`
-then compares.
+describes the checks.
 
 What `jabbah_irc_c8` misses or leaves open:
 
-- The metal fill leaves Metal2, Metal3 and Metal4 at 34.70%, 34.69% and
-  34.77% of the die against the kit's global minimum of 35%, listed in
-  `signoff/pending`. The fill draws every band down to 0.5 um from the
-  signal wires and still falls 1.3 points short of its 36% target. A trial
-  fill of the same routed layout with one more band at 0.42 um, the kit's
-  filler space, passed every density rule but TopMetal2's (run
-  `c8_fill_trial`). It is not in the flow yet, because it changes the ECO
-  stage's input and needs the layout signed off again.
-- The fill moves the latest `clk` sink by +0.021 ns at the slow corner
-  against the 0.02 ns bound (median +0.017 ns), listed in
-  `signoff/pending`.
+- `make release` has not been run on this layout, and `make signoff` has
+  not run whole on one build (see above).
+- The metal fill leaves Metal2, Metal3 and Metal4 at 34.77%, 34.31% and
+  34.12% of the die against the kit's global minimum of 35%, listed in
+  `signoff/pending`. A trial fill of the earlier layout with one more band
+  at 0.42 um, the kit's filler space, passed every density rule but
+  TopMetal2's (run `c8_fill_trial`). It is not in the flow.
 - After a decoder stall that leaves data passes waiting, training passes
   queue behind each other, and a channel's first data symbol, exactly 416
   cycles after its LTF2, can be dropped (design review D1; the
-  `backpressure` run checks the drop). No buffered word is overwritten.
+  `backpressure`, `backlog_data` and `backlog_retrain` runs check it). The
+  dropped symbol keeps its number and pilot polarities, and an LTF1 sent
+  there leaves the channel untrained until it trains again.
 - Mutant 17 (the 512-word wrapper's read flag also set on writes) survives
   in the sign-off command's count. `make prove-sram-capture` shows that it
   only reloads the value the flop holds (`runs/c8_bench.rst`).
-- In the idle run, 3.66 of 5.80 mW (slow) is the clock tree above the gates,
-  built as `jabbah_irc`'s is (`runs/c8_signoff.rst`, Clock power by class).
-- The bench runs take about 64 s together on a loaded machine, above the
-  sign-off command's guidance of 40 s.
-- `make signoff` has not been run whole on a clean checkout, and `make
-  release` has not been run on this layout.
+- Mutant 92 (the `hclk` start-up wait count without its reset) is caught
+  only by the extra bench run `hresetn_wait`, which does not count at a
+  release.
+- The bench runs take longer together than the sign-off command's
+  guidance of 40 s.
 
 ## Release 1.1 and release 1.2
 
@@ -255,58 +250,57 @@ now has a root of its own.
 
 ## Targets and results of jabbah_irc
 
-Figures are from run `signoff_1_2b` (`make signoff` on a clean clone of
-commit c39bec3 with an empty build folder, `runs/release_1_2b.rst`), unless
-a row names another run.
+Figures are from run `signoff_mends` (`make signoff-run` on the final
+layout of `make finish` in this checkout's build folder) and, for the
+project's own checks, from run `mends_checks` (`make signoff-checks` on the
+same layout), unless a row names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput | 2 tones per cycle | 2.00 | sign-off bench |
 | Latency, last tone in to last LLR out | at most 84 cycles | 79 in every bench run; 74 in every lane testbench case | sign-off bench; `make test-lane` |
-| Cells | 137,569 standard cells and 10 SRAMs planned for two lanes (`doc/specification.rst`, Size) | 138,918 standard cells and 10 SRAMs after synthesis, 15,493 registers; 271 port buffers, 76 clock gate copies, 3,612 spare cells and 29,960 decap cells added in layout | sign-off size; placement and route logs |
+| Cells | 137,569 standard cells and 10 SRAMs planned for two lanes (`doc/specification.rst`, Size) | 139,716 standard cells and 10 SRAMs after synthesis, 15,533 registers | `make synth`; sign-off size |
 | Outline | 1.4:1, under 7 mm2, release 1.0's outline and pins | 3016.80 x 2154.60 um, 6.500 mm2, pins as in release 1.0 | sign-off goals and `frozen` |
-| Setup slack, slow corner, 5% derates | at least 0 | +0.192 ns (func); capture +23.98 ns | sign-off slack |
-| Hold slack, every corner | at least 0 | +0.090 ns (fast corner); +0.250 ns slow | sign-off slack |
-| Setup slack with the metal fill | at least 0 | +0.177 ns with the fill grounded in sign-off's extraction (+0.183 ns without), hold +0.093 ns; the layout tool's own extraction reads +0.177 ns too | `make timing-fill` |
-| Fill's timing cost | setup at most 0.1 ns, clock insertion and skew at most 0.02 ns | setup -0.006 ns; clk median +0.015 ns and latest +0.016 ns, skew -0.002 ns; hclk +0.001 ns (median), +0.006 ns (latest) | `make fill-cost` |
-| Extraction agreement, worst end | within 30 ps | setup -0.5 ps, hold +1.6 ps, scan modes -29.7 ps (run `rc_compare_1_2b`) | `make rc-compare` |
+| Setup slack, slow corner, 5% derates | at least 0 | +0.138 ns (func); capture and shift +17.40 ns | sign-off slack |
+| Hold slack, every corner | at least 0 | +0.080 ns (fast corner); +0.279 ns slow | sign-off slack |
+| Setup slack with the metal fill | at least 0 | +0.123 ns with the fill grounded in sign-off's extraction, hold +0.096 ns | `make timing-fill` |
+| Fill's timing cost | setup at most 0.1 ns, clock insertion and skew at most 0.02 ns | setup -0.004 ns; clk median +0.018 ns and latest +0.016 ns, skew -0.001 ns; hclk median +0.002 ns | `make fill-cost` |
+| Extraction agreement, worst end | within 30 ps | not run on this layout (`make rc-compare` is not part of `make signoff`); release 1.2: setup -0.5 ps, hold +1.6 ps, scan modes -29.7 ps (run `rc_compare_1_2b`) | `make rc-compare` |
 | Input pin capacitance, every model; port cell from its pin | at most 0.02 pF; at most 50 um | 0.0153 pF; 42.9 um (inputs), 31.8 um (outputs) | `make check-ports` |
-| Clock insertion delay, clk | at most 3.0 ns | 2.390 ns, final layout, slow corner | clock tree report |
-| Clock skew, clk | at most 0.6 ns | 0.231 ns (own report, every sink); port registers within 0.081 ns (`clk`) and 0.122 ns (`hclk`) of their mean (sign-off) | clock tree report; sign-off clocks |
-| Clock insertion medians against release 1.0 | within 0.1 ns | clk +0.094 / +0.082 ns, hclk +0.067 / +0.034 ns (slow / fast) | `make check-insertion` |
-| Clock pin slew, typical corner | at most 0.150 ns | 0.091 ns (own report); 87.9 ps (sign-off) | clock tree report; sign-off clocks |
-| Slew, capacitance, fanout | the libraries' limits | every item within its limit (28 of 28) | sign-off electrical |
-| DRC, LVS, antennas, routing | clean | 0 DRC markers (862 rules, extra rules included), LVS matched, 0 antenna, 0 router violations | sign-off drc, lvs, antenna, routing |
-| Static IR drop | 3% per rail | 0.191% (2.29 mV) on VDD, at the tone input buffers | sign-off ir |
-| Equivalence, final netlist against RTL | proved | proved (exit 0) with the 76 gate copies merged back; sign-off's comparison rests 1,440 of 49,701 compare points on 20,000 random cycles | make equiv; sign-off equiv, rtl |
-| Coverage | 90% of lines and branches | 99.47% lines, 98.29% branches | sign-off coverage |
-| Mutants | 85% of all, 70% of control | 96.7%, 100.0%; survivor 7 (the training kind bit where `raw` is set) undecided | sign-off mutants |
-| Clock-gated flops | at least 92% | 93.82% (14,778 of 15,751 behind 411 gates, the 258 spare flops counted as ungated) | gating share check |
-| Full-load power | no rise over release 1.1 (94.69 mW slow, 116.93 mW typical) | 91.93 mW, 113.54 mW | power check; `make check-power-1-1` |
-| Idle power, four-QPSK power | 15%, 40% of full load, no rise in mW over release 1.1 | slow corner 6.91 mW (7.5%) and 29.20 mW (31.8%); typical corner 8.67 mW (7.6%) and 36.21 mW (31.9%); idle rises over release 1.1 (miss), four QPSK does not | power check; `make check-power-1-1` |
+| Clock insertion delay, clk | at most 3.0 ns | 2.485 ns, final layout, slow corner | clock tree report |
+| Clock skew, clk | at most 0.6 ns | 0.391 ns (own report, every sink); hclk 0.078 ns | clock tree report |
+| Clock insertion medians against release 1.0 | within 0.1 ns | clk +0.127 / +0.109 ns (miss, listed in `signoff/pending`), hclk +0.031 / +0.025 ns (slow / fast) | `make check-insertion` |
+| Models against the block in the wrapper | within 5 ps | within 4.23 ps (`hrdata[1]`) | `make handoff-wrapper` |
+| Clock pin slew, slew, capacitance, fanout | the libraries' limits; clock pins at most 0.150 ns | every item within its limit (28 of 28) | sign-off electrical, clocks |
+| DRC, LVS, antennas, routing | clean | 0 DRC markers (862 rules, extra rules included; density is left to the density check below), LVS matched, 0 antenna, 0 router violations | sign-off drc, lvs, antenna, routing |
+| Static IR drop | 3% per rail | 0.07% (0.81 mV) on VDD, 0.04% on VSS | sign-off ir |
+| Equivalence, final netlist against RTL | proved | sign-off `equiv` passed; its netlist-to-RTL comparison rests 1,453 of 49,821 compare points on 20,000 random cycles | sign-off equiv, rtl |
+| Coverage | 90% of lines and branches | 99.5% lines, 98.3% branches | sign-off coverage |
+| Mutants | 85% of all, 70% of control | 96.7%, 100.0% (90.0% of control by the design's own bench alone); survivor 6 (the training kind bit where `raw` is set) undecided | sign-off mutants |
+| Clock-gated flops | at least 92% | 93.67% (14,792 of 15,791 behind 427 gates) | gating share check |
+| Full-load power | no rise over release 1.1 (94.69 mW slow, 116.93 mW typical) | 94.47 mW, 116.72 mW (release 1.2: 91.93 mW, 113.54 mW) | power check; `make check-power-1-1` |
+| Idle power, four-QPSK power | 15%, 40% of full load, no rise in mW over release 1.1 | slow corner 7.58 mW (8.0%) and 30.53 mW (32.3%); typical corner 9.53 mW (8.2%) and 37.89 mW (32.5%); both rise over release 1.1 (miss, listed) | power check; `make check-power-1-1` |
 | Control outputs known after reset | no X | all known in 3,231 `clk` and 1,442 `hclk` cycles | four-state check |
-| Scan | eight chains balanced within 1% | 8 chains of 1,935 to 1,936 flops, starting behind the `scan_in` buffers and ending on the `scan_out` buffers, shift clean | scan shift check |
+| Scan | eight chains balanced within 1%, lockup latches between clk and hclk | 8 chains of 1,940 to 1,941 flops, two lockup latches in the chain that holds the `hclk` flops, shift clean with either clock pin 3.0 ns late | scan shift check |
+| Metal density | the kit's density rules, TopMetal2's left to the chip | one 800 um window of Metal4 at 24.90% against 25% (rule M4Fil.h, miss, listed); global densities 35.71% to 36.03% | density check |
 | TopMetal2 | no shape (kept for the chip) | no TopMetal2 shape | TopMetal2 check |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | sign-off run |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (run `signoff_mends`) | sign-off run |
 
 What the run left out or did not prove, as it printed: LVS and DRC take
 the kit's SRAMs as black boxes; sign-off's netlist-to-RTL comparison rests
-on random cycles for 1,440 of its 49,701 compare points and compares only
+on random cycles for 1,453 of its 49,821 compare points and compares only
 with `scan_en` at 0; power activity comes from simulations without cell
 delays, so glitch power is left out; the static IR drop assumes ideal
 supplies at the TopMetal1 pins; and no extraction of sign-off sees the
 metal fill, which `make timing-fill` extracts apart from sign-off and which
 the ECO stage repairs on. Sign-off's DRC does not run the kit's density
 rules, which the project's density check runs. The `lock` check compared
-the locked testbench in run `signoff_1_2b` itself. Mutant 7 (the training
-kind bit where `raw` is set) survives; it is asserted in the RTL and its
-proof is undecided (`runs/mutant7_proof.rst`).
+the locked testbench in run `signoff_mends` itself.
 
 ## Hand-off views of jabbah_irc
 
-Release 1.2's views are built in its own tree by `make release-1-2-views`,
-into `build/release_1_2/build/handoff`. There, as in this checkout, `make
-handoff` builds the views into `build/handoff` and reads each of them back
+`make handoff` builds the views of the final layout into `build/handoff`
+and reads each of them back
 once: the GDS with its metal fill, the LEF abstract (pins on Metal2
 and Metal3, supplies on TopMetal1, Metal1 to TopMetal1 obstructed, TopMetal2
 free), the routed netlist, SPEF at the slow and fast corners, Liberty
@@ -324,10 +318,10 @@ reading of the tables. `make handoff-wrapper` times the block (routed
 netlist with its SPEF) and each model side by side in one wrapper, with a
 `sg13g2_buf_2` on each input and a `sg13g2_buf_8` on each clock driven at
 a 0.25 ns slew and the specification's loads on the outputs, and fails
-over 5 ps on any port's arrival, setup or hold. In run `signoff_1_2b` every
-model agreed within 4.22 ps on every port, the most on the `hclk` ports,
-whose pin drives two root buffers (2.01 ps in the first build, with one);
-release 1.1's models missed by up to 142 ps on its long input nets
+over 5 ps on any port's arrival, setup or hold. On this layout every
+model agreed within 4.23 ps (`hrdata[1]`, behind the `hclk` pin's two root buffers) (run `mends_checks`); release 1.2's
+agreed within 4.22 ps, and release 1.1's missed by up to 142 ps on its long
+input nets
 (`runs/handoff_wrapper.rst`). `make release-compare RELEASE_BASE=FOLDER`
 writes a table of every model figure of two releases and its difference,
 with each port's margin against its budget (release 1.2 against release
@@ -340,20 +334,20 @@ and SPEF, with the activity of a gate-level simulation of the sign-off
 bench on that netlist, over the window from 16.0 to 23.0 us of each run.
 Make builds the activity files as `build/checks/power/final/RUN.vcd`
 (`make -f Makefile -f checks/checks.mk power-activity`). The figures are
-from the power check of run `signoff_1_2b`. Sign-off's own power check puts
-the whole block, SRAMs included, at 195.56 mW over its 40 us workload
-(203.43 mW in release 1.2's first build, 198.25 mW in release 1.1,
-214.10 mW in release 1.0).
+from the power check of run `mends_checks`. Sign-off's own power check puts
+the whole block, SRAMs included, at 198.80 mW over its 40 us workload
+(195.56 mW in release 1.2, 198.25 mW in release 1.1, 214.10 mW in release
+1.0).
 
 | Figure | Workload (bench run) | Slow corner | Typical corner |
 |---|---|---|---|
-| Full load | `workload`: 16 channels of 16-QAM, all colliding | 91.93 mW | 113.54 mW |
-| Idle | `idle`: every channel listening | 6.91 mW, 7.5% (limit 15%) | 8.67 mW, 7.6% |
-| Four QPSK | `qpsk4`: four channels of QPSK, no collision, the rest listening | 29.20 mW, 31.8% (limit 40%) | 36.21 mW, 31.9% |
+| Full load | `workload`: 16 channels of 16-QAM, all colliding | 94.47 mW | 116.72 mW |
+| Idle | `idle`: every channel listening | 7.58 mW, 8.0% (limit 15%) | 9.53 mW, 8.2% |
+| Four QPSK | `qpsk4`: four channels of QPSK, no collision, the rest listening | 30.53 mW, 32.3% (limit 40%) | 37.89 mW, 32.5% |
 
 `make -f Makefile -f checks/checks.mk check-power-1-1` holds each figure
-to release 1.1's (`checks/power_1_1.tsv`): full load and four QPSK are
-under them, idle is over (see the open items above).
+to release 1.1's (`checks/power_1_1.tsv`): full load is under it, idle and
+four QPSK are over (see the open items above).
 
 `make -f Makefile -f checks/checks.mk power-breakdown` splits these figures
 by unit and by class (clock tree, registers, logic, leakage);
@@ -388,9 +382,14 @@ of its reset testbench, the layout flow at full size through detailed
 routing with its checks (constraints that match nothing, unconstrained
 endpoints, macros, supplies, unrouted nets, router violations, slack), the
 early sign-off of the constraints on the placed design, the floorplan
-check and the equivalence of the layout's netlist with the RTL. A local run
-of `.ci/run` with an empty `HOME` on a clean clone of commit 3524b94 passed
-in 18 minutes.
+check and the equivalence of the layout's netlist with the RTL; for
+`jabbah_irc` also the threshold test at a pass start (`make
+test-threshold`, both configurations), the register unit testbench (`make
+test-regs`) and the snapshot test after `hresetn` (`make
+test-hresetn-wait`). Its two halves, `make test-jabbah-irc` and `make
+test-jabbah-irc-c8`, each passed with an empty `HOME` on a clean clone of
+commit 49d8eb6, at 4 threads, one after the other (29 and 35 minutes on a
+loaded machine); `.ci/run` itself was last run whole on commit 3524b94.
 
 Add `DESIGN=jabbah_irc_c8` to any flow or check target to build or check
 the eight-channel configuration from `designs/jabbah_irc_c8.json` into
@@ -399,34 +398,32 @@ Plain targets build `jabbah_irc` into `build/flow`. `make finish` builds a
 configuration's final layout.
 
 `make signoff` builds and signs off both configurations from a clean
-checkout. For `jabbah_irc` it rebuilds release 1.2's layout from commit
-c39bec3 into `build/release_1_2` (`make release-1-2`) and release 1.0's
-into `build/release_1_0` (`make release-1-0`), runs the whole sign-off run
-of `signoff/jabbah_irc.toml`, which judges that layout with this
-checkout's RTL and locked files, runs the release's own checks in its tree
-(`make release-1-2-checks`: flow, floorplan, equivalence, clock tree,
-hand-off views and wrapper timing, own checks, drop-in checks, reset and
-unit runs, timing with fill and the fill's cost, each with its bad input),
-and proves this RTL equal to freeze 520cdcf (`make equiv-freeze`, with
-`make equiv-freeze-bad`). For `jabbah_irc_c8` it builds the filled GDS and
-the views with the setup ECO on the metal fill, runs the whole sign-off run
-of `signoff/jabbah_irc_c8.toml` and its checks (`make DESIGN=jabbah_irc_c8
-signoff-checks`), and the eight-channel testbench's bad inputs (`make
-test-bench-c8-bad`). A project check that fails passes there only while
-`signoff/pending` lists its key, with its reason (`jabbah_irc_c8/KEY` for
-the derivative). Run it from a checkout with the locked files beside it,
-so that the `lock` check compares them. After a change that moves the main
-figures, run it with `SIGNOFF_ARGS=--record` and commit `runs/signoff.csv`.
-`make release` runs the sign-off command's release bars of both
-configurations on the layouts that `make signoff` left.
+checkout. For each it builds the final layout (`make finish`), runs the
+whole sign-off run of `signoff/NAME.toml` and, beside it, the
+configuration's own checks (`make signoff-checks`): flow, floorplan,
+equivalence, clock tree, hand-off views and wrapper timing, own checks,
+timing with fill and the fill's cost, each with its bad input, and the
+reset runs. For `jabbah_irc` it first rebuilds release 1.0's layout into
+`build/release_1_0` (`make release-1-0`), which the sign-off command's
+`frozen` check and the drop-in checks read, and its checks add the drop-in
+checks and the unit, assertion, threshold, register and snapshot tests of
+the shared RTL. For `jabbah_irc_c8` it ends with the eight-channel
+testbench's bad inputs (`make test-bench-c8-bad`). A project check that
+fails passes there only while `signoff/pending` lists its key, with its
+reason (`jabbah_irc_c8/KEY` for the derivative). Run it from a checkout
+with the locked files beside it, so that the `lock` check compares them.
+After a change that moves the main figures, run it with
+`SIGNOFF_ARGS=--record` and commit `runs/signoff.csv`. `make release` runs
+the sign-off command's release bars of both configurations on the layouts
+that `make signoff` left. Run one whole sign-off run at a time: two side
+by side need more memory than 48 GB.
 
 The tree of an older release, such as `build/release_1_2/source`, holds
 that release's own files and none of the locked files added since, such as
 `signoff/jabbah_irc_c8.limits.toml`. Its own `make signoff` therefore
 fails the `lock` check unless you copy today's locked files into it first,
 and its `lock` check compares them only where the locked files lie beside
-that tree. `make signoff` in this checkout avoids both, because it runs the
-sign-off command from here on the release's layout.
+that tree.
 
 `make rc-compare RC_SOURCE=FOLDER` compares the flow's extraction with
 sign-off's on a layout (`runs/extraction_calibration.rst`), and `make
