@@ -158,3 +158,12 @@ netlist-to-RTL comparison rests 1,451 of its 45,729 compare points on
 with mutant 17 surviving. ``sdc``, which failed in the first build's run
 ``signoff_mends_c8_1``, passes with ``hresetn`` budgeted.
 
+Run ``mends_checks_2`` is ``make THREADS=4 signoff-checks`` on
+jabbah_irc's second build, run beside the DRC of ``signoff_mends_c8``. It
+ended with exit 0 and repeated the figures of ``mends_checks``: setup
++0.123 ns and hold +0.096 ns with the fill grounded, the ``clk`` insertion
+medians +0.127 and +0.109 ns against release 1.0 (open, listed), idle
+7.58 / 9.53 mW and four QPSK 30.53 / 37.89 mW (open, listed as
+``power_1_1``), one Metal4 window at 24.90% (open, listed as
+``density``), gating 93.67%, eight chains of 1,940 to 1,941 flops, and
+each bad input failing as it must.

@@ -38,18 +38,19 @@ this checkout.
 
 **Laid out with the fault mends and signed off, not released.** `make
 finish` built the final layout from the committed files
-(`runs/mends_layout.rst`). The project checks of `make signoff-checks` ran
-on the first build (run `mends_checks`): each passed with its bad input or
-stands open as listed in `signoff/pending`. A second build from the same
-commit, in an empty build folder, drew the same picture and spare-cell
-list byte for byte, and the whole sign-off run on it, `make signoff-run
-SIGNOFF_ARGS=--record` (run `signoff_mends`), gave SIGNOFF PASS with 30 checks passed (`rebuilt`, `levels`, `faults` and
-`record` not applicable); a run on the first build that ended before its
-DRC did read the same slack. The floorplan, outline, pins, SRAM places and
-power grid are release 1.0's, as the `frozen` and drop-in checks hold.
-Release 1.2 (commit c39bec3) stays the last release of `jabbah_irc`: the
-project checks were not run again on the second build, so `make signoff`
-has not run whole on one build, and `make release` has not been run.
+(`runs/mends_layout.rst`). A second build from the same commit, in an
+empty build folder, drew the same picture and spare-cell list byte for
+byte. The whole sign-off run on it, `make signoff-run
+SIGNOFF_ARGS=--record` (run `signoff_mends`), gave SIGNOFF PASS with 30
+checks passed (`rebuilt`, `levels`, `faults` and `record` not applicable).
+The project checks of `make signoff-checks` ran on both builds (runs
+`mends_checks` and `mends_checks_2`) with the same figures: each passed
+with its bad input or stands open as listed in `signoff/pending`. The
+three steps of `make signoff-jabbah-irc` thus ran on the second build, as
+separate commands. The floorplan, outline, pins, SRAM places and power
+grid are release 1.0's, as the `frozen` and drop-in checks hold. Release
+1.2 (commit c39bec3) stays the last release of `jabbah_irc`: `make
+release` has not been run on this layout.
 
 Earlier releases, each rebuilt by `make signoff` at its own commit:
 
