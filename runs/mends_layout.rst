@@ -167,3 +167,12 @@ medians +0.127 and +0.109 ns against release 1.0 (open, listed), idle
 ``power_1_1``), one Metal4 window at 24.90% (open, listed as
 ``density``), gating 93.67%, eight chains of 1,940 to 1,941 flops, and
 each bad input failing as it must.
+
+Run ``mends_checks_c8_2`` is ``make DESIGN=jabbah_irc_c8 THREADS=4
+signoff-checks`` on jabbah_irc_c8's second build, followed by ``make
+test-bench-c8-bad``. Both ended with exit 0, and the checks repeated the
+figures of ``mends_checks_c8``: setup +0.591 ns and hold +0.085 ns with
+the fill grounded, the fill's clock cost +0.017 ns, idle 5.89 / 7.37 mW
+against full load 89.55 / 110.81 mW, gating 94.08%, eight chains of 1,771
+to 1,772 flops, the Metal2 to Metal4 density miss (open, listed as
+``jabbah_irc_c8/density``), and each bad input failing as it must.

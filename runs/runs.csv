@@ -79,3 +79,4 @@ signoff_mends_c8_1,979800c (jabbah_irc_c8; signoff run --record on the final lay
 signoff_mends,979800c (jabbah_irc; make -j2 release-1-0 finish then make signoff-run SIGNOFF_ARGS=--record at 8 threads on a second build of mends_layout from commit 26f31c9 in an empty build folder; same picture and spare-cell list),139716,15533,4594067.6,15527,,3016.80 x 2154.60,6.500,,,,,,,signoff,0.137,0.00,0.080,,0,2436175,,,0
 signoff_mends_c8,979800c (jabbah_irc_c8; make DESIGN=jabbah_irc_c8 finish then make DESIGN=jabbah_irc_c8 signoff-run SIGNOFF_ARGS=--record at 8 threads on a second build of mends_layout_c8 from commit 26f31c9 in an empty build folder; same picture and spare-cell list),133927,14181,3345431.5,14175,,2701.44 x 1931.58,5.218,,,,,,,signoff,0.597,0.00,0.078,,0,2310782,,,0
 mends_checks_2,979800c (jabbah_irc; make THREADS=4 signoff-checks on the second build of signoff_mends; exit 0 with the listed misses),139716,15533,4594067.6,15527,,3016.80 x 2154.60,6.500,,,,,,,final,0.123,0.00,0.096,,,,2.485,0.391,
+mends_checks_c8_2,979800c (jabbah_irc_c8; make DESIGN=jabbah_irc_c8 THREADS=4 signoff-checks and make test-bench-c8-bad on the second build of signoff_mends_c8; exit 0 with the listed miss),133927,14181,3345431.5,14175,,2701.44 x 1931.58,5.218,,,,,,,final,0.591,0.00,0.085,,,,2.469,0.428,

@@ -122,17 +122,19 @@ channel start at least 416 cycles apart (interface, Configurations).
 
 **Laid out with the fault mends and signed off, not released.** `make
 DESIGN=jabbah_irc_c8 finish` built the final layout from the committed
-files (`runs/mends_layout.rst`). The project checks of `make
-DESIGN=jabbah_irc_c8 signoff-checks` ran on the first build (run
-`mends_checks_c8`): each passed with its bad input, except the metal
-density, which is listed in `signoff/pending`. A second build from the
-same commit, in an empty build folder, drew the same picture and
-spare-cell list byte for byte, and the whole sign-off run on it, `make
-DESIGN=jabbah_irc_c8 signoff-run SIGNOFF_ARGS=--record` (run
-`signoff_mends_c8`), gave SIGNOFF PASS with 29 checks passed (`frozen`,
-`rebuilt`, `levels`, `faults` and `record` not applicable). The first
-build's run, `signoff_mends_c8_1`, had failed `sdc` on the input delay of
-`hresetn`, which is now budgeted as the other AHB-Lite inputs are.
+files (`runs/mends_layout.rst`). A second build from the same commit, in
+an empty build folder, drew the same picture and spare-cell list byte for
+byte. The whole sign-off run on it, `make DESIGN=jabbah_irc_c8 signoff-run
+SIGNOFF_ARGS=--record` (run `signoff_mends_c8`), gave SIGNOFF PASS with 29
+checks passed (`frozen`, `rebuilt`, `levels`, `faults` and `record` not
+applicable). The first build's run, `signoff_mends_c8_1`, had failed `sdc`
+on the input delay of `hresetn`, which is now budgeted as the other
+AHB-Lite inputs are. The project checks of `make DESIGN=jabbah_irc_c8
+signoff-checks` ran on both builds (runs `mends_checks_c8` and
+`mends_checks_c8_2`) with the same figures: each passed with its bad
+input, except the metal density, which is listed in `signoff/pending`, and
+`make test-bench-c8-bad` passed. The three steps of `make
+signoff-jabbah-irc-c8` thus ran on the second build, as separate commands.
 
 The flow targets build it with `DESIGN=jabbah_irc_c8` (see Using it), and
 the specification's section "Eight-channel configuration" gives what the
@@ -183,8 +185,7 @@ describes the checks.
 
 What `jabbah_irc_c8` misses or leaves open:
 
-- `make release` has not been run on this layout, and `make signoff` has
-  not run whole on one build (see above).
+- `make release` has not been run on this layout.
 - The metal fill leaves Metal2, Metal3 and Metal4 at 34.77%, 34.31% and
   34.12% of the die against the kit's global minimum of 35%, listed in
   `signoff/pending`. A trial fill of the earlier layout with one more band
