@@ -500,11 +500,14 @@ show them (Top-level testbench, Reset runs).
   4th, 5th or 6th ``hclk`` cycle after ``hresetn`` ends, even where the
   ``clk`` counters are not 0. The run ``reset_hclk`` checks the 4th to 6th
   cycles (Top-level testbench). The first renewal holds state from after
-  the reset, whatever its length. It is never read before the 12th cycle at
-  any phase of the two clocks, so the snapshot registers read 0 up to the
-  11th. The register unit testbench (Top-level testbench, Register unit
-  testbench) sees it in the 12th cycle, at most 10 ``clk`` cycles old, after
-  resets of 4 to 36 cycles.
+  the reset, whatever its length. After ``hresetn`` alone it is never read
+  before the 12th cycle at any phase of the two clocks, so after ``hresetn``
+  alone the snapshot registers read 0 up to the 11th. The register unit
+  testbench (Top-level testbench, Register unit testbench) sees it in the
+  12th cycle, at most 10 ``clk`` cycles old, after resets of 4 to 36
+  cycles. When ``rst_n`` is asserted with ``hresetn``, the first renewal can
+  be read sooner, and what holds in every order of the two releases is
+  that the snapshot registers read 0 in the 4th, 5th and 6th cycles.
 
 Where requests meet
 -------------------
