@@ -120,7 +120,7 @@ spare-distance: $(BUILD)/place/$(DESIGN).odb
 
 # clock tree, with setup and hold repair in every mode at both corners
 CTS_SCRIPTS := flow/cts.tcl flow/clock_trunk.tcl flow/sram_clocks.tcl flow/sram_leaves.tcl flow/corners.tcl flow/modes.tcl flow/report_timing.tcl flow/clock_leaves.tcl \
-	flow/clock_branches.tcl flow/clock_leaf_trim.tcl flow/hclk_tree.tcl flow/clock_gate_split.tcl
+	flow/clock_branches.tcl flow/clock_gated_branches.tcl flow/clock_leaf_trim.tcl flow/hclk_tree.tcl flow/clock_gate_split.tcl
 MODES := constraints/capture.sdc constraints/shift.sdc constraints/test.sdc
 
 cts: $(BUILD)/cts/clock_tree.rpt

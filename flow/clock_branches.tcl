@@ -6,7 +6,9 @@
 # A smaller cell is kept only while every gate and ungated sink stays within the bound of its arrival before, the
 # skew over the sinks behind the gates stays under the cap (or under the skew before, where that is more), and no
 # pin of the tree gets a slower slew than the tree's worst before. The trunk (clock_*) and hclk stay as they are.
-set branch_bound 0.03
+# The bound is 0.09 ns. The gate split leaves the clk median about 0.04 ns earlier than release 1.2's at this stage
+# even so, and the ungated tree drew 0.27 mW less than with 0.05 ns (run record "Clock tree with the fault mends").
+set branch_bound 0.09
 set branch_skew_cap 0.29
 set branch_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set block [ord::get_db_block]

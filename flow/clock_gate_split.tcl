@@ -1,11 +1,12 @@
 # Clock gate split
 
 # Split a clock gate whose own tree is long into gates that each drive one part of its registers, cut in halves
-# along the longer side until each part spreads over at most clock_gate_span (half perimeter). With the ports'
-# buffers fixed at the pins, the tone arrival gate's registers reach from the west edge 800 um inward, the tree
-# behind that one gate took four levels more than the rest of clk, and the taps' trees then matched it. Splitting
-# every gate wider than 800 um mended that but put 212 copies on the ungated tree, which runs in idle too, so only
-# the gates whose tree, built alone by flow/clock_gate_probe.tcl, is longer than clock_gate_tree_bound are split.
+# along the longer side until each part spreads over at most clock_gate_span (half perimeter), and at least once.
+# The taps' trees balance every gate against the longest gated tree, so one long tree delays all of clk and pads
+# the ungated tree, which runs in idle too. Only the clk gates whose tree, built alone by flow/clock_gate_probe.tcl,
+# is longer than clock_gate_tree_bound are split, because each copy is one more sink of the ungated tree. A narrow
+# gate is halved too: on the layout with the fault mends, three gates over the bound but under the span (the
+# stage 4 gate of lane 1's channel estimator, 40 registers over 446 x 427 um, among them) set the latest clk sinks.
 # Each copy takes the same clock, enable and test enable, so the function is the gate's own.
 proc sink_box {iterms} {
     set xs {}
@@ -18,9 +19,9 @@ proc sink_box {iterms} {
     list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
 }
 
-proc split_sinks {iterms span} {
+proc split_sinks {iterms span {levels -1}} {
     lassign [sink_box $iterms] x0 y0 x1 y1
-    if {[llength $iterms] < 2 || ($x1 - $x0) + ($y1 - $y0) <= $span} { return [list $iterms] }
+    if {[llength $iterms] < 2 || ($x1 - $x0) + ($y1 - $y0) <= $span || $levels == 0} { return [list $iterms] }
     set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
     set keyed {}
     foreach iterm $iterms {
@@ -30,7 +31,8 @@ proc split_sinks {iterms span} {
     }
     set sorted [lmap pair [lsort -integer -index 0 $keyed] { lindex $pair 1 }]
     set half [expr {[llength $sorted] / 2}]
-    concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span] [split_sinks [lrange $sorted $half end] $span]
+    concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span [expr {$levels - 1}]] \
+        [split_sinks [lrange $sorted $half end] $span [expr {$levels - 1}]]
 }
 
 set block [ord::get_db_block]
@@ -57,6 +59,7 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 
 # copy each gate with a long tree once per part beyond the first
+set clk_port_net [[$block findBTerm clk] getNet]
 set split_count 0
 set copy_count 0
 foreach gate $gates {
@@ -70,8 +73,11 @@ foreach gate $gates {
         exit 1
     }
     if {[dict get $gate_trees [$gate getName]] <= $clock_gate_tree_bound} continue
+
+    # leave the hclk gates to flow/hclk_tree.tcl
+    if {[[$gate findITerm CLK] getNet] ne $clk_port_net} continue
     set parts [split_sinks $sinks $span]
-    if {[llength $parts] < 2} continue
+    if {[llength $parts] < 2} { set parts [split_sinks $sinks 0 1] }
     incr split_count
     lassign [sink_box $sinks] x0 y0 x1 y1
     puts [format "clock gate split: %s, tree %.3f ns, %d sinks over %.0f x %.0f um, into %d" [$gate getName] \
@@ -99,7 +105,7 @@ foreach gate $gates {
         incr copy_count
     }
 }
-puts "clock gate split: $split_count gates with trees over $clock_gate_tree_bound ns and wider than $clock_gate_span um, $copy_count copies added"
+puts "clock gate split: $split_count gates with trees over $clock_gate_tree_bound ns, $copy_count copies added"
 
 # put the copies on legal sites before the trunk takes its sinks
 if {$copy_count > 0} { detailed_placement }

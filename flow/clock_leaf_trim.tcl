@@ -6,7 +6,8 @@
 # different amounts and the sinks' arrivals spread from 0.45 to 0.88 ns. So each leaf is tried one at a time and a
 # smaller cell is kept only while its own sinks (1) arrive at most clock_leaf_trim_bound later than before, so that
 # neighbouring leaves stay close, (2) arrive no later than the latest clk flop did before the trim, so that the
-# spread of the tree does not grow, and (3) see a slew no slower than the slowest flop clock pin of clk before.
+# spread of the tree does not grow, and (3) see a slew no slower than clock_leaf_trim_slew, or than the slowest flop
+# clock pin of clk before where that is slower.
 # Leaves with an SRAM clock pin and the hclk tree stay as they are (flow/clock_leaves.tcl).
 set block [ord::get_db_block]
 
@@ -37,7 +38,7 @@ proc leaf_figures {pins} {
     list $latest $slew
 }
 set trim_latest -1e9
-set trim_slew 0.0
+set trim_slew $clock_leaf_trim_slew
 set trim_before {}
 foreach leaf $trim_leaves {
     lassign [leaf_figures [lindex $leaf 1]] latest slew

@@ -37,6 +37,7 @@ source flow/clock_leaves.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/clock_branches.tcl
+source flow/clock_gated_branches.tcl
 source flow/clock_leaf_trim.tcl
 detailed_placement
 

@@ -101,6 +101,11 @@ set clock_leaf_to sg13g2_buf_8
 # a full leaf by about 0.04 ns at the slow corner (the median move), so this admits the usual leaf and keeps a buf_8
 # where a long or heavy leaf would fall behind its neighbours.
 set clock_leaf_trim_bound 0.05
+# The slowest slew that a trimmed leaf or a gated branch may give its pins at the slow corner, unless a pin was
+# slower before. The slowest flop pin before the trim varies from one placement to the next (0.109 ns on release
+# 1.2's, 0.091 ns on the layout with the fault mends, where the trim then kept 321 leaves at buf_2 in place of 723).
+# At the typical corner 0.110 ns is about 0.072 ns, under half the 0.150 ns clock pin limit.
+set clock_leaf_trim_slew 0.110
 set sram_leaf_flops 1
 set hold_margin 0.1
 set insertion_limit 3.0
