@@ -1,12 +1,11 @@
 # Clock gate split
 
 # Split a clock gate whose own tree is long into gates that each drive one part of its registers, cut in halves
-# along the longer side until each part spreads over at most clock_gate_span (half perimeter), and at least once.
+# along the longer side until each part spreads over at most clock_gate_span (half perimeter).
 # The taps' trees balance every gate against the longest gated tree, so one long tree delays all of clk and pads
 # the ungated tree, which runs in idle too. Only the clk gates whose tree, built alone by flow/clock_gate_probe.tcl,
-# is longer than clock_gate_tree_bound are split, because each copy is one more sink of the ungated tree. A narrow
-# gate is halved too: on the layout with the fault mends, three gates over the bound but under the span (the
-# stage 4 gate of lane 1's channel estimator, 40 registers over 446 x 427 um, among them) set the latest clk sinks.
+# is longer than clock_gate_tree_bound are split, because each copy is one more sink of the ungated tree. Where the
+# configuration sets clock_gate_halve, a gate over the bound but under the span is halved too.
 # Each copy takes the same clock, enable and test enable, so the function is the gate's own.
 proc sink_box {iterms} {
     set xs {}
@@ -77,7 +76,10 @@ foreach gate $gates {
     # leave the hclk gates to flow/hclk_tree.tcl
     if {[[$gate findITerm CLK] getNet] ne $clk_port_net} continue
     set parts [split_sinks $sinks $span]
-    if {[llength $parts] < 2} { set parts [split_sinks $sinks 0 1] }
+    if {[llength $parts] < 2} {
+        if {!$clock_gate_halve} continue
+        set parts [split_sinks $sinks 0 1]
+    }
     incr split_count
     lassign [sink_box $sinks] x0 y0 x1 y1
     puts [format "clock gate split: %s, tree %.3f ns, %d sinks over %.0f x %.0f um, into %d" [$gate getName] \

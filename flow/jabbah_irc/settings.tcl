@@ -45,3 +45,8 @@ set check_pin_sides {
     hsize* north  hwdata* north  hready north  hrdata* north  hreadyout north  hresp north
     test_mode south  scan_en south  scan_in* south  scan_out* south
 }
+
+# Halve a clock gate over the probe's bound even where it spreads over less than the split span. On the layout with
+# the fault mends three such gates (lane 1's stage 4 channel estimator gate, 40 registers over 446 x 427 um, with a
+# 1.135 ns tree) set the latest clk sinks, and the taps' trees were balanced against them.
+set clock_gate_halve 1

@@ -64,3 +64,8 @@ set check_pin_sides {
     hsize* north  hwdata* north  hready north  hrdata* north  hreadyout north  hresp north
     test_mode south  scan_en south  scan_in* south  scan_out* south
 }
+
+# Keep whole the clock gates that spread over less than the split span. Halving the two of them over the probe's
+# bound on this configuration's placement with the fault mends moved the taps' trees' balance later, and the clk
+# median with it, by 0.17 ns at the clock tree stage (run record "Clock tree with the fault mends").
+set clock_gate_halve 0
