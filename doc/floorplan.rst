@@ -496,17 +496,24 @@ fixed and kept from repair.
 
 A probe stage ahead of the clock tree (``flow/clock_gate_probe.tcl``)
 builds the trees behind the clock gates alone on the placed layout and
-writes each gate's tree delay. Before the trunk is built, every clock gate
-whose tree is longer than 0.65 ns is split (``flow/clock_gate_split.tcl``).
-Its registers are halved along the longer side until each part spreads over
-at most 1100 um (half perimeter of their bounding box), and each part gets
-a copy of the gate with the same clock, enable and test enable. The port
+writes each gate's tree delay. Before the trunk is built, every ``clk``
+gate whose tree is longer than 0.65 ns is split
+(``flow/clock_gate_split.tcl``). Its registers are halved along the longer
+side until each part spreads over at most 1100 um (half perimeter of their
+bounding box), and each part gets a copy of the gate with the same clock,
+enable and test enable. In jabbah_irc (``clock_gate_halve``) a gate over
+the bound that spreads over less is halved once, because such gates had
+set the latest ``clk`` sinks (run record "Clock tree with the fault
+mends"); jabbah_irc_c8 keeps them whole. The ``hclk`` gates are never
+split. The port
 buffers at the pins pull the registers that they feed to the edge, and the
 tone arrival gate's tree alone otherwise took four levels more than the
 rest of ``clk``, which every other branch then matched (run record "Clock
 tree of release 1.2"). Each copy is also a sink of the ungated tree, which
-runs in idle too, so only the long trees are split: on release 1.2's
-placement 25 gates become 101 (run record "Clock power recovery"). Every clock gate is then moved
+runs in idle too, so only the long trees are split: on the layouts with
+the fault mends 34 gates become 129 in jabbah_irc and 22 become 82 in
+jabbah_irc_c8 (run record "Clock power recovery" gives the choice of the
+bound and span). Every clock gate is then moved
 to the middle of the registers behind it, so that its gated tree stays
 short. The tree builder
 then makes a tree behind every clock gate, and after that the leaves below the
@@ -545,12 +552,17 @@ every ``clk`` leaf that drives only flops down to ``sg13g2_buf_8`` (2,181 in
 release 1.1). Every leaf slows by about the same delay, so the balance holds.
 Leaves with an SRAM clock pin and the ``hclk`` tree keep their cells. Release
 1.0's largest leaf buffers drew 30% of its full-load power (run record "Clock
-tree trim"). After the branches above the gates are trimmed,
-``flow/clock_leaf_trim.tcl`` tries ``sg13g2_buf_4`` and then ``sg13g2_buf_2``
-on each such leaf, one at a time, and keeps the smaller cell only while the
-leaf's sinks arrive at most 0.05 ns later, no later than the latest ``clk``
-flop before, and with no slower slew (1,720 of 2,396 leaves in
-release 1.2).
+tree trim"). ``flow/clock_branches.tcl`` then sizes down the buffers
+between the taps and the gates while every gate and ungated sink stays
+within 0.09 ns of its arrival, and ``flow/clock_gated_branches.tcl`` the
+buffers between each gate and its leaves, which the tree builder leaves at
+``sg13g2_buf_16``, while the gate's sinks stay within 0.05 ns (643 of 735
+in jabbah_irc). Last, ``flow/clock_leaf_trim.tcl`` tries ``sg13g2_buf_4``
+and then ``sg13g2_buf_2`` on each such leaf, one at a time, and keeps the
+smaller cell only while the leaf's sinks arrive at most 0.05 ns later, no
+later than the latest ``clk`` flop before, and with a slew of at most
+0.110 ns at the slow corner, or the slowest flop's before where that is
+slower (1,932 of 2,384 leaves in jabbah_irc).
 
 The constraints are then read again with ``clock_tree_built`` set, so that
 the port budgets count from the mean clock arrival. The functional mode and
@@ -869,13 +881,14 @@ Amount
 ~~~~~~
 
 Every tile of 200 um is first brought to the window minimum plus a margin
-of 1 point (26%), and then each layer as a whole to its global minimum plus
-the same margin (36% on Metal1 to Metal5, 26% on TopMetal1). TopMetal1 has
-no window rule and takes the global step alone. The tile floor keeps the
-800 um windows over 25% where the layer is sparse, and the margin covers
-the wires that the ECO stage routes again between the routed and the final
-layout. The fill is drawn again on the final layout, and sign-off judges
-that one.
+of 1 point (26%). Every 800 um window that the kit checks is then brought
+to 26% from the shapes left inside it, because a tile in dense logic may
+have too little free area and its neighbours must make up for it. Last,
+each layer as a whole is brought to its global minimum plus the same margin
+(36% on Metal1 to Metal5, 26% on TopMetal1). TopMetal1 has no window rule
+and takes the global step alone. The margin covers the wires that the ECO
+stage routes again between the routed and the final layout. The fill is
+drawn again on the final layout, and sign-off judges that one.
 
 Placement
 ~~~~~~~~~
@@ -901,7 +914,7 @@ keep-outs:
    * - supply metal (drawn shapes 1 um wide or more)
      - 0.5 um, TopMetal1 3.4 um
    * - signal wires (narrower drawn shapes)
-     - 0.5 um, TopMetal1 3.4 um
+     - 0.43 um, TopMetal1 3.4 um
    * - listed nets, on their own layer
      - 2 um, Metal2 1 um
    * - listed nets, outline on the layer above and below
@@ -914,7 +927,9 @@ then the layer, has its target. Shapes outside every zone come first, then
 shapes within 2 um of a listed net on its own layer or within 1 um of its
 outline up to two layers above and below, and last the shapes within 1 um
 of the outline of a trunk net on any layer. Within each group a shape that
-clears a wider signal keep-out (3, 2, 1.5, 1, 0.7 and 0.5 um) comes first.
+clears a wider signal keep-out (3, 2, 1.5, 1, 0.7 and 0.43 um) comes first.
+The last band is 0.43 um because the kit asks 0.42 um from fill to metal
+and the snap to the 5 nm grid can move an edge by 2.5 nm.
 The fill therefore lands in the open areas first and reaches the zones only
 on a layer whose open area is too small.
 
@@ -935,11 +950,13 @@ keep-outs and draws part of its fill from the zone.
        opened to 1 um
      - no
    * - Metal4
-     - squares of 3 x 3 um, 0.8 um apart, then bars of 1 x 4 um and squares
-       of 1 x 1 um in what is left, 0.6 um apart
+     - squares of 3 x 3 um, 0.8 um apart, then bars of 1 x 4 um 0.6 um
+       apart, then the free area left between them traced as on Metal1,
+       then squares of 1 x 1 um, 0.6 um apart
      - no
    * - Metal5
-     - as Metal4, with the bars across (4 x 1 um)
+     - squares of 3 x 3 um, then bars across (4 x 1 um) and squares of
+       1 x 1 um, as on Metal4 but without the traced pass
      - yes
    * - TopMetal1
      - squares of 7 x 7 um, 3.2 um apart
@@ -956,51 +973,49 @@ kit's 5 nm grid.
 Densities
 ~~~~~~~~~
 
-On release 1.1's routed layout the fill brings every layer to its target
-(run record "Metal fill of release 1.2"). Metal4 ends at 35.91%, because
-42 of its tiles have too little free area for 26%. Every window of
-Metal1 to Metal5 stays at or above 25.16%. The windows are given by their
-lower left corner, and each cell holds the density without fill and with
-it:
+On the final layout the fill brings Metal1 to Metal5 to 36.00% and
+TopMetal1 to 26.00%. The least window of Metal1 to Metal5 holds 26.00%
+(Metal4 and Metal5), against the rule's 25% (run ``mends_relayout``). The windows are given by their lower left
+corner, and each cell holds the density without fill and with it:
 
-.. csv-table:: Density of each 800 um window in percent, without fill and with the fill, release 1.1's routed layout (run ``metal_fill_1_2``)
+.. csv-table:: Density of each 800 um window in percent, without fill and with the fill, final layout (run ``mends_relayout``)
    :header: "x, um", "y, um", Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
 
-   0, 0, "33.52 / 35.62", "28.42 / 38.78", "34.07 / 40.17", "31.10 / 39.96", "13.97 / 44.53", "15.53 / 28.28"
-   0, 400, "32.97 / 33.99", "23.74 / 38.17", "29.81 / 35.27", "26.35 / 38.06", "13.72 / 37.11", "15.75 / 26.12"
-   0, 800, "34.01 / 34.54", "29.27 / 39.19", "33.95 / 37.65", "34.22 / 42.06", "14.00 / 43.14", "15.75 / 28.47"
-   0, 1200, "34.48 / 36.61", "28.50 / 37.51", "32.82 / 39.02", "31.47 / 40.91", "12.85 / 42.64", "15.75 / 28.33"
-   0, 1354.6, "33.56 / 36.58", "28.24 / 38.64", "32.86 / 40.36", "30.38 / 40.81", "12.77 / 42.68", "15.53 / 28.01"
-   400, 0, "33.89 / 35.55", "26.80 / 37.39", "33.72 / 38.16", "29.14 / 37.81", "14.98 / 43.20", "15.63 / 27.58"
-   400, 400, "33.65 / 34.45", "17.51 / 34.04", "24.51 / 30.53", "17.50 / 31.54", "12.22 / 31.71", "15.85 / 23.10"
-   400, 800, "34.65 / 34.94", "20.34 / 34.38", "25.14 / 31.31", "21.63 / 32.88", "10.25 / 34.63", "15.85 / 23.58"
-   400, 1200, "34.88 / 36.66", "24.22 / 35.30", "29.53 / 34.86", "25.85 / 35.88", "12.22 / 38.33", "15.85 / 25.91"
-   400, 1354.6, "34.08 / 36.68", "26.61 / 37.44", "32.33 / 37.99", "28.39 / 38.61", "13.21 / 41.81", "15.63 / 27.11"
-   800, 0, "33.74 / 35.40", "21.56 / 35.54", "27.40 / 35.36", "22.53 / 35.28", "12.29 / 37.75", "15.90 / 26.74"
-   800, 400, "33.80 / 34.48", "11.18 / 30.80", "16.59 / 27.21", "8.06 / 27.32", "8.09 / 25.95", "16.12 / 21.32"
-   800, 800, "34.78 / 35.07", "11.41 / 30.39", "14.87 / 26.22", "8.79 / 25.16", "5.08 / 25.60", "16.12 / 19.59"
-   800, 1200, "34.81 / 36.38", "17.84 / 32.95", "22.43 / 30.16", "18.28 / 29.19", "9.38 / 31.63", "16.12 / 22.48"
-   800, 1354.6, "34.21 / 36.63", "21.46 / 35.67", "26.25 / 34.25", "22.92 / 33.57", "10.65 / 36.67", "15.90 / 24.67"
-   1200, 0, "34.69 / 35.91", "15.11 / 32.19", "20.39 / 29.93", "14.74 / 30.16", "11.40 / 29.64", "15.81 / 23.79"
-   1200, 400, "34.78 / 34.91", "11.49 / 30.03", "16.39 / 27.84", "9.23 / 28.50", "9.15 / 25.88", "16.03 / 22.31"
-   1200, 800, "35.05 / 35.05", "11.26 / 30.75", "14.12 / 28.17", "8.86 / 27.42", "4.95 / 26.01", "16.03 / 20.99"
-   1200, 1200, "34.78 / 35.59", "13.76 / 31.35", "17.34 / 27.79", "13.61 / 26.45", "8.21 / 27.83", "16.03 / 20.62"
-   1200, 1354.6, "34.48 / 36.20", "14.94 / 32.97", "18.50 / 29.58", "15.13 / 28.12", "8.70 / 29.41", "15.81 / 21.55"
-   1600, 0, "35.88 / 37.17", "14.09 / 31.54", "19.09 / 30.43", "14.22 / 29.34", "11.26 / 26.85", "15.63 / 23.77"
-   1600, 400, "36.36 / 36.99", "13.36 / 30.30", "18.12 / 30.09", "12.47 / 29.59", "10.19 / 26.14", "15.85 / 23.42"
-   1600, 800, "35.93 / 36.58", "13.23 / 31.21", "16.12 / 30.70", "11.98 / 29.46", "5.95 / 26.01", "15.85 / 22.76"
-   1600, 1200, "34.90 / 35.62", "14.22 / 30.53", "18.41 / 29.14", "14.33 / 27.40", "10.26 / 25.98", "15.85 / 21.29"
-   1600, 1354.6, "34.84 / 35.95", "14.25 / 30.98", "18.65 / 29.36", "14.43 / 28.07", "10.77 / 26.31", "15.63 / 21.93"
-   2000, 0, "35.42 / 37.01", "25.51 / 36.37", "31.24 / 39.55", "28.39 / 38.20", "13.82 / 36.69", "15.90 / 28.76"
-   2000, 400, "35.96 / 37.43", "19.59 / 33.76", "25.20 / 34.68", "19.64 / 33.52", "11.73 / 30.97", "16.12 / 25.21"
-   2000, 800, "35.56 / 37.43", "20.93 / 35.28", "25.11 / 35.93", "21.49 / 34.51", "9.45 / 31.29", "16.12 / 25.95"
-   2000, 1200, "34.48 / 35.93", "24.72 / 35.40", "30.69 / 37.70", "27.49 / 36.52", "14.49 / 31.41", "16.12 / 27.05"
-   2000, 1354.6, "34.56 / 35.55", "25.67 / 35.27", "31.74 / 37.96", "28.71 / 37.44", "15.05 / 32.72", "15.90 / 27.65"
-   2216.8, 0, "33.62 / 35.87", "31.97 / 40.29", "37.70 / 44.20", "36.03 / 43.20", "15.34 / 41.74", "15.53 / 30.59"
-   2216.8, 400, "33.97 / 36.25", "23.05 / 36.92", "28.55 / 37.77", "23.31 / 36.54", "11.92 / 33.48", "15.75 / 25.48"
-   2216.8, 800, "34.20 / 36.94", "25.31 / 38.78", "29.39 / 39.28", "25.94 / 37.75", "10.57 / 34.27", "15.75 / 26.42"
-   2216.8, 1200, "33.08 / 35.22", "30.49 / 39.87", "35.99 / 42.66", "34.16 / 41.74", "14.98 / 34.32", "15.75 / 29.16"
-   2216.8, 1354.6, "33.33 / 34.67", "31.98 / 39.74", "37.45 / 43.21", "36.07 / 42.77", "15.43 / 36.28", "15.53 / 29.49"
+   0, 0, "33.62 / 35.27", "28.41 / 38.03", "34.17 / 39.67", "30.70 / 38.96", "13.09 / 42.49", "15.53 / 27.40"
+   0, 400, "32.95 / 33.98", "23.79 / 37.13", "29.65 / 35.05", "25.94 / 36.20", "12.58 / 35.38", "15.75 / 25.40"
+   0, 800, "33.84 / 34.76", "29.44 / 38.67", "34.01 / 37.76", "34.34 / 40.59", "13.70 / 40.39", "15.75 / 28.54"
+   0, 1200, "34.50 / 35.42", "28.55 / 37.48", "33.44 / 38.39", "31.63 / 38.43", "12.64 / 40.56", "15.75 / 28.22"
+   0, 1354.6, "33.58 / 35.50", "28.27 / 38.59", "33.47 / 39.70", "30.50 / 38.34", "12.56 / 40.60", "15.53 / 27.91"
+   400, 0, "33.76 / 35.33", "27.14 / 36.76", "33.83 / 38.50", "29.16 / 38.43", "14.09 / 40.90", "15.63 / 27.30"
+   400, 400, "33.36 / 34.15", "17.92 / 33.04", "25.01 / 30.53", "17.93 / 31.14", "11.52 / 30.88", "15.85 / 22.70"
+   400, 800, "34.19 / 34.51", "20.46 / 34.34", "25.55 / 31.77", "22.14 / 32.51", "9.89 / 33.56", "15.85 / 23.70"
+   400, 1200, "34.50 / 35.37", "24.13 / 36.01", "29.95 / 35.66", "25.90 / 34.81", "11.52 / 37.29", "15.85 / 26.07"
+   400, 1354.6, "33.90 / 35.73", "26.57 / 37.88", "32.85 / 38.45", "28.37 / 36.96", "12.70 / 40.07", "15.63 / 26.94"
+   800, 0, "33.80 / 35.61", "22.05 / 35.57", "27.64 / 35.47", "23.04 / 35.55", "11.32 / 35.75", "15.90 / 26.38"
+   800, 400, "34.10 / 34.85", "11.98 / 30.19", "17.78 / 26.63", "9.12 / 27.12", "7.55 / 26.01", "16.12 / 20.94"
+   800, 800, "34.91 / 35.15", "11.57 / 30.83", "15.63 / 26.19", "8.51 / 26.00", "4.65 / 26.01", "16.12 / 19.69"
+   800, 1200, "34.72 / 35.73", "17.69 / 33.72", "22.87 / 31.20", "17.44 / 30.27", "8.26 / 31.51", "16.12 / 22.97"
+   800, 1354.6, "34.32 / 36.32", "21.61 / 35.70", "26.70 / 34.88", "22.49 / 33.54", "9.94 / 35.65", "15.90 / 24.64"
+   1200, 0, "34.98 / 36.32", "15.59 / 32.56", "21.54 / 30.55", "14.91 / 30.41", "9.85 / 29.03", "15.81 / 23.59"
+   1200, 400, "35.54 / 35.68", "12.30 / 29.80", "18.11 / 27.21", "9.64 / 27.33", "7.99 / 26.01", "16.03 / 21.29"
+   1200, 800, "35.85 / 35.85", "11.78 / 30.53", "15.74 / 26.90", "8.83 / 27.11", "4.81 / 26.00", "16.03 / 20.44"
+   1200, 1200, "35.41 / 35.97", "13.87 / 31.29", "19.09 / 28.14", "14.06 / 27.95", "7.16 / 27.75", "16.03 / 21.12"
+   1200, 1354.6, "35.17 / 36.63", "15.26 / 32.41", "20.14 / 29.96", "15.50 / 29.13", "7.59 / 29.03", "15.81 / 21.64"
+   1600, 0, "36.13 / 37.40", "14.41 / 31.93", "20.72 / 31.20", "13.77 / 31.05", "9.98 / 26.97", "15.63 / 24.30"
+   1600, 400, "36.60 / 37.21", "13.76 / 30.82", "19.92 / 30.12", "11.76 / 30.00", "9.42 / 26.36", "15.85 / 22.90"
+   1600, 800, "36.21 / 36.85", "13.76 / 31.56", "17.64 / 29.54", "11.59 / 29.97", "5.50 / 26.16", "15.85 / 22.31"
+   1600, 1200, "34.55 / 35.30", "14.74 / 30.66", "19.67 / 29.48", "15.85 / 29.47", "8.52 / 26.54", "15.85 / 22.04"
+   1600, 1354.6, "34.36 / 35.88", "14.77 / 31.30", "20.12 / 30.33", "15.62 / 30.17", "8.49 / 27.11", "15.63 / 22.25"
+   2000, 0, "35.58 / 37.14", "25.59 / 36.76", "32.02 / 39.63", "27.98 / 39.56", "13.28 / 37.70", "15.90 / 29.45"
+   2000, 400, "36.00 / 37.45", "19.79 / 34.23", "26.07 / 34.75", "18.91 / 34.61", "11.14 / 32.42", "16.12 / 25.75"
+   2000, 800, "35.62 / 37.35", "21.14 / 35.70", "25.60 / 35.16", "20.39 / 35.04", "8.21 / 33.12", "16.12 / 25.67"
+   2000, 1200, "33.78 / 35.20", "25.15 / 35.64", "31.18 / 37.61", "27.74 / 37.78", "13.03 / 36.21", "16.12 / 27.59"
+   2000, 1354.6, "33.66 / 35.51", "26.14 / 35.79", "32.40 / 38.71", "29.21 / 38.98", "13.41 / 37.89", "15.90 / 28.05"
+   2216.8, 0, "33.80 / 36.08", "32.12 / 40.45", "37.93 / 43.99", "35.99 / 44.17", "14.80 / 43.06", "15.53 / 31.20"
+   2216.8, 400, "34.03 / 36.47", "23.39 / 37.00", "28.72 / 37.38", "22.99 / 37.19", "10.99 / 35.30", "15.75 / 26.33"
+   2216.8, 800, "34.04 / 36.90", "25.52 / 39.13", "29.33 / 38.38", "25.45 / 37.67", "9.28 / 37.10", "15.75 / 26.45"
+   2216.8, 1200, "32.67 / 35.20", "30.63 / 40.31", "36.23 / 42.47", "33.99 / 42.44", "13.88 / 41.40", "15.75 / 29.72"
+   2216.8, 1354.6, "32.81 / 35.48", "32.14 / 40.20", "37.73 / 43.65", "36.02 / 43.70", "14.53 / 43.39", "15.53 / 30.07"
 
 The kit's deck reports only what fails, so you print the figures of any
 GDS with ``scripts/density_report.py GDS``, which places its windows as the

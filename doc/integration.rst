@@ -76,8 +76,8 @@ the FFT engine and the decoder against it.
      - Fast corner
    * - ``clk``
      - this layout
-     - 2.130 to 2.529 ns (2.365)
-     - 0.926 to 1.124 ns (1.032)
+     - 2.003 to 2.509 ns (2.256)
+     - 0.857 to 1.160 ns (0.967)
    * - ``clk``
      - 1.2
      - 2.202 to 2.444 ns (2.332)
@@ -96,8 +96,8 @@ the FFT engine and the decoder against it.
      - 0.865 to 0.972 ns (0.923)
    * - ``hclk``
      - this layout
-     - 0.827 to 0.901 ns (0.891)
-     - 0.369 to 0.411 ns (0.405)
+     - 0.819 to 0.910 ns (0.901)
+     - 0.363 to 0.415 ns (0.410)
    * - ``hclk``
      - 1.2
      - 0.920 to 1.080 ns (0.927)
@@ -117,20 +117,19 @@ the FFT engine and the decoder against it.
 
 The timing models carry the same latencies. In the scan modes both clock
 pins take the 25 MHz tester clock. Each layout's figures are read on its
-own hand-off SPEFs (this layout: run mends_checks; release 1.2: run
+own hand-off SPEFs (this layout: run relayout_checks; release 1.2: run
 signoff_1_2b; its first build, commit 4d084cd: run signoff_1_2; release
-1.1: run signoff_1_1b). In this layout ``clk`` is 0.127 and 0.109 ns later
-than release 1.0's (slow, fast), beyond the 0.1 ns that releases 1.1 and
-1.2 kept, and ``hclk`` 0.031 and 0.025 ns later. If your fabric was
-balanced against release 1.0, move its ``clk`` target by 0.13 ns.
+1.1: run signoff_1_1b). In this layout ``clk`` is 0.018 and 0.044 ns later
+than release 1.0's (slow, fast) and ``hclk`` 0.041 and 0.030 ns later,
+within the 0.1 ns that releases 1.1 and 1.2 kept, so a fabric balanced
+against release 1.0 needs no new target.
 
 The SPEFs of release 1.2 and of this layout are extracted on RC fitted to
 the sign-off extraction, with its 20 ohm cuts, where release 1.0's and
 1.1's took cuts of 2 ohm. Read on that extraction, release 1.0's medians
 are 2.342 and 1.033 ns for ``clk`` and 0.891 and 0.406 ns for ``hclk``
 (slow and fast, ``make insertion-same-rc``), so the physical ``clk`` tree
-of this layout is 0.023 ns later than release 1.0's at the slow corner and
-level with it at the fast one. If you timed the chip flat with a
+of this layout is 0.086 and 0.066 ns earlier than release 1.0's. If you timed the chip flat with a
 sign-off extraction of release 1.0, use this layout's own SPEFs and models.
 
 The ``hclk`` tree is built in a call of its own with large buffers, and its
@@ -143,8 +142,7 @@ registers are clocked through one clock gate, which release 1.1 placed
 about 300 um from the middle of the other ``hclk`` sinks, and the tree
 builder reached it through two extra buffers (run record "hclk insertion
 delay"). ``make check-insertion`` measures every median on the final layout
-and holds it to release 1.0's within 0.1 ns; this layout's ``clk`` misses
-that bound, as listed in the README.
+and holds it to release 1.0's within 0.1 ns.
 
 Port budgets
 ------------
@@ -290,13 +288,13 @@ block within 5 ps, and at 0.25 ns on every pin, between two points, within
 Each signal port has one buffer within 50 um of its pin
 (``sg13g2_buf_4``), and the ``hclk`` pin drives the ``hclk`` tree's two
 root buffers beside it, so the largest input pin capacitance in any model is
-0.0153 pF (``tone_data[33]``, functional slow model) where release 1.1
+0.0141 pF (``tone_data[25]``, functional slow model) where release 1.1
 had 0.284 pF. A Liberty pin carries one capacitance, so your driver sees
 the port net as a lumped load. With ports this short that costs little:
 with ``sg13g2_buf_2`` on the inputs and ``sg13g2_buf_8`` on the clocks,
 driven at a 0.25 ns slew, every model of this layout agrees with the
-routed block within 4.23 ps on every port check (``make
-handoff-wrapper``, run mends_checks). Release 1.1's models differed by 8 to
+routed block within 4.20 ps on every port check (``make
+handoff-wrapper``, run relayout_checks). Release 1.1's models differed by 8 to
 14 ps on the ``hclk`` ports and by up to 142 ps of setup and 84 ps of hold
 on its 15 ``tone_data`` inputs over 0.05 pF (run record "Hand-off wrapper
 timing").
@@ -308,13 +306,13 @@ The supply pins ``VDD`` and ``VSS`` are TopMetal1 straps, 3.0 um wide at a
 pitch of 37.5 um, across the whole core. You connect them from TopMetal2.
 Metal1 rails run under the cell rows, and Metal5 stripes cross the SRAMs'
 Metal4 supply pins. The static IR drop inside the block, with every strap
-fed, is 0.07% of the supply (0.81 mV on VDD) in run ``signoff_mends``,
+fed, is 0.09% of the supply (1.07 mV on VDD) in run ``signoff_relayout``,
 within the specification's bound of 3% per rail for the block. The drop of
 the chip's own grid adds to the block's, so the chip must count both
 against its own budget.
 
-Sign-off puts the whole block, SRAMs included, at 198.8 mW over its own
-40 us workload at full load (run ``signoff_mends``). The standard-cell power of full load, idle and
+Sign-off puts the whole block, SRAMs included, at 193.7 mW over its own
+40 us workload at full load (run ``signoff_relayout``). The standard-cell power of full load, idle and
 four QPSK channels, from the routed netlist, the extracted wires and
 gate-level activity, is given in the README with the workload of each
 figure.
@@ -394,7 +392,7 @@ Its views are built by ``make DESIGN=jabbah_irc_c8 handoff`` into
    :header-rows: 1
 
    * - Item
-     - ``jabbah_irc_c8`` (run ``mends_checks_c8``, unless the row names
+     - ``jabbah_irc_c8`` (run ``relayout_checks_c8``, unless the row names
        another)
    * - Outline
      - 2701.44 x 1931.58 um (5.218 mm2) in R0, the core inset by 10.08 um
@@ -406,15 +404,15 @@ Its views are built by ``make DESIGN=jabbah_irc_c8 handoff`` into
        LLRs on the east edge, modulation, ``hclk`` and AHB-Lite on the north
        edge and scan on the south edge
    * - ``clk`` insertion, slow corner
-     - 2.041 to 2.469 ns (median 2.287 ns, own report on the final layout)
+     - 2.034 to 2.488 ns (median 2.297 ns, own report on the final layout)
    * - ``hclk`` insertion, slow corner
-     - 0.753 to 0.890 ns (median 0.872 ns)
+     - 0.759 to 0.888 ns (median 0.876 ns)
    * - Static IR drop
-     - 0.069% (0.82 mV) on VDD and 0.077% (0.93 mV) on VSS (run
-       ``signoff_mends_c8``), within the block's 3%
+     - 0.060% (0.72 mV) on VDD and 0.053% (0.64 mV) on VSS (run
+       ``signoff_relayout_c8``), within the block's 3%
    * - Whole block with SRAMs, sign-off's power check
-     - 174.3 mW over its own 32.5 us workload at full load (run
-       ``signoff_mends_c8``)
+     - 169.7 mW over its own 32.5 us workload at full load (run
+       ``signoff_relayout_c8``)
    * - Scan chains
      - eight chains of 1,771 to 1,772 flops, one of them holding the
        ``hclk`` flops between two lockup latches
@@ -425,7 +423,6 @@ Its views are built by ``make DESIGN=jabbah_irc_c8 handoff`` into
 
 The standard-cell power of full load, idle, two and four QPSK channels,
 with the workload of each, is given in the README. The metal fill of
-``jabbah_irc_c8`` leaves Metal2 to Metal4 at 34.1% to 34.8%, under the kit's
-global minimum of 35% (README, open items). The chip's global density is
-counted over the whole chip, so until the block's fill reaches the minimum
-the chip's own fill on those layers must make up the difference.
+``jabbah_irc_c8`` brings Metal1 to Metal5 to 35.8% to 36.0% and every
+800 um window to 26% or more, so the block meets the kit's density rules
+on those layers within its outline.

@@ -80,3 +80,11 @@ signoff_mends,979800c (jabbah_irc; make -j2 release-1-0 finish then make signoff
 signoff_mends_c8,979800c (jabbah_irc_c8; make DESIGN=jabbah_irc_c8 finish then make DESIGN=jabbah_irc_c8 signoff-run SIGNOFF_ARGS=--record at 8 threads on a second build of mends_layout_c8 from commit 26f31c9 in an empty build folder; same picture and spare-cell list),133927,14181,3345431.5,14175,,2701.44 x 1931.58,5.218,,,,,,,signoff,0.597,0.00,0.078,,0,2310782,,,0
 mends_checks_2,979800c (jabbah_irc; make THREADS=4 signoff-checks on the second build of signoff_mends; exit 0 with the listed misses),139716,15533,4594067.6,15527,,3016.80 x 2154.60,6.500,,,,,,,final,0.123,0.00,0.096,,,,2.485,0.391,
 mends_checks_c8_2,979800c (jabbah_irc_c8; make DESIGN=jabbah_irc_c8 THREADS=4 signoff-checks and make test-bench-c8-bad on the second build of signoff_mends_c8; exit 0 with the listed miss),133927,14181,3345431.5,14175,,2701.44 x 1931.58,5.218,,,,,,,final,0.591,0.00,0.085,,,,2.469,0.428,
+clock_tree_mends,979800c (jabbah_irc and jabbah_irc_c8; clock tree stage trials on the placed layouts of mends_layout and mends_layout_c8 and on release 1.2 rebuilt from c39bec3; wire estimates from placement; see run record Clock tree with the fault mends),139716,15533,4594067.6,15527,,3016.80 x 2154.60,6.500,,,,,,,cts,,,,,,,,,
+metal_fill_mends,979800c (jabbah_irc and jabbah_irc_c8; fill of 741ab4c drawn into the unfilled final GDS of mends_layout and mends_layout_c8; density check and probe only),139716,15533,4594067.6,15527,,3016.80 x 2154.60,6.500,,,,,,,fill,,,,,,,,,
+mends_relayout,979800c (jabbah_irc; clock tree and fill of 741ab4c; make finish at 8 threads),139716,15533,4594067.6,15527,,3016.80 x 2154.60,6.500,,0.207,0.00,0.208,0.00,-0.586,route,0.224,0.00,0.075,1080,0,,2.452,0.484,
+mends_relayout_c8,979800c (jabbah_irc_c8; clock tree and fill of 741ab4c; make DESIGN=jabbah_irc_c8 finish at 8 threads),133927,14181,3345431.5,14175,,2701.44 x 1931.58,5.218,,-0.000,-0.00,0.658,0.00,-0.341,route,0.576,0.00,0.085,34,0,,2.488,0.454,
+signoff_relayout_c8,979800c (jabbah_irc_c8; make DESIGN=jabbah_irc_c8 signoff-run SIGNOFF_ARGS=--record at 8 threads on the final layout of mends_relayout_c8),133927,14181,3345431.5,14175,,2701.44 x 1931.58,5.218,,,,,,,signoff,0.579,0.00,0.092,,0,2295341,,,0
+signoff_relayout,979800c (jabbah_irc; make signoff-run SIGNOFF_ARGS=--record at 8 threads on the final layout of mends_relayout),139716,15533,4594067.6,15527,,3016.80 x 2154.60,6.500,,,,,,,signoff,0.233,0.00,0.080,,0,2432782,,,0
+relayout_checks,979800c (jabbah_irc; make THREADS=4 signoff-checks on the final layout of mends_relayout; exit 0 with power_1_1 listed),139716,15533,4594067.6,15527,,3016.80 x 2154.60,6.500,,,,,,,final,0.222,0.00,0.089,,,,2.452,0.484,
+relayout_checks_c8,979800c (jabbah_irc_c8; make DESIGN=jabbah_irc_c8 THREADS=4 signoff-checks and make test-bench-c8-bad on the final layout of mends_relayout_c8; exit 0 with nothing listed),133927,14181,3345431.5,14175,,2701.44 x 1931.58,5.218,,,,,,,final,0.580,0.00,0.093,,,,2.488,0.454,

@@ -11,13 +11,13 @@ configurations that a channel-count parameter sets.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of `jabbah_irc` (run `signoff_mends`),
+The picture is the routed layout of `jabbah_irc` (run `mends_relayout`),
 drawn by `make finish` from `flow/picture.tcl`.
 
 | Configuration | Channels | SRAMs | Outline | Status |
 |---|---|---|---|---|
-| `jabbah_irc` | 16 | 1024 words | 3016.80 x 2154.60 um, 6.500 mm2 | RTL with the fault mends, laid out here; signed off (SIGNOFF PASS, run `signoff_mends`), not released; last release 1.2 (commit c39bec3) |
-| `jabbah_irc_c8` | 8 | 512 words | 2701.44 x 1931.58 um, 5.218 mm2 | RTL with the fault mends, laid out here; signed off (SIGNOFF PASS, run `signoff_mends_c8`), not released |
+| `jabbah_irc` | 16 | 1024 words | 3016.80 x 2154.60 um, 6.500 mm2 | RTL with the fault mends, laid out here; SIGNOFF PASS (run `signoff_relayout`) but not signed off, because idle power over release 1.1's stands in `signoff/pending` (`power_1_1`); not released; last release 1.2 (commit c39bec3) |
+| `jabbah_irc_c8` | 8 | 512 words | 2701.44 x 1931.58 um, 5.218 mm2 | RTL with the fault mends, laid out here; signed off (SIGNOFF PASS, run `signoff_relayout_c8`, nothing in `signoff/pending`), not released |
 
 The specification's section "Eight-channel configuration" gives what the
 channel count changes. `design.json` describes `jabbah_irc` and
@@ -31,26 +31,28 @@ LTF2 pass is numbered and an LTF1 cancels that pass's trained bit,
 `THRESHOLD` is taken with the pass, neither register crossing copies a hold
 that a reset froze, the first address phase after `hresetn` is taken, and
 each scan chain crosses between `clk` and `hclk` only through a lockup
-latch. Each configuration was synthesized and laid out once with them, from
-this checkout.
+latch. Each configuration is laid out with them from this checkout, with
+the clock tree and metal fill flow of run records "Clock tree with the
+fault mends" and "Metal fill by window" (run record "Second layouts with
+the fault mends").
 
 ## jabbah_irc
 
-**Laid out with the fault mends and signed off, not released.** `make
-finish` built the final layout from the committed files
-(`runs/mends_layout.rst`). A second build from the same commit, in an
-empty build folder, drew the same picture and spare-cell list byte for
-byte. The whole sign-off run on it, `make signoff-run
-SIGNOFF_ARGS=--record` (run `signoff_mends`), gave SIGNOFF PASS with 30
-checks passed (`rebuilt`, `levels`, `faults` and `record` not applicable).
-The project checks of `make signoff-checks` ran on both builds (runs
-`mends_checks` and `mends_checks_2`) with the same figures: each passed
-with its bad input or stands open as listed in `signoff/pending`. The
-three steps of `make signoff-jabbah-irc` thus ran on the second build, as
-separate commands. The floorplan, outline, pins, SRAM places and power
-grid are release 1.0's, as the `frozen` and drop-in checks hold. Release
-1.2 (commit c39bec3) stays the last release of `jabbah_irc`: `make
-release` has not been run on this layout.
+**Laid out with the fault mends; SIGNOFF PASS, but not signed off while
+idle power stands open; not released.** `make finish` built the final
+layout from the committed files (run `mends_relayout`, run record "Second
+layouts with the fault mends"). The whole sign-off run on it, `make
+signoff-run SIGNOFF_ARGS=--record` (run `signoff_relayout`), gave SIGNOFF
+PASS with 30 checks passed (`rebuilt`, `levels`, `faults` and `record` not
+applicable). The project checks of `make signoff-checks` (run
+`relayout_checks`) each passed with its bad input, except idle power over
+release 1.1's, which stands open in `signoff/pending` as `power_1_1`. The
+requirements count a configuration with a listed miss as not signed off.
+The steps of `make signoff-jabbah-irc` ran on this build as separate
+commands. The floorplan, outline, pins, SRAM places and power grid are
+release 1.0's, as the `frozen` and drop-in checks hold. Release 1.2
+(commit c39bec3) stays the last release of `jabbah_irc`: `make release`
+has not been run on this layout.
 
 Earlier releases, each rebuilt by `make signoff` at its own commit:
 
@@ -79,22 +81,13 @@ runs there; on later commits it fails, because the mends change the RTL.
 
 What `jabbah_irc` misses or leaves open, with its figure and cause:
 
-- The `clk` insertion medians are 0.127 and 0.109 ns later than release
-  1.0's (slow, fast) against the 0.1 ns bound that releases 1.1 and 1.2
-  kept (+0.094 and +0.082 ns in release 1.2), listed in `signoff/pending`
-  as `insertion`. Read on the same extraction, the tree is 0.023 ns later
-  than release 1.0's at the slow corner. A chip balanced against release
-  1.0 must move its `clk` target by 0.13 ns (`doc/integration.rst`,
-  Clocks). The cause of the further delay was not traced.
-- Idle and four-QPSK standard-cell power rise over release 1.1's: 7.58 /
-  9.53 mW and 30.53 / 37.89 mW against 6.35 / 7.95 mW and 29.51 / 36.57 mW
-  (slow / typical), listed as `power_1_1`. Full load, 94.47 / 116.72 mW,
-  stays under release 1.1's. Release 1.2 already missed idle through its
-  ungated clock tree (`runs/clock_power_1_2.rst`); the further rise on this
-  layout, which carries 40 more registers, was not traced.
-- One 800 x 800 um window of Metal4 in the middle of the logic holds 24.90%
-  against the kit's local minimum of 25% (rule M4Fil.h), listed as
-  `density`. The fill flow is release 1.2's, whose layout passed.
+- Idle standard-cell power rises over release 1.1's: 6.65 / 8.35 mW
+  against 6.35 / 7.95 mW (slow / typical), listed as `power_1_1`. Full
+  load (90.68 / 111.87 mW) and four QPSK (28.84 / 35.73 mW) stay under
+  release 1.1's. The ungated clock tree runs in idle, and it pads the
+  gates and the ungated registers to the deepest gated trees, with the 95
+  gate copies among its sinks (run record "Clock tree with the fault
+  mends"). Release 1.2 had 6.91 / 8.67 mW.
 - Mutant 6 (the training kind bit where `raw` is set) survives; the RTL
   asserts that the kind is never 3, and the proof of that assertion is
   undecided (`make prove-pass-queue-cycle`, `runs/mutant7_proof.rst`, where
@@ -122,19 +115,15 @@ channel start at least 416 cycles apart (interface, Configurations).
 
 **Laid out with the fault mends and signed off, not released.** `make
 DESIGN=jabbah_irc_c8 finish` built the final layout from the committed
-files (`runs/mends_layout.rst`). A second build from the same commit, in
-an empty build folder, drew the same picture and spare-cell list byte for
-byte. The whole sign-off run on it, `make DESIGN=jabbah_irc_c8 signoff-run
-SIGNOFF_ARGS=--record` (run `signoff_mends_c8`), gave SIGNOFF PASS with 29
-checks passed (`frozen`, `rebuilt`, `levels`, `faults` and `record` not
-applicable). The first build's run, `signoff_mends_c8_1`, had failed `sdc`
-on the input delay of `hresetn`, which is now budgeted as the other
-AHB-Lite inputs are. The project checks of `make DESIGN=jabbah_irc_c8
-signoff-checks` ran on both builds (runs `mends_checks_c8` and
-`mends_checks_c8_2`) with the same figures: each passed with its bad
-input, except the metal density, which is listed in `signoff/pending`, and
-`make test-bench-c8-bad` passed. The three steps of `make
-signoff-jabbah-irc-c8` thus ran on the second build, as separate commands.
+files (run `mends_relayout_c8`, run record "Second layouts with the fault
+mends"). The whole sign-off run on it, `make DESIGN=jabbah_irc_c8
+signoff-run SIGNOFF_ARGS=--record` (run `signoff_relayout_c8`), gave
+SIGNOFF PASS with 29 checks passed (`frozen`, `rebuilt`, `levels`,
+`faults` and `record` not applicable). The project checks of `make
+DESIGN=jabbah_irc_c8 signoff-checks` (run `relayout_checks_c8`) each
+passed with its bad input, and `make test-bench-c8-bad` passed, with
+nothing listed in `signoff/pending`. The steps of `make
+signoff-jabbah-irc-c8` ran on this build as separate commands.
 
 The flow targets build it with `DESIGN=jabbah_irc_c8` (see Using it), and
 the specification's section "Eight-channel configuration" gives what the
@@ -148,9 +137,9 @@ drop-in checks, each with its bad input, the project's own checks without
 test-reset-c8-bad`). A miss of jabbah_irc_c8 stands open only while
 `signoff/pending` lists it as `jabbah_irc_c8/KEY`.
 
-Figures are from the project's checks of run `mends_checks_c8` (`make
+Figures are from the project's checks of run `relayout_checks_c8` (`make
 DESIGN=jabbah_irc_c8 THREADS=4 signoff-checks` on the final layout) and
-from the whole sign-off run `signoff_mends_c8`.
+from the whole sign-off run `signoff_relayout_c8`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -158,26 +147,26 @@ from the whole sign-off run `signoff_mends_c8`.
 | Latency, last tone in to last LLR out | at most 84 cycles | 79 in every bench run | sign-off bench |
 | Cells | 133,931 standard cells and 10 SRAMs, the first synthesis (specification, Eight-channel configuration) | 133,927 standard cells and 10 SRAMs after synthesis, 14,181 registers | `make DESIGN=jabbah_irc_c8 synth`; sign-off size |
 | Outline | 1.4:1 at 62% from the first synthesis, under 7 mm2 | 2701.44 x 1931.58 um, 5.218 mm2 | `make DESIGN=jabbah_irc_c8 check-floorplan` |
-| Setup slack, slow corner, 5% derates | at least 0 | +0.597 ns (func); capture and shift +17.51 ns | sign-off slack |
-| Hold slack, every corner | at least 0 | +0.078 ns (fast corner); +0.281 ns slow | sign-off slack |
-| Clock insertion delay and skew, clk | at most 3.0 ns, at most 0.6 ns | 2.469 ns and 0.428 ns (own report, every sink, final layout, slow) | clock tree report |
+| Setup slack, slow corner, 5% derates | at least 0 | +0.579 ns (func); capture and shift +17.51 ns | sign-off slack |
+| Hold slack, every corner | at least 0 | +0.092 ns (fast corner); +0.294 ns slow | sign-off slack |
+| Clock insertion delay and skew, clk | at most 3.0 ns, at most 0.6 ns | 2.488 ns and 0.454 ns (own report, every sink, final layout, slow) | clock tree report |
 | DRC, LVS, antennas, routing | clean | 0 DRC markers (862 rules, extra rules included; density is left to the density check below), LVS matched, 0 antenna, 0 router violations | sign-off drc, lvs, antenna, routing |
-| Static IR drop | 3% per rail | 0.07% (0.82 mV) on VDD, 0.08% (0.93 mV) on VSS | sign-off ir |
+| Static IR drop | 3% per rail | 0.06% (0.72 mV) on VDD, 0.05% (0.64 mV) on VSS | sign-off ir |
 | Equivalence, final netlist against RTL | proved | sign-off `equiv` passed; `make DESIGN=jabbah_irc_c8 equiv` proved (exit 0) with the gate copies merged back | sign-off equiv; `make equiv` |
 | Coverage | 90% of lines and branches | 99.5% lines, 98.6% branches | sign-off coverage |
 | Mutants | 85% of all, 70% of control | 96.7%, 100.0% (85.0% of control by the design's own bench alone); survivor 17 (the 512-word wrapper's read flag also set on writes) shown harmless by `make prove-sram-capture` (`make test-function`) | sign-off mutants |
-| Idle power | at most 15% of full load (eight channels of 16-QAM, all colliding) | 5.89 mW, 6.6% of 89.55 mW (slow); 7.37 mW, 6.7% of 110.81 mW (typical) | power check |
-| Two-QPSK power (`qpsk2`) | at most 40% of full load | 27.02 mW, 30.2% (slow); 33.50 mW, 30.2% (typical) | power check |
-| Four-QPSK power (`qpsk4`) | reported beside two QPSK | 47.22 mW, 52.7% (slow); 58.48 mW, 52.8% (typical) | power check |
+| Idle power | at most 15% of full load (eight channels of 16-QAM, all colliding) | 5.59 mW, 6.5% of 85.74 mW (slow); 7.00 mW, 6.6% of 105.95 mW (typical) | power check |
+| Two-QPSK power (`qpsk2`) | at most 40% of full load | 25.81 mW, 30.1% (slow); 31.96 mW, 30.2% (typical) | power check |
+| Four-QPSK power (`qpsk4`) | reported beside two QPSK | 45.13 mW, 52.6% (slow); 55.83 mW, 52.7% (typical) | power check |
 | Clock-gated flops | at least 92% | 94.08% (13,561 of 14,414 behind 331 gates) | gating share check |
 | Scan | eight chains balanced within 1%, lockup latches between clk and hclk | 8 chains of 1,771 to 1,772 flops, two lockup latches, shift clean with either clock pin 3.0 ns late | scan shift check |
-| Input pin capacitance, every model; port cell from its pin | at most 0.02 pF; at most 50 um | 0.0109 pF; 27.2 um (inputs), 33.7 um (outputs) | `make check-ports` |
-| Setup slack with the metal fill | at least 0 | +0.591 ns with the fill grounded in sign-off's extraction, hold +0.085 ns | `make timing-fill` |
-| Fill's timing cost | setup at most 0.1 ns, clock insertion and skew at most 0.02 ns | setup -0.006 ns; clk median and latest +0.017 ns, skew +0.002 ns | `make fill-cost` |
-| Metal density | the kit's density rules, TopMetal2's left to the chip | Metal2 to Metal4 at 34.77%, 34.31% and 34.12% against the global minimum of 35% (miss, listed in `signoff/pending`); every other rule passes | density check |
-| Models against the block in the wrapper | within 5 ps | within 4.87 ps (`hrdata[1]`) | `make handoff-wrapper` |
+| Input pin capacitance, every model; port cell from its pin | at most 0.02 pF; at most 50 um | 0.0107 pF; 27.2 um (inputs), 33.7 um (outputs) | `make check-ports` |
+| Setup slack with the metal fill | at least 0 | +0.580 ns with the fill grounded in sign-off's extraction, hold +0.093 ns | `make timing-fill` |
+| Fill's timing cost | setup at most 0.1 ns, clock insertion and skew at most 0.02 ns | setup +0.001 ns; clk median +0.018 ns and latest +0.015 ns, skew +0.000 ns | `make fill-cost` |
+| Metal density | the kit's density rules, TopMetal2's left to the chip | every rule met; Metal2 to Metal4 at 35.99%, 35.83% and 36.00% against the global minimum of 35% | density check |
+| Models against the block in the wrapper | within 5 ps | within 4.89 ps (`hrdata[1]`) | `make handoff-wrapper` |
 | Extraction agreement, worst 1,000 setup and hold ends | within 30 ps | not run on this layout (`make rc-compare` is not part of `make signoff`) | `make rc-compare` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (run `signoff_mends_c8`) | sign-off run |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (run `signoff_relayout_c8`) | sign-off run |
 
 The power window of jabbah_irc_c8 is two of its 416-cycle rounds, 16.0 to
 23.428 us of each run. `runs/checks.rst` (Eight-channel configuration)
@@ -186,11 +175,6 @@ describes the checks.
 What `jabbah_irc_c8` misses or leaves open:
 
 - `make release` has not been run on this layout.
-- The metal fill leaves Metal2, Metal3 and Metal4 at 34.77%, 34.31% and
-  34.12% of the die against the kit's global minimum of 35%, listed in
-  `signoff/pending`. A trial fill of the earlier layout with one more band
-  at 0.42 um, the kit's filler space, passed every density rule but
-  TopMetal2's (run `c8_fill_trial`). It is not in the flow.
 - After a decoder stall that leaves data passes waiting, training passes
   queue behind each other, and a channel's first data symbol, exactly 416
   cycles after its LTF2, can be dropped (design review D1; the
@@ -252,9 +236,9 @@ now has a root of its own.
 
 ## Targets and results of jabbah_irc
 
-Figures are from run `signoff_mends` (`make signoff-run` on the final
+Figures are from run `signoff_relayout` (`make signoff-run` on the final
 layout of `make finish` in this checkout's build folder) and, for the
-project's own checks, from run `mends_checks` (`make signoff-checks` on the
+project's own checks, from run `relayout_checks` (`make signoff-checks` on the
 same layout), unless a row names another run.
 
 | Target | Limit | Measured | Source |
@@ -263,41 +247,41 @@ same layout), unless a row names another run.
 | Latency, last tone in to last LLR out | at most 84 cycles | 79 in every bench run; 74 in every lane testbench case | sign-off bench; `make test-lane` |
 | Cells | 137,569 standard cells and 10 SRAMs planned for two lanes (`doc/specification.rst`, Size) | 139,716 standard cells and 10 SRAMs after synthesis, 15,533 registers | `make synth`; sign-off size |
 | Outline | 1.4:1, under 7 mm2, release 1.0's outline and pins | 3016.80 x 2154.60 um, 6.500 mm2, pins as in release 1.0 | sign-off goals and `frozen` |
-| Setup slack, slow corner, 5% derates | at least 0 | +0.138 ns (func); capture and shift +17.40 ns | sign-off slack |
-| Hold slack, every corner | at least 0 | +0.080 ns (fast corner); +0.279 ns slow | sign-off slack |
-| Setup slack with the metal fill | at least 0 | +0.123 ns with the fill grounded in sign-off's extraction, hold +0.096 ns | `make timing-fill` |
-| Fill's timing cost | setup at most 0.1 ns, clock insertion and skew at most 0.02 ns | setup -0.004 ns; clk median +0.018 ns and latest +0.016 ns, skew -0.001 ns; hclk median +0.002 ns | `make fill-cost` |
+| Setup slack, slow corner, 5% derates | at least 0 | +0.233 ns (func); capture and shift +17.37 ns | sign-off slack |
+| Hold slack, every corner | at least 0 | +0.080 ns (fast corner); +0.276 ns slow | sign-off slack |
+| Setup slack with the metal fill | at least 0 | +0.222 ns with the fill grounded in sign-off's extraction, hold +0.089 ns | `make timing-fill` |
+| Fill's timing cost | setup at most 0.1 ns, clock insertion and skew at most 0.02 ns | setup +0.001 ns; clk median +0.018 ns and latest +0.017 ns, skew +0.002 ns; hclk median +0.001 ns | `make fill-cost` |
 | Extraction agreement, worst end | within 30 ps | not run on this layout (`make rc-compare` is not part of `make signoff`); release 1.2: setup -0.5 ps, hold +1.6 ps, scan modes -29.7 ps (run `rc_compare_1_2b`) | `make rc-compare` |
-| Input pin capacitance, every model; port cell from its pin | at most 0.02 pF; at most 50 um | 0.0153 pF; 42.9 um (inputs), 31.8 um (outputs) | `make check-ports` |
-| Clock insertion delay, clk | at most 3.0 ns | 2.485 ns, final layout, slow corner | clock tree report |
-| Clock skew, clk | at most 0.6 ns | 0.391 ns (own report, every sink); hclk 0.078 ns | clock tree report |
-| Clock insertion medians against release 1.0 | within 0.1 ns | clk +0.127 / +0.109 ns (miss, listed in `signoff/pending`), hclk +0.031 / +0.025 ns (slow / fast) | `make check-insertion` |
-| Models against the block in the wrapper | within 5 ps | within 4.23 ps (`hrdata[1]`) | `make handoff-wrapper` |
+| Input pin capacitance, every model; port cell from its pin | at most 0.02 pF; at most 50 um | 0.0141 pF; 42.9 um (inputs), 31.8 um (outputs) | `make check-ports` |
+| Clock insertion delay, clk | at most 3.0 ns | 2.452 ns, final layout, slow corner | clock tree report |
+| Clock skew, clk | at most 0.6 ns | 0.484 ns (own report, every sink); hclk 0.093 ns | clock tree report |
+| Clock insertion medians against release 1.0 | within 0.1 ns | clk +0.018 / +0.044 ns, hclk +0.041 / +0.030 ns (slow / fast) | `make check-insertion` |
+| Models against the block in the wrapper | within 5 ps | within 4.20 ps (`hrdata[1]`) | `make handoff-wrapper` |
 | Clock pin slew, slew, capacitance, fanout | the libraries' limits; clock pins at most 0.150 ns | every item within its limit (28 of 28) | sign-off electrical, clocks |
 | DRC, LVS, antennas, routing | clean | 0 DRC markers (862 rules, extra rules included; density is left to the density check below), LVS matched, 0 antenna, 0 router violations | sign-off drc, lvs, antenna, routing |
-| Static IR drop | 3% per rail | 0.07% (0.81 mV) on VDD, 0.04% on VSS | sign-off ir |
-| Equivalence, final netlist against RTL | proved | sign-off `equiv` passed; its netlist-to-RTL comparison rests 1,453 of 49,821 compare points on 20,000 random cycles | sign-off equiv, rtl |
+| Static IR drop | 3% per rail | 0.09% (1.07 mV) on VDD, 0.05% (0.65 mV) on VSS | sign-off ir |
+| Equivalence, final netlist against RTL | proved | sign-off `equiv` passed; its netlist-to-RTL comparison rests 1,452 of 49,821 compare points on 20,000 random cycles | sign-off equiv, rtl |
 | Coverage | 90% of lines and branches | 99.5% lines, 98.3% branches | sign-off coverage |
 | Mutants | 85% of all, 70% of control | 96.7%, 100.0% (90.0% of control by the design's own bench alone); survivor 6 (the training kind bit where `raw` is set) undecided | sign-off mutants |
-| Clock-gated flops | at least 92% | 93.67% (14,792 of 15,791 behind 427 gates) | gating share check |
-| Full-load power | no rise over release 1.1 (94.69 mW slow, 116.93 mW typical) | 94.47 mW, 116.72 mW (release 1.2: 91.93 mW, 113.54 mW) | power check; `make check-power-1-1` |
-| Idle power, four-QPSK power | 15%, 40% of full load, no rise in mW over release 1.1 | slow corner 7.58 mW (8.0%) and 30.53 mW (32.3%); typical corner 9.53 mW (8.2%) and 37.89 mW (32.5%); both rise over release 1.1 (miss, listed) | power check; `make check-power-1-1` |
+| Clock-gated flops | at least 92% | 93.67% (14,792 of 15,791 behind 430 gates) | gating share check |
+| Full-load power | no rise over release 1.1 (94.69 mW slow, 116.93 mW typical) | 90.68 mW, 111.87 mW (release 1.2: 91.93 mW, 113.54 mW) | power check; `make check-power-1-1` |
+| Idle power, four-QPSK power | 15%, 40% of full load, no rise in mW over release 1.1 | slow corner 6.65 mW (7.3%) and 28.84 mW (31.8%); typical corner 8.35 mW (7.5%) and 35.73 mW (31.9%); idle rises over release 1.1's 6.35 / 7.95 mW (miss, listed), four QPSK stays under its 29.51 / 36.57 mW | power check; `make check-power-1-1` |
 | Control outputs known after reset | no X | all known in 3,231 `clk` and 1,442 `hclk` cycles | four-state check |
 | Scan | eight chains balanced within 1%, lockup latches between clk and hclk | 8 chains of 1,940 to 1,941 flops, two lockup latches in the chain that holds the `hclk` flops, shift clean with either clock pin 3.0 ns late | scan shift check |
-| Metal density | the kit's density rules, TopMetal2's left to the chip | one 800 um window of Metal4 at 24.90% against 25% (rule M4Fil.h, miss, listed); global densities 35.71% to 36.03% | density check |
+| Metal density | the kit's density rules, TopMetal2's left to the chip | every rule met; least 800 um window 26.00% (Metal4 and Metal5), Metal1 to Metal5 at 36.00% | density check |
 | TopMetal2 | no shape (kept for the chip) | no TopMetal2 shape | TopMetal2 check |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (run `signoff_mends`) | sign-off run |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (run `signoff_relayout`) | sign-off run |
 
 What the run left out or did not prove, as it printed: LVS and DRC take
 the kit's SRAMs as black boxes; sign-off's netlist-to-RTL comparison rests
-on random cycles for 1,453 of its 49,821 compare points and compares only
+on random cycles for 1,452 of its 49,821 compare points and compares only
 with `scan_en` at 0; power activity comes from simulations without cell
 delays, so glitch power is left out; the static IR drop assumes ideal
 supplies at the TopMetal1 pins; and no extraction of sign-off sees the
 metal fill, which `make timing-fill` extracts apart from sign-off and which
 the ECO stage repairs on. Sign-off's DRC does not run the kit's density
 rules, which the project's density check runs. The `lock` check compared
-the locked testbench in run `signoff_mends` itself.
+the locked testbench in run `signoff_relayout` itself.
 
 ## Hand-off views of jabbah_irc
 
@@ -321,7 +305,7 @@ netlist with its SPEF) and each model side by side in one wrapper, with a
 `sg13g2_buf_2` on each input and a `sg13g2_buf_8` on each clock driven at
 a 0.25 ns slew and the specification's loads on the outputs, and fails
 over 5 ps on any port's arrival, setup or hold. On this layout every
-model agreed within 4.23 ps (`hrdata[1]`, behind the `hclk` pin's two root buffers) (run `mends_checks`); release 1.2's
+model agreed within 4.20 ps (`hrdata[1]`, behind the `hclk` pin's two root buffers) (run `relayout_checks`); release 1.2's
 agreed within 4.22 ps, and release 1.1's missed by up to 142 ps on its long
 input nets
 (`runs/handoff_wrapper.rst`). `make release-compare RELEASE_BASE=FOLDER`
@@ -336,20 +320,20 @@ and SPEF, with the activity of a gate-level simulation of the sign-off
 bench on that netlist, over the window from 16.0 to 23.0 us of each run.
 Make builds the activity files as `build/checks/power/final/RUN.vcd`
 (`make -f Makefile -f checks/checks.mk power-activity`). The figures are
-from the power check of run `mends_checks`. Sign-off's own power check puts
-the whole block, SRAMs included, at 198.80 mW over its 40 us workload
+from the power check of run `relayout_checks`. Sign-off's own power check puts
+the whole block, SRAMs included, at 193.70 mW over its 40 us workload
 (195.56 mW in release 1.2, 198.25 mW in release 1.1, 214.10 mW in release
 1.0).
 
 | Figure | Workload (bench run) | Slow corner | Typical corner |
 |---|---|---|---|
-| Full load | `workload`: 16 channels of 16-QAM, all colliding | 94.47 mW | 116.72 mW |
-| Idle | `idle`: every channel listening | 7.58 mW, 8.0% (limit 15%) | 9.53 mW, 8.2% |
-| Four QPSK | `qpsk4`: four channels of QPSK, no collision, the rest listening | 30.53 mW, 32.3% (limit 40%) | 37.89 mW, 32.5% |
+| Full load | `workload`: 16 channels of 16-QAM, all colliding | 90.68 mW | 111.87 mW |
+| Idle | `idle`: every channel listening | 6.65 mW, 7.3% (limit 15%) | 8.35 mW, 7.5% |
+| Four QPSK | `qpsk4`: four channels of QPSK, no collision, the rest listening | 28.84 mW, 31.8% (limit 40%) | 35.73 mW, 31.9% |
 
 `make -f Makefile -f checks/checks.mk check-power-1-1` holds each figure
-to release 1.1's (`checks/power_1_1.tsv`): full load is under it, idle and
-four QPSK are over (see the open items above).
+to release 1.1's (`checks/power_1_1.tsv`): full load and four QPSK are
+under it, idle is over (see the open items above).
 
 `make -f Makefile -f checks/checks.mk power-breakdown` splits these figures
 by unit and by class (clock tree, registers, logic, leakage);
